@@ -1,0 +1,19 @@
+// =============================================================================
+// scu_clock_gate.sv   Clock gate wrapper around the kit's latch gate
+// =============================================================================
+
+module scu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
