@@ -239,28 +239,28 @@ Pin                  Dir   Width Description
 The registers are listed below. Counters are 16 bits, saturate, live in the
 ``clk_core`` domain under ``rst_core_n`` and read as zero-extended values.
 
-======= ================== ==== ========= ==================================================
-Offset  Name               Type Reset     Fields
-======= ================== ==== ========= ==================================================
+======= ================== ==== ========== ==================================================
+Offset  Name               Type Reset      Fields
+======= ================== ==== ========== ==================================================
 0x000   ``ID``             RO   0x53435501 Block identifier
-0x004   ``CTRL``           RW   0x3       [0] scrub enable, [1] interrupt enable
-0x008   ``STATUS``         RO   --        [0] directory cleared, [1] error log valid,
-                                          [2] interrupt pending
-0x00C   ``INJECT``         W1T  0x0       [0] filter single, [1] filter double,
-                                          [2] buffer single, [3] buffer double
-0x010   ``CLEAR``          W1T  0x0       [0] clear counters and error log
-0x020   ``FILTER_CE``      RO   0         Corrected filter errors
-0x024   ``FILTER_UE``      RO   0         Uncorrectable filter errors
-0x028   ``BUFFER_CE``      RO   0         Corrected buffer errors (both bridges)
-0x02C   ``BUFFER_UE``      RO   0         Uncorrectable buffer errors (both bridges)
-0x030   ``VOTER_COUNT``    RO   0         Voter disagreements
-0x034   ``PROTO_COUNT``    RO   0         Reserved opcodes and statuses received
-0x040   ``ERR_LOG_ADDR``   RO   0         [26:0] line address (buffer) or set index
-                                          (filter, in [9:0]) of the first logged
-                                          uncorrectable error
-0x044   ``ERR_LOG_INFO``   RO   0         [0] valid, [2:1] source (0 filter,
-                                          1 buffer 0, 2 buffer 1)
-======= ================== ==== ========= ==================================================
+0x004   ``CTRL``           RW   0x3        [0] scrub enable, [1] interrupt enable
+0x008   ``STATUS``         RO   --         [0] directory cleared, [1] error log valid,
+                                           [2] interrupt pending
+0x00C   ``INJECT``         W1T  0x0        [0] filter single, [1] filter double,
+                                           [2] buffer single, [3] buffer double
+0x010   ``CLEAR``          W1T  0x0        [0] clear counters and error log
+0x020   ``FILTER_CE``      RO   0          Corrected filter errors
+0x024   ``FILTER_UE``      RO   0          Uncorrectable filter errors
+0x028   ``BUFFER_CE``      RO   0          Corrected buffer errors (both bridges)
+0x02C   ``BUFFER_UE``      RO   0          Uncorrectable buffer errors (both bridges)
+0x030   ``VOTER_COUNT``    RO   0          Voter disagreements
+0x034   ``PROTO_COUNT``    RO   0          Reserved opcodes and statuses received
+0x040   ``ERR_LOG_ADDR``   RO   0          [26:0] line address (buffer) or set index
+                                           (filter, in [9:0]) of the first logged
+                                           uncorrectable error
+0x044   ``ERR_LOG_INFO``   RO   0          [0] valid, [2:1] source (0 filter,
+                                           1 buffer 0, 2 buffer 1)
+======= ================== ==== ========== ==================================================
 
 ``INJECT`` and ``CLEAR`` are write-one-to-toggle command levels. Each written
 one toggles a level that crosses to ``clk_core``, where a change is detected

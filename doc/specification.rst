@@ -468,3 +468,417 @@ Each unit that holds triplicated state has an output ``voter_error``, the OR
 of its ``scu_tmr_reg`` mismatches. A one-cycle injection pulse arms the
 receiving unit, which flips the bits in its next write and disarms. Both
 bridges arm on ``inject_buffer``.
+
+12 Clocks, resets and test
+==========================
+
+12.1 Clocks
+-----------
+
+The block has two clocks, listed below. Each enters on its own pin, and one
+clock tree balances both.
+
+============= ========= ========= ===================================================
+Clock         Frequency Period    Registers
+============= ========= ========= ===================================================
+``clk_core``  115 MHz   8.695 ns  Every register except those below, and the ten SRAMs
+``clk_axi``   57.5 MHz  17.39 ns  AXI4-Lite slave, ``CTRL``, the command levels of
+                                  ``INJECT`` and ``CLEAR``, ``irq_err``, the
+                                  ``rst_axi_n`` synchronizer
+============= ========= ========= ===================================================
+
+``clk_axi`` is the top level's synchronous divide-by-two of ``clk_core``, with
+rising edges aligned at the pins. Because both trees are balanced to one
+target, a ``clk_axi`` register and a ``clk_core`` register see a shared rising
+edge at the same time. A path between the clocks is then a single-cycle path
+of ``clk_core`` (8.695 ns), which timing analysis derives from the two periods
+without an exception. There is no asynchronous clock.
+
+Insertion delay is at most 3.0 ns and skew at most 0.6 ns, over every sink of
+both trees. The sinks include the 16 SRAM clock pins (two on each of the six
+two-port macros and one on each of the four single-port macros). The sign-off
+skew figure counts only registers, so the project's clock script measures both
+limits over every sink after the tree is built. The SRAM clocks are balanced
+with the registers and are never advanced, because covering the macros' input
+hold with an early clock would take about 0.7 ns (section 13.3), more than the
+skew limit.
+
+Every register group that loads under an enable (a skid-buffer entry, a queue
+entry, an in-flight entry, a buffer address line, a counter) is clocked through
+its own ``scu_clock_gate``, whose test enable is driven by ``scan_en``. The triplicated registers reload every cycle and the synchronizers
+sample every cycle, so they are not gated. A clock gate is a node of the tree,
+and the tree is balanced through it to the registers behind it.
+
+12.2 Resets
+-----------
+
+Each reset and its timing are listed below.
+
+================ ======================== ============================ ============================
+Reset            Registers                Assertion                    Release
+================ ======================== ============================ ============================
+``rst_core_n``   Every ``clk_core``       At once (asynchronous)       Second ``clk_core`` edge
+                 register, and the                                     after the pin rises
+                 command levels
+``rst_axi_n``    Every other ``clk_axi``  Second ``clk_axi`` edge      Second ``clk_axi`` edge
+                 register                 after the pin falls          after the pin rises
+================ ======================== ============================ ============================
+
+``rst_core_n`` is asserted asynchronously, so the core ports and the memory
+link stop at once. Its release passes the two flip-flops of
+``scu_reset_sync`` on ``clk_core``, so every register leaves reset on one edge
+over timed recovery paths. The directory then clears for 512 cycles before the
+core ports raise ``ready``.
+
+``rst_axi_n`` is sampled by a two-stage ``scu_sync`` on ``clk_axi`` whose own
+flip-flops have their reset held inactive, and its output resets the
+``clk_axi`` registers. Assertion and release therefore both take effect at the
+second ``clk_axi`` edge after the pin changes, up to 34.8 ns later. Because
+of this, ``CTRL``, which the fabric reads every cycle, changes only at a clock
+edge, on a timed path. ``scu_reset_sync`` is not used here because it asserts
+asynchronously. ``rst_axi_n`` must be held low for at least three ``clk_axi``
+cycles with the clock running.
+
+The command levels of ``INJECT`` and ``CLEAR`` are ``clk_axi`` flip-flops on
+the internal ``clk_core`` reset. They clear together with their ``clk_core``
+copies, so no change is seen and no command acts. Their release is a
+``clk_core`` edge, which reaches them over a timed path like any other path
+between the two clocks.
+
+``test_mode`` bypasses both synchronizers, so that the reset pins drive the
+internal resets directly and every reset is controllable in scan.
+
+12.3 Scan
+---------
+
+Every flip-flop is a scan flip-flop, ``sg13g2_sdfrbpq_1`` (scan multiplexer,
+asynchronous reset, one output). The layout flow swaps the flip-flops after
+the floorplan and stitches 16 chains by location after the first global
+placement. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+About 11,600 flip-flops give 725 a chain on average. The ``clk_axi``
+flip-flops (about 200, an estimate) form chain 15 alone, so no chain crosses
+between the two trees and no lockup latch is needed. Chains 0 to 14 then hold
+about 760 each. Shift runs at 25 MHz (40 ns) on both clock pins, so one load
+of the longest chain takes 760 x 40 ns = 30.4 us.
+
+During shift ``scan_en`` is high, which opens every clock gate, ``test_mode``
+is high, and ``rst_core_n`` and ``rst_axi_n`` are held high. Capture runs with
+``scan_en`` low and the clock gates working. The SRAMs are outside the chains,
+and their own test pins are tied off.
+
+13 Memories
+===========
+
+13.1 Macros
+-----------
+
+The block contains ten SRAM macros of the PDK, each behind a wrapper:
+``scu_wb_ram`` for the two-port buffer macros and ``scu_filter_ram`` for the
+single-port filter macros. They are listed below. Clock to output is the slow
+corner's (1.08 V, 125 C) largest table value.
+
+========= =============================== ===== ============= ========== ======== =================================
+Macro     Kit cell                        Count Size (um)     Area (um2) Clock to Instances
+                                                                         output
+========= =============================== ===== ============= ========== ======== =================================
+2P 256x32 RM_IHPSG13_2P_256x32_c2_bm_bist 4     702.8 x 137.0 96,284     5.4 ns   ``u_bridgeN.u_wb_lo``,
+                                                                                  ``u_bridgeN.u_wb_hi``
+2P 256x16 RM_IHPSG13_2P_256x16_c2_bm_bist 2     420.0 x 137.0 57,540     5.2 ns   ``u_bridgeN.u_wb_ecc``
+1P 512x64 RM_IHPSG13_1P_512x64_c2_bm_bist 4     784.5 x 191.3 150,075    6.6 ns   ``u_directory.u_bank0_way01``,
+                                                                                  ``u_directory.u_bank0_way23``,
+                                                                                  ``u_directory.u_bank1_way01``,
+                                                                                  ``u_directory.u_bank1_way23``
+========= =============================== ===== ============= ========== ======== =================================
+
+The macro area is 4 x 96,284 + 2 x 57,540 + 4 x 150,075 = 385,136 + 115,080 +
+600,300 = 1,100,516 um2, so 1.10 mm2.
+
+Every signal pin lies on one long edge, the lower edge in R0, on Metal2. The
+supplies are vertical Metal4 stripes across the macro. ``VDD!`` covers the
+periphery band next to the pin edge (38.8 um deep on the 512x64 and 47.0 um on
+the two-port macros), ``VDDARRAY!`` covers the array beyond it, and ``VSS!``
+runs the full height. ``VDD!`` and ``VDDARRAY!`` both connect to ``VDD``. The
+macros obstruct Metal1 to Metal4, and Metal5 is free above them.
+
+The BIST pins are tied to their inactive level, and ``A_DLY`` and ``B_DLY``
+are tied high, as the macros' datasheet asks. On a two-port macro port A only
+writes and port B only reads, so ``A_REN``, ``B_WEN``, ``B_DIN`` and ``B_BM``
+are tied low and ``A_DOUT`` is left open. The filter macros read and write on
+port A and use the bit masks to write one entry of a word.
+
+13.2 Read path
+--------------
+
+The read cycle of a 512x64 is the tightest path of the block. With the setup
+uncertainty of 0.26 ns and 5% derate on the macro:
+
+    8.695 ns - 0.26 ns - 6.6 ns x 1.05 = 8.695 - 0.26 - 6.93 = 1.505 ns
+
+About 1.5 ns is left for the wire to the capture flip-flop and its setup, so
+only a flip-flop may follow the output. Any lateness of the macro clock against
+its capture flip-flop comes out of the same 1.5 ns. The two-port macros leave
+8.695 - 0.26 - 5.4 x 1.05 = 2.77 ns, and their outputs are also captured
+straight into flip-flops, so that one placement rule covers every macro
+(section 14.4).
+
+13.3 Input hold
+---------------
+
+At the slow corner the macro inputs need 0.85 ns (address) to 1.05 ns (bit
+masks) of hold after the clock, and a flip-flop driving them gives about
+0.35 ns from clock to output. With the macro clocks balanced to the registers,
+each input needs 0.85 - 0.35 = 0.50 ns to 1.05 - 0.35 = 0.70 ns of added
+delay, plus 0.05 ns of hold uncertainty, so about 0.7 ns per input. The
+functional inputs are counted below. Tied inputs need no repair.
+
+=============== ======================================================= ===== ======
+Macro           Functional inputs of one macro                          Count Inputs
+=============== ======================================================= ===== ======
+2P 256x32       Port A with 8 address, 32 data, 32 mask, write and      4     336
+                enable, port B with 8 address, read and enable (84)
+2P 256x16       Port A with 8 address, 16 data, 16 mask, write and      2     104
+                enable, port B with 8 address, read and enable (52)
+1P 512x64       9 address, 64 data, 64 mask, write, read and enable     4     560
+                (140)
+Total                                                                   10    1,000
+=============== ======================================================= ===== ======
+
+The hold repair therefore adds about 1,000 delay cells. At 16.3 um2 for
+``sg13g2_dlygate4sd3_1`` that is about 16,300 um2, which section 16.5 counts
+within the area added after synthesis.
+
+14 Floorplan
+============
+
+14.1 Outline
+------------
+
+The outline is a rectangle of width ``W`` and height 1.4 ``W`` at 47%
+utilization, with the macros counted at their full area:
+
+    area = (cell area after tree and repair + macro area) / 0.47
+
+    W = sqrt(area / 1.4), H = 1.4 W
+
+With 1.0 mm2 of cells after synthesis, 16% more after the clock tree and
+repair (1.16 mm2, section 16.5) and 1.10 mm2 of macros, the area is
+2.26 / 0.47 = 4.81 mm2, so W = sqrt(4.81 / 1.4) = 1.853 mm and H = 2.595 mm.
+The first outline is therefore about 1,850 x 2,600 um. At RTL freeze the
+measured cell area replaces the estimate, and the outline is fixed, rounded up
+to whole rows (3.78 um) and sites (0.48 um). The coordinates below are those of
+the first outline, with the origin at the south-west corner.
+
+14.2 Regions
+------------
+
+The regions follow the data flow, from the cores on the west edge through the
+bridges to the filter and the memory link on the east edge. They are listed
+below.
+
+==================== =============================== =================================================
+Region               Place (um)                      Contents
+==================== =============================== =================================================
+West band            x 0 to 444 (0.24 W)             Core ports 0 to 3 in the north half and 4 to 7 in
+                                                     the south half, each beside its own pins. Local
+                                                     bus 0 at y 1,950 and local bus 1 at y 650, the
+                                                     middles of the halves
+Cluster 0 buffer     x 464 to 1,607, y 2,236 to      Bridge 0 SRAMs along the north edge, its queue
+                     2,590                           and buffer control south of them
+Cluster 1 buffer     x 464 to 1,607, y 160 to 514    Bridge 1, the mirror image of cluster 0
+Filter               x 860 to 1,645, y 762 to 1,988  Bank 0 pair above the middle, bank 1 pair below
+Table and decision   x 860 to 1,645, y 1,225 to      In-flight table, bank result merge, decision and
+                     1,525                           allocation, global arbiter, scrubber
+East band            x 1,650 to 1,850                Memory link registers in the middle third
+                                                     (y 867 to 1,733), global line switch, the
+                                                     corridor to the north third
+South strip          y 0 to 150, east of the west    Clock entry, reset synchronizers, AXI4-Lite slave
+                     band                            and control registers, scan ports
+==================== =============================== =================================================
+
+The filter pairs are centred between the two buffers (y 1,375), so that each
+bridge's logic has about 250 um between its buffer and the filter. The table
+and decision logic sits at the height of the memory link's middle third, so
+the decision register (edge 6) is about 550 um from the memory request
+register (edge 7).
+
+14.3 Macros
+-----------
+
+Each group of macros faces its pins into one channel. A macro in R0 has its
+pins on its lower edge, and one in MX on its upper edge. The placements are
+listed below.
+
+=============================== =========== ==================
+Instance                        Orientation Lower left (um)
+=============================== =========== ==================
+``u_bridge0.u_wb_lo``           R0          464.0, 2,453.0
+``u_bridge0.u_wb_ecc``          R0          1,186.8, 2,453.0
+``u_bridge0.u_wb_hi``           MX          464.0, 2,236.0
+``u_directory.u_bank0_way01``   R0          860.0, 1,796.3
+``u_directory.u_bank0_way23``   MX          860.0, 1,525.0
+``u_directory.u_bank1_way23``   R0          860.0, 1,033.7
+``u_directory.u_bank1_way01``   MX          860.0, 762.4
+``u_bridge1.u_wb_hi``           R0          464.0, 377.0
+``u_bridge1.u_wb_lo``           MX          464.0, 160.0
+``u_bridge1.u_wb_ecc``          MX          1,186.8, 160.0
+=============================== =========== ==================
+
+Every macro keeps R0 or MX and has a 10 um halo, a hard placement blockage, on
+all four sides. No macro lies within 150 um of the east edge along its middle
+and north thirds (y above 867 um), so that revision B can route the memory
+link to the north third along the east band. The first placement keeps 205 um.
+The north edge carries no pins, so the cluster 0 buffer sits at its halo from
+that edge.
+
+14.4 Channels
+-------------
+
+The channels between facing pin edges are 80 um wide. A macro has about 350
+pins (351 on the 512x64 and 375 on the 256x32), of which about 200 carry
+functional nets on the 512x64. Those nets can leave a channel only at its two
+ends, because Metal2 and Metal4 are blocked over the macros. A filter pair
+thus brings about 410 nets into its channel, and about half of them cross its
+busiest section. An 80 um channel gives 190 Metal3 tracks and about 130 free
+Metal5 tracks (0.42 um pitch, 70% free), about 320 in all, so that section is
+about two thirds full.
+
+Every macro output is captured by a flip-flop within 50 um of the pin, inside
+the channel. Each channel, and 50 um beyond each of its ends, carries a partial
+placement blockage that caps density at 40%. It leaves room for the capture
+flip-flops, the hold delay cells and the tie cells of the two macros and keeps
+the global placer from filling the channel's mouths with other logic. A filter
+channel needs about 13,000 um2 of its 62,800 um2 (128 capture flip-flops at
+63.5 um2 and 280 delay cells at 16.3 um2, with a few tie cells), which is 21%.
+
+15 Power
+========
+
+The power grid is listed below.
+
+============= ========== ======== ================================ =================================
+Layer         Direction  Width    Pitch                            Use
+============= ========== ======== ================================ =================================
+Metal1        Horizontal 0.44 um  3.78 um, VDD and VSS alternating Standard-cell rails
+Metal5        Horizontal 2.0 um   30.24 um for each net            Straps across the block and the
+                                                                   macros
+TopMetal1     Vertical   4.0 um   100 um for each net, VDD and     Straps, and the block's supply
+                                  VSS 50 um apart                  pins
+============= ========== ======== ================================ =================================
+
+The Metal1 rails reach the TopMetal1 straps of their net through stacked vias
+at each crossing, each stack no wider than the strap. The Metal5 straps join
+the TopMetal1 straps at every crossing, so the two layers form one mesh. Over
+each SRAM a macro grid of the same Metal5 straps crosses the macro's Metal4
+supply pins and connects to them. Because a net's straps are 30.24 um apart,
+at least one ``VDD`` strap always crosses the ``VDD!`` band at the pin edge
+(38.8 um deep or more).
+
+Two straps of 2.0 um, with their spacing, block about 14 of the 72 Metal5
+tracks in each 30.24 um, which is 19% and leaves 81% of Metal5 to signals
+(at least 70% is required). TopMetal2 is left to the top level.
+
+The static drop is at most 3% on each rail (36 mV of the 1.2 V typical
+supply), counted from the feed points that the integration notes state.
+
+16 Sizes and margins
+====================
+
+16.1 In-flight table
+--------------------
+
+An entry lives from its allocation at edge 6 to the handshake of its last beat
+at the core, about 48 cycles of memory round trip and about 14 cycles of
+request register, return path through the line switches, four beats and fill
+report, so about 62 cycles. One fill every 4 cycles then needs 62 / 4 = 15.5,
+so 16 entries for fills. Two more are kept for drains and victims, so
+``IFT_ENTRIES`` must be at least 18. The default is 20, with which the rate
+holds for an entry life of up to 18 x 4 = 72 cycles, 10 cycles more than the
+estimate.
+
+The entries free for fills set the rate at ``62 / (IFT_ENTRIES - 2)`` cycles
+for each fill, as listed below.
+
+============= ================ ===================
+Entries       For fills        Cycles per fill
+============= ================ ===================
+12            10               6.2
+16            14               4.4
+18            16               3.9
+20            18               3.4
+============= ================ ===================
+
+Note that 16 entries miss the goal of 4.0 cycles per fill, because two of them
+are kept.
+
+16.2 Miss latency
+-----------------
+
+An uncontended miss reaches the memory request pin 7 cycles after the
+request handshake (section 2.1), or 8 when the global bus waits one cycle for
+its slot phase. The limit is 8 cycles, so the margin is one cycle in the best
+phase and none in the worst, and no stage may be added to this path.
+
+16.3 Directory rate
+-------------------
+
+The global bus starts one lookup every two cycles, so it offers 57.5 million
+lookups a second. A fill takes one lookup, and at one fill every 4 cycles it
+uses half of the slots. A fill that also displaces a line with an Evict or a
+drain uses the other half, so Evicts take the lowest priority and may be
+dropped. The scrubber takes only slots that no request uses. The memory link
+carries one line every 4 cycles (four beats), so the fill rate of the block
+cannot exceed one every 4 cycles.
+
+16.4 Port budgets
+-----------------
+
+Each port budget is the share of the period used outside the block, counted
+from the mean clock arrival at the block's registers. What is left inside,
+after the 0.26 ns setup uncertainty, covers the wire between pin and port
+register, the register's setup or clock to output, and the register's own
+offset from the mean arrival. The budgets are listed below.
+
+==================== ========= ========= ============ ==========
+Ports                Budget    Period    Share        Inside
+==================== ========= ========= ============ ==========
+Core, revision A     3.50 ns   8.695 ns  40.3%        4.935 ns
+Memory, revision A   3.91 ns   8.695 ns  45.0%        4.522 ns
+AXI4-Lite            8.70 ns   17.39 ns  50.0%        8.430 ns
+Core, revision B     4.35 ns   8.695 ns  50.0%        4.085 ns
+Memory, revision B   4.75 ns   8.695 ns  54.6%        3.685 ns
+==================== ========= ========= ============ ==========
+
+Every port is registered at the pin, so the inside share holds only a wire
+and one register. In revision B the memory pins move from the middle to the
+north third of the east edge, up to about 1,700 um from their registers. A
+buffered wire of that length takes about 1 ns at the slow corner (an
+estimate), well inside the 3.685 ns left.
+
+16.5 Cells and area
+-------------------
+
+The units' cell and flip-flop estimates are listed below. The first synthesis
+replaces them.
+
+=================== ===== ============= ================ =============== =================
+Unit                Count Cells each    Flip-flops each  Cells           Flip-flops
+=================== ===== ============= ================ =============== =================
+``scu_core_port``   8     800           300              6,400           2,400
+``scu_local_bus``   2     2,500         700              5,000           1,400
+``scu_bridge``      2     5,500         2,300            11,000          4,600
+``scu_global_bus``  1     2,000         600              2,000           600
+``scu_directory``   1     3,000         700              3,000           700
+``scu_inflight``    1     2,500         1,000            2,500           1,000
+``scu_mem_link``    1     900           350              900             350
+``scu_scrubber``    1     250           60               250             60
+``scu_csr``         1     1,300         450              1,300           450
+Total                                                    32,350          11,560
+=================== ===== ============= ================ =============== =================
+
+That is about 32,400 cells and 11,600 flip-flops before the hold delay cells.
+The flip-flops dominate the area. The 11,560 scan flip-flops at 63.5 um2 take
+0.73 mm2, and the other 20,790 cells at an assumed 12.8 um2 average take
+0.27 mm2, so about 1.0 mm2 after synthesis. The clock tree, the hold delay
+cells (about 0.02 mm2, section 13.3) and timing repair add about 16%, which
+gives the 1.16 mm2 of section 14.1.

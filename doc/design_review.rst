@@ -1,0 +1,145 @@
+=============================================================================
+Stonefly-SCU design review
+=============================================================================
+
+Before design work the architecture was checked against the requirements, one
+concrete case at a time, in three passes. The first took ordinary operation,
+the second limits, errors and mode changes, and the third the timing, area and
+power budgets. The cases were worked by hand from the requirements and the
+PDK's views, and a later pass over the interface and the specification added
+cases 22 to 27. The architecture was then fixed, and the interface and the
+specification describe the fixes as they now stand. A later change to the
+architecture is checked the same way, and its cases are added here.
+
+Severity is blocking where a requirement would be missed, major where a
+milestone would be lost, and minor where the architecture needed no change or
+only a change to the limits. Sections cited are those of the Stonefly-SCU
+interface and specification. A case is covered by the message model or the
+pipeline model of the protocol, by the reference model's tests, by a
+testbench run (named by its ``+test`` argument) or by a flow run. Every case
+that failed is listed in the table below.
+
+=== ==================================== ======== ================================================== ======================================
+No. Failing case                         Severity Fix, or reason for none                            Covered by
+=== ==================================== ======== ================================================== ======================================
+1   A filter bank could not write an     Blocking A bank reads on the edge that starts a slot and    Pipeline model. ``+test=conflict``
+    update in the cycle after its read.           writes the update three edges later. A lookup to a with back-to-back lookups to one set,
+    A lookup to the same bank two cycles          set with a pending update takes that update in its checking one lookup every two cycles
+    later either stalled, giving one              decision (specification 2.2).                      and the filter contents.
+    lookup every three cycles, or read
+    before the update, and two misses
+    took one free way.
+2   A ReadUnique from cluster 1, two     Blocking The table compare runs in the read cycle, and the  Pipeline model. ``+test=conflict``
+    cycles behind a ReadUnique of the             decision also compares against the previous        with same-line requests from both
+    same line from cluster 0, missed the          decision's allocations (specification 2.2, 7).     clusters in adjacent slots.
+    first one's entry, which the table
+    did not yet show. Both were granted
+    the line unique.
+3   An entry lives about 62 cycles and   Blocking ``IFT_ENTRIES`` is at least 18 and defaults to 20. ``+test=workload``, with
+    two entries are kept for drains and           Evicts take the lowest priority and may be dropped ``cycles_per_fill`` at most 4.0 over a
+    victims, so 16 entries gave one fill          (specification 16.1, 16.3).                        steady-state window, and a phase with
+    every 4.4 cycles, not every 4.                                                                   L1 replacement whose figure is
+                                                                                                     reported.
+4   With the writeback buffer full, the  Blocking A WriteBack gets its dataless go only once a       Deadlock check of the message model.
+    beats of a WriteBack waited in the            buffer line is reserved, so its beats never wait.  ``+test=writeback`` with a full buffer
+    core port ahead of snoop data that            Two entries are kept for drains and victims        and cross-cluster snoops to dirty
+    live entries needed. Drains needed            (interface 2.6, specification 7).                  lines.
+    an entry, and the fabric deadlocked.
+5   A read that found holders snooped    Blocking A request that needs data and finds holders reads  ``+test=latency`` with a miss that
+    them before reading memory, and               memory alongside its snoops. The memory data is    finds a clean holder and one whose
+    reached the memory request pin 10 to          dropped if a holder supplies the line              holder has silently dropped the line.
+    13 cycles plus the cores' response            (specification 2.1, 8).
+    time after the request.
+6   A snoop reached a core whose         Blocking The core keeps the line and answers snoops until   Message model. ``+test=writeback``
+    WriteBack was still in its port. The          its go, and the line enters the buffer's address   with a snoop while a WriteBack waits
+    core answered no data, the buffer             match at the go (interface 2.6, specification      for its go.
+    did not yet hold the line, and                5.2).
+    memory supplied stale data.
+7   With one miss outstanding per core,  Blocking A 2-bit request ID on ``req`` and ``rd`` allows    ``+test=random`` with out-of-order
+    fills came one every 7.5 cycles. A            four misses outstanding per core, filled in any    fills. ``+test=workload`` with two or
+    second miss could not be matched to           order (interface 2.1).                             more misses outstanding per core.
+    its fill, because local fills
+    overtake fills from memory.
+8   A filter victim chosen among lines   Blocking Ways with live entries are masked by a set-index   Pipeline model. ``+test=victim`` with
+    with live entries was invalidated             compare in the read cycle. A victim gets its own   a set full of live and dirty lines.
+    before its own fill arrived, and a            entry, under which dirty data is written to memory
+    dirty victim's data had no memory             (specification 6).
+    write.
+9   Dirty data supplied to a ReadShared  Blocking The snoop status marks dirty data, and dirty data  Message model. Reference model tests.
+    left both cores in S with memory              supplied to a ReadShared is also written to memory ``+test=conflict``, reading the line
+    stale, and their later clean Evicts           under the same entry (interface 2.3, 8).           from memory afterwards.
+    lost the data.
+10  Two agents could supply one line,    Major    At most one agent supplies (a core in E or M, or a Single-writer invariant of the message
+    and an M grant could leave before             buffer). The grant leaves only once every response model. ``+test=conflict`` with a
+    every invalidation was answered.              is combined (specification 4, 8).                  ReadUnique to sharers in both
+                                                                                                     clusters.
+11  Retrying a conflicting request from  Major    A conflicting request waits in the queue without   ``+test=conflict``, checking that
+    the bridge queue blocked other lines          blocking other lines. Requests to one line leave   other lines progress, with an Evict
+    of the cluster or reordered the               in order, and the wait ends when an entry frees    followed by a ReadShared of the same
+    requests of one core.                         (specification 5.1).                               line.
+12  The memory link kept no order within Blocking Memory completes one line's requests in order, and The testbench's memory model, which
+    a line, so a read could pass the              the block sends a write's beats before any later   checks the rule in every run and fails
+    write of a drain.                             request to that line (interface 3).                on a violation.
+13  A drain could clear a presence bit   Blocking A request that takes back a buffered line is       Message model. ``+test=writeback``
+    that its core had taken back in the           served from the buffer, which drops the line and   with a core reading its own buffered
+    meantime.                                     its queued drain. A request that meets a draining  line.
+                                                  line waits behind the drain's entry (specification
+                                                  5.3).
+14  An Upgrade snooped its own           Major    The requester's bit is masked from the snoop       Reference model tests.
+    requester.                                    targets, and an Upgrade whose copy is present      ``+test=conflict`` with an Upgrade to
+                                                  completes with a dataless grant (interface 2.2,    sharers in both clusters.
+                                                  specification 6).
+15  A scrub rewrite could restore a      Blocking The scrubber reads only in idle slots of the       ``+test=ecc`` with a single-bit error
+    stale word, because its read was              global pipeline, so its read takes a pending       injected into a set under live
+    taken outside the pipeline and an             update like any lookup, and the corrected entries  updates.
+    update to the same set passed before          are written by that lookup's own update
+    the rewrite.                                  (specification 2.2, 6, 8).
+16  Error events of one ``clk_core``     Blocking Counters and the log sit on ``clk_core`` under     ``+test=ecc`` with bursts of errors.
+    cycle were missed half the time on            ``rst_core_n``, stay until cleared by ``CLEAR``,   ``+test=reset_axi`` with a reset of
+    ``clk_axi``, and the counters were            and ``irq_err`` samples their level. Commands      ``rst_axi_n`` alone while errors
+    lost in a reset of ``rst_axi_n``.             cross as levels (interface 4.1, 6).                occur.
+17  SRAM input hold of 0.85 to 1.05 ns   Major    The macro clocks are balanced with the registers,  Clock tree script after the tree.
+    needs about 0.7 ns of delay per               skew is measured over every sink including the     Sign-off hold slack at the slow and
+    input. An early SRAM clock to avoid           SRAM clock pins, and about 1,000 hold delay cells  fast corners.
+    it would break the 0.6 ns skew                are budgeted (specification 12.1, 13.3).
+    limit.
+18  The cell ceiling of 62,000 is twice  Minor    None. The margin is intended, because synthesis    Cell count of the first synthesis, in
+    the planned 31,000.                           settings alone move the count by half. The planned the run table.
+                                                  size is corrected after the first synthesis.
+19  The memory link's budget of 3.9 ns   Minor    The memory link's budget is 45% of ``clk_core``,   Sign-off port budgets.
+    was looser for the block than the             3.91 ns (specification 16.4).
+    45% of the period stated beside it.
+20  Revision B's tighter port budgets    Major    Revision B includes its own limits ahead of the    Revision B's sign-off run.
+    could not bind, because the locked            locked ones, and they leave the budget reference
+    limits match the same ports first.            (``against``) unset.
+21  The limits set no goal on insertion  Minor    None in the limits. The project's clock script     Clock tree script after the tree.
+    delay and skew over the SRAM clock            measures both over every sink, SRAM clock pins
+    pins, because the sign-off figures            included (specification 12.1).
+    count only registers.
+22  A memory tag was reused while an     Blocking An entry stays live until the last beat of its     Pipeline model. ``+test=latency`` with
+    earlier read, made unnecessary by a           memory read has returned, used or dropped          a holder that supplies before memory
+    holder, was still outstanding, so             (specification 7, interface 8).                    returns. The testbench's memory model
+    its late beats were taken as the new                                                             fails on a tag reused while its read
+    request's data.                                                                                  is outstanding.
+23  A snoop that crossed a WriteBack's   Blocking The go is held while a snoop of that line to that  Message model. ``+test=writeback``
+    go missed both the core, which had            core awaits its answer, and a go and a snoop       with snoops timed around the go.
+    given up the line, and the buffer,            broadcast never issue in one cycle. The address
+    whose address match did not yet hold          enters the buffer match in the cycle that the go
+    it.                                           issues (interface 2.6, specification 4, 5.2).
+24  A WriteBack still got its go after a Blocking The core sends a void line (``coreC_wd_void``),    Message model. ``+test=writeback``
+    snoop had taken the line, and the             which frees the reserved buffer line. A snoop that with a snoop that takes the line
+    core had no line to send.                     matches a reserved line answers only once its      before the go.
+                                                  beats have arrived, with no data if it was void
+                                                  (interface 2.5, 2.6, specification 5.3).
+25  A buffered line stayed as a second   Blocking A buffer line is dropped whenever it supplies a    Single-writer invariant of the message
+    owner after its own core had read it          request. A ReadShared supplied from the buffer     model. ``+test=writeback``.
+    again.                                        also writes the line to memory (interface 8,
+                                                  specification 5.3).
+26  The order of lines on ``wd`` was not Blocking The go's line comes first (interface 2.5).         Message model. ``+test=writeback``
+    defined when a go and a snoop were                                                               with a go and a snoop handshaken in
+    handshaken in the same cycle.                                                                    one cycle.
+27  A reset of ``rst_axi_n`` alone reset Blocking The command levels reset with ``rst_core_n`` only. ``+test=reset_axi`` with a reset of
+    the command levels and issued a               The internal ``clk_axi`` reset is asserted and     ``rst_axi_n`` alone in mid-traffic.
+    false command on an untimed path.             released through a two-stage synchronizer on       Sign-off timing of the reset paths.
+                                                  ``clk_axi`` (interface 6, specification 12.2).
+=== ==================================== ======== ================================================== ======================================

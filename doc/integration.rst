@@ -1,0 +1,189 @@
+=============================================================================
+Stonefly-SCU integration notes
+=============================================================================
+
+The snoop control unit ``scu`` is delivered as one flat hard block in IHP
+SG13G2, with its ten SRAMs inside, clocked at 115 MHz. It joins eight L1 data
+controllers on its west edge to one memory link on its east edge, and takes
+its clocks, resets, control port and test pins on its south edge. Its pins
+and their behaviour are specified in the Stonefly-SCU interface.
+
+1 Outline
+=========
+
+The block is a rectangle whose height is 1.4 times its width, at 47%
+utilization with the macros counted at their full area. Its size follows from
+the cell area:
+
+    area = (cell area after clock tree and repair + 1.10 mm2 of macros) / 0.47
+
+    W = sqrt(area / 1.4), H = 1.4 W
+
+The first estimate of 1.16 mm2 of cells gives 2.26 / 0.47 = 4.81 mm2, so the
+block is about 1,850 um wide and 2,600 um high (Stonefly-SCU specification,
+section 14.1). The exact die size is fixed at RTL freeze from the measured
+cell area and is stated in the LEF abstract. Each further 0.1 mm2 of cells
+adds 0.21 mm2 of outline, about 40 um of width and 57 um of height.
+
+2 Pins
+======
+
+The pins are placed by edge as listed below. The north edge has no pins.
+
+======== ======================================== ==================================== ================
+Edge     Pins                                     Place                                Layer
+======== ======================================== ==================================== ================
+West     ``coreC_*``, 225 per core, 1,800 in all  Core 0 at the north end to core 7 at Metal3
+                                                  the south end, an eighth of the edge
+                                                  (about 325 um) each
+East     ``mem_*``, 190                           Middle third (revision A) or north   Metal3
+                                                  third (revision B)
+South    ``clk_core``, ``clk_axi``,               Middle of the edge                   Metal2, Metal4
+         ``rst_core_n``, ``rst_axi_n``
+South    ``axi_*``, ``irq_err``, 107              East of the clocks                   Metal2, Metal4
+South    ``scan_en``, ``test_mode``,              West of the clocks                   Metal2, Metal4
+         ``scan_in[15:0]``, ``scan_out[15:0]``
+======== ======================================== ==================================== ================
+
+That is 2,135 signal pins. The pin file gives the position of each.
+
+3 Routing layers
+================
+
+Signals inside the block use Metal1 to Metal5, and its power grid uses Metal5
+and TopMetal1. The LEF abstract obstructs Metal1 to Metal5 over the whole
+block, apart from the pins, and TopMetal1 carries the block's supply pins.
+TopMetal2 is left entirely to the top level, which may route over the block
+on it.
+
+4 Power
+=======
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its
+vertical TopMetal1 straps, 4.0 um wide, one of each net every 100 um, with
+``VDD`` and ``VSS`` 50 um apart (Stonefly-SCU specification, section 15). The
+top level feeds them from its own horizontal TopMetal2 straps, through vias
+where those cross them.
+
+The block's sign-off power run assumes a feed point every 100 um along each
+TopMetal1 strap, that is, top-level TopMetal2 straps of each net at a pitch of
+100 um over the block. A coarser pitch raises the drop inside the block, and
+the block's power run must then be repeated with the real feed points.
+
+The static drop is at most 3% on each rail inside the block, counted from the
+feed points. The drop of the top level's grid up to those points adds to it,
+so the chip team must hold its own grid to the share of the chip's budget that
+remains. The block's power at the activity of its workload run is reported by
+its sign-off run.
+
+5 Clocks and resets
+===================
+
+The clock pins are listed below.
+
+============== ========= ========= ===============================================
+Pin            Frequency Period    Requirement at the pin
+============== ========= ========= ===============================================
+``clk_core``   115 MHz   8.695 ns  Fabric clock
+``clk_axi``    57.5 MHz  17.39 ns  Synchronous divide-by-two of ``clk_core``, with
+                                   rising edges aligned to those of ``clk_core``
+============== ========= ========= ===============================================
+
+Inside the block one clock tree serves both pins. Both are balanced to each
+other, with an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns
+over every sink, SRAM clock pins included. The Liberty models state the mean
+insertion delay. The top level must clock its registers that face the block
+at the block's mean register arrival, that is, reach the block's clock pins
+earlier than those registers by that delay, because the port budgets count
+from it.
+
+The block times paths between its two clocks as single-cycle ``clk_core``
+paths, with the rising edges aligned at its pins. Any offset between the two
+pins comes straight off the margin of those paths, so it must stay within the
+hold uncertainty of 50 ps. During scan shift both clock pins carry the
+25 MHz test clock, so the top level must bypass its divider then.
+
+``rst_core_n`` is asserted asynchronously and released inside the block on
+``clk_core``. After its release the block clears its directory for 512
+cycles, and only then do the core ports raise ``ready`` and the memory link
+return its read-data credits. ``rst_axi_n`` is sampled on ``clk_axi`` for both
+assertion and release, so it must be held low for at least three ``clk_axi``
+cycles with the clock running. Either reset may be asserted alone, and both
+clocks must run while a reset is released.
+
+6 Port timing budgets
+=====================
+
+Each budget is the time that the top level may use outside the block. For an
+input it runs from the top level's clock edge to the block's pin, and for an
+output from the block's pin to the top level's capturing register, setup
+included. Budgets count from the mean clock arrival at the block's registers.
+The block is timed with each input driven by an ``sg13g2_buf_4`` and each
+output loaded with 20 fF. The budgets are listed below.
+
+========================== ============= ============ ============
+Ports                      Clock         Revision A   Revision B
+========================== ============= ============ ============
+``coreC_*``                ``clk_core``  3.5 ns       4.35 ns
+``mem_*``                  ``clk_core``  3.91 ns      4.75 ns
+``axi_*``, ``irq_err``     ``clk_axi``   8.7 ns       8.7 ns
+Test pins                  ``clk_core``  3.48 ns      3.48 ns
+========================== ============= ============ ============
+
+The test pins' budget is 40% of the ``clk_core`` period. In scan shift every
+port has 40% of the 40 ns test clock period, which is 16 ns. Every port is
+registered at the block's edge, with no logic between the pin and its
+flip-flop.
+
+7 Scan
+======
+
+Every flip-flop of the block is on one of 16 scan chains, chain ``k`` running
+from ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds only the ``clk_axi``
+flip-flops (about 200), and chains 0 to 14 hold about 760 ``clk_core``
+flip-flops each. Shift runs at 25 MHz on both clock pins.
+
+During shift ``scan_en`` is high, which opens every clock gate, and
+``test_mode`` is high, which lets the reset pins drive the internal resets
+directly. ``rst_core_n`` and ``rst_axi_n`` must be held high during shift. In
+functional use ``scan_en`` and ``test_mode`` are low. The SRAMs are not on the
+chains, and their built-in test pins are tied off inside the block.
+
+8 Hand-off views
+================
+
+Each revision is delivered with the views listed below.
+
+================ ====================================================================
+View             Contents
+================ ====================================================================
+GDS              The full layout, with the SRAMs and standard cells merged
+LEF abstract     Outline, signal pins on their layers, supply pins on TopMetal1,
+                 obstructions on Metal1 to Metal5
+Liberty          A timing model for each corner, slow (1.08 V, 125 C) and fast
+                 (1.32 V), with the port arcs and the clock insertion delay
+Netlist          The routed Verilog netlist with its scan chains
+SPEF             Parasitics of the routed block for each corner
+SDC              Constraints of the functional and shift modes
+Pin file         Name, direction, edge, layer and position of each pin
+================ ====================================================================
+
+9 Revision B
+============
+
+Revision B serves the top level's floorplan revision B, which moves the memory
+controller north. It is an engineering change on the signed-off revision A
+database, made by a script, and changes three things at the block's boundary:
+
+- The ``mem_*`` pins move to the north third of the east edge, in the same
+  order and on the same layer.
+- The core port budgets tighten to 4.35 ns and the memory link budgets to
+  4.75 ns.
+- The moved nets are buffered along the east band, which is kept free of
+  macros for them.
+
+The outline, every other pin, the supply pins, the clock tree cells and the
+SRAMs stay where they are. The netlist stays equivalent to the frozen RTL, at
+most 2,000 instances are added, resized or moved, and a moved port flip-flop
+keeps its clock leaf. Both revisions pass sign-off, and the chip team uses the
+set of views that matches its floorplan.
