@@ -302,9 +302,12 @@ credits. The counters and the log clear with ``rst_core_n``. The AXI4-Lite port
 keeps running; during the reset its counter reads return zero and
 ``STATUS[0]`` reads zero.
 
-While ``rst_axi_n`` is low, the AXI4-Lite port accepts nothing (``awready``,
-``wready``, ``arready``, ``bvalid``, ``rvalid`` and ``irq_err`` are low), and
-``CTRL`` returns to its reset value. The fabric keeps running on the reset
+From the second ``clk_axi`` edge after ``rst_axi_n`` falls until the second
+``clk_axi`` edge after it rises, the AXI4-Lite port accepts nothing
+(``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` and ``irq_err``
+are low), and ``CTRL`` returns to its reset value. ``rst_axi_n`` must stay low
+for at least three ``clk_axi`` cycles, and a transfer in progress when it falls
+is lost. The fabric keeps running on the reset
 values of ``CTRL``. The command levels of ``INJECT`` and ``CLEAR`` reset with
 ``rst_core_n`` only, so a reset of ``rst_axi_n`` alone issues no command, and
 counters and the log survive it. The internal ``clk_axi`` reset is asserted and

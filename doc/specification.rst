@@ -148,8 +148,13 @@ order, then the buffer, supplies, and the others' lines are dropped and
 counted as protocol errors.
 
 When the last beat of a response (a line or a dataless grant) for a
-transaction is handed to the requester's core port, the local bus reports the
-fill done to the global bus with the entry number.
+transaction is handshaken at the requester's ``rd`` pins, the local bus reports
+the fill done to the global bus with the entry number. The core port reports
+each last-beat handshake, and the local bus keeps the entry numbers of the
+responses in the core port's output stage in order. Reporting at the pins
+matters because ``snp`` and ``rd`` leave through separate registers: were the
+entry freed when the beat entered the core port, a later snoop of the same line
+could reach the core before its fill and find it still in I.
 
 5 Bridge and writeback buffer
 =============================
@@ -193,8 +198,11 @@ Draining     Drain accepted by the global bus, beats leaving for memory
 
 Every address that the local bus broadcasts, request or snoop, is compared with
 the lines in Reserved, Full and Draining. A request from the cluster that
-matches a Reserved or Full line with no queued drain carries a buffer hit to
-the global bus, and the line is held against draining while the request waits.
+matches a Full line with no queued drain carries a buffer hit to the global
+bus, and the line is held against draining while the request waits. A request
+that matches a Reserved line is not offered until the line's beats have
+arrived: it then carries a hit if the line is Full, and none if a void line
+freed it. This keeps a request from waiting on a line that turns out void.
 A match against a line with a queued or accepted drain is not a hit; the
 request then follows the drain in line order. A snoop that matches answers for
 the buffer: for a Reserved line only once its beats have arrived (no data if
@@ -246,10 +254,13 @@ Scrub       correctable error in the set           Corrected entries written bac
 
 A request whose tag misses takes a free way, or else a victim among the ways
 that no live entry holds. The table gives the live ways of the set in the read
-cycle, from each live entry's recorded set index and way. If all four are live,
+cycle, from each live entry's recorded set index and way, and from the
+previous decision's allocations. If all four are live,
 the request is rejected and waits. A victim with holders gets an entry of its
 own, whose SnoopInvalidate goes to those holders; dirty data is written to
-memory under it. The request and its victim allocate in the same decision.
+memory under it. The victim's snoops may go to the requester's own core,
+because they concern another line. The request and its victim allocate in the
+same decision. A miss takes the lowest-numbered free way.
 
 A lookup that sees a correctable error counts it and uses the corrected entry.
 An uncorrectable error is counted, logged with its set index, and the entry is
