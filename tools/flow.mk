@@ -1,0 +1,74 @@
+# =============================================================================
+# flow.mk             Tool commands of synthesis, layout and equivalence
+# =============================================================================
+
+KIT_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB  := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS := $(foreach m,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+                 RM_IHPSG13_2P_256x16_c2_bm_bist,$(KIT_LIB)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+# -----------------------------------------------------------------------------
+# Synthesis (gatesyn)
+# -----------------------------------------------------------------------------
+
+$(FLOW_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+	mkdir -p $(dir $@)
+	gatesyn tools/synth.tcl $(dir $@) $(FLOW_SDC) $(RTL_FILES) > $(dir $@)synth.log 2>&1 \
+	    || { tail -20 $(dir $@)synth.log; exit 1; }
+	grep 'FLOW-040' $(dir $@)synth.log
+
+# -----------------------------------------------------------------------------
+# Layout stages (laypnr)
+# -----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/%/scu.odb: flow/%.tcl flow/setup.tcl
+	mkdir -p $(FLOW_BUILD)/logs
+	laypnr -exit flow/$*.tcl > $(FLOW_BUILD)/logs/$*.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/$*.log; exit 1; }
+
+# Constraint, macro and supply checks in each mode. A constraint that
+# matches nothing is only a warning of the timer, so its log is searched.
+$(FLOW_BUILD)/checks/%.ci: $(call flow_stage,$(FLOW_CHECK_STAGE)) flow/ci_checks.tcl constraints/scu_%.sdc
+	mkdir -p $(dir $@)
+	CHECK_STAGE=$(FLOW_CHECK_STAGE) CHECK_SDC=constraints/scu_$*.sdc \
+	    laypnr -exit flow/ci_checks.tcl > $@.log 2>&1 || { grep 'ci_checks:' $@.log; exit 1; }
+	! grep -E 'STA-03[0-9][0-9].* not found|does nothing|matches nothing' $@.log
+	grep 'ci_checks:' $@.log > $@
+
+# -----------------------------------------------------------------------------
+# Equivalence (eqcheck)
+# -----------------------------------------------------------------------------
+
+# eqcheck refuses linked paths and inputs in its working folder, so the job
+# runs in the resolved folder with its inputs one level down.
+EQCHECK_STAGE ?= $(FLOW_CHECK_STAGE)
+EQCHECK_DIR   := $(FLOW_BUILD)/eqcheck
+
+$(EQCHECK_DIR)/pass: $(call flow_stage,$(EQCHECK_STAGE)) $(FLOW_NETLIST) tools/eqcheck/job.yaml tools/eqcheck/netlist.tcl
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	gatesyn ref --top scu --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) --remove-port scan_out \
+	    --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
+	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	EQCHECK_STAGE=$(EQCHECK_STAGE) EQCHECK_NETLIST=$(EQCHECK_DIR)/in/net.v \
+	    laypnr -exit tools/eqcheck/netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(EQCHECK_DIR)/netlist.log; exit 1; }
+	cp $(CELL_LIB) $(EQCHECK_DIR)/in/cells.lib
+	cp $(word 1,$(SRAM_LIBS)) $(EQCHECK_DIR)/in/sram_512x64.lib
+	cp $(word 2,$(SRAM_LIBS)) $(EQCHECK_DIR)/in/sram_256x32.lib
+	cp $(word 3,$(SRAM_LIBS)) $(EQCHECK_DIR)/in/sram_256x16.lib
+	cp -r $(dir $(FLOW_NETLIST))hints $(EQCHECK_DIR)/in/hints
+	cp tools/eqcheck/job.yaml $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; exit 1; }
+	tail -3 $$(realpath $(EQCHECK_DIR))/run.log
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: equivalence
+equivalence: $(EQCHECK_DIR)/pass
+
+ci-flow: $(FLOW_BUILD)/checks/func.ci $(FLOW_BUILD)/checks/shift.ci \
+         $(FLOW_BUILD)/checks/floorplan.txt $(EQCHECK_DIR)/pass
