@@ -1,0 +1,41 @@
+# =============================================================================
+# Makefile            Build, check and sign-off of the snoop control unit
+# =============================================================================
+
+SHELL := /bin/bash
+
+.PHONY: all ci ci-signoff ci-early ci-ref model signoff clean
+
+all: place
+
+include flow/flow.mk
+include tools/flow.mk
+-include model/model.mk
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+
+ci: ci-ref ci-signoff ci-flow ci-early
+	@echo "ci: every step passed"
+
+ci-ref:
+	python3 -m pytest -q tests
+
+ci-signoff:
+	signoff run signoff/scu.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci
+
+ci-early: $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
+	signoff run signoff/scu.toml --early $< --out build/signoff/early
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+signoff: place
+	signoff run signoff/scu.toml
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,103 @@
+# =============================================================================
+# scu_shift.sdc       Scan shift mode constraints
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# The tester drives the same 25 MHz clock into both clock ports.
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_axi  -period 40.0 [get_ports clk_axi]
+
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# On-chip variation
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Test pins
+# -----------------------------------------------------------------------------
+
+# Shift holds every flip-flop on its scan input and every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+# The reset synchronizers are bypassed, so the tester controls every reset.
+set_case_analysis 1 [get_ports test_mode]
+
+# -----------------------------------------------------------------------------
+# Outside drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set axi_clock  [at_mean_arrival clk_axi]
+
+# Every port takes 40% of the shift period. Chains 0 to 14 run on clk_core
+# and chain 15 on clk_axi, so scan_in[15], scan_out[15] and the AXI4-Lite
+# port count from clk_axi.
+set core_inputs [get_ports {
+    core*_req_valid core*_req_addr[*] core*_req_op[*] core*_req_id[*]
+    core*_snp_ready core*_rsp_valid core*_rsp_status[*]
+    core*_wd_valid core*_wd_data[*] core*_wd_last core*_wd_void core*_rd_ready
+    mem_req_credit mem_wd_credit mem_rd_valid mem_rd_data[*] mem_rd_last mem_rd_tag[*]
+    scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+    scan_in[12] scan_in[13] scan_in[14]
+}]
+set core_outputs [get_ports {
+    core*_req_ready core*_snp_valid core*_snp_addr[*] core*_snp_op[*]
+    core*_rsp_ready core*_wd_ready core*_rd_valid core*_rd_data[*]
+    core*_rd_last core*_rd_id[*] core*_rd_state[*] core*_rd_nodata
+    mem_req_valid mem_req_addr[*] mem_req_write mem_req_tag[*]
+    mem_wd_valid mem_wd_data[*] mem_wd_last mem_rd_credit
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+    scan_out[12] scan_out[13] scan_out[14]
+}]
+set axi_inputs [get_ports {
+    axi_awaddr[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready
+    axi_araddr[*] axi_arvalid axi_rready scan_in[15]
+}]
+set axi_outputs [get_ports {
+    axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready
+    axi_rdata[*] axi_rresp[*] axi_rvalid irq_err scan_out[15]
+}]
+
+set_input_delay  {*}$core_clock -max 16.0 $core_inputs
+set_input_delay  {*}$core_clock -min  0.0 $core_inputs
+set_output_delay {*}$core_clock -max 16.0 $core_outputs
+set_output_delay {*}$core_clock -min  0.0 $core_outputs
+set_input_delay  {*}$axi_clock  -max 16.0 $axi_inputs
+set_input_delay  {*}$axi_clock  -min  0.0 $axi_inputs
+set_output_delay {*}$axi_clock  -max 16.0 $axi_outputs
+set_output_delay {*}$axi_clock  -min  0.0 $axi_outputs
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# With the synchronizers bypassed the reset ports reach every flip-flop
+# directly. The tester holds them inactive through the shift, so they get
+# the port budget of other inputs, a bound of 60% of the period, and no
+# hold check.
+set_input_delay  {*}$core_clock -max 16.0 [get_ports rst_core_n]
+set_input_delay  {*}$core_clock -min  0.0 [get_ports rst_core_n]
+set_input_delay  {*}$axi_clock  -max 16.0 [get_ports rst_axi_n]
+set_input_delay  {*}$axi_clock  -min  0.0 [get_ports rst_axi_n]
+set_max_delay 24.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
+# Same reason as the bound above.
+set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]

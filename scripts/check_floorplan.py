@@ -1,0 +1,347 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_floorplan.py  Placed layout held to the floorplan and scan plan
+# =============================================================================
+
+import argparse
+import math
+import os
+import re
+import sys
+from pathlib import Path
+
+CHAIN_COUNT = 16
+EAST_KEEPOUT_UM = 150.0
+WEST_BAND_SHARE = 0.24
+TOP_LAYER = "Metal5"
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY",
+                "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq_[12]$")
+PASS_THROUGH = {"sg13g2_buf": ("A", "X", 0), "sg13g2_dlygate": ("A", "X", 0),
+                "sg13g2_inv": ("A", "Y", 1)}
+FILL = re.compile(r"^sg13g2_(fill|decap|antenna)")
+
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^\s*(FLOW_\w+)\s*[?:]?=\s*(\S+)", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_statements(text, section):
+    body = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not body:
+        return []
+    return [s.strip() for s in body.group(1).split(";") if s.strip().startswith("-")]
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {}
+    design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = [float(v) / design["dbu"] for v in die.groups()]
+
+    design["rows"] = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)",
+                             text, re.M):
+        site, x, y, count_x, count_y, step_x, _ = match.groups()
+        design["rows"].append((float(x), float(y), int(count_x) * float(step_x)))
+
+    design["tracks"] = []
+    for match in re.finditer(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER ([\w ]+?) ;",
+                             text, re.M):
+        axis, _, _, step, layers = match.groups()
+        for layer in layers.split():
+            design["tracks"].append((axis, float(step) / design["dbu"], layer))
+
+    design["components"] = {}
+    for statement in def_statements(text, "COMPONENTS"):
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        location = None
+        if place:
+            location = (float(place.group(2)) / design["dbu"],
+                        float(place.group(3)) / design["dbu"], place.group(4))
+        design["components"][words[1]] = (words[2], location)
+
+    design["pins"] = {}
+    for statement in def_statements(text, "PINS"):
+        name = statement.split()[1]
+        layer = re.search(r"\+ LAYER (\w+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        if re.search(r"\+ USE (POWER|GROUND)", statement):
+            continue
+        design["pins"][name] = (
+            layer.group(1) if layer else None,
+            (float(place.group(1)) / design["dbu"], float(place.group(2)) / design["dbu"])
+            if place else None)
+
+    design["nets"] = {}
+    for statement in def_statements(text, "NETS"):
+        name = statement.split()[1]
+        members = re.findall(r"\( (\S+) (\S+) \)", statement)
+        design["nets"][name] = members
+        if re.search(r"\b(Metal[6-9]|TopMetal\d)\b", statement):
+            design.setdefault("high_routes", []).append(name)
+    return design
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.faults = 0
+
+    def check(self, passed, what):
+        print(f"{'PASS' if passed else 'FAIL'}  {what}")
+        if not passed:
+            self.faults += 1
+
+
+def core_box(design):
+    rows = design["rows"]
+    dbu = design["dbu"]
+    left = min(r[0] for r in rows) / dbu
+    bottom = min(r[1] for r in rows) / dbu
+    right = max(r[0] + r[2] for r in rows) / dbu
+    top = max(r[1] for r in rows) / dbu + 3.78
+    return left, bottom, right, top
+
+
+def check_outline(design, sizes, settings, report, core):
+    left, bottom, right, top = core
+    width, height = right - left, top - bottom
+    aspect = float(settings["FLOW_ASPECT"])
+    report.check(abs(height / width - aspect) <= 0.01 * aspect,
+                 f"aspect {height / width:.3f} against {aspect}")
+
+    cell_area = macro_area = 0.0
+    for master, _ in design["components"].values():
+        if FILL.match(master):
+            continue
+        w, h = sizes[master]
+        if master.startswith("RM_"):
+            macro_area += w * h
+        else:
+            cell_area += w * h
+    area = width * height
+    growth = float(settings["FLOW_CELL_GROWTH"])
+    target = float(settings["FLOW_UTILIZATION"])
+    placed = 100 * (cell_area + macro_area) / area
+    planned = 100 * (cell_area * (1 + growth) + macro_area) / area
+    print(f"      core {width:.1f} x {height:.1f} um, cells {cell_area:.0f} um2, "
+          f"macros {macro_area:.0f} um2, placed {placed:.1f}%")
+    report.check(abs(planned - target) <= 2.0,
+                 f"utilization with the {100 * growth:.0f}% cell allowance {planned:.1f}% "
+                 f"against {target:.0f}%")
+
+
+def macro_boxes(design, sizes):
+    boxes = {}
+    for name, (master, location) in design["components"].items():
+        if not master.startswith("RM_") or location is None:
+            continue
+        x, y, orientation = location
+        w, h = sizes[master]
+        if orientation in ("W", "E", "FW", "FE"):
+            w, h = h, w
+        boxes[name] = (x, y, x + w, y + h, orientation)
+    return boxes
+
+
+def check_macros(design, sizes, report, core):
+    left, bottom, right, top = core
+    height = top - bottom
+    boxes = macro_boxes(design, sizes)
+    report.check(len(boxes) == 10, f"{len(boxes)} SRAMs placed")
+    for name, (x0, y0, x1, y1, orientation) in sorted(boxes.items()):
+        report.check(ORIENTATIONS.get(orientation) in ("R0", "MX"),
+                     f"{name} orientation {ORIENTATIONS.get(orientation, orientation)}")
+        if y1 > bottom + height / 3:
+            report.check(x1 <= right - EAST_KEEPOUT_UM + 0.01,
+                         f"{name} keeps {right - x1:.1f} um from the east edge")
+        report.check(x0 >= left + WEST_BAND_SHARE * (right - left) - 0.01,
+                     f"{name} stays out of the west band")
+
+
+def check_pins(design, report):
+    x0, y0, x1, y1 = design["die"]
+    height = y1 - y0
+    middle = (x0 + x1) / 2
+    pins = design["pins"]
+    groups = {"clock": [], "axi": [], "test": []}
+    for name, (layer, place) in sorted(pins.items()):
+        if place is None:
+            report.check(False, f"{name} is placed")
+            continue
+        x, y = place
+        core = re.match(r"core(\d)_", name)
+        if core:
+            index = int(core.group(1))
+            upper = y1 - index * height / 8
+            lower = y1 - (index + 1) * height / 8
+            if not (abs(x - x0) < 1 and lower <= y <= upper and layer == "Metal3"):
+                report.check(False, f"{name} at ({x:.1f}, {y:.1f}) on {layer}, "
+                                    f"not in the west eighth of core {index} on Metal3")
+        elif name.startswith("mem_"):
+            if not (abs(x - x1) < 1 and height / 3 <= y - y0 <= 2 * height / 3
+                    and layer == "Metal3"):
+                report.check(False, f"{name} at ({x:.1f}, {y:.1f}) on {layer}, "
+                                    f"not in the east middle third on Metal3")
+        else:
+            if name in ("clk_core", "clk_axi", "rst_core_n", "rst_axi_n"):
+                group = "clock"
+            elif name.startswith("axi_") or name == "irq_err":
+                group = "axi"
+            else:
+                group = "test"
+            groups[group].append(x)
+            if not (abs(y - y0) < 1 and layer in ("Metal2", "Metal4")):
+                report.check(False, f"{name} at ({x:.1f}, {y:.1f}) on {layer}, "
+                                    f"not on the south edge on Metal2 or Metal4")
+    report.check(True, f"{len(pins)} signal pins held to their edges (faults above)")
+    clock = groups["clock"]
+    report.check(len(clock) == 4 and max(abs(x - middle) for x in clock) <= 50,
+                 "clocks and resets at the middle of the south edge")
+    report.check(bool(groups["axi"]) and min(groups["axi"]) > max(clock),
+                 "AXI4-Lite and irq_err east of the clocks")
+    report.check(bool(groups["test"]) and max(groups["test"]) < min(clock),
+                 "test pins west of the clocks")
+
+
+def check_layers(design, report, flow_dir):
+    for layer in SIGNAL_LAYERS:
+        steps = {(axis, step) for axis, step, name in design["tracks"] if name == layer}
+        report.check(("X", 0.48) in steps and ("Y", 0.42) in steps,
+                     f"{layer} tracks at 0.48 x 0.42 um")
+    report.check(not design.get("high_routes"), f"no signal wire above {TOP_LAYER}")
+    settings = []
+    for script in sorted(Path(flow_dir).glob("*.tcl")):
+        for line in script.read_text().splitlines():
+            match = re.search(r"set_routing_layers .*-signal (\w+)-(\w+)", line)
+            if match:
+                settings.append((script.name, match.group(2)))
+    report.check(bool(settings) and all(top == TOP_LAYER for _, top in settings),
+                 f"routing layers end at {TOP_LAYER} in {', '.join(s for s, _ in settings)}")
+
+
+def check_chains(design, report):
+    components = design["components"]
+    flops = {name for name, (master, _) in components.items() if SCAN_FLOP.match(master)}
+    by_pin = {}
+    for net, members in design["nets"].items():
+        for owner, pin in members:
+            by_pin[(owner, pin)] = net
+
+    def readers(net):
+        return [(owner, pin) for owner, pin in design["nets"].get(net, [])]
+
+    def next_scan_input(net, depth=0, inverted=0):
+        found = []
+        for owner, pin in readers(net):
+            if owner == "PIN":
+                found.append(("PIN", pin, inverted))
+                continue
+            master = components.get(owner, ("", None))[0]
+            if owner in flops and pin == "SCD":
+                found.append((owner, pin, inverted))
+            for prefix, (pin_in, pin_out, inverts) in PASS_THROUGH.items():
+                if master.startswith(prefix) and pin == pin_in and depth < 16:
+                    found += next_scan_input(by_pin.get((owner, pin_out)), depth + 1,
+                                             inverted ^ inverts)
+        return found
+
+    seen = set()
+    complete = 0
+    for chain in range(CHAIN_COUNT):
+        scan_in = f"scan_in[{chain}]"
+        net = by_pin.get(("PIN", scan_in)) or by_pin.get(("PIN", scan_in.replace("[", "\\[").replace("]", "\\]")))
+        length = 0
+        last = None
+        end = None
+        while net is not None:
+            targets = [t for t in next_scan_input(net) if t[0] != "PIN" or t[1].startswith("scan_out")]
+            flop_targets = [t for t in targets if t[0] != "PIN"]
+            if any(t[2] for t in targets):
+                report.check(False, f"chain {chain} inverts after {last}")
+            if flop_targets:
+                owner = flop_targets[0][0]
+                if owner in seen:
+                    break
+                seen.add(owner)
+                length += 1
+                last = owner
+                net = by_pin.get((owner, "Q"))
+            else:
+                end = targets[0][1] if targets else None
+                break
+        expected = f"scan_out[{chain}]"
+        reached = end is not None and end.replace("\\", "") == expected
+        if reached and length > 0:
+            complete += 1
+        report.check(reached and length > 0,
+                     f"chain {chain}: {length} flip-flops from scan_in to {end}")
+        if last is not None:
+            report.check("stage1" not in last, f"chain {chain} ends on {last}")
+    report.check(complete == CHAIN_COUNT, f"{complete} of {CHAIN_COUNT} chains complete")
+    report.check(len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flip-flops on chains")
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", default="flow/flow.mk")
+    parser.add_argument("--flow-dir", default="flow")
+    arguments = parser.parse_args()
+
+    pdk = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
+    platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
+    lefs = [platform + "/lef/sg13g2_stdcell.lef"]
+    lefs += sorted(str(p) for p in Path(pdk + "/sg13g2_sram/lef").glob("RM_IHPSG13_*.lef"))
+
+    settings = read_settings(arguments.settings)
+    sizes = read_lef_sizes(lefs)
+    design = read_def(arguments.def_file)
+    report = Report()
+
+    core = core_box(design)
+    check_outline(design, sizes, settings, report, core)
+    check_macros(design, sizes, report, core)
+    check_pins(design, report)
+    check_layers(design, report, arguments.flow_dir)
+    check_chains(design, report)
+
+    print(f"check_floorplan: {report.faults} faults")
+    return 1 if report.faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
