@@ -34,7 +34,7 @@ ci-early: $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 # Sign-off
 # -----------------------------------------------------------------------------
 
-signoff: place
+signoff: gds clock
 	signoff run signoff/scu.toml
 
 clean:

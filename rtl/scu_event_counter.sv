@@ -1,0 +1,33 @@
+// =============================================================================
+// scu_event_counter.sv   Saturating event counter with clear
+// =============================================================================
+
+module scu_event_counter #(
+  parameter int WIDTH     = 16,
+  parameter int INC_WIDTH = 2
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 clear,
+  input  logic [INC_WIDTH-1:0] increment,
+  output logic [WIDTH-1:0]     count
+);
+
+  logic [WIDTH:0] sum;
+
+  assign sum = {1'b0, count} + {{(WIDTH+1-INC_WIDTH){1'b0}}, increment};
+
+  // clear wins over an event in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (clear) begin
+      count <= '0;
+    end else if (sum[WIDTH]) begin
+      count <= '1;
+    end else begin
+      count <= sum[WIDTH-1:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,341 @@
+// =============================================================================
+// scu_mem_link.sv     Memory link credits, requests and beat buffers
+// =============================================================================
+
+module scu_mem_link (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        init_done,
+
+  // Memory link pins
+  output logic        mem_req_valid,
+  output logic [26:0] mem_req_addr,
+  output logic        mem_req_write,
+  output logic [4:0]  mem_req_tag,
+  input  logic        mem_req_credit,
+  output logic        mem_wd_valid,
+  output logic [71:0] mem_wd_data,
+  output logic        mem_wd_last,
+  input  logic        mem_wd_credit,
+  input  logic        mem_rd_valid,
+  input  logic [71:0] mem_rd_data,
+  input  logic        mem_rd_last,
+  input  logic [4:0]  mem_rd_tag,
+  output logic        mem_rd_credit,
+
+  // Read request from the decision
+  input  logic        rd_req_valid,
+  input  logic [26:0] rd_req_addr,
+  input  logic [4:0]  rd_req_tag,
+  output logic        mem_room,
+
+  // Receive buffer head to global bus
+  output logic        rx_valid,
+  output logic [71:0] rx_data,
+  output logic        rx_last,
+  output logic [4:0]  rx_tag,
+  input  logic        rx_pop,
+
+  // Write beats from global bus
+  input  logic        wr_valid,
+  input  logic [71:0] wr_data,
+  input  logic        wr_last,
+  input  logic [4:0]  wr_entry,
+  input  logic [26:0] wr_addr,
+  output logic        wr_ready,
+
+  // Write completion
+  output logic        wr_done_valid,
+  output logic [4:0]  wr_done_entry,
+
+  output logic        voter_error
+);
+
+  // ---------------------------------------------------------------------------
+  // Credits
+  // ---------------------------------------------------------------------------
+
+  logic       req_credit_in;
+  logic       wd_credit_in;
+  logic [4:0] req_credits;
+  logic [4:0] wd_credits;
+  logic [4:0] rd_owed;
+  logic       initial_sent;
+  logic [4:0] req_credits_next;
+  logic [4:0] wd_credits_next;
+  logic [4:0] rd_owed_next;
+  logic       initial_sent_next;
+  logic       req_send;
+  logic       wd_send;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_credit_in <= 1'b0;
+      wd_credit_in  <= 1'b0;
+      mem_rd_credit <= 1'b0;
+    end else begin
+      req_credit_in <= mem_req_credit;
+      wd_credit_in  <= mem_wd_credit;
+      mem_rd_credit <= rd_owed != 5'd0;
+    end
+  end
+
+  // the receive buffer's 8 slots are offered once the directory is clear
+  assign initial_sent_next = initial_sent || init_done;
+  assign req_credits_next  = req_credits + 5'(req_credit_in) - 5'(req_send);
+  assign wd_credits_next   = wd_credits + 5'(wd_credit_in) - 5'(wd_send);
+  assign rd_owed_next      = rd_owed + ((init_done && !initial_sent) ? 5'd8 : 5'd0) + 5'(rx_pop) - 5'(rd_owed != 5'd0);
+
+  scu_tmr_reg #(.WIDTH(16)) u_credits (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .d        ({initial_sent_next, rd_owed_next, wd_credits_next, req_credits_next}),
+    .q        ({initial_sent, rd_owed, wd_credits, req_credits}),
+    .mismatch (voter_error)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Request queue and request register
+  // ---------------------------------------------------------------------------
+
+  logic [26:0] queue_addr [2];
+  logic [4:0]  queue_tag  [2];
+  logic [1:0]  queue_count;
+  logic        queue_read;
+  logic        queue_write;
+  logic        queue_push;
+  logic        queue_pop;
+  logic        write_wants;
+  logic        direct;
+  logic        send_write;
+  logic        send_queue;
+  logic        send_direct;
+  logic [26:0] write_addr;
+  logic [4:0]  write_tag;
+  logic        req_clock;
+  logic [26:0] next_req_addr;
+  logic [4:0]  next_req_tag;
+
+  // A read goes straight to the pin register when nothing older waits and a
+  // credit is held. This path sets the latency of an uncontended miss.
+  assign direct      = (req_credits != 5'd0) && (queue_count == 2'd0) && !write_wants;
+  assign send_write  = (req_credits != 5'd0) && write_wants;
+  assign send_queue  = (req_credits != 5'd0) && !write_wants && (queue_count != 2'd0);
+  assign send_direct = rd_req_valid && direct;
+  assign req_send    = send_write || send_queue || send_direct;
+  assign queue_push  = rd_req_valid && !direct;
+  assign queue_pop   = send_queue;
+  assign mem_room    = queue_count != 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_read  <= 1'b0;
+      queue_write <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      if (queue_push) begin
+        queue_write <= !queue_write;
+      end
+      if (queue_pop) begin
+        queue_read <= !queue_read;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_queue
+    logic slot_clock;
+    logic [26:0] addr_q;
+    logic [4:0]  tag_q;
+
+    scu_clock_gate u_cg_slot (
+      .clk       (clk),
+      .enable    (queue_push && (queue_write == 1'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      addr_q <= rd_req_addr;
+      tag_q  <= rd_req_tag;
+    end
+
+    assign queue_addr[slot] = addr_q;
+    assign queue_tag[slot]  = tag_q;
+  end
+
+  always_comb begin
+    if (send_write) begin
+      next_req_addr = write_addr;
+      next_req_tag  = write_tag;
+    end else if (send_queue) begin
+      next_req_addr = queue_addr[queue_read];
+      next_req_tag  = queue_tag[queue_read];
+    end else begin
+      next_req_addr = rd_req_addr;
+      next_req_tag  = rd_req_tag;
+    end
+  end
+
+  scu_clock_gate u_cg_req (
+    .clk       (clk),
+    .enable    (req_send),
+    .scan_en   (scan_en),
+    .gated_clk (req_clock)
+  );
+
+  always_ff @(posedge req_clock) begin
+    mem_req_addr  <= next_req_addr;
+    mem_req_tag   <= next_req_tag;
+    mem_req_write <= send_write;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_req_valid <= 1'b0;
+    end else begin
+      mem_req_valid <= req_send;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write path
+  // ---------------------------------------------------------------------------
+
+  // The write request leaves before the line's first beat is taken, and the
+  // beats follow in request order because one line is open at a time
+  typedef enum logic [1:0] {
+    WRITE_IDLE,
+    WRITE_REQUEST,
+    WRITE_DATA
+  } write_state_t;
+
+  write_state_t write_state;
+  logic         write_clock;
+  logic         wd_clock;
+  logic [4:0]   wd_entry;
+
+  assign write_wants = write_state == WRITE_REQUEST;
+  assign wr_ready    = (write_state == WRITE_DATA) && (wd_credits != 5'd0);
+  assign wd_send     = wr_valid && wr_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_state <= WRITE_IDLE;
+    end else begin
+      case (write_state)
+        WRITE_IDLE: begin
+          if (wr_valid) begin
+            write_state <= WRITE_REQUEST;
+          end
+        end
+        WRITE_REQUEST: begin
+          if (send_write) begin
+            write_state <= WRITE_DATA;
+          end
+        end
+        default: begin
+          if (wd_send && wr_last) begin
+            write_state <= WRITE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  scu_clock_gate u_cg_write (
+    .clk       (clk),
+    .enable    ((write_state == WRITE_IDLE) && wr_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_addr <= wr_addr;
+    write_tag  <= wr_entry;
+  end
+
+  scu_clock_gate u_cg_wd (
+    .clk       (clk),
+    .enable    (wd_send),
+    .scan_en   (scan_en),
+    .gated_clk (wd_clock)
+  );
+
+  always_ff @(posedge wd_clock) begin
+    mem_wd_data <= wr_data;
+    mem_wd_last <= wr_last;
+    wd_entry    <= wr_entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_wd_valid <= 1'b0;
+    end else begin
+      mem_wd_valid <= wd_send;
+    end
+  end
+
+  assign wr_done_valid = mem_wd_valid && mem_wd_last;
+  assign wr_done_entry = wd_entry;
+
+  // ---------------------------------------------------------------------------
+  // Receive buffer
+  // ---------------------------------------------------------------------------
+
+  // Beats land straight from the pins; the credits returned to memory keep
+  // the buffer from overflowing
+  logic [71:0] rx_slot_data [8];
+  logic        rx_slot_last [8];
+  logic [4:0]  rx_slot_tag  [8];
+  logic [2:0]  rx_write;
+  logic [2:0]  rx_read;
+  logic [3:0]  rx_count;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_rx
+    logic        slot_clock;
+    logic [71:0] data_q;
+    logic        last_q;
+    logic [4:0]  tag_q;
+
+    scu_clock_gate u_cg_slot (
+      .clk       (clk),
+      .enable    (mem_rd_valid && (rx_write == 3'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      data_q <= mem_rd_data;
+      last_q <= mem_rd_last;
+      tag_q  <= mem_rd_tag;
+    end
+
+    assign rx_slot_data[slot] = data_q;
+    assign rx_slot_last[slot] = last_q;
+    assign rx_slot_tag[slot]  = tag_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_write <= '0;
+      rx_read  <= '0;
+      rx_count <= '0;
+    end else begin
+      if (mem_rd_valid) begin
+        rx_write <= rx_write + 3'd1;
+      end
+      if (rx_pop) begin
+        rx_read <= rx_read + 3'd1;
+      end
+      rx_count <= rx_count + 4'(mem_rd_valid) - 4'(rx_pop);
+    end
+  end
+
+  assign rx_valid = rx_count != 4'd0;
+  assign rx_data  = rx_slot_data[rx_read];
+  assign rx_last  = rx_slot_last[rx_read];
+  assign rx_tag   = rx_slot_tag[rx_read];
+
+endmodule

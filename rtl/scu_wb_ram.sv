@@ -1,0 +1,101 @@
+// =============================================================================
+// scu_wb_ram.sv       Two-port writeback buffer SRAM wrapper
+// =============================================================================
+
+module scu_wb_ram #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+
+  // Write port
+  input  logic             write_enable,
+  input  logic [7:0]       write_addr,
+  input  logic [WIDTH-1:0] write_data,
+
+  // Read port, data valid after the next edge
+  input  logic             read_enable,
+  input  logic [7:0]       read_addr,
+  output logic [WIDTH-1:0] read_data
+);
+
+  logic [WIDTH-1:0] unused_a_dout;
+
+  // Port A writes and port B reads, with BIST tied off and the delay
+  // selects held high
+  if (WIDTH == 32) begin : g_w32
+    RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
+      .A_CLK       (clk),
+      .A_MEN       (write_enable),
+      .A_WEN       (write_enable),
+      .A_REN       (1'b0),
+      .A_ADDR      (write_addr),
+      .A_DIN       (write_data),
+      .A_DLY       (1'b1),
+      .A_DOUT      (unused_a_dout),
+      .A_BM        ({WIDTH{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR (8'd0),
+      .A_BIST_DIN  ({WIDTH{1'b0}}),
+      .A_BIST_BM   ({WIDTH{1'b0}}),
+      .B_CLK       (clk),
+      .B_MEN       (read_enable),
+      .B_WEN       (1'b0),
+      .B_REN       (read_enable),
+      .B_ADDR      (read_addr),
+      .B_DIN       ({WIDTH{1'b0}}),
+      .B_DLY       (1'b1),
+      .B_DOUT      (read_data),
+      .B_BM        ({WIDTH{1'b0}}),
+      .B_BIST_CLK  (1'b0),
+      .B_BIST_EN   (1'b0),
+      .B_BIST_MEN  (1'b0),
+      .B_BIST_WEN  (1'b0),
+      .B_BIST_REN  (1'b0),
+      .B_BIST_ADDR (8'd0),
+      .B_BIST_DIN  ({WIDTH{1'b0}}),
+      .B_BIST_BM   ({WIDTH{1'b0}})
+    );
+  end else begin : g_w16
+    RM_IHPSG13_2P_256x16_c2_bm_bist u_sram (
+      .A_CLK       (clk),
+      .A_MEN       (write_enable),
+      .A_WEN       (write_enable),
+      .A_REN       (1'b0),
+      .A_ADDR      (write_addr),
+      .A_DIN       (write_data),
+      .A_DLY       (1'b1),
+      .A_DOUT      (unused_a_dout),
+      .A_BM        ({WIDTH{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR (8'd0),
+      .A_BIST_DIN  ({WIDTH{1'b0}}),
+      .A_BIST_BM   ({WIDTH{1'b0}}),
+      .B_CLK       (clk),
+      .B_MEN       (read_enable),
+      .B_WEN       (1'b0),
+      .B_REN       (read_enable),
+      .B_ADDR      (read_addr),
+      .B_DIN       ({WIDTH{1'b0}}),
+      .B_DLY       (1'b1),
+      .B_DOUT      (read_data),
+      .B_BM        ({WIDTH{1'b0}}),
+      .B_BIST_CLK  (1'b0),
+      .B_BIST_EN   (1'b0),
+      .B_BIST_MEN  (1'b0),
+      .B_BIST_WEN  (1'b0),
+      .B_BIST_REN  (1'b0),
+      .B_BIST_ADDR (8'd0),
+      .B_BIST_DIN  ({WIDTH{1'b0}}),
+      .B_BIST_BM   ({WIDTH{1'b0}})
+    );
+  end
+
+endmodule
