@@ -194,13 +194,15 @@ Pin                  Dir   Width Description
 ==================== ===== ===== ===============================================
 
 The memory side resets with ``rst_core_n``. After reset both sides hold no
-credits. Memory returns its request and write-data credits by pulses, and the
-block returns 8 read-data credits in the 8 cycles after the directory has been
-cleared. A write request is followed by its four beats on ``mem_wd``, in
+credits. The block returns 8 read-data credits in the 8 cycles after the
+directory has been cleared. Memory returns its request and write-data credits
+by pulses, starting no earlier than the cycle after the block's first
+read-data credit, so that no pulse falls while the block's reset synchronizer
+still holds it in reset. A write request is followed by its four beats on ``mem_wd``, in
 request order. The block sends a write's four beats before it issues any later
 request to the same line. Memory completes requests to one line in their order
-of arrival and returns each read as four beats of one tag, in any order between
-tags. A write has no response.
+of arrival and returns each read as four consecutive beats of one tag. Reads of
+different lines may return in any order. A write has no response.
 
 4 AXI4-Lite port
 ================

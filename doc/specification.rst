@@ -206,7 +206,12 @@ freed it. This keeps a request from waiting on a line that turns out void.
 A match against a line with a queued or accepted drain is not a hit; the
 request then follows the drain in line order. A snoop that matches answers for
 the buffer: for a Reserved line only once its beats have arrived (no data if
-the line was void), otherwise at once. A line that supplies data is dropped,
+the line was void), otherwise at once, unless an offer that names the line (a
+request with a hit, or a drain) has been presented to the global bus and not
+yet answered. The answer then waits for that offer's result. The global bus
+rejects such an offer while the snoop's entry is live, so the wait is short
+and the snoop takes the line. Once a request with a hit is accepted, the line
+is treated as draining, and later requests take no hit on it. A line that supplies data is dropped,
 and a queued drain of it is removed from the queue. A hit carried by a waiting
 request is withdrawn when a snoop takes its line.
 
@@ -453,7 +458,7 @@ Signal            Width Description
 ----------------------------------------------------
 
 ``fdone_valid`` (no ready) and ``fdone_entry`` (5 bits): the last beat of a
-response for that entry has been handed to the requester's core port.
+response for that entry has been handshaken at the requester's ``rd`` pins.
 
 11.8 Control and status
 -----------------------

@@ -572,7 +572,7 @@ module scu_bridge
     end
   end
 
-  assign offer_load = (slot_candidate != '0) & (~gq_valid | gq_ready);
+  assign offer_load = (slot_select != '0) & (~gq_valid | gq_ready);
 
   // A request that finds nothing ahead of it is offered in the cycle that it
   // enters the queue, to keep the miss path at one register per unit
@@ -710,14 +710,24 @@ module scu_bridge
         core_q  <= '0;
         id_q    <= '0;
         line_q  <= '0;
-        older_q <= '0;
       end else begin
         op_q    <= ins_op;
         addr_q  <= ins_addr;
         core_q  <= ins_core;
         id_q    <= ins_id;
         line_q  <= ins_line;
+      end
+    end
+
+    // Age order: a slot forgets an older slot as soon as that one leaves,
+    // so a reused slot number never reads as older than a newer entry
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        older_q <= '0;
+      end else if (slot_write) begin
         older_q <= slot_valid & ~slot_leave;
+      end else begin
+        older_q <= older_q & ~slot_leave;
       end
     end
 
@@ -796,13 +806,14 @@ module scu_bridge
 
   assign bsnp_ready = (snoop_state == SNP_IDLE);
 
-  // An offer that carries a hit on the line keeps it until the global bus
-  // has answered, because the offer's payload cannot change while valid.
-  // The global bus rejects that offer while the snoop's entry is live.
+  // An offered drain, or an offer that carries a hit, keeps its line until
+  // the global bus has answered, because the offer's payload cannot change
+  // while valid. The global bus rejects that offer while the snoop's entry
+  // is live, so the snoop then takes the line.
   always_comb begin
     offer_holds_line = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (slot_valid[i] && slot_offered[i] && slot_hit[i] && !slot_drain[i] && slot_line[i] == snoop_line) begin
+      if (slot_valid[i] && slot_offered[i] && (slot_hit[i] || slot_drain[i]) && slot_line[i] == snoop_line) begin
         offer_holds_line = 1'b1;
       end
     end

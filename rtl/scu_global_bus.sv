@@ -245,17 +245,19 @@ module scu_global_bus
   logic       write_busy;
   logic       write_owner;
   logic [1:0] gin_lock [2];
+  logic [1:0] remote_ahead;
   logic       lookup_last_next;
   logic       snoop_last_next;
   logic       write_busy_next;
   logic       write_owner_next;
   logic [1:0] gin_lock_next [2];
+  logic [1:0] remote_ahead_next;
 
-  scu_tmr_reg #(.WIDTH(8)) u_arbiter_state (
+  scu_tmr_reg #(.WIDTH(10)) u_arbiter_state (
     .clk      (clk),
     .rst_n    (rst_n),
-    .d        ({gin_lock_next[1], gin_lock_next[0], write_owner_next, write_busy_next, snoop_last_next, lookup_last_next}),
-    .q        ({gin_lock[1], gin_lock[0], write_owner, write_busy, snoop_last, lookup_last}),
+    .d        ({remote_ahead_next, gin_lock_next[1], gin_lock_next[0], write_owner_next, write_busy_next, snoop_last_next, lookup_last_next}),
+    .q        ({remote_ahead, gin_lock[1], gin_lock[0], write_owner, write_busy, snoop_last, lookup_last}),
     .mismatch (voter_error)
   );
 
@@ -503,8 +505,12 @@ module scu_global_bus
   end
 
   // One table read port serves both clusters, alternating when both wait.
-  // The start of a memory write takes the port first, for the line's address.
-  logic write_start;
+  // In the cycle after a memory write's first beat the port reads that
+  // line's address for the memory link, which loads it in the same cycle.
+  logic       write_start;
+  logic       write_addr_due;
+  logic [4:0] write_addr_entry;
+  logic       write_entry_clock;
 
   always_comb begin
     logic [1:0] candidates;
@@ -515,7 +521,7 @@ module scu_global_bus
     end else begin
       issue = candidates;
     end
-    if (write_start) begin
+    if (write_addr_due) begin
       issue = '0;
     end
   end
@@ -523,7 +529,7 @@ module scu_global_bus
   assign issue_cluster   = issue[1];
   assign queue_pop       = issue;
   assign snoop_last_next = (|issue) ? issue_cluster : snoop_last;
-  assign snp_rd_entry    = write_start ? wr_entry : queue_entry[issue_cluster][queue_read[issue_cluster]];
+  assign snp_rd_entry    = write_addr_due ? write_addr_entry : queue_entry[issue_cluster][queue_read[issue_cluster]];
 
   logic [1:0] snoop_op;
   logic       snp_clock [2];
@@ -651,6 +657,7 @@ module scu_global_bus
   logic [1:0]  gin_free;
   logic [1:0]  take_memory;
   logic [1:0]  take_remote;
+  logic [1:0]  take_ahead;
   logic [1:0]  take_grant;
   logic [1:0]  gin_load;
   logic [1:0]  remote_offer;
@@ -662,11 +669,22 @@ module scu_global_bus
   assign gin_ready = {c1_gin_ready, c0_gin_ready};
   assign gin_free  = ~gin_valid | gin_ready;
 
-  // Memory write port owner, held from the first beat offered to the last.
-  // A first beat is offered whatever the inbound side can take, because the
-  // link is not ready while no line is open.
+  // Memory write port owner, held from the first beat taken to the last.
+  // A local line bound for a core and memory holds the core's rd while it
+  // waits for the port, so a line that holds the port must never wait for a
+  // core. A line from one cluster to the other cluster's core and to memory
+  // therefore sends its first beat to the inbound channel alone and keeps it
+  // on the outbound channel (remote_ahead). Only once that inbound is locked
+  // to the line does the beat go to memory and claim the port; the other
+  // beats then move to both. While the port is free, a line bound for memory
+  // alone goes first.
+  logic [1:0] needs_core;
+  logic [1:0] memory_only;
+
+  assign needs_core      = gout_to_core & ~remote_ahead;
   assign write_candidate = gout_valid & gout_to_mem & ~gout_pending;
-  assign write_select    = write_busy ? write_owner : !write_candidate[0];
+  assign memory_only     = write_candidate & ~needs_core;
+  assign write_select    = write_busy ? write_owner : ((|memory_only) ? !memory_only[0] : !write_candidate[0]);
 
   for (genvar k = 0; k < 2; k++) begin : g_take
     assign memory_take[k] = wr_ready && (write_select == 1'(k)) && write_candidate[k];
@@ -676,21 +694,26 @@ module scu_global_bus
   for (genvar k = 0; k < 2; k++) begin : g_source
     localparam int OTHER = 1 - k;
 
-    assign remote_offer[k] = gout_valid[OTHER] && gout_to_core[OTHER];
+    assign remote_offer[k] = gout_valid[OTHER] && needs_core[OTHER];
     assign take_memory[k]  = gin_free[k] && rx_deliver[k] && (gin_lock[k] != LOCK_REMOTE);
-    assign take_remote[k]  = gin_free[k] && remote_offer[k] && (gin_lock[k] != LOCK_MEMORY) && !take_memory[k] && (!gout_to_mem[OTHER] || memory_take[OTHER]);
+    assign take_ahead[k]   = gin_free[k] && remote_offer[k] && write_candidate[OTHER] && (gin_lock[k] == LOCK_NONE) && !take_memory[k];
+    assign take_remote[k]  = gin_free[k] && remote_offer[k] && (gin_lock[k] != LOCK_MEMORY) && !take_memory[k]
+                          && (!gout_to_mem[OTHER] || ((gin_lock[k] == LOCK_REMOTE) && memory_take[OTHER]));
     assign take_grant[k]   = gin_free[k] && grant_valid && (grant_core[2] == 1'(k)) && (gin_lock[k] == LOCK_NONE) && !rx_deliver[k] && !remote_offer[k];
-    assign gin_load[k]     = take_memory[k] || take_remote[k] || take_grant[k];
+    assign gin_load[k]     = take_memory[k] || take_remote[k] || take_ahead[k] || take_grant[k];
 
     always_comb begin
       gin_lock_next[k] = gin_lock[k];
       if (take_memory[k]) begin
         gin_lock_next[k] = rx_last ? LOCK_NONE : LOCK_MEMORY;
       end
-      if (take_remote[k]) begin
+      if (take_remote[k] || take_ahead[k]) begin
         gin_lock_next[k] = gout_last[OTHER] ? LOCK_NONE : LOCK_REMOTE;
       end
     end
+
+    // the beat sent ahead stays on the outbound channel until memory takes it
+    assign remote_ahead_next[OTHER] = take_ahead[k] || (remote_ahead[OTHER] && !memory_take[OTHER]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -710,7 +733,7 @@ module scu_global_bus
     );
 
     // a beat to both destinations moves only when both take it
-    assign gout_ready[k] = gout_valid[k] && (!gout_to_core[k] || take_remote[OTHER]) && (!gout_to_mem[k] || memory_take[k]);
+    assign gout_ready[k] = gout_valid[k] && (!needs_core[k] || take_remote[OTHER]) && (!gout_to_mem[k] || memory_take[k]);
   end
 
   assign grant_taken = |take_grant;
@@ -739,7 +762,7 @@ module scu_global_bus
         gin_id_next[k]     = rx_rd_id;
         gin_state_next[k]  = rx_rd_shared ? ST_S : ST_E;
         gin_entry_next[k]  = rx_tag;
-      end else if (take_remote[k]) begin
+      end else if (take_remote[k] || take_ahead[k]) begin
         gin_data_next[k]   = gout_data[OTHER];
         gin_last_next[k]   = gout_last[OTHER];
         gin_nodata_next[k] = 1'b0;
@@ -785,13 +808,32 @@ module scu_global_bus
   // Write beats to the memory link
   logic write_offer;
 
-  assign write_offer = write_candidate[write_select] && (!gout_to_core[write_select] || take_remote[!write_select] || !wr_ready);
+  assign write_offer = write_candidate[write_select] && (!needs_core[write_select] || take_remote[!write_select]);
   assign wr_valid    = write_offer;
   assign wr_data     = gout_data[write_select];
   assign wr_last     = gout_last[write_select];
   assign wr_entry    = gout_entry[write_select];
   assign wr_addr     = snp_rd_addr;
-  assign write_start = !write_busy && write_candidate[write_select];
+  assign write_start = !write_busy && wr_valid && wr_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_addr_due <= 1'b0;
+    end else begin
+      write_addr_due <= write_start;
+    end
+  end
+
+  scu_clock_gate u_cg_write_entry (
+    .clk       (clk),
+    .enable    (write_start),
+    .scan_en   (scan_en),
+    .gated_clk (write_entry_clock)
+  );
+
+  always_ff @(posedge write_entry_clock) begin
+    write_addr_entry <= wr_entry;
+  end
 
   always_comb begin
     write_busy_next  = write_busy;

@@ -116,12 +116,16 @@ module scu_mem_link (
   logic        req_clock;
   logic [26:0] next_req_addr;
   logic [4:0]  next_req_tag;
+  logic [1:0]  write_ahead;
+  logic        addr_due;
 
   // A read goes straight to the pin register when nothing older waits and a
   // credit is held. This path sets the latency of an uncontended miss.
+  // Requests leave in decision order: a write waits for the reads queued
+  // before it, because one of them can be its own entry's read of the line.
   assign direct      = (req_credits != 5'd0) && (queue_count == 2'd0) && !write_wants;
-  assign send_write  = (req_credits != 5'd0) && write_wants;
-  assign send_queue  = (req_credits != 5'd0) && !write_wants && (queue_count != 2'd0);
+  assign send_write  = (req_credits != 5'd0) && write_wants && (write_ahead == 2'd0) && !addr_due;
+  assign send_queue  = (req_credits != 5'd0) && (queue_count != 2'd0) && !(write_wants && (write_ahead == 2'd0));
   assign send_direct = rd_req_valid && direct;
   assign req_send    = send_write || send_queue || send_direct;
   assign queue_push  = rd_req_valid && !direct;
@@ -203,8 +207,12 @@ module scu_mem_link (
   // Write path
   // ---------------------------------------------------------------------------
 
-  // The write request leaves before the line's first beat is taken, and the
-  // beats follow in request order because one line is open at a time
+  // A line's first beat is taken at once into the beat register and held
+  // there, with mem_wd_valid low, until its write request has left. The
+  // global bus can then move the beat to every destination in one cycle
+  // without waiting for a request credit. The line's address arrives from
+  // the table in the next cycle. The beats follow in request order because
+  // one line is open at a time.
   typedef enum logic [1:0] {
     WRITE_IDLE,
     WRITE_REQUEST,
@@ -213,21 +221,31 @@ module scu_mem_link (
 
   write_state_t write_state;
   logic         write_clock;
+  logic         write_tag_clock;
   logic         wd_clock;
   logic [4:0]   wd_entry;
+  logic         beat_held;
+  logic         wr_take;
+  logic         beat_release;
+  logic         sent_last;
 
-  assign write_wants = write_state == WRITE_REQUEST;
-  assign wr_ready    = (write_state == WRITE_DATA) && (wd_credits != 5'd0);
-  assign wd_send     = wr_valid && wr_ready;
+  assign write_wants  = write_state == WRITE_REQUEST;
+  assign wr_ready     = (write_state == WRITE_IDLE) || ((write_state == WRITE_DATA) && !beat_held && (wd_credits != 5'd0));
+  assign wr_take      = wr_valid && wr_ready;
+  assign beat_release = (write_state == WRITE_DATA) && beat_held && (wd_credits != 5'd0);
+  assign wd_send      = beat_release || (wr_take && (write_state == WRITE_DATA));
+  assign sent_last    = beat_release ? mem_wd_last : wr_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_state <= WRITE_IDLE;
+      beat_held   <= 1'b0;
     end else begin
       case (write_state)
         WRITE_IDLE: begin
-          if (wr_valid) begin
+          if (wr_take) begin
             write_state <= WRITE_REQUEST;
+            beat_held   <= 1'b1;
           end
         end
         WRITE_REQUEST: begin
@@ -236,7 +254,10 @@ module scu_mem_link (
           end
         end
         default: begin
-          if (wd_send && wr_last) begin
+          if (beat_release) begin
+            beat_held <= 1'b0;
+          end
+          if (wd_send && sent_last) begin
             write_state <= WRITE_IDLE;
           end
         end
@@ -244,21 +265,50 @@ module scu_mem_link (
     end
   end
 
+  // reads queued before the write, counting one pushed in its first cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ahead <= '0;
+    end else if ((write_state == WRITE_IDLE) && wr_take) begin
+      write_ahead <= queue_count + 2'(queue_push) - 2'(queue_pop);
+    end else if (queue_pop && (write_ahead != 2'd0)) begin
+      write_ahead <= write_ahead - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      addr_due <= 1'b0;
+    end else begin
+      addr_due <= (write_state == WRITE_IDLE) && wr_take;
+    end
+  end
+
   scu_clock_gate u_cg_write (
     .clk       (clk),
-    .enable    ((write_state == WRITE_IDLE) && wr_valid),
+    .enable    (addr_due),
     .scan_en   (scan_en),
     .gated_clk (write_clock)
   );
 
   always_ff @(posedge write_clock) begin
     write_addr <= wr_addr;
-    write_tag  <= wr_entry;
+  end
+
+  scu_clock_gate u_cg_write_tag (
+    .clk       (clk),
+    .enable    ((write_state == WRITE_IDLE) && wr_take),
+    .scan_en   (scan_en),
+    .gated_clk (write_tag_clock)
+  );
+
+  always_ff @(posedge write_tag_clock) begin
+    write_tag <= wr_entry;
   end
 
   scu_clock_gate u_cg_wd (
     .clk       (clk),
-    .enable    (wd_send),
+    .enable    (wr_take),
     .scan_en   (scan_en),
     .gated_clk (wd_clock)
   );

@@ -1,0 +1,1633 @@
+// =============================================================================
+// scu_tb.sv           Self-checking top-level testbench of the snoop unit
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module scu_tb;
+
+  import scu_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+
+  real  period_ns = 8.695;
+  logic clk_core  = 0;
+  logic clk_axi   = 0;
+  logic rst_core_n = 0;
+  logic rst_axi_n  = 0;
+
+  // clk_axi toggles in the same step as each rising clk_core edge, so both
+  // clocks rise together and no domain sees the other's edge a delta late
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1;
+      clk_axi  = ~clk_axi;
+      #(period_ns / 2.0);
+      clk_core = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pins
+  // ---------------------------------------------------------------------------
+
+  logic        core_req_valid  [CORES];
+  logic        core_req_ready  [CORES];
+  logic [26:0] core_req_addr   [CORES];
+  logic [2:0]  core_req_op     [CORES];
+  logic [1:0]  core_req_id     [CORES];
+  logic        core_snp_valid  [CORES];
+  logic        core_snp_ready  [CORES];
+  logic [26:0] core_snp_addr   [CORES];
+  logic [1:0]  core_snp_op     [CORES];
+  logic        core_rsp_valid  [CORES];
+  logic        core_rsp_ready  [CORES];
+  logic [1:0]  core_rsp_status [CORES];
+  logic        core_wd_valid   [CORES];
+  logic        core_wd_ready   [CORES];
+  logic [71:0] core_wd_data    [CORES];
+  logic        core_wd_last    [CORES];
+  logic        core_wd_void    [CORES];
+  logic        core_rd_valid   [CORES];
+  logic        core_rd_ready   [CORES];
+  logic [71:0] core_rd_data    [CORES];
+  logic        core_rd_last    [CORES];
+  logic [1:0]  core_rd_id      [CORES];
+  logic [1:0]  core_rd_state   [CORES];
+  logic        core_rd_nodata  [CORES];
+
+  logic        mem_req_valid;
+  logic [26:0] mem_req_addr;
+  logic        mem_req_write;
+  logic [4:0]  mem_req_tag;
+  logic        mem_req_credit;
+  logic        mem_wd_valid;
+  logic [71:0] mem_wd_data;
+  logic        mem_wd_last;
+  logic        mem_wd_credit;
+  logic        mem_rd_valid;
+  logic [71:0] mem_rd_data;
+  logic        mem_rd_last;
+  logic [4:0]  mem_rd_tag;
+  logic        mem_rd_credit;
+
+  logic [11:0] axi_awaddr;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [11:0] axi_araddr;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic        irq_err;
+
+  logic        scan_en   = 0;
+  logic        test_mode = 0;
+  logic [15:0] scan_in   = '0;
+  logic [15:0] scan_out;
+
+  logic [7:0]  ready_vector;
+
+  always_comb
+    for (int core = 0; core < CORES; core++)
+      ready_vector[core] = core_req_ready[core];
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+
+  scu dut (
+    .clk_core          (clk_core),
+    .clk_axi           (clk_axi),
+    .rst_core_n        (rst_core_n),
+    .rst_axi_n         (rst_axi_n),
+    // core 0
+    .core0_req_valid   (core_req_valid[0]),
+    .core0_req_ready   (core_req_ready[0]),
+    .core0_req_addr    (core_req_addr[0]),
+    .core0_req_op      (core_req_op[0]),
+    .core0_req_id      (core_req_id[0]),
+    .core0_snp_valid   (core_snp_valid[0]),
+    .core0_snp_ready   (core_snp_ready[0]),
+    .core0_snp_addr    (core_snp_addr[0]),
+    .core0_snp_op      (core_snp_op[0]),
+    .core0_rsp_valid   (core_rsp_valid[0]),
+    .core0_rsp_ready   (core_rsp_ready[0]),
+    .core0_rsp_status  (core_rsp_status[0]),
+    .core0_wd_valid    (core_wd_valid[0]),
+    .core0_wd_ready    (core_wd_ready[0]),
+    .core0_wd_data     (core_wd_data[0]),
+    .core0_wd_last     (core_wd_last[0]),
+    .core0_wd_void     (core_wd_void[0]),
+    .core0_rd_valid    (core_rd_valid[0]),
+    .core0_rd_ready    (core_rd_ready[0]),
+    .core0_rd_data     (core_rd_data[0]),
+    .core0_rd_last     (core_rd_last[0]),
+    .core0_rd_id       (core_rd_id[0]),
+    .core0_rd_state    (core_rd_state[0]),
+    .core0_rd_nodata   (core_rd_nodata[0]),
+    // core 1
+    .core1_req_valid   (core_req_valid[1]),
+    .core1_req_ready   (core_req_ready[1]),
+    .core1_req_addr    (core_req_addr[1]),
+    .core1_req_op      (core_req_op[1]),
+    .core1_req_id      (core_req_id[1]),
+    .core1_snp_valid   (core_snp_valid[1]),
+    .core1_snp_ready   (core_snp_ready[1]),
+    .core1_snp_addr    (core_snp_addr[1]),
+    .core1_snp_op      (core_snp_op[1]),
+    .core1_rsp_valid   (core_rsp_valid[1]),
+    .core1_rsp_ready   (core_rsp_ready[1]),
+    .core1_rsp_status  (core_rsp_status[1]),
+    .core1_wd_valid    (core_wd_valid[1]),
+    .core1_wd_ready    (core_wd_ready[1]),
+    .core1_wd_data     (core_wd_data[1]),
+    .core1_wd_last     (core_wd_last[1]),
+    .core1_wd_void     (core_wd_void[1]),
+    .core1_rd_valid    (core_rd_valid[1]),
+    .core1_rd_ready    (core_rd_ready[1]),
+    .core1_rd_data     (core_rd_data[1]),
+    .core1_rd_last     (core_rd_last[1]),
+    .core1_rd_id       (core_rd_id[1]),
+    .core1_rd_state    (core_rd_state[1]),
+    .core1_rd_nodata   (core_rd_nodata[1]),
+    // core 2
+    .core2_req_valid   (core_req_valid[2]),
+    .core2_req_ready   (core_req_ready[2]),
+    .core2_req_addr    (core_req_addr[2]),
+    .core2_req_op      (core_req_op[2]),
+    .core2_req_id      (core_req_id[2]),
+    .core2_snp_valid   (core_snp_valid[2]),
+    .core2_snp_ready   (core_snp_ready[2]),
+    .core2_snp_addr    (core_snp_addr[2]),
+    .core2_snp_op      (core_snp_op[2]),
+    .core2_rsp_valid   (core_rsp_valid[2]),
+    .core2_rsp_ready   (core_rsp_ready[2]),
+    .core2_rsp_status  (core_rsp_status[2]),
+    .core2_wd_valid    (core_wd_valid[2]),
+    .core2_wd_ready    (core_wd_ready[2]),
+    .core2_wd_data     (core_wd_data[2]),
+    .core2_wd_last     (core_wd_last[2]),
+    .core2_wd_void     (core_wd_void[2]),
+    .core2_rd_valid    (core_rd_valid[2]),
+    .core2_rd_ready    (core_rd_ready[2]),
+    .core2_rd_data     (core_rd_data[2]),
+    .core2_rd_last     (core_rd_last[2]),
+    .core2_rd_id       (core_rd_id[2]),
+    .core2_rd_state    (core_rd_state[2]),
+    .core2_rd_nodata   (core_rd_nodata[2]),
+    // core 3
+    .core3_req_valid   (core_req_valid[3]),
+    .core3_req_ready   (core_req_ready[3]),
+    .core3_req_addr    (core_req_addr[3]),
+    .core3_req_op      (core_req_op[3]),
+    .core3_req_id      (core_req_id[3]),
+    .core3_snp_valid   (core_snp_valid[3]),
+    .core3_snp_ready   (core_snp_ready[3]),
+    .core3_snp_addr    (core_snp_addr[3]),
+    .core3_snp_op      (core_snp_op[3]),
+    .core3_rsp_valid   (core_rsp_valid[3]),
+    .core3_rsp_ready   (core_rsp_ready[3]),
+    .core3_rsp_status  (core_rsp_status[3]),
+    .core3_wd_valid    (core_wd_valid[3]),
+    .core3_wd_ready    (core_wd_ready[3]),
+    .core3_wd_data     (core_wd_data[3]),
+    .core3_wd_last     (core_wd_last[3]),
+    .core3_wd_void     (core_wd_void[3]),
+    .core3_rd_valid    (core_rd_valid[3]),
+    .core3_rd_ready    (core_rd_ready[3]),
+    .core3_rd_data     (core_rd_data[3]),
+    .core3_rd_last     (core_rd_last[3]),
+    .core3_rd_id       (core_rd_id[3]),
+    .core3_rd_state    (core_rd_state[3]),
+    .core3_rd_nodata   (core_rd_nodata[3]),
+    // core 4
+    .core4_req_valid   (core_req_valid[4]),
+    .core4_req_ready   (core_req_ready[4]),
+    .core4_req_addr    (core_req_addr[4]),
+    .core4_req_op      (core_req_op[4]),
+    .core4_req_id      (core_req_id[4]),
+    .core4_snp_valid   (core_snp_valid[4]),
+    .core4_snp_ready   (core_snp_ready[4]),
+    .core4_snp_addr    (core_snp_addr[4]),
+    .core4_snp_op      (core_snp_op[4]),
+    .core4_rsp_valid   (core_rsp_valid[4]),
+    .core4_rsp_ready   (core_rsp_ready[4]),
+    .core4_rsp_status  (core_rsp_status[4]),
+    .core4_wd_valid    (core_wd_valid[4]),
+    .core4_wd_ready    (core_wd_ready[4]),
+    .core4_wd_data     (core_wd_data[4]),
+    .core4_wd_last     (core_wd_last[4]),
+    .core4_wd_void     (core_wd_void[4]),
+    .core4_rd_valid    (core_rd_valid[4]),
+    .core4_rd_ready    (core_rd_ready[4]),
+    .core4_rd_data     (core_rd_data[4]),
+    .core4_rd_last     (core_rd_last[4]),
+    .core4_rd_id       (core_rd_id[4]),
+    .core4_rd_state    (core_rd_state[4]),
+    .core4_rd_nodata   (core_rd_nodata[4]),
+    // core 5
+    .core5_req_valid   (core_req_valid[5]),
+    .core5_req_ready   (core_req_ready[5]),
+    .core5_req_addr    (core_req_addr[5]),
+    .core5_req_op      (core_req_op[5]),
+    .core5_req_id      (core_req_id[5]),
+    .core5_snp_valid   (core_snp_valid[5]),
+    .core5_snp_ready   (core_snp_ready[5]),
+    .core5_snp_addr    (core_snp_addr[5]),
+    .core5_snp_op      (core_snp_op[5]),
+    .core5_rsp_valid   (core_rsp_valid[5]),
+    .core5_rsp_ready   (core_rsp_ready[5]),
+    .core5_rsp_status  (core_rsp_status[5]),
+    .core5_wd_valid    (core_wd_valid[5]),
+    .core5_wd_ready    (core_wd_ready[5]),
+    .core5_wd_data     (core_wd_data[5]),
+    .core5_wd_last     (core_wd_last[5]),
+    .core5_wd_void     (core_wd_void[5]),
+    .core5_rd_valid    (core_rd_valid[5]),
+    .core5_rd_ready    (core_rd_ready[5]),
+    .core5_rd_data     (core_rd_data[5]),
+    .core5_rd_last     (core_rd_last[5]),
+    .core5_rd_id       (core_rd_id[5]),
+    .core5_rd_state    (core_rd_state[5]),
+    .core5_rd_nodata   (core_rd_nodata[5]),
+    // core 6
+    .core6_req_valid   (core_req_valid[6]),
+    .core6_req_ready   (core_req_ready[6]),
+    .core6_req_addr    (core_req_addr[6]),
+    .core6_req_op      (core_req_op[6]),
+    .core6_req_id      (core_req_id[6]),
+    .core6_snp_valid   (core_snp_valid[6]),
+    .core6_snp_ready   (core_snp_ready[6]),
+    .core6_snp_addr    (core_snp_addr[6]),
+    .core6_snp_op      (core_snp_op[6]),
+    .core6_rsp_valid   (core_rsp_valid[6]),
+    .core6_rsp_ready   (core_rsp_ready[6]),
+    .core6_rsp_status  (core_rsp_status[6]),
+    .core6_wd_valid    (core_wd_valid[6]),
+    .core6_wd_ready    (core_wd_ready[6]),
+    .core6_wd_data     (core_wd_data[6]),
+    .core6_wd_last     (core_wd_last[6]),
+    .core6_wd_void     (core_wd_void[6]),
+    .core6_rd_valid    (core_rd_valid[6]),
+    .core6_rd_ready    (core_rd_ready[6]),
+    .core6_rd_data     (core_rd_data[6]),
+    .core6_rd_last     (core_rd_last[6]),
+    .core6_rd_id       (core_rd_id[6]),
+    .core6_rd_state    (core_rd_state[6]),
+    .core6_rd_nodata   (core_rd_nodata[6]),
+    // core 7
+    .core7_req_valid   (core_req_valid[7]),
+    .core7_req_ready   (core_req_ready[7]),
+    .core7_req_addr    (core_req_addr[7]),
+    .core7_req_op      (core_req_op[7]),
+    .core7_req_id      (core_req_id[7]),
+    .core7_snp_valid   (core_snp_valid[7]),
+    .core7_snp_ready   (core_snp_ready[7]),
+    .core7_snp_addr    (core_snp_addr[7]),
+    .core7_snp_op      (core_snp_op[7]),
+    .core7_rsp_valid   (core_rsp_valid[7]),
+    .core7_rsp_ready   (core_rsp_ready[7]),
+    .core7_rsp_status  (core_rsp_status[7]),
+    .core7_wd_valid    (core_wd_valid[7]),
+    .core7_wd_ready    (core_wd_ready[7]),
+    .core7_wd_data     (core_wd_data[7]),
+    .core7_wd_last     (core_wd_last[7]),
+    .core7_wd_void     (core_wd_void[7]),
+    .core7_rd_valid    (core_rd_valid[7]),
+    .core7_rd_ready    (core_rd_ready[7]),
+    .core7_rd_data     (core_rd_data[7]),
+    .core7_rd_last     (core_rd_last[7]),
+    .core7_rd_id       (core_rd_id[7]),
+    .core7_rd_state    (core_rd_state[7]),
+    .core7_rd_nodata   (core_rd_nodata[7]),
+    // memory link
+    .mem_req_valid     (mem_req_valid),
+    .mem_req_addr      (mem_req_addr),
+    .mem_req_write     (mem_req_write),
+    .mem_req_tag       (mem_req_tag),
+    .mem_req_credit    (mem_req_credit),
+    .mem_wd_valid      (mem_wd_valid),
+    .mem_wd_data       (mem_wd_data),
+    .mem_wd_last       (mem_wd_last),
+    .mem_wd_credit     (mem_wd_credit),
+    .mem_rd_valid      (mem_rd_valid),
+    .mem_rd_data       (mem_rd_data),
+    .mem_rd_last       (mem_rd_last),
+    .mem_rd_tag        (mem_rd_tag),
+    .mem_rd_credit     (mem_rd_credit),
+    // control port
+    .axi_awaddr        (axi_awaddr),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_wdata         (axi_wdata),
+    .axi_wstrb         (axi_wstrb),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_bresp         (axi_bresp),
+    .axi_bvalid        (axi_bvalid),
+    .axi_bready        (axi_bready),
+    .axi_araddr        (axi_araddr),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready),
+    .irq_err           (irq_err),
+    // test
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench components
+  // ---------------------------------------------------------------------------
+
+  for (genvar core = 0; core < CORES; core++) begin : g_core
+    scu_core_agent #(.CORE(core)) u_agent (
+      .clk        (clk_core),
+      .rst_n      (rst_core_n),
+      .req_valid  (core_req_valid[core]),
+      .req_ready  (core_req_ready[core]),
+      .req_addr   (core_req_addr[core]),
+      .req_op     (core_req_op[core]),
+      .req_id     (core_req_id[core]),
+      .snp_valid  (core_snp_valid[core]),
+      .snp_ready  (core_snp_ready[core]),
+      .snp_addr   (core_snp_addr[core]),
+      .snp_op     (core_snp_op[core]),
+      .rsp_valid  (core_rsp_valid[core]),
+      .rsp_ready  (core_rsp_ready[core]),
+      .rsp_status (core_rsp_status[core]),
+      .wd_valid   (core_wd_valid[core]),
+      .wd_ready   (core_wd_ready[core]),
+      .wd_data    (core_wd_data[core]),
+      .wd_last    (core_wd_last[core]),
+      .wd_void    (core_wd_void[core]),
+      .rd_valid   (core_rd_valid[core]),
+      .rd_ready   (core_rd_ready[core]),
+      .rd_data    (core_rd_data[core]),
+      .rd_last    (core_rd_last[core]),
+      .rd_id      (core_rd_id[core]),
+      .rd_state   (core_rd_state[core]),
+      .rd_nodata  (core_rd_nodata[core])
+    );
+  end
+
+  scu_memory_model u_memory (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .mem_req_valid  (mem_req_valid),
+    .mem_req_addr   (mem_req_addr),
+    .mem_req_write  (mem_req_write),
+    .mem_req_tag    (mem_req_tag),
+    .mem_req_credit (mem_req_credit),
+    .mem_wd_valid   (mem_wd_valid),
+    .mem_wd_data    (mem_wd_data),
+    .mem_wd_last    (mem_wd_last),
+    .mem_wd_credit  (mem_wd_credit),
+    .mem_rd_valid   (mem_rd_valid),
+    .mem_rd_data    (mem_rd_data),
+    .mem_rd_last    (mem_rd_last),
+    .mem_rd_tag     (mem_rd_tag),
+    .mem_rd_credit  (mem_rd_credit)
+  );
+
+  scu_axi_master u_axi (
+    .clk         (clk_axi),
+    .rst_n       (rst_axi_n),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_araddr  (axi_araddr),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .irq_err     (irq_err)
+  );
+
+  scu_scoreboard u_scoreboard (
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .req_ready     (ready_vector),
+    .mem_rd_credit (mem_rd_credit)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+
+  string  test_name  = "workload";
+  longint max_cycles = 30000;
+  bit     concluded  = 0;
+
+  // Error counters expected at the end of a run
+  int     expect_filter_ce = 0;
+  int     expect_filter_ue = 0;
+  int     expect_buffer_ce = 0;
+  int     expect_buffer_ue = 0;
+
+  task automatic conclude();
+    if (concluded)
+      return;
+    concluded = 1;
+    $display("%t run %s ended at cycle %0d: %0d fills, %0d memory reads, %0d memory writes",
+             $realtime, test_name, cycle, fills_done, memory_reads, memory_writes);
+    $display("%0d snoops (%0d with data), %0d WriteBacks (%0d void), %0d Upgrade grants, %0d Upgrades answered with a line",
+             snoops_total, data_snoops, writebacks, void_lines, upgrade_grants, upgrade_lines);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+      $error("run %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  always @(negedge clk_core) begin
+    if (cycle > max_cycles && !concluded) begin
+      tb_error($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+      conclude();
+    end
+    if (errors >= max_errors && !concluded) begin
+      $display("stopping after %0d errors", errors);
+      conclude();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic tick(int cycles = 1);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  function automatic line_t line_at(int tag, int set);
+    return {tag[16:0], set[9:0]};
+  endfunction
+
+  task automatic wait_core(int core, int limit = 3000);
+    longint start = cycle;
+    tick(2);
+    while (!(agent_idle[core] && commands[core].size() == 0)) begin
+      tick();
+      if (cycle - start > limit) begin
+        tb_error($sformatf("core%0d still busy after %0d cycles", core, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_until_idle(int limit = 6000);
+    longint start = cycle;
+    int     quiet_cycles = 0;
+    while (quiet_cycles < 100) begin
+      tick();
+      if (all_idle() && memory_pending == 0 && cycle - memory_last_activity > 20)
+        quiet_cycles++;
+      else
+        quiet_cycles = 0;
+      if (cycle - start > limit) begin
+        tb_error($sformatf("traffic still moving after %0d cycles", limit));
+        for (int core = 0; core < CORES; core++)
+          $display("  core%0d idle %0d outstanding %0d queued %0d pending %0d", core, agent_idle[core],
+                   outstanding[core], commands[core].size(), agent_pending[core]);
+        $display("  memory pending %0d, block holds %0d request and %0d write-data credits, memory holds %0d read-data credits",
+                 memory_pending, block_req_credits, block_wd_credits, memory_rd_credits);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ready();
+    longint start = cycle;
+    while (ready_vector != 8'hFF) begin
+      tick();
+      if (cycle - start > 1000) begin
+        tb_error("core ports never became ready");
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_state(int core, line_t addr, bit [1:0] state, string what);
+    if (get_state(core, addr) != state)
+      tb_error($sformatf("%s: core%0d holds %h in %s, expected %s", what, core, addr,
+                         state_name(get_state(core, addr)), state_name(state)));
+  endtask
+
+  task automatic expect_grant(int core, line_t addr, bit [1:0] state, bit nodata, string what);
+    fill_record_t record;
+    if (!last_fill(core, addr, record))
+      tb_error($sformatf("%s: core%0d got no response for %h", what, core, addr));
+    else if (record.state != state || record.nodata != nodata)
+      tb_error($sformatf("%s: core%0d granted %s for %h, expected %s", what, core,
+                         grant_text(record.state, record.nodata), addr, grant_text(state, nodata)));
+  endtask
+
+  function automatic string grant_text(bit [1:0] state, bit nodata);
+    if (nodata)
+      return {state_name(state), " without data"};
+    return state_name(state);
+  endfunction
+
+  // Exactly the listed cores are snooped for a line after a given cycle
+  task automatic expect_snooped(line_t addr, bit [7:0] cores, longint since, string what);
+    for (int core = 0; core < CORES; core++) begin
+      int count = snoops_of(core, addr, since);
+      if (cores[core] && count != 1)
+        tb_error($sformatf("%s: core%0d snooped %0d times for %h, expected once", what, core, count, addr));
+      if (!cores[core] && count != 0)
+        tb_error($sformatf("%s: core%0d snooped %0d times for %h, expected never", what, core, count, addr));
+    end
+  endtask
+
+  // Memory holds the latest value of a line that no core holds in M
+  task automatic expect_memory(line_t addr, string what);
+    for (int core = 0; core < CORES; core++)
+      if (get_state(core, addr) == ST_M)
+        return;
+    if (memory_line(addr) != golden_line(addr))
+      tb_error($sformatf("%s: memory holds %h for %h, latest value %h", what, memory_line(addr), addr,
+                         golden_line(addr)));
+  endtask
+
+  task automatic settle_traffic();
+    for (int core = 0; core < CORES; core++) begin
+      mode[core]          = MODE_DIRECTED;
+      rd_hold[core]       = 0;
+      snp_hold[core]      = 0;
+      rd_stall_pct[core]  = 0;
+      snp_stall_pct[core] = 0;
+      rsp_delay_max[core] = 0;
+      wd_gap_pct[core]    = 0;
+    end
+    reserved_status_pct     = 0;
+    memory_hold_req_credits = 0;
+    memory_hold_wd_credits  = 0;
+    memory_hold_read_data   = 0;
+    memory_random_delay     = 0;
+    wait_until_idle(8000);
+  endtask
+
+  function automatic void random_pool(int sets, int per_set, int tag_base, int set_base);
+    random_lines.delete();
+    for (int set = 0; set < sets; set++)
+      for (int tag = 0; tag < per_set; tag++)
+        random_lines.push_back(line_at(tag_base + tag, set_base + set));
+  endfunction
+
+  function automatic void all_random(int rate);
+    for (int core = 0; core < CORES; core++) begin
+      mode[core]         = MODE_RANDOM;
+      req_rate_pct[core] = rate;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Control port access
+  // ---------------------------------------------------------------------------
+
+  task automatic axi_access(bit write, bit [11:0] addr, bit [31:0] data, bit [3:0] strb,
+                            output axi_result_t result);
+    axi_command_t command;
+    longint       start = cycle;
+    command.write = write;
+    command.addr  = addr;
+    command.data  = data;
+    command.strb  = strb;
+    axi_commands.push_back(command);
+    while (axi_results.size() == 0) begin
+      tick();
+      if (cycle - start > 400) begin
+        tb_error($sformatf("axi: %0s of %h not answered", write ? "write" : "read", addr));
+        result.aborted = 1;
+        return;
+      end
+    end
+    result = axi_results.pop_front();
+  endtask
+
+  task automatic write_reg(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    axi_result_t result;
+    axi_access(1, addr, data, strb, result);
+    if (!result.aborted && result.resp != 2'd0)
+      tb_error($sformatf("axi: write of %h answered %0d", addr, result.resp));
+  endtask
+
+  task automatic read_reg(bit [11:0] addr, output bit [31:0] data);
+    axi_result_t result;
+    axi_access(0, addr, 32'h0, 4'h0, result);
+    data = result.data;
+    if (!result.aborted && result.resp != 2'd0)
+      tb_error($sformatf("axi: read of %h answered %0d", addr, result.resp));
+  endtask
+
+  task automatic expect_reg(bit [11:0] addr, bit [31:0] value, string what);
+    bit [31:0] data;
+    read_reg(addr, data);
+    if (data != value)
+      tb_error($sformatf("%s: register %h reads %h, expected %h", what, addr, data, value));
+  endtask
+
+  task automatic wait_reg(bit [11:0] addr, bit [31:0] value, int limit, string what);
+    bit [31:0] data;
+    longint    start = cycle;
+    do begin
+      read_reg(addr, data);
+      if (data == value)
+        return;
+      tick(40);
+    end while (cycle - start < limit);
+    tb_error($sformatf("%s: register %h reads %h after %0d cycles, expected %h", what, addr, data, limit, value));
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] data;
+    read_reg(REG_VOTER_COUNT, data);
+    if (data != 0)
+      tb_error($sformatf("VOTER_COUNT reads %0d", data));
+    read_reg(REG_PROTO_COUNT, data);
+    if (data != (proto_expected > 65535 ? 65535 : proto_expected))
+      tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes", data, proto_expected));
+    if (expect_filter_ce >= 0)
+      expect_reg(REG_FILTER_CE, expect_filter_ce, "end of run");
+    if (expect_filter_ue >= 0)
+      expect_reg(REG_FILTER_UE, expect_filter_ue, "end of run");
+    if (expect_buffer_ce >= 0)
+      expect_reg(REG_BUFFER_CE, expect_buffer_ce, "end of run");
+    if (expect_buffer_ue >= 0)
+      expect_reg(REG_BUFFER_UE, expect_buffer_ue, "end of run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed building blocks
+  // ---------------------------------------------------------------------------
+
+  // A line in M at one core
+  task automatic make_dirty(int core, line_t addr);
+    push_request(core, READ_UNIQUE, addr);
+    push_write(core, addr);
+    wait_core(core);
+    expect_state(core, addr, ST_M, "make_dirty");
+  endtask
+
+  // Wait for a pin condition on one core
+  task automatic wait_go_pending(int core, int limit, string what);
+    longint start = cycle;
+    while (!core_rd_valid[core]) begin
+      tick();
+      if (cycle - start > limit) begin
+        tb_error($sformatf("%s: no go presented to core%0d", what, core));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_snooped(int core, line_t addr, longint since, int limit, string what);
+    longint start = cycle;
+    while (snoops_of(core, addr, since) == 0) begin
+      tick();
+      if (cycle - start > limit) begin
+        tb_error($sformatf("%s: core%0d not snooped for %h", what, core, addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_snoop_pending(int core, int limit, string what);
+    longint start = cycle;
+    while (!core_snp_valid[core]) begin
+      tick();
+      if (cycle - start > limit) begin
+        tb_error($sformatf("%s: no snoop presented to core%0d", what, core));
+        return;
+      end
+    end
+  endtask
+
+  // Filter entry with a double-bit error on a line nobody keeps. The other
+  // three ways of the set are held, so the lookup that finds the error must
+  // reuse that way, and no corrupted entry stays behind for the scrubber.
+  task automatic filter_double_error(int set, int tag_base);
+    line_t lost = line_at(tag_base, set);
+    for (int way = 1; way < 4; way++)
+      push_request(way - 1, READ_SHARED, line_at(tag_base + way, set));
+    wait_until_idle();
+    write_reg(REG_INJECT, 32'h2);
+    tick(8);
+    push_request(3, READ_SHARED, lost);
+    wait_core(3);
+    push_drop(3, lost);
+    wait_core(3);
+    push_request(7, READ_SHARED, lost);
+    wait_core(7);
+    expect_grant(7, lost, ST_E, 0, "filter double error");
+  endtask
+
+  // One WriteBack in each cluster, so both armed buffers see a beat
+  task automatic writeback_pair(line_t first, line_t second, int core_a, int core_b);
+    make_dirty(core_a, first);
+    make_dirty(core_b, second);
+    push_request(core_a, WRITEBACK, first);
+    push_request(core_b, WRITEBACK, second);
+    wait_until_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_fills;
+    longint start;
+    real    cycles_per_fill;
+
+    // R3 fill rate
+    workload_base = line_at('h100, 0);
+    for (int core = 0; core < CORES; core++)
+      mode[core] = MODE_WORKLOAD;
+    start = cycle;
+    while (fills_done < 96 && cycle - start < 3000)
+      tick();
+    start_cycle = cycle;
+    start_fills = fills_done;
+    while (fills_done < start_fills + 320 && cycle - start_cycle < 6000)
+      tick();
+    if (fills_done < start_fills + 320)
+      tb_error($sformatf("workload: only %0d fills in %0d cycles", fills_done - start_fills, cycle - start_cycle));
+    else begin
+      cycles_per_fill = real'(cycle - start_cycle) / real'(fills_done - start_fills);
+      $display("FIGURE cycles_per_fill %0.2f", cycles_per_fill);
+    end
+    for (int core = 0; core < CORES; core++)
+      mode[core] = MODE_DIRECTED;
+  endtask
+
+  task automatic test_latency();
+    line_t  line;
+    line_t  order [4];
+    fill_record_t record;
+    longint first_at;
+
+    // R5 latency with holders, first with no holder on both slot phases
+    latency_probe = 1;
+    for (int i = 0; i < 4; i++) begin
+      line = line_at('h200, 10 + i);
+      tick(1 + i % 2);
+      push_request((i * 5) % 8, READ_SHARED, line);
+      wait_until_idle();
+      expect_grant((i * 5) % 8, line, ST_E, 0, "latency, no holder");
+    end
+
+    // Clean holder in the other cluster and in the same cluster
+    for (int i = 0; i < 4; i++) begin
+      int holder    = i < 2 ? 1 : 4;
+      int requester = i == 0 ? 6 : i == 1 ? 2 : i == 2 ? 5 : 0;
+      line = line_at('h210, 20 + i);
+      push_request(holder, READ_SHARED, line);
+      wait_until_idle();
+      tick(i % 2);
+      push_request(requester, READ_SHARED, line);
+      wait_until_idle();
+      expect_grant(requester, line, ST_S, 0, "latency, clean holder");
+      expect_state(holder, line, ST_S, "latency, clean holder");
+    end
+
+    // Holder that dropped the line without an Evict
+    for (int i = 0; i < 4; i++) begin
+      int holder    = i < 2 ? 2 : 7;
+      int requester = i == 0 ? 3 : i == 1 ? 6 : i == 2 ? 1 : 4;
+      line = line_at('h220, 30 + i);
+      push_request(holder, READ_SHARED, line);
+      push_drop(holder, line);
+      wait_until_idle();
+      tick(i % 2);
+      push_request(requester, i % 2 ? READ_UNIQUE : READ_SHARED, line);
+      wait_until_idle();
+      expect_grant(requester, line, i % 2 ? ST_E : ST_S, 0, "latency, dropped holder");
+    end
+    latency_probe = 0;
+    if (latency_samples < 16)
+      tb_error($sformatf("latency: %0d samples, expected 16", latency_samples));
+    $display("FIGURE miss_latency %0d", latency_worst);
+
+    // R7 out-of-order fills with IDs
+    for (int i = 0; i < 4; i++) begin
+      order[i] = line_at('h230, 40 + i);
+      memory_extra_delay[order[i]] = 90 - 30 * i;
+      push_request(0, READ_SHARED, order[i]);
+    end
+    for (int i = 0; i < 4; i++)
+      push_request(5, READ_UNIQUE, line_at('h231, 40 + i));
+    wait_until_idle();
+    first_at = 0;
+    for (int i = 3; i >= 0; i--)
+      if (last_fill(0, order[i], record)) begin
+        if (record.at < first_at)
+          tb_note("fills of core0 returned in another order than the memory data");
+        first_at = record.at;
+      end
+    for (int i = 0; i < 4; i++)
+      push_request(0, READ_UNIQUE, line_at('h232, 40 + i));
+    wait_until_idle();
+  endtask
+
+  task automatic test_conflict();
+    line_t  lines [4];
+    line_t  line;
+    line_t  other;
+    longint mark;
+    longint edges [4];
+    fill_record_t first;
+    fill_record_t second;
+
+    // R1 back-to-back lookups to one bank and one set
+    for (int i = 0; i < 4; i++)
+      lines[i] = line_at('h301 + i, 40);
+    push_request(0, READ_SHARED, lines[0]);
+    push_request(4, READ_SHARED, lines[1]);
+    push_request(1, READ_SHARED, lines[2]);
+    push_request(5, READ_SHARED, lines[3]);
+    wait_until_idle();
+    for (int i = 0; i < 4; i++) begin
+      if (!memory_request_cycle.exists(lines[i])) begin
+        tb_error($sformatf("R1: no memory read for %h", lines[i]));
+        edges[i] = 0;
+      end else
+        edges[i] = memory_request_cycle[lines[i]];
+    end
+    edges.sort();
+    if (edges[1] - edges[0] != 2 || edges[2] - edges[1] != 2 || edges[3] - edges[2] != 2)
+      tb_error($sformatf("R1: lookups of one set reached memory at cycles %0d %0d %0d %0d, not one every two cycles",
+                         edges[0], edges[1], edges[2], edges[3]));
+    mark = cycle;
+    push_request(2, READ_UNIQUE, lines[0]);
+    push_request(6, READ_UNIQUE, lines[1]);
+    push_request(3, READ_UNIQUE, lines[2]);
+    push_request(7, READ_UNIQUE, lines[3]);
+    wait_until_idle();
+    expect_snooped(lines[0], 8'b0000_0001, mark, "R1 filter contents");
+    expect_snooped(lines[1], 8'b0001_0000, mark, "R1 filter contents");
+    expect_snooped(lines[2], 8'b0000_0010, mark, "R1 filter contents");
+    expect_snooped(lines[3], 8'b0010_0000, mark, "R1 filter contents");
+    expect_grant(2, lines[0], ST_E, 0, "R1 ReadUnique from an E holder");
+
+    // R2 same-line ReadUnique from both clusters in adjacent slots
+    line = line_at('h310, 41);
+    push_request(0, READ_UNIQUE, line);
+    push_write(0, line);
+    push_request(4, READ_UNIQUE, line);
+    push_write(4, line);
+    wait_until_idle();
+    void'(last_fill(0, line, first));
+    void'(last_fill(4, line, second));
+    if (!((first.state == ST_E && second.state == ST_M && first.at < second.at) ||
+          (second.state == ST_E && first.state == ST_M && second.at < first.at)))
+      tb_error($sformatf("R2: grants %s at %0d and %s at %0d, expected E then M", state_name(first.state),
+                         first.at, state_name(second.state), second.at));
+    push_request(1, READ_UNIQUE, line);
+    push_request(5, READ_UNIQUE, line);
+    wait_until_idle();
+
+    // R10 ReadUnique with sharers in both clusters
+    line = line_at('h320, 42);
+    foreach (lines[i])
+      push_request(i < 2 ? i : i + 2, READ_SHARED, line);
+    wait_until_idle();
+    foreach (lines[i])
+      expect_state(i < 2 ? i : i + 2, line, ST_S, "R10 sharers");
+    mark = cycle;
+    push_request(6, READ_UNIQUE, line);
+    wait_until_idle();
+    expect_snooped(line, 8'b0011_0011, mark, "R10");
+    expect_grant(6, line, ST_E, 0, "R10 ReadUnique with sharers");
+
+    // R14 Upgrade with sharers in both clusters
+    line = line_at('h321, 42);
+    push_request(0, READ_SHARED, line);
+    push_request(4, READ_SHARED, line);
+    push_request(5, READ_SHARED, line);
+    push_request(1, READ_SHARED, line);
+    wait_until_idle();
+    mark = cycle;
+    push_request(1, UPGRADE, line);
+    wait_until_idle();
+    expect_snooped(line, 8'b0011_0001, mark, "R14");
+    expect_grant(1, line, ST_E, 1, "R14 Upgrade with sharers");
+    foreach (snoop_log[i])
+      if (snoop_log[i].addr == line && snoop_log[i].at >= mark && snoop_log[i].op != SNOOP_INVALIDATE)
+        tb_error("R14: Upgrade sent a snoop other than SnoopInvalidate");
+    push_write(1, line);
+
+    // R9 dirty data to ReadShared, then read back from memory (R12)
+    line = line_at('h330, 43);
+    make_dirty(2, line);
+    mark = cycle;
+    push_request(7, READ_SHARED, line);
+    wait_until_idle();
+    expect_grant(7, line, ST_S, 0, "R9 ReadShared of a dirty line");
+    expect_state(2, line, ST_S, "R9 former owner");
+    expect_memory(line, "R9 dirty copy");
+    push_drop(2, line);
+    push_drop(7, line);
+    wait_until_idle();
+    push_request(3, READ_SHARED, line);
+    wait_until_idle();
+    expect_grant(3, line, ST_S, 0, "R9 read back from memory");
+
+    // R11 a conflict does not block other lines
+    line = line_at('h340, 44);
+    memory_extra_delay[line] = 300;
+    push_request(4, READ_UNIQUE, line);
+    tick(20);
+    push_request(5, READ_UNIQUE, line);
+    tick(4);
+    push_request(5, READ_SHARED, line_at('h341, 45));
+    push_request(6, READ_SHARED, line_at('h342, 45));
+    push_request(7, READ_UNIQUE, line_at('h343, 46));
+    tick(150);
+    if (get_state(5, line_at('h341, 45)) == ST_I || get_state(6, line_at('h342, 45)) == ST_I ||
+        get_state(7, line_at('h343, 46)) == ST_I)
+      tb_error("R11: requests to other lines waited behind a conflicting request");
+    if (get_state(5, line) != ST_I || get_state(4, line) != ST_I)
+      tb_error("R11: a request to the line was served before its slow memory read returned");
+    wait_until_idle();
+    expect_state(5, line, ST_E, "R11 second ReadUnique");
+
+    // R11 Evict then ReadShared of the same line
+    line = line_at('h350, 46);
+    push_request(1, READ_SHARED, line);
+    wait_until_idle();
+    push_request(1, EVICT, line);
+    push_request(1, READ_SHARED, line);
+    wait_until_idle();
+    expect_grant(1, line, ST_E, 0, "R11 ReadShared after Evict");
+    mark = cycle;
+    push_request(5, READ_UNIQUE, line);
+    wait_until_idle();
+    expect_snooped(line, 8'b0000_0010, mark, "R11 presence after Evict and ReadShared");
+
+    // Evict racing another core's request of the line
+    line = line_at('h351, 46);
+    push_request(2, READ_SHARED, line);
+    wait_until_idle();
+    push_request(6, READ_SHARED, line);
+    push_request(2, EVICT, line);
+    wait_until_idle();
+    push_request(3, READ_UNIQUE, line);
+    wait_until_idle();
+
+    // Case 1 unneeded memory read must not reach a later request
+    line = line_at('h360, 47);
+    make_dirty(0, line);
+    memory_extra_delay[line] = 400;
+    push_request(1, READ_SHARED, line);
+    wait_core(1, 200);
+    expect_grant(1, line, ST_S, 0, "case 1 holder supplies");
+    for (int round = 0; round < 3; round++)
+      for (int core = 2; core < CORES; core++)
+        if (core != 4)
+          push_request(core, READ_SHARED, line_at('h361 + round, 48 + core));
+    wait_until_idle();
+    expect_memory(line, "case 1 dirty copy");
+    push_request(4, READ_UNIQUE, line);
+    wait_until_idle();
+  endtask
+
+  task automatic test_writeback();
+    line_t  line;
+    line_t  other;
+    line_t  dirty [4][17];
+    longint mark;
+    int     gos;
+    int     voids_before;
+    int     held;
+    fill_record_t record;
+
+    // Case 4 buffered line re-read by its own core, upgraded, then taken by the other cluster
+    line = line_at('h400, 60);
+    make_dirty(0, line);
+    push_request(0, WRITEBACK, line);
+    push_request(0, READ_SHARED, line);
+    wait_core(0);
+    if (get_state(0, line) == ST_S) begin
+      tb_note("case 4: the buffer supplied the re-read");
+      push_request(0, UPGRADE, line);
+    end else
+      tb_note($sformatf("case 4: re-read granted %s after the drain", state_name(get_state(0, line))));
+    push_write(0, line);
+    wait_core(0);
+    mark = cycle;
+    push_request(4, READ_UNIQUE, line);
+    wait_until_idle();
+    expect_grant(4, line, ST_M, 0, "case 4 ReadUnique from the other cluster");
+    expect_snooped(line, 8'b0000_0001, mark, "case 4");
+
+    // Own-cluster ReadUnique of a buffered line
+    line = line_at('h401, 60);
+    make_dirty(1, line);
+    push_request(1, WRITEBACK, line);
+    push_request(2, READ_UNIQUE, line);
+    wait_until_idle();
+    expect_memory(line, "buffer drain");
+
+    // R13 drain versus re-acquired line
+    line = line_at('h402, 61);
+    make_dirty(1, line);
+    push_request(1, WRITEBACK, line);
+    push_request(1, READ_UNIQUE, line);
+    push_write(1, line);
+    push_request(1, WRITEBACK, line);
+    wait_core(1);
+    push_request(5, READ_SHARED, line);
+    wait_until_idle();
+    line = line_at('h403, 61);
+    make_dirty(6, line);
+    push_request(6, WRITEBACK, line);
+    push_request(2, READ_UNIQUE, line);
+    push_write(2, line);
+    wait_until_idle();
+    push_request(2, WRITEBACK, line);
+    push_request(6, READ_SHARED, line);
+    wait_until_idle();
+    expect_memory(line, "R13 after drain and re-acquire");
+
+    // R6 and case 3, snoop while a WriteBack waits for its go
+    line = line_at('h410, 62);
+    make_dirty(2, line);
+    voids_before = void_lines;
+    rd_hold[2] = 1;
+    push_request(2, WRITEBACK, line);
+    wait_go_pending(2, 200, "R6");
+    mark = cycle;
+    push_request(6, READ_UNIQUE, line);
+    wait_snooped(2, line, mark, 300, "R6");
+    rd_hold[2] = 0;
+    wait_core(6, 500);
+    expect_grant(6, line, ST_M, 0, "R6 ReadUnique while WriteBack waits");
+    push_write(6, line);
+    push_request(6, WRITEBACK, line);
+    wait_until_idle();
+    if (void_lines != voids_before + 1)
+      tb_error("case 3: WriteBack that lost its line did not send a void line");
+    expect_memory(line, "case 3 memory keeps the newer value");
+
+    line = line_at('h411, 63);
+    make_dirty(3, line);
+    rd_hold[3] = 1;
+    push_request(3, WRITEBACK, line);
+    wait_go_pending(3, 200, "R6 shared");
+    mark = cycle;
+    push_request(7, READ_SHARED, line);
+    wait_snooped(3, line, mark, 300, "R6 shared");
+    rd_hold[3] = 0;
+    wait_until_idle();
+    expect_grant(7, line, ST_S, 0, "R6 ReadShared while WriteBack waits");
+    expect_memory(line, "R6 shared");
+
+    // Case 2 snoops crossing a go at several offsets
+    for (int offset = 0; offset < 8; offset++) begin
+      line = line_at('h420 + offset, 64);
+      make_dirty(offset % 2 ? 1 : 0, line);
+      push_request(offset % 2 ? 1 : 0, WRITEBACK, line);
+      tick(offset);
+      push_request(offset % 2 ? 5 : 4, READ_UNIQUE, line);
+      push_write(offset % 2 ? 5 : 4, line);
+      wait_until_idle();
+    end
+    tb_note($sformatf("case 2: %0d void lines so far", void_lines));
+
+    // Case 5 go and snoop handshaken in one cycle, different lines
+    line  = line_at('h430, 65);
+    other = line_at('h431, 66);
+    make_dirty(1, line);
+    make_dirty(1, other);
+    rd_hold[1]  = 1;
+    snp_hold[1] = 1;
+    push_request(1, WRITEBACK, line);
+    push_request(5, READ_UNIQUE, other);
+    wait_go_pending(1, 300, "case 5");
+    wait_snoop_pending(1, 300, "case 5");
+    rd_hold[1]  = 0;
+    snp_hold[1] = 0;
+    wait_until_idle();
+    void'(last_fill(1, line, record));
+    if (!(snoop_log.size() > 0 && snoops_of(1, other, record.at) == 1 && snoops_of(1, other, record.at + 1) == 0))
+      tb_error("case 5: go and snoop were not taken in the same cycle");
+    expect_grant(5, other, ST_M, 0, "case 5 snooped line");
+    expect_memory(line, "case 5 written-back line");
+
+    // Case 5 on one line, where the go's line leaves first and the snoop finds the core in I
+    line = line_at('h432, 67);
+    make_dirty(2, line);
+    rd_hold[2]  = 1;
+    snp_hold[2] = 1;
+    push_request(2, WRITEBACK, line);
+    wait_go_pending(2, 300, "case 5 same line");
+    push_request(6, READ_UNIQUE, line);
+    wait_snoop_pending(2, 300, "case 5 same line");
+    rd_hold[2]  = 0;
+    snp_hold[2] = 0;
+    wait_until_idle();
+    expect_grant(6, line, ST_M, 0, "case 5 same line");
+
+    // R4 full buffer with cross-cluster snoops to dirty lines
+    for (int core = 0; core < 4; core++)
+      for (int i = 0; i < 17; i++) begin
+        dirty[core][i] = line_at('h500 + core, 100 + i * 4 + core);
+        push_request(core, READ_UNIQUE, dirty[core][i]);
+        push_write(core, dirty[core][i]);
+      end
+    wait_until_idle();
+    memory_hold_wd_credits = 1;
+    tick(4);
+    held = block_wd_credits;
+    mark = cycle;
+    for (int i = 0; i < 17; i++)
+      for (int core = 0; core < 4; core++)
+        push_request(core, WRITEBACK, dirty[core][i]);
+    tick(500);
+    gos = 0;
+    foreach (fill_log[i])
+      if (fill_log[i].at >= mark && fill_log[i].op == WRITEBACK && fill_log[i].core < 4)
+        gos++;
+    tb_note($sformatf("R4: %0d gos with write-data credits withheld (block held %0d credits)", gos,
+                      held));
+    if (gos < 64)
+      tb_error($sformatf("R4: only %0d WriteBacks answered while the buffer had free lines", gos));
+    if (gos > 64 + held / 4)
+      tb_error($sformatf("R4: %0d WriteBacks answered, more than the 64-line buffer can hold", gos));
+    for (int core = 0; core < 4; core++) begin
+      push_request(core + 4, READ_UNIQUE, dirty[core][16]);
+      push_write(core + 4, dirty[core][16]);
+      push_request(core + 4, core % 2 ? READ_SHARED : READ_UNIQUE, dirty[core][12]);
+    end
+    tick(300);
+    memory_hold_wd_credits = 0;
+    wait_until_idle();
+  endtask
+
+  task automatic test_victim();
+    line_t  lines [8];
+    line_t  live  [5];
+    longint mark;
+    longint first_fill;
+    int     victims;
+    fill_record_t record;
+
+    // R8 full set with live and dirty lines
+    for (int i = 0; i < 8; i++)
+      lines[i] = line_at('h600 + i, 200);
+    make_dirty(0, lines[0]);
+    push_request(1, READ_SHARED, lines[1]);
+    push_request(4, READ_SHARED, lines[2]);
+    push_request(5, READ_SHARED, lines[2]);
+    make_dirty(6, lines[3]);
+    wait_until_idle();
+
+    // Ways 1 and 2 stay live behind slow memory reads
+    memory_extra_delay[lines[1]] = 300;
+    memory_extra_delay[lines[2]] = 300;
+    push_request(2, READ_SHARED, lines[1]);
+    push_request(7, READ_UNIQUE, lines[2]);
+    tick(40);
+    mark = cycle;
+    push_request(3, READ_SHARED, lines[4]);
+    wait_core(3, 250);
+    expect_grant(3, lines[4], ST_E, 0, "R8 request into a full set");
+    victims = 0;
+    foreach (snoop_log[i])
+      if (snoop_log[i].at >= mark) begin
+        if (snoop_log[i].addr == lines[1] || snoop_log[i].addr == lines[2])
+          tb_error($sformatf("R8: live line %h snooped as a victim", snoop_log[i].addr));
+        if ((snoop_log[i].addr == lines[0] || snoop_log[i].addr == lines[3]) &&
+            snoop_log[i].op == SNOOP_INVALIDATE)
+          victims++;
+      end
+    if (victims != 1)
+      tb_error($sformatf("R8: %0d dirty victims snooped, expected one", victims));
+    mark = cycle;
+    push_request(4, READ_SHARED, lines[5]);
+    wait_core(4, 250);
+    foreach (snoop_log[i])
+      if (snoop_log[i].at >= mark && (snoop_log[i].addr == lines[1] || snoop_log[i].addr == lines[2]))
+        tb_error($sformatf("R8: live line %h snooped as a victim", snoop_log[i].addr));
+    tick(30);
+    if (get_state(0, lines[0]) == ST_I)
+      expect_memory(lines[0], "R8 dirty victim");
+    if (get_state(6, lines[3]) == ST_I)
+      expect_memory(lines[3], "R8 dirty victim");
+    wait_until_idle();
+    push_request(5, READ_SHARED, lines[6]);
+    push_request(1, READ_UNIQUE, lines[7]);
+    wait_until_idle();
+    push_request(2, READ_SHARED, lines[0]);
+    push_request(3, READ_SHARED, lines[3]);
+    wait_until_idle();
+
+    // With all four ways live a fifth line waits for a way
+    for (int i = 0; i < 5; i++) begin
+      live[i] = line_at('h610 + i, 201);
+      if (i < 4)
+        memory_extra_delay[live[i]] = 200;
+    end
+    push_request(0, READ_SHARED, live[0]);
+    push_request(1, READ_UNIQUE, live[1]);
+    push_request(4, READ_SHARED, live[2]);
+    push_request(5, READ_UNIQUE, live[3]);
+    tick(30);
+    push_request(6, READ_SHARED, live[4]);
+    wait_until_idle();
+    first_fill = 1 << 40;
+    for (int i = 0; i < 4; i++)
+      if (last_fill(i < 2 ? i : i + 2, live[i], record) && record.at < first_fill)
+        first_fill = record.at;
+    if (!memory_request_cycle.exists(live[4]) || memory_request_cycle[live[4]] < first_fill - 2)
+      tb_error("R8: a request found a way although all four were live");
+  endtask
+
+  task automatic test_ecc();
+    bit [31:0] data;
+    line_t     line;
+    longint    start;
+
+    // Register map and access rules
+    expect_reg(REG_ID, 32'h5343_5501, "ID");
+    expect_reg(REG_CTRL, 32'h3, "CTRL reset value");
+    expect_reg(REG_STATUS, 32'h1, "STATUS after the clear");
+    begin
+      axi_result_t result;
+      axi_access(0, 12'h100, 0, 0, result);
+      if (result.resp != 2'd2)
+        tb_error($sformatf("read of an unmapped address answered %0d", result.resp));
+      axi_access(1, 12'h0FC, 32'hFFFF_FFFF, 4'hF, result);
+      if (result.resp != 2'd2)
+        tb_error($sformatf("write of an unmapped address answered %0d", result.resp));
+    end
+    write_reg(REG_ID, 32'h0);
+    expect_reg(REG_ID, 32'h5343_5501, "write to a read-only register");
+    write_reg(REG_CTRL, 32'h0, 4'h2);
+    expect_reg(REG_CTRL, 32'h3, "CTRL byte strobes");
+    write_reg(REG_CTRL, 32'h2, 4'h1);
+    expect_reg(REG_CTRL, 32'h2, "CTRL scrub off");
+
+    // R15 injected single-bit error in a set under live updates
+    write_reg(REG_INJECT, 32'h1);
+    tick(8);
+    push_request(1, READ_SHARED, line_at('h701, 300));
+    push_request(5, READ_SHARED, line_at('h702, 300));
+    push_request(2, READ_SHARED, line_at('h701, 300));
+    push_request(6, READ_SHARED, line_at('h703, 300));
+    wait_until_idle();
+    start = cycle;
+    push_request(7, READ_UNIQUE, line_at('h701, 300));
+    push_request(3, READ_UNIQUE, line_at('h702, 300));
+    push_request(0, READ_UNIQUE, line_at('h703, 300));
+    wait_until_idle();
+    expect_snooped(line_at('h701, 300), 8'b0000_0110, start, "R15");
+    expect_snooped(line_at('h702, 300), 8'b0010_0000, start, "R15");
+    expect_snooped(line_at('h703, 300), 8'b0100_0000, start, "R15");
+    read_reg(REG_FILTER_CE, data);
+    if (data < 1 || data > 2)
+      tb_error($sformatf("R15: FILTER_CE reads %0d after one injected error", data));
+    write_reg(REG_CLEAR, 32'h1);
+    tick(8);
+    expect_reg(REG_FILTER_CE, 0, "CLEAR");
+
+    // Scrubber corrects an error in a set no request touches
+    write_reg(REG_CTRL, 32'h3);
+    write_reg(REG_INJECT, 32'h1);
+    tick(8);
+    line = line_at('h710, 310);
+    push_request(0, READ_SHARED, line);
+    wait_until_idle();
+    wait_reg(REG_FILTER_CE, 1, 2600, "scrubber");
+    start = cycle;
+    push_request(4, READ_UNIQUE, line);
+    wait_until_idle();
+    expect_snooped(line, 8'b0000_0001, start, "scrubbed entry");
+    expect_reg(REG_FILTER_CE, 1, "scrubbed entry looked up");
+    write_reg(REG_CTRL, 32'h2);
+
+    // Filter double error is counted, logged and raises the interrupt
+    filter_double_error(320, 'h720);
+    expect_reg(REG_FILTER_UE, 1, "filter double error");
+    expect_reg(REG_ERR_ADDR, 320, "filter error log");
+    expect_reg(REG_ERR_INFO, 32'h1, "filter error log");
+    expect_reg(REG_STATUS, 32'h7, "STATUS with a logged error");
+    tick(4);
+    if (!irq_err)
+      tb_error("irq_err low with a logged error and CTRL[1] set");
+    write_reg(REG_CTRL, 32'h0);
+    tick(4);
+    if (irq_err)
+      tb_error("irq_err high with CTRL[1] clear");
+    write_reg(REG_CTRL, 32'h2);
+
+    // Buffer single errors in both bridges, and a burst of them (R16)
+    write_reg(REG_INJECT, 32'h4);
+    tick(8);
+    writeback_pair(line_at('h730, 330), line_at('h731, 331), 0, 4);
+    expect_reg(REG_BUFFER_CE, 2, "buffer single errors");
+    for (int burst = 0; burst < 3; burst++) begin
+      write_reg(REG_INJECT, 32'h4);
+      tick(8);
+      writeback_pair(line_at('h732 + burst, 332), line_at('h736 + burst, 333), 1 + burst, 5 + burst);
+    end
+    expect_reg(REG_BUFFER_CE, 8, "buffer error burst");
+    push_request(2, READ_SHARED, line_at('h730, 330));
+    push_request(6, READ_SHARED, line_at('h731, 331));
+    wait_until_idle();
+
+    // Buffer double errors reach memory and the next reader
+    poison_allowed = 2;
+    write_reg(REG_INJECT, 32'h8);
+    tick(8);
+    writeback_pair(line_at('h740, 340), line_at('h741, 341), 1, 5);
+    expect_reg(REG_BUFFER_UE, 2, "buffer double errors");
+    expect_reg(REG_ERR_INFO, 32'h1, "first error stays logged");
+    if (!poisoned.exists(line_at('h740, 340)) || !poisoned.exists(line_at('h741, 341)))
+      tb_error("buffer double errors did not reach memory");
+    push_request(2, READ_UNIQUE, line_at('h740, 340));
+    push_request(6, READ_UNIQUE, line_at('h741, 341));
+    wait_until_idle();
+    if (ded_seen != 2)
+      tb_error($sformatf("cores saw %0d double-bit errors, expected 2", ded_seen));
+    push_write(2, line_at('h740, 340));
+    push_write(6, line_at('h741, 341));
+    push_request(2, WRITEBACK, line_at('h740, 340));
+    push_request(6, WRITEBACK, line_at('h741, 341));
+    wait_until_idle();
+
+    // CLEAR zeroes counters and log
+    write_reg(REG_CLEAR, 32'h1);
+    tick(8);
+    expect_reg(REG_FILTER_UE, 0, "CLEAR");
+    expect_reg(REG_BUFFER_CE, 0, "CLEAR");
+    expect_reg(REG_BUFFER_UE, 0, "CLEAR");
+    expect_reg(REG_ERR_INFO, 0, "CLEAR");
+    expect_reg(REG_ERR_ADDR, 0, "CLEAR");
+    expect_reg(REG_STATUS, 32'h1, "CLEAR");
+    tick(4);
+    if (irq_err)
+      tb_error("irq_err high after CLEAR");
+    expect_filter_ce = 0;
+    expect_filter_ue = 0;
+    expect_buffer_ce = 0;
+    expect_buffer_ue = 0;
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] data;
+    line_t     first [CORES];
+    bit        mismatch;
+
+    random_pool(4, 3, 'h800, 400);
+    all_random(40);
+    mode[3] = MODE_DIRECTED;
+    push_request(3, 3'd5, line_at('h8F0, 410));
+    push_request(3, 3'd7, line_at('h8F1, 410));
+    reserved_status_pct = 10;
+    tick(500);
+    reserved_status_pct = 0;
+    mode[3] = MODE_RANDOM;
+    tick(40);
+    read_reg(REG_PROTO_COUNT, data);
+    if (data != proto_expected || data < 2)
+      tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes", data, proto_expected));
+
+    // rst_core_n alone, asserted between clock edges in mid-traffic
+    #(period_ns * 0.3);
+    rst_core_n = 0;
+    golden_from_memory();
+    proto_expected = 0;
+    tick(4);
+    expect_reg(REG_PROTO_COUNT, 0, "counters during rst_core_n");
+    expect_reg(REG_STATUS, 32'h0, "STATUS during rst_core_n");
+    for (int core = 0; core < CORES; core++) begin
+      mode[core]  = MODE_DIRECTED;
+      first[core] = line_at('h810, 420 + core);
+      push_request(core, core % 2 ? READ_UNIQUE : READ_SHARED, first[core]);
+    end
+    tick(10);
+    rst_core_n = 1;
+    tick(100);
+    expect_reg(REG_STATUS, 32'h0, "STATUS during the directory clear");
+    wait_ready();
+    wait_until_idle();
+    for (int core = 0; core < CORES; core++)
+      if (first_handshake[core] != first_ready[core])
+        tb_error($sformatf("core%0d request taken at cycle %0d, ready from cycle %0d", core,
+                           first_handshake[core], first_ready[core]));
+    expect_reg(REG_STATUS, 32'h1, "STATUS after the clear");
+    expect_reg(REG_PROTO_COUNT, 0, "counters after rst_core_n");
+
+    all_random(40);
+    tick(800);
+  endtask
+
+  task automatic test_reset_axi();
+    bit [31:0]    data;
+    longint       release_cycle;
+    axi_command_t command;
+    axi_result_t  result;
+
+    // Case 6 rst_axi_n alone after a CLEAR and a logged error
+    write_reg(REG_CLEAR, 32'h1);
+    tick(8);
+    filter_double_error(500, 'h900);
+    write_reg(REG_INJECT, 32'h4);
+    tick(8);
+    writeback_pair(line_at('h910, 510), line_at('h911, 511), 0, 4);
+    expect_reg(REG_BUFFER_CE, 2, "before rst_axi_n");
+    expect_reg(REG_FILTER_UE, 1, "before rst_axi_n");
+    write_reg(REG_CTRL, 32'h2);
+
+    random_pool(3, 4, 'h920, 520);
+    all_random(30);
+    tick(200);
+
+    // R16 an injection written just before rst_axi_n acts exactly once
+    write_reg(REG_INJECT, 32'h4);
+    #(period_ns * 0.6);
+    rst_axi_n = 0;
+    tick(12);
+    command.write = 0;
+    command.addr  = REG_ERR_INFO;
+    axi_commands.push_back(command);
+    axi_first_valid_cycle = -1;
+    axi_results.delete();
+    rst_axi_n = 1;
+    release_cycle = cycle;
+    axi_commands.delete();
+    axi_commands.push_back(command);
+    while (axi_results.size() == 0 && cycle - release_cycle < 200)
+      tick();
+    if (axi_results.size() == 0)
+      tb_error("read in the first cycle after rst_axi_n never answered");
+    else begin
+      result = axi_results.pop_front();
+      if (result.data != 32'h1 || result.resp != 0)
+        tb_error($sformatf("ERR_LOG_INFO read after rst_axi_n gives %h resp %0d", result.data, result.resp));
+    end
+    if (axi_first_valid_cycle < 0 || axi_first_valid_cycle - release_cycle > 2)
+      tb_error("bench did not start an access in the first cycle after rst_axi_n");
+    expect_reg(REG_CTRL, 32'h3, "CTRL after rst_axi_n");
+    expect_reg(REG_FILTER_UE, 1, "counters across rst_axi_n");
+    expect_reg(REG_ERR_ADDR, 500, "log across rst_axi_n");
+    expect_reg(REG_STATUS, 32'h7, "STATUS across rst_axi_n");
+    tick(4);
+    if (!irq_err)
+      tb_error("irq_err low after rst_axi_n with a logged error");
+    wait_reg(REG_BUFFER_CE, 4, 4000, "injection across rst_axi_n");
+    tick(1500);
+    expect_reg(REG_BUFFER_CE, 4, "no false injection");
+    expect_reg(REG_FILTER_CE, 0, "no false injection");
+    expect_filter_ce = 0;
+    expect_filter_ue = 1;
+    expect_buffer_ce = 4;
+    expect_buffer_ue = 0;
+  endtask
+
+  task automatic test_backpressure();
+    random_pool(4, 4, 'hA00, 600);
+    all_random(50);
+    for (int core = 0; core < CORES; core++) begin
+      rd_stall_pct[core]  = 30;
+      snp_stall_pct[core] = 30;
+      rsp_delay_max[core] = 6;
+      wd_gap_pct[core]    = 30;
+    end
+    memory_random_delay = 40;
+    memory_shuffle      = 1;
+    tick(600);
+
+    // Credit starvation, one channel at a time
+    memory_hold_req_credits = 1;
+    tick(250);
+    memory_hold_req_credits = 0;
+    tick(200);
+    memory_hold_wd_credits = 1;
+    tick(250);
+    memory_hold_wd_credits = 0;
+    tick(200);
+    memory_hold_read_data = 1;
+    tick(200);
+    memory_hold_read_data = 0;
+    tick(200);
+
+    // rd and snp ready held low for long stretches
+    rd_hold[2]  = 1;
+    snp_hold[5] = 1;
+    tick(150);
+    rd_hold[2]  = 0;
+    snp_hold[5] = 0;
+    rd_hold[6]  = 1;
+    snp_hold[6] = 1;
+    tick(150);
+    rd_hold[6]  = 0;
+    snp_hold[6] = 0;
+    tick(400);
+  endtask
+
+  task automatic test_random();
+    int cycles = 4000;
+    void'($value$plusargs("cycles=%d", cycles));
+    random_pool(2, 6, 'hB00, 700 + rng_below(100));
+    for (int i = 0; i < 4; i++)
+      random_lines.push_back(line_at('hB10 + i, 810 + i));
+    all_random(35);
+    for (int core = 0; core < CORES; core++) begin
+      rd_stall_pct[core]  = 10;
+      snp_stall_pct[core] = 10;
+      rsp_delay_max[core] = 3;
+      wd_gap_pct[core]    = 10;
+    end
+    memory_random_delay = 20;
+    memory_shuffle      = 1;
+    tick(cycles);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    longint unsigned seed;
+    bit [31:0]       ctrl_value;
+
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("credit_start=%d", memory_credit_start));
+    quiet = $test$plusargs("quiet");
+    trace = $test$plusargs("trace");
+    $timeformat(-9, 1, " ns", 12);
+    rng_seed(seed);
+    for (int core = 0; core < CORES; core++) begin
+      mode[core]         = MODE_DIRECTED;
+      req_rate_pct[core] = 100;
+    end
+    $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+
+    tick(10);
+    rst_core_n = 1;
+    rst_axi_n  = 1;
+    wait_ready();
+    tick(30);
+    if ($value$plusargs("ctrl=%h", ctrl_value))
+      write_reg(REG_CTRL, ctrl_value);
+
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "conflict":     test_conflict();
+      "writeback":    test_writeback();
+      "victim":       test_victim();
+      "ecc":          test_ecc();
+      "reset_core":   test_reset_core();
+      "reset_axi":    test_reset_axi();
+      "backpressure": test_backpressure();
+      "random":       test_random();
+      default:        tb_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    settle_traffic();
+    void'(check_memory_image());
+    check_counters();
+    conclude();
+  end
+
+endmodule
