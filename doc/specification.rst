@@ -125,8 +125,11 @@ sources are the four cores' ``wd`` channels, the buffer's read port and the
 inbound channel from the global bus. Its destinations are the four cores'
 ``rd`` channels, the buffer's write port and the outbound channel to the global
 bus. For each core it keeps the order of expected ``wd`` lines, built from the
-core port's handshake reports. A WriteBack's line goes to its reserved buffer
-line. A snoop's line goes where the snoop's kind sends it.
+core port's handshake reports. The list holds four places for each core, and
+a go or a snoop is issued to a core only while a place is free, counting those
+issued and not yet answered, so the list never overflows. A WriteBack's line
+goes to its reserved buffer line. A snoop's line goes where the snoop's kind
+sends it.
 
 ============== ================== ====================================================
 Snoop kind     Answer             Destination of the supplied line and granted state
