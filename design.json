@@ -75,7 +75,8 @@
    "+test=reset_axi",
    "+test=backpressure",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=random +seed=3"
   ]
  },
  "spec": "doc/specification.rst",

@@ -264,8 +264,10 @@ module scu_memory_model
                              beats_sent));
       end
 
-      // Credit returns
-      if (credit_wait > 0)
+      // Credit returns start after the block's first read-data credit
+      if (rd_credits_total == 0)
+        ;
+      else if (credit_wait > 0)
         credit_wait--;
       else if (req_credits_initial > 0) begin
         req_credits_initial--;
@@ -274,7 +276,7 @@ module scu_memory_model
         void'(req_credit_due.pop_front());
         give_req = 1;
       end
-      if (credit_wait > 0)
+      if (rd_credits_total == 0 || credit_wait > 0)
         ;
       else if (wd_credits_initial > 0) begin
         wd_credits_initial--;

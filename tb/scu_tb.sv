@@ -965,6 +965,15 @@ module scu_tb;
     wait_until_idle();
     expect_grant(3, line, ST_S, 0, "R9 read back from memory");
 
+    // R12 memory same-line order, a read queued right behind a dirty copy
+    line = line_at('h331, 43);
+    make_dirty(2, line);
+    push_request(7, READ_SHARED, line);
+    push_request(3, READ_UNIQUE, line);
+    wait_until_idle();
+    expect_grant(7, line, ST_S, 0, "R12 ReadShared of a dirty line");
+    expect_grant(3, line, ST_E, 0, "R12 ReadUnique behind the dirty copy");
+
     // R11 a conflict does not block other lines
     line = line_at('h340, 44);
     memory_extra_delay[line] = 300;
