@@ -437,8 +437,13 @@ Signal            Width Description
 ``gout_to_mem``   1     Write the line to memory under the entry
 ================= ===== ======================================================
 
-A beat with both ``gout_to_core`` and ``gout_to_mem`` moves when both
-destinations take it.
+A line with both ``gout_to_core`` and ``gout_to_mem`` sends its first beat to
+the other cluster alone, and claims the memory write port only once that beat
+has been taken. Its later beats move when both destinations take them. The
+memory link takes a line's first beat into a holding register and keeps
+``mem_wd_valid`` low until the line's write request has left. Claiming the
+port first could deadlock, because a local line may hold the core's ``rd``
+while it waits for the port.
 
 11.6 Global bus to cluster: inbound line (``gin_``)
 ---------------------------------------------------

@@ -179,6 +179,7 @@ module scu_bridge
   logic [SLOTS-1:0]             slot_leave;
   logic [SLOTS-1:0]             slot_take_snoop;
   logic [SLOTS-1:0]             slot_take_engine;
+  logic                         result_cancel;
   logic [SLOTS-1:0]             slot_take_void;
   logic [SLOTS-1:0]             slot_take_fill;
   logic [SLOTS-1:0]             slot_take_any;
@@ -646,9 +647,13 @@ module scu_bridge
 
   // A queued drain of a taken line leaves at once. An offered one waits for
   // its result and then leaves.
+  // A take in the cycle of the result counts as a cancel already
+  assign result_cancel = slot_cancel[gres_slot]
+                       | (slot_drain[gres_slot] & (slot_take_snoop[gres_slot] | slot_take_engine[gres_slot]));
+
   always_comb begin
     slot_leave = slot_live_drain & ~slot_offered & (slot_take_snoop | slot_take_engine);
-    if (gres_valid && (gres_accept || slot_cancel[gres_slot])) begin
+    if (gres_valid && (gres_accept || result_cancel)) begin
       slot_leave[gres_slot] = 1'b1;
     end
   end
@@ -661,7 +666,7 @@ module scu_bridge
     if (take_engine && (slot_live_drain & slot_offered & slot_take_engine) == '0) begin
       drain_drop[take_engine_line] = 1'b1;
     end
-    if (gres_valid && !gres_accept && slot_cancel[gres_slot]) begin
+    if (gres_valid && !gres_accept && result_cancel) begin
       drain_drop[slot_line[gres_slot]] = 1'b1;
     end
     if (cand_claimed) begin

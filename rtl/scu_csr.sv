@@ -10,6 +10,7 @@ module scu_csr
   input  logic              rst_core_n,
   input  logic              rst_axi_n,
   input  logic              test_mode,
+  input  logic              scan_en,
 
   // AXI4-Lite slave
   input  logic [11:0]       axi_awaddr,
@@ -129,6 +130,10 @@ module scu_csr
   logic [11:2] ar_word_q;
   logic [11:0] ar_addr;
 
+  logic        aw_clk;
+  logic        w_clk;
+  logic        ar_clk;
+  logic        read_clk;
   logic        aw_take;
   logic        w_take;
   logic        ar_take;
@@ -171,6 +176,11 @@ module scu_csr
   logic [15:0] voter_count;
   logic [15:0] proto_count;
 
+  logic              filter_set_clk;
+  logic              buf0_addr_clk;
+  logic              buf1_addr_clk;
+  logic              log_clk;
+  logic              log_load;
   logic              log_valid;
   logic [ADDR_W-1:0] log_addr;
   logic [1:0]        log_source;
@@ -208,14 +218,27 @@ module scu_csr
     end
   end
 
-  always_ff @(posedge clk_axi) begin
-    if (aw_take) begin
-      aw_word_q <= axi_awaddr[11:2];
-    end
-    if (w_take) begin
-      wdata_q <= axi_wdata[3:0];
-      wstrb_q <= axi_wstrb[0];
-    end
+  scu_clock_gate u_cg_aw (
+    .clk       (clk_axi),
+    .enable    (aw_take),
+    .scan_en   (scan_en),
+    .gated_clk (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_word_q <= axi_awaddr[11:2];
+  end
+
+  scu_clock_gate u_cg_w (
+    .clk       (clk_axi),
+    .enable    (w_take),
+    .scan_en   (scan_en),
+    .gated_clk (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    wdata_q <= axi_wdata[3:0];
+    wstrb_q <= axi_wstrb[0];
   end
 
   assign aw_addr      = {aw_word_q, 2'b00};
@@ -263,24 +286,43 @@ module scu_csr
       ar_held   <= 1'b0;
       arready_q <= 1'b0;
       rvalid_q  <= 1'b0;
-      rresp_q   <= RESP_OKAY;
-      rdata_q   <= '0;
     end else begin
       ar_held   <= ar_held_next;
       arready_q <= !ar_held_next;
       if (read_go) begin
         rvalid_q <= 1'b1;
-        rresp_q  <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-        rdata_q  <= read_value;
       end else if (axi_rready) begin
         rvalid_q <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk_axi) begin
-    if (ar_take) begin
-      ar_word_q <= axi_araddr[11:2];
+  scu_clock_gate u_cg_ar (
+    .clk       (clk_axi),
+    .enable    (ar_take),
+    .scan_en   (scan_en),
+    .gated_clk (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    ar_word_q <= axi_araddr[11:2];
+  end
+
+  // Read data
+  scu_clock_gate u_cg_read (
+    .clk       (clk_axi),
+    .enable    (read_go),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      rresp_q <= RESP_OKAY;
+      rdata_q <= '0;
+    end else begin
+      rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      rdata_q <= read_value;
     end
   end
 
@@ -375,10 +417,37 @@ module scu_csr
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  scu_clock_gate u_cg_filter_set (
+    .clk       (clk_core),
+    .enable    (filter_ue),
+    .scan_en   (scan_en),
+    .gated_clk (filter_set_clk)
+  );
+
+  always_ff @(posedge filter_set_clk) begin
     filter_ue_set_q <= filter_ue_set;
-    buf0_ue_addr_q  <= c0_buf_ue_addr;
-    buf1_ue_addr_q  <= c1_buf_ue_addr;
+  end
+
+  scu_clock_gate u_cg_buf0_addr (
+    .clk       (clk_core),
+    .enable    (c0_buf_ue),
+    .scan_en   (scan_en),
+    .gated_clk (buf0_addr_clk)
+  );
+
+  always_ff @(posedge buf0_addr_clk) begin
+    buf0_ue_addr_q <= c0_buf_ue_addr;
+  end
+
+  scu_clock_gate u_cg_buf1_addr (
+    .clk       (clk_core),
+    .enable    (c1_buf_ue),
+    .scan_en   (scan_en),
+    .gated_clk (buf1_addr_clk)
+  );
+
+  always_ff @(posedge buf1_addr_clk) begin
+    buf1_ue_addr_q <= c1_buf_ue_addr;
   end
 
   // ---------------------------------------------------------------------------
@@ -388,6 +457,7 @@ module scu_csr
   scu_event_counter u_filter_ce_count (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, filter_ce_q}),
     .count     (filter_ce_count)
@@ -396,6 +466,7 @@ module scu_csr
   scu_event_counter u_filter_ue_count (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, filter_ue_q}),
     .count     (filter_ue_count)
@@ -404,6 +475,7 @@ module scu_csr
   scu_event_counter u_buffer_ce_count (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, buf_ce_q[0]} + {1'b0, buf_ce_q[1]}),
     .count     (buffer_ce_count)
@@ -412,6 +484,7 @@ module scu_csr
   scu_event_counter u_buffer_ue_count (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, buf_ue_q[0]} + {1'b0, buf_ue_q[1]}),
     .count     (buffer_ue_count)
@@ -420,6 +493,7 @@ module scu_csr
   scu_event_counter u_voter_count (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, voter_q}),
     .count     (voter_count)
@@ -428,6 +502,7 @@ module scu_csr
   scu_event_counter u_proto_count (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
+    .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, proto_q[0]} + {1'b0, proto_q[1]}),
     .count     (proto_count)
@@ -437,8 +512,17 @@ module scu_csr
   // Error log
   // ---------------------------------------------------------------------------
 
+  assign log_load = clear_pulse || (!log_valid && (filter_ue_q || buf_ue_q != 2'b00));
+
+  scu_clock_gate u_cg_log (
+    .clk       (clk_core),
+    .enable    (log_load),
+    .scan_en   (scan_en),
+    .gated_clk (log_clk)
+  );
+
   // First uncorrectable error, filter before buffer 0 before buffer 1
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge log_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       log_valid  <= 1'b0;
       log_addr   <= '0;

@@ -505,8 +505,8 @@ module scu_global_bus
   end
 
   // One table read port serves both clusters, alternating when both wait.
-  // In the cycle after a memory write's first beat the port reads that
-  // line's address for the memory link, which loads it in the same cycle.
+  // In the cycle after a memory write's first beat the port reads the
+  // line's address for the memory link.
   logic       write_start;
   logic       write_addr_due;
   logic [4:0] write_addr_entry;
@@ -670,19 +670,18 @@ module scu_global_bus
   assign gin_free  = ~gin_valid | gin_ready;
 
   // Memory write port owner, held from the first beat taken to the last.
-  // A local line bound for a core and memory holds the core's rd while it
-  // waits for the port, so a line that holds the port must never wait for a
-  // core. A line from one cluster to the other cluster's core and to memory
-  // therefore sends its first beat to the inbound channel alone and keeps it
-  // on the outbound channel (remote_ahead). Only once that inbound is locked
-  // to the line does the beat go to memory and claim the port; the other
-  // beats then move to both. While the port is free, a line bound for memory
-  // alone goes first.
+  // A local line to a core and memory holds the core's rd while it waits for
+  // the port, so the port owner must never wait for a core. A remote line to
+  // a core and memory therefore sends its first beat to the inbound channel
+  // alone (remote_ahead) and claims the port with that beat only after the
+  // local bus has taken it and so holds the core's rd for the line.
   logic [1:0] needs_core;
+  logic [1:0] ahead_waiting;
   logic [1:0] memory_only;
 
   assign needs_core      = gout_to_core & ~remote_ahead;
-  assign write_candidate = gout_valid & gout_to_mem & ~gout_pending;
+  assign ahead_waiting   = remote_ahead & {gin_valid[0], gin_valid[1]};
+  assign write_candidate = gout_valid & gout_to_mem & ~gout_pending & ~ahead_waiting;
   assign memory_only     = write_candidate & ~needs_core;
   assign write_select    = write_busy ? write_owner : ((|memory_only) ? !memory_only[0] : !write_candidate[0]);
 

@@ -207,12 +207,11 @@ module scu_mem_link (
   // Write path
   // ---------------------------------------------------------------------------
 
-  // A line's first beat is taken at once into the beat register and held
-  // there, with mem_wd_valid low, until its write request has left. The
-  // global bus can then move the beat to every destination in one cycle
-  // without waiting for a request credit. The line's address arrives from
-  // the table in the next cycle. The beats follow in request order because
-  // one line is open at a time.
+  // A line's first beat is taken at once and held in the beat register,
+  // with mem_wd_valid low, until its write request has left, so the global
+  // bus never waits on a request credit with a beat half moved. The line's
+  // address arrives from the table in the next cycle. The beats follow in
+  // request order because one line is open at a time.
   typedef enum logic [1:0] {
     WRITE_IDLE,
     WRITE_REQUEST,
@@ -335,19 +334,25 @@ module scu_mem_link (
   // ---------------------------------------------------------------------------
 
   // Beats land straight from the pins; the credits returned to memory keep
-  // the buffer from overflowing
+  // the buffer from overflowing. Memory returns a read as four consecutive
+  // beats of one tag, so every line starts in slot 0 or 4 and its last beat
+  // is found by position. The tag is kept once per line start and copied to
+  // head_tag as the first beat leaves, because the credit of that beat lets
+  // the next line overwrite it.
   logic [71:0] rx_slot_data [8];
-  logic        rx_slot_last [8];
-  logic [4:0]  rx_slot_tag  [8];
+  logic [4:0]  rx_line_tag  [2];
+  logic [4:0]  head_tag;
+  logic        head_clock;
   logic [2:0]  rx_write;
   logic [2:0]  rx_read;
   logic [3:0]  rx_count;
+  logic        unused_rd_last;
+
+  assign unused_rd_last = mem_rd_last;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_rx
     logic        slot_clock;
     logic [71:0] data_q;
-    logic        last_q;
-    logic [4:0]  tag_q;
 
     scu_clock_gate u_cg_slot (
       .clk       (clk),
@@ -358,13 +363,27 @@ module scu_mem_link (
 
     always_ff @(posedge slot_clock) begin
       data_q <= mem_rd_data;
-      last_q <= mem_rd_last;
-      tag_q  <= mem_rd_tag;
     end
 
     assign rx_slot_data[slot] = data_q;
-    assign rx_slot_last[slot] = last_q;
-    assign rx_slot_tag[slot]  = tag_q;
+  end
+
+  for (genvar line = 0; line < 2; line++) begin : g_rx_line
+    logic       line_clock;
+    logic [4:0] tag_q;
+
+    scu_clock_gate u_cg_line (
+      .clk       (clk),
+      .enable    (mem_rd_valid && (rx_write == 3'(4 * line))),
+      .scan_en   (scan_en),
+      .gated_clk (line_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
+      tag_q <= mem_rd_tag;
+    end
+
+    assign rx_line_tag[line] = tag_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -383,9 +402,20 @@ module scu_mem_link (
     end
   end
 
+  scu_clock_gate u_cg_head (
+    .clk       (clk),
+    .enable    (rx_pop && (rx_read[1:0] == 2'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_tag <= rx_line_tag[rx_read[2]];
+  end
+
   assign rx_valid = rx_count != 4'd0;
   assign rx_data  = rx_slot_data[rx_read];
-  assign rx_last  = rx_slot_last[rx_read];
-  assign rx_tag   = rx_slot_tag[rx_read];
+  assign rx_last  = rx_read[1:0] == 2'd3;
+  assign rx_tag   = (rx_read[1:0] == 2'd0) ? rx_line_tag[rx_read[2]] : head_tag;
 
 endmodule
