@@ -1935,6 +1935,7 @@ module scu
     .rst_core_n     (core_rst_n),
     .rst_axi_n      (rst_axi_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .axi_awaddr     (axi_awaddr),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
