@@ -26,6 +26,18 @@ $(FLOW_BUILD)/%/scu.odb: flow/%.tcl flow/setup.tcl
 	laypnr -exit flow/$*.tcl > $(FLOW_BUILD)/logs/$*.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/$*.log; exit 1; }
 
+# Detailed routing writes the final checkpoint rather than one of its own.
+$(FLOW_BUILD)/final/scu.odb: flow/droute.tcl flow/setup.tcl $(call flow_stage,groute)
+	mkdir -p $(FLOW_BUILD)/logs
+	laypnr -exit flow/droute.tcl > $(FLOW_BUILD)/logs/droute.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/droute.log; exit 1; }
+
+# Insertion delay and skew of both trees at the slow corner.
+$(FLOW_BUILD)/final/clock.rpt: $(FLOW_BUILD)/final/scu.odb scripts/clock_report.tcl
+	CLOCK_STAGE=final laypnr -exit scripts/clock_report.tcl > $@.log 2>&1 \
+	    || { grep 'clock_report:' $@.log; exit 1; }
+	grep 'clock_report:' $@.log > $@
+
 # Constraint, macro and supply checks in each mode. A constraint that
 # matches nothing is only a warning of the timer, so its log is searched.
 $(FLOW_BUILD)/checks/%.ci: $(call flow_stage,$(FLOW_CHECK_STAGE)) flow/ci_checks.tcl constraints/scu_%.sdc
