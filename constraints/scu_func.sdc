@@ -115,15 +115,17 @@ set_output_delay {*}$axi_clock  -min 0.00 [get_ports {scan_out[15]}]
 # Resets
 # -----------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through two-stage
-# synchronizers in their own domains. They get the port budget of other
-# inputs, and the path into the synchronizers is bounded to one clk_core
-# cycle less uncertainty. Hold is not checked, because the synchronizer
-# retimes the release.
+# Both resets enter two-stage synchronizers in their own domains. They get
+# the port budget of other inputs, and the path into each synchronizer is
+# bounded to one cycle of its own clock less setup uncertainty. rst_axi_n
+# is sampled only by clk_axi flops, so its bound is a clk_axi cycle.
+# Hold is not checked, because the synchronizer retimes the change.
 set_input_delay  {*}$core_clock -max 3.48 [get_ports rst_core_n]
 set_input_delay  {*}$core_clock -min 0.00 [get_ports rst_core_n]
 set_input_delay  {*}$axi_clock  -max 6.96 [get_ports rst_axi_n]
 set_input_delay  {*}$axi_clock  -min 0.00 [get_ports rst_axi_n]
-set_max_delay 8.00 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
+set_max_delay 8.43 -ignore_clock_latency -from [get_ports rst_core_n]
 # Same reason as the bound above.
+set_max_delay 17.13 -ignore_clock_latency -from [get_ports rst_axi_n]
+# Same reason as the bounds above.
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]

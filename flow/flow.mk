@@ -11,25 +11,47 @@ FLOW_THREADS       ?= 4
 FLOW_UTILIZATION   ?= 47
 FLOW_ASPECT        ?= 1.4
 FLOW_CELL_GROWTH   ?= 0.16
-FLOW_PLACE_DENSITY ?= 0.5
+FLOW_PLACE_DENSITY ?= 0.42
 FLOW_SDC           ?= constraints/scu_func.sdc
 FLOW_SHIFT_SDC     ?= constraints/scu_shift.sdc
+
+# Clock tree and hold repair
+FLOW_CTS_CLUSTER_SIZE ?= 8
+FLOW_CTS_MAX_SKEW     ?= 0.25
+FLOW_HOLD_MARGIN      ?= 0.1
+FLOW_SRAM_CLOCK_BUFFER ?= sg13g2_buf_4
+FLOW_AXI_DELAY_BUFFER  ?= sg13g2_buf_2
+
+# Global routing capacity kept back on each layer
+FLOW_GRT_ADJUST    ?= Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# Detailed routing and fill
+FLOW_ROUTED_HOLD_MARGIN ?= 0.03
+FLOW_FILL_CELLS         ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Clock targets of the specification
+CLOCK_MAX_LATENCY  ?= 3.0
+CLOCK_MAX_SKEW     ?= 0.6
 
 RTL_FILES    := rtl/scu_pkg.sv $(filter-out rtl/scu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_NETLIST := $(FLOW_BUILD)/synth/scu.v
 
 export FLOW_BUILD FLOW_THREADS FLOW_UTILIZATION FLOW_ASPECT FLOW_CELL_GROWTH
 export FLOW_PLACE_DENSITY FLOW_SDC FLOW_NETLIST
+export FLOW_CTS_CLUSTER_SIZE FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GRT_ADJUST
+export FLOW_SRAM_CLOCK_BUFFER FLOW_AXI_DELAY_BUFFER
+export FLOW_ROUTED_HOLD_MARGIN FLOW_FILL_CELLS CLOCK_MAX_LATENCY CLOCK_MAX_SKEW
 export FLOW_DIR := flow
 
 # -----------------------------------------------------------------------------
 # Stage order
 # -----------------------------------------------------------------------------
 
-FLOW_STAGES := floorplan macros pins pdn scan_swap place scan_stitch detail_place
+FLOW_STAGES := floorplan macros pins pdn scan_swap place scan_stitch detail_place \
+               cts groute
 flow_stage   = $(FLOW_BUILD)/$(1)/scu.odb
 
-$(call flow_stage,floorplan):    $(FLOW_NETLIST) $(FLOW_SDC) flow/setup.tcl
+$(call flow_stage,floorplan):    $(FLOW_NETLIST) $(FLOW_SDC) flow/setup.tcl flow/flow.mk
 $(call flow_stage,macros):       $(call flow_stage,floorplan)
 $(call flow_stage,pins):         $(call flow_stage,macros)
 $(call flow_stage,pdn):          $(call flow_stage,pins)
@@ -37,16 +59,36 @@ $(call flow_stage,scan_swap):    $(call flow_stage,pdn)
 $(call flow_stage,place):        $(call flow_stage,scan_swap)
 $(call flow_stage,scan_stitch):  $(call flow_stage,place)
 $(call flow_stage,detail_place): $(call flow_stage,scan_stitch)
+$(call flow_stage,cts):          $(call flow_stage,detail_place)
+$(call flow_stage,groute):       $(call flow_stage,cts)
 
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place ci-flow
+.PHONY: synth floorplan place cts groute route gds clock picture ci-flow
 
 synth:     $(FLOW_NETLIST)
 floorplan: $(call flow_stage,pdn)
 place:     $(call flow_stage,detail_place)
+cts:       $(call flow_stage,cts)
+groute:    $(call flow_stage,groute)
+route:     $(FLOW_BUILD)/final/scu.odb
+gds:       $(FLOW_BUILD)/final/scu.gds
+clock:     $(FLOW_BUILD)/final/clock.rpt
+picture:   doc/layout.png
+
+# The GDS is the routed DEF with the kit's cell and SRAM layouts merged in.
+$(FLOW_BUILD)/final/scu.gds: $(FLOW_BUILD)/final/scu.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW_BUILD)/final/scu.def $@.tmp > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+	mv $@.tmp $@
+
+# The picture is drawn by OpenROAD from the routed DEF.
+doc/layout.png: $(FLOW_BUILD)/final/scu.odb scripts/layout_picture.tcl
+	LAYOUT_DEF=$(FLOW_BUILD)/final/scu.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/final/picture.log; exit 1; }
 
 # The checks of a placement: the floorplan script on its DEF, and the
 # constraint, macro and supply checks of the layout tool in both modes.

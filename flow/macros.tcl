@@ -62,12 +62,12 @@ proc place_at {inst x y orientation} {
 
 # Every SRAM has its pins on the lower long edge, so R0 faces them south
 # and MX north. Each pair of rows faces one pin channel.
-set channel      80.0
-set spacing      20.0
+set channel      100.0
+set spacing      120.0
 set west_band    [expr {0.24 * $core_width}]
 set east_keepout 150.0
 set south_strip  150.0
-set table_gap    160.0
+set table_gap    220.0
 
 # Cluster 0 buffer along the north edge: lo and ecc face down, hi faces up.
 set x [expr {$core_left + ceil($west_band / 0.48) * 0.48}]
@@ -122,6 +122,38 @@ foreach {top_inst bottom_inst} [list \
     create_blockage -region [list [expr {$x_high - $mouth}] $y_low \
         [expr {min($x_high + $mouth / 2, $core_right)}] $y_high] -max_density 25
 }
+
+# The gap between the filter pairs is also the one way across the filter
+# column for the memory link's data below Metal5, so its ends are held to
+# the same density.
+set upper [[lindex $filter(0) 0] getBBox]
+set lower [[lindex $filter(1) 1] getBBox]
+set y_low  [expr {double([$lower yMax]) / $dbu}]
+set y_high [expr {double([$upper yMin]) / $dbu}]
+set x_low  [expr {double([$upper xMin]) / $dbu}]
+set x_high [expr {double([$upper xMax]) / $dbu}]
+create_blockage -region [list [expr {$x_low - $mouth / 2}] $y_low \
+    [expr {$x_low + $mouth}] $y_high] -max_density 25
+create_blockage -region [list [expr {$x_high - $mouth}] $y_low \
+    [expr {min($x_high + $mouth / 2, $core_right)}] $y_high] -max_density 25
+
+# The gap between the two SRAMs of an edge row is the way from the strip
+# along that edge to the rest of the block (in the south, from the control
+# registers, AXI4-Lite and scan ports), so it is kept mostly for wires too.
+foreach bridge {0 1} {
+    set west [$buffer($bridge,lo) getBBox]
+    set east [$buffer($bridge,ecc) getBBox]
+    create_blockage -region [list [expr {double([$west xMax]) / $dbu}] \
+        [expr {double([$west yMin]) / $dbu}] [expr {double([$east xMin]) / $dbu}] \
+        [expr {double([$west yMax]) / $dbu}]] -max_density 25
+}
+
+# Wires between the west of the block and the filter channels and gap all
+# turn at the west edge of the filter column, so a strip along that edge
+# is kept at half density.
+set bottom [expr {double([[[lindex $filter(1) 0] getBBox] yMin]) / $dbu}]
+set top    [expr {double([[[lindex $filter(0) 1] getBBox] yMax]) / $dbu}]
+create_blockage -region [list [expr {$x_low - $mouth}] $bottom $x_low $top] -max_density 50
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

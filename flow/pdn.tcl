@@ -23,18 +23,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 
 # Metal5 runs parallel to the rails, so each strap is centred on a rail of
-# its own net (VSS on even row edges, VDD on odd ones) and joins it by a
-# via stack along its length. A pair every 60.48 um blocks about 14 of
-# 144 tracks, which leaves 90% of Metal5 to signals. TopMetal1 straps are
-# the block's supply pins, and TopMetal2 stays free for the top level.
+# its own net (VSS on even row edges, VDD on odd ones). A pair every
+# 60.48 um blocks about 14 of 144 tracks, which leaves 90% of Metal5 to
+# signals. TopMetal1 straps are the block's supply pins, and TopMetal2
+# stays free for the top level.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5    -width 2.20 -pitch 60.48 -spacing 24.26 \
     -offset 14.02 -starts_with GROUND
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.00 -pitch 90.0 -offset 30.0 \
     -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# A Metal1 to Metal5 connection along a strap would by default lay a via
+# bar the width of the core on Metal2 to Metal4, which no vertical signal
+# can cross. Each strap therefore joins its rail by one stack of four cuts
+# across, and the rails are fed mainly by the stacks under the TopMetal1
+# straps, also four cuts across so that each blocks four tracks of Metal2
+# and Metal4 rather than twelve.
+add_pdn_connect -grid core -layers {Metal1 Metal5}     -max_columns 4
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}  -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # -----------------------------------------------------------------------------

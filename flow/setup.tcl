@@ -14,12 +14,38 @@ set macros   {
 set_thread_count $::env(FLOW_THREADS)
 
 # -----------------------------------------------------------------------------
-# Libraries at the slow corner
+# Libraries by corner
 # -----------------------------------------------------------------------------
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+# Stages up to placement time the slow corner alone. From the clock tree on,
+# a stage sets ::corners to {slow fast} before this file, so that hold is
+# repaired at both corners in one session.
+if {![info exists ::corners]} {
+    set ::corners slow
+}
+set cell_views {
+    slow sg13g2_stdcell_slow_1p08V_125C
+    fast sg13g2_stdcell_fast_1p32V_m40C
+}
+set macro_views {
+    slow slow_1p08V_125C
+    fast fast_1p32V_m55C
+}
+
+if {[llength $::corners] > 1} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/[dict get $cell_views $corner].lib
+        foreach macro $macros {
+            read_liberty -corner $corner \
+                $kit/sg13g2_sram/lib/${macro}_[dict get $macro_views $corner].lib
+        }
+    }
+} else {
+    read_liberty $kit/sg13g2_stdcell/lib/[dict get $cell_views $::corners].lib
+    foreach macro $macros {
+        read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $macro_views $::corners].lib
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -37,7 +63,28 @@ proc save_stage {stage} {
     write_verilog $::build/$stage/scu.v
 }
 
+# Behind the clock tree the port budgets count from the mean arrival at the
+# registers, which the constraints find once ::clock_tree_built is set.
 proc load_timing {} {
     read_sdc $::env(FLOW_SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $::platform/setRC.tcl
+}
+
+# -----------------------------------------------------------------------------
+# Slack by corner
+# -----------------------------------------------------------------------------
+
+proc report_slacks {stage} {
+    foreach scene [sta::scenes] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts [format "%s: corner %-5s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" \
+            $stage [$scene name] {*}$figures]
+    }
 }

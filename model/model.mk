@@ -12,6 +12,13 @@ MODELS        := scu_messages scu_pipeline
 
 model: $(addprefix model-,$(MODELS))
 
+# The verifier is Debian's package, installed on first use
+$(addprefix model-,$(MODELS)): | rumur-installed
+
+.PHONY: rumur-installed
+rumur-installed:
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+
 # A verifier that is missing, crashes, times out or reports anything but a
 # clean pass fails the target.
 $(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/%.m

@@ -1,0 +1,177 @@
+# =============================================================================
+# cts.tcl             Clock trees, timing and hold repair
+# =============================================================================
+
+set ::corners {slow fast}
+source $::env(FLOW_DIR)/setup.tcl
+load_stage detail_place
+load_timing
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set reports $::build/cts
+file mkdir $reports
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Sign-off wants a buffer at every port that switches. The buffering
+# command leaves out inputs under case analysis (scan_en, test_mode), so
+# any input still driving other cells gets its buffer one by one.
+buffer_ports
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {clk_core clk_axi}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+            -buffer_name port_buffer -net_name port_buffer
+    }
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# SRAM clock buffers
+# -----------------------------------------------------------------------------
+
+# Each SRAM's clock pins hang on a buffer of their own beside the pins. The
+# tree builder then takes the buffer's input for a leaf of the register
+# tree, like a clock gate, and the SRAM is clocked with the flip-flops
+# rather than from a tree of its own.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        lassign [$iterm getAvgXY] found x y
+    }
+    if {![llength $pins]} continue
+    set box [$inst getBBox]
+    set side [expr {[$inst getOrient] eq "MX" ? 10.0 : -10.0}]
+    set y [expr {$side > 0 ? [$box yMax] : [$box yMin]}]
+    insert_buffer -buffer_cell $::env(FLOW_SRAM_CLOCK_BUFFER) -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + $side}]] \
+        -buffer_name sram_clock -net_name sram_clock
+    incr sram_buffers
+}
+detailed_placement
+puts "cts: $sram_buffers SRAM clock buffers"
+
+# -----------------------------------------------------------------------------
+# Trees
+# -----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold
+# eight sinks at most.
+set max_skew [expr {$::env(FLOW_CTS_MAX_SKEW)}]
+clock_tree_synthesis -sink_clustering_size $::env(FLOW_CTS_CLUSTER_SIZE) \
+    -max_skew $max_skew -apply_ndr none
+estimate_parasitics -placement
+report_cts -out_file $reports/tree.rpt
+
+# -----------------------------------------------------------------------------
+# clk_axi balanced to clk_core
+# -----------------------------------------------------------------------------
+
+# clk_axi has a few dozen flip-flops and a tree of two levels, against over
+# ten for clk_core. Paths between them are single-cycle clk_core paths, so
+# buffers of the tree's own family are chained behind the clk_axi port
+# until both trees reach their registers at the same mean time.
+proc mean_latency {clock} {
+    set sum   0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        sta::with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+        if {[regexp "\\($clock \\^\\) r\\s+(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            set sum [expr {$sum + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "cts: $clock reaches no register"
+    }
+    expr {$sum / $count}
+}
+
+set core_latency [mean_latency clk_core]
+set axi_latency  [mean_latency clk_axi]
+set axi_port     [$block findBTerm clk_axi]
+set port_box     [[lindex [$axi_port getBPins] 0] getBBox]
+set port_x       [expr {double([$port_box xMin]) / $dbu}]
+set port_y       [expr {double([$port_box yMax]) / $dbu}]
+set step  0.0
+set chain 0
+while {$core_latency - $axi_latency > $step / 2} {
+    if {$chain >= 40} {
+        error "cts: clk_axi still [format %.3f [expr {$core_latency - $axi_latency}]] ns early"
+    }
+    insert_buffer -buffer_cell $::env(FLOW_AXI_DELAY_BUFFER) -net [[$axi_port getNet] getName] \
+        -location [list $port_x [expr {$port_y + 20 + 4 * $chain}]] \
+        -buffer_name axi_delay -net_name axi_delay
+    detailed_placement
+    estimate_parasitics -placement
+    set latency [mean_latency clk_axi]
+    set step [expr {$latency - $axi_latency}]
+    set axi_latency $latency
+    incr chain
+}
+puts [format "cts: %d buffers behind clk_axi, mean latency %.3f ns against %.3f ns of clk_core" \
+    $chain $axi_latency $core_latency]
+
+# -----------------------------------------------------------------------------
+# Port budgets from the built tree
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+load_timing
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Inputs of the SRAMs need about 1 ns of hold at the slow corner, and the
+# margin covers the change from placement estimates to extraction.
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+foreach corner $::corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 5 \
+        -fields {slew cap fanout} > $reports/setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 5 \
+        -fields {slew cap fanout} > $reports/hold_$corner.rpt
+    report_checks -path_delay min_max -scenes $corner -format slack_only \
+        > $reports/groups_$corner.rpt
+}
+report_clock_skew > $reports/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $reports/electrical.rpt
+report_slacks cts
+report_design_area
+
+save_stage cts

@@ -1,0 +1,43 @@
+=============================================================================
+Layout runs
+=============================================================================
+
+1 Runs
+======
+
+Every layout run that decided something is listed below, with the record
+that explains it. Setup slack is the worst of clk_core at the slow corner
+and hold slack the worst of any clock at the fast corner, both after the
+last timing repair of the stage reached. The bound on the reset inputs
+misses in every run from the clock tree on and is given in the records.
+Overflow is the global router's count of tracks over capacity after its
+last pass. Area is the standard-cell area (no fill) and the utilization
+that of the core, macros included.
+
+==== ============== ======== ======== ======= ======= ======== ===== ============ =======
+Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2)   Record
+==== ============== ======== ======== ======= ======= ======== ===== ============ =======
+1    global route   54,276   +0.68    0.00    n/a     109,491  n/a   1,397,915    r01
+2    clock tree     55,318   +0.32    0.00    +0.10   n/a      n/a   1,508,931    r02
+3    clock tree     55,318   n/a      n/a     n/a     n/a      n/a   n/a          r02
+4    clock tree     55,318   n/a      n/a     +0.09   n/a      n/a   1,517,744    r02
+5    global route   56,716   n/a      n/a     +0.10   815      n/a   1,573,315    r01
+6    global route   56,716   +0.46    0.00    +0.08   253      n/a   n/a          r03
+7    global route   56,716   +0.61    0.00    +0.10   189      n/a   1,561,596    r03
+8    global route   57,406   -0.09    n/a     +0.02   2,183    n/a   1,596,001    r03
+9    global route   57,406   n/a      n/a     +0.08   1,406    n/a   n/a          r03
+10   global route   57,434   n/a      n/a     -0.005  9,448    n/a   1,576,850    r03
+11   global route   57,434   +0.57    0.00    +0.07   786      n/a   1,585,552    r03
+12   global route   57,434   +0.44    0.00    +0.10   175      n/a   1,589,162    r03
+13   global route   57,434   +0.11    0.00    +0.10   19       n/a   1,585,702    r03
+14   routed         57,768   +0.49    0.00    -0.01   21       0     1,600,167    r04
+15   routed         57,571   +0.43    0.00    +0.07   457      0     1,604,538    r04
+==== ============== ======== ======== ======= ======= ======== ===== ============ =======
+
+Cells are those of the synthesized netlist, which changed between runs
+while the RTL was being finished. Run 1 was timed on placement estimates
+before the clock tree, so its hold is not given. Run 2 met hold only by
+padding every crossing between the clocks (r02). Run 3 compared ways of
+clocking the SRAMs and repaired nothing. Where a run's log was not kept,
+or a figure was read only with the reset bound mixed in, it is given as
+n/a.

@@ -1,0 +1,46 @@
+# =============================================================================
+# scu.toml            Sign-off configuration of the snoop control unit
+# =============================================================================
+
+include = "signoff/scu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/scu.v"
+def   = "build/flow/final/scu.def"
+gds   = "build/flow/final/scu.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/scu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/scu_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
