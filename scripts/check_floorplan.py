@@ -132,7 +132,7 @@ def core_box(design):
     return left, bottom, right, top
 
 
-def check_outline(design, sizes, settings, report, core):
+def check_outline(design, sizes, settings, report, core, stage):
     left, bottom, right, top = core
     width, height = right - left, top - bottom
     aspect = float(settings["FLOW_ASPECT"])
@@ -155,9 +155,15 @@ def check_outline(design, sizes, settings, report, core):
     planned = 100 * (cell_area * (1 + growth) + macro_area) / area
     print(f"      core {width:.1f} x {height:.1f} um, cells {cell_area:.0f} um2, "
           f"macros {macro_area:.0f} um2, placed {placed:.1f}%")
-    report.check(abs(planned - target) <= 2.0,
-                 f"utilization with the {100 * growth:.0f}% cell allowance {planned:.1f}% "
-                 f"against {target:.0f}%")
+    # Before the tree the placed cells must leave the allowance free; once
+    # routed, the block sits at the target itself.
+    if stage == "routed":
+        report.check(abs(placed - target) <= 2.0,
+                     f"utilization {placed:.1f}% against {target:.0f}%")
+    else:
+        report.check(target - 100 * growth * cell_area / area - 2.0 <= placed <= target,
+                     f"utilization {placed:.1f}% with room for the {100 * growth:.0f}% cell allowance "
+                     f"({planned:.1f}% with it) against {target:.0f}%")
 
 
 def macro_boxes(design, sizes):
@@ -320,6 +326,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/flow.mk")
     parser.add_argument("--flow-dir", default="flow")
+    parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     arguments = parser.parse_args()
 
     pdk = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
@@ -333,7 +340,7 @@ def main():
     report = Report()
 
     core = core_box(design)
-    check_outline(design, sizes, settings, report, core)
+    check_outline(design, sizes, settings, report, core, arguments.stage)
     check_macros(design, sizes, report, core)
     check_pins(design, report)
     check_layers(design, report, arguments.flow_dir)
