@@ -116,7 +116,7 @@ No. Failing case                         Severity Fix, or reason for none       
     delay and skew over the SRAM clock            measures both over every sink, SRAM clock pins
     pins, because the sign-off figures            included (specification 12.1).
     count only registers.
-22  A memory tag was reused while an     Blocking An entry stays live until the last beat of its     Pipeline model. ``+test=latency`` with
+22  A memory tag was reused while an     Blocking An entry stays live until the last beat of its     Pipeline model. ``+test=conflict`` with
     earlier read, made unnecessary by a           memory read has returned, used or dropped          a holder that supplies before memory
     holder, was still outstanding, so             (specification 7, interface 8).                    returns. The testbench's memory model
     its late beats were taken as the new                                                             fails on a tag reused while its read
@@ -142,4 +142,34 @@ No. Failing case                         Severity Fix, or reason for none       
     the command levels and issued a               The internal ``clk_axi`` reset is asserted and     ``rst_axi_n`` alone in mid-traffic.
     false command on an untimed path.             released through a two-stage synchronizer on       Sign-off timing of the reset paths.
                                                   ``clk_axi`` (interface 6, specification 12.2).
+=== ==================================== ======== ================================================== ======================================
+
+1 Faults found after the review
+===============================
+
+The models and the testbench found the further faults below in the plan, each
+fixed in the specification and the RTL. They are listed with the same columns.
+
+=== ==================================== ======== ================================================== ======================================
+No. Failing case                         Severity Fix                                                Covered by
+=== ==================================== ======== ================================================== ======================================
+28  Fill done was reported when the last Blocking Fill done is reported at the last beat's           Message model (14-step trace).
+    beat entered the core port. A later           handshake at the ``rd`` pins (specification 4).    Reference model random tests.
+    snoop of the line could reach the                                                                ``+test=random``.
+    core first, find it in I, and leave
+    a stale copy.
+29  A request took a hit on a Reserved   Blocking A request that matches a Reserved line waits for   Message model (20-step trace).
+    buffer line that then turned out              the line's beats, and a void line withdraws its    ``+test=writeback``.
+    void, so nothing supplied it.                 hit (specification 5.3).
+30  Two requests held hits on one        Blocking An accepted hit claims its line, and every other   Message model (16-step traces).
+    buffer line, or a drain was queued            hit on it is withdrawn. A snoop's buffer answer    ``+test=writeback``.
+    behind an accepted hit, and the               waits behind an unanswered offer of the same line
+    second user found the line gone.              (specification 5.3).
+31  The order list of expected ``wd``    Major    The list holds four places a core, and a go or a   Message model (21-step trace).
+    lines had no stated depth and could           snoop is issued only with a place free
+    overflow.                                     (specification 4).
+32  A line to both a core and memory     Blocking Such a line sends its first beat to the core side  ``+test=reset_axi`` and
+    claimed the memory write port first,          alone and claims the port after it                 ``+test=random`` in the team
+    while a local line held the core's            (specification 11.5).                              simulator.
+    ``rd`` and waited for the port.
 === ==================================== ======== ================================================== ======================================

@@ -2,13 +2,16 @@
 # scu.toml            Sign-off configuration of the snoop control unit
 # =============================================================================
 
-include = "signoff/scu.limits.toml"
+include = ["signoff/scu.limits.toml", "signoff/scu_power.toml"]
 design  = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/scu.v"
-def   = "build/flow/final/scu.def"
-gds   = "build/flow/final/scu.gds"
+synth = "$layout/synth/scu.v"
+def   = "$layout/final/scu.def"
+gds   = "$layout/final/scu.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -44,3 +47,10 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+
+[decks]
+extra_rules = false
