@@ -91,13 +91,13 @@ set_output_delay {*}$axi_clock  -min  0.0 $axi_outputs
 # -----------------------------------------------------------------------------
 
 # With the synchronizers bypassed the reset ports reach every flip-flop
-# directly. The tester holds them inactive through the shift, so they get
-# the port budget of other inputs, a bound of 60% of the period, and no
-# hold check.
+# directly through the reset tree. The tester holds them inactive through
+# the shift, so they get the port budget of other inputs, a bound of one
+# shift period less setup uncertainty, and no hold check.
 set_input_delay  {*}$core_clock -max 16.0 [get_ports rst_core_n]
 set_input_delay  {*}$core_clock -min  0.0 [get_ports rst_core_n]
 set_input_delay  {*}$axi_clock  -max 16.0 [get_ports rst_axi_n]
 set_input_delay  {*}$axi_clock  -min  0.0 [get_ports rst_axi_n]
-set_max_delay 24.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
+set_max_delay 39.74 -ignore_clock_latency -from [get_ports {rst_core_n rst_axi_n}]
 # Same reason as the bound above.
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]

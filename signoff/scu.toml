@@ -5,6 +5,11 @@
 include = ["signoff/scu.limits.toml", "signoff/scu_power.toml"]
 design  = "design.json"
 
+# clk_axi is the top level's synchronous divide-by-two of clk_core with
+# aligned rising edges, so paths between them are timed single-cycle paths.
+related_clocks = [["clk_axi", "clk_core"]]
+
+
 [vars]
 layout = "build/flow"
 
@@ -41,6 +46,22 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Clocks and crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the fabric's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_axi_n"]
+modes  = ["func"]
+reason = "sampled by a two-stage synchronizer on clk_axi for both assertion and release, so the AXI registers change only after a clock edge"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -51,6 +51,7 @@ module scu_core_agent
     bit         writeback;
     line_t      addr;
     line_data_t data;
+    bit [71:0]  flip [4];
   } wd_line_t;
 
   // Request being presented
@@ -87,6 +88,7 @@ module scu_core_agent
   int         pause_left;
   int         rsp_wait;
   int         wd_wait;
+  bit         overflowed;
 
   // Output hold checks
   bit         snp_stalled;
@@ -129,6 +131,7 @@ module scu_core_agent
     pause_left  = 0;
     rsp_wait    = 0;
     wd_wait     = 0;
+    overflowed  = 0;
     snp_stalled = 0;
     rd_stalled  = 0;
     for (int id = 0; id < IDS; id++) begin
@@ -308,6 +311,8 @@ module scu_core_agent
     request_edge[key(CORE, req_line)] = cycle;
     if (first_handshake[CORE] < 0)
       first_handshake[CORE] = cycle;
+    if (req_code inside {READ_SHARED, READ_UNIQUE, UPGRADE, EVICT})
+      lookups_requested++;
     if (req_code inside {READ_SHARED, READ_UNIQUE, UPGRADE, WRITEBACK})
       out_taken[req_tag] = 1;
     else if (req_code > EVICT)
@@ -346,6 +351,14 @@ module scu_core_agent
     void_lines += line.void_line;
     writebacks++;
     line.data      = line.void_line ? '0 : l1_data[key(CORE, addr)];
+    // Single-bit errors that the buffer must correct on the way out
+    for (int beat = 0; beat < 4; beat++) begin
+      line.flip[beat] = '0;
+      if (!line.void_line && wd_flip_bits[CORE].size() > 0) begin
+        line.flip[beat][wd_flip_bits[CORE].pop_front()] = 1'b1;
+        flipped_beats++;
+      end
+    end
     wd_lines.push_back(line);
     drop_line(addr);
     log_fill(id, ST_I, 1);
@@ -471,6 +484,7 @@ module scu_core_agent
       line.writeback = 0;
       line.void_line = 0;
       line.data      = l1_data[key(CORE, addr)];
+      line.flip      = '{default: '0};
       wd_lines.push_back(line);
       if (snp_op == SNOOP_SHARED)
         set_state(CORE, addr, ST_S);
@@ -522,6 +536,11 @@ module scu_core_agent
       tb_error($sformatf("%s snoop response not taken for %0d cycles", who(), request_timeout));
     if (wd_wait == request_timeout)
       tb_error($sformatf("%s write data not taken for %0d cycles", who(), request_timeout));
+    // Each owed line holds one of the core's four order places
+    if (wd_lines.size() > 4 && !overflowed) begin
+      overflowed = 1;
+      tb_error($sformatf("%s owes %0d lines on wd, more than its four order places", who(), wd_lines.size()));
+    end
     for (int id = 0; id < IDS; id++)
       if (out_valid[id] && !out_late[id] && cycle - out_start[id] > request_timeout) begin
         out_late[id] = 1;
@@ -623,7 +642,8 @@ module scu_core_agent
       if (wd_on) begin
         wd_void <= wd_lines[0].void_line;
         wd_last <= wd_lines[0].void_line || wd_beat == 3;
-        wd_data <= wd_lines[0].void_line ? ecc_encode(64'h0) : ecc_encode(wd_lines[0].data[wd_beat*64 +: 64]);
+        wd_data <= wd_lines[0].void_line ? ecc_encode(64'h0)
+                                         : ecc_encode(wd_lines[0].data[wd_beat*64 +: 64]) ^ wd_lines[0].flip[wd_beat];
       end
       snp_ready  <= snp_rdy;
       rd_ready   <= rd_rdy;

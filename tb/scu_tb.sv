@@ -762,6 +762,252 @@ module scu_tb;
     wait_until_idle();
   endtask
 
+  // A double-bit error in a chosen way. All four ways are filled, the holder
+  // of that way evicts it, and the lost line takes its place. The lookup that
+  // finds the error must treat the entry as free and snoop no core.
+  task automatic filter_double_error_in_way(int set, int tag_base, int way);
+    int     holder [4] = '{0, 1, 2, 4};
+    line_t  lost = line_at(tag_base + 4, set);
+    longint mark;
+    for (int i = 0; i < 4; i++) begin
+      push_request(holder[i], READ_SHARED, line_at(tag_base + i, set));
+      wait_until_idle();
+    end
+    push_request(holder[way], EVICT, line_at(tag_base + way, set));
+    wait_until_idle();
+    write_reg(REG_INJECT, 32'h2);
+    tick(8);
+    push_request(3, READ_SHARED, lost);
+    wait_core(3);
+    push_drop(3, lost);
+    wait_core(3);
+    mark = cycle;
+    push_request(7, READ_SHARED, lost);
+    wait_core(7);
+    expect_grant(7, lost, ST_E, 0, $sformatf("filter double error in way %0d", way));
+    expect_snooped(lost, 8'b0000_0000, mark, $sformatf("filter double error in way %0d", way));
+  endtask
+
+  // Single-bit errors in all 72 bit positions of a beat, in each bridge,
+  // corrected as the lines drain to memory and read back by other cores
+  task automatic buffer_error_positions();
+    int    writer [6] = '{1, 2, 3, 5, 6, 7};
+    line_t lines  [6][6];
+    for (int w = 0; w < 6; w++)
+      for (int i = 0; i < 6; i++) begin
+        lines[w][i] = line_at('h750 + w, 360 + 6 * w + i);
+        push_request(writer[w], READ_UNIQUE, lines[w][i]);
+        push_write(writer[w], lines[w][i]);
+      end
+    wait_until_idle();
+    for (int w = 0; w < 6; w++)
+      for (int i = 0; i < 6; i++) begin
+        for (int beat = 0; beat < 4; beat++)
+          wd_flip_bits[writer[w]].push_back((w % 3) * 24 + i * 4 + beat);
+        push_request(writer[w], WRITEBACK, lines[w][i]);
+      end
+    wait_until_idle();
+    for (int w = 0; w < 6; w++)
+      for (int i = 0; i < 6; i++) begin
+        expect_memory(lines[w][i], "corrected buffer line");
+        push_request(writer[(w + 3) % 6], READ_SHARED, lines[w][i]);
+      end
+    wait_until_idle();
+  endtask
+
+  // Errors in 16 sets that only the scrubber reads, found within one walk of
+  // idle slots while three cores keep the global bus busy. A walk is 1,024
+  // scrub reads, and every lookup of the traffic takes one slot of two cycles.
+  task automatic scrub_under_traffic();
+    int        sets [16];
+    bit [31:0] base;
+    bit [31:0] data;
+    longint    start;
+    longint    lookups_start;
+    longint    idle_slots;
+
+    write_reg(REG_CTRL, 32'h2);
+    for (int i = 0; i < 16; i++) begin
+      sets[i] = 64 * i + 27 + i % 5;
+      write_reg(REG_INJECT, 32'h1);
+      tick(8);
+      push_request(4 + i % 4, READ_SHARED, line_at('h790, sets[i]));
+      wait_core(4 + i % 4);
+    end
+    wait_until_idle();
+    read_reg(REG_FILTER_CE, base);
+
+    // Workload lines of cores 0 to 2 fall in sets 0 to 2 modulo 8
+    workload_base = line_at('h7A0, 0);
+    for (int core = 0; core < CORES; core++)
+      workload_issued[core] = 0;
+    write_reg(REG_CTRL, 32'h3);
+    start         = cycle;
+    lookups_start = lookups_requested;
+    for (int core = 0; core < 3; core++)
+      mode[core] = MODE_WORKLOAD;
+    forever begin
+      read_reg(REG_FILTER_CE, data);
+      if (data >= base + 16)
+        break;
+      idle_slots = (cycle - start) / 2 - (lookups_requested - lookups_start);
+      if (idle_slots > 1024 + 64) begin
+        tb_error($sformatf("scrubber: %0d of 16 errors found after %0d idle slots", data - base, idle_slots));
+        break;
+      end
+      tick(20);
+    end
+    tb_note($sformatf("scrubber found the errors %0d cycles into the traffic", cycle - start));
+    for (int core = 0; core < 3; core++)
+      mode[core] = MODE_DIRECTED;
+    wait_until_idle();
+    expect_reg(REG_FILTER_CE, base + 16, "scrubber under traffic");
+  endtask
+
+  // Requests of Reserved buffer lines wait for the lines' beats. Six
+  // WriteBacks per core sit full behind a stalled drain, then four more per
+  // core are held back on wd while the other cores of the cluster ask for them.
+  task automatic reserved_line_requests(int first, int tag, int set_base);
+    line_t  spill [4][10];
+    longint mark;
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 10; i++) begin
+        spill[c][i] = line_at(tag + c, set_base + i * 4 + c);
+        push_request(first + c, READ_UNIQUE, spill[c][i]);
+        push_write(first + c, spill[c][i]);
+      end
+    wait_until_idle();
+    memory_hold_wd_credits = 1;
+    tick(4);
+    for (int i = 0; i < 6; i++)
+      for (int c = 0; c < 4; c++)
+        push_request(first + c, WRITEBACK, spill[c][i]);
+    tick(300);
+    for (int c = 0; c < 4; c++) begin
+      wd_gap_pct[first + c] = 100;
+      for (int i = 6; i < 10; i++)
+        push_request(first + c, WRITEBACK, spill[c][i]);
+    end
+    tick(150);
+    mark = cycle;
+    for (int c = 0; c < 4; c++)
+      for (int i = 6; i < 10; i++)
+        push_request(first + (c + 1) % 4, READ_UNIQUE, spill[c][i]);
+    tick(100);
+    memory_hold_wd_credits = 0;
+    tick(400);
+    foreach (fill_log[i])
+      if (fill_log[i].at >= mark && fill_log[i].op == READ_UNIQUE)
+        tb_error($sformatf("core%0d got %h before the beats of its Reserved buffer line", fill_log[i].core,
+                           fill_log[i].addr));
+    for (int c = 0; c < 4; c++)
+      wd_gap_pct[first + c] = 0;
+    wait_until_idle();
+  endtask
+
+  // A line held back on wd must not stall the buffer's other work. A
+  // request of that Reserved line waits in the queue, while a line written
+  // back after it is supplied to another core or drained at once.
+  task automatic reserved_line_progress(int first, int tag, int set);
+    line_t held   = line_at(tag, set);
+    line_t passed = line_at(tag + 1, set);
+    make_dirty(first, held);
+    make_dirty(first + 3, passed);
+    wd_gap_pct[first] = 100;
+    push_request(first, WRITEBACK, held);
+    tick(60);
+    push_request(first + 1, READ_SHARED, held);
+    tick(30);
+    push_request(first + 3, WRITEBACK, passed);
+    tick(20);
+    push_request(first + 2, READ_SHARED, passed);
+    tick(300);
+    if (get_state(first + 2, passed) == ST_I)
+      tb_error($sformatf("core%0d waited for %h behind a line held back on wd", first + 2, passed));
+    if (get_state(first + 1, held) != ST_I)
+      tb_error($sformatf("core%0d got %h before the beats of its Reserved buffer line", first + 1, held));
+    wd_gap_pct[first] = 0;
+    wait_until_idle();
+    expect_state(first + 1, held, ST_S, "Reserved line after its beats");
+    expect_memory(held, "Reserved line after its beats");
+  endtask
+
+  // One core of a cluster asks for lines that a neighbour supplies with gaps
+  // between its beats, and for lines that sit in the buffer, at the same time
+  task automatic mover_mix(int first, int tag, int set_base);
+    line_t snooped  [8];
+    line_t buffered [8];
+    for (int i = 0; i < 8; i++) begin
+      snooped[i]  = line_at(tag, set_base + i);
+      buffered[i] = line_at(tag + 1, set_base + i);
+      push_request(first + 1, READ_UNIQUE, snooped[i]);
+      push_write(first + 1, snooped[i]);
+      push_request(first + 2, READ_UNIQUE, buffered[i]);
+      push_write(first + 2, buffered[i]);
+    end
+    wait_until_idle();
+    wd_gap_pct[first + 1] = 60;
+    for (int i = 0; i < 8; i++)
+      push_request(first + 2, WRITEBACK, buffered[i]);
+    tick(10);
+    for (int i = 0; i < 8; i++) begin
+      push_request(first + 3 * (i % 2), READ_SHARED, snooped[i]);
+      push_request(first + 3 * (1 - i % 2), READ_SHARED, buffered[i]);
+    end
+    wait_until_idle();
+    wd_gap_pct[first + 1] = 0;
+    for (int i = 0; i < 8; i++) begin
+      expect_memory(snooped[i], "dirty line supplied with gaps");
+      expect_memory(buffered[i], "buffered line supplied");
+    end
+  endtask
+
+  // Four dataless grants for each chosen core of a cluster, held at the rd
+  // pins so that several wait in the core ports, then every line taken
+  // again. The helper in the other cluster evicts its copy first, so the
+  // grants need no snoop and follow each other closely.
+  task automatic upgrade_burst(int first, bit [3:0] chosen, int tag, int set_base);
+    line_t lines [4][4];
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 4; i++)
+        if (chosen[c]) begin
+          lines[c][i] = line_at(tag, set_base + 4 * c + i);
+          push_request((first + c) ^ 4, READ_SHARED, lines[c][i]);
+        end
+    wait_until_idle();
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 4; i++)
+        if (chosen[c])
+          push_request(first + c, READ_SHARED, lines[c][i]);
+    wait_until_idle();
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 4; i++)
+        if (chosen[c])
+          push_request((first + c) ^ 4, EVICT, lines[c][i]);
+    wait_until_idle();
+    for (int c = 0; c < 4; c++)
+      rd_hold[first + c] = chosen[c];
+    for (int i = 0; i < 4; i++)
+      for (int c = 0; c < 4; c++)
+        if (chosen[c])
+          push_request(first + c, UPGRADE, lines[c][i]);
+    tick(150);
+    for (int c = 0; c < 4; c++)
+      rd_hold[first + c] = 0;
+    wait_until_idle();
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 4; i++)
+        if (chosen[c]) begin
+          expect_grant(first + c, lines[c][i], ST_E, 1, "Upgrade burst");
+          push_request((first + c) ^ 4, READ_UNIQUE, lines[c][i]);
+        end
+    wait_until_idle();
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < 4; i++)
+        if (chosen[c])
+          expect_grant((first + c) ^ 4, lines[c][i], ST_E, 0, "line taken after the Upgrade burst");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Tests
   // ---------------------------------------------------------------------------
@@ -860,6 +1106,12 @@ module scu_tb;
     for (int i = 0; i < 4; i++)
       push_request(0, READ_UNIQUE, line_at('h232, 40 + i));
     wait_until_idle();
+
+    // Responses queued in the core ports of each cluster
+    upgrade_burst(4, 4'b1000, 'h240, 64);
+    upgrade_burst(0, 4'b0001, 'h241, 64);
+    upgrade_burst(0, 4'b1111, 'h242, 64);
+    upgrade_burst(4, 4'b1111, 'h243, 64);
   endtask
 
   task automatic test_conflict();
@@ -1037,6 +1289,8 @@ module scu_tb;
     line_t  line;
     line_t  other;
     line_t  dirty [4][17];
+    line_t  held_lines [CORES][7];
+    line_t  spill [4][9];
     longint mark;
     int     gos;
     int     voids_before;
@@ -1204,6 +1458,70 @@ module scu_tb;
     tick(300);
     memory_hold_wd_credits = 0;
     wait_until_idle();
+
+    // Gos wait for an order place while a core holds its lines back, and a
+    // snoop to that core waits as well. One core of each cluster at a time,
+    // because a go held for one core holds every go of its bridge.
+    for (int core = 0; core < CORES; core++) begin
+      for (int i = 0; i < 6; i++) begin
+        held_lines[core][i] = line_at('h440 + core, 70 + 6 * core + i);
+        push_request(core, READ_UNIQUE, held_lines[core][i]);
+        push_write(core, held_lines[core][i]);
+      end
+      held_lines[core][6] = line_at('h448 + core, 70 + 6 * core);
+      make_dirty(core, held_lines[core][6]);
+    end
+    wait_until_idle();
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int core = pair; core < CORES; core += 4) begin
+        wd_gap_pct[core] = 100;
+        for (int i = 0; i < 6; i++)
+          push_request(core, WRITEBACK, held_lines[core][i]);
+      end
+      tick(100);
+      push_request(pair + 5 - 2 * (pair % 2), READ_UNIQUE, held_lines[pair][6]);
+      push_request((pair + 1) % 4, READ_UNIQUE, held_lines[pair + 4][6]);
+      tick(200);
+      wd_gap_pct[pair]     = 0;
+      wd_gap_pct[pair + 4] = 0;
+      wait_until_idle();
+    end
+    for (int core = 0; core < CORES; core++)
+      for (int i = 0; i < 7; i++)
+        expect_memory(held_lines[core][i], "lines held back on wd");
+
+    // Cluster 1 buffer past line 30, then requests of Reserved lines
+    for (int core = 4; core < CORES; core++)
+      for (int i = 0; i < 9; i++) begin
+        spill[core - 4][i] = line_at('h460 + core, 100 + i * 4 + core - 4);
+        push_request(core, READ_UNIQUE, spill[core - 4][i]);
+        push_write(core, spill[core - 4][i]);
+      end
+    wait_until_idle();
+    memory_hold_wd_credits = 1;
+    tick(4);
+    mark = cycle;
+    for (int i = 0; i < 9; i++)
+      for (int core = 4; core < CORES; core++)
+        push_request(core, WRITEBACK, spill[core - 4][i]);
+    tick(400);
+    gos = 0;
+    foreach (fill_log[i])
+      if (fill_log[i].at >= mark && fill_log[i].op == WRITEBACK && fill_log[i].core >= 4)
+        gos++;
+    if (gos != 36)
+      tb_error($sformatf("cluster 1: %0d of 36 WriteBacks answered while the buffer had free lines", gos));
+    memory_hold_wd_credits = 0;
+    wait_until_idle();
+
+    reserved_line_requests(4, 'h468, 140);
+    reserved_line_requests(0, 'h478, 180);
+    reserved_line_progress(0, 'h47C, 225);
+    reserved_line_progress(4, 'h47E, 226);
+
+    // Supplied snoop lines with gaps on wd beside buffer read-out
+    mover_mix(0, 'h480, 230);
+    mover_mix(4, 'h484, 240);
   endtask
 
   task automatic test_victim();
@@ -1410,9 +1728,23 @@ module scu_tb;
     tick(4);
     if (irq_err)
       tb_error("irq_err high after CLEAR");
-    expect_filter_ce = 0;
-    expect_filter_ue = 0;
-    expect_buffer_ce = 0;
+
+    // Double errors in the other three ways
+    for (int way = 0; way < 3; way++)
+      filter_double_error_in_way(350 + way, 'h760 + 8 * way, way);
+    expect_reg(REG_FILTER_UE, 3, "double errors in ways 0 to 2");
+    expect_reg(REG_ERR_ADDR, 350, "first double error logged");
+
+    buffer_error_positions();
+    if (flipped_beats != 144)
+      tb_error($sformatf("%0d beats sent with a single-bit error, expected 144", flipped_beats));
+    expect_reg(REG_BUFFER_CE, flipped_beats, "single errors in every bit position");
+
+    scrub_under_traffic();
+
+    expect_filter_ce = 16;
+    expect_filter_ue = 3;
+    expect_buffer_ce = flipped_beats;
     expect_buffer_ue = 0;
   endtask
 

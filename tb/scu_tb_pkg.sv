@@ -325,6 +325,7 @@ package scu_tb_pkg;
   int          wd_gap_pct    [CORES] = '{default: 0};
   int          req_rate_pct  [CORES] = '{default: 0};
   int          reserved_status_pct   = 0;
+  int          wd_flip_bits  [CORES][$];
   int          request_timeout       = 3000;
   line_t       random_lines [$];
   line_t       workload_base           = 0;
@@ -340,6 +341,8 @@ package scu_tb_pkg;
   int          proto_expected        = 0;
   int          upgrade_grants        = 0;
   int          upgrade_lines         = 0;
+  int          flipped_beats         = 0;
+  longint      lookups_requested     = 0;
 
   typedef struct {
     int       core;
