@@ -281,7 +281,7 @@ After ``rst_core_n`` the directory writes zero to every word of the four SRAMs
 7 In-flight table
 =================
 
-The table has ``IFT_ENTRIES`` entries (default 20, range 12 to 24). Two are
+The table has ``IFT_ENTRIES`` entries (18, range 12 to 24). Two are
 kept for drains and victims: a ReadShared, ReadUnique or Upgrade is rejected
 unless more than two entries are free. An entry's number is the memory tag.
 
@@ -816,9 +816,11 @@ at the core, about 48 cycles of memory round trip and about 14 cycles of
 request register, return path through the line switches, four beats and fill
 report, so about 62 cycles. One fill every 4 cycles then needs 62 / 4 = 15.5,
 so 16 entries for fills. Two more are kept for drains and victims, so
-``IFT_ENTRIES`` must be at least 18. The default is 20, with which the rate
-holds for an entry life of up to 18 x 4 = 72 cycles, 10 cycles more than the
-estimate.
+``IFT_ENTRIES`` must be at least 18. The first synthesis counted about
+57,000 cells against the planned 31,000 (section 16.5), so the table is set to
+18 entries, the size in the allowed range nearest the plan. With 18 the rate
+holds for an entry life of up to 16 x 4 = 64 cycles, 2 cycles more than the
+estimate, and the workload run measures 4.0 cycles per fill.
 
 The entries free for fills set the rate at ``62 / (IFT_ENTRIES - 2)`` cycles
 for each fill, as listed below.

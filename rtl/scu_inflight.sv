@@ -3,7 +3,7 @@
 // =============================================================================
 
 module scu_inflight #(
-  parameter int IFT_ENTRIES = 20
+  parameter int IFT_ENTRIES = 18
 ) (
   input  logic        clk,
   input  logic        rst_n,
