@@ -84,53 +84,103 @@ estimate_parasitics -placement
 report_cts -out_file $reports/tree.rpt
 
 # -----------------------------------------------------------------------------
-# clk_axi balanced to clk_core
+# Balance between the trees
 # -----------------------------------------------------------------------------
 
-# clk_axi has a few dozen flip-flops and a tree of two levels, against over
-# ten for clk_core. Paths between them are single-cycle clk_core paths, so
-# buffers of the tree's own family are chained behind the clk_axi port
-# until both trees reach their registers at the same mean time.
-proc mean_latency {clock} {
+# Mean late and early arrival of the rising clock edge at the slow corner.
+proc mean_arrival {sinks} {
     set sum   0.0
     set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
+    foreach pin $sinks {
         sta::with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-        if {[regexp "\\($clock \\^\\) r\\s+(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        if {[regexp {\((\S+) \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
             set sum [expr {$sum + ($early + $late) / 2}]
             incr count
         }
     }
     if {!$count} {
-        error "cts: $clock reaches no register"
+        error "cts: no clock arrival at [get_full_name [lindex $sinks 0]]"
     }
     expr {$sum / $count}
 }
 
-set core_latency [mean_latency clk_core]
-set axi_latency  [mean_latency clk_axi]
-set axi_port     [$block findBTerm clk_axi]
-set port_box     [[lindex [$axi_port getBPins] 0] getBBox]
-set port_x       [expr {double([$port_box xMin]) / $dbu}]
-set port_y       [expr {double([$port_box yMax]) / $dbu}]
-set step  0.0
-set chain 0
-while {$core_latency - $axi_latency > $step / 2} {
-    if {$chain >= 40} {
-        error "cts: clk_axi still [format %.3f [expr {$core_latency - $axi_latency}]] ns early"
+# Buffers of the tree's own family go in front of the load pins one at a
+# time, until the sinks behind them reach the target within half a buffer.
+proc delay_to {target sinks load_pins x y} {
+    set arrival [mean_arrival $sinks]
+    set step  0.0
+    set count 0
+    while {$target - $arrival > $step / 2} {
+        if {$count >= 40} {
+            error "cts: [get_full_name [lindex $sinks 0]] still early after $count buffers"
+        }
+        insert_buffer -buffer_cell $::env(FLOW_CLOCK_DELAY_BUFFER) -load_pins $load_pins \
+            -location [list $x [expr {$y + 4 * $count}]] \
+            -buffer_name clock_delay -net_name clock_delay
+        detailed_placement
+        estimate_parasitics -placement
+        set latest [mean_arrival $sinks]
+        set step [expr {$latest - $arrival}]
+        set arrival $latest
+        incr count
     }
-    insert_buffer -buffer_cell $::env(FLOW_AXI_DELAY_BUFFER) -net [[$axi_port getNet] getName] \
-        -location [list $port_x [expr {$port_y + 20 + 4 * $chain}]] \
-        -buffer_name axi_delay -net_name axi_delay
-    detailed_placement
-    estimate_parasitics -placement
-    set latency [mean_latency clk_axi]
-    set step [expr {$latency - $axi_latency}]
-    set axi_latency $latency
-    incr chain
+    list $count $arrival
 }
-puts [format "cts: %d buffers behind clk_axi, mean latency %.3f ns against %.3f ns of clk_core" \
+
+set core_flops {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+        lappend core_flops $pin
+    }
+}
+set core_latency [mean_arrival $core_flops]
+
+# clk_axi has a few dozen flip-flops and a tree of two levels, against over
+# ten for clk_core. Paths between them are single-cycle clk_core paths, so
+# clk_axi is delayed at its root until both meet at the same mean time.
+set axi_port  [$block findBTerm clk_axi]
+set port_box  [[lindex [$axi_port getBPins] 0] getBBox]
+set axi_roots [get_pins -of_objects [get_nets [[$axi_port getNet] getName]] \
+    -filter "direction == input"]
+lassign [delay_to $core_latency [all_registers -clock clk_axi -clock_pins] $axi_roots \
+    [expr {double([$port_box xMin]) / $dbu}] [expr {double([$port_box yMax]) / $dbu + 20}]] \
+    chain axi_latency
+puts [format "cts: %d buffers ahead of clk_axi, mean latency %.3f ns against %.3f ns of clk_core" \
     $chain $axi_latency $core_latency]
+
+# The tree builder starts an SRAM's clock buffer early, as it would a clock
+# gate with a subtree behind it, which leaves the SRAM 0.2 to 0.4 ns ahead
+# of the flip-flops. It may also copy the buffer, one for each port of a
+# two-port SRAM, so each buffer that drives SRAM clock pins is delayed on
+# its own.
+set sram_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [lsearch -exact $sram_nets $net] < 0} {
+            lappend sram_nets $net
+        }
+    }
+}
+foreach net $sram_nets {
+    set sinks  {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend sinks [get_pins $name]
+        }
+    }
+    lassign [$driver getLocation] x y
+    lassign [delay_to $core_latency $sinks [get_pins [$driver getName]/A] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] count latency
+    puts [format "cts: %d buffers ahead of %s, mean latency %.3f ns" $count \
+        [get_full_name [lindex $sinks 0]] $latency]
+}
 
 # -----------------------------------------------------------------------------
 # Port budgets from the built tree

@@ -16,11 +16,11 @@ FLOW_SDC           ?= constraints/scu_func.sdc
 FLOW_SHIFT_SDC     ?= constraints/scu_shift.sdc
 
 # Clock tree and hold repair
-FLOW_CTS_CLUSTER_SIZE ?= 8
-FLOW_CTS_MAX_SKEW     ?= 0.25
-FLOW_HOLD_MARGIN      ?= 0.1
-FLOW_SRAM_CLOCK_BUFFER ?= sg13g2_buf_4
-FLOW_AXI_DELAY_BUFFER  ?= sg13g2_buf_2
+FLOW_CTS_CLUSTER_SIZE   ?= 8
+FLOW_CTS_MAX_SKEW       ?= 0.25
+FLOW_HOLD_MARGIN        ?= 0.1
+FLOW_SRAM_CLOCK_BUFFER  ?= sg13g2_buf_4
+FLOW_CLOCK_DELAY_BUFFER ?= sg13g2_buf_2
 
 # Global routing capacity kept back on each layer
 FLOW_GRT_ADJUST    ?= Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -37,9 +37,9 @@ RTL_FILES    := rtl/scu_pkg.sv $(filter-out rtl/scu_pkg.sv,$(sort $(wildcard rtl
 FLOW_NETLIST := $(FLOW_BUILD)/synth/scu.v
 
 export FLOW_BUILD FLOW_THREADS FLOW_UTILIZATION FLOW_ASPECT FLOW_CELL_GROWTH
-export FLOW_PLACE_DENSITY FLOW_SDC FLOW_NETLIST
+export FLOW_PLACE_DENSITY FLOW_SDC FLOW_SHIFT_SDC FLOW_NETLIST
 export FLOW_CTS_CLUSTER_SIZE FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GRT_ADJUST
-export FLOW_SRAM_CLOCK_BUFFER FLOW_AXI_DELAY_BUFFER
+export FLOW_SRAM_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER
 export FLOW_ROUTED_HOLD_MARGIN FLOW_FILL_CELLS CLOCK_MAX_LATENCY CLOCK_MAX_SKEW
 export FLOW_DIR := flow
 
@@ -48,7 +48,7 @@ export FLOW_DIR := flow
 # -----------------------------------------------------------------------------
 
 FLOW_STAGES := floorplan macros pins pdn scan_swap place scan_stitch detail_place \
-               cts groute
+               cts shift_repair groute
 flow_stage   = $(FLOW_BUILD)/$(1)/scu.odb
 
 $(call flow_stage,floorplan):    $(FLOW_NETLIST) $(FLOW_SDC) flow/setup.tcl flow/flow.mk
@@ -60,7 +60,8 @@ $(call flow_stage,place):        $(call flow_stage,scan_swap)
 $(call flow_stage,scan_stitch):  $(call flow_stage,place)
 $(call flow_stage,detail_place): $(call flow_stage,scan_stitch)
 $(call flow_stage,cts):          $(call flow_stage,detail_place)
-$(call flow_stage,groute):       $(call flow_stage,cts)
+$(call flow_stage,shift_repair): $(call flow_stage,cts) $(FLOW_SHIFT_SDC)
+$(call flow_stage,groute):       $(call flow_stage,shift_repair)
 
 # -----------------------------------------------------------------------------
 # Targets

@@ -5,7 +5,7 @@
 set ::corners {slow fast}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
-load_stage cts
+load_stage shift_repair
 load_timing
 
 set reports $::build/groute

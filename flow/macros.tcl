@@ -61,13 +61,15 @@ proc place_at {inst x y orientation} {
 # -----------------------------------------------------------------------------
 
 # Every SRAM has its pins on the lower long edge, so R0 faces them south
-# and MX north. Each pair of rows faces one pin channel.
-set channel      100.0
-set spacing      120.0
-set west_band    [expr {0.24 * $core_width}]
-set east_keepout 150.0
-set south_strip  150.0
-set table_gap    220.0
+# and MX north. Each pair of rows faces one pin channel. The filter
+# channels are wider, because logic of the bridges also settles there.
+set channel        100.0
+set filter_channel 130.0
+set spacing        120.0
+set west_band      [expr {0.24 * $core_width}]
+set east_keepout   150.0
+set south_strip    150.0
+set table_gap      220.0
 
 # Cluster 0 buffer along the north edge: lo and ecc face down, hi faces up.
 set x [expr {$core_left + ceil($west_band / 0.48) * 0.48}]
@@ -91,11 +93,11 @@ lassign $filter(0) lower upper
 set x [expr {$core_right - $east_keepout - [width_of $lower]}]
 set y [expr {$middle + $table_gap / 2}]
 place_at $lower $x $y MX
-place_at $upper $x [expr {$y + [height_of $lower] + $channel}] R0
+place_at $upper $x [expr {$y + [height_of $lower] + $filter_channel}] R0
 lassign $filter(1) lower upper
 set y [expr {$middle - $table_gap / 2 - [height_of $upper]}]
 place_at $upper $x $y R0
-place_at $lower $x [expr {$y - $channel - [height_of $lower]}] MX
+place_at $lower $x [expr {$y - $filter_channel - [height_of $lower]}] MX
 
 # -----------------------------------------------------------------------------
 # Halos and channel mouths

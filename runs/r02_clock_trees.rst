@@ -72,8 +72,39 @@ Worst hold slack before repair      -1.239 ns   -0.389 ns
 Worst hold slack after repair       +0.10 ns    +0.09 ns
 =================================== =========== ===========
 
-4 Clock check
-=============
+4 After routing
+===============
+
+The first routed databases (runs 15 and 16) passed the clock check, but
+with a skew of 0.405 and 0.492 ns over both trees, against 0.145 ns at
+placement. In run 16 the earliest sinks were SRAM clock pins, at 1.81 to
+1.96 ns against 2.0 to 2.3 ns for the flip-flops. The tree builder starts each
+SRAM's buffer early, as it does a clock gate that has a subtree behind it,
+and it had also copied the buffer of every two-port SRAM, one for each
+port, so that the two clock pins of one SRAM sat on separate nets.
+
+The flow now delays every buffer that drives SRAM clock pins in the same
+way as clk_axi, with buffers of the tree's family in front of it until
+the SRAM pins meet the mean of the flip-flops at placement. Run 17 did this
+per SRAM rather than per buffer, and so delayed only one port of each
+two-port SRAM (A_CLK at 2.16 to 2.29 ns, B_CLK still at 1.81 to 1.93 ns,
+skew 0.480 ns). Run 18 delays each buffer on its own.
+
+The table gives the clock check of the routed runs, at the slow corner
+on extracted wires, over all 14,536 sinks.
+
+========= =============== ============ =================================
+Run       Insertion delay Skew         Earliest sinks
+========= =============== ============ =================================
+15        2.444 ns        0.405 ns     flip-flops of bridge 1
+16        2.301 ns        0.492 ns     SRAM clock pins, 1.81 ns
+17        2.294 ns        0.480 ns     B_CLK pins, 1.81 ns
+18        2.267 ns        0.316 ns     flip-flops of bridge 1
+19, 21    2.362 ns        0.385 ns     flip-flops of the control block
+========= =============== ============ =================================
+
+5 Clock check
+==============
 
 ``scripts/clock_report.tcl`` measures every sink of both trees, the 16
 SRAM clock pins included. On this tree at placement it gave 14,513 sinks,

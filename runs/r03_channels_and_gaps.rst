@@ -34,9 +34,10 @@ the south strip.
 
 Detailed routing was started on run 8 and stopped within a minute,
 because of its overflow. With a wider gap, the slot at 120 um and the
-channels at 100 um, the hot spots moved into the channels, where the placer had put wide logic with
-many pins: the line address compare of a bridge, and the slot order of
-the other bridge at the east end of a filter channel.
+channels at 100 um, the hot spots moved into the channels, where the
+placer had put wide logic with many pins: the line address compare of a
+bridge, and the slot order of the other bridge at the east end of a
+filter channel.
 
 ::
 
@@ -45,8 +46,19 @@ the other bridge at the east end of a filter channel.
 
 Holding the whole of each channel to 30% density pushed that logic far
 from its SRAMs. The wire length grew by a fifth and the overflow rose to
-9,448, so that was taken back. Spreading the placement a little (density
-0.45 in place of 0.5) cured most of what was left at no cost in slack.
+9,448, so that was taken back. Spreading the whole placement a little
+cured what was left. A density of 0.45 kept the slack and left 175
+tracks of overflow, and 0.42 left 19 tracks for 0.33 ns of setup slack,
+which still leaves 0.11 ns at global route. The flow uses 0.42.
+
+With a buffer on every port (from run 16, see r04) the overflow rose
+again to 1,854 tracks, now at both ends of the channel of filter bank 0,
+where logic of bridge 0 had settled (``u_bridge0.g_slot``,
+``u_bridge0.gq_addr``). Widening both filter channels from 100 to 130 um
+(run 19) brought it down to 458 tracks with no gcell over 96%, for
+0.27 ns of clk_core setup slack after routing (+0.39 to +0.12 ns). At
+global route that run missed by 0.10 ns on one path, which routing and
+extraction recovered.
 
 3 Changes
 =========
@@ -57,7 +69,8 @@ The table lists the floorplan changes that were kept.
 Setting                             Before      After
 =================================== =========== ===========
 Gap between the filter pairs        160 um      220 um
-Pin channels (bridges and filter)   80 um       100 um
+Pin channels of the bridges         80 um       100 um
+Pin channels of the filter          80 um       130 um
 Gap between SRAMs of an edge row    20 um       120 um
 Gap mouths, west strip, row gap     none        25 to 50% density
 Global placement density            0.5         0.42
@@ -67,9 +80,8 @@ Global placement density            0.5         0.42
 ========
 
 Each run below is at global route after timing repair. Setup slack is
-that of clk_core at the slow corner and hold slack that at the fast
-corner. The reset bound on ``rst_axi_n`` misses in every run (see the
-route record) and is left out here.
+that of clk_core at the slow corner. The reset bound on ``rst_axi_n``
+missed in runs 5 to 13 (see the route record) and is left out here.
 
 ==== ================================= ======== ======== ========= ========
 Run  Change                            Cells    Overflow Tightest  Setup
@@ -83,4 +95,6 @@ Run  Change                            Cells    Overflow Tightest  Setup
 11   channels free again               57,434   786      105%      +0.57
 12   placement density 0.45            57,434   175      89%       +0.44
 13   placement density 0.42            57,434   19       86%       +0.11
+18   port buffers, filter channels 100 58,078   1,854    104%      +0.21
+19   filter channels 130               58,078   458      96%       -0.10
 ==== ================================= ======== ======== ========= ========

@@ -9,10 +9,9 @@ Every layout run that decided something is listed below, with the record
 that explains it. Setup slack is the worst of clk_core at the slow corner
 and hold slack the worst of any clock at the fast corner, both after the
 last timing repair of the stage reached. The bound on the reset inputs
-misses in every run from the clock tree on and is given in the records.
+missed in runs 4 to 15 and is given in the records.
 Overflow is the global router's count of tracks over capacity after its
-last pass. Area is the standard-cell area (no fill) and the utilization
-that of the core, macros included.
+last pass. Area is the standard-cell area, without fill.
 
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2)   Record
@@ -32,12 +31,44 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
 13   global route   57,434   +0.11    0.00    +0.10   19       n/a   1,585,702    r03
 14   routed         57,768   +0.49    0.00    -0.01   21       0     1,600,167    r04
 15   routed         57,571   +0.43    0.00    +0.07   457      0     1,604,538    r04
+16   routed         58,078   +0.32    0.00    +0.05   1,735    0     1,588,814    r04
+17   routed         58,078   +0.15    0.00    +0.04   1,866    0     1,582,952    r02
+18   routed         58,078   +0.39    0.00    +0.05   1,854    0     1,590,852    r04
+19   routed         58,078   +0.12    0.00    +0.05   458      0     1,594,381    r04
+20   routed         58,078   +0.01    0.00    +0.05   651      0     1,591,474    r05
+21   routed         58,078   +0.12    0.00    +0.05   458      0     1,594,381    r05
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Cells are those of the synthesized netlist, which changed between runs
-while the RTL was being finished. Run 1 was timed on placement estimates
+while the RTL was being finished. From run 16 on, every data port has a
+buffer, and the reset bounds of the constraints were widened, so that
+the reset inputs no longer miss. Run 1 was timed on placement estimates
 before the clock tree, so its hold is not given. Run 2 met hold only by
 padding every crossing between the clocks (r02). Run 3 compared ways of
 clocking the SRAMs and repaired nothing. Where a run's log was not kept,
 or a figure was read only with the reset bound mixed in, it is given as
 n/a.
+
+2 Run times
+===========
+
+The stages of the last runs took the wall times below at four threads,
+read from the times of their logs.
+
+======================================== ============
+Step                                     Wall time
+======================================== ============
+Synthesis                                35 s
+Floorplan to detailed placement          1 min
+Clock tree, balance and repair           1 min 40 s
+Shift repair, when nothing misses        20 s
+Global route and repair                  40 s to 1 min 30 s
+Detailed route, repair, fill and checks  2 min
+Clock check                              40 s
+GDS merge                                30 s
+Layout picture                           10 s
+======================================== ============
+
+A whole ``make route clock gds picture`` from changed RTL took 5 to 6
+minutes. Sign-off of slack and electrical limits took 6 minutes, and its
+clocks check alone 28 minutes.

@@ -1,12 +1,6 @@
 # =============================================================================
 # merge_gds.py        Routed DEF merged with cell layouts into GDS
 # =============================================================================
-"""Stream a routed DEF to GDS with the kit's standard-cell and SRAM layouts.
-
-Run with a Python that has the klayout module:
-
-    python merge_gds.py build/flow/final/scu.def build/flow/final/scu.gds
-"""
 
 import os
 import sys
