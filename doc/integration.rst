@@ -20,9 +20,9 @@ the cell area:
     W = sqrt(area / 1.4), H = 1.4 W
 
 The first estimate of 1.16 mm2 of cells gives 2.26 / 0.47 = 4.81 mm2, so the
-block is about 1,850 um wide and 2,600 um high (Stonefly-SCU specification,
-section 14.1). The exact die size is fixed at RTL freeze from the measured
-cell area and is stated in the LEF abstract. Each further 0.1 mm2 of cells
+block was first estimated at about 1,850 um wide and 2,600 um high
+(Stonefly-SCU specification, section 14.1). At RTL freeze the measured cell
+area fixed the die at 2,028.00 um wide and 2,827.44 um high. Each further 0.1 mm2 of cells
 adds 0.21 mm2 of outline, about 40 um of width and 57 um of height.
 
 2 Pins
@@ -60,8 +60,8 @@ on it.
 =======
 
 The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its
-vertical TopMetal1 straps, 4.0 um wide, one of each net every 100 um, with
-``VDD`` and ``VSS`` 50 um apart (Stonefly-SCU specification, section 15). The
+vertical TopMetal1 straps, 6.0 um wide, one of each net every 90 um
+(Stonefly-SCU specification, section 15). The
 top level feeds them from its own horizontal TopMetal2 straps, through vias
 where those cross them.
 

@@ -42,6 +42,11 @@ enable on ``scan_en``), ``scu_sync`` (two flip-flops), ``scu_reset_sync``,
 two-port buffer SRAM) and ``scu_filter_ram`` (one single-port filter SRAM).
 ``scu_pkg`` holds the widths and codes.
 
+The RTL is frozen. Every unit is at full size, the testbench passes with
+coverage above 90% of lines and branches, and the outline is fixed from the
+measured area (section 14.1). After freeze an RTL change needs a reason from
+a report, a review or a failing test, and is recorded with it.
+
 Cluster ``k`` holds cores ``4k`` to ``4k+3``. A core's local index is its
 number modulo 4, and its global index is its number.
 
@@ -688,10 +693,14 @@ utilization, with the macros counted at their full area:
 With 1.0 mm2 of cells after synthesis, 16% more after the clock tree and
 repair (1.16 mm2, section 16.5) and 1.10 mm2 of macros, the area is
 2.26 / 0.47 = 4.81 mm2, so W = sqrt(4.81 / 1.4) = 1.853 mm and H = 2.595 mm.
-The first outline is therefore about 1,850 x 2,600 um. At RTL freeze the
-measured cell area replaces the estimate, and the outline is fixed, rounded up
-to whole rows (3.78 um) and sites (0.48 um). The coordinates below are those of
-the first outline, with the origin at the south-west corner.
+The first outline was therefore about 1,850 x 2,600 um. At RTL freeze the
+measured cell area replaced the estimate: the frozen netlist holds 1.34 mm2 of
+cells with scan flip-flops, so the area is (1.34 x 1.16 + 1.10) / 0.47 =
+5.65 mm2, and the outline is fixed at a core of 2,007.84 x 2,812.32 um (whole
+rows of 3.78 um and sites of 0.48 um) inside a die of 2,028.00 x 2,827.44 um.
+The routed block fills 47.6% of the core. The coordinates of the region table
+below are those of the first outline, with the origin at the south-west
+corner.
 
 14.2 Regions
 ------------
@@ -733,20 +742,24 @@ Each group of macros faces its pins into one channel. A macro in R0 has its
 pins on its lower edge, and one in MX on its upper edge. The placements are
 listed below.
 
-=============================== =========== ==================
-Instance                        Orientation Lower left (um)
-=============================== =========== ==================
-``u_bridge0.u_wb_lo``           R0          464.0, 2,453.0
-``u_bridge0.u_wb_ecc``          R0          1,186.8, 2,453.0
-``u_bridge0.u_wb_hi``           MX          464.0, 2,236.0
-``u_directory.u_bank0_way01``   R0          860.0, 1,796.3
-``u_directory.u_bank0_way23``   MX          860.0, 1,525.0
-``u_directory.u_bank1_way23``   R0          860.0, 1,033.7
-``u_directory.u_bank1_way01``   MX          860.0, 762.4
-``u_bridge1.u_wb_hi``           R0          464.0, 377.0
-``u_bridge1.u_wb_lo``           MX          464.0, 160.0
-``u_bridge1.u_wb_ecc``          MX          1,186.8, 160.0
-=============================== =========== ==================
+=================================== =========== ==================
+Instance                            Orientation Lower left (um)
+=================================== =========== ==================
+``u_bridge0.u_wb_lo``               R0          492.0, 2,680.0
+``u_bridge0.u_wb_ecc``              R0          1,314.7, 2,680.0
+``u_bridge0.u_wb_hi``               MX          492.0, 2,445.7
+``u_directory.u_bank0_way23``       R0          1,083.4, 1,844.6
+``u_directory.u_bank0_way01``       MX          1,083.4, 1,523.3
+``u_directory.u_bank1_way23``       R0          1,083.4, 1,111.3
+``u_directory.u_bank1_way01``       MX          1,083.4, 790.0
+``u_bridge1.u_wb_hi``               R0          492.0, 393.1
+``u_bridge1.u_wb_lo``               MX          492.0, 155.0
+``u_bridge1.u_wb_ecc``              MX          1,314.7, 155.0
+=================================== =========== ==================
+
+These are the routed block's placements, on a die of 2,028.0 by 2,827.4 um.
+The macro script derives them from the outline, so they move with it. The
+region table above gives the first plan's figures.
 
 Every macro keeps R0 or MX and has a 10 um halo, a hard placement blockage, on
 all four sides. No macro lies within 150 um of the east edge along its middle
@@ -758,14 +771,16 @@ that edge.
 14.4 Channels
 -------------
 
-The channels between facing pin edges are 80 um wide. A macro has about 350
-pins (351 on the 512x64 and 375 on the 256x32), of which about 200 carry
-functional nets on the 512x64. Those nets can leave a channel only at its two
-ends, because Metal2 and Metal4 are blocked over the macros. A filter pair
-thus brings about 410 nets into its channel, and about half of them cross its
-busiest section. An 80 um channel gives 190 Metal3 tracks and about 130 free
-Metal5 tracks (0.42 um pitch, 70% free), about 320 in all, so that section is
-about two thirds full.
+The channels between facing pin edges are 100 um wide at the buffers and
+130 um at the filter pairs, and the gap between the two filter pairs, which
+holds the table and decision logic, is 220 um. The first plan had 80 um and
+160 um. A macro has about 350 pins (351 on the 512x64 and 375 on the
+256x32), of which about 200 carry functional nets on the 512x64. Those nets
+can leave a channel only at its two ends, because Metal2 and Metal4 are
+blocked over the macros. With 80 um channels and a 160 um gap, global routing
+kept overflow at the filter column's west end and in the gaps between the
+SRAMs of an edge row, which the wider channels and low-density areas at the
+gap ends removed (run records r03 and r04).
 
 Every macro output is captured by a flip-flop within 50 um of the pin, inside
 the channel. Each channel, and 50 um beyond each of its ends, carries a partial
@@ -784,23 +799,23 @@ The power grid is listed below.
 Layer         Direction  Width    Pitch                            Use
 ============= ========== ======== ================================ =================================
 Metal1        Horizontal 0.44 um  3.78 um, VDD and VSS alternating Standard-cell rails
-Metal5        Horizontal 2.0 um   30.24 um for each net            Straps across the block and the
-                                                                   macros
-TopMetal1     Vertical   4.0 um   100 um for each net, VDD and     Straps, and the block's supply
-                                  VSS 50 um apart                  pins
+Metal5        Horizontal 2.2 um   60.48 um for each net            Straps across the block
+Metal5        Horizontal 2.2 um   40 um for each net               Macro grid over each SRAM
+TopMetal1     Vertical   6.0 um   90 um for each net               Straps, and the block's supply
+                                                                   pins
 ============= ========== ======== ================================ =================================
 
-The Metal1 rails reach the TopMetal1 straps of their net through stacked vias
-at each crossing, each stack no wider than the strap. The Metal5 straps join
-the TopMetal1 straps at every crossing, so the two layers form one mesh. Over
-each SRAM a macro grid of the same Metal5 straps crosses the macro's Metal4
-supply pins and connects to them. Because a net's straps are 30.24 um apart,
-at least one ``VDD`` strap always crosses the ``VDD!`` band at the pin edge
-(38.8 um deep or more).
+The Metal1 rails reach the TopMetal1 straps of their net through via stacks
+four cuts wide at each crossing, and each Metal5 strap meets the rail under it
+through one such stack. A stack along a strap's whole length would be a bar
+of metal across the core on Metal2 to Metal4, which no vertical signal can
+cross (run record r01). The Metal5 straps join the TopMetal1 straps at every
+crossing. Over each SRAM a macro grid of Metal5 straps, 40 um apart, crosses
+the macro's Metal4 supply pins and connects to them.
 
-Two straps of 2.0 um, with their spacing, block about 14 of the 72 Metal5
-tracks in each 30.24 um, which is 19% and leaves 81% of Metal5 to signals
-(at least 70% is required). TopMetal2 is left to the top level.
+Two straps of 2.2 um in each 60.48 um block about 12 of the 144 Metal5 tracks,
+which leaves over 90% of Metal5 to signals (at least 70% is required).
+TopMetal2 is left to the top level.
 
 The static drop is at most 3% on each rail (36 mV of the 1.2 V typical
 supply), counted from the feed points that the integration notes state.
@@ -908,3 +923,29 @@ The flip-flops dominate the area. The 11,560 scan flip-flops at 63.5 um2 take
 0.27 mm2, so about 1.0 mm2 after synthesis. The clock tree, the hold delay
 cells (about 0.02 mm2, section 13.3) and timing repair add about 16%, which
 gives the 1.16 mm2 of section 14.1.
+
+The first synthesis of the whole block counted 57,363 cells, 14,398 of them
+flip-flops, with the in-flight table at 18 entries. That is 1.85 times the
+plan, and the outline follows the measured area (section 14.1). Synthesis of
+each unit alone, listed below, shows where the count comes from.
+
+=================== ===== ============= ================ =============
+Unit                Count Cells each    Flip-flops each  Plan, cells
+=================== ===== ============= ================ =============
+``scu_core_port``   8     1,012         448              800
+``scu_local_bus``   2     3,541         613              2,500
+``scu_bridge``      2     13,379        3,108            5,500
+``scu_global_bus``  1     1,857         477              2,000
+``scu_directory``   1     3,004         581              3,000
+``scu_inflight``    1     6,012         1,226            2,500
+``scu_mem_link``    1     1,743         871              900
+``scu_scrubber``    1     86            26               250
+``scu_csr``         1     296           282              1,300
+=================== ===== ============= ================ =============
+
+The in-flight figure is at 20 entries. The bridge holds the 64 line
+addresses (1,728 flip-flops) with their match port and a read-back of a
+line's address by index, which the plan did not count. The table holds each
+entry's address, triplicated flags and four read ports, about 300 cells an
+entry against the plan's 150. The function was neither padded nor cut to
+meet the plan.
