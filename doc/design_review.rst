@@ -35,7 +35,7 @@ No. Failing case                         Severity Fix, or reason for none       
     first one's entry, which the table
     did not yet show. Both were granted
     the line unique.
-3   An entry lives about 62 cycles and   Blocking ``IFT_ENTRIES`` is at least 18 and defaults to 20. ``+test=workload``, with
+3   An entry lives about 62 cycles and   Blocking ``IFT_ENTRIES`` is at least 18 and is set to 18. ``+test=workload``, with
     two entries are kept for drains and           Evicts take the lowest priority and may be dropped ``cycles_per_fill`` at most 4.0 over a
     victims, so 16 entries gave one fill          (specification 16.1, 16.3).                        steady-state window, and a phase with
     every 4.4 cycles, not every 4.                                                                   L1 replacement whose figure is

@@ -13,9 +13,13 @@ SETS = 1024
 WAYS = 4
 BUF_LINES = 64
 QUEUE_SLOTS = 8
-IFT_ENTRIES = 20
+IFT_ENTRIES = 18
 KEPT_ENTRIES = 2
 RX_LINES = 2
+READ_CREDITS = 8
+LINE_BEATS = 4
+ORDER_PLACES = 4
+PIPELINE_OFFERS = 2
 REQUEST_IDS = 4
 COUNTER_MAX = 0xFFFF
 
@@ -91,7 +95,6 @@ class Request:
     op: str
     addr: int
     id: int | None
-    lost: bool = False
 
 
 @dataclass(eq=False)
@@ -142,6 +145,11 @@ class Offer:
     hit: "BufferLine | None" = None
     line: "BufferLine | None" = None
     waiting: bool = False
+    after: "BufferLine | None" = None
+    taken: bool = False
+
+    def names(self, line):
+        return self.hit is line or self.line is line
 
 
 @dataclass(eq=False)
@@ -195,6 +203,14 @@ class L1:
     def free_id(self):
         return next((i for i in range(REQUEST_IDS) if i not in self.outstanding), None)
 
+    def places(self):
+        # Order list of expected wd lines, counting gos and snoops not yet answered
+        gos = sum(response.kind == "go" for response in self.rd)
+        return len(self.snp) + gos + len(self.wd)
+
+    def place_free(self):
+        return self.places() < ORDER_PLACES
+
     def answer(self, snoop):
         addr = snoop.addr
         state = self.state(addr)
@@ -227,15 +243,13 @@ class BufferLine:
         self.core = None
         self.id = None
         self.data = None
-        self.void_expected = False
         self.holds = 0
         self.drain = None
         self.snoop = None
-        self.supply = None
         self.order = 0
 
     def matching(self):
-        return self.state in ("reserved", "full") and not self.void_expected
+        return self.state in ("reserved", "full")
 
 
 class Bridge:
@@ -250,23 +264,27 @@ class Bridge:
 
     def drain_candidate(self):
         full = [line for line in self.lines
-                if line.state == "full" and not line.holds and line.drain is None
-                and not line.void_expected]
+                if line.state == "full" and not line.holds and line.drain is None]
         if not full or len(self.queue) >= QUEUE_SLOTS:
             return None
         return min(full, key=lambda line: line.order)
 
     def offer(self):
+        # A request behind a Reserved line is not offered until the line's beats arrive
         eligible = []
         older = set()
         for offer in self.queue:
-            if offer.addr not in older and not offer.waiting:
+            held = offer.waiting or offer.taken or offer.after is not None
+            if offer.addr not in older and not held:
                 eligible.append(offer)
             older.add(offer.addr)
         drains = [offer for offer in eligible if offer.op == "Drain"]
         if drains:
             return drains[0]
         return eligible[0] if eligible else None
+
+    def presented(self, line):
+        return next((offer for offer in self.queue if offer.taken and offer.names(line)), None)
 
 
 class LocalBus:
@@ -353,6 +371,31 @@ class Memory:
 
     def write(self, addr, value):
         self.data[addr] = value
+
+
+class Link:
+    """Credit state of the memory link.
+
+    Request and write-data credits are counted only in a model built from reset.
+    A model built cleared stands for memory that keeps up with every request.
+    """
+
+    def __init__(self, cleared):
+        self.cleared = cleared
+        self.returned = READ_CREDITS if cleared else 0
+        self.request_credits = None if cleared else 0
+        self.write_credits = None if cleared else 0
+        self.reads = deque()
+
+    def has(self, requests, beats=0):
+        if self.request_credits is None:
+            return True
+        return self.request_credits >= requests and self.write_credits >= beats
+
+    def spend(self, requests, beats=0):
+        if self.request_credits is not None:
+            self.request_credits -= requests
+            self.write_credits -= beats
 
 
 # =============================================================================
@@ -456,7 +499,7 @@ class Csr:
 # =============================================================================
 
 class Scu:
-    def __init__(self, entries=IFT_ENTRIES, buffer_lines=BUF_LINES):
+    def __init__(self, entries=IFT_ENTRIES, buffer_lines=BUF_LINES, cleared=True):
         if not 12 <= entries <= 24:
             raise ValueError("the in-flight table holds 12 to 24 entries")
         self.cores = [L1(number) for number in range(CORES)]
@@ -466,7 +509,9 @@ class Scu:
         self.table = [None] * entries
         self.previous = []
         self.memory = Memory()
+        self.link = Link(cleared)
         self.writes = deque()
+        self.taken = deque()
         self.rx = 0
         self.csr = Csr()
         self.golden = {}
@@ -482,6 +527,9 @@ class Scu:
     # -------------------------------------------------------------------------
 
     def issue(self, core, op, addr, id=None):
+        # Request ready stays low until the directory is cleared
+        if not self.link.cleared:
+            raise StimulusError(f"core {core} requests before the directory is cleared")
         if isinstance(op, int):
             if op not in OPCODES:
                 self.csr.count("PROTO_COUNT")
@@ -572,7 +620,6 @@ class Scu:
             raise StimulusError(f"no snoop offered to core {core}")
         snoop = l1.snp.popleft()
         status = l1.answer(snoop)
-        self._mark_lost(core, snoop.addr)
         self._note("answer", core=core, addr=snoop.addr, op=snoop.op, status=status,
                    entry=snoop.entry.number)
         snoop.answers[core] = status
@@ -618,26 +665,18 @@ class Scu:
         response.entry.fill = False
         self._try_free(response.entry)
 
-    def _mark_lost(self, core, addr):
-        # A snoop that reaches a WriteBack before its go makes its line void. Keep that
-        # line out of the buffer match, so that no request takes a hit on it.
-        for request in self.cores[core].requests:
-            if request.op == "WriteBack" and request.addr == addr:
-                request.lost = True
-        for line in self.bridges[cluster_of(core)].lines:
-            if line.state == "allocated" and line.core == core and line.addr == addr:
-                line.void_expected = True
-
     # -------------------------------------------------------------------------
     # Memory side
     # -------------------------------------------------------------------------
 
     def mem_return(self, tag):
+        # The four beats come back to back, so a line needs four credits, which
+        # the held lines of the receive buffer may have used up
         if tag not in self.memory.reads:
             raise StimulusError(f"no read outstanding with tag {tag}")
         entry = self.table[tag]
-        if entry.snoops and self.rx >= RX_LINES:
-            raise StimulusError("memory returned data without a read-data credit")
+        if self.rx >= RX_LINES:
+            raise StimulusError("memory returned data without read-data credits")
         addr, value = self.memory.reads.pop(tag)
         self.actions += 1
         entry.mem_read = False
@@ -659,12 +698,48 @@ class Scu:
     def mem_write(self):
         if not self.writes:
             raise StimulusError("no write queued")
+        if not self.link.has(1, LINE_BEATS):
+            raise StimulusError("write without request and write-data credits")
         entry, addr, value = self.writes.popleft()
+        self.link.spend(1, LINE_BEATS)
         self.actions += 1
         self.memory.write(addr, value)
         entry.writes -= 1
         self._note("mem_write", tag=entry.number, addr=addr, value=value, op=entry.op)
         self._try_free(entry)
+        self._settle()
+
+    def _send_reads(self):
+        while self.link.reads and self.link.has(1):
+            entry = self.link.reads.popleft()
+            self.link.spend(1)
+            self.memory.read(entry.number, entry.addr)
+            self._note("mem_read", tag=entry.number, addr=entry.addr)
+
+    def clear_directory(self):
+        # Core ports raise ready and the block returns its read-data credits
+        if self.link.cleared:
+            raise StimulusError("the directory is already cleared")
+        self.actions += 1
+        self.link.cleared = True
+        self.link.returned = READ_CREDITS
+        self._note("read_credits", count=READ_CREDITS)
+
+    def mem_credit(self, channel):
+        if not self.link.returned:
+            raise StimulusError(f"memory returned a {channel} credit before the block's "
+                                f"first read-data credit")
+        if channel not in ("req", "wd"):
+            raise StimulusError(f"no credit channel {channel}")
+        self.actions += 1
+        self._note("mem_credit", channel=channel)
+        if self.link.request_credits is None:
+            return
+        if channel == "req":
+            self.link.request_credits += 1
+        else:
+            self.link.write_credits += 1
+        self._send_reads()
         self._settle()
 
     # -------------------------------------------------------------------------
@@ -683,6 +758,20 @@ class Scu:
         self._note("drain", cluster=cluster, addr=line.addr, line=line.index)
         self._settle()
 
+    def take(self, cluster=None):
+        # Offer presented and taken into the pipeline; a later slot gives its result
+        if len(self.taken) >= PIPELINE_OFFERS:
+            raise StimulusError("the global bus pipeline is full")
+        choice = self._arbitrate(cluster)
+        if choice is None:
+            raise StimulusError(f"no offer to take from bridge {cluster}")
+        self.actions += 1
+        number, offer = choice
+        offer.taken = True
+        self.taken.append(choice)
+        self._note("take", cluster=number, op=offer.op, core=offer.core, addr=offer.addr)
+        self._settle()
+
     def slot(self, cluster=None):
         # Anything else in between stands for idle slots, which write the pending update
         if self.actions != self.slot_mark:
@@ -690,30 +779,56 @@ class Scu:
         self.actions += 1
         self.slot_mark = self.actions
 
+        # Taken offers are decided first, in the order taken
+        if self.taken:
+            number, offer = self.taken[0]
+            if cluster is not None and cluster != number:
+                raise StimulusError(f"the offer of bridge {number} is decided first")
+            self.taken.popleft()
+            offer.taken = False
+        else:
+            choice = self._arbitrate(cluster)
+            if choice is None:
+                self._idle_slot()
+                return None
+            number, offer = choice
+
+        line = offer.hit if offer.hit is not None else offer.line
+        snoop = line.snoop if line is not None and line.state == "full" else None
+        result = self._decide(number, offer)
+        if result == "reject":
+            offer.waiting = True
+        else:
+            self.bridges[number].queue.remove(offer)
+
+        # A snoop that waited for this offer's result takes the line
+        if snoop is not None:
+            if result != "reject":
+                raise CoherenceError(f"offer of {offer.addr:#x} accepted while a snoop "
+                                     f"of entry {snoop.entry.number} waits for its line")
+            line.snoop = None
+            self._buffer_answers(line, snoop)
+            self._snoop_progress(snoop)
+        self._settle()
+        return result
+
+    def _arbitrate(self, cluster):
         choices = []
         for number in range(CLUSTERS):
             if cluster is None or number == cluster:
                 offer = self.bridges[number].offer()
                 if offer is not None:
                     choices.append((number, offer))
-
         if not choices:
-            self._idle_slot()
             return None
 
+        # Drains first, then round robin between the bridges
         pool = [choice for choice in choices if choice[1].op == "Drain"] or choices
         number, offer = pool[0]
         if len(pool) > 1:
             number, offer = next(choice for choice in pool if choice[0] == self.round_robin)
         self.round_robin = 1 - number
-
-        result = self._decide(number, offer)
-        if result == "reject":
-            offer.waiting = True
-        else:
-            self.bridges[number].queue.remove(offer)
-        self._settle()
-        return result
+        return number, offer
 
     def _idle_slot(self):
         self.directory.commit()
@@ -835,8 +950,8 @@ class Scu:
             if any(queued == addr for _, queued, _ in self.writes):
                 raise CoherenceError(f"read of {addr:#x} passes a queued write of its line")
             entry.mem_read = True
-            self.memory.read(entry.number, addr)
-            self._note("mem_read", tag=entry.number, addr=addr)
+            self.link.reads.append(entry)
+            self._send_reads()
             shared = effective == "ReadShared"
             if holders:
                 self._send_snoops(entry, holders, "fill_shared" if shared else "fill_unique")
@@ -888,6 +1003,8 @@ class Scu:
         bus = self.local[cluster]
         if bus.active is not None or not bus.inbound:
             return False
+        if not all(self.cores[core].place_free() for core in bus.inbound[0].targets):
+            return False
         snoop = bus.inbound.popleft()
         if snoop.kind != "victim" and snoop.entry.core in snoop.targets:
             raise CoherenceError(f"core {snoop.entry.core} snooped for its own request")
@@ -897,11 +1014,13 @@ class Scu:
             self._note("snoop", core=core, addr=snoop.addr, op=snoop.op, kind=snoop.kind,
                        entry=snoop.entry.number)
 
-        # Buffer address match in the same cycle
-        line = self.bridges[cluster].match(snoop.addr)
+        # Buffer address match in the same cycle. The answer waits for a Reserved
+        # line's beats, or for the result of an offer of the line already presented.
+        bridge = self.bridges[cluster]
+        line = bridge.match(snoop.addr)
         if line is None:
             snoop.answers["buffer"] = "none"
-        elif line.state == "full":
+        elif line.state == "full" and bridge.presented(line) is None:
             self._buffer_answers(line, snoop)
         else:
             snoop.pending.add("buffer")
@@ -1000,9 +1119,9 @@ class Scu:
     # -------------------------------------------------------------------------
 
     def _supply(self, line, entry, state, to_memory):
+        # The line drains at once, so a later request finds no line to hit
         if line.state != "full":
-            line.supply = (entry, state, to_memory)
-            return
+            raise CoherenceError(f"buffer line {line.index} supplies from {line.state}")
         data = line.data
         cluster = line.cluster
         self._free_line(line)
@@ -1015,8 +1134,6 @@ class Scu:
 
         # Void line frees the reservation
         if data is None:
-            if line.supply is not None:
-                raise CoherenceError(f"buffer line {line.index} supplies a void line")
             snoop = line.snoop
             self._free_line(line)
             if snoop is not None:
@@ -1034,10 +1151,14 @@ class Scu:
             line.snoop = None
             self._buffer_answers(line, snoop)
             self._snoop_progress(snoop)
-        elif line.supply is not None:
-            entry, state, to_memory = line.supply
-            line.supply = None
-            self._supply(line, entry, state, to_memory)
+            return
+
+        # Requests held behind the Reserved line now carry the hit
+        for offer in bridge.queue:
+            if offer.after is line:
+                offer.after = None
+                offer.hit = line
+                line.holds += 1
 
     def _free_line(self, line):
         bridge = self.bridges[line.cluster]
@@ -1046,6 +1167,8 @@ class Scu:
         for offer in bridge.queue:
             if offer.hit is line:
                 offer.hit = None
+            if offer.after is line:
+                offer.after = None
         line.clear()
 
     # -------------------------------------------------------------------------
@@ -1081,7 +1204,6 @@ class Scu:
                 line.addr = request.addr
                 line.core = core
                 line.id = request.id
-                line.void_expected = request.lost
 
             # Queue full: an Evict is dropped, others wait
             elif len(bridge.queue) >= QUEUE_SLOTS - 1:
@@ -1092,13 +1214,14 @@ class Scu:
 
             else:
                 l1.requests.popleft()
-                hit = None
-                if request.op != "Evict":
-                    line = bridge.match(request.addr)
-                    if line is not None and line.drain is None:
-                        hit = line
-                        line.holds += 1
-                bridge.queue.append(Offer(request.op, request.addr, core, request.id, hit))
+                offer = Offer(request.op, request.addr, core, request.id)
+                line = bridge.match(request.addr) if request.op != "Evict" else None
+                if line is not None and line.state == "reserved":
+                    offer.after = line
+                elif line is not None and line.drain is None:
+                    offer.hit = line
+                    line.holds += 1
+                bridge.queue.append(offer)
 
             self.grant_pointer[cluster] = (core + 1) % CLUSTER_CORES
             changed = True
@@ -1110,12 +1233,11 @@ class Scu:
             if line.state != "allocated":
                 continue
             core = self.cores[line.core]
-            if any(snoop.addr == line.addr for snoop in core.snp):
+            if any(snoop.addr == line.addr for snoop in core.snp) or not core.place_free():
                 continue
             line.state = "reserved"
             core.rd.append(Response("go", line.addr, "I", line.id, line=line))
-            self._note("go_issued", core=line.core, addr=line.addr, line=line.index,
-                       void_expected=line.void_expected)
+            self._note("go_issued", core=line.core, addr=line.addr, line=line.index)
             changed = True
         return changed
 
@@ -1134,16 +1256,20 @@ class Scu:
                 actions.append(("rd", l1.number))
             if l1.rd and l1.snp:
                 actions.append(("rd_snoop", l1.number))
-        if self.writes:
+        if self.writes and self.link.has(1, LINE_BEATS):
             actions.append(("mem_write",))
-        for tag in self.memory.reads:
-            if not self.table[tag].snoops or self.rx < RX_LINES:
-                actions.append(("mem_return", tag))
+        if self.rx < RX_LINES:
+            actions.extend(("mem_return", tag) for tag in self.memory.reads)
         for cluster in range(CLUSTERS):
+            offered = self.bridges[cluster].offer() is not None
             if self.bridges[cluster].drain_candidate() is not None:
                 actions.append(("drain", cluster))
-            if self.bridges[cluster].offer() is not None:
+            if offered and len(self.taken) < PIPELINE_OFFERS:
+                actions.append(("take", cluster))
+            if offered and not self.taken:
                 actions.append(("slot", cluster))
+        if self.taken:
+            actions.append(("slot", self.taken[0][0]))
         return actions
 
     def fire(self, action):
@@ -1156,6 +1282,7 @@ class Scu:
             "mem_write":  self.mem_write,
             "mem_return": self.mem_return,
             "drain":      self.queue_drain,
+            "take":       self.take,
             "slot":       self.slot,
         }
         handlers[name](*args)
@@ -1267,7 +1394,7 @@ class Scu:
         for l1 in self.cores:
             if l1.requests or l1.outstanding or l1.unsent:
                 raise CoherenceError(f"core {l1.number} has requests left")
-        if self.writes or self.memory.reads or self.rx:
+        if self.writes or self.memory.reads or self.link.reads or self.rx:
             raise CoherenceError("memory traffic left")
         addresses = set(self.golden)
         for addr in addresses:

@@ -95,6 +95,9 @@ class Scenario:
         assert full == count, f"buffer {cluster} holds {full} lines, not {count}"
 
     # Handshakes and slots
+    def do_take(self, cluster=None):
+        self.model.take(cluster)
+
     def do_slot(self, cluster=None, expected=None):
         result = self.model.slot(cluster)
         assert expected is None or result == expected, f"slot gave {result}, not {expected}"
@@ -116,6 +119,18 @@ class Scenario:
 
     def do_mem_write(self):
         self.model.mem_write()
+
+    def do_clear_directory(self):
+        self.model.clear_directory()
+
+    def do_mem_credit(self, channel, count=1):
+        for _ in range(count):
+            self.model.mem_credit(channel)
+
+    def do_refused(self, step):
+        name, *args = step
+        with pytest.raises(StimulusError):
+            getattr(self, "do_" + name)(*args)
 
     def do_mem_return(self, addr):
         tag = self.model.read_tag(self.addr(addr))
@@ -212,6 +227,17 @@ class Scenario:
         actual = offers[-1].hit is not None
         assert actual == hit, f"request for {addr} carries buffer hit {actual}"
 
+    def do_expect_held(self, cluster, addr, held):
+        offers = [offer for offer in self.model.bridges[cluster].queue
+                  if offer.addr == self.addr(addr) and offer.op != "Drain"]
+        assert offers, f"no request for {addr} queued in bridge {cluster}"
+        actual = offers[-1].after is not None
+        assert actual == held, f"request for {addr} held behind a Reserved line is {actual}"
+
+    def do_expect_places(self, core, count):
+        actual = self.model.cores[core].places()
+        assert actual == count, f"core {core} uses {actual} order places, not {count}"
+
     def do_expect_live(self, addr, live):
         actual = bool(self.model.live(self.addr(addr)))
         assert actual == live, f"line {addr} live is {actual}"
@@ -274,6 +300,23 @@ def test_scenario_checks_can_fail():
         scenario.run([["expect_state", 1, "X", "S"]])
     with pytest.raises(AssertionError):
         scenario.run([["expect_fill", 1, "X", "E", "core 5"]])
+    with pytest.raises(AssertionError):
+        scenario.run([["expect_places", 1, 1]])
+    with pytest.raises(pytest.fail.Exception):
+        scenario.run([["refused", ["request", 1, "Evict", "X"]]])
+
+
+def test_table_keeps_two_entries_for_drains_and_victims():
+    model = Scu()
+    assert len(model.table) == 18
+    for number in range(16):
+        model.issue(number % 8, "ReadShared", 0x100 + number)
+    assert [model.slot() for _ in range(16)] == ["accept"] * 16
+    model.issue(0, "ReadShared", 0x200)
+    assert model.slot(0) == "reject"
+    assert model.events(event="decide", result="reject")[-1]["reason"] == "entries"
+    model.run()
+    model.check_quiescent()
 
 
 # =============================================================================
