@@ -41,8 +41,16 @@ ci-early: $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 # Sign-off
 # -----------------------------------------------------------------------------
 
+# The project's own checks run first: clock insertion and skew over every
+# sink, the routed floorplan, a scan shift through every chain of the routed
+# netlist and the reset X check. Supply feed points follow the routed grid.
 signoff: gds clock
-	signoff run signoff/scu.toml
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)/final/scu.def --settings flow/flow.mk \
+	    --flow-dir flow --stage routed
+	$(MAKE) scan-sim NETLIST=$(FLOW_BUILD)/final/scu.v
+	$(MAKE) reset-xcheck
+	python3 scripts/power_sources.py $(FLOW_BUILD)/final/scu.def -o signoff/scu_power.toml
+	signoff run signoff/scu.toml -D layout=$(FLOW_BUILD)
 
 clean:
 	rm -rf build/flow build/signoff
