@@ -11,8 +11,8 @@ cases 22 to 27. The architecture was then fixed, and the interface and the
 specification describe the fixes as they now stand. A later change to the
 architecture is checked the same way, and its cases are added here.
 
-Severity is blocking where a requirement would be missed, major where a
-milestone would be lost, and minor where the architecture needed no change or
+Severity is blocking where a requirement would be missed, major where the
+design would need rework late in the schedule, and minor where the architecture needed no change or
 only a change to the limits. Sections cited are those of the Stonefly-SCU
 interface and specification. A case is covered by the message model or the
 pipeline model of the protocol, by the reference model's tests, by a
