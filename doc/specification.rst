@@ -949,3 +949,29 @@ line's address by index, which the plan did not count. The table holds each
 entry's address, triplicated flags and four read ports, about 300 cells an
 entry against the plan's 150. The function was neither padded nor cut to
 meet the plan.
+
+17 Protocol models
+==================
+
+Two Murphi models check the protocol before and beside the RTL (``make
+model``). Their sizes and results are listed below.
+
+================= ================================================ ============ ==========
+Model             Size checked                                     States       Result
+================= ================================================ ============ ==========
+Messages          Two clusters of two cores (three issue           1,391,416    No error
+                  requests), one line, a one-way directory, four
+                  table entries, one buffer line a cluster
+Pipeline          Two sets of two ways, three tags, three          6,646,117    No error
+                  entries, one requester, single-bit errors and
+                  the scrubber
+================= ================================================ ============ ==========
+
+The message model with a second line ran past five minutes, so it was cut to
+one line. It therefore leaves out, at message level, a full set with live
+ways and a dirty victim, a two-way directory, and requests to different
+lines; the pipeline model checks victim masking of live ways. Its liveness
+property was also removed, leaving the verifier's deadlock check. The
+pipeline model has no uncorrectable errors. Steps that the RTL takes over
+several cycles are atomic in the message model: a snoop's handshake and its
+answer, the path from the request pin to the bridge, and a decision.
