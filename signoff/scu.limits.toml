@@ -101,3 +101,7 @@ max    = 8
 [[goal]]
 figure = "macro_area_um2"          # ten SRAMs: 4 x 256x32 2P, 2 x 256x16 2P, 4 x 512x64 1P
 min    = 1100000
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 2,028.00 x 2,827.44 um, H = 1.4 W, 47% utilization
+max    = 5734100
