@@ -44,13 +44,23 @@ ci-early: $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 # The project's own checks run first: clock insertion and skew over every
 # sink, the routed floorplan, a scan shift through every chain of the routed
 # netlist and the reset X check. Supply feed points follow the routed grid.
+# Each step prints its start time, so that a run record can give wall times.
+SIGNOFF_FLAGS ?=
+STEP = @date '+signoff step %T $(1)'
+
 signoff: gds clock
+	$(call STEP,floorplan check)
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/final/scu.def --settings flow/flow.mk \
 	    --flow-dir flow --stage routed
+	$(call STEP,scan shift)
 	$(MAKE) scan-sim NETLIST=$(FLOW_BUILD)/final/scu.v
+	$(call STEP,reset X check)
 	$(MAKE) reset-xcheck
+	$(call STEP,supply feed points)
 	python3 scripts/power_sources.py $(FLOW_BUILD)/final/scu.def -o signoff/scu_power.toml
-	signoff run signoff/scu.toml -D layout=$(FLOW_BUILD)
+	$(call STEP,sign-off run)
+	signoff run signoff/scu.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(call STEP,done)
 
 clean:
 	rm -rf build/flow build/signoff
