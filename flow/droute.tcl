@@ -5,6 +5,7 @@
 set ::corners {slow fast}
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_TOOL_HOOKS)/route.tcl
 load_stage groute
 load_timing
 
@@ -21,7 +22,7 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 # -----------------------------------------------------------------------------
 
 detailed_route -output_drc $reports/drc_first.rpt -droute_end_iter 64 -verbose 1
-finish_route
+route_finish
 
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
@@ -31,8 +32,7 @@ finish_route
 # ends at the fast corner still fall short, so they are mended here and
 # the touched nets routed again.
 set rules $::platform/rcx_patterns.rules
-repair_routed_timing -hold_margin $::env(FLOW_ROUTED_HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $rules]
+repair_hold_routed $::env(FLOW_ROUTED_HOLD_MARGIN) $rules
 
 # -----------------------------------------------------------------------------
 # Fill
@@ -44,7 +44,7 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
-finish_route
+route_finish
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -59,7 +59,7 @@ if {[file exists $reports/drc.rpt]} {
     close $file
 }
 set antenna_count [check_antennas -report_file $reports/antenna.rpt]
-set wiring_count  [check_wiring]
+set wiring_count  [count_wiring_faults]
 puts "droute: $drc_count routing violations, $antenna_count antenna violations,\
     $wiring_count wiring faults"
 
