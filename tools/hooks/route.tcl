@@ -16,3 +16,12 @@ proc repair_hold_routed {margin rules} {
 proc count_wiring_faults {} {
     return [check_wiring]
 }
+
+# Setup, limit and hold repair on extracted wires for an ECO. The repair's
+# own options come as a list, so that the caller decides which moves are
+# allowed.
+proc repair_routed_eco {setup_margin hold_margin rules options} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -repair_args $options -hold_args $options
+}
