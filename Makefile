@@ -11,6 +11,8 @@ all: place
 include flow/flow.mk
 include tools/flow.mk
 include tools/ownchecks.mk
+include eco/eco.mk
+include tools/eco.mk
 include model/model.mk
 
 # -----------------------------------------------------------------------------
@@ -32,6 +34,7 @@ ci-ref:
 SIGNOFF_CORES ?= 12
 
 ci-signoff:
+	signoff validate signoff/scu_revb.toml
 	signoff run signoff/scu.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 ci-early: $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
@@ -41,26 +44,49 @@ ci-early: $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The project's own checks run first: clock insertion and skew over every
-# sink, the routed floorplan, a scan shift through every chain of the routed
-# netlist and the reset X check. Supply feed points follow the routed grid.
-# Each step prints its start time, so that a run record can give wall times.
-SIGNOFF_FLAGS ?=
+# Both revisions are built and checked by the project's own scripts first:
+# clock insertion and skew over every sink, the routed floorplan, a scan
+# shift through every chain of the routed netlist, the reset X check, the
+# ECO's change limits. The two sign-off runs then go
+# side by side. Each step prints its start time, so that a run record can
+# give wall times.
+SIGNOFF_FLAGS     ?=
+SIGNOFF_RUN_CORES ?= 6
 STEP = @date '+signoff step %T $(1)'
 
-signoff: gds clock
-	$(call STEP,floorplan check)
+signoff: signoff-checks-scu signoff-checks-scu_revb
+	$(call STEP,sign-off runs)
+	$(MAKE) -j 2 signoff-run-scu signoff-run-scu_revb
+	$(call STEP,done)
+
+.PHONY: signoff-checks-scu signoff-checks-scu_revb signoff-run-scu signoff-run-scu_revb
+
+signoff-checks-scu: gds clock
+	$(call STEP,revision A floorplan check)
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/final/scu.def --settings flow/flow.mk \
 	    --flow-dir flow --stage routed
-	$(call STEP,scan shift)
+	$(call STEP,revision A scan shift)
 	$(MAKE) scan-sim NETLIST=$(FLOW_BUILD)/final/scu.v
 	$(call STEP,reset X check)
 	$(MAKE) reset-xcheck
 	$(call STEP,supply feed points)
 	python3 scripts/power_sources.py $(FLOW_BUILD)/final/scu.def -o signoff/scu_power.toml
-	$(call STEP,sign-off run)
-	signoff run signoff/scu.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(call STEP,done)
+
+signoff-checks-scu_revb: signoff-checks-scu eco-gds eco-clock eco-check
+	$(call STEP,revision B floorplan check)
+	python3 scripts/check_floorplan.py $(ECO_BUILD)/final/scu.def --settings flow/flow.mk \
+	    --flow-dir flow --stage routed --memory-third north
+	$(call STEP,revision B scan shift)
+	$(MAKE) scan-sim NETLIST=$(ECO_BUILD)/final/scu.v
+
+signoff-run-scu:
+	$(call STEP,revision A sign-off run)
+	signoff run signoff/scu.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
+
+signoff-run-scu_revb:
+	$(call STEP,revision B sign-off run)
+	signoff run signoff/scu_revb.toml -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
+	    -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/revb build/views build/signoff

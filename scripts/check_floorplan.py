@@ -194,7 +194,11 @@ def check_macros(design, sizes, report, core):
                      f"{name} stays out of the west band")
 
 
-def check_pins(design, report):
+# Thirds of the east edge, counted from the south
+THIRDS = {"south": 0, "middle": 1, "north": 2}
+
+
+def check_pins(design, report, memory_third):
     x0, y0, x1, y1 = design["die"]
     height = y1 - y0
     middle = (x0 + x1) / 2
@@ -214,10 +218,11 @@ def check_pins(design, report):
                 report.check(False, f"{name} at ({x:.1f}, {y:.1f}) on {layer}, "
                                     f"not in the west eighth of core {index} on Metal3")
         elif name.startswith("mem_"):
-            if not (abs(x - x1) < 1 and height / 3 <= y - y0 <= 2 * height / 3
+            low = THIRDS[memory_third] * height / 3
+            if not (abs(x - x1) < 1 and low <= y - y0 <= low + height / 3
                     and layer == "Metal3"):
                 report.check(False, f"{name} at ({x:.1f}, {y:.1f}) on {layer}, "
-                                    f"not in the east middle third on Metal3")
+                                    f"not in the east {memory_third} third on Metal3")
         else:
             if name in ("clk_core", "clk_axi", "rst_core_n", "rst_axi_n"):
                 group = "clock"
@@ -327,6 +332,8 @@ def main():
     parser.add_argument("--settings", default="flow/flow.mk")
     parser.add_argument("--flow-dir", default="flow")
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
+    parser.add_argument("--memory-third", choices=sorted(THIRDS), default="middle",
+                        help="east edge third of the memory link (revision A middle, B north)")
     arguments = parser.parse_args()
 
     pdk = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
@@ -342,7 +349,7 @@ def main():
     core = core_box(design)
     check_outline(design, sizes, settings, report, core, arguments.stage)
     check_macros(design, sizes, report, core)
-    check_pins(design, report)
+    check_pins(design, report, arguments.memory_third)
     check_layers(design, report, arguments.flow_dir)
     check_chains(design, report)
 

@@ -1,0 +1,63 @@
+# =============================================================================
+# repair.tcl          Revision B timing and limit repair
+# =============================================================================
+
+set ::corners {slow fast}
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_TOOL_HOOKS)/route.tcl
+source $::env(ECO_DIR)/report.tcl
+load_stage eco_pins
+load_revb_timing
+
+set_thread_count 4
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set rules $::platform/rcx_patterns.rules
+set reports $::build/eco_repair
+file mkdir $reports
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Clock tree and SRAMs kept
+# -----------------------------------------------------------------------------
+
+# No clock tree cell may change in revision B, so every clock net and every
+# cell that drives one is left alone by the repair.
+set clock_cells 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set_dont_touch [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+        incr clock_cells
+    }
+}
+puts "eco repair: $clock_cells clock tree drivers kept"
+
+# -----------------------------------------------------------------------------
+# Repair on extracted wires
+# -----------------------------------------------------------------------------
+
+# The long memory link nets are driven by the small port buffers of
+# revision A. Buffers and sizes mend their slew and setup, with logic
+# kept as it is and no cell moved, so that the netlist stays equal to the
+# frozen RTL and the change stays small.
+remove_fillers
+repair_routed_eco $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules \
+    {-skip_remap -skip_gate_cloning -skip_cell_moves -skip_last_gasp -skip_placing_again}
+
+global_connect
+save_stage eco_repair
+
+# -----------------------------------------------------------------------------
+# Timing after repair
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $rules -for_timing
+foreach corner $::corners {
+    report_failing "eco repair" $corner max 100000
+    report_failing "eco repair" $corner min 100000
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_slacks "eco repair"

@@ -1,0 +1,120 @@
+# =============================================================================
+# scu_revb.toml       Sign-off configuration of revision B
+# =============================================================================
+
+include = [
+    "signoff/scu_revb.limits.toml",
+    "signoff/scu.limits.toml",
+    "signoff/scu_power.toml",
+]
+design  = "design.json"
+
+# clk_axi is the top level's synchronous divide-by-two of clk_core with
+# aligned rising edges, so paths between them are timed single-cycle paths.
+related_clocks = [["clk_axi", "clk_core"]]
+
+
+# Revision B is revision A's routed database changed by the ECO scripts, so
+# its netlist is compared with revision A's synthesized one.
+[vars]
+layout   = "build/revb"
+revision = "build/flow"
+
+[files]
+synth = "$revision/synth/scu.v"
+def   = "$layout/final/scu.def"
+gds   = "$layout/final/scu.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/scu_func.sdc", "constraints/scu_revb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/scu_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word selects nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the writable fields (CTRL, INJECT, CLEAR) lie in bits 3:0 of byte 0; the other bits and strobes write nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["mem_rd_last"]
+reason = "memory returns every read as four consecutive beats, so the link finds the last beat by count; the pin is kept for the memory side's framing"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Clocks and crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the fabric's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_axi_n"]
+modes  = ["func"]
+reason = "sampled by a two-stage synchronizer on clk_axi for both assertion and release, so the AXI registers change only after a clock edge"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+
+[decks]
+extra_rules = false
+
+# -----------------------------------------------------------------------------
+# Change from revision A
+# -----------------------------------------------------------------------------
+
+# The ECO keeps the clock tree, the logic, the outline and the order of the
+# pins along each edge. Only the memory link's pins move, so pin shapes are
+# not kept.
+[frozen]
+start  = "$revision/final/scu.def"
+keep   = ["logic", "clock_tree", "outline", "pin_order"]
+reason = "revision B is an ECO on revision A's signed-off database"
+
+[[goal]]
+figure = "eco_changed_cells"      # added, removed, resized and moved, all counted together
+value  = "cells_added + cells_removed + cells_resized + cells_moved"
+max    = 2000
