@@ -1,0 +1,108 @@
+# =============================================================================
+# views.mk            Hand-off views of a routed revision
+# =============================================================================
+
+# Revision A is taken from the flow's folder, and revision B (scu_revb)
+# from the ECO's.
+VIEWS_NAME      ?= scu
+VIEWS_REVISIONS := scu scu_revb
+VIEWS_LAYOUT    ?= $(if $(filter scu,$(VIEWS_NAME)),$(FLOW_BUILD),$(ECO_BUILD))
+VIEWS_STAGE     ?= final
+VIEWS_FUNC_SDC  ?= constraints/scu_func.sdc \
+                   $(filter-out constraints/scu_func.sdc,$(wildcard constraints/$(VIEWS_NAME)_func.sdc))
+VIEWS_SHIFT_SDC ?= constraints/scu_shift.sdc \
+                   $(filter-out constraints/scu_shift.sdc,$(wildcard constraints/$(VIEWS_NAME)_shift.sdc))
+VIEWS_THREADS   ?= 4
+VIEWS_CORNERS   := slow typ fast
+
+VIEWS_DIR       := build/views/$(VIEWS_NAME)
+VIEWS_ROUTED    := $(VIEWS_LAYOUT)/$(VIEWS_STAGE)
+VIEWS_KEPT      := $(VIEWS_NAME).lef $(foreach c,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(c).lib) \
+                   $(VIEWS_NAME)_pins.csv
+VIEWS_ENV        = FLOW_DIR=flow FLOW_BUILD=$(VIEWS_LAYOUT) FLOW_THREADS=$(VIEWS_THREADS) \
+                   VIEWS_NAME=$(VIEWS_NAME) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=$(VIEWS_STAGE) \
+                   VIEWS_FUNC_SDC="$(strip $(VIEWS_FUNC_SDC))"
+
+.PHONY: views views-one views-commit views-commit-one views-selftest
+
+# -----------------------------------------------------------------------------
+# Abstract and pin file (laypnr)
+# -----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME)_pins.csv &: $(VIEWS_ROUTED)/scu.odb \
+        $(VIEWS_FUNC_SDC) flow/views_abstract.tcl flow/setup.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	$(VIEWS_ENV) laypnr -exit flow/views_abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
+	grep 'views_abstract:' $(VIEWS_DIR)/logs/abstract.log
+
+# -----------------------------------------------------------------------------
+# Parasitics and timing model, one corner a session (laypnr)
+# -----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_ROUTED)/scu.odb \
+        $(VIEWS_FUNC_SDC) flow/views_timing.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	$(VIEWS_ENV) VIEWS_CORNER=$* laypnr -exit flow/views_timing.tcl \
+	    > $(VIEWS_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/timing_$*.log; exit 1; }
+	grep -E 'views_timing:|^worst slack' $(VIEWS_DIR)/logs/timing_$*.log
+
+# -----------------------------------------------------------------------------
+# Netlist and constraints by mode
+# -----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/$(VIEWS_NAME).v: $(VIEWS_ROUTED)/scu.v
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc: $(VIEWS_FUNC_SDC)
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+$(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc: $(VIEWS_SHIFT_SDC)
+	mkdir -p $(dir $@)
+	cat $^ > $@
+
+# -----------------------------------------------------------------------------
+# Views check
+# -----------------------------------------------------------------------------
+
+# check_views DIR: the kept views in DIR against the netlist and routed DEF
+check_views = python3 scripts/check_views.py --netlist $(VIEWS_DIR)/$(VIEWS_NAME).v \
+    --def $(VIEWS_ROUTED)/scu.def --lef $(1)/$(VIEWS_NAME).lef \
+    --lib $(foreach c,$(VIEWS_CORNERS),$(1)/$(VIEWS_NAME)_$(c).lib) --pins $(1)/$(VIEWS_NAME)_pins.csv
+
+# The sessions use VIEWS_THREADS each, so they run one after the other.
+$(VIEWS_DIR)/check.txt: $(VIEWS_DIR)/$(VIEWS_NAME).lef \
+        $(foreach c,$(VIEWS_CORNERS),.WAIT $(VIEWS_DIR)/$(VIEWS_NAME)_$(c).lib $(VIEWS_DIR)/$(VIEWS_NAME)_$(c).spef) \
+        $(VIEWS_DIR)/$(VIEWS_NAME).v scripts/check_views.py
+	$(call check_views,$(VIEWS_DIR)) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+views: $(addprefix views-,$(VIEWS_REVISIONS))
+
+views-one: $(VIEWS_DIR)/check.txt $(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc
+
+views-%:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) views-one VIEWS_NAME=$*
+
+# The kept views are copied as built, headers included, and checked again.
+views-commit: views
+	for name in $(VIEWS_REVISIONS); do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) views-commit-one VIEWS_NAME=$$name || exit 1; \
+	done
+
+views-commit-one:
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_KEPT)) views/
+	$(call check_views,views)
+
+views-selftest: views-one
+	python3 tests/cases/views_bad_pin.py moved $(VIEWS_DIR) $(VIEWS_ROUTED)/scu.def --name $(VIEWS_NAME)
+	python3 tests/cases/views_bad_pin.py narrowed $(VIEWS_DIR) $(VIEWS_ROUTED)/scu.def --name $(VIEWS_NAME)
+	python3 tests/cases/views_bad_pin.py truncated $(VIEWS_DIR) $(VIEWS_ROUTED)/scu.def --name $(VIEWS_NAME)
