@@ -13,6 +13,7 @@ include tools/flow.mk
 include tools/ownchecks.mk
 include eco/eco.mk
 include tools/eco.mk
+include tools/views.mk
 include model/model.mk
 
 # -----------------------------------------------------------------------------
@@ -47,14 +48,14 @@ ci-early: $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 # Both revisions are built and checked by the project's own scripts first:
 # clock insertion and skew over every sink, the routed floorplan, a scan
 # shift through every chain of the routed netlist, the reset X check, the
-# ECO's change limits. The two sign-off runs then go
-# side by side. Each step prints its start time, so that a run record can
-# give wall times.
+# ECO's change limits and the hand-off views with their check. The two
+# sign-off runs then go side by side. Each step prints its start time, so
+# that a run record can give wall times.
 SIGNOFF_FLAGS     ?=
 SIGNOFF_RUN_CORES ?= 6
 STEP = @date '+signoff step %T $(1)'
 
-signoff: signoff-checks-scu signoff-checks-scu_revb
+signoff: signoff-checks-scu signoff-checks-scu_revb views
 	$(call STEP,sign-off runs)
 	$(MAKE) -j 2 signoff-run-scu signoff-run-scu_revb
 	$(call STEP,done)

@@ -89,6 +89,33 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The committed abstract, timing models and pin file must equal the ones
+# that make builds from this layout.
+
+[[rebuilt]]
+committed = "views/scu.lef"
+built     = "build/views/scu/scu.lef"
+
+[[rebuilt]]
+committed = "views/scu_slow.lib"
+built     = "build/views/scu/scu_slow.lib"
+
+[[rebuilt]]
+committed = "views/scu_typ.lib"
+built     = "build/views/scu/scu_typ.lib"
+
+[[rebuilt]]
+committed = "views/scu_fast.lib"
+built     = "build/views/scu/scu_fast.lib"
+
+[[rebuilt]]
+committed = "views/scu_pins.csv"
+built     = "build/views/scu/scu_pins.csv"
+
+# -----------------------------------------------------------------------------
 # Decks
 # -----------------------------------------------------------------------------
 

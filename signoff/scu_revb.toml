@@ -96,6 +96,33 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The committed abstract, timing models and pin file must equal the ones
+# that make builds from this layout.
+
+[[rebuilt]]
+committed = "views/scu_revb.lef"
+built     = "build/views/scu_revb/scu_revb.lef"
+
+[[rebuilt]]
+committed = "views/scu_revb_slow.lib"
+built     = "build/views/scu_revb/scu_revb_slow.lib"
+
+[[rebuilt]]
+committed = "views/scu_revb_typ.lib"
+built     = "build/views/scu_revb/scu_revb_typ.lib"
+
+[[rebuilt]]
+committed = "views/scu_revb_fast.lib"
+built     = "build/views/scu_revb/scu_revb_fast.lib"
+
+[[rebuilt]]
+committed = "views/scu_revb_pins.csv"
+built     = "build/views/scu_revb/scu_revb_pins.csv"
+
+# -----------------------------------------------------------------------------
 # Decks
 # -----------------------------------------------------------------------------
 

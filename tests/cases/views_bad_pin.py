@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+# =============================================================================
+# views_bad_pin.py    Damaged copies of the hand-off views
+# =============================================================================
+# Copies one view with one pin damaged, then expects scripts/check_views.py
+# to fail on it.
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CHECK = ROOT / "scripts" / "check_views.py"
+CORNERS = ["slow", "typ", "fast"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mode", choices=["moved", "narrowed", "truncated"])
+    parser.add_argument("views", help="folder of the built views")
+    parser.add_argument("def_file", help="routed DEF of the same revision")
+    parser.add_argument("--name", default="scu")
+    parser.add_argument("--out", default=str(ROOT / "build" / "views" / "bad"))
+    args = parser.parse_args()
+
+    views = Path(args.views)
+    files = {"lef": views / f"{args.name}.lef",
+             "pins": views / f"{args.name}_pins.csv",
+             "lib": [views / f"{args.name}_{corner}.lib" for corner in CORNERS]}
+    work = Path(args.out) / args.mode
+    work.mkdir(parents=True, exist_ok=True)
+
+    # Fault
+    # A memory pin 10 um north of its place in the pin file
+    if args.mode == "moved":
+        text = files["pins"].read_text()
+        row = re.search(r"^(mem_rd_credit,[^,]*,[^,]*,[^,]*,[^,]*,[^,]*,)([^,]+)(,.*)$", text, re.M)
+        if not row:
+            sys.exit("views_bad_pin: mem_rd_credit not found in the pin file")
+        moved = f"{float(row.group(2)) + 10.0:.3f}"
+        files["pins"] = work / files["pins"].name
+        files["pins"].write_text(text[:row.start()] + row.group(1) + moved + row.group(3) + text[row.end():])
+        expected = r"^      mem_rd_credit at \([0-9.]+, " + re.escape(moved) + r"\)"
+        print(f"views_bad_pin: mem_rd_credit moved to y {moved} um in the pin file")
+
+    # The top bit of one core's request address left out of the LEF
+    elif args.mode == "narrowed":
+        text = files["lef"].read_text()
+        pin = re.search(r"^  PIN core3_req_addr\[26\]\n.*?^  END core3_req_addr\[26\]\n", text, re.M | re.S)
+        if not pin:
+            sys.exit("views_bad_pin: core3_req_addr[26] not found in the LEF")
+        files["lef"] = work / files["lef"].name
+        files["lef"].write_text(text[:pin.start()] + text[pin.end():])
+        expected = r"^      core3_req_addr is \[25:0\], in the netlist \[26:0\]$"
+        print("views_bad_pin: core3_req_addr[26] left out of the LEF")
+
+    # The slow model cut short in the middle of a pin
+    else:
+        text = files["lib"][0].read_text()
+        files["lib"][0] = work / files["lib"][0].name
+        files["lib"][0].write_text(text[:text.rindex("\n", 0, len(text) // 2) + 1])
+        expected = r"^FAIL  cannot read .*_slow\.lib: "
+        print("views_bad_pin: slow model cut at half its length")
+
+    # Check
+    command = [sys.executable, str(CHECK), "--netlist", str(views / f"{args.name}.v"),
+               "--def", args.def_file, "--lef", str(files["lef"]),
+               "--lib", *[str(path) for path in files["lib"]], "--pins", str(files["pins"])]
+    result = subprocess.run(command, capture_output=True, text=True)
+    (work / "check.log").write_text(result.stdout + result.stderr)
+    print(result.stdout, end="")
+    if result.returncode == 0:
+        print(f"views_bad_pin: the check passed views with the {args.mode} fault")
+        return 1
+    if not re.search(expected, result.stdout, re.M):
+        print("views_bad_pin: the check failed for another reason")
+        return 1
+    print(f"views_bad_pin: the {args.mode} fault was caught")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
