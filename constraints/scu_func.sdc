@@ -46,6 +46,8 @@ set_load 0.020 [all_outputs]
 # Port budgets
 # -----------------------------------------------------------------------------
 
+# The budgets and the reset bounds below are derived in the Stonefly-SCU
+# specification, section 16.4, Port budgets.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set axi_clock  [at_mean_arrival clk_axi]

@@ -46,9 +46,10 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set axi_clock  [at_mean_arrival clk_axi]
 
-# Every port takes 40% of the shift period. Chains 0 to 14 run on clk_core
-# and chain 15 on clk_axi, so scan_in[15], scan_out[15] and the AXI4-Lite
-# port count from clk_axi.
+# The budgets and the reset bound below are derived in the Stonefly-SCU
+# specification, section 16.4, Port budgets. Every port takes 40% of the
+# shift period. Chains 0 to 14 run on clk_core and chain 15 on clk_axi, so
+# scan_in[15], scan_out[15] and the AXI4-Lite port count from clk_axi.
 set core_inputs [get_ports {
     core*_req_valid core*_req_addr[*] core*_req_op[*] core*_req_id[*]
     core*_snp_ready core*_rsp_valid core*_rsp_status[*]

@@ -53,30 +53,49 @@ That is 2,135 signal pins. The pin file gives the position of each.
 Signals inside the block use Metal1 to Metal5, and its power grid uses Metal5
 and TopMetal1. The LEF abstract obstructs Metal1 to Metal5 over the whole
 block, apart from the pins, and TopMetal1 carries the block's supply pins.
-TopMetal2 is left entirely to the top level, which may route over the block
-on it.
+The block draws nothing on TopMetal2. That layer is left entirely to the top
+level, for its supply straps over the block (section 4) and for any signals
+that it routes across the block.
 
 4 Power
 =======
 
 The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its
-vertical TopMetal1 straps, 6.0 um wide, one of each net every 90 um
-(Stonefly-SCU specification, section 15). The
-top level feeds them from its own horizontal TopMetal2 straps, through vias
-where those cross them.
+vertical TopMetal1 straps, 6.0 um wide, one of each net every 90 um, 22 of
+each net (Stonefly-SCU specification, section 15). The block has no supply
+ring. The top level feeds the TopMetal1 straps from its own horizontal
+TopMetal2 straps, through vias where a TopMetal2 strap crosses a TopMetal1
+strap of the same net.
 
-The block's sign-off power run assumes a feed point every 100 um along each
-TopMetal1 strap, that is, top-level TopMetal2 straps of each net at a pitch of
-100 um over the block. A coarser pitch raises the drop inside the block, and
-the block's power run must then be repeated with the real feed points.
+The block's sign-off power run takes a feed point every 100 um along each
+TopMetal1 strap, 28 on each strap and 616 on each net. That stands for
+top-level TopMetal2 straps of each net at a pitch of 100 um over the whole
+block. A coarser pitch raises the drop inside the block, and the block's
+power run must then be repeated with the real feed points.
 
-The static drop is at most 3% on each rail inside the block, counted from the
-feed points. The drop of the top level's grid up to those points adds to it,
-so the chip team must hold its own grid to the share of the chip's budget that
-remains. The block's power at the activity of its workload run is reported by
-its sign-off run.
+The block's share of the static drop is at most 3% of the supply on each
+rail (36 mV at 1.2 V), from the feed points to the cells. The drop of the
+chip's grid, from its supply pads to the feed points, is not part of that
+share. The chip must budget it on top of the block's 3%, so its own grid is
+held to what remains of the chip's total budget. The block's power at the
+activity of its workload run is reported by its sign-off run.
 
-5 Clocks and resets
+5 Fill and density
+==================
+
+Every gap in the block's standard-cell rows holds a filler cell
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``), so the rows are continuous. Decap
+cells are not used. The GDS is the routed layout with the kit's cell and
+SRAM layouts merged in, and it holds no fill shapes on any layer. Metal fill
+on Metal1 to Metal5, TopMetal1 and TopMetal2, and any front-end fill, are
+left to the chip.
+
+The kit's density rules are not checked on the block alone. The chip adds
+its fill on the merged chip GDS, where the fill generator sees the block's
+own wires and not only the obstructions of the LEF abstract, and checks
+density over the whole chip.
+
+6 Clocks and resets
 ===================
 
 The clock pins are listed below.
@@ -111,7 +130,7 @@ assertion and release, so it must be held low for at least three ``clk_axi``
 cycles with the clock running. Either reset may be asserted alone, and both
 clocks must run while a reset is released.
 
-6 Port timing budgets
+7 Port timing budgets
 =====================
 
 Each budget is the time that the top level may use outside the block. For an
@@ -135,7 +154,7 @@ port has 40% of the 40 ns test clock period, which is 16 ns. Every port is
 registered at the block's edge, with no logic between the pin and its
 flip-flop.
 
-7 Scan
+8 Scan
 ======
 
 Every flip-flop of the block is on one of 16 scan chains, chain ``k`` running
@@ -149,7 +168,7 @@ directly. ``rst_core_n`` and ``rst_axi_n`` must be held high during shift. In
 functional use ``scan_en`` and ``test_mode`` are low. The SRAMs are not on the
 chains, and their built-in test pins are tied off inside the block.
 
-8 Hand-off views
+9 Hand-off views
 ================
 
 Each revision is delivered with the views listed below.
@@ -168,8 +187,8 @@ SDC              Constraints of the functional and shift modes
 Pin file         Name, direction, edge, layer and position of each pin
 ================ ====================================================================
 
-9 Revision B
-============
+10 Revision B
+=============
 
 Revision B serves the top level's floorplan revision B, which moves the memory
 controller north. It is an engineering change on the signed-off revision A

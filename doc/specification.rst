@@ -596,6 +596,98 @@ is high, and ``rst_core_n`` and ``rst_axi_n`` are held high. Capture runs with
 ``scan_en`` low and the clock gates working. The SRAMs are outside the chains,
 and their own test pins are tied off.
 
+12.4 Timing exceptions
+----------------------
+
+The constraints of the two modes hold the nine exceptions listed below, and
+every other path is timed as a single-cycle path of its clock. The sign-off
+timing run of revision A times 42,941 endpoints in the functional mode and
+42,939 in shift, 85,880 in all. The counts below are the endpoints that each
+exception reaches, 23,940 in all, with an endpoint counted once for each
+exception that covers it. A case analysis covers no endpoint itself, so its
+row gives the pins that it holds.
+
+=== ===== =============================== ========== ==================================== ===============================
+No. Mode  Constraint                      Kind       Endpoints covered                    Reason
+=== ===== =============================== ========== ==================================== ===============================
+1   func  ``set_case_analysis 0           Case       None. ``SCE`` of the 14,398 scan     ``scan_en`` is low in
+          [get_ports scan_en]``           analysis   flip-flops and the test enable of    functional use
+                                                     the 308 clock gates held at 0
+2   func  ``set_case_analysis 0           Case       None. Select of the two reset        ``test_mode`` is low in
+          [get_ports test_mode]``         analysis   bypass multiplexers held at 0        functional use
+3   func  ``set_max_delay 8.43            Max delay  3: ``RESET_B`` of both flip-flops    Asynchronous input of the
+          -ignore_clock_latency -from                of ``u_rst_core.u_sync``, and the    ``clk_core`` reset synchronizer
+          [get_ports rst_core_n]``                   bypass multiplexer's raw input
+4   func  ``set_max_delay 17.13           Max delay  2: ``D`` of the first flip-flop of   Asynchronous input of the
+          -ignore_clock_latency -from                ``u_csr.u_axi_reset_sync``, and the  ``clk_axi`` reset synchronizer
+          [get_ports rst_axi_n]``                    bypass multiplexer's raw input
+5   func  ``set_false_path -hold -from    False path 5: the endpoints of 3 and 4          The synchronizers retime the
+          [get_ports {rst_core_n          (hold)                                          change
+          rst_axi_n}]``
+6   shift ``set_case_analysis 1           Case       None. ``SCE`` of the 14,398 scan     Shift holds every flip-flop on
+          [get_ports scan_en]``           analysis   flip-flops and the test enable of    its scan input
+                                                     the 308 clock gates held at 1
+7   shift ``set_case_analysis 1           Case       None. Select of the two reset        The tester drives every reset
+          [get_ports test_mode]``         analysis   bypass multiplexers held at 1
+8   shift ``set_max_delay 39.74           Max delay  11,965: ``RESET_B`` of the 11,917    The tester holds both resets
+          -ignore_clock_latency -from                registers on ``rst_core_n`` and the  high through the shift
+          [get_ports {rst_core_n                     47 on ``rst_axi_n``, and ``D`` of
+          rst_axi_n}]``                              the ``rst_axi_n`` synchronizer
+9   shift ``set_false_path -hold -from    False path 11,965: the endpoints of 8           As 8
+          [get_ports {rst_core_n          (hold)
+          rst_axi_n}]``
+=== ===== =============================== ========== ==================================== ===============================
+
+``scan_en`` drives nothing but the scan enables of the flip-flops and the test
+enables of the clock gates. Exception 1 therefore removes only the scan data
+paths into ``SCD``, which serve shift alone, and keeps the functional ``D``
+inputs and the clock gates' functional enables timed. ``test_mode`` drives
+only the select of the two bypass multiplexers (section 12.2). Exception 2
+removes the raw reset paths from the pins and keeps the synchronizer outputs
+on the reset trees.
+
+Exceptions 3 to 5 cover only the paths from the reset pins into the
+synchronizers. Those pins are asynchronous to the block's clocks, and the
+second flip-flop of each synchronizer resolves the first one's sample. Each
+path is therefore bounded to one period of its clock less the setup
+uncertainty, counted from the top level's edge with the outside budget
+included and without clock latency (section 16.4), and is not checked for
+hold or removal. No register beyond the synchronizers is reached.
+
+The release of each reset is timed from its synchronizer's clock. In the
+functional mode the output flip-flop of ``u_rst_core.u_sync`` drives the
+``clk_core`` reset tree through its bypass multiplexer, and its paths to the
+reset pins of 11,915 registers (every other ``clk_core`` register with a
+reset, and the command levels of ``INJECT`` and ``CLEAR``) are ordinary
+recovery and removal checks of a ``clk_core`` flip-flop. The output
+flip-flop of ``u_csr.u_axi_reset_sync`` reaches the reset pins of 47
+``clk_axi`` registers in the same way. No exception covers these paths, and
+their worst slacks in the sign-off run are listed below.
+
+========================== ========== ====================== ======================
+Synchronizer               Registers  Recovery, slow corner  Removal, fast corner
+========================== ========== ====================== ======================
+``u_rst_core.u_sync``      11,915     +0.95 ns               +0.40 ns
+``u_csr.u_axi_reset_sync`` 47         +15.50 ns              +0.29 ns
+========================== ========== ====================== ======================
+
+The asynchronous assertion of ``rst_core_n`` passes from the reset pin of the
+output flip-flop to its output through the flip-flop's clear arc, which the
+timer does not propagate. The assertion through the reset tree is therefore
+not timed in the functional mode, and it needs no timing, because it clears
+each register whenever it arrives and the release that follows is the timed
+path above. ``rst_axi_n`` is asserted through its synchronizer like its
+release, so both of its edges reach the registers over timed paths.
+
+Only in shift do the reset pins drive the reset trees. Exceptions 6 and 7
+select the scan inputs, open the clock gates and switch the bypass
+multiplexers to the pins. Exceptions 8 and 9 then bound the path from each
+reset pin through its tree to every register to one shift period less the
+setup uncertainty (section 16.4), and leave it out of removal because the
+tester holds both resets high through the shift. Every functional path is
+timed in the functional mode, so none is lost to the shift mode's
+exceptions.
+
 13 Memories
 ===========
 
@@ -790,6 +882,35 @@ the global placer from filling the channel's mouths with other logic. A filter
 channel needs about 13,000 um2 of its 62,800 um2 (128 capture flip-flops at
 63.5 um2 and 280 delay cells at 16.3 um2, with a few tie cells), which is 21%.
 
+14.5 Revision B
+---------------
+
+Revision B moves the memory controller north at the top level. Every
+memory link pin moves north by one third of the die height (942.48 um, or
+2,244 Metal3 tracks), from the middle third of the east edge into the north
+third, and keeps its layer, shape and order along the edge. The pins then
+span y 1,885.4 to 2,555.7 um. Every other pin, the outline, the SRAMs and the
+clock tree stay as in revision A.
+
+Revision B is made by an ECO on a copy of revision A's routed database, in
+three steps with a checkpoint after each:
+
+1. The pins are moved, the wires of their 190 nets are removed, and only
+   those nets are routed again, globally and in detail.
+2. Setup, hold and the electrical limits are repaired on extracted wires with
+   sizes and buffers only. Logic is not restructured, no cell is moved to
+   shorten a path, and every clock net and clock tree cell is left alone.
+3. Fill is placed again, the changed nets are routed, and antennas are
+   checked.
+
+The change is limited by the requirements to 2,000 instances added, removed,
+resized or moved, all counted together, with the SRAMs in place, the clock
+tree cells unchanged and the netlist equal to the frozen RTL. The east band
+was left lightly placed north of the memory link registers in revision A
+(section 14.2), so the moved nets run north on Metal3 and Metal5 beside the
+filter column without a detour. No RTL or testbench change is needed, so the
+ECO holds no patch.
+
 15 Power
 ========
 
@@ -878,23 +999,51 @@ Each port budget is the share of the period used outside the block, counted
 from the mean clock arrival at the block's registers. What is left inside,
 after the 0.26 ns setup uncertainty, covers the wire between pin and port
 register, the register's setup or clock to output, and the register's own
-offset from the mean arrival. The budgets are listed below.
+offset from the mean arrival. The budgets of both modes are listed below,
+and the constraints of both modes take their values from this table.
 
-==================== ========= ========= ============ ==========
-Ports                Budget    Period    Share        Inside
-==================== ========= ========= ============ ==========
-Core, revision A     3.50 ns   8.695 ns  40.3%        4.935 ns
-Memory, revision A   3.91 ns   8.695 ns  45.0%        4.522 ns
-AXI4-Lite            8.70 ns   17.39 ns  50.0%        8.430 ns
-Core, revision B     4.35 ns   8.695 ns  50.0%        4.085 ns
-Memory, revision B   4.75 ns   8.695 ns  54.6%        3.685 ns
-==================== ========= ========= ============ ==========
+============================== ===== ============ ========================== ========= =========
+Ports                          Mode  Clock        Source                     Budget    Inside
+============================== ===== ============ ========================== ========= =========
+Core, revision A               func  ``clk_core`` Requirements               3.50 ns   4.935 ns
+Memory, revision A             func  ``clk_core`` Requirements, 45% of the   3.91 ns   4.525 ns
+                                                  period
+AXI4-Lite, ``irq_err``         func  ``clk_axi``  Requirements               8.70 ns   8.430 ns
+``scan_en``, ``test_mode``,    func  ``clk_core`` Requirements, 40% of the   3.48 ns   4.955 ns
+chains 0 to 14, ``rst_core_n``                    period
+Chain 15, ``rst_axi_n``        func  ``clk_axi``  Requirements, 40% of the   6.96 ns   10.170 ns
+                                                  period
+Every port                     shift Both         Requirements, 40% of the   16.00 ns  23.740 ns
+                                                  40 ns test period
+Core, revision B               func  ``clk_core`` Requirements, ECO          4.35 ns   4.085 ns
+                                                  revision
+Memory, revision B             func  ``clk_core`` Requirements, ECO          4.78 ns   3.655 ns
+                                                  revision, 55% of the
+                                                  period
+============================== ===== ============ ========================== ========= =========
+
+The reset pins are also bounded from the top level's clock edge to the first
+register inside, with the outside budget included and without clock latency,
+to one period of the register's clock less the setup uncertainty, rounded
+down to 10 ps. The bounds are listed below.
+
+=================================== ===== ======================= =========
+Pins                                Mode  Derivation              Bound
+=================================== ===== ======================= =========
+``rst_core_n``                      func  8.695 ns - 0.26 ns      8.43 ns
+``rst_axi_n``                       func  17.39 ns - 0.26 ns      17.13 ns
+``rst_core_n`` and ``rst_axi_n``    shift 40.0 ns - 0.26 ns       39.74 ns
+=================================== ===== ======================= =========
 
 Every port is registered at the pin, so the inside share holds only a wire
-and one register. In revision B the memory pins move from the middle to the
-north third of the east edge, up to about 1,700 um from their registers. A
-buffered wire of that length takes about 1 ns at the slow corner (an
-estimate), well inside the 3.685 ns left.
+and one register. The memory link's budget is given as 3.9 ns and 45% in
+revision A, and as 4.75 ns and 55% in revision B. In each case the larger
+figure, which leaves less time inside, is the one constrained (3.91 ns and
+4.78 ns). In revision B the memory pins move from the middle to the north
+third of the east edge, up to about 1,700 um from their registers. The
+worst such path (register to ``mem_wd_data[36]``) takes 3.15 ns from the
+register's clock pin to the block's pin after the ECO's repair, and meets
+the budget with 0.22 ns to spare in the ECO's own timing (section 14.5).
 
 16.5 Cells and area
 -------------------

@@ -67,7 +67,7 @@ $(call flow_stage,groute):       $(call flow_stage,shift_repair)
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts groute route gds clock picture ci-flow
+.PHONY: synth floorplan place cts groute route gds clock ci-flow
 
 synth:     $(FLOW_NETLIST)
 floorplan: $(call flow_stage,pdn)
@@ -77,7 +77,6 @@ groute:    $(call flow_stage,groute)
 route:     $(FLOW_BUILD)/final/scu.odb
 gds:       $(FLOW_BUILD)/final/scu.gds
 clock:     $(FLOW_BUILD)/final/clock.rpt
-picture:   doc/layout.png
 
 # The GDS is the routed DEF with the kit's cell and SRAM layouts merged in.
 $(FLOW_BUILD)/final/scu.gds: $(FLOW_BUILD)/final/scu.odb scripts/merge_gds.py
@@ -85,11 +84,7 @@ $(FLOW_BUILD)/final/scu.gds: $(FLOW_BUILD)/final/scu.odb scripts/merge_gds.py
 	    || { tail -20 $@.log; exit 1; }
 	mv $@.tmp $@
 
-# The picture is drawn by OpenROAD from the routed DEF.
-doc/layout.png: $(FLOW_BUILD)/final/scu.odb scripts/layout_picture.tcl
-	LAYOUT_DEF=$(FLOW_BUILD)/final/scu.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit scripts/layout_picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/final/picture.log; exit 1; }
+include flow/picture.mk
 
 # The checks of a placement: the floorplan script on its DEF, and the
 # constraint, macro and supply checks of the layout tool in both modes.
