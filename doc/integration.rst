@@ -36,8 +36,9 @@ Edge     Pins                                     Place                         
 West     ``coreC_*``, 225 per core, 1,800 in all  Core 0 at the north end to core 7 at Metal3
                                                   the south end, an eighth of the edge
                                                   (about 325 um) each
-East     ``mem_*``, 190                           Middle third (revision A) or north   Metal3
-                                                  third (revision B)
+East     ``mem_*``, 190                           Middle third, y 942.9 to 1,613.2 um  Metal3
+                                                  (revision A), or north third,
+                                                  y 1,885.4 to 2,555.7 um (revision B)
 South    ``clk_core``, ``clk_axi``,               Middle of the edge                   Metal2, Metal4
          ``rst_core_n``, ``rst_axi_n``
 South    ``axi_*``, ``irq_err``, 107              East of the clocks                   Metal2, Metal4
@@ -108,10 +109,13 @@ Pin            Frequency Period    Requirement at the pin
                                    rising edges aligned to those of ``clk_core``
 ============== ========= ========= ===============================================
 
-Inside the block one clock tree serves both pins. Both are balanced to each
-other, with an insertion delay of at most 3.0 ns and a skew of at most 0.6 ns
-over every sink, SRAM clock pins included. The Liberty models state the mean
-insertion delay. The top level must clock its registers that face the block
+Each clock pin drives a tree of its own, and the ``clk_axi`` tree is
+balanced to the ``clk_core`` tree. The insertion delay is at most 3.0 ns and
+the skew at most 0.6 ns over every sink, the 16 SRAM clock pins included. At
+the slow corner the ``clk_core`` sinks are reached 2.35 to 2.59 ns after the
+pin and the ``clk_axi`` sinks 2.80 to 2.82 ns after theirs, 0.47 ns of skew
+over all 14,414 sinks, in both revisions. The Liberty models give the
+insertion delay of each clock at each corner. The top level must clock its registers that face the block
 at the block's mean register arrival, that is, reach the block's clock pins
 earlier than those registers by that delay, because the port budgets count
 from it.
@@ -144,12 +148,15 @@ output loaded with 20 fF. The budgets are listed below.
 Ports                      Clock         Revision A   Revision B
 ========================== ============= ============ ============
 ``coreC_*``                ``clk_core``  3.5 ns       4.35 ns
-``mem_*``                  ``clk_core``  3.91 ns      4.75 ns
+``mem_*``                  ``clk_core``  3.91 ns      4.78 ns
 ``axi_*``, ``irq_err``     ``clk_axi``   8.7 ns       8.7 ns
 Test pins                  ``clk_core``  3.48 ns      3.48 ns
 ========================== ============= ============ ============
 
-The test pins' budget is 40% of the ``clk_core`` period. In scan shift every
+The memory link's budgets are 45% and 55% of the ``clk_core`` period. The
+test pins' budget is 40% of the ``clk_core`` period, and that of
+``scan_in[15]``, ``scan_out[15]`` and ``rst_axi_n`` 40% of the ``clk_axi``
+period (6.96 ns). In scan shift every
 port has 40% of the 40 ns test clock period, which is 16 ns. Every port is
 registered at the block's edge, with no logic between the pin and its
 flip-flop.
@@ -158,9 +165,9 @@ flip-flop.
 ======
 
 Every flip-flop of the block is on one of 16 scan chains, chain ``k`` running
-from ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds only the ``clk_axi``
-flip-flops (about 200), and chains 0 to 14 hold about 760 ``clk_core``
-flip-flops each. Shift runs at 25 MHz on both clock pins.
+from ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds only the 79
+``clk_axi`` flip-flops, and chains 0 to 14 hold 954 or 955 ``clk_core``
+flip-flops each, 14,398 flip-flops in all. Shift runs at 25 MHz on both clock pins.
 
 During shift ``scan_en`` is high, which opens every clock gate, and
 ``test_mode`` is high, which lets the reset pins drive the internal resets
@@ -171,38 +178,60 @@ chains, and their built-in test pins are tied off inside the block.
 9 Hand-off views
 ================
 
-Each revision is delivered with the views listed below.
+Each revision is delivered with the views listed below. The LEF abstracts,
+timing models and pin files are kept in the repository (``views/``), and
+the sign-off run of each revision checks that they equal the ones built from
+its routed database. The other views are built by ``make views`` and
+``make signoff``.
 
-================ ====================================================================
-View             Contents
-================ ====================================================================
-GDS              The full layout, with the SRAMs and standard cells merged
-LEF abstract     Outline, signal pins on their layers, supply pins on TopMetal1,
-                 obstructions on Metal1 to Metal5
-Liberty          A timing model for each corner, slow (1.08 V, 125 C) and fast
-                 (1.32 V), with the port arcs and the clock insertion delay
-Netlist          The routed Verilog netlist with its scan chains
-SPEF             Parasitics of the routed block for each corner
-SDC              Constraints of the functional and shift modes
-Pin file         Name, direction, edge, layer and position of each pin
-================ ====================================================================
+================ ============================ ====================================================
+View             File                         Contents
+================ ============================ ====================================================
+GDS              ``scu.gds``                  The full layout, with the SRAMs and standard cells
+                                              merged
+LEF abstract     ``views/NAME.lef``           Outline, signal pins on their layers, ``VDD`` and
+                                              ``VSS`` pins on the 22 TopMetal1 straps of each net,
+                                              obstructions over the whole block on Metal1 to
+                                              Metal5 and TopMetal1
+Liberty          ``views/NAME_slow.lib``,     A timing model at each corner (1.08 V 125 C,
+                 ``NAME_typ.lib``,            1.2 V 25 C, 1.32 V -40 C), functional mode
+                 ``NAME_fast.lib``
+Pin file         ``views/NAME_pins.csv``      Name, direction, interface, edge, layer, position
+                                              and budget of each pin
+Netlist          ``NAME.v``                   The routed Verilog netlist with its scan chains
+SPEF             ``NAME_CORNER.spef``         Parasitics of the routed block at each corner
+SDC              ``NAME_func.sdc``,           Constraints of the functional and shift modes
+                 ``NAME_shift.sdc``
+================ ============================ ====================================================
+
+``NAME`` is ``scu`` for revision A and ``scu_revb`` for revision B. Each
+timing model was written from the routed block's extracted parasitics, in a
+session with only its own corner loaded and from constraints without the
+inputs' driving cell, so that neither the other corners' delays nor the
+driver's delay enter its arcs. A model holds, for every signal pin, the setup
+and hold arcs of the inputs and the early and late clock-to-output arcs of
+the outputs, counted from the clock pin, with the clock insertion delay,
+minimum period and pulse width of each clock. It leaves out power, the
+outputs' own capacitance, the scan shift mode, ``scan_en`` and
+``test_mode`` (held constant in the functional mode) and the inputs that the
+block does not read. The extraction rules of the kit have one corner, so the
+three models differ by their cell libraries, not by their wire values.
 
 10 Revision B
 =============
 
 Revision B serves the top level's floorplan revision B, which moves the memory
 controller north. It is an engineering change on the signed-off revision A
-database, made by a script, and changes three things at the block's boundary:
+database, made by a script, and differs from revision A only as follows:
 
-- The ``mem_*`` pins move to the north third of the east edge, in the same
-  order and on the same layer.
-- The core port budgets tighten to 4.35 ns and the memory link budgets to
-  4.75 ns.
-- The moved nets are buffered along the east band, which is kept free of
-  macros for them.
+- Each ``mem_*`` pin lies 942.48 um north of its revision A place, in the
+  north third of the east edge, in the same order and on the same layer and
+  track.
+- The core port budgets are 4.35 ns and the memory link budgets 4.78 ns
+  (section 7).
+- The moved nets are routed again, and the layout gains the few cells that
+  their repair needed. The run records list them.
 
-The outline, every other pin, the supply pins, the clock tree cells and the
-SRAMs stay where they are. The netlist stays equivalent to the frozen RTL, at
-most 2,000 instances are added, resized or moved, and a moved port flip-flop
-keeps its clock leaf. Both revisions pass sign-off, and the chip team uses the
-set of views that matches its floorplan.
+The outline, every other pin, the supply pins, the clock tree and the SRAMs
+are those of revision A, and the netlist is equivalent to the frozen RTL.
+The chip team uses the set of views that matches its floorplan.

@@ -38,6 +38,7 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
 20   routed         58,078   +0.01    0.00    +0.05   651      0     1,591,474    r05
 21   routed         58,078   +0.12    0.00    +0.05   458      0     1,594,381    r05
 22   signed off     57,353   +0.31    0.00    +0.07   68       0     1,594,200    r06
+23   signed off     57,353   +0.31    0.00    +0.07   68       0     1,594,200    r07
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Cells are those of the synthesized netlist, which changed between runs
