@@ -98,7 +98,7 @@ module scu_core_agent
   bit [77:0]  rd_held;
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Small functions
   // ---------------------------------------------------------------------------
 
   function automatic string who();
@@ -625,9 +625,12 @@ module scu_core_agent
       if (!rsp_on && rsp_codes.size() > 0 && rsp_due[0] <= cycle)
         rsp_on = 1;
 
-      // Write data lines in go and snoop order
-      if (!wd_on && wd_lines.size() > 0 && !rng_pct(wd_gap_pct[CORE]))
+      // Write data lines in go and snoop order, with a beat budget if one is set
+      if (!wd_on && wd_lines.size() > 0 && !rng_pct(wd_gap_pct[CORE]) && wd_beats_left[CORE] != 0) begin
         wd_on = 1;
+        if (wd_beats_left[CORE] > 0)
+          wd_beats_left[CORE]--;
+      end
 
       snp_rdy = !snp_hold[CORE] && !rng_pct(snp_stall_pct[CORE]);
       rd_rdy  = !rd_hold[CORE] && !rng_pct(rd_stall_pct[CORE]);

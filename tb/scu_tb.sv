@@ -753,6 +753,45 @@ module scu_tb;
     expect_grant(7, lost, ST_E, 0, "filter double error");
   endtask
 
+  // Request credits withheld until the block holds none. A ReadShared of a
+  // line held dirty in the other cluster queues its memory read, and the
+  // holder's data reaches the memory link while that read still waits, so
+  // the write must follow its own entry's read. Two misses then fill the
+  // link's two read places, and the next ones must wait for room.
+  task automatic credit_starved_reads(int tag, int set_base);
+    line_t  dirty = line_at(tag, set_base);
+    line_t  early [8];
+    line_t  late  [3];
+    int     late_core [3] = '{0, 1, 3};
+    longint start;
+    make_dirty(2, dirty);
+    memory_hold_req_credits = 1;
+    tick(4);
+    for (int i = 0; i < 8; i++) begin
+      early[i] = line_at(tag + 1, set_base + 1 + i);
+      push_request(4 + i % 2, READ_SHARED, early[i]);
+    end
+    start = cycle;
+    while (block_req_credits > 0 && cycle - start < 300)
+      tick();
+    if (block_req_credits > 0)
+      tb_error($sformatf("credit starvation: block still holds %0d request credits", block_req_credits));
+    push_request(7, READ_SHARED, dirty);
+    tick(80);
+    for (int i = 0; i < 3; i++) begin
+      late[i] = line_at(tag + 2, set_base + 1 + i);
+      push_request(late_core[i], READ_SHARED, late[i]);
+    end
+    tick(60);
+    memory_hold_req_credits = 0;
+    wait_until_idle();
+    expect_grant(7, dirty, ST_S, 0, "ReadShared of a dirty line with request credits withheld");
+    expect_state(2, dirty, ST_S, "holder with request credits withheld");
+    expect_memory(dirty, "dirty copy with request credits withheld");
+    for (int i = 0; i < 3; i++)
+      expect_grant(late_core[i], late[i], ST_E, 0, "miss while the memory link's read places were full");
+  endtask
+
   // One WriteBack in each cluster, so both armed buffers see a beat
   task automatic writeback_pair(line_t first, line_t second, int core_a, int core_b);
     make_dirty(core_a, first);
@@ -907,12 +946,28 @@ module scu_tb;
 
   // A line held back on wd must not stall the buffer's other work. A
   // request of that Reserved line waits in the queue, while a line written
-  // back after it is supplied to another core or drained at once.
-  task automatic reserved_line_progress(int first, int tag, int set);
+  // back after it is supplied to another core or drained at once. Requests
+  // of lines that the other cluster keeps in flight behind slow memory reads
+  // are rejected and wait in the queue first, so the request of the Reserved
+  // line takes the queue entry after them.
+  task automatic reserved_line_progress(int first, int tag, int set, int queued);
     line_t held   = line_at(tag, set);
     line_t passed = line_at(tag + 1, set);
+    line_t slow [6];
     make_dirty(first, held);
     make_dirty(first + 3, passed);
+
+    // Queue entries ahead
+    for (int i = 0; i < queued; i++) begin
+      slow[i] = line_at(tag + 2, set + 1 + i);
+      memory_extra_delay[slow[i]] = 600;
+      push_request((first ^ 4) + i % 4, READ_SHARED, slow[i]);
+    end
+    tick(40);
+    for (int i = 0; i < queued; i++)
+      push_request(first + i % 4, READ_SHARED, slow[i]);
+    tick(40);
+
     wd_gap_pct[first] = 100;
     push_request(first, WRITEBACK, held);
     tick(60);
@@ -922,8 +977,9 @@ module scu_tb;
     tick(20);
     push_request(first + 2, READ_SHARED, passed);
     tick(300);
-    if (get_state(first + 2, passed) == ST_I)
-      tb_error($sformatf("core%0d waited for %h behind a line held back on wd", first + 2, passed));
+    if (get_state(first + 2, passed) == ST_I && memory_line(passed) != golden_line(passed))
+      tb_error($sformatf("%h neither supplied nor drained behind a line held back on wd (%0d requests queued ahead)",
+                         passed, queued));
     if (get_state(first + 1, held) != ST_I)
       tb_error($sformatf("core%0d got %h before the beats of its Reserved buffer line", first + 1, held));
     wd_gap_pct[first] = 0;
@@ -960,6 +1016,27 @@ module scu_tb;
       expect_memory(snooped[i], "dirty line supplied with gaps");
       expect_memory(buffered[i], "buffered line supplied");
     end
+  endtask
+
+  // A supplied line that pauses after its first beat keeps the cluster's
+  // line switch, so a drain that becomes ready meanwhile waits for the rest
+  // of the line instead of mixing its beats into the same memory write
+  task automatic mover_pause(int first, int tag, int set);
+    line_t snooped  = line_at(tag, set);
+    line_t buffered = line_at(tag + 1, set);
+    make_dirty(first + 1, snooped);
+    make_dirty(first + 2, buffered);
+    wd_beats_left[first + 1] = 1;
+    push_request(first, READ_SHARED, snooped);
+    wait_snooped(first + 1, snooped, cycle, 200, "line paused after its first beat");
+    tick(20);
+    push_request(first + 2, WRITEBACK, buffered);
+    tick(150);
+    wd_beats_left[first + 1] = -1;
+    wait_until_idle();
+    expect_grant(first, snooped, ST_S, 0, "line paused after its first beat");
+    expect_memory(snooped, "line paused after its first beat");
+    expect_memory(buffered, "drain behind a paused line");
   endtask
 
   // Four dataless grants for each chosen core of a cluster, held at the rd
@@ -1006,6 +1083,62 @@ module scu_tb;
       for (int i = 0; i < 4; i++)
         if (chosen[c])
           expect_grant((first + c) ^ 4, lines[c][i], ST_E, 0, "line taken after the Upgrade burst");
+  endtask
+
+  // Every core of a cluster takes dataless grants held at its rd pins, two
+  // each and four for one busy core, and all four cores take them in the
+  // same cycle. The busy core's fill was the last one reported, so its
+  // reports wait behind the other three cores' and its four responses fill
+  // its list of fill reports. Every line is then taken again, which needs
+  // each grant's in-flight entry to have freed.
+  task automatic fill_report_backlog(int first, int busy, int tag, int set_base);
+    line_t lines [4][4];
+    int    count [4];
+    line_t last  = line_at(tag + 1, set_base);
+    for (int c = 0; c < 4; c++) begin
+      count[c] = c == busy ? 4 : 2;
+      for (int i = 0; i < count[c]; i++) begin
+        lines[c][i] = line_at(tag, set_base + 4 * c + i);
+        push_request((first + c) ^ 4, READ_SHARED, lines[c][i]);
+      end
+    end
+    wait_until_idle();
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < count[c]; i++)
+        push_request(first + c, READ_SHARED, lines[c][i]);
+    wait_until_idle();
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < count[c]; i++)
+        push_request((first + c) ^ 4, EVICT, lines[c][i]);
+    wait_until_idle();
+    push_request(first + busy, READ_SHARED, last);
+    wait_until_idle();
+
+    // Grants of the other cores first, so the busy core's later ones queue
+    // behind a full core port
+    for (int c = 0; c < 4; c++)
+      rd_hold[first + c] = 1;
+    for (int c = 0; c < 4; c++)
+      if (c != busy)
+        for (int i = 0; i < count[c]; i++)
+          push_request(first + c, UPGRADE, lines[c][i]);
+    tick(60);
+    for (int i = 0; i < 4; i++)
+      push_request(first + busy, UPGRADE, lines[busy][i]);
+    tick(100);
+    for (int c = 0; c < 4; c++)
+      rd_hold[first + c] = 0;
+    wait_until_idle();
+
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < count[c]; i++) begin
+        expect_grant(first + c, lines[c][i], ST_E, 1, "fill report backlog");
+        push_request((first + c) ^ 4, READ_UNIQUE, lines[c][i]);
+      end
+    wait_until_idle();
+    for (int c = 0; c < 4; c++)
+      for (int i = 0; i < count[c]; i++)
+        expect_grant((first + c) ^ 4, lines[c][i], ST_E, 0, "line taken after the fill report backlog");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1112,6 +1245,12 @@ module scu_tb;
     upgrade_burst(0, 4'b0001, 'h241, 64);
     upgrade_burst(0, 4'b1111, 'h242, 64);
     upgrade_burst(4, 4'b1111, 'h243, 64);
+
+    // Fill reports of a whole cluster at once
+    for (int busy = 0; busy < 4; busy++) begin
+      fill_report_backlog(0, busy, 'h250 + 2 * busy, 96);
+      fill_report_backlog(4, busy, 'h258 + 2 * busy, 112);
+    end
   endtask
 
   task automatic test_conflict();
@@ -1225,6 +1364,9 @@ module scu_tb;
     wait_until_idle();
     expect_grant(7, line, ST_S, 0, "R12 ReadShared of a dirty line");
     expect_grant(3, line, ST_E, 0, "R12 ReadUnique behind the dirty copy");
+
+    // R12 again with request credits withheld
+    credit_starved_reads('h370, 56);
 
     // R11 a conflict does not block other lines
     line = line_at('h340, 44);
@@ -1516,12 +1658,16 @@ module scu_tb;
 
     reserved_line_requests(4, 'h468, 140);
     reserved_line_requests(0, 'h478, 180);
-    reserved_line_progress(0, 'h47C, 225);
-    reserved_line_progress(4, 'h47E, 226);
+    for (int queued = 0; queued < 7; queued++) begin
+      reserved_line_progress(0, 'h490 + 4 * queued, 600 + 16 * queued, queued);
+      reserved_line_progress(4, 'h4C0 + 4 * queued, 608 + 16 * queued, queued);
+    end
 
     // Supplied snoop lines with gaps on wd beside buffer read-out
     mover_mix(0, 'h480, 230);
     mover_mix(4, 'h484, 240);
+    mover_pause(0, 'h488, 250);
+    mover_pause(4, 'h48A, 251);
   endtask
 
   task automatic test_victim();
@@ -1930,6 +2076,8 @@ module scu_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if (test_name == "writeback")
+      max_cycles = 50000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("credit_start=%d", memory_credit_start));

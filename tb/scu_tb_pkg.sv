@@ -323,6 +323,7 @@ package scu_tb_pkg;
   int          snp_stall_pct [CORES] = '{default: 0};
   int          rsp_delay_max [CORES] = '{default: 0};
   int          wd_gap_pct    [CORES] = '{default: 0};
+  int          wd_beats_left [CORES] = '{default: -1};
   int          req_rate_pct  [CORES] = '{default: 0};
   int          reserved_status_pct   = 0;
   int          wd_flip_bits  [CORES][$];
