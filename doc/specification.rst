@@ -906,9 +906,10 @@ three steps with a checkpoint after each:
 The change is limited by the requirements to 2,000 instances added, removed,
 resized or moved, all counted together, with the SRAMs in place, the clock
 tree cells unchanged and the netlist equal to the frozen RTL. The east band
-was left lightly placed north of the memory link registers in revision A
-(section 14.2), so the moved nets run north on Metal3 and Metal5 beside the
-filter column without a detour. No RTL or testbench change is needed, so the
+beside the filter column holds few cells in revision A (section 14.2), so the
+moved nets run north there without a detour. Their 226 mm of wire (1.19 mm a net on average) lies 49% on Metal4
+and 28% on Metal2, the vertical layers, and the rest on Metal3, Metal5 and
+Metal1. No RTL or testbench change is needed, so the
 ECO holds no patch.
 
 15 Power

@@ -54,25 +54,25 @@ constraints audit at the slow corner, which runs on one thread.
 
 The figures of run 23 are set against those of run 22 below. None moved.
 
-================================ ============ ============
-Figure                           Run 22       Run 23
-================================ ============ ============
-Setup slack, func, slow          +0.312 ns    +0.312 ns
-Hold slack, func, fast           +0.074 ns    +0.074 ns
-Clock latency (sign-off)         2.660 ns     2.660 ns
-Register skew (sign-off)         0.252 ns     0.252 ns
-Port skew (sign-off)             0.111 ns     0.111 ns
-Insertion, own script            2.822 ns     2.822 ns
-Skew, own script                 0.470 ns     0.470 ns
-Static IR drop                   2.25%        2.25%
-Power at the workload            44.7 mW      44.7 mW
-Cells after synthesis            57,353       57,353
-Utilization (own script)         47.6%        47.6%
-Die area                         5,734,048    5,734,048 um2
-DRC markers                      0            0
-Cycles per fill, miss latency    4.0, 8      4.0, 8
-Mutants, all and control         93.3%, 70%   93.3%, 70%
-================================ ============ ============
+================================ ============== ==============
+Figure                           Run 22         Run 23
+================================ ============== ==============
+Setup slack, func, slow          +0.312 ns      +0.312 ns
+Hold slack, func, fast           +0.074 ns      +0.074 ns
+Clock latency (sign-off)         2.660 ns       2.660 ns
+Register skew (sign-off)         0.252 ns       0.252 ns
+Port skew (sign-off)             0.111 ns       0.111 ns
+Insertion, own script            2.822 ns       2.822 ns
+Skew, own script                 0.470 ns       0.470 ns
+Static IR drop                   2.25%          2.25%
+Power at the workload            44.7 mW        44.7 mW
+Cells after synthesis            57,353         57,353
+Utilization (own script)         47.6%          47.6%
+Die area (um2)                   5,734,048      5,734,048
+DRC markers                      0              0
+Cycles per fill, miss latency    4.0, 8         4.0, 8
+Mutants, all and control         93.3%, 70%     93.3%, 70%
+================================ ============== ==============
 
 4 Worst paths
 =============
@@ -80,16 +80,15 @@ Mutants, all and control         93.3%, 70%   93.3%, 70%
 The five worst setup paths of ``clk_core`` in the functional mode at the slow
 corner are listed below, from the sign-off run's report.
 
-=== ==================================== ==================================== ========== =========
-No. Start point                          End point                            Units      Slack
-=== ==================================== ==================================== ========== =========
-1   ``u_bridge1.line_alloc[62]``         ``u_bridge1.breq_wb_ready``          Bridge 1   +0.312 ns
-2   ``u_bridge0.line_drain[63]``         ``u_bridge0.cand_addr[25]``          Bridge 0   +0.316 ns
-3   ``u_bridge0.line_drain[63]``         ``u_bridge0.eng_addr[25]``           Bridge 0   +0.322 ns
-4   ``u_port6.u_snp.in_ready``           ``u_bridge1.gq_buf_line[1]``         Core port  +0.350 ns
-                                                                              6, bridge 1
-5   ``u_bridge0.line_drain[63]``         ``u_bridge0.cand_addr[26]``          Bridge 0   +0.362 ns
-=== ==================================== ==================================== ========== =========
+=== ==================================== ==================================== ================== =========
+No. Start point                          End point                            Units              Slack
+=== ==================================== ==================================== ================== =========
+1   ``u_bridge1.line_alloc[62]``         ``u_bridge1.breq_wb_ready``          Bridge 1           +0.312 ns
+2   ``u_bridge0.line_drain[63]``         ``u_bridge0.cand_addr[25]``          Bridge 0           +0.316 ns
+3   ``u_bridge0.line_drain[63]``         ``u_bridge0.eng_addr[25]``           Bridge 0           +0.322 ns
+4   ``u_port6.u_snp.in_ready``           ``u_bridge1.gq_buf_line[1]``         Port 6 to bridge 1 +0.350 ns
+5   ``u_bridge0.line_drain[63]``         ``u_bridge0.cand_addr[26]``          Bridge 0           +0.362 ns
+=== ==================================== ==================================== ================== =========
 
 Path 1 is limited by logic depth. Synthesis built the search for a free line
 among the 64 writeback buffer lines as a ripple of about 30 alternating

@@ -39,9 +39,14 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
 21   routed         58,078   +0.12    0.00    +0.05   458      0     1,594,381    r05
 22   signed off     57,353   +0.31    0.00    +0.07   68       0     1,594,200    r06
 23   signed off     57,353   +0.31    0.00    +0.07   68       0     1,594,200    r07
+24   B, signed off  57,353   +0.08    0.00    +0.07   1,001    0     1,594,290    r08
+25   A and B,       57,353   +0.31,   0.00    +0.07   68,      0     1,594,200,   r09
+     release                 +0.08                    1,001          1,594,290
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
-Cells are those of the synthesized netlist, which changed between runs
+Runs 24 and 25 include revision B, the ECO on revision A's routed database.
+Its overflow is that of the incremental global route of the 190 moved nets,
+which detailed routing cleared. Cells are those of the synthesized netlist, which changed between runs
 while the RTL was being finished. From run 16 on, every data port has a
 buffer, and the reset bounds of the constraints were widened, so that
 the reset inputs no longer miss. Run 1 was timed on placement estimates
@@ -54,23 +59,23 @@ n/a.
 2 Run times
 ===========
 
-The stages of the last runs took the wall times below at four threads,
-read from the times of their logs.
+The steps of the release run (run 25) took the wall times below, read from
+the step stamps of its make log and the times of its stage logs. The layout
+and view steps ran at four threads.
 
-======================================== ============
-Step                                     Wall time
-======================================== ============
-Synthesis                                35 s
-Floorplan to detailed placement          1 min
-Clock tree, balance and repair           1 min 40 s
-Shift repair, when nothing misses        20 s
-Global route and repair                  40 s to 1 min 30 s
-Detailed route, repair, fill and checks  2 min
-Clock check                              40 s
-GDS merge                                30 s
-Layout picture                           10 s
-======================================== ============
+============================================== ============
+Step                                           Wall time
+============================================== ============
+Synthesis to revision A's GDS                  4 min 4 s
+Revision A clock, floorplan and scan checks    35 s
+ECO: pins and routes of the moved nets         28 s
+ECO: repair on extracted wires                 26 s
+ECO: fill, routing and checks                  23 s
+Revision B GDS, clock check and change check   39 s
+Revision B floorplan and scan checks           about 25 s
+Views of both revisions, with their checks     about 2 min 10 s
+Sign-off runs of both revisions, side by side  79 min 52 s
+============================================== ============
 
-A whole ``make route clock gds picture`` from changed RTL took 5 to 6
-minutes. Sign-off of slack and electrical limits took 6 minutes, and its
-clocks check alone 28 minutes.
+Earlier, a whole ``make route clock gds picture`` from changed RTL took 5 to
+6 minutes, and the sign-off of slack and electrical limits alone 6 minutes.
