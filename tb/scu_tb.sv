@@ -483,7 +483,7 @@ module scu_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Small functions
   // ---------------------------------------------------------------------------
 
   task automatic tick(int cycles = 1);
@@ -1041,7 +1041,7 @@ module scu_tb;
 
   // Four dataless grants for each chosen core of a cluster, held at the rd
   // pins so that several wait in the core ports, then every line taken
-  // again. The helper in the other cluster evicts its copy first, so the
+  // again. The second core in the other cluster evicts its copy first, so the
   // grants need no snoop and follow each other closely.
   task automatic upgrade_burst(int first, bit [3:0] chosen, int tag, int set_base);
     line_t lines [4][4];
