@@ -10,7 +10,7 @@ $(call eco_stage,start): $(FLOW_BUILD)/final/scu.odb
 	cp $(FLOW_BUILD)/final/scu.def $(FLOW_BUILD)/final/scu.v $(dir $@)
 	cp $< $@
 
-$(ECO_BUILD)/%/scu.odb: flow/setup.tcl tools/hooks/route.tcl
+$(ECO_BUILD)/%/scu.odb: flow/setup.tcl flow/parasitics.tcl tools/hooks/route.tcl
 	mkdir -p $(ECO_BUILD)/logs
 	$(ECO_TOOL_ENV) laypnr -exit $(firstword $(filter-out eco/report.tcl,$(filter eco/%.tcl,$^))) \
 	    > $(ECO_BUILD)/logs/$*.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$*.log; exit 1; }

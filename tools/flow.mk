@@ -25,13 +25,13 @@ $(FLOW_NETLIST): $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 # which the stage scripts source.
 export FLOW_TOOL_HOOKS := tools/hooks
 
-$(FLOW_BUILD)/%/scu.odb: flow/%.tcl flow/setup.tcl
+$(FLOW_BUILD)/%/scu.odb: flow/%.tcl flow/setup.tcl flow/parasitics.tcl
 	mkdir -p $(FLOW_BUILD)/logs
 	laypnr -exit flow/$*.tcl > $(FLOW_BUILD)/logs/$*.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/$*.log; exit 1; }
 
 # Detailed routing writes the final checkpoint rather than one of its own.
-$(FLOW_BUILD)/final/scu.odb: flow/droute.tcl flow/setup.tcl tools/hooks/route.tcl $(call flow_stage,groute)
+$(FLOW_BUILD)/final/scu.odb: flow/droute.tcl flow/setup.tcl flow/parasitics.tcl tools/hooks/route.tcl $(call flow_stage,groute)
 	mkdir -p $(FLOW_BUILD)/logs
 	laypnr -exit flow/droute.tcl > $(FLOW_BUILD)/logs/droute.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/droute.log; exit 1; }

@@ -14,14 +14,22 @@ VIEWS_SHIFT_SDC ?= constraints/scu_shift.sdc \
                    $(filter-out constraints/scu_shift.sdc,$(wildcard constraints/$(VIEWS_NAME)_shift.sdc))
 VIEWS_THREADS   ?= 4
 VIEWS_CORNERS   := slow typ fast
+VIEWS_SHIFT_CORNERS := slow fast
 
-VIEWS_DIR       := build/views/$(VIEWS_NAME)
+# Inputs that must be loaded in the netlist and have setup and hold arcs in
+# every functional model. mem_rd_last has no load in release 1.0, so that
+# release's views pass the check only with VIEWS_LOADED set empty.
+VIEWS_LOADED    ?= mem_rd_last
+
+VIEWS_ROOT      ?= build/views
+VIEWS_DIR       := $(VIEWS_ROOT)/$(VIEWS_NAME)
 VIEWS_ROUTED    := $(VIEWS_LAYOUT)/$(VIEWS_STAGE)
-VIEWS_KEPT      := $(VIEWS_NAME).lef $(foreach c,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(c).lib) \
-                   $(VIEWS_NAME)_pins.csv
+VIEWS_FUNC_LIBS  = $(foreach c,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(c).lib)
+VIEWS_SHIFT_LIBS = $(foreach c,$(VIEWS_SHIFT_CORNERS),$(VIEWS_NAME)_shift_$(c).lib)
+VIEWS_KEPT      := $(VIEWS_NAME).lef $(VIEWS_FUNC_LIBS) $(VIEWS_SHIFT_LIBS) $(VIEWS_NAME)_pins.csv
 VIEWS_ENV        = FLOW_DIR=flow FLOW_BUILD=$(VIEWS_LAYOUT) FLOW_THREADS=$(VIEWS_THREADS) \
                    VIEWS_NAME=$(VIEWS_NAME) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=$(VIEWS_STAGE) \
-                   VIEWS_FUNC_SDC="$(strip $(VIEWS_FUNC_SDC))"
+                   VIEWS_FUNC_SDC="$(strip $(VIEWS_FUNC_SDC))" VIEWS_SHIFT_SDC="$(strip $(VIEWS_SHIFT_SDC))"
 
 .PHONY: views views-one views-commit views-commit-one views-selftest
 
@@ -37,15 +45,24 @@ $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_DIR)/$(VIEWS_NAME)_pins.csv &: $(VIEWS_RO
 	grep 'views_abstract:' $(VIEWS_DIR)/logs/abstract.log
 
 # -----------------------------------------------------------------------------
-# Parasitics and timing model, one corner a session (laypnr)
+# Parasitics and timing models, one corner and mode a session (laypnr)
 # -----------------------------------------------------------------------------
 
 $(VIEWS_DIR)/$(VIEWS_NAME)_%.lib $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: $(VIEWS_ROUTED)/scu.odb \
-        $(VIEWS_FUNC_SDC) flow/views_timing.tcl
+        $(VIEWS_FUNC_SDC) flow/views_timing.tcl flow/parasitics.tcl tools/hooks/route.tcl
 	mkdir -p $(VIEWS_DIR)/logs
-	$(VIEWS_ENV) VIEWS_CORNER=$* laypnr -exit flow/views_timing.tcl \
+	$(VIEWS_ENV) VIEWS_MODE=func VIEWS_CORNER=$* laypnr -exit flow/views_timing.tcl \
 	    > $(VIEWS_DIR)/logs/timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/timing_$*.log; exit 1; }
 	grep -E 'views_timing:|^worst slack' $(VIEWS_DIR)/logs/timing_$*.log
+
+# The shift session reads the SPEF of the functional one. Make takes this
+# rule for the shift models because its stem is the shorter.
+$(VIEWS_DIR)/$(VIEWS_NAME)_shift_%.lib: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef $(VIEWS_ROUTED)/scu.odb \
+        $(VIEWS_SHIFT_SDC) flow/views_timing.tcl flow/parasitics.tcl tools/hooks/route.tcl
+	mkdir -p $(VIEWS_DIR)/logs
+	$(VIEWS_ENV) VIEWS_MODE=shift VIEWS_CORNER=$* laypnr -exit flow/views_timing.tcl \
+	    > $(VIEWS_DIR)/logs/timing_shift_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/timing_shift_$*.log; exit 1; }
+	grep -E 'views_timing:|^worst slack' $(VIEWS_DIR)/logs/timing_shift_$*.log
 
 # -----------------------------------------------------------------------------
 # Netlist and constraints by mode
@@ -67,15 +84,21 @@ $(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc: $(VIEWS_SHIFT_SDC)
 # Views check
 # -----------------------------------------------------------------------------
 
-# check_views DIR: the kept views in DIR against the netlist and routed DEF
+# check_views DIR: the kept views in DIR against the netlist, routed DEF and
+# constraints of each mode
 check_views = python3 scripts/check_views.py --netlist $(VIEWS_DIR)/$(VIEWS_NAME).v \
     --def $(VIEWS_ROUTED)/scu.def --lef $(1)/$(VIEWS_NAME).lef \
-    --lib $(foreach c,$(VIEWS_CORNERS),$(1)/$(VIEWS_NAME)_$(c).lib) --pins $(1)/$(VIEWS_NAME)_pins.csv
+    --lib $(addprefix $(1)/,$(VIEWS_FUNC_LIBS)) --shift-lib $(addprefix $(1)/,$(VIEWS_SHIFT_LIBS)) \
+    --func-sdc $(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc --shift-sdc $(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc \
+    $(addprefix --loaded ,$(VIEWS_LOADED)) --pins $(1)/$(VIEWS_NAME)_pins.csv
+
+VIEWS_BUILT := $(VIEWS_DIR)/$(VIEWS_NAME).lef \
+    $(foreach c,$(VIEWS_CORNERS),.WAIT $(VIEWS_DIR)/$(VIEWS_NAME)_$(c).lib $(VIEWS_DIR)/$(VIEWS_NAME)_$(c).spef) \
+    $(foreach c,$(VIEWS_SHIFT_CORNERS),.WAIT $(VIEWS_DIR)/$(VIEWS_NAME)_shift_$(c).lib) \
+    $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc
 
 # The sessions use VIEWS_THREADS each, so they run one after the other.
-$(VIEWS_DIR)/check.txt: $(VIEWS_DIR)/$(VIEWS_NAME).lef \
-        $(foreach c,$(VIEWS_CORNERS),.WAIT $(VIEWS_DIR)/$(VIEWS_NAME)_$(c).lib $(VIEWS_DIR)/$(VIEWS_NAME)_$(c).spef) \
-        $(VIEWS_DIR)/$(VIEWS_NAME).v scripts/check_views.py
+$(VIEWS_DIR)/check.txt: $(VIEWS_BUILT) scripts/check_views.py
 	$(call check_views,$(VIEWS_DIR)) > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 	cat $@
@@ -102,7 +125,14 @@ views-commit-one:
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_KEPT)) views/
 	$(call check_views,views)
 
-views-selftest: views-one
-	python3 tests/cases/views_bad_pin.py moved $(VIEWS_DIR) $(VIEWS_ROUTED)/scu.def --name $(VIEWS_NAME)
-	python3 tests/cases/views_bad_pin.py narrowed $(VIEWS_DIR) $(VIEWS_ROUTED)/scu.def --name $(VIEWS_NAME)
-	python3 tests/cases/views_bad_pin.py truncated $(VIEWS_DIR) $(VIEWS_ROUTED)/scu.def --name $(VIEWS_NAME)
+# The cases damage copies of the built views, so they need the views but not
+# their passing check.
+VIEWS_BAD = python3 tests/cases/views_bad_pin.py $(1) $(VIEWS_DIR) $(VIEWS_ROUTED)/scu.def \
+    --name $(VIEWS_NAME) --out $(VIEWS_ROOT)/bad
+
+views-selftest: $(VIEWS_BUILT)
+	$(call VIEWS_BAD,moved)
+	$(call VIEWS_BAD,narrowed)
+	$(call VIEWS_BAD,truncated)
+	$(call VIEWS_BAD,shift_pin)
+	$(call VIEWS_BAD,unclocked)
