@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all ci ci-signoff ci-early ci-ref model signoff clean
+.PHONY: all ci ci-signoff ci-early ci-ref floorplan-selftest model signoff drc-extra clean
 
 all: place
 
@@ -13,6 +13,8 @@ include tools/flow.mk
 include tools/ownchecks.mk
 include eco/eco.mk
 include tools/eco.mk
+include flow/correlation.mk
+include tools/correlation.mk
 include tools/views.mk
 include model/model.mk
 
@@ -23,7 +25,7 @@ include model/model.mk
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_NETLIST        := $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.v
 
-ci: ci-ref reset-xcheck ci-flow ci-scan ci-early ci-signoff
+ci: ci-ref reset-xcheck ci-flow floorplan-selftest ci-scan ci-early ci-signoff
 	@echo "ci: every step passed"
 
 ci-scan: ci-flow
@@ -31,6 +33,12 @@ ci-scan: ci-flow
 
 ci-ref:
 	python3 -m pytest -q tests
+
+# The floorplan check on a placed DEF with a pin moved and with two bits
+# of a bus swapped
+floorplan-selftest: ci-flow
+	bash tests/cases/floorplan_moved_pin.sh $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
+	bash tests/cases/floorplan_swapped_bits.sh $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 
 SIGNOFF_CORES ?= 12
 
@@ -88,6 +96,28 @@ signoff-run-scu_revb:
 	$(call STEP,revision B sign-off run)
 	signoff run signoff/scu_revb.toml -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
 	    -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
+
+# -----------------------------------------------------------------------------
+# The kit's extra DRC rules
+# -----------------------------------------------------------------------------
+
+# A release of this size leaves the extra rules out, so they are run on
+# the final GDS of each revision by the drc check alone, side by side.
+# Each takes about an hour.
+DRC_EXTRA_CORES ?= 4
+
+drc-extra:
+	$(MAKE) -j 2 drc-extra-scu drc-extra-scu_revb
+
+.PHONY: drc-extra-scu drc-extra-scu_revb
+
+drc-extra-scu:
+	signoff run signoff/scu.toml --only drc -D layout=$(FLOW_BUILD) -j $(DRC_EXTRA_CORES) \
+	    --out build/signoff/drc_extra/scu
+
+drc-extra-scu_revb:
+	signoff run signoff/scu_revb.toml --only drc -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
+	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_revb
 
 clean:
 	rm -rf build/flow build/revb build/views build/signoff

@@ -12,6 +12,9 @@ FLOW_UTILIZATION   ?= 47
 FLOW_ASPECT        ?= 1.4
 FLOW_CELL_GROWTH   ?= 0.16
 FLOW_PLACE_DENSITY ?= 0.42
+
+# Spare cell clusters, one on each grid point of this pitch in um
+FLOW_SPARE_PITCH   ?= 300
 FLOW_SDC           ?= constraints/scu_func.sdc
 FLOW_SHIFT_SDC     ?= constraints/scu_shift.sdc
 
@@ -25,7 +28,9 @@ FLOW_CLOCK_DELAY_BUFFER ?= sg13g2_buf_2
 # Global routing capacity kept back on each layer
 FLOW_GRT_ADJUST    ?= Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
-# Detailed routing and fill
+# Detailed routing and fill. Setup is repaired on extracted wires to a margin
+# of its own, because the placement's estimates read some long nets short.
+FLOW_ROUTED_SETUP_MARGIN ?= 0.1
 FLOW_ROUTED_HOLD_MARGIN ?= 0.03
 FLOW_FILL_CELLS         ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
@@ -37,10 +42,10 @@ RTL_FILES    := rtl/scu_pkg.sv $(filter-out rtl/scu_pkg.sv,$(sort $(wildcard rtl
 FLOW_NETLIST := $(FLOW_BUILD)/synth/scu.v
 
 export FLOW_BUILD FLOW_THREADS FLOW_UTILIZATION FLOW_ASPECT FLOW_CELL_GROWTH
-export FLOW_PLACE_DENSITY FLOW_SDC FLOW_SHIFT_SDC FLOW_NETLIST
+export FLOW_PLACE_DENSITY FLOW_SPARE_PITCH FLOW_SDC FLOW_SHIFT_SDC FLOW_NETLIST
 export FLOW_CTS_CLUSTER_SIZE FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GRT_ADJUST
 export FLOW_SRAM_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER
-export FLOW_ROUTED_HOLD_MARGIN FLOW_FILL_CELLS CLOCK_MAX_LATENCY CLOCK_MAX_SKEW
+export FLOW_ROUTED_SETUP_MARGIN FLOW_ROUTED_HOLD_MARGIN FLOW_FILL_CELLS CLOCK_MAX_LATENCY CLOCK_MAX_SKEW
 export FLOW_DIR := flow
 
 # -----------------------------------------------------------------------------
@@ -56,7 +61,7 @@ $(call flow_stage,macros):       $(call flow_stage,floorplan)
 $(call flow_stage,pins):         $(call flow_stage,macros)
 $(call flow_stage,pdn):          $(call flow_stage,pins)
 $(call flow_stage,scan_swap):    $(call flow_stage,pdn)
-$(call flow_stage,place):        $(call flow_stage,scan_swap)
+$(call flow_stage,place):        $(call flow_stage,scan_swap) flow/spares.tcl
 $(call flow_stage,scan_stitch):  $(call flow_stage,place)
 $(call flow_stage,detail_place): $(call flow_stage,scan_stitch)
 $(call flow_stage,cts):          $(call flow_stage,detail_place)

@@ -84,6 +84,9 @@ def read_def(path):
         if place:
             location = (float(place.group(2)) / design["dbu"],
                         float(place.group(3)) / design["dbu"], place.group(4))
+            design.setdefault("fixed", set())
+            if place.group(1) == "FIXED":
+                design["fixed"].add(words[1])
         design["components"][words[1]] = (words[2], location)
 
     design["pins"] = {}
@@ -244,6 +247,151 @@ def check_pins(design, report, memory_third):
                  "test pins west of the clocks")
 
 
+# Channels in their order along the edge: north to south on the west and
+# east edges, west to east on the south edge
+CHANNEL_ORDER = {"core": ["req", "snp", "rsp", "wd", "rd"], "mem": ["req", "wd", "rd"],
+                 "axi": ["aw", "w", "b", "ar", "r", "irq"],
+                 "test": ["scan_en", "test_mode", "scan_in", "scan_out"]}
+
+
+def pin_channel(name):
+    match = re.match(r"^(core\d|mem)_(req|snp|rsp|wd|rd)_", name)
+    if match:
+        return match.group(1), match.group(2)
+    match = re.match(r"^axi_(aw|ar|w|b|r)", name)
+    if match:
+        return "axi", match.group(1)
+    if name == "irq_err":
+        return "axi", "irq"
+    match = re.match(r"^(scan_en|test_mode|scan_in|scan_out)\b", name)
+    if match:
+        return "test", match.group(1)
+    return None
+
+
+def check_pin_order(design, report):
+    along = {}
+    for name, (layer, place) in design["pins"].items():
+        if place is None or pin_channel(name) is None:
+            continue
+        x, y = place
+        along[name] = x if pin_channel(name)[0] in ("axi", "test") else -y
+
+    buses = {}
+    for name in along:
+        match = re.match(r"^(.*)\[(\d+)\]$", name)
+        if match:
+            buses.setdefault(match.group(1), []).append((int(match.group(2)), along[name]))
+    out_of_order = []
+    for base, bits in sorted(buses.items()):
+        positions = [position for _, position in sorted(bits)]
+        if any(b <= a for a, b in zip(positions, positions[1:])):
+            out_of_order.append(base)
+            report.check(False, f"{base} does not run in index order from bit 0")
+    report.check(not out_of_order,
+                 f"{len(buses) - len(out_of_order)} of {len(buses)} buses in index order from bit 0")
+
+    interfaces = {}
+    for name, position in along.items():
+        interface, channel = pin_channel(name)
+        interfaces.setdefault(interface, []).append((position, channel))
+    for interface, pins in sorted(interfaces.items()):
+        runs = []
+        for _, channel in sorted(pins):
+            if not runs or runs[-1] != channel:
+                runs.append(channel)
+        expected = [c for c in CHANNEL_ORDER[re.sub(r"\d", "", interface)] if c in runs]
+        report.check(runs == expected,
+                     f"{interface} channels {' '.join(runs)} against {' '.join(expected)}")
+
+
+# Contents of a spare cluster, and the registers beside which the named
+# clusters sit (chain 15 holds the clk_axi flip-flops)
+SPARE_CELLS = {"sg13g2_sdfrbpq_1": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2,
+               "sg13g2_a21o_1": 1, "sg13g2_xor2_1": 1, "sg13g2_mux2_1": 1,
+               "sg13g2_inv_1": 2, "sg13g2_buf_4": 1, "sg13g2_antennanp": 2,
+               "sg13g2_tielo": 3}
+SPARE_BESIDE = {
+    "mem_rx": r"^u_mem_link\.(g_rx_line|rx_count|rx_read|head_tag)",
+    "mem_req": r"^u_mem_link\.(mem_req_|req_credit_in|wd_credit_in|mem_wd_valid|mem_wd_last)",
+    "axi": "chain 15",
+    "counters": r"^u_csr\.u_\w+_count\.",
+    "local0": r"^u_local0\.",
+    "local1": r"^u_local1\.",
+}
+SPARE_REACH_UM = 150.0
+SPARE_GRID_UM = 300.0
+
+
+def check_spares(design, sizes, report, chains):
+    components = design["components"]
+    clusters = {}
+    for name, (master, location) in components.items():
+        match = re.match(r"^spare_(\w+?)_(flop\d|tie\d|nand\d|nor\d|andor|xor|mux|inv\d|buffer|diode\d)$",
+                         name)
+        if not match:
+            if name.startswith("spare_"):
+                report.check(False, f"{name} is no spare cluster cell")
+            continue
+        clusters.setdefault(match.group(1), []).append((name, master, location))
+
+    cells = sum(len(members) for members in clusters.values())
+    total = sum(1 for master, _ in components.values() if not FILL.match(master))
+    report.check(bool(clusters), f"{len(clusters)} spare clusters, {cells} cells, "
+                                 f"{100 * cells / max(total, 1):.2f}% of {total} cells")
+    centres = {}
+    for cluster, members in sorted(clusters.items()):
+        counts = {}
+        for name, master, location in members:
+            counts[master] = counts.get(master, 0) + 1
+        if counts != SPARE_CELLS:
+            report.check(False, f"spare cluster {cluster} holds {sorted(counts.items())}")
+        loose = [name for name, _, location in members
+                 if location is None or name not in design.get("fixed", set())]
+        if loose:
+            report.check(False, f"spare cluster {cluster} has cells not fixed: {', '.join(loose)}")
+        xs = [location[0] for _, _, location in members if location]
+        ys = [location[1] for _, _, location in members if location]
+        centres[cluster] = (sum(xs) / len(xs), sum(ys) / len(ys))
+
+    flops = {name: location for name, (master, location) in components.items()
+             if SCAN_FLOP.match(master) and location and not name.startswith("spare_")}
+    for cluster, pattern in SPARE_BESIDE.items():
+        if pattern.startswith("chain"):
+            members = [flops[name] for name in chains.get(int(pattern.split()[1]), [])
+                       if name in flops]
+        else:
+            members = [location for name, location in flops.items()
+                       if re.match(pattern, name.replace("\\", ""))]
+        if cluster not in centres or not members:
+            report.check(False, f"spare cluster {cluster} or its registers missing")
+            continue
+        x = sum(m[0] for m in members) / len(members)
+        y = sum(m[1] for m in members) / len(members)
+        distance = math.hypot(centres[cluster][0] - x, centres[cluster][1] - y)
+        report.check(distance <= SPARE_REACH_UM,
+                     f"spare cluster {cluster} {distance:.0f} um from the centre of its "
+                     f"{len(members)} registers")
+
+    # Every grid point off the SRAMs must have a cluster within one pitch.
+    left, bottom, right, top = core_box(design)
+    boxes = macro_boxes(design, sizes)
+    far = []
+    y = bottom + SPARE_GRID_UM / 2
+    while y < top:
+        x = left + SPARE_GRID_UM / 2
+        while x < right:
+            inside = any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in boxes.values())
+            nearest = min((math.hypot(cx - x, cy - y) for cx, cy in centres.values()),
+                          default=float("inf"))
+            if not inside and nearest > SPARE_GRID_UM / 2:
+                far.append(f"({x:.0f}, {y:.0f})")
+            x += SPARE_GRID_UM
+        y += SPARE_GRID_UM
+    report.check(not far, "every grid point off the SRAMs within half a pitch of a spare cluster"
+                          + (f", not {' '.join(far)}" if far else ""))
+
+
 def check_layers(design, report, flow_dir):
     for layer in SIGNAL_LAYERS:
         steps = {(axis, step) for axis, step, name in design["tracks"] if name == layer}
@@ -288,6 +436,7 @@ def check_chains(design, report):
 
     seen = set()
     complete = 0
+    members = {}
     for chain in range(CHAIN_COUNT):
         scan_in = f"scan_in[{chain}]"
         net = by_pin.get(("PIN", scan_in)) or by_pin.get(("PIN", scan_in.replace("[", "\\[").replace("]", "\\]")))
@@ -304,6 +453,7 @@ def check_chains(design, report):
                 if owner in seen:
                     break
                 seen.add(owner)
+                members.setdefault(chain, []).append(owner)
                 length += 1
                 last = owner
                 net = by_pin.get((owner, "Q"))
@@ -320,6 +470,7 @@ def check_chains(design, report):
             report.check("stage1" not in last, f"chain {chain} ends on {last}")
     report.check(complete == CHAIN_COUNT, f"{complete} of {CHAIN_COUNT} chains complete")
     report.check(len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flip-flops on chains")
+    return members
 
 
 # -----------------------------------------------------------------------------
@@ -350,8 +501,10 @@ def main():
     check_outline(design, sizes, settings, report, core, arguments.stage)
     check_macros(design, sizes, report, core)
     check_pins(design, report, arguments.memory_third)
+    check_pin_order(design, report)
     check_layers(design, report, arguments.flow_dir)
-    check_chains(design, report)
+    chains = check_chains(design, report)
+    check_spares(design, sizes, report, chains)
 
     print(f"check_floorplan: {report.faults} faults")
     return 1 if report.faults else 0

@@ -7,12 +7,12 @@
 
 set -u
 placed=${1:-build/flow/detail_place/scu.def}
-bad=build/flow/checks/moved_pin.def
+bad=$(dirname "$placed")/../checks/moved_pin.def
 mkdir -p "$(dirname "$bad")"
 
 awk '
     /^    - core0_req_valid \+ NET/ { moving = 1 }
-    moving && /\+ PLACED \(/ { sub(/\( [0-9-]+ [0-9-]+ \)/, "( 360 100000 )"); moving = 0 }
+    moving && /\+ (PLACED|FIXED) \(/ { sub(/\( [0-9-]+ [0-9-]+ \)/, "( 360 100000 )"); moving = 0 }
     { print }
 ' "$placed" > "$bad"
 
