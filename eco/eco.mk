@@ -8,7 +8,10 @@
 
 ECO_BUILD        ?= build/revb
 ECO_SDC          ?= constraints/scu_revb_func.sdc
-ECO_SETUP_MARGIN ?= 0.15
+# The flow reads the memory link outputs up to 0.18 ns below sign-off,
+# because the layout's timer takes the budget's reference pin as a capture
+# clock. The setup margin is that gap plus 0.05 ns.
+ECO_SETUP_MARGIN ?= 0.25
 ECO_HOLD_MARGIN  ?= 0.03
 ECO_MAX_CHANGES  ?= 2000
 

@@ -4,6 +4,7 @@
 
 set ::corners {slow fast}
 set ::clock_tree_built 1
+set ::routed_timing 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_TOOL_HOOKS)/route.tcl
 source $::env(ECO_DIR)/report.tcl
@@ -12,7 +13,6 @@ load_revb_timing
 
 set_thread_count 4
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-set rules $::platform/rcx_patterns.rules
 set reports $::build/final
 file mkdir $reports
 
@@ -52,7 +52,7 @@ save_stage final
 # Timing on extracted wires
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rules -for_timing
+time_routed load_revb_timing
 foreach corner $::corners {
     report_failing "eco finish" $corner max 100000
     report_failing "eco finish" $corner min 100000

@@ -4,6 +4,7 @@
 
 set ::corners {slow fast}
 set ::clock_tree_built 1
+set ::routed_timing 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_TOOL_HOOKS)/route.tcl
 source $::env(ECO_DIR)/report.tcl
@@ -12,7 +13,6 @@ load_revb_timing
 
 set_thread_count 4
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-set rules $::platform/rcx_patterns.rules
 set reports $::build/eco_repair
 file mkdir $reports
 set block [ord::get_db_block]
@@ -42,9 +42,12 @@ puts "eco repair: $clock_cells clock tree drivers kept"
 # The long memory link nets are driven by the small port buffers of
 # revision A. Buffers and sizes mend their slew and setup, with logic
 # kept as it is and no cell moved, so that the netlist stays equal to the
-# frozen RTL and the change stays small.
+# frozen RTL and the change stays small. The constraints are read once on
+# the extracted wires first, so that the port budgets count from the mean
+# clock arrival that sign-off finds.
 remove_fillers
-repair_routed_eco $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules \
+time_routed load_revb_timing
+repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
     {-skip_remap -skip_gate_cloning -skip_cell_moves -skip_last_gasp -skip_placing_again}
 
 global_connect
@@ -54,7 +57,7 @@ save_stage eco_repair
 # Timing after repair
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rules -for_timing
+time_routed load_revb_timing
 foreach corner $::corners {
     report_failing "eco repair" $corner max 100000
     report_failing "eco repair" $corner min 100000

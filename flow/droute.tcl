@@ -4,6 +4,7 @@
 
 set ::corners {slow fast}
 set ::clock_tree_built 1
+set ::routed_timing 1
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_TOOL_HOOKS)/route.tcl
 load_stage groute
@@ -28,11 +29,13 @@ route_finish
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
 
-# Hold was repaired on estimates with a margin. On extracted wires a few
-# ends at the fast corner still fall short, so they are mended here and
-# the touched nets routed again.
-set rules $::platform/rcx_patterns.rules
-repair_hold_routed $::env(FLOW_ROUTED_HOLD_MARGIN) $rules
+# Setup and hold were repaired on estimates. On extracted wires a few long
+# nets and a few hold ends at the fast corner still fall short, so they are
+# mended here and the touched nets routed again. The constraints are read
+# once on these wires first, so that the port budgets count from the mean
+# clock arrival that sign-off finds.
+time_routed load_timing
+repair_routed $::env(FLOW_ROUTED_SETUP_MARGIN) $::env(FLOW_ROUTED_HOLD_MARGIN) {}
 
 # -----------------------------------------------------------------------------
 # Fill
@@ -72,7 +75,7 @@ save_stage final
 
 # Extraction drops the router's patches from the database, so it follows
 # the saved checkpoint.
-extract_parasitics -ext_model_file $rules -for_timing
+time_routed load_timing
 foreach corner $::corners {
     report_checks -path_delay max -scenes $corner -group_path_count 5 \
         -fields {slew cap fanout} > $reports/setup_$corner.rpt

@@ -32,17 +32,26 @@ set macro_views {
     fast fast_1p32V_m55C
 }
 
+# Routed stages read the platform's cell views, which are the ones that
+# sign-off reads. The kit's own later release is slower by up to 0.28 ns on
+# the worst paths of this block, and earlier stages keep it as margin.
+if {[info exists ::routed_timing] && $::routed_timing} {
+    set cell_lib_dir $platform/lib
+} else {
+    set cell_lib_dir $kit/sg13g2_stdcell/lib
+}
+
 if {[llength $::corners] > 1} {
     define_corners {*}$::corners
     foreach corner $::corners {
-        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/[dict get $cell_views $corner].lib
+        read_liberty -corner $corner $cell_lib_dir/[dict get $cell_views $corner].lib
         foreach macro $macros {
             read_liberty -corner $corner \
                 $kit/sg13g2_sram/lib/${macro}_[dict get $macro_views $corner].lib
         }
     }
 } else {
-    read_liberty $kit/sg13g2_stdcell/lib/[dict get $cell_views $::corners].lib
+    read_liberty $cell_lib_dir/[dict get $cell_views $::corners].lib
     foreach macro $macros {
         read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $macro_views $::corners].lib
     }
@@ -72,6 +81,8 @@ proc load_timing {} {
     }
     source $::platform/setRC.tcl
 }
+
+source $::env(FLOW_DIR)/parasitics.tcl
 
 # -----------------------------------------------------------------------------
 # Slack by corner
