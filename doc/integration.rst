@@ -184,38 +184,81 @@ the sign-off run of each revision checks that they equal the ones built from
 its routed database. The other views are built by ``make views`` and
 ``make signoff``.
 
-================ ============================ ====================================================
-View             File                         Contents
-================ ============================ ====================================================
-GDS              ``scu.gds``                  The full layout, with the SRAMs and standard cells
-                                              merged
-LEF abstract     ``views/NAME.lef``           Outline, signal pins on their layers, ``VDD`` and
-                                              ``VSS`` pins on the 22 TopMetal1 straps of each net,
-                                              obstructions over the whole block on Metal1 to
-                                              Metal5 and TopMetal1
-Liberty          ``views/NAME_slow.lib``,     A timing model at each corner (1.08 V 125 C,
-                 ``NAME_typ.lib``,            1.2 V 25 C, 1.32 V -40 C), functional mode
+================ ================================ ====================================================
+View             File                             Contents
+================ ================================ ====================================================
+GDS              ``scu.gds``                      The full layout, with the SRAMs and standard cells
+                                                  merged
+LEF abstract     ``views/NAME.lef``               Outline, signal pins on their layers, ``VDD`` and
+                                                  ``VSS`` pins on the 22 TopMetal1 straps of each net,
+                                                  obstructions over the whole block on Metal1 to
+                                                  Metal5 and TopMetal1
+Liberty,         ``views/NAME_slow.lib``,         A timing model at each corner (1.08 V 125 C,
+functional       ``NAME_typ.lib``,                1.2 V 25 C, 1.32 V -40 C), functional mode
                  ``NAME_fast.lib``
-Pin file         ``views/NAME_pins.csv``      Name, direction, interface, edge, layer, position
-                                              and budget of each pin
-Netlist          ``NAME.v``                   The routed Verilog netlist with its scan chains
-SPEF             ``NAME_CORNER.spef``         Parasitics of the routed block at each corner
-SDC              ``NAME_func.sdc``,           Constraints of the functional and shift modes
+Liberty, shift   ``views/NAME_shift_slow.lib``,   A timing model at the slow and fast corners, scan
+                 ``NAME_shift_fast.lib``          shift mode
+Pin file         ``views/NAME_pins.csv``          Name, direction, interface, edge, layer, position
+                                                  and budget of each pin
+Netlist          ``NAME.v``                       The routed Verilog netlist with its scan chains
+SPEF             ``NAME_CORNER.spef``             Parasitics of the routed block at each corner
+SDC              ``NAME_func.sdc``,               Constraints of the functional and shift modes
                  ``NAME_shift.sdc``
-================ ============================ ====================================================
+================ ================================ ====================================================
 
 ``NAME`` is ``scu`` for revision A and ``scu_revb`` for revision B. Each
 timing model was written from the routed block's extracted parasitics, in a
-session with only its own corner loaded and from constraints without the
-inputs' driving cell, so that neither the other corners' delays nor the
-driver's delay enter its arcs. A model holds, for every signal pin, the setup
-and hold arcs of the inputs and the early and late clock-to-output arcs of
-the outputs, counted from the clock pin, with the clock insertion delay,
-minimum period and pulse width of each clock. It leaves out power, the
-outputs' own capacitance, the scan shift mode, ``scan_en`` and
-``test_mode`` (held constant in the functional mode) and the inputs that the
-block does not read. The extraction rules of the kit have one corner, so the
-three models differ by their cell libraries, not by their wire values.
+session with only its own corner and mode loaded and from its mode's
+constraints without the inputs' driving cell, so that neither the other
+corners' delays nor the driver's delay enter its arcs. The shift model of a
+corner reads the SPEF written for the functional model of that corner. A
+model holds, for every signal pin, the setup and hold arcs of the inputs and
+the early and late clock-to-output arcs of the outputs, counted from the
+clock pin, with the clock insertion delay, minimum period and pulse width of
+each clock. Neither mode's model holds power. The extraction rules of the
+kit have one corner, so the models of one mode differ by their cell
+libraries, not by their wire values.
+
+The two modes' models differ as listed below. Revision B has no shift
+constraints of its own, because its budgets change only in the functional
+mode.
+
+====================== ===================================== =====================================
+Pins                   Functional model                      Shift model
+====================== ===================================== =====================================
+``scan_en``,           Held at 0, no arcs                    Held at 1, no arcs
+``test_mode``
+``rst_core_n``,        Setup arcs into the synchronizers,    Setup arcs through the reset trees,
+``rst_axi_n``          no hold arcs                          from ``rst_core_n`` to ``clk_axi``
+                                                             too, no hold arcs
+``scan_in``,           Setup and hold arcs, clock-to-output  As in the functional model
+``scan_out``           arcs
+Other signal pins      Setup and hold arcs, clock-to-output  As in the functional model
+                       arcs
+Inputs without a load  No arcs, 0.1 fF                       No arcs, 0.1 fF
+====================== ===================================== =====================================
+
+The cell library's setup and hold arcs of the scan flip-flops do not depend
+on the scan enable, so neither mode's case analysis removes the functional
+or the scan data arcs. The shift model therefore differs from the
+functional model of its corner only at the reset pins, and every other
+table of the two agrees within 3 ps. At the slow corner the release of
+``rst_core_n`` must reach its pin 4.95 ns before the ``clk_core`` edge in
+shift, against 1.71 ns after it in functional use (both at the smallest
+slews). The minimum period that the shift model gives each clock is that of
+the functional paths, which stay timed, and lies far below the 40 ns shift
+period. The top level times its scan and reset paths in shift with the shift
+model and the 16 ns port budgets of the shift mode (section 7).
+
+Every input with a load in the netlist must show a nonzero pin capacitance
+and setup and hold arcs to its clock in each model, unless its mode holds it
+constant or leaves it out of hold, and every ``scan_in`` and ``scan_out``
+pin must be timed in each shift model. ``axi_araddr[1:0]``,
+``axi_awaddr[1:0]``, ``axi_wdata[31:4]`` and ``axi_wstrb[3:1]`` have no load
+and no arcs. ``mem_rd_last`` has no load in release 1.0. From release 1.1 it
+drives a flip-flop through a port buffer, and every functional model must
+show it with setup and hold arcs to ``clk_core``. The views of release 1.0
+fail that rule.
 
 10 Revision B
 =============

@@ -18,6 +18,18 @@ PIN_COLUMNS = ["name", "direction", "interface", "edge", "layer", "x_um", "y_um"
 INTERFACES = [f"core{n}" for n in range(8)] + ["memory", "axi", "clock", "reset", "test"]
 DETAIL_LINES = 12
 
+# Nominal voltage and temperature of each corner's cell library
+CORNERS = {"slow": (1.08, 125.0), "typ": (1.20, 25.0), "fast": (1.32, -40.0)}
+SETUP_ARCS = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling"}
+HOLD_ARCS = {"hold_rising", "hold_falling", "removal_rising", "removal_falling"}
+OUTPUT_ARCS = {"rising_edge", "falling_edge"}
+SCAN_PORTS = ("scan_in", "scan_out")
+AXI_CHAIN = 15
+
+# Antenna diodes are no load, and tie cells drive no timed output.
+NO_LOAD_CELLS = re.compile(r"antenna")
+CONSTANT_CELLS = re.compile(r"tie(hi|lo)")
+
 
 class Unreadable(Exception):
     pass
@@ -69,7 +81,44 @@ def read_netlist(path, top):
     if declared != listed:
         raise Unreadable(f"{path}: port list and declarations of {top} differ "
                          f"({sorted(declared ^ listed)[:5]})")
-    return ports
+    return ports, connections(match.group(2), ports)
+
+
+def port_bits(expression, buses):
+    """Port bits that a connection expression names, whole buses and part selects included."""
+    bits = set()
+    for escaped, name, msb, lsb in re.findall(
+            r"(\\\S+)|([A-Za-z_][\w$]*)\s*(?:\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\])?", expression):
+        if escaped or name not in buses:
+            continue
+        if msb and lsb:
+            low, high = sorted((int(msb), int(lsb)))
+            bits.update(f"{name}[{i}]" for i in range(low, high + 1))
+        elif msb:
+            bits.add(f"{name}[{msb}]")
+        else:
+            bits.update(buses[name])
+    return bits & buses[None]
+
+
+def connections(body, ports):
+    """Cell types that each port bit reaches."""
+    buses = {None: set(ports)}
+    for bit in ports:
+        buses.setdefault(split_bit(bit)[0], set()).add(bit)
+    reached = {}
+    for statement in body.split(";"):
+        words = statement.split(None, 1)
+        if len(words) < 2 or words[0] in ("input", "output", "inout", "wire", "reg", "supply0", "supply1"):
+            continue
+        if words[0] == "assign":
+            expressions = [("assign", words[1])]
+        else:
+            expressions = [(words[0], text) for text in re.findall(r"\.\w+\s*\(([^()]*)\)", words[1])]
+        for cell, expression in expressions:
+            for bit in port_bits(expression, buses):
+                reached.setdefault(bit, set()).add(cell)
+    return reached
 
 
 # -----------------------------------------------------------------------------
@@ -238,7 +287,10 @@ def read_liberty(path):
     body(root)
     if position != len(tokens) or len(root.children("library")) != 1:
         raise Unreadable(f"{path}: no single library group")
-    return root.children("library")[0]
+    library = root.children("library")[0]
+    header = re.match(r"\s*/\*(.*?)\*/", text, re.S)
+    library.header = header.group(1) if header else ""
+    return library
 
 
 def liberty_cell(path, top):
@@ -255,7 +307,7 @@ def liberty_cell(path, top):
             raise Unreadable(f"{path}: bus type {group.arguments} has no bit range")
 
     ports, clocks, faults = {}, set(), []
-    arcs = {}
+    arcs, pins = {}, {}
     members = [(pin, None) for pin in cell.children("pin")]
     members += [(pin, bus) for bus in cell.children("bus") for pin in bus.children("pin")]
     for group, bus in members:
@@ -267,9 +319,15 @@ def liberty_cell(path, top):
         ports[group.arguments[0]] = direction
         if group.attributes.get("clock") == "true":
             clocks.add(group.arguments[0])
+        try:
+            capacitance = float(group.attributes.get("capacitance", "0"))
+        except ValueError:
+            raise Unreadable(f"{path}: pin {group.arguments[0]} has no numeric capacitance")
+        pin = pins[group.arguments[0]] = {"capacitance": capacitance, "arcs": set()}
         for timing in group.children("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             arcs[kind] = arcs.get(kind, 0) + 1
+            pin["arcs"].add((kind, timing.attributes.get("related_pin")))
     for bus in cell.children("bus"):
         name = bus.arguments[0]
         kind = bus.attributes.get("bus_type")
@@ -281,7 +339,59 @@ def liberty_cell(path, top):
             faults.append(f"bus {name} is typed [{types[kind][0]}:{types[kind][1]}] "
                           f"but holds bits {sorted(indices, key=str)[:8]}")
     supplies = {p.arguments[0]: p.attributes.get("pg_type") for p in cell.children("pg_pin")}
-    return ports, clocks, supplies, arcs, faults
+    try:
+        nominal = (float(library.attributes["nom_voltage"]), float(library.attributes["nom_temperature"]))
+    except (KeyError, ValueError):
+        raise Unreadable(f"{path}: no nominal voltage and temperature")
+    return {"ports": ports, "clocks": clocks, "supplies": supplies, "arcs": arcs, "faults": faults,
+            "pins": pins, "library": library.arguments[0] if library.arguments else "",
+            "header": library.header, "nominal": nominal}
+
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+def port_pattern(pattern):
+    """Port name pattern as a regular expression, with brackets taken literally."""
+    return re.compile("".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern))
+
+
+def read_sdc(paths, ports):
+    """Input ports that a mode holds constant, or leaves out of setup or hold."""
+    exempt = {"constant": set(), "setup": set(), "hold": set()}
+    for path in paths:
+        command = ""
+        for line in read_text(path).splitlines():
+            if not command and line.lstrip().startswith("#"):
+                continue
+            command += line.rstrip("\\") + " "
+            if command.count("{") != command.count("}") or command.count("[") != command.count("]"):
+                continue
+            command, words = "", command.split()
+            if not words or words[0] not in ("set_case_analysis", "set_false_path"):
+                continue
+            text = " ".join(words)
+            if words[0] == "set_false_path" and re.search(r"\s-(to|through|rise_to|fall_to)\s", text):
+                continue
+            target = re.search(r"\[get_ports\s+(\{[^}]*\}|[^\]\s]+)\s*\]", text)
+            if target is None:
+                if "get_ports" in text:
+                    raise Unreadable(f"{path}: cannot read the ports of '{text}'")
+                continue
+            names = set()
+            for pattern in target.group(1).strip("{}").split():
+                matched = {port for port in ports if port_pattern(pattern).fullmatch(port)}
+                if not matched:
+                    raise Unreadable(f"{path}: '{pattern}' in '{text}' names no port")
+                names |= matched
+            if words[0] == "set_case_analysis":
+                exempt["constant"] |= names
+            elif "-from" in words and target.start() > text.index("-from"):
+                kinds = [kind for kind in ("setup", "hold") if f"-{kind}" in words] or ["setup", "hold"]
+                for kind in kinds:
+                    exempt[kind] |= names
+    return exempt
 
 
 # -----------------------------------------------------------------------------
@@ -454,23 +564,148 @@ def edge_of(box, die):
     return "none"
 
 
+def clock_of(port):
+    """Clock that a data port is timed on: the AXI4-Lite port and chain 15 run on clk_axi."""
+    base, index = split_bit(port)
+    if base.startswith("axi_") or base in ("irq_err", "rst_axi_n") or (base in SCAN_PORTS and index == AXI_CHAIN):
+        return "clk_axi"
+    return "clk_core"
+
+
+def natural(port):
+    base, index = split_bit(port)
+    return (base, -1 if index is None else index)
+
+
+def listing(ports):
+    """Port bits written as buses with ranges of consecutive bits."""
+    names = []
+    for base, indices in sorted(buses(ports).items()):
+        runs = []
+        for index in sorted(indices):
+            if runs and index == runs[-1][1] + 1:
+                runs[-1][1] = index
+            else:
+                runs.append([index, index])
+        if not runs:
+            names.append(base)
+        for low, high in reversed(runs):
+            names.append(f"{base}[{high}:{low}]" if high > low else f"{base}[{low}]")
+    return ", ".join(names)
+
+
+def loads(cells):
+    return {cell for cell in cells if not NO_LOAD_CELLS.search(cell)}
+
+
+def drivers(cells):
+    return {cell for cell in cells if not CONSTANT_CELLS.search(cell)}
+
+
+def has_arc(pin, kinds, clock):
+    return any(kind in kinds and related == clock for kind, related in pin["arcs"])
+
+
+def model_names(path, model, shift):
+    details = []
+    stem = Path(path).stem
+    corner = stem.rsplit("_", 1)[-1]
+    if model["library"] != stem:
+        details.append(f"library {model['library']} is not named after its file")
+    if corner not in CORNERS:
+        details.append(f"the name ends in no corner of {', '.join(CORNERS)}")
+    elif model["nominal"] != CORNERS[corner]:
+        details.append(f"nominal {model['nominal'][0]} V {model['nominal'][1]} C, "
+                       f"the {corner} corner is {CORNERS[corner][0]} V {CORNERS[corner][1]} C")
+    if stem.endswith(f"_shift_{corner}") != shift:
+        details.append(f"given as a {'shift' if shift else 'functional'} model, named as the other mode")
+    lines = [line.strip(" *") for line in model["header"].splitlines() if line.strip(" *=")]
+    if not lines or not lines[0].startswith(Path(path).name):
+        details.append("the header does not name the file")
+    if ("scan shift" in model["header"].lower()) != shift:
+        details.append(f"the header {'does not name' if shift else 'names'} the scan shift mode")
+    return details
+
+
+def model_arcs(model, netlist, reached, exempt, required):
+    """Inputs against the netlist's loads, outputs against its drivers."""
+    details = []
+    for port in sorted(set(netlist) & set(model["pins"]) - model["clocks"] - required, key=natural):
+        pin = model["pins"][port]
+        clock = clock_of(port)
+        if netlist[port] == "input":
+            if not loads(reached.get(port, ())):
+                if pin["arcs"]:
+                    details.append(f"{port} has arcs but no load in the netlist")
+                continue
+            if port in exempt["constant"]:
+                continue
+            if pin["capacitance"] <= 0:
+                details.append(f"{port} is loaded in the netlist but has no pin capacitance")
+            for kind, arcs in (("setup", SETUP_ARCS), ("hold", HOLD_ARCS)):
+                if port not in exempt[kind] and not has_arc(pin, arcs, clock):
+                    details.append(f"{port} is loaded in the netlist but has no {kind} arc to {clock}")
+        elif drivers(reached.get(port, ())) and not has_arc(pin, OUTPUT_ARCS, clock):
+            details.append(f"{port} is driven in the netlist but has no clock-to-output arc from {clock}")
+    return details
+
+
+def required_connections(netlist, reached, required):
+    """Ports that must be loaded or driven, whatever the models hold."""
+    details = [f"{port} is no port of the netlist" for port in sorted(required - set(netlist), key=natural)]
+    for port in sorted(required & set(netlist), key=natural):
+        if netlist[port] == "input" and not loads(reached.get(port, ())):
+            details.append(f"{port} has no load in the netlist")
+        elif netlist[port] != "input" and not drivers(reached.get(port, ())):
+            details.append(f"{port} has no driver in the netlist")
+    return details
+
+
+def required_arcs(path, model, required):
+    """Ports that must be timed in a model, whatever the netlist holds."""
+    details = []
+    for port in sorted(required & set(model["pins"]), key=natural):
+        pin = model["pins"][port]
+        clock = clock_of(port)
+        if model["ports"][port] == "input":
+            missing = [kind for kind, arcs in (("setup", SETUP_ARCS), ("hold", HOLD_ARCS))
+                       if not has_arc(pin, arcs, clock)]
+            if pin["capacitance"] <= 0:
+                details.append(f"{port} has no pin capacitance in {Path(path).name}")
+        else:
+            missing = [] if has_arc(pin, OUTPUT_ARCS, clock) else ["clock-to-output"]
+        if missing:
+            details.append(f"{port} has no {' or '.join(missing)} arc to {clock} in {Path(path).name}")
+    return details
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hand-off views held to the netlist and the routed DEF")
     parser.add_argument("--top", default="scu")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--lib", required=True, nargs="+")
+    parser.add_argument("--lib", required=True, nargs="+", help="functional timing models")
+    parser.add_argument("--shift-lib", nargs="+", default=[], help="scan shift timing models")
+    parser.add_argument("--func-sdc", required=True, nargs="+")
+    parser.add_argument("--shift-sdc", nargs="+", default=[])
+    parser.add_argument("--loaded", action="extend", nargs="+", default=[],
+                        help="inputs that must be loaded and have setup and hold arcs in every functional model")
     parser.add_argument("--pins", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     arguments = parser.parse_args()
+    if arguments.shift_lib and not arguments.shift_sdc:
+        parser.error("--shift-lib needs --shift-sdc")
     report = Report()
 
     try:
-        netlist = read_netlist(arguments.netlist, arguments.top)
+        netlist, reached = read_netlist(arguments.netlist, arguments.top)
         layout = read_def(arguments.def_file)
         lef = read_lef(arguments.lef, arguments.top)
         pin_file = read_pin_file(arguments.pins)
-        liberty = {path: liberty_cell(path, arguments.top) for path in arguments.lib}
+        modes = {"func": (arguments.lib, read_sdc(arguments.func_sdc, netlist), set(arguments.loaded)),
+                 "shift": (arguments.shift_lib, read_sdc(arguments.shift_sdc, netlist),
+                           {port for port in netlist if split_bit(port)[0] in SCAN_PORTS})}
+        liberty = {path: liberty_cell(path, arguments.top) for paths, _, _ in modes.values() for path in paths}
     except Unreadable as error:
         print(f"FAIL  cannot read {error}")
         print("check_views: a view could not be read")
@@ -489,15 +724,38 @@ def main():
     report.check(f"{Path(arguments.lef).name}: ports against the netlist",
                  compare_ports({n: p["direction"] or "none" for n, p in lef_signals.items()}, netlist))
     clock_pins = {n for n, p in pin_file.items() if p["interface"] == "clock"}
-    for path, (ports, clocks, supplies, arcs, faults) in liberty.items():
-        details = compare_ports(ports, netlist) + faults
-        if set(supplies) != set(SUPPLIES):
-            details.append(f"supply pins are {sorted(supplies)}, not {sorted(SUPPLIES)}")
-        if clocks != clock_pins:
-            details.append(f"clock pins are {sorted(clocks)}, the pin file has {sorted(clock_pins)}")
-        report.check(f"{Path(path).name}: ports against the netlist", details)
-        summary = ", ".join(f"{kind} {count}" for kind, count in sorted(arcs.items()))
-        print(f"      {sum(arcs.values())} arcs: {summary}")
+    unloaded = {port for port, kind in netlist.items() if kind == "input" and not loads(reached.get(port, ()))}
+    print(f"NOTE  {len(unloaded)} inputs have no load in the netlist: {listing(unloaded) or 'none'}")
+    for mode, (paths, exempt, required) in modes.items():
+        if not paths:
+            continue
+        print(f"      {mode} constraints hold {listing(exempt['constant']) or 'no port'} constant "
+              f"and check no hold from {listing(exempt['hold'] - exempt['constant']) or 'any port'}")
+        details = required_connections(netlist, reached, required)
+        for path in paths:
+            details += required_arcs(path, liberty[path], required)
+        if mode == "func" and not required:
+            print("      no input is named that must be loaded and timed")
+        elif mode == "func":
+            report.check(f"loaded with setup and hold arcs in every functional model: {listing(required)}",
+                         details)
+        else:
+            report.check("scan ports loaded or driven and timed in every shift model", details)
+
+        for path in paths:
+            model = liberty[path]
+            name = Path(path).name
+            details = compare_ports(model["ports"], netlist) + model["faults"]
+            if set(model["supplies"]) != set(SUPPLIES):
+                details.append(f"supply pins are {sorted(model['supplies'])}, not {sorted(SUPPLIES)}")
+            if model["clocks"] != clock_pins:
+                details.append(f"clock pins are {sorted(model['clocks'])}, the pin file has {sorted(clock_pins)}")
+            report.check(f"{name}: ports against the netlist", details)
+            summary = ", ".join(f"{kind} {count}" for kind, count in sorted(model["arcs"].items()))
+            print(f"      {sum(model['arcs'].values())} arcs: {summary}")
+            report.check(f"{name}: library, corner and mode names", model_names(path, model, mode == "shift"))
+            report.check(f"{name}: arcs against the netlist's loads and drivers",
+                         model_arcs(model, netlist, reached, exempt, required))
     report.check(f"{Path(arguments.pins).name}: ports against the netlist",
                  compare_ports({n: p["direction"] for n, p in pin_file.items()}, netlist))
 

@@ -112,6 +112,14 @@ committed = "views/scu_fast.lib"
 built     = "build/views/scu/scu_fast.lib"
 
 [[rebuilt]]
+committed = "views/scu_shift_slow.lib"
+built     = "build/views/scu/scu_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/scu_shift_fast.lib"
+built     = "build/views/scu/scu_shift_fast.lib"
+
+[[rebuilt]]
 committed = "views/scu_pins.csv"
 built     = "build/views/scu/scu_pins.csv"
 
@@ -119,5 +127,7 @@ built     = "build/views/scu/scu_pins.csv"
 # Decks
 # -----------------------------------------------------------------------------
 
+# The kit's extra rules run in every run but a release, which leaves them
+# out at this size; make drc-extra runs them on the final GDS alone.
 [decks]
-extra_rules = false
+extra_rules = true

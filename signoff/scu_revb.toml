@@ -119,6 +119,14 @@ committed = "views/scu_revb_fast.lib"
 built     = "build/views/scu_revb/scu_revb_fast.lib"
 
 [[rebuilt]]
+committed = "views/scu_revb_shift_slow.lib"
+built     = "build/views/scu_revb/scu_revb_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/scu_revb_shift_fast.lib"
+built     = "build/views/scu_revb/scu_revb_shift_fast.lib"
+
+[[rebuilt]]
 committed = "views/scu_revb_pins.csv"
 built     = "build/views/scu_revb/scu_revb_pins.csv"
 
@@ -126,8 +134,10 @@ built     = "build/views/scu_revb/scu_revb_pins.csv"
 # Decks
 # -----------------------------------------------------------------------------
 
+# The kit's extra rules run in every run but a release, which leaves them
+# out at this size; make drc-extra runs them on the final GDS alone.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # -----------------------------------------------------------------------------
 # Change from revision A

@@ -2,7 +2,7 @@
 # =============================================================================
 # views_bad_pin.py    Damaged copies of the hand-off views
 # =============================================================================
-# Copies one view with one pin damaged, then expects scripts/check_views.py
+# Copies one view with a pin damaged, then expects scripts/check_views.py
 # to fail on it.
 
 import argparse
@@ -14,11 +14,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 CHECK = ROOT / "scripts" / "check_views.py"
 CORNERS = ["slow", "typ", "fast"]
+SHIFT_CORNERS = ["slow", "fast"]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=["moved", "narrowed", "truncated"])
+    parser.add_argument("mode", choices=["moved", "narrowed", "truncated", "shift_pin", "unclocked"])
     parser.add_argument("views", help="folder of the built views")
     parser.add_argument("def_file", help="routed DEF of the same revision")
     parser.add_argument("--name", default="scu")
@@ -28,7 +29,9 @@ def main():
     views = Path(args.views)
     files = {"lef": views / f"{args.name}.lef",
              "pins": views / f"{args.name}_pins.csv",
-             "lib": [views / f"{args.name}_{corner}.lib" for corner in CORNERS]}
+             "lib": [views / f"{args.name}_{corner}.lib" for corner in CORNERS],
+             "shift": [views / f"{args.name}_shift_{corner}.lib" for corner in SHIFT_CORNERS]}
+    loaded = []
     work = Path(args.out) / args.mode
     work.mkdir(parents=True, exist_ok=True)
 
@@ -42,7 +45,7 @@ def main():
         moved = f"{float(row.group(2)) + 10.0:.3f}"
         files["pins"] = work / files["pins"].name
         files["pins"].write_text(text[:row.start()] + row.group(1) + moved + row.group(3) + text[row.end():])
-        expected = r"^      mem_rd_credit at \([0-9.]+, " + re.escape(moved) + r"\)"
+        expected = [r"^      mem_rd_credit at \([0-9.]+, " + re.escape(moved) + r"\)"]
         print(f"views_bad_pin: mem_rd_credit moved to y {moved} um in the pin file")
 
     # The top bit of one core's request address left out of the LEF
@@ -53,28 +56,63 @@ def main():
             sys.exit("views_bad_pin: core3_req_addr[26] not found in the LEF")
         files["lef"] = work / files["lef"].name
         files["lef"].write_text(text[:pin.start()] + text[pin.end():])
-        expected = r"^      core3_req_addr is \[25:0\], in the netlist \[26:0\]$"
+        expected = [r"^      core3_req_addr is \[25:0\], in the netlist \[26:0\]$"]
         print("views_bad_pin: core3_req_addr[26] left out of the LEF")
 
     # The slow model cut short in the middle of a pin
-    else:
+    elif args.mode == "truncated":
         text = files["lib"][0].read_text()
         files["lib"][0] = work / files["lib"][0].name
         files["lib"][0].write_text(text[:text.rindex("\n", 0, len(text) // 2) + 1])
-        expected = r"^FAIL  cannot read .*_slow\.lib: "
+        expected = [r"^FAIL  cannot read .*_slow\.lib: "]
         print("views_bad_pin: slow model cut at half its length")
+
+    # One scan output left out of the fast shift model
+    elif args.mode == "shift_pin":
+        text = files["shift"][-1].read_text()
+        pin = re.search(r'^    pin\("scan_out\[3\]"\) \{\n.*?^    \}\n', text, re.M | re.S)
+        if not pin:
+            sys.exit("views_bad_pin: scan_out[3] not found in the fast shift model")
+        files["shift"][-1] = work / files["shift"][-1].name
+        files["shift"][-1].write_text(text[:pin.start()] + text[pin.end():])
+        expected = [r"^      scan_out is bits \[0, 1, 2, 4, .*\], in the netlist \[15:0\]$"]
+        print("views_bad_pin: scan_out[3] left out of the fast shift model")
+
+    # The timing groups of two memory inputs taken out of the slow model, with
+    # mem_rd_last named as an input that must be loaded and timed
+    else:
+        text = files["lib"][0].read_text()
+        for port in ("mem_rd_valid", "mem_rd_last"):
+            pin = re.search(rf'^    pin\("{port}"\) \{{\n.*?^    \}}\n', text, re.M | re.S)
+            if not pin:
+                sys.exit(f"views_bad_pin: {port} not found in the slow model")
+            kept = re.sub(r"^      timing\(\) \{\n.*?^      \}\n", "", pin.group(0), flags=re.M | re.S)
+            text = text[:pin.start()] + kept + text[pin.end():]
+        files["lib"][0] = work / files["lib"][0].name
+        files["lib"][0].write_text(text)
+        loaded = ["mem_rd_last"]
+        expected = [r"^      mem_rd_valid is loaded in the netlist but has no setup arc to clk_core$",
+                    r"^      mem_rd_valid is loaded in the netlist but has no hold arc to clk_core$",
+                    r"^      mem_rd_last has no setup or hold arc to clk_core in \S+_slow\.lib$"]
+        print("views_bad_pin: mem_rd_valid and mem_rd_last without timing groups in the slow model")
 
     # Check
     command = [sys.executable, str(CHECK), "--netlist", str(views / f"{args.name}.v"),
                "--def", args.def_file, "--lef", str(files["lef"]),
-               "--lib", *[str(path) for path in files["lib"]], "--pins", str(files["pins"])]
+               "--lib", *[str(path) for path in files["lib"]],
+               "--shift-lib", *[str(path) for path in files["shift"]],
+               "--func-sdc", str(views / f"{args.name}_func.sdc"),
+               "--shift-sdc", str(views / f"{args.name}_shift.sdc"),
+               "--pins", str(files["pins"])]
+    if loaded:
+        command += ["--loaded", *loaded]
     result = subprocess.run(command, capture_output=True, text=True)
     (work / "check.log").write_text(result.stdout + result.stderr)
     print(result.stdout, end="")
     if result.returncode == 0:
         print(f"views_bad_pin: the check passed views with the {args.mode} fault")
         return 1
-    if not re.search(expected, result.stdout, re.M):
+    if not all(re.search(pattern, result.stdout, re.M) for pattern in expected):
         print("views_bad_pin: the check failed for another reason")
         return 1
     print(f"views_bad_pin: the {args.mode} fault was caught")
