@@ -2,8 +2,9 @@
 # clock_report.tcl    Insertion delay and skew of both clock trees
 # =============================================================================
 
-source $::env(FLOW_DIR)/setup.tcl
 set stage $::env(CLOCK_STAGE)
+set ::routed_timing [expr {$stage eq "final"}]
+source $::env(FLOW_DIR)/setup.tcl
 load_stage $stage
 set ::clock_tree_built 1
 load_timing
@@ -11,8 +12,16 @@ load_timing
 set max_latency [expr {double($::env(CLOCK_MAX_LATENCY))}]
 set max_skew    [expr {double($::env(CLOCK_MAX_SKEW))}]
 
+# A routed stage is extracted as sign-off extracts it, at the slow
+# corner's capacitance.
 if {$stage eq "final"} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+    source $::env(FLOW_TOOL_HOOKS)/route.tcl
+    set_via_resistance
+    extraction_setup
+    extract_parasitics -ext_model_file $rules
+    file mkdir $::build/parasitics
+    write_spef $::build/parasitics/clock.spef
+    read_spef [corner_spef $::build/parasitics/clock.spef slow]
 } else {
     estimate_parasitics -placement
 }
