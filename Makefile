@@ -34,11 +34,12 @@ ci-scan: ci-flow
 ci-ref:
 	python3 -m pytest -q tests
 
-# The floorplan check on a placed DEF with a pin moved and with two bits
-# of a bus swapped
+# The floorplan check on a placed DEF with a pin moved, with two bits of a
+# bus swapped and with a spare flip-flop's reset tied off
 floorplan-selftest: ci-flow
 	bash tests/cases/floorplan_moved_pin.sh $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 	bash tests/cases/floorplan_swapped_bits.sh $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
+	python3 tests/cases/floorplan_spare_reset.py $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 
 SIGNOFF_CORES ?= 12
 

@@ -21,6 +21,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq_[12]$")
 PASS_THROUGH = {"sg13g2_buf": ("A", "X", 0), "sg13g2_dlygate": ("A", "X", 0),
                 "sg13g2_inv": ("A", "Y", 1)}
 FILL = re.compile(r"^sg13g2_(fill|decap|antenna)")
+BUFFER_LIKE = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)")
 
 
 # -----------------------------------------------------------------------------
@@ -353,6 +354,62 @@ def check_spares(design, sizes, report, chains):
         xs = [location[0] for _, _, location in members if location]
         ys = [location[1] for _, _, location in members if location]
         centres[cluster] = (sum(xs) / len(xs), sum(ys) / len(ys))
+
+    # A spare flip-flop's clock and reset are traced back through buffers,
+    # inverters and clock gates to their roots, which must be those of the logic's
+    # flip-flops on its own scan chain: the clock port of its domain and the
+    # synchronized reset of that domain.
+    drivers = {}
+    for net, members in design["nets"].items():
+        for owner, pin in members:
+            if owner == "PIN":
+                drivers[net] = ("PIN", pin)
+            elif pin in ("X", "Y") and BUFFER_LIKE.match(components.get(owner, ("", None))[0]):
+                drivers[net] = (owner, "A")
+            elif pin == "GCLK":
+                drivers[net] = (owner, "CLK")
+            elif pin in ("X", "Y", "Q", "L_LO", "L_HI"):
+                drivers.setdefault(net, (owner, None))
+    by_pin = {}
+    for net, members in design["nets"].items():
+        for owner, pin in members:
+            by_pin[(owner, pin)] = net
+
+    def root(net, depth=0):
+        owner, through = drivers.get(net, (None, None))
+        if owner is None or owner == "PIN" or through is None or depth > 64:
+            return net
+        return root(by_pin.get((owner, through)), depth + 1)
+
+    chain_of = {flop: chain for chain, members in chains.items() for flop in members}
+    logic_roots = {}
+    for flop, chain in chain_of.items():
+        if flop.startswith("spare_"):
+            continue
+        for pin in ("CLK", "RESET_B"):
+            key = (chain, pin, root(by_pin.get((flop, pin))))
+            logic_roots[key] = logic_roots.get(key, 0) + 1
+    spare_flops = sorted(n for n, (m, _) in components.items()
+                         if n.startswith("spare_") and SCAN_FLOP.match(m))
+    matched = 0
+    for flop in spare_flops:
+        chain = chain_of.get(flop)
+        faults = []
+        for pin in ("CLK", "RESET_B"):
+            found = root(by_pin.get((flop, pin)))
+            shared = logic_roots.get((chain, pin, found), 0)
+            most = max((count for (c, p, _), count in logic_roots.items()
+                        if c == chain and p == pin), default=0)
+            if shared == 0 or shared < most:
+                faults.append(f"{pin} from {found}")
+        if faults:
+            report.check(False, f"{flop} on chain {chain}: {', '.join(faults)}, not the root of "
+                                f"most flip-flops of its chain")
+        else:
+            matched += 1
+    report.check(bool(spare_flops) and matched == len(spare_flops),
+                 f"{matched} of {len(spare_flops)} spare flip-flops on the clock and reset roots "
+                 f"of their chain's logic")
 
     flops = {name: location for name, (master, location) in components.items()
              if SCAN_FLOP.match(master) and location and not name.startswith("spare_")}
