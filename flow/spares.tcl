@@ -259,7 +259,7 @@ proc build_cluster {name domain x y} {
     }
 
     foreach {tie pins} $::ties {
-        set net [odb::dbNet_create $::block spare_${name}_$tie]
+        set net [odb::dbNet_create $::block spare_${name}_${tie}_low]
         [[dict get $cells $tie] findITerm L_LO] connect $net
         foreach pin $pins {
             lassign [split $pin /] role terminal

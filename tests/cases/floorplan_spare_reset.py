@@ -12,7 +12,7 @@ import sys
 from pathlib import Path
 
 FLOP = "spare_grid_00_00_flop0"
-TIE_NET = "spare_grid_00_00_tie0"
+TIE_NET = "spare_grid_00_00_tie0_low"
 
 
 def faults(def_file):
