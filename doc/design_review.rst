@@ -35,7 +35,7 @@ No. Failing case                         Severity Fix, or reason for none       
     first one's entry, which the table
     did not yet show. Both were granted
     the line unique.
-3   An entry lives about 62 cycles and   Blocking ``IFT_ENTRIES`` is at least 18 and is set to 18. ``+test=workload``, with
+3   An entry lives about 62 cycles and   Blocking ``IFT_ENTRIES`` is at least 18 and is set to 18.   ``+test=workload``, with
     two entries are kept for drains and           Evicts take the lowest priority and may be dropped ``cycles_per_fill`` at most 4.0 over a
     victims, so 16 entries gave one fill          (specification 16.1, 16.3).                        steady-state window, and a phase with
     every 4.4 cycles, not every 4.                                                                   L1 replacement whose figure is
@@ -172,4 +172,57 @@ No. Failing case                         Severity Fix                           
     claimed the memory write port first,          alone and claims the port after it                 ``+test=random`` in the team
     while a local line held the core's            (specification 11.5).                              simulator.
     ``rd`` and waited for the port.
+=== ==================================== ======== ================================================== ======================================
+
+2 Review of the releases after 1.0
+==================================
+
+The plan for releases 1.1 and 1.2 (base layers for integration, then a
+memory link framing check made in metal alone) was checked the same way, one
+case at a time, against the requirements and the released block, by reading.
+No flow was run for the review. The failing cases are listed below. Cases 36
+and 37 are fixed by release 1.1 but covered only by release 1.2, whose
+function and metal-only change do not exist yet.
+
+=== ==================================== ======== ================================================== ======================================
+No. Failing case                         Severity Fix                                                Covered by
+=== ==================================== ======== ================================================== ======================================
+33  A metal-only change could not pass   Blocking Every spare cluster holds two antenna diodes. The  Release 1.1: the floorplan check holds
+    the base-layer freeze. The framing            metal-only change of release 1.2 leaves fill alone every cluster to its contents, two
+    error runs about 1.9 mm from the              and repairs antennas by layer changes or with the  diodes included, in both revisions.
+    memory link to the counters, and in           clusters' diodes (specification 14.6).             Release 1.2: the base-layer freeze of
+    revision B ``mem_rd_last`` runs 942                                                              its sign-off with no antenna
+    um to the link. Nets of that length                                                              violation.
+    drew 17 antenna diodes in the
+    revision B ECO of release 1.0, and
+    fill was placed again, either of
+    which changes the base layers.
+34  ``mem_rd_last`` would enter the      Major    The pin gets a port buffer, which drives the D     The views check, which requires the
+    fixed base layers with no load. Its           input of a spare flip-flop beside the link's       pin to be loaded and to carry setup
+    1.0 timing model gives 0.1 fF and no          receive registers. That flip-flop's output reaches and hold arcs and fails on the 1.0
+    arcs, so the top level would size             only its scan chain (specification 14.6).          views. The logic comparison against
+    its driver and its hold delay                                                                    the frozen RTL in both revisions'
+    against nothing.                                                                                 sign-off.
+35  A correlation target of 2% of the    Major    The flow's last stage and the ECO time on          ``make correlation`` after each
+    period (0.17 ns) was wider than the           sign-off's parasitics and cell views, to within    revision's sign-off, with the run
+    margins it protects. Revision B               0.03 ns on the 20 worst setup and hold endpoints,  record of release 1.1.
+    released at +0.079 ns after its ECO           or the margin is raised to the gap plus 0.05 ns
+    timing showed +0.22 ns on the same            (specification 16.6).
+    paths, and a metal-only change has
+    no repair to fall back on.
+36  One lost beat on the memory link     Major    Release 1.2: a sticky framing error flag counts    Release 1.2 only: testbench cases that
+    would flood ``PROTO_COUNT`` and               once until ``CLEAR`` or ``rst_core_n`` and loads   drop a beat and that raise the last
+    raise no interrupt. Every later line          the error log with source code 3, so that          flag early, checking the count, the
+    would end on the wrong count, the             ``irq_err`` rises.                                 log and ``irq_err``.
+    counter would saturate within about
+    1.1 ms, and ``irq_err`` follows only
+    the error log.
+37  Spare flip-flops with their reset    Major    Each spare flip-flop is a clock sink of its        Release 1.1: the floorplan check
+    tied off would not match the patch's          region's tree and a load of its domain's           traces every spare flip-flop's clock
+    registers. The logic comparison               synchronized reset, in the domain of the logic     and reset to those of its chain's
+    holds each register's clock, edge             beside it (specification 14.6).                    logic, and fails on a tied reset.
+    and reset to the RTL's, and a patch                                                              Release 1.2: the logic comparison with
+    without reset would keep a false                                                                 the patched RTL, and a testbench case
+    framing error across a reset in                                                                  with ``rst_core_n`` asserted in
+    mid-line.                                                                                        mid-line.
 === ==================================== ======== ================================================== ======================================

@@ -34,11 +34,12 @@ The pins are placed by edge as listed below. The north edge has no pins.
 Edge     Pins                                     Place                                Layer
 ======== ======================================== ==================================== ================
 West     ``coreC_*``, 225 per core, 1,800 in all  Core 0 at the north end to core 7 at Metal3
-                                                  the south end, an eighth of the edge
-                                                  (about 325 um) each
-East     ``mem_*``, 190                           Middle third, y 942.9 to 1,613.2 um  Metal3
-                                                  (revision A), or north third,
-                                                  y 1,885.4 to 2,555.7 um (revision B)
+                                                  the south end, 282 um in the middle
+                                                  of an eighth of the edge (353 um)
+                                                  each
+East     ``mem_*``, 190                           Middle third, y 1,092.8 to 1,734.6   Metal3
+                                                  um (revision A), or north third, y
+                                                  2,035.3 to 2,677.1 um (revision B)
 South    ``clk_core``, ``clk_axi``,               Middle of the edge                   Metal2, Metal4
          ``rst_core_n``, ``rst_axi_n``
 South    ``axi_*``, ``irq_err``, 107              East of the clocks                   Metal2, Metal4
@@ -47,6 +48,24 @@ South    ``scan_en``, ``test_mode``,              West of the clocks            
 ======== ======================================== ==================================== ================
 
 That is 2,135 signal pins. The pin file gives the position of each.
+
+Each channel's pins stand together, and each bus runs in index order from
+bit 0, north first on the west and east edges and west first on the south
+edge. Within its eighth, a core's channels follow the interface order from
+north to south (``req``, ``snp``, ``rsp``, ``wd``, ``rd``), and within its
+third the memory link's do the same (``req``, ``wd``, ``rd``). From west to
+east the south edge holds ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out``, then the clocks and resets, then the AXI4-Lite channels (``aw``,
+``w``, ``b``, ``ar``, ``r``) and ``irq_err``. Within a channel the signals
+keep the order of the block's port list in its netlist. Every pin sits on a routing
+track: one every three Metal3 tracks (1.26 um) on the west edge, every eight
+(3.36 um) on the east edge and every two (0.96 um) on the south edge,
+alternating between Metal2 and Metal4, with one pitch more between channels.
+
+Release 1.0 placed the pins of each edge in the order of their names as
+strings, so that bit 10 followed bit 1. Every pin of release 1.1 has moved
+from its release 1.0 place, on the same edge and layer, so a top level must
+take the release 1.1 pin file and abstract.
 
 3 Routing layers
 ================
@@ -164,10 +183,10 @@ flip-flop.
 8 Scan
 ======
 
-Every flip-flop of the block is on one of 16 scan chains, chain ``k`` running
-from ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds only the 79
-``clk_axi`` flip-flops, and chains 0 to 14 hold 954 or 955 ``clk_core``
-flip-flops each, 14,398 flip-flops in all. Shift runs at 25 MHz on both clock pins.
+Every flip-flop of the block, the spare ones included, is on one of 16 scan
+chains, chain ``k`` running from ``scan_in[k]`` to ``scan_out[k]``. Chain 15
+holds only the 81 ``clk_axi`` flip-flops, and chains 0 to 14 hold 962 or 963
+``clk_core`` flip-flops each, 14,512 flip-flops in all. Shift runs at 25 MHz on both clock pins.
 
 During shift ``scan_en`` is high, which opens every clock gate, and
 ``test_mode`` is high, which lets the reset pins drive the internal resets

@@ -591,6 +591,11 @@ between the two trees and no lockup latch is needed. Chains 0 to 14 then hold
 about 760 each. Shift runs at 25 MHz (40 ns) on both clock pins, so one load
 of the longest chain takes 760 x 40 ns = 30.4 us.
 
+In release 1.1 the block holds 14,512 scan flip-flops, 114 of them spare
+(section 14.6). Chains 0 to 13 hold 962 ``clk_core`` flip-flops each and
+chain 14 holds 963, and chain 15 holds the 81 ``clk_axi`` flip-flops. One load
+of the longest chain takes 963 x 40 ns = 38.5 us.
+
 During shift ``scan_en`` is high, which opens every clock gate, ``test_mode``
 is high, and ``rst_core_n`` and ``rst_axi_n`` are held high. Capture runs with
 ``scan_en`` low and the clock gates working. The SRAMs are outside the chains,
@@ -889,7 +894,7 @@ Revision B moves the memory controller north at the top level. Every
 memory link pin moves north by one third of the die height (942.48 um, or
 2,244 Metal3 tracks), from the middle third of the east edge into the north
 third, and keeps its layer, shape and order along the edge. The pins then
-span y 1,885.4 to 2,555.7 um. Every other pin, the outline, the SRAMs and the
+span y 2,035.3 to 2,677.1 um. Every other pin, the outline, the SRAMs and the
 clock tree stay as in revision A.
 
 Revision B is made by an ECO on a copy of revision A's routed database, in
@@ -911,6 +916,84 @@ moved nets run north there without a detour. Their 226 mm of wire (1.19 mm a net
 and 28% on Metal2, the vertical layers, and the rest on Metal3, Metal5 and
 Metal1. No RTL or testbench change is needed, so the
 ECO holds no patch.
+
+14.6 Spare cells
+----------------
+
+Release 1.1 fixes the base layers, and later changes are made in metal
+alone on spare cells placed with them. The spare cells stand in clusters.
+Every cluster holds the cells listed below, in three rows about 31 um wide,
+and each cell's inputs are tied low through the cluster's tie cells, with at
+most eight pins on a tie cell. The outputs are left open.
+
+====================== ================ ======== ======= ========== ============
+Cell                   Function         In each  In all  Area each  Area in all
+====================== ================ ======== ======= ========== ============
+``sg13g2_sdfrbpq_1``   Scan flip-flop   2        114     63.5 um2   7,239 um2
+``sg13g2_nand2_1``     NAND2            2        114     7.3 um2    827 um2
+``sg13g2_nor2_1``      NOR2             2        114     7.3 um2    827 um2
+``sg13g2_a21o_1``      AND-OR           1        57      12.7 um2   724 um2
+``sg13g2_xor2_1``      XOR2             1        57      14.5 um2   827 um2
+``sg13g2_mux2_1``      MUX2             1        57      18.1 um2   1,034 um2
+``sg13g2_inv_1``       Inverter         2        114     5.4 um2    621 um2
+``sg13g2_buf_4``       Buffer, drive 4  1        57      14.5 um2   827 um2
+``sg13g2_antennanp``   Antenna diode    2        114     5.4 um2    621 um2
+``sg13g2_tielo``       Tie low          3        171     7.3 um2    1,241 um2
+Total                                   17       969     259.5 um2  14,789 um2
+====================== ================ ======== ======= ========== ============
+
+The clusters sit on a grid of 300 um over the core, one at each grid point
+that does not fall on an SRAM, at the nearest free place within 75 um. Six
+more clusters sit beside the registers that a later change is most likely
+to touch. A free place spans three whole rows, clear of every placement
+blockage and at least four sites from each TopMetal1 strap, whose via stacks
+reach down to the rails. The clusters are listed below by region of
+section 14.2 and by clock.
+
+================ ===================================== ============ ========
+Region           Clusters                              Clock        Count
+================ ===================================== ============ ========
+West band        Grid                                  ``clk_core`` 18
+West band        Beside local bus 0 and local bus 1    ``clk_core`` 2
+Middle           Grid                                  ``clk_core`` 24
+Middle           Beside the memory link's receive      ``clk_core`` 2
+                 registers and the event counters
+East band        Grid                                  ``clk_core`` 9
+East band        Beside the memory link's request      ``clk_core`` 1
+                 registers
+South strip      Beside the AXI4-Lite registers        ``clk_axi``  1
+Total                                                               57
+================ ===================================== ============ ========
+
+The spare cells are 969 of the block's cells (1.7% of the 57,363 cells of
+synthesis) and take 14,789 um2, which is 0.26 points of the core's
+utilization. The plan asked for about 1% in clusters of about ten cells, on
+a grid of about 250 um. The clusters hold the cells listed above and their
+tie cells, so they are kept at about the planned spacing and number rather
+than cut to 1%.
+
+A cluster beside registers is placed where those registers land. The block is
+placed with the clusters fixed, a cluster more than 100 um from the centre of
+its registers is moved there, and the block is placed again from scratch,
+until no cluster moves. The last placement, made with every cluster fixed in
+its final place, is kept, so the clusters are fixed before the kept global
+placement. The registers of each such cluster and their distance to it are
+checked on the placed and the routed layout.
+
+Every spare flip-flop is clocked, reset and scanned like the logic beside
+it. Its clock pin is a sink of the tree of its domain (``clk_axi`` beside the
+AXI4-Lite registers, ``clk_core`` everywhere else), so the tree balances it
+with the other sinks, and its reset pin is a load of that domain's
+synchronized reset (section 12.2). The spare flip-flops are stitched into the
+scan chains by place with the other flip-flops of their clock. Their D inputs
+are tied low, except one.
+
+``mem_rd_last`` has no reader in the logic, because the link frames each read
+by counting four beats. So that the pin carries its final load and timing
+arcs, it has a port buffer like every other input, and drives the D input of
+the first spare flip-flop beside the link's receive registers. That
+flip-flop's output reaches only its scan chain, so the netlist still matches
+the frozen RTL.
 
 15 Power
 ========
