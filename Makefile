@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all ci ci-signoff ci-early ci-ref floorplan-selftest model signoff drc-extra clean
+.PHONY: all ci ci-layout ci-signoff ci-early ci-ref floorplan-selftest model signoff drc-extra clean
 
 all: place
 
@@ -25,8 +25,13 @@ include model/model.mk
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_NETLIST        := $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.v
 
-ci: ci-ref reset-xcheck ci-flow floorplan-selftest ci-scan ci-early ci-signoff
+# The sign-off bench, coverage and mutant checks read only the RTL, so they
+# run beside the layout steps.
+ci:
+	$(MAKE) -j 2 ci-signoff ci-layout
 	@echo "ci: every step passed"
+
+ci-layout: ci-ref reset-xcheck ci-flow floorplan-selftest ci-scan ci-early
 
 ci-scan: ci-flow
 	$(MAKE) scan-sim NETLIST=$(CI_NETLIST)

@@ -64,10 +64,6 @@ what   = "unread_input"
 names  = ["axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
 reason = "the writable fields (CTRL, INJECT, CLEAR) lie in bits 3:0 of byte 0; the other bits and strobes write nothing"
 
-[[allow]]
-what   = "unread_input"
-names  = ["mem_rd_last"]
-reason = "memory returns every read as four consecutive beats, so the link finds the last beat by count; the pin is kept for the memory side's framing"
 
 # -----------------------------------------------------------------------------
 # Scan
