@@ -1183,6 +1183,55 @@ entry's address, triplicated flags and four read ports, about 300 cells an
 entry against the plan's 150. The function was neither padded nor cut to
 meet the plan.
 
+16.6 Timing margins of the flow
+-------------------------------
+
+From release 1.1 the flow times its routed stages as sign-off does: the
+platform's cell views, one extraction with the kit's rules and the
+technology LEF's via resistances, the capacitance taken 12% higher at the
+slow corner and 12% lower at the fast one, and the constraints read again
+once the parasitics are in, so that the port budgets count from the mean
+clock arrival on extracted wires. Release 1.0 timed on its own extraction,
+with the kit's later cell views and nominal capacitance, and read revision
+B's memory link outputs up to 0.34 ns above sign-off.
+
+``make correlation`` compares the flow's slack with a sign-off run's on the
+20 worst setup endpoints at the slow corner and the 20 worst hold endpoints
+at the fast corner, and fails on a gap over 0.03 ns. One difference is left
+in the timers themselves. For an output whose budget counts from a reference
+pin, the layout tool takes that pin as a capture clock, with its early
+arrival and reconvergence credit for setup, while sign-off takes its late
+arrival. The flow therefore reads the memory link outputs of revision B up
+to 0.18 ns below sign-off, which is on the safe side. The gaps measured on
+the release 1.1 layouts, flow less sign-off, are listed below.
+
+========== ============================= ================ ===============
+Revision   Endpoints                     Most optimistic  Most pessimistic
+========== ============================= ================ ===============
+A          20 worst setup, slow corner   +0.035 ns        -0.010 ns
+A          20 worst hold, fast corner    +0.003 ns        -0.005 ns
+B          20 worst setup, slow corner   +0.034 ns        -0.179 ns
+B          20 worst hold, fast corner    +0.003 ns        -0.005 ns
+========== ============================= ================ ===============
+
+Hold agrees within 0.03 ns, but setup does not, in either direction. Where
+the bound is missed, each repair margin is at least the gap plus 0.05 ns, as
+listed below.
+
+============================ ======= =================================================
+Setting                      Margin  Derivation
+============================ ======= =================================================
+``FLOW_ROUTED_SETUP_MARGIN`` 0.10 ns Optimistic gap of 0.035 ns plus 0.05 ns is 0.085 ns
+``FLOW_ROUTED_HOLD_MARGIN``  0.03 ns Hold gap within 0.005 ns, so no raise is needed
+``ECO_SETUP_MARGIN``         0.25 ns Pessimistic gap of 0.179 ns plus 0.05 ns is 0.229 ns
+``ECO_HOLD_MARGIN``          0.03 ns Hold gap within 0.005 ns, so no raise is needed
+============================ ======= =================================================
+
+The ECO's setup margin exceeds what the optimistic gap needs, so the ECO
+repairs the memory link outputs until sign-off reads them about 0.2 ns
+better than the flow. A metal-only change, which has no repair to fall back
+on, must be judged on the flow's slack less the optimistic gap.
+
 17 Protocol models
 ==================
 

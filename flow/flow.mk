@@ -29,7 +29,7 @@ FLOW_CLOCK_DELAY_BUFFER ?= sg13g2_buf_2
 FLOW_GRT_ADJUST    ?= Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
 # Detailed routing and fill. Setup is repaired on extracted wires to a margin
-# of its own, because the placement's estimates read some long nets short.
+# of its own, at least the flow's optimistic gap to sign-off plus 0.05 ns.
 FLOW_ROUTED_SETUP_MARGIN ?= 0.1
 FLOW_ROUTED_HOLD_MARGIN ?= 0.03
 FLOW_FILL_CELLS         ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
