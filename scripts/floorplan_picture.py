@@ -41,6 +41,7 @@ UNITS = (
 
 NEUTRAL = 0x9a9a9a
 FILL    = 0xe6e6e6
+SPARE   = 0x00ff00
 
 # Pin colours by interface
 INTERFACES = (
@@ -209,6 +210,8 @@ def assign_units(components, nets):
 def colour_of(name, cell, units):
     if cell.startswith("sg13g2_fill"):
         return "fill"
+    if name.startswith("spare_"):
+        return "spare"
     if SYNTH_NAME.match(name) or unit_of(name.replace("\\", "")):
         return units.get(name, "neutral")
     return "neutral"
@@ -288,6 +291,7 @@ def draw(design, sizes, units, picture, width):
                    for number, (unit, colour) in enumerate(UNITS)}
     unit_shapes["neutral"] = layer(70, NEUTRAL)
     unit_shapes["fill"] = layer(71, FILL)
+    unit_shapes["spare"] = layer(72, SPARE)
     die_shapes = layer(80, 0xffffff, 0x000000, line_width=2)
 
     die_shapes.insert(db.Box(x0, y0, x1, y1))
@@ -363,6 +367,7 @@ def draw(design, sizes, units, picture, width):
         entry(unit_shapes[unit], unit)
     entry(unit_shapes["neutral"], "clock, repair")
     entry(unit_shapes["fill"], "fill")
+    entry(unit_shapes["spare"], "spare cells")
     heading("Pins")
     for key, label, colour in INTERFACES:
         entry(pin_shapes[key], label)
@@ -412,7 +417,8 @@ def main():
     print(f"floorplan_picture: {len(design['components'])} instances, {macros} macros, "
           f"{len(design['pins'])} pins, {len(design['stripes'])} straps, "
           f"{sum(coloured[unit] for unit, colour in UNITS)} cells by unit, "
-          f"{coloured['neutral']} clock tree and repair, {coloured['fill']} fill")
+          f"{coloured['neutral']} clock tree and repair, {coloured['spare']} spare, "
+          f"{coloured['fill']} fill")
 
 
 if __name__ == "__main__":
