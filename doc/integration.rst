@@ -131,9 +131,10 @@ Pin            Frequency Period    Requirement at the pin
 Each clock pin drives a tree of its own, and the ``clk_axi`` tree is
 balanced to the ``clk_core`` tree. The insertion delay is at most 3.0 ns and
 the skew at most 0.6 ns over every sink, the 16 SRAM clock pins included. At
-the slow corner the ``clk_core`` sinks are reached 2.35 to 2.59 ns after the
-pin and the ``clk_axi`` sinks 2.80 to 2.82 ns after theirs, 0.47 ns of skew
-over all 14,414 sinks, in both revisions. The Liberty models give the
+the slow corner, on extracted wires, the ``clk_core`` sinks are reached 2.44
+to 2.80 ns after the pin and the ``clk_axi`` sinks 2.62 to 2.65 ns after
+theirs, 0.36 ns of skew over all 14,528 sinks (the 114 spare flip-flops
+included), in both revisions. The Liberty models give the
 insertion delay of each clock at each corner. The top level must clock its registers that face the block
 at the block's mean register arrival, that is, reach the block's clock pins
 earlier than those registers by that delay, because the port budgets count
@@ -293,6 +294,10 @@ database, made by a script, and differs from revision A only as follows:
   (section 7).
 - The moved nets are routed again, and the layout gains the few cells that
   their repair needed. The run records list them.
+- The port buffers of the memory link stay where revision A placed them, so
+  each ``mem_*`` input presents the wire from its moved pin to its buffer:
+  0.12 to 0.26 pF in the slow model (``mem_rd_last`` 0.25 pF), against 3 to
+  6 fF in revision A. The top level sizes its drivers to these loads.
 
 The outline, every other pin, the supply pins, the clock tree and the SRAMs
 are those of revision A, and the netlist is equivalent to the frozen RTL.
