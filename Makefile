@@ -52,8 +52,9 @@ ci-signoff:
 	signoff validate signoff/scu_revb.toml
 	signoff run signoff/scu.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
 
-ci-early: $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
-	signoff run signoff/scu.toml --early $< --out build/signoff/early
+ci-early: ci-flow
+	signoff run signoff/scu.toml --early $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def \
+	    --out build/signoff/early
 
 # -----------------------------------------------------------------------------
 # Sign-off
