@@ -606,16 +606,16 @@ and their own test pins are tied off.
 
 The constraints of the two modes hold the nine exceptions listed below, and
 every other path is timed as a single-cycle path of its clock. The sign-off
-timing run of revision A times 42,941 endpoints in the functional mode and
-42,939 in shift, 85,880 in all. The counts below are the endpoints that each
-exception reaches, 23,940 in all, with an endpoint counted once for each
-exception that covers it. A case analysis covers no endpoint itself, so its
+timing run of revision A in release 1.1 times 86,338 endpoints in the two
+modes, 458 more than release 1.0 because of the 114 spare flip-flops. The
+counts below are the endpoints that each exception reaches, 24,168 in all,
+with an endpoint counted once for each exception that covers it. A case analysis covers no endpoint itself, so its
 row gives the pins that it holds.
 
 === ===== =============================== ========== ==================================== ===============================
 No. Mode  Constraint                      Kind       Endpoints covered                    Reason
 === ===== =============================== ========== ==================================== ===============================
-1   func  ``set_case_analysis 0           Case       None. ``SCE`` of the 14,398 scan     ``scan_en`` is low in
+1   func  ``set_case_analysis 0           Case       None. ``SCE`` of the 14,512 scan     ``scan_en`` is low in
           [get_ports scan_en]``           analysis   flip-flops and the test enable of    functional use
                                                      the 308 clock gates held at 0
 2   func  ``set_case_analysis 0           Case       None. Select of the two reset        ``test_mode`` is low in
@@ -629,16 +629,16 @@ No. Mode  Constraint                      Kind       Endpoints covered          
 5   func  ``set_false_path -hold -from    False path 5: the endpoints of 3 and 4          The synchronizers retime the
           [get_ports {rst_core_n          (hold)                                          change
           rst_axi_n}]``
-6   shift ``set_case_analysis 1           Case       None. ``SCE`` of the 14,398 scan     Shift holds every flip-flop on
+6   shift ``set_case_analysis 1           Case       None. ``SCE`` of the 14,512 scan     Shift holds every flip-flop on
           [get_ports scan_en]``           analysis   flip-flops and the test enable of    its scan input
                                                      the 308 clock gates held at 1
 7   shift ``set_case_analysis 1           Case       None. Select of the two reset        The tester drives every reset
           [get_ports test_mode]``         analysis   bypass multiplexers held at 1
-8   shift ``set_max_delay 39.74           Max delay  11,965: ``RESET_B`` of the 11,917    The tester holds both resets
+8   shift ``set_max_delay 39.74           Max delay  12,079: ``RESET_B`` of the 12,029    The tester holds both resets
           -ignore_clock_latency -from                registers on ``rst_core_n`` and the  high through the shift
-          [get_ports {rst_core_n                     47 on ``rst_axi_n``, and ``D`` of
+          [get_ports {rst_core_n                     49 on ``rst_axi_n``, and ``D`` of
           rst_axi_n}]``                              the ``rst_axi_n`` synchronizer
-9   shift ``set_false_path -hold -from    False path 11,965: the endpoints of 8           As 8
+9   shift ``set_false_path -hold -from    False path 12,079: the endpoints of 8           As 8
           [get_ports {rst_core_n          (hold)
           rst_axi_n}]``
 === ===== =============================== ========== ==================================== ===============================
@@ -662,18 +662,19 @@ hold or removal. No register beyond the synchronizers is reached.
 The release of each reset is timed from its synchronizer's clock. In the
 functional mode the output flip-flop of ``u_rst_core.u_sync`` drives the
 ``clk_core`` reset tree through its bypass multiplexer, and its paths to the
-reset pins of 11,915 registers (every other ``clk_core`` register with a
-reset, and the command levels of ``INJECT`` and ``CLEAR``) are ordinary
-recovery and removal checks of a ``clk_core`` flip-flop. The output
-flip-flop of ``u_csr.u_axi_reset_sync`` reaches the reset pins of 47
-``clk_axi`` registers in the same way. No exception covers these paths, and
-their worst slacks in the sign-off run are listed below.
+reset pins of 12,027 registers (every other ``clk_core`` register with a
+reset, the 112 spare flip-flops of ``clk_core`` and the command levels of
+``INJECT`` and ``CLEAR``) are ordinary recovery and removal checks of a
+``clk_core`` flip-flop. The output flip-flop of ``u_csr.u_axi_reset_sync``
+reaches the reset pins of 49 ``clk_axi`` registers in the same way, two of
+them spare. No exception covers these paths, and their worst slacks in the
+sign-off of release 1.1 (run 27) are listed below.
 
 ========================== ========== ====================== ======================
 Synchronizer               Registers  Recovery, slow corner  Removal, fast corner
 ========================== ========== ====================== ======================
-``u_rst_core.u_sync``      11,915     +0.95 ns               +0.40 ns
-``u_csr.u_axi_reset_sync`` 47         +15.50 ns              +0.29 ns
+``u_rst_core.u_sync``      12,027     +0.79 ns               +0.32 ns
+``u_csr.u_axi_reset_sync`` 49         +15.43 ns              +0.30 ns
 ========================== ========== ====================== ======================
 
 The asynchronous assertion of ``rst_core_n`` passes from the reset pin of the
