@@ -968,7 +968,18 @@ Total                                                               57
 
 The spare cells are 969 of the block's cells (1.7% of the 57,363 cells of
 synthesis) and take 14,789 um2, which is 0.26 points of the core's
-utilization. The plan asked for about 1% in clusters of about ten cells, on
+utilization. The routed block of release 1.1 with and without them is
+listed below, from its sign-off figures (run 28).
+
+=============================== ============== ===============
+Figure                          With spares    Without spares
+=============================== ============== ===============
+Placed cells, fill excluded     84,587         83,618
+Cell area                       1,602,966 um2  1,588,177 um2
+Utilization, macros included    47.88%         47.62%
+=============================== ============== ===============
+
+The plan asked for about 1% in clusters of about ten cells, on
 a grid of about 250 um. The clusters hold the cells listed above and their
 tie cells, so they are kept at about the planned spacing and number rather
 than cut to 1%.
