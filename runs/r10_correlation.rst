@@ -12,9 +12,11 @@ release 1.0: the routed databases of run 25, timed as the flow of release
 1.0 timed its last stage (its own extraction at nominal capacitance, the
 kit's later cell views, both corners in one session, the constraints read
 before extraction), against the sign-off of run 25. After is release 1.1:
-the routed databases of run 27, timed by ``make correlation`` as the flow
-now times its last stage and the ECO, against the sign-off of run 27. A
-positive gap means that the flow reads more slack than sign-off.
+the routed databases of runs 27 to 29, timed by ``make correlation`` as the
+flow now times its last stage and the ECO, against the sign-off of run 29.
+The sign-off of run 27, on the same layouts, gave the same slack on every
+listed endpoint. A positive gap means that the flow reads more slack than
+sign-off.
 
 The ranges of the gap and the means of its size, in ns, are listed below.
 
