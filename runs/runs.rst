@@ -42,6 +42,15 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
 24   B, signed off  57,353   +0.08    0.00    +0.07   1,001    0     1,594,290    r08
 25   A and B,       57,353   +0.31,   0.00    +0.07   68,      0     1,594,200,   r09
      release                 +0.08                    1,001          1,594,290
+26   A and B,       57,353   +0.07    0.00    +0.05   98       0     n/a          r11
+     routed
+27   A and B,       57,353   +0.42,   0.00    +0.04   98       0     1,602,966,   r11
+     signed off              +0.28                                   1,602,995
+     but DRC
+28   record of 27   57,353   +0.39,   0.00    +0.04   98       0     1,602,966,   r11
+                             +0.37                                   1,602,995
+29   A and B,       57,353   +0.39,   0.00    +0.04   98       0     1,602,966,   r11
+     release 1.1             +0.37                                   1,602,995
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 24 and 25 include revision B, the ECO on revision A's routed database.
@@ -56,26 +65,34 @@ clocking the SRAMs and repaired nothing. Where a run's log was not kept,
 or a figure was read only with the reset bound mixed in, it is given as
 n/a.
 
+From run 26 on, setup and hold are the flow's own figures on sign-off's
+parasitics (runs 26 and 27) or sign-off's (runs 28 and 29), and the overflow
+is that of revision A's global route. Runs 27 to 29 share one layout of each
+revision, and run 26 differs from them in detailed routing, the ECO and the
+names of the spare tie nets.
+
 2 Run times
 ===========
 
-The steps of the release run (run 25) took the wall times below, read from
-the step stamps of its make log and the times of its stage logs. The layout
-and view steps ran at four threads.
+The steps of the release runs of release 1.0 (run 25) and release 1.1 (run
+29) took the wall times below, read from the step stamps of their make logs
+and the times of their stage logs. The layout and view steps ran at four
+threads. Run 29 shared the machine with the kit's extra DRC rules of run 27,
+and release 1.1 adds three placements to find the spare clusters' places.
 
-============================================== ============
-Step                                           Wall time
-============================================== ============
-Synthesis to revision A's GDS                  4 min 4 s
-Revision A clock, floorplan and scan checks    35 s
-ECO: pins and routes of the moved nets         28 s
-ECO: repair on extracted wires                 26 s
-ECO: fill, routing and checks                  23 s
-Revision B GDS, clock check and change check   39 s
-Revision B floorplan and scan checks           about 25 s
-Views of both revisions, with their checks     about 2 min 10 s
-Sign-off runs of both revisions, side by side  79 min 52 s
-============================================== ============
+============================================== ============ ============
+Step                                           Run 25       Run 29
+============================================== ============ ============
+Synthesis to revision A's GDS                  4 min 4 s    10 min 13 s
+Revision A clock, floorplan and scan checks    35 s         about 1 min
+ECO: pins, repair, fill and routing            1 min 17 s   1 min 54 s
+Revision B GDS, clock and change checks,       about 1 min  about 1 min
+floorplan and scan checks
+Views of both revisions, with their checks     about 2 min  3 min 53 s
+Sign-off runs of both revisions, side by side  79 min 52 s  70 min 21 s  
+============================================== ============ ============
 
 Earlier, a whole ``make route clock gds picture`` from changed RTL took 5 to
 6 minutes, and the sign-off of slack and electrical limits alone 6 minutes.
+The kit's extra DRC rules took 9,048 s and 8,982 s on the two revisions,
+side by side, sharing the machine with other runs.
