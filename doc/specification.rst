@@ -827,6 +827,12 @@ South strip          y 0 to 150, east of the west    Clock entry, reset synchron
                      band                            and control registers, scan ports
 ==================== =============================== =================================================
 
+In release 1.1 the placement keeps the event counters and the AXI4-Lite
+read data registers near the middle of the block (about x 900, y 950 um),
+beside the units whose errors they count, while the rest of the AXI4-Lite
+slave stays in the south strip. The spare clusters of section 14.6 follow
+them there.
+
 The filter pairs are centred between the two buffers (y 1,375), so that each
 bridge's logic has about 250 um between its buffer and the filter. The table
 and decision logic sits at the height of the memory link's middle third, so
