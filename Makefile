@@ -17,6 +17,8 @@ include flow/correlation.mk
 include tools/correlation.mk
 include tools/views.mk
 include model/model.mk
+include eco/framing.mk
+include tools/framing.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
