@@ -3,7 +3,7 @@
 # =============================================================================
 
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 # Sizes
 CORES = 8
@@ -173,6 +173,19 @@ class Entry:
 
     def busy(self):
         return bool(self.snoops or self.mem_read or self.writes or self.fill)
+
+
+@dataclass(frozen=True)
+class ErrorPulses:
+    """Error reports at the counters and the log in one clk_core cycle."""
+
+    filter_ce: bool = False
+    filter_ue: int | None = None
+    buffer_ce: tuple = (False, False)
+    buffer_ue: tuple = (None, None)
+    proto_error: tuple = (False, False)
+    voter_mismatch: bool = False
+    frame_error: bool = False
 
 
 # =============================================================================
@@ -374,7 +387,7 @@ class Memory:
 
 
 class Link:
-    """Credit state of the memory link.
+    """Credit state and read framing of the memory link.
 
     Request and write-data credits are counted only in a model built from reset.
     A model built cleared stands for memory that keeps up with every request.
@@ -386,6 +399,31 @@ class Link:
         self.request_credits = None if cleared else 0
         self.write_credits = None if cleared else 0
         self.reads = deque()
+
+        # Read framing
+        self.position = 0
+        self.framed_tag = None
+        self.framed_beats = []
+        self.unchecked = False
+
+    def take_beat(self, tag, beat, last):
+        # Lines are framed by count alone, so a lost or extra beat shifts every
+        # later line until reset. The last flag is only checked against the count.
+        self.unchecked = last != (self.position == LINE_BEATS - 1)
+        if self.position == 0:
+            self.framed_tag = tag
+        self.framed_beats.append(beat)
+        self.position = (self.position + 1) % LINE_BEATS
+        if self.position:
+            return None
+        line = (self.framed_tag, self.framed_beats)
+        self.framed_tag, self.framed_beats = None, []
+        return line
+
+    def frame_error(self):
+        # The beat of the previous edge, checked in this cycle
+        error, self.unchecked = self.unchecked, False
+        return error
 
     def has(self, requests, beats=0):
         if self.request_credits is None:
@@ -416,14 +454,21 @@ class Csr:
     OKAY = 0
     SLVERR = 2
 
+    SOURCE_FILTER = 0
+    SOURCE_BUFFER = (1, 2)
+    SOURCE_LINK = 3
+
     def __init__(self):
         self.reset_core()
         self.reset_axi()
+        self.directory_cleared = True
 
     def reset_core(self):
         self.counters = dict.fromkeys(self.COUNTERS.values(), 0)
         self.log_addr = 0
         self.log_info = 0
+        self.frame_flag = False
+        self.directory_cleared = False
         self.inject_level = 0
         self.clear_level = 0
         self.inject_seen = 0
@@ -436,13 +481,13 @@ class Csr:
         # The command levels stay, so a lone AXI reset issues no command
         self.ctrl = self.CTRL_RESET
 
-    def count(self, name):
-        self.counters[name] = min(self.counters[name] + 1, COUNTER_MAX)
+    def count(self, name, amount=1):
+        self.counters[name] = min(self.counters[name] + amount, COUNTER_MAX)
 
     def status(self):
         valid = self.log_info & 1
         pending = valid and self.ctrl >> 1 & 1
-        return 1 | valid << 1 | pending << 2
+        return int(self.directory_cleared) | valid << 1 | pending << 2
 
     def irq(self):
         return bool(self.log_info & 1 and self.ctrl >> 1 & 1)
@@ -477,7 +522,9 @@ class Csr:
             return self.OKAY, self.log_info
         return self.SLVERR, 0
 
-    def core_cycle(self):
+    def core_cycle(self, pulses=None):
+        pulses = pulses or ErrorPulses()
+
         # Level change detection on clk_core
         change = self.inject_level ^ self.inject_seen
         if change:
@@ -486,12 +533,44 @@ class Csr:
             self.inject_seen = self.inject_level
             self.commands += 1
 
+        # A clear wins over every error of its cycle, which is lost
         if self.clear_level != self.clear_seen:
             self.counters = dict.fromkeys(self.COUNTERS.values(), 0)
             self.log_addr = 0
             self.log_info = 0
+            self.frame_flag = False
             self.clear_seen = self.clear_level
             self.commands += 1
+            return
+
+        # Framing flag, counted on its rising edge only
+        frame_event = pulses.frame_error and not self.frame_flag
+        self.frame_flag = self.frame_flag or pulses.frame_error
+
+        # Counters
+        buffer_ue = [addr is not None for addr in pulses.buffer_ue]
+        self.count("FILTER_CE", int(pulses.filter_ce))
+        self.count("FILTER_UE", int(pulses.filter_ue is not None))
+        self.count("BUFFER_CE", sum(pulses.buffer_ce))
+        self.count("BUFFER_UE", sum(buffer_ue))
+        self.count("VOTER_COUNT", int(pulses.voter_mismatch))
+        self.count("PROTO_COUNT", sum(pulses.proto_error) + frame_event)
+
+        # First uncorrectable error, filter before buffer 0, buffer 1 and the link
+        if self.log_info & 1:
+            return
+        if pulses.filter_ue is not None:
+            self._log(self.SOURCE_FILTER, pulses.filter_ue & (SETS - 1))
+        elif buffer_ue[0]:
+            self._log(self.SOURCE_BUFFER[0], pulses.buffer_ue[0])
+        elif buffer_ue[1]:
+            self._log(self.SOURCE_BUFFER[1], pulses.buffer_ue[1])
+        elif frame_event:
+            self._log(self.SOURCE_LINK, 0)
+
+    def _log(self, source, addr):
+        self.log_addr = addr & (1 << 27) - 1
+        self.log_info = source << 1 | 1
 
 
 # =============================================================================
@@ -502,6 +581,7 @@ class Scu:
     def __init__(self, entries=IFT_ENTRIES, buffer_lines=BUF_LINES, cleared=True):
         if not 12 <= entries <= 24:
             raise ValueError("the in-flight table holds 12 to 24 entries")
+        self.sizes = (entries, buffer_lines)
         self.cores = [L1(number) for number in range(CORES)]
         self.bridges = [Bridge(number, buffer_lines) for number in range(CLUSTERS)]
         self.local = [LocalBus(number) for number in range(CLUSTERS)]
@@ -514,6 +594,7 @@ class Scu:
         self.taken = deque()
         self.rx = 0
         self.csr = Csr()
+        self.csr.directory_cleared = cleared
         self.golden = {}
         self.log = []
         self.round_robin = 0
@@ -669,31 +750,73 @@ class Scu:
     # Memory side
     # -------------------------------------------------------------------------
 
-    def mem_return(self, tag):
-        # The four beats come back to back, so a line needs four credits, which
+    def mem_return(self, tag, beats=None):
+        # The beats come back to back, so a line needs four credits, which
         # the held lines of the receive buffer may have used up
         if tag not in self.memory.reads:
             raise StimulusError(f"no read outstanding with tag {tag}")
-        entry = self.table[tag]
         if self.rx >= RX_LINES:
             raise StimulusError("memory returned data without read-data credits")
+        beats = self._beat_list(beats)
         addr, value = self.memory.reads.pop(tag)
         self.actions += 1
+        for index, last in beats:
+            self._clock(beat=(tag, (addr, value, index), last))
+        self._settle()
+
+    def core_cycle(self, pulses=None):
+        # A clk_core cycle without a read beat
+        self.actions += 1
+        self._clock(pulses)
+
+    @staticmethod
+    def _beat_list(beats):
+        # Beat numbers of the line, each with its last flag or with last on beat 3
+        if beats is None:
+            beats = range(LINE_BEATS)
+        listed = []
+        for beat in beats:
+            index, last = (beat, beat == LINE_BEATS - 1) if isinstance(beat, int) else beat
+            if not 0 <= index < LINE_BEATS:
+                raise StimulusError(f"a line has no beat {index}")
+            listed.append((index, bool(last)))
+        return listed
+
+    def _clock(self, pulses=None, beat=None):
+        pulses = pulses or ErrorPulses()
+        if pulses.frame_error:
+            raise StimulusError("framing errors come from the link's own beats")
+        pulses = replace(pulses, frame_error=self.link.frame_error())
+        self.csr.core_cycle(pulses)
+        if beat is None:
+            return
+        line = self.link.take_beat(*beat)
+        if line is not None:
+            self._line_received(*line)
+
+    def _line_received(self, tag, beats):
+        # The tag of a line's first beat names the entry, whatever the others carry
+        entry = self.table[tag]
+        if entry is None or not entry.mem_read:
+            self._note("mem_stray", tag=tag, beats=beats)
+            return
+        value = beats[0][1]
+        intact = beats == [(entry.addr, value, index) for index in range(LINE_BEATS)]
+        data = value if intact else tuple(beats)
         entry.mem_read = False
 
         if entry.snoops:
             entry.held = True
-            entry.held_data = value
+            entry.held_data = data
             self.rx += 1
             use = "held"
         elif entry.supplied:
             use = "dropped"
         else:
-            self._fill(entry, entry.memory_state, value, "memory")
+            self._fill(entry, entry.memory_state, data, "memory")
             use = "filled"
-        self._note("mem_return", tag=tag, addr=addr, use=use)
+        self._note("mem_return", tag=tag, addr=entry.addr, use=use, intact=intact)
         self._try_free(entry)
-        self._settle()
 
     def mem_write(self):
         if not self.writes:
@@ -723,7 +846,20 @@ class Scu:
         self.actions += 1
         self.link.cleared = True
         self.link.returned = READ_CREDITS
+        self.csr.directory_cleared = True
         self._note("read_credits", count=READ_CREDITS)
+
+    def reset_core(self):
+        # Memory keeps its contents and CTRL its value; all else restarts, cores empty
+        data, csr, log, next_value = self.memory.data, self.csr, self.log, self.next_value
+        self.__init__(*self.sizes, cleared=False)
+        self.memory.data = data
+        self.golden = dict(data)
+        csr.reset_core()
+        self.csr = csr
+        self.log = log
+        self.next_value = next_value
+        self._note("reset")
 
     def mem_credit(self, channel):
         if not self.link.returned:
