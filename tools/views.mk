@@ -22,6 +22,10 @@ VIEWS_SHIFT_CORNERS := slow fast
 VIEWS_LOADED    ?= mem_rd_last
 
 VIEWS_ROOT      ?= build/views
+
+# Release 1.1's views are kept beside the current release's
+VIEWS_COMMITTED ?= views/1.1
+VIEWS_SAME_AS   ?=
 VIEWS_DIR       := $(VIEWS_ROOT)/$(VIEWS_NAME)
 VIEWS_ROUTED    := $(VIEWS_LAYOUT)/$(VIEWS_STAGE)
 VIEWS_FUNC_LIBS  = $(foreach c,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(c).lib)
@@ -90,7 +94,8 @@ check_views = python3 scripts/check_views.py --netlist $(VIEWS_DIR)/$(VIEWS_NAME
     --def $(VIEWS_ROUTED)/scu.def --lef $(1)/$(VIEWS_NAME).lef \
     --lib $(addprefix $(1)/,$(VIEWS_FUNC_LIBS)) --shift-lib $(addprefix $(1)/,$(VIEWS_SHIFT_LIBS)) \
     --func-sdc $(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc --shift-sdc $(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc \
-    $(addprefix --loaded ,$(VIEWS_LOADED)) --pins $(1)/$(VIEWS_NAME)_pins.csv
+    $(addprefix --loaded ,$(VIEWS_LOADED)) --pins $(1)/$(VIEWS_NAME)_pins.csv \
+    $(if $(VIEWS_SAME_AS),--same-as $(VIEWS_SAME_AS))
 
 VIEWS_BUILT := $(VIEWS_DIR)/$(VIEWS_NAME).lef \
     $(foreach c,$(VIEWS_CORNERS),.WAIT $(VIEWS_DIR)/$(VIEWS_NAME)_$(c).lib $(VIEWS_DIR)/$(VIEWS_NAME)_$(c).spef) \
@@ -121,9 +126,9 @@ views-commit: views
 	done
 
 views-commit-one:
-	mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_KEPT)) views/
-	$(call check_views,views)
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_KEPT)) $(VIEWS_COMMITTED)/
+	$(call check_views,$(VIEWS_COMMITTED))
 
 # The cases damage copies of the built views, so they need the views but not
 # their passing check.
