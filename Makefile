@@ -62,22 +62,31 @@ ci-early: ci-flow
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Both revisions are built and checked by the project's own scripts first:
-# clock insertion and skew over every sink, the routed floorplan, a scan
-# shift through every chain of the routed netlist, the reset X check, the
-# ECO's change limits and the hand-off views with their check. The two
+# Release 1.2 is signed off here. Both 1.1 revisions are built and checked
+# by the project's own scripts first (clock insertion and skew over every
+# sink, the routed floorplan, a scan shift through every chain, the reset X
+# check, the revision B ECO's change limits), then the framing ECO is made
+# on each and checked the same way, with its own change limit of zero, its
+# figures, its equivalence with the patched RTL and the 1.2 views. The two
 # sign-off runs then go side by side. Each step prints its start time, so
-# that a run record can give wall times.
+# that a run record can give wall times. signoff-1.1 signs off the 1.1
+# layouts with their own configurations.
 SIGNOFF_FLAGS     ?=
 SIGNOFF_RUN_CORES ?= 6
 STEP = @date '+signoff step %T $(1)'
 
-signoff: signoff-checks-scu signoff-checks-scu_revb views
+signoff: signoff-checks-scu signoff-checks-scu_revb signoff-checks-framing framing-views
+	$(call STEP,sign-off runs)
+	$(MAKE) -j 2 signoff-run-scu_r12 signoff-run-scu_r12_revb
+	$(call STEP,done)
+
+signoff-1.1: signoff-checks-scu signoff-checks-scu_revb views
 	$(call STEP,sign-off runs)
 	$(MAKE) -j 2 signoff-run-scu signoff-run-scu_revb
 	$(call STEP,done)
 
-.PHONY: signoff-checks-scu signoff-checks-scu_revb signoff-run-scu signoff-run-scu_revb
+.PHONY: signoff-1.1 signoff-checks-scu signoff-checks-scu_revb signoff-checks-framing
+.PHONY: signoff-run-scu signoff-run-scu_revb signoff-run-scu_r12 signoff-run-scu_r12_revb
 
 signoff-checks-scu: gds clock
 	$(call STEP,revision A floorplan check)
@@ -97,6 +106,21 @@ signoff-checks-scu_revb: signoff-checks-scu eco-gds eco-clock eco-check
 	$(call STEP,revision B scan shift)
 	$(MAKE) scan-sim NETLIST=$(ECO_BUILD)/final/scu.v
 
+signoff-checks-framing: signoff-checks-scu_revb framing-gds framing-checks
+	$(call STEP,release 1.2 floorplan checks)
+	python3 scripts/check_floorplan.py $(FRAMING_A)/final/scu.def --settings flow/flow.mk \
+	    --flow-dir flow --stage routed
+	python3 scripts/check_floorplan.py $(FRAMING_B)/final/scu.def --settings flow/flow.mk \
+	    --flow-dir flow --stage routed --memory-third north
+	$(call STEP,release 1.2 scan shift)
+	$(MAKE) scan-sim NETLIST=$(FRAMING_A)/final/scu.v OWNCHECKS_BUILD=$(FRAMING_BUILD)/ownchecks/scu
+	$(MAKE) scan-sim NETLIST=$(FRAMING_B)/final/scu.v OWNCHECKS_BUILD=$(FRAMING_BUILD)/ownchecks/scu_revb
+	$(call STEP,release 1.2 reset X check)
+	python3 scripts/reset_xcheck $(addprefix --replace ,$(FRAMING_FILES)) \
+	    --out $(FRAMING_BUILD)/ownchecks/reset_xcheck
+	$(call STEP,release 1.2 ECO figures)
+	cat $(FRAMING_A)/final/framing.rpt $(FRAMING_B)/final/framing.rpt
+
 signoff-run-scu:
 	$(call STEP,revision A sign-off run)
 	signoff run signoff/scu.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
@@ -104,6 +128,16 @@ signoff-run-scu:
 signoff-run-scu_revb:
 	$(call STEP,revision B sign-off run)
 	signoff run signoff/scu_revb.toml -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
+	    -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
+
+signoff-run-scu_r12:
+	$(call STEP,release 1.2 revision A sign-off run)
+	signoff run signoff/scu_r12.toml -D layout=$(FRAMING_A) -D start=$(FLOW_BUILD) \
+	    -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
+
+signoff-run-scu_r12_revb:
+	$(call STEP,release 1.2 revision B sign-off run)
+	signoff run signoff/scu_r12_revb.toml -D layout=$(FRAMING_B) -D start=$(ECO_BUILD) \
 	    -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
 
 # -----------------------------------------------------------------------------

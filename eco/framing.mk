@@ -77,10 +77,19 @@ $(FRAMING_BUILD)/%/final/scu.gds: $(FRAMING_BUILD)/%/final/scu.odb scripts/merge
 	    || { tail -20 $@.log; exit 1; }
 	mv $@.tmp $@
 
-# Views of 1.2 from the changed layouts, named as before
+# Views of 1.2 from the changed layouts, named as before. A change in metal
+# alone leaves the abstract and the pin file as they were in 1.1.
+FRAMING_VIEWS = VIEWS_ROOT=$(FRAMING_BUILD)/views VIEWS_SAME_AS=views/1.1
+
+.PHONY: framing-views-commit
+
 framing-views:
-	$(MAKE) views-one VIEWS_NAME=scu VIEWS_ROOT=$(FRAMING_BUILD)/views VIEWS_LAYOUT=$(FRAMING_A)
-	$(MAKE) views-one VIEWS_NAME=scu_revb VIEWS_ROOT=$(FRAMING_BUILD)/views VIEWS_LAYOUT=$(FRAMING_B)
+	$(MAKE) views-one VIEWS_NAME=scu $(FRAMING_VIEWS) VIEWS_LAYOUT=$(FRAMING_A)
+	$(MAKE) views-one VIEWS_NAME=scu_revb $(FRAMING_VIEWS) VIEWS_LAYOUT=$(FRAMING_B)
+
+framing-views-commit: framing-views
+	$(MAKE) views-commit-one VIEWS_NAME=scu $(FRAMING_VIEWS) VIEWS_LAYOUT=$(FRAMING_A) VIEWS_COMMITTED=views
+	$(MAKE) views-commit-one VIEWS_NAME=scu_revb $(FRAMING_VIEWS) VIEWS_LAYOUT=$(FRAMING_B) VIEWS_COMMITTED=views
 
 # Spare cells used and left, nets rerouted, wire by layer, antenna repairs
 %/final/framing.rpt: %/final/scu.odb scripts/framing_report.py

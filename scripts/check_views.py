@@ -692,6 +692,8 @@ def main():
                         help="inputs that must be loaded and have setup and hold arcs in every functional model")
     parser.add_argument("--pins", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--same-as", metavar="DIR",
+                        help="an earlier release's views, whose LEF and pin file these must equal")
     arguments = parser.parse_args()
     if arguments.shift_lib and not arguments.shift_sdc:
         parser.error("--shift-lib needs --shift-sdc")
@@ -758,6 +760,24 @@ def main():
                          model_arcs(model, netlist, reached, exempt, required))
     report.check(f"{Path(arguments.pins).name}: ports against the netlist",
                  compare_ports({n: p["direction"] for n, p in pin_file.items()}, netlist))
+
+    # Abstract and pin file of an earlier release, for a change in metal alone
+    if arguments.same_as:
+        for path in (arguments.lef, arguments.pins):
+            earlier = Path(arguments.same_as) / Path(path).name
+            details = []
+            if not earlier.is_file():
+                details.append(f"{earlier} does not exist")
+            else:
+                ours = Path(path).read_text().splitlines()
+                theirs = earlier.read_text().splitlines()
+                for number, (mine, other) in enumerate(zip(ours, theirs), 1):
+                    if mine != other:
+                        details.append(f"line {number} differs: {mine[:60]!r} against {other[:60]!r}")
+                        break
+                if len(ours) != len(theirs):
+                    details.append(f"{len(ours)} lines against {len(theirs)}")
+            report.check(f"{Path(path).name} equals {earlier}", details)
 
     # Outline and pin shapes of the LEF against the DEF
     details = []

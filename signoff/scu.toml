@@ -92,31 +92,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # that make builds from this layout.
 
 [[rebuilt]]
-committed = "views/scu.lef"
+committed = "views/1.1/scu.lef"
 built     = "build/views/scu/scu.lef"
 
 [[rebuilt]]
-committed = "views/scu_slow.lib"
+committed = "views/1.1/scu_slow.lib"
 built     = "build/views/scu/scu_slow.lib"
 
 [[rebuilt]]
-committed = "views/scu_typ.lib"
+committed = "views/1.1/scu_typ.lib"
 built     = "build/views/scu/scu_typ.lib"
 
 [[rebuilt]]
-committed = "views/scu_fast.lib"
+committed = "views/1.1/scu_fast.lib"
 built     = "build/views/scu/scu_fast.lib"
 
 [[rebuilt]]
-committed = "views/scu_shift_slow.lib"
+committed = "views/1.1/scu_shift_slow.lib"
 built     = "build/views/scu/scu_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/scu_shift_fast.lib"
+committed = "views/1.1/scu_shift_fast.lib"
 built     = "build/views/scu/scu_shift_fast.lib"
 
 [[rebuilt]]
-committed = "views/scu_pins.csv"
+committed = "views/1.1/scu_pins.csv"
 built     = "build/views/scu/scu_pins.csv"
 
 # -----------------------------------------------------------------------------

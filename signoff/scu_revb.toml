@@ -99,31 +99,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # that make builds from this layout.
 
 [[rebuilt]]
-committed = "views/scu_revb.lef"
+committed = "views/1.1/scu_revb.lef"
 built     = "build/views/scu_revb/scu_revb.lef"
 
 [[rebuilt]]
-committed = "views/scu_revb_slow.lib"
+committed = "views/1.1/scu_revb_slow.lib"
 built     = "build/views/scu_revb/scu_revb_slow.lib"
 
 [[rebuilt]]
-committed = "views/scu_revb_typ.lib"
+committed = "views/1.1/scu_revb_typ.lib"
 built     = "build/views/scu_revb/scu_revb_typ.lib"
 
 [[rebuilt]]
-committed = "views/scu_revb_fast.lib"
+committed = "views/1.1/scu_revb_fast.lib"
 built     = "build/views/scu_revb/scu_revb_fast.lib"
 
 [[rebuilt]]
-committed = "views/scu_revb_shift_slow.lib"
+committed = "views/1.1/scu_revb_shift_slow.lib"
 built     = "build/views/scu_revb/scu_revb_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/scu_revb_shift_fast.lib"
+committed = "views/1.1/scu_revb_shift_fast.lib"
 built     = "build/views/scu_revb/scu_revb_shift_fast.lib"
 
 [[rebuilt]]
-committed = "views/scu_revb_pins.csv"
+committed = "views/1.1/scu_revb_pins.csv"
 built     = "build/views/scu_revb/scu_revb_pins.csv"
 
 # -----------------------------------------------------------------------------
