@@ -19,6 +19,7 @@ include tools/views.mk
 include model/model.mk
 include eco/framing.mk
 include tools/framing.mk
+include tools/framing_bench.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration

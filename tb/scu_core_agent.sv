@@ -416,7 +416,12 @@ module scu_core_agent
     tb_trace($sformatf("%s rd id %0d state %s last %0d nodata %0d data %h", who(), rd_id, state_name(rd_state),
                        rd_last, rd_nodata, rd_data));
     if (!out_valid[id] || !out_taken[id]) begin
-      tb_error($sformatf("%s rd beat with id %0d and no request outstanding", who(), id));
+      // A line framed from an extra beat goes to the tag of that beat's read
+      if (link_shifted) begin
+        stray_rd_beats++;
+        tb_note($sformatf("%s rd beat with id %0d and no request outstanding, link out of step", who(), id));
+      end else
+        tb_error($sformatf("%s rd beat with id %0d and no request outstanding", who(), id));
       return;
     end
 

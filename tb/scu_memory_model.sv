@@ -68,6 +68,10 @@ module scu_memory_model
   bit      sending;
   read_t   current;
   int      beat;
+  int      line_beats;
+  bit      faulted;
+  link_fault_e fault;
+  logic    rd_final;
 
   // ---------------------------------------------------------------------------
   // Requests and beats from the block
@@ -166,6 +170,37 @@ module scu_memory_model
     memory_last_activity = cycle;
   endfunction
 
+  // Beat count and last flags of the line about to be sent
+  function automatic void frame_line();
+    line_beats = 4;
+    faulted    = memory_link_fault.exists(current.addr);
+    if (faulted) begin
+      fault = memory_link_fault[current.addr];
+      memory_link_fault.delete(current.addr);
+      link_faults_sent++;
+      if (fault == LINK_DROP_BEAT)
+        line_beats = 3;
+      else if (fault == LINK_EXTRA_BEAT)
+        line_beats = 5;
+      if (line_beats != 4)
+        link_shifted = 1;
+      tb_note($sformatf("memory: %0s on the read of %h (tag %0d)", fault.name(), current.addr, current.tag));
+    end
+    if (link_shifted)
+      for (int i = 0; i < 4; i++)
+        if (current.beats[i] != ecc_encode(SHIFTED_BEAT))
+          tb_error($sformatf("memory: line %h read while the link is out of step holds distinct beats",
+                             current.addr));
+  endfunction
+
+  function automatic bit last_flag(int index);
+    if (faulted && fault == LINK_EARLY_LAST)
+      return index >= 2;
+    if (faulted && fault == LINK_NO_LAST)
+      return 0;
+    return index == line_beats - 1;
+  endfunction
+
   // Oldest ready read whose line has no older read waiting
   function automatic int pick_read();
     int candidates [$];
@@ -219,6 +254,7 @@ module scu_memory_model
       mem_rd_data    <= '0;
       mem_rd_last    <= 0;
       mem_rd_tag     <= '0;
+      rd_final       <= 0;
       memory_pending  = 0;
     end else begin
       bit give_req;
@@ -248,11 +284,12 @@ module scu_memory_model
       if (mem_wd_credit)
         wd_credits_held++;
 
-      // A read's tag stays live until its last beat has been taken
+      // A read's tag stays live until the last beat sent for it has been
+      // taken, whatever its last flag says
       if (mem_rd_valid) begin
         tb_trace($sformatf("memory rd tag %0d last %0d", mem_rd_tag, mem_rd_last));
         beats_sent++;
-        if (mem_rd_last)
+        if (rd_final)
           read_tag_live[mem_rd_tag] = 0;
       end
 
@@ -297,16 +334,18 @@ module scu_memory_model
           reads.delete(index);
           sending = 1;
           beat    = 0;
+          frame_line();
         end
       end
       if (sending && rd_credits > 0 && !memory_hold_read_data) begin
         rd_credits--;
         mem_rd_valid <= 1;
-        mem_rd_data  <= current.beats[beat];
-        mem_rd_last  <= beat == 3;
+        mem_rd_data  <= current.beats[beat < 4 ? beat : 3];
+        mem_rd_last  <= last_flag(beat);
         mem_rd_tag   <= current.tag;
+        rd_final     <= beat == line_beats - 1;
         beat++;
-        if (beat == 4)
+        if (beat == line_beats)
           sending = 0;
         memory_last_activity = cycle;
       end else

@@ -1,5 +1,5 @@
 // =============================================================================
-// scu_scoreboard.sv   Per-cycle coherence and reset sequence checks
+// scu_scoreboard.sv   Per-cycle coherence, reset and framing checks
 // =============================================================================
 
 `timescale 1ns/1ps
@@ -10,7 +10,9 @@ module scu_scoreboard
   input  logic       clk,
   input  logic       rst_n,
   input  logic [7:0] req_ready,
-  input  logic       mem_rd_credit
+  input  logic       mem_rd_credit,
+  input  logic       mem_rd_valid,
+  input  logic       mem_rd_last
 );
 
   // Directory clear time after rst_core_n, in cycles
@@ -34,8 +36,11 @@ module scu_scoreboard
       ready_seen      = 0;
       initial_credits = 0;
       ready_cycle     = 1 << 30;
+      framing_clear(1);
     end else begin
       since_release++;
+      if (mem_rd_valid)
+        framing_beat(mem_rd_last);
       if (mem_rd_credit && since_release <= ready_cycle + 24)
         initial_credits++;
       if (!ready_seen && req_ready != 0) begin

@@ -436,7 +436,9 @@ module scu_tb;
     .clk           (clk_core),
     .rst_n         (rst_core_n),
     .req_ready     (ready_vector),
-    .mem_rd_credit (mem_rd_credit)
+    .mem_rd_credit (mem_rd_credit),
+    .mem_rd_valid  (mem_rd_valid),
+    .mem_rd_last   (mem_rd_last)
   );
 
   // ---------------------------------------------------------------------------
@@ -676,8 +678,9 @@ module scu_tb;
     if (data != 0)
       tb_error($sformatf("VOTER_COUNT reads %0d", data));
     read_reg(REG_PROTO_COUNT, data);
-    if (data != (proto_expected > 65535 ? 65535 : proto_expected))
-      tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes", data, proto_expected));
+    if (data != (proto_expected + framing_events > 65535 ? 65535 : proto_expected + framing_events))
+      tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes and saw %0d framing events", data,
+                         proto_expected, framing_events));
     if (expect_filter_ce >= 0)
       expect_reg(REG_FILTER_CE, expect_filter_ce, "end of run");
     if (expect_filter_ue >= 0)
@@ -1139,6 +1142,287 @@ module scu_tb;
     for (int c = 0; c < 4; c++)
       for (int i = 0; i < count[c]; i++)
         expect_grant((first + c) ^ 4, lines[c][i], ST_E, 0, "line taken after the fill report backlog");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Memory link framing
+  // ---------------------------------------------------------------------------
+
+  int     ctrl_expected = 3;
+  int     framing_set   = 0;
+  int     framing_tag   = 'hC00;
+  longint read_edges [$];
+
+  // Pin edges of reserved request handshakes and of register read addresses
+  always @(posedge clk_core)
+    if (rst_core_n)
+      for (int core = 0; core < CORES; core++)
+        if (core_req_valid[core] && core_req_ready[core] && core_req_op[core] > EVICT)
+          reserved_edges.push_back(cycle);
+
+  always @(posedge clk_axi)
+    if (rst_axi_n && axi_arvalid && axi_arready)
+      read_edges.push_back(cycle);
+
+  // A line in a set of its own, with one value in every beat if asked
+  function automatic line_t fresh_line(bit uniform);
+    line_t line = line_at(framing_tag, framing_set);
+    framing_set = (framing_set + 1) % 1024;
+    if (framing_set == 0)
+      framing_tag++;
+    if (uniform || link_shifted)
+      fill_uniform(line);
+    return line;
+  endfunction
+
+  // Reads of the framing cases, each awaited at the memory pins
+  line_t link_reads [$];
+
+  task automatic push_read(int core, line_t line);
+    link_reads.push_back(line);
+    push_request(core, READ_SHARED, line);
+  endtask
+
+  task automatic read_lines(int count, bit uniform = 0);
+    for (int i = 0; i < count; i++)
+      push_read(i % CORES, fresh_line(uniform));
+  endtask
+
+  // A faulty line read by core 0, then further lines. A lost or extra beat
+  // shifts the link, so every line from then on holds one value in each beat.
+  task automatic read_with_fault(link_fault_e fault, int lines_after);
+    bit    shifts = fault inside {LINK_DROP_BEAT, LINK_EXTRA_BEAT};
+    line_t line   = fresh_line(shifts);
+    memory_link_fault[line] = fault;
+    push_read(0, line);
+    tick(2);
+    for (int i = 0; i < lines_after; i++)
+      push_read(1 + i % (CORES - 1), fresh_line(shifts));
+  endtask
+
+  // With the link out of step the last line may wait for ever for its
+  // fourth beat, so only the memory side is waited for: every read pushed
+  // must have reached memory and been sent back
+  task automatic wait_link_quiet(int limit = 3000);
+    longint start = cycle;
+    bit     queued;
+    do begin
+      tick();
+      queued = 0;
+      for (int core = 0; core < CORES; core++)
+        queued |= commands[core].size() != 0;
+      foreach (link_reads[i])
+        queued |= !memory_request_cycle.exists(link_reads[i]);
+      if (cycle - start > limit) begin
+        tb_error($sformatf("framing: memory link still busy after %0d cycles", limit));
+        return;
+      end
+    end while (queued || memory_pending != 0 || cycle - memory_last_activity < 30);
+    link_reads.delete();
+  endtask
+
+  // CLEAR while no read beat moves, so the bench knows which beats came first
+  task automatic clear_log();
+    longint beats = read_beats_taken;
+    write_reg(REG_CLEAR, 32'h1);
+    tick(8);
+    if (read_beats_taken != beats)
+      tb_error("framing: read beats taken during CLEAR");
+    proto_expected = 0;
+    framing_clear(0);
+  endtask
+
+  // rst_core_n alone, asserted between clock edges
+  task automatic reset_core_only();
+    #(period_ns * 0.3);
+    rst_core_n = 0;
+    golden_from_memory();
+    memory_link_fault.delete();
+    link_reads.delete();
+    proto_expected = 0;
+    tick(4);
+    rst_core_n = 1;
+    wait_ready();
+    tick(30);
+  endtask
+
+  // The bench's own count of framing events, before the registers are read
+  task automatic expect_events(int count, string what);
+    if (framing_events != count)
+      tb_error($sformatf("%s: bench saw %0d framing events, the case needs %0d", what, framing_events, count));
+  endtask
+
+  // Counter, log, status and interrupt against the bench's expected values
+  task automatic expect_link_state(string what);
+    int        count   = proto_expected + framing_events;
+    bit        pending = log_valid && ctrl_expected[1];
+    bit [31:0] info    = log_valid ? {29'b0, log_source, 1'b1} : 32'h0;
+    bit [31:0] addr    = log_valid ? {5'b0, log_addr} : 32'h0;
+    bit [31:0] data;
+    read_reg(REG_PROTO_COUNT, data);
+    if (data != (count > 65535 ? 65535 : count))
+      tb_error($sformatf("%s: PROTO_COUNT reads %0d, expected %0d (%0d reserved codes, %0d framing events)", what,
+                         data, count, proto_expected, framing_events));
+    read_reg(REG_ERR_INFO, data);
+    if (data != info)
+      tb_error($sformatf("%s: ERR_LOG_INFO reads %h, expected %h", what, data, info));
+    read_reg(REG_ERR_ADDR, data);
+    if (data != addr)
+      tb_error($sformatf("%s: ERR_LOG_ADDR reads %h, expected %h", what, data, addr));
+    read_reg(REG_STATUS, data);
+    if (data != {29'b0, pending, log_valid, 1'b1})
+      tb_error($sformatf("%s: STATUS reads %h, expected %h", what, data, {29'b0, pending, log_valid, 1'b1}));
+    tick(4);
+    if (irq_err !== pending)
+      tb_error($sformatf("%s: irq_err is %b, expected %b", what, irq_err, pending));
+  endtask
+
+  // Back-to-back reads of PROTO_COUNT. Returns the number of cycles from a
+  // pin edge to the address handshake of the first read that shows more than
+  // a given count, or -1 if none does.
+  task automatic count_seen_after(longint at_edge, int baseline, bit [31:0] values [$], output int delay);
+    delay = -1;
+    if (values.size() != read_edges.size()) begin
+      tb_error($sformatf("framing: %0d reads returned, %0d address handshakes", values.size(), read_edges.size()));
+      return;
+    end
+    foreach (values[i])
+      if (values[i] > baseline) begin
+        delay = int'(read_edges[i] - at_edge);
+        return;
+      end
+  endtask
+
+  task automatic start_read_burst(int count);
+    axi_command_t command;
+    command.write = 0;
+    command.addr  = REG_PROTO_COUNT;
+    command.data  = 0;
+    command.strb  = 0;
+    read_edges.delete();
+    axi_results.delete();
+    for (int i = 0; i < count; i++)
+      axi_commands.push_back(command);
+  endtask
+
+  task automatic finish_read_burst(int count, output bit [31:0] values [$]);
+    longint start = cycle;
+    values.delete();
+    while (axi_results.size() < count && cycle - start < 1000)
+      tick();
+    if (axi_results.size() < count)
+      tb_error("framing: read burst not answered");
+    while (axi_results.size() > 0) begin
+      axi_result_t result = axi_results.pop_front();
+      values.push_back(result.data);
+    end
+    tick(2);
+  endtask
+
+  // A line of the shifted link held in memory until released, so that its
+  // first beat, which is mis-framed, reaches the pins at a chosen edge
+  task automatic hold_shifted_line(int core);
+    memory_hold_read_data = 1;
+    push_read(core, fresh_line(1));
+    tick(memory_latency + 30);
+    if (memory_pending == 0)
+      tb_error("framing: held read never reached memory");
+    if (framing_position != 3)
+      tb_error($sformatf("framing: link at beat position %0d, the held line needs 3", framing_position));
+  endtask
+
+  // Cycles from a pin event to the address handshake of the first read that
+  // shows its count, smallest over trials at successive phases of the read
+  // period. It is exact once the trials cover a whole period.
+  task automatic calibrate(bit framing, output int delay);
+    int        delays [$];
+    int        period;
+    bit [31:0] values [$];
+    delay = -1;
+    for (int trial = 0; trial < 10; trial++) begin
+      int     seen;
+      int     baseline;
+      longint at_edge;
+      if (framing) begin
+        clear_log();
+        hold_shifted_line(trial % CORES);
+      end
+      baseline = proto_expected + framing_events;
+      reserved_edges.delete();
+      start_read_burst(12);
+      tick(2 + trial);
+      if (framing)
+        memory_hold_read_data = 0;
+      else
+        push_request(7, 3'd5, fresh_line(0));
+      finish_read_burst(12, values);
+      if (framing) begin
+        expect_events(1, "framing calibration");
+        at_edge = framing_edge;
+      end else begin
+        if (reserved_edges.size() != 1)
+          tb_error($sformatf("framing: %0d reserved handshakes in a calibration trial", reserved_edges.size()));
+        at_edge = reserved_edges.size() > 0 ? reserved_edges[0] : 0;
+      end
+      count_seen_after(at_edge, baseline, values, seen);
+      if (seen < 0) begin
+        tb_error($sformatf("framing: %0s at cycle %0d never reached PROTO_COUNT",
+                           framing ? "framing error" : "reserved opcode", at_edge));
+        return;
+      end
+      delays.push_back(seen);
+      if (framing)
+        wait_link_quiet();
+    end
+    period = int'(read_edges[1] - read_edges[0]);
+    delays.sort();
+    if (delays[$] - delays[0] != period - 1)
+      tb_error($sformatf("framing: calibration delays %0d to %0d do not span the read period of %0d cycles",
+                         delays[0], delays[$], period));
+    delay = delays[0];
+  endtask
+
+  // A reserved opcode whose event reaches PROTO_COUNT in the cycle of a
+  // framing event, and in the cycles around it. The framing event counts one
+  // cycle after its beat, and the reserved code's delay is measured at the pins
+  // against it, from the first read of PROTO_COUNT that shows each.
+  task automatic reserved_beside_framing();
+    int framing_seen;
+    int reserved_seen;
+    int reserved_delay;
+    int coincided = 0;
+    calibrate(1, framing_seen);
+    if (framing_seen < 0)
+      return;
+    calibrate(0, reserved_seen);
+    if (reserved_seen < 0)
+      return;
+    expect_link_state("after calibration");
+    reserved_delay = reserved_seen - framing_seen + 1;
+    tb_note($sformatf("a reserved opcode reaches PROTO_COUNT %0d cycles after its handshake", reserved_delay));
+
+    for (int offset = -2; offset <= 2; offset++) begin
+      int lead = 1 - reserved_delay + offset;
+      clear_log();
+      hold_shifted_line(1);
+      reserved_edges.delete();
+      if (lead < 0) begin
+        push_request(7, 3'd6, fresh_line(0));
+        tick(-lead);
+        memory_hold_read_data = 0;
+      end else begin
+        memory_hold_read_data = 0;
+        tick(lead);
+        push_request(7, 3'd6, fresh_line(0));
+      end
+      wait_link_quiet();
+      expect_events(1, "reserved opcode beside a framing error");
+      if (reserved_edges.size() == 1 && reserved_edges[0] + reserved_delay == framing_edge + 1)
+        coincided++;
+      expect_link_state($sformatf("reserved opcode %0d cycles from a framing error at the counter", offset));
+    end
+    if (coincided != 1)
+      tb_error($sformatf("framing: %0d trials had both events at the counter in one cycle, expected 1", coincided));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2065,6 +2349,137 @@ module scu_tb;
     tick(cycles);
   endtask
 
+  task automatic test_framing();
+    longint beats;
+    longint start;
+    int     stray;
+
+    // Normal lines frame without error
+    read_lines(16);
+    wait_until_idle();
+    expect_events(0, "normal lines");
+    expect_link_state("normal lines");
+
+    // Lost beat: one event, logged with the memory link as source
+    read_with_fault(LINK_DROP_BEAT, 4);
+    wait_link_quiet();
+    expect_events(1, "lost beat");
+    expect_link_state("lost beat");
+    write_reg(REG_CTRL, 32'h1);
+    ctrl_expected = 1;
+    expect_link_state("lost beat, interrupt disabled");
+    write_reg(REG_CTRL, 32'h3);
+    ctrl_expected = 3;
+    expect_link_state("lost beat, interrupt enabled again");
+
+    // CLEAR with the link still out of step, then the next line counts again
+    clear_log();
+    expect_link_state("CLEAR with the link out of step");
+    read_lines(1, 1);
+    wait_link_quiet();
+    expect_events(1, "first line after CLEAR, link out of step");
+    expect_link_state("first line after CLEAR, link out of step");
+
+    // rst_core_n brings the link back into step, and a CLEAR after it
+    // leaves nothing to count
+    reset_core_only();
+    expect_link_state("after rst_core_n");
+    clear_log();
+    read_lines(16);
+    wait_until_idle();
+    expect_events(0, "CLEAR after rst_core_n");
+    expect_link_state("CLEAR after rst_core_n");
+
+    // Wrong last flags keep the count in step, so later lines carry their
+    // own data and, after a CLEAR, frame without error
+    read_with_fault(LINK_EARLY_LAST, 4);
+    wait_until_idle();
+    expect_events(1, "last flag on the third beat");
+    expect_link_state("last flag on the third beat");
+    clear_log();
+    read_lines(8);
+    wait_until_idle();
+    expect_events(0, "lines after a last flag on the third beat");
+    expect_link_state("lines after a last flag on the third beat");
+
+    read_with_fault(LINK_NO_LAST, 4);
+    wait_until_idle();
+    expect_events(1, "no last flag on the fourth beat");
+    expect_link_state("no last flag on the fourth beat");
+    clear_log();
+    read_lines(8);
+    wait_until_idle();
+    expect_events(0, "lines after a missing last flag");
+    expect_link_state("lines after a missing last flag");
+
+    // Extra beat. The fifth beat and three of the next line go to the
+    // first read's tag, which no longer has a request outstanding.
+    stray = stray_rd_beats;
+    read_with_fault(LINK_EXTRA_BEAT, 4);
+    wait_link_quiet();
+    if (stray_rd_beats - stray != 4)
+      tb_error($sformatf("framing: %0d beats without a request after an extra beat, expected 4",
+                         stray_rd_beats - stray));
+    expect_events(1, "extra beat");
+    expect_link_state("extra beat");
+    reset_core_only();
+    expect_link_state("after rst_core_n following an extra beat");
+
+    // rst_core_n after two beats of a line
+    beats = read_beats_taken;
+    start = cycle;
+    push_request(2, READ_SHARED, fresh_line(0));
+    while (read_beats_taken < beats + 2 && cycle - start < 500)
+      tick();
+    if (read_beats_taken != beats + 2)
+      tb_error($sformatf("framing: %0d beats taken before the reset in mid-line, expected 2",
+                         read_beats_taken - beats));
+    reset_core_only();
+    read_lines(16);
+    wait_until_idle();
+    expect_events(0, "lines after rst_core_n in mid-line");
+    expect_link_state("lines after rst_core_n in mid-line");
+    read_with_fault(LINK_NO_LAST, 4);
+    wait_until_idle();
+    expect_events(1, "missing last flag after rst_core_n in mid-line");
+    expect_link_state("missing last flag after rst_core_n in mid-line");
+    reset_core_only();
+
+    // Fifty lines after one lost beat count once
+    read_with_fault(LINK_DROP_BEAT, 50);
+    wait_link_quiet();
+    expect_events(1, "fifty lines after a lost beat");
+    if (misframed_beats < 50)
+      tb_error($sformatf("framing: only %0d mis-framed beats in fifty shifted lines", misframed_beats));
+    expect_link_state("fifty lines after a lost beat");
+    reset_core_only();
+
+    // A logged filter error stays, and the framing error is still counted
+    filter_double_error(900, 'hD00);
+    log_error(LOG_FILTER, 900);
+    expect_reg(REG_FILTER_UE, 1, "filter error before a framing error");
+    expect_link_state("filter error logged");
+    read_with_fault(LINK_EARLY_LAST, 4);
+    wait_until_idle();
+    expect_events(1, "framing error behind a logged filter error");
+    expect_link_state("framing error behind a logged filter error");
+    expect_reg(REG_FILTER_UE, 1, "framing error behind a logged filter error");
+    clear_log();
+    expect_link_state("CLEAR of a filter error and a framing error");
+
+    // Reserved opcode and framing error at the counter in one cycle
+    read_with_fault(LINK_DROP_BEAT, 2);
+    wait_link_quiet();
+    reserved_beside_framing();
+    reset_core_only();
+
+    // Back in step with data checked
+    read_lines(16);
+    wait_until_idle();
+    expect_events(0, "lines after the last rst_core_n");
+    expect_link_state("end of the framing cases");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
@@ -2110,6 +2525,7 @@ module scu_tb;
       "reset_axi":    test_reset_axi();
       "backpressure": test_backpressure();
       "random":       test_random();
+      "framing":      test_framing();
       default:        tb_error($sformatf("unknown test %s", test_name));
     endcase
 

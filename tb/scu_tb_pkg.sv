@@ -450,10 +450,96 @@ package scu_tb_pkg;
   int     block_req_credits = 0;
   int     memory_rd_credits = 0;
 
+  // Link faults, each applied once to the next read of its line
+  typedef enum int {
+    LINK_DROP_BEAT,    // three beats, last on the third
+    LINK_EARLY_LAST,   // last on the third beat as well as the fourth
+    LINK_NO_LAST,      // four beats, last on none
+    LINK_EXTRA_BEAT    // five beats, last on the fifth
+  } link_fault_e;
+
+  link_fault_e memory_link_fault [line_t];
+  int          link_faults_sent = 0;
+  int          stray_rd_beats   = 0;
+
+  // A lost or extra beat shifts every later line until rst_core_n. Lines
+  // read from then on must hold one value in every beat, so that a beat
+  // landing in the wrong line still carries the data its core expects.
+  bit          link_shifted = 0;
+  localparam bit [63:0] SHIFTED_BEAT = 64'h6C1B_0E55_0000_0A5A;
+
+  function automatic void fill_uniform(line_t addr);
+    for (int beat = 0; beat < 4; beat++) begin
+      memory_beat[{addr, beat[1:0]}] = ecc_encode(SHIFTED_BEAT);
+      golden[addr][beat*64 +: 64]    = SHIFTED_BEAT;
+    end
+  endfunction
+
   // Miss latency, core request pin to memory request pin
   bit     latency_probe   = 0;
   int     latency_worst   = 0;
   int     latency_samples = 0;
+
+  // ---------------------------------------------------------------------------
+  // Framing check and error log, as the bench expects them
+  // ---------------------------------------------------------------------------
+  // Every read beat taken at the pins since rst_core_n has a position modulo
+  // 4, and mem_rd_last must be high on position 3 alone. The first mis-framed
+  // beat sets the flag, which counts one event and loads an empty log.
+
+  localparam bit [1:0] LOG_FILTER  = 2'd0;
+  localparam bit [1:0] LOG_BUFFER0 = 2'd1;
+  localparam bit [1:0] LOG_BUFFER1 = 2'd2;
+  localparam bit [1:0] LOG_LINK    = 2'd3;
+
+  int        framing_position = 0;
+  bit        framing_flag     = 0;
+  int        framing_events   = 0;
+  longint    framing_edge     = -1;
+  longint    read_beats_taken = 0;
+  int        misframed_beats  = 0;
+
+  bit        log_valid  = 0;
+  bit [1:0]  log_source = 0;
+  bit [26:0] log_addr   = 0;
+
+  longint    reserved_edges [$];
+
+  function automatic void log_error(bit [1:0] source, bit [26:0] addr);
+    if (log_valid)
+      return;
+    log_valid  = 1;
+    log_source = source;
+    log_addr   = addr;
+  endfunction
+
+  function automatic void framing_beat(bit last);
+    read_beats_taken++;
+    if (last != (framing_position == 3)) begin
+      misframed_beats++;
+      tb_trace($sformatf("mis-framed read beat at position %0d, last %0d", framing_position, last));
+      if (!framing_flag) begin
+        framing_flag = 1;
+        framing_events++;
+        framing_edge = cycle;
+        log_error(LOG_LINK, '0);
+      end
+    end
+    framing_position = (framing_position + 1) % 4;
+  endfunction
+
+  // rst_core_n clears everything, CLEAR all but the beat position
+  function automatic void framing_clear(bit reset);
+    if (reset) begin
+      framing_position = 0;
+      link_shifted     = 0;
+    end
+    framing_flag   = 0;
+    framing_events = 0;
+    log_valid      = 0;
+    log_source     = 0;
+    log_addr       = 0;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // AXI4-Lite master control
