@@ -201,8 +201,63 @@ read-data credit, so that no pulse falls while the block's reset synchronizer
 still holds it in reset. A write request is followed by its four beats on ``mem_wd``, in
 request order. The block sends a write's four beats before it issues any later
 request to the same line. Memory completes requests to one line in their order
-of arrival and returns each read as four consecutive beats of one tag. Reads of
-different lines may return in any order. A write has no response.
+of arrival and returns each read as four consecutive beats of one tag, with
+``mem_rd_last`` high on the fourth. Reads of different lines may return in any
+order. A write has no response.
+
+3.1 Read framing
+----------------
+
+The block frames reads by counting beats. From ``rst_core_n`` on, every valid
+beat on ``mem_rd`` takes the next position of four, and the beat at position 3
+ends a line. Release 1.2 checks ``mem_rd_last`` against that position, and
+releases 1.0 and 1.1 ignore it. A valid beat whose ``mem_rd_last`` is high at
+position 0, 1 or 2, or low at position 3, is a framing error. A lost beat, an
+extra beat and a last flag on the wrong beat each give one.
+
+A framing error sets the framing error flag, which stays set until ``CLEAR``
+or ``rst_core_n``. Only the flag's rising edge is counted. It adds one to
+``PROTO_COUNT`` and, if the error log is empty, loads the log with source 3
+and address 0, so ``irq_err`` rises while ``CTRL[1]`` is set. While the flag is
+set, further framing errors count nothing, so a link out of step counts once
+and does not fill the counter. A reserved opcode or status counted in the
+same cycle is not lost, since ``PROTO_COUNT`` adds the sum of the events. Of
+several errors for an empty log in one cycle, the log takes the filter's, then
+buffer 0's, then buffer 1's, and the framing error last.
+
+The block keeps framing by count, so it does not correct a framing error.
+After a lost or an extra beat every later line is built from the wrong beats.
+Each line takes the four beats that follow the previous line by count,
+whatever their tags and last flags, and carries the tag of its first beat.
+The beats keep valid check bits, so the check bits do not reveal the fault.
+After an extra beat, the next line goes to the tag of the read that the extra
+beat belonged to, so a core can receive a line with no request outstanding.
+Only ``rst_core_n`` brings the link back into step. ``CLEAR`` clears the flag
+but not the shift, so a link still out of step counts once more at its next
+misplaced last flag. ``CLEAR`` wins over a framing error in the cycle in which
+it acts, so that error is neither counted nor logged, and the flag stays
+clear.
+
+For a beat sampled at the rising ``clk_core`` edge N, the registers change as
+listed below. Register reads that sample after edge N+1 return the new
+values.
+
+============================================= =======================================
+Change                                        Edge
+============================================= =======================================
+Beat's valid and last flag registered         N
+Flag set, ``PROTO_COUNT``, ``ERR_LOG_INFO``,  N+1
+``ERR_LOG_ADDR`` and ``STATUS[1]`` change
+``STATUS[2]`` and ``irq_err`` rise            First ``clk_axi`` edge after N+1
+                                              (edge N+2 or N+3)
+============================================= =======================================
+
+A log or an interrupt with source 3 means that lines read from memory since
+the error, and the line in which it arose, may carry wrong data. Software
+should stop the cores' use of data read since the error, assert
+``rst_core_n`` through the system's reset controller, which also clears the
+counters, the log and the flag, and restart the cores from a known state.
+``CLEAR`` alone leaves the link out of step.
 
 4 AXI4-Lite port
 ================
@@ -256,12 +311,15 @@ Offset  Name               Type Reset      Fields
 0x028   ``BUFFER_CE``      RO   0          Corrected buffer errors (both bridges)
 0x02C   ``BUFFER_UE``      RO   0          Uncorrectable buffer errors (both bridges)
 0x030   ``VOTER_COUNT``    RO   0          Voter disagreements
-0x034   ``PROTO_COUNT``    RO   0          Reserved opcodes and statuses received
-0x040   ``ERR_LOG_ADDR``   RO   0          [26:0] line address (buffer) or set index
-                                           (filter, in [9:0]) of the first logged
-                                           uncorrectable error
+0x034   ``PROTO_COUNT``    RO   0          Reserved opcodes and statuses received,
+                                           and memory link framing errors (one for
+                                           each rise of the framing error flag)
+0x040   ``ERR_LOG_ADDR``   RO   0          [26:0] line address (buffer), set index
+                                           (filter, in [9:0]) or zero (memory link)
+                                           of the first logged error
 0x044   ``ERR_LOG_INFO``   RO   0          [0] valid, [2:1] source (0 filter,
-                                           1 buffer 0, 2 buffer 1)
+                                           1 buffer 0, 2 buffer 1, 3 memory link
+                                           framing)
 ======= ================== ==== ========== ==================================================
 
 ``INJECT`` and ``CLEAR`` are write-one-to-toggle command levels. Each written
@@ -270,7 +328,9 @@ and acts once. An armed injection flips bit 0 (single) or bits 0 and 1
 (double) of the next codeword written to the filter, or of the next beat
 written to each writeback buffer, and then disarms. ``irq_err`` is a ``clk_axi``
 flip-flop that is high while the error log is valid and ``CTRL[1]`` is set.
-``CLEAR`` zeroes the counters and the log.
+``CLEAR`` zeroes the counters and the log, and clears the framing error flag
+(section 3.1). The log holds the first uncorrectable filter or buffer error,
+or the first framing error, until ``CLEAR`` or ``rst_core_n``.
 
 5 Error protection
 ==================
@@ -300,7 +360,8 @@ nothing: ``req_ready``, ``rsp_ready``, ``wd_ready`` are low, ``snp_valid``,
 ``rd_valid``, ``mem_req_valid``, ``mem_wd_valid`` and ``mem_rd_credit`` are
 low. After its release the directory clears every word in 512 cycles, and only
 then do the core ports raise ``ready`` and the block return its read-data
-credits. The counters and the log clear with ``rst_core_n``. The AXI4-Lite port
+credits. The counters, the log and the framing error flag clear with
+``rst_core_n``, and the read framing starts again at position 0. The AXI4-Lite port
 keeps running; during the reset its counter reads return zero and
 ``STATUS[0]`` reads zero.
 

@@ -333,6 +333,15 @@ cycle after the decision when a request credit is held, and a write request
 ahead of its four beats. It returns read-data credits as the receive buffer
 empties, and its 8 initial credits after the directory is cleared.
 
+Read beats land straight from the pins in the slot that ``rx_write`` points
+to, and a line ends at every fourth slot. In release 1.2 the link also takes
+``mem_rd_valid`` and ``mem_rd_last`` into edge registers (``rd_valid_q``,
+``rd_last_q``). In the next cycle ``rx_write`` has moved on by that beat, so
+the beat ended a line exactly when ``rx_write[1:0]`` is 0 again, and
+``frame_error`` is high when a registered valid beat's last flag disagrees
+with that. The framing error flag and its event sit with the counters
+(section 10).
+
 10 Control and status
 =====================
 
@@ -341,6 +350,15 @@ divide-by-two of ``clk_core`` with aligned edges, paths between the domains are
 single-cycle paths of ``clk_core`` and need no synchronizer. Counters and the
 error log sit on ``clk_core``. Commands cross as levels, each change acting
 once in ``clk_core``.
+
+In release 1.2 the framing error flag (``frame_flag``) is set by
+``frame_error`` and cleared by the ``CLEAR`` pulse, which wins, and by
+``rst_core_n``. The framing event is ``frame_error`` while the flag is clear.
+It enters the ``PROTO_COUNT`` increment as a third one-bit addend beside the
+two local buses' registered reserved codes, so the increment runs from 0 to
+3, and the counter's clock gate opens for it. It also loads an empty log
+with source 3 and address 0, at the lowest priority, through the log's load
+condition and clock gate.
 
 11 Internal channels
 ====================
@@ -487,6 +505,8 @@ Signal                       Width   From       Description
 ``cK_buf_ue``                1       bridge K   Uncorrectable buffer error (pulse)
 ``cK_buf_ue_addr``           27      bridge K   Its line address
 ``cK_proto_error``           1       local K    Reserved opcode or status (pulse)
+``frame_error``              1       mem link   Framing error of the last registered beat
+                                                (pulse, release 1.2)
 ``voter_mismatch``           1       all        OR of every ``scu_tmr_reg`` mismatch (pulse)
 ``scrub_enable``             1       csr        ``CTRL[0]`` (level)
 ``inject_filter``            2       csr        [0] single, [1] double (one-cycle pulse)
@@ -1012,6 +1032,55 @@ arcs, it has a port buffer like every other input, and drives the D input of
 the first spare flip-flop beside the link's receive registers. That
 flip-flop's output reaches only its scan chain, so the netlist still matches
 the frozen RTL.
+
+14.7 Release 1.2 framing check
+------------------------------
+
+Release 1.2 adds the framing check of sections 9 and 10 in metal alone, on
+each revision's routed 1.1 database. The patch's logic is mapped by hand onto
+25 spare gates and 3 spare flip-flops in six clusters, and 16 pins of
+existing cells move to new nets. The mapping is the table
+``eco/framing_spares.csv`` (instance, pin, net and function), which the ECO's
+first stage applies to both revisions, since their netlists agree in every
+name that it uses. The groups of the change are listed below.
+
+=============================== =============================== ============================
+Group                           Spare cells                     Cluster
+=============================== =============================== ============================
+Last flag edge register         1 flip-flop (since 1.1)         Beside the receive registers
+Valid edge register, beat       1 flip-flop, NOR2, XOR2, NAND2, Grid, 150 um north of
+position check                  buffer                          ``rx_write``
+Flag, event, log load and       1 flip-flop, 2 NOR2, 2 NAND2,   Grid, 90 um north of the
+source                          MUX2, AND-OR, XOR2, buffer      error log
+Flag next state, log valid and  2 NOR2, AND-OR, MUX2            Grid, 215 um south of the
+source bit 1                                                    error log
+Counter increment and carries   2 NOR2, 2 NAND2, MUX2, AND-OR,  Beside the counters
+                                XOR2
+Counter enable, bit 1 addend    NOR2, XOR2                      Grid, 160 um north-west of
+                                                                the counter
+=============================== =============================== ============================
+
+The counter's adder is the synthesized one, which adds the two reserved-code
+bits in place (their XOR and AND feed its bit-0 and bit-1 cells). The change
+adds the event to the increment's bit 0, replaces the bit-1 addend by a
+multiplexer that selects, with the event, the addend of three inputs, and
+ORs into the carry to bit 2 the one case that carries twice (all three
+events on an odd count). The log's hold select, clock gate enable and address
+holds follow the new load condition, so a framing event alone loads address
+zero without any change to the 27 address bits. The changed netlist is
+proved equal to the synthesized patched RTL by the project's equivalence run
+and by sign-off.
+
+The spare flip-flops keep their clock leaves, their reset by the
+synchronized ``rst_core_n`` and their places on the scan chains, so they
+reset like the RTL's registers. Of the 969 spare cells, 28 are used and 941
+are left, in every cluster but the six. The change touches 61 nets. The
+router also reroutes 9 nets beside them while it clears its own conflicts,
+and the three renamed register nets give up their old names, so 73 nets
+differ from the 1.1 database. Global routing finds three antenna faults on
+the long new nets and repairs them with jumpers to a higher layer, so none of
+the clusters' diodes is used. Timing, the wire added and the other figures
+of the change are given in the run record of release 1.2.
 
 15 Power
 ========
