@@ -181,8 +181,9 @@ The plan for releases 1.1 and 1.2 (base layers for integration, then a
 memory link framing check made in metal alone) was checked the same way, one
 case at a time, against the requirements and the released block, by reading.
 No flow was run for the review. The failing cases are listed below. Cases 36
-and 37 are fixed by release 1.1 but covered only by release 1.2, whose
-function and metal-only change do not exist yet.
+and 37 were fixed in release 1.1's base layers and are covered by release
+1.2, whose function and metal-only change they concern. Cases 38 to 40 were
+found while release 1.2 was built and tested, and are left as stated.
 
 === ==================================== ======== ================================================== ======================================
 No. Failing case                         Severity Fix                                                Covered by
@@ -210,13 +211,16 @@ No. Failing case                         Severity Fix                           
     timing showed +0.22 ns on the same            (specification 16.6).
     paths, and a metal-only change has
     no repair to fall back on.
-36  One lost beat on the memory link     Major    Release 1.2: a sticky framing error flag counts    Release 1.2 only: testbench cases that
-    would flood ``PROTO_COUNT`` and               once until ``CLEAR`` or ``rst_core_n`` and loads   drop a beat and that raise the last
-    raise no interrupt. Every later line          the error log with source code 3, so that          flag early, checking the count, the
-    would end on the wrong count, the             ``irq_err`` rises.                                 log and ``irq_err``.
-    counter would saturate within about
-    1.1 ms, and ``irq_err`` follows only
-    the error log.
+36  One lost beat on the memory link     Major    Release 1.2: a sticky framing error flag counts    Release 1.2: ``+test=framing`` (lost,
+    would flood ``PROTO_COUNT`` and               once until ``CLEAR`` or ``rst_core_n`` and loads   extra and mis-flagged beats, fifty
+    raise no interrupt. Every later line          the error log with source code 3, so that          lines after one lost beat), checking
+    would end on the wrong count, the             ``irq_err`` rises.                                 the count, both log registers,
+    counter would saturate within about                                                              ``STATUS`` and ``irq_err``, in the
+    1.1 ms, and ``irq_err`` follows only                                                             bench of both 1.2 sign-off
+    the error log.                                                                                   configurations (runs 31 and 32) and
+                                                                                                     ``make framing-bench``, which
+                                                                                                     ``make framing-bench-frozen`` shows
+                                                                                                     failing on the frozen RTL.
 37  Spare flip-flops with their reset    Major    Each spare flip-flop is a clock sink of its        Release 1.1: the floorplan check
     tied off would not match the patch's          region's tree and a load of its domain's           traces every spare flip-flop's clock
     registers. The logic comparison               synchronized reset, in the domain of the logic     and reset to those of its chain's
@@ -224,5 +228,28 @@ No. Failing case                         Severity Fix                           
     and reset to the RTL's, and a patch                                                              Release 1.2: the logic comparison with
     without reset would keep a false                                                                 the patched RTL, and a testbench case
     framing error across a reset in                                                                  with ``rst_core_n`` asserted in
-    mid-line.                                                                                        mid-line.
+    mid-line.                                                                                        mid-line (``+test=framing``). The
+                                                                                                     three spare flip-flops used keep
+                                                                                                     their clock, reset and chain places
+                                                                                                     in the routed floorplan check and
+                                                                                                     the scan shift of both 1.2 layouts
+                                                                                                     (runs 31 and 32).
+38  After a lost or an extra beat the    Major    None in release 1.2, which only reports the        ``+test=framing``, extra beat case,
+    link stays out of step, and lines             fault. The interface tells software to assert      which expects those four beats and
+    keep valid check bits, so no core             ``rst_core_n`` on a source 3 log (interface 3.1).  counts them.
+    sees bad data as an error. After an
+    extra beat, the next line goes to
+    the tag of the read the beat
+    belonged to, so a core receives a
+    line with no request outstanding.
+39  A framing error in the cycle in      Minor    None. On a link out of step the next line counts   Stated in the interface (3.1). No
+    which ``CLEAR`` acts is neither               again, so only a single mis-flagged beat can be    test makes the two coincide.
+    counted nor logged, since ``CLEAR``           lost this way.
+    wins over the flag and the log.
+40  The framing run measures the        Minor    None in release 1.2. The edge table of interface   Listed only.
+    count's and the reserved opcode's             3.1 is checked in relative terms: the framing
+    delays at the pins and compares               event one cycle after its beat, against the
+    them with each other, not with                reserved opcode's measured delay.
+    fixed cycle counts, so a delay that
+    changed for both alike would pass.
 === ==================================== ======== ================================================== ======================================
