@@ -71,3 +71,40 @@ $(eval $(call framing_tool,$(FRAMING_A),$(FRAMING_SDC_A)))
 $(eval $(call framing_tool,$(FRAMING_B),$(FRAMING_SDC_B)))
 $(eval $(call framing_eqcheck,$(FRAMING_A),final))
 $(eval $(call framing_eqcheck,$(FRAMING_B),final))
+
+# -----------------------------------------------------------------------------
+# The equivalence run on a wrong mapping
+# -----------------------------------------------------------------------------
+
+# A copy of the table takes the counter's bit 1 in place of bit 0 into the
+# carry of three events. The ECO is mapped from it on revision A's start,
+# and eqcheck must find the difference; a crash or time-out fails the case.
+FRAMING_BAD := $(FRAMING_BUILD)/bad
+
+$(FRAMING_BAD)/table.csv: $(FRAMING_TABLE)
+	mkdir -p $(dir $@)
+	sed 's/^spare_counters_nand0,B,u_csr.u_proto_count.count\[0\],/spare_counters_nand0,B,u_csr.u_proto_count.count[1],/' \
+	    $< > $@
+	! cmp -s $< $@
+
+$(FRAMING_BAD)/start/scu.odb: $(FRAMING_A)/start/scu.odb
+	mkdir -p $(dir $@)
+	cp $(FRAMING_A)/start/scu.def $(FRAMING_A)/start/scu.v $(dir $@)
+	cp $< $@
+
+$(FRAMING_BAD)/map/scu.odb: eco/framing_map.tcl eco/framing_common.tcl $(FRAMING_BAD)/table.csv \
+        $(FRAMING_BAD)/start/scu.odb flow/setup.tcl flow/parasitics.tcl
+	mkdir -p $(FRAMING_BAD)/logs
+	FLOW_BUILD=$(FRAMING_BAD) ECO_DIR=eco FRAMING_TABLE=$(FRAMING_BAD)/table.csv FRAMING_SDC="$(FRAMING_SDC_A)" \
+	    laypnr -exit eco/framing_map.tcl > $(FRAMING_BAD)/logs/map.log 2>&1 \
+	    || { tail -20 $(FRAMING_BAD)/logs/map.log; exit 1; }
+
+$(eval $(call framing_eqcheck,$(FRAMING_BAD),map))
+
+.PHONY: framing-selftest
+framing-selftest: $(FRAMING_BAD)/map/scu.odb
+	rm -f $(FRAMING_BAD)/eqcheck/pass
+	! $(MAKE) $(FRAMING_BAD)/eqcheck/pass
+	grep 'Verdict: NOT-EQUIVALENT' $(FRAMING_BAD)/eqcheck/run.log
+	grep -q 'suspect: spare_counters_nand0' $(FRAMING_BAD)/eqcheck/run.log
+	@echo "framing-selftest: the wrong mapping is found"
