@@ -29,10 +29,18 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_NETLIST        := $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.v
 
 # The sign-off bench, coverage and mutant checks read only the RTL, so they
-# run beside the layout steps.
+# run beside the layout steps: on the patched copy of release 1.2, and the
+# bench alone on the frozen RTL of release 1.1. The framing run must fail on
+# the frozen RTL and pass on the patched copy.
 ci:
-	$(MAKE) -j 2 ci-signoff ci-layout
+	$(MAKE) -j 4 ci-signoff ci-signoff-1.1 ci-framing ci-layout
 	@echo "ci: every step passed"
+
+.PHONY: ci-signoff-1.1 ci-framing
+
+ci-framing:
+	$(MAKE) framing-bench-frozen
+	$(MAKE) framing-bench
 
 ci-layout: ci-ref reset-xcheck ci-flow floorplan-selftest ci-scan ci-early
 
@@ -49,11 +57,15 @@ floorplan-selftest: ci-flow
 	bash tests/cases/floorplan_swapped_bits.sh $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 	python3 tests/cases/floorplan_spare_reset.py $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 
-SIGNOFF_CORES ?= 12
+SIGNOFF_CORES ?= 8
 
-ci-signoff:
+ci-signoff: framing-rtl
 	signoff validate signoff/scu_revb.toml
-	signoff run signoff/scu.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
+	signoff validate signoff/scu_r12_revb.toml
+	signoff run signoff/scu_r12.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+ci-signoff-1.1:
+	signoff run signoff/scu.toml --only design,bench -j 4 --out build/signoff/ci_1.1
 
 ci-early: ci-flow
 	signoff run signoff/scu.toml --early $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def \
@@ -121,6 +133,8 @@ signoff-checks-framing: signoff-checks-scu_revb framing-gds framing-checks
 	    --out $(FRAMING_BUILD)/ownchecks/reset_xcheck
 	$(call STEP,release 1.2 ECO figures)
 	cat $(FRAMING_A)/final/framing.rpt $(FRAMING_B)/final/framing.rpt
+	$(call STEP,release 1.2 logic comparison on a wrong mapping)
+	$(MAKE) framing-selftest
 
 signoff-run-scu:
 	$(call STEP,revision A sign-off run)
@@ -162,6 +176,20 @@ drc-extra-scu:
 drc-extra-scu_revb:
 	signoff run signoff/scu_revb.toml --only drc -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
 	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_revb
+
+# The same on the two changed layouts of release 1.2
+.PHONY: drc-extra-1.2 drc-extra-scu_r12 drc-extra-scu_r12_revb
+
+drc-extra-1.2:
+	$(MAKE) -j 2 drc-extra-scu_r12 drc-extra-scu_r12_revb
+
+drc-extra-scu_r12:
+	signoff run signoff/scu_r12.toml --only drc -D layout=$(FRAMING_A) -D start=$(FLOW_BUILD) \
+	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_r12
+
+drc-extra-scu_r12_revb:
+	signoff run signoff/scu_r12_revb.toml --only drc -D layout=$(FRAMING_B) -D start=$(ECO_BUILD) \
+	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_r12_revb
 
 clean:
 	rm -rf build/flow build/revb build/views build/signoff
