@@ -45,3 +45,31 @@ framing-bench: $(FRAMING_BENCH)/patched.f
 	grep -q '^BENCH PASS' $(FRAMING_BENCH)/patched.log
 	grep 'a reserved opcode reaches PROTO_COUNT' $(FRAMING_BENCH)/patched.log
 	@echo "framing-bench: the framing run passes on the patched RTL"
+
+# Mutants on the patch's own lines, each run through the framing case
+FRAMING_MUTANT_JOBS ?= 4
+
+.PHONY: framing-mutants
+
+framing-mutants: $(FRAMING_BENCH)/patched.f scripts/patch_mutants.py eco/framing_mutants.txt
+	python3 scripts/patch_mutants.py --patch eco/framing.patch --table eco/framing_mutants.txt \
+	    --rtl $(FRAMING_RTL) --list $< --out $(FRAMING_BUILD)/mutants --jobs $(FRAMING_MUTANT_JOBS) \
+	    --seconds $(FRAMING_SECONDS) \
+	    --command 'poppy sim --threads 2 --build-threads 2 -f {list} --top scu_tb +test=framing'
+
+# The mutant check on a table holding one mutant that changes no output (the
+# last flag register's reset value) must report it as a survivor and fail
+.PHONY: framing-mutants-selftest
+
+framing-mutants-selftest: $(FRAMING_BENCH)/patched.f scripts/patch_mutants.py
+	mkdir -p $(FRAMING_BUILD)/mutants_bad
+	printf '%s\n' "1 | scu_mem_link.sv |       rd_last_q  <= 1'b0;\n      rd_valid_q <= 1'b0; |       rd_last_q  <= 1'b1;\n      rd_valid_q <= 1'b0; | link: last flag register reset value inverted" \
+	    > $(FRAMING_BUILD)/mutants_bad/table.txt
+	! python3 scripts/patch_mutants.py --patch eco/framing.patch --table $(FRAMING_BUILD)/mutants_bad/table.txt \
+	    --rtl $(FRAMING_RTL) --list $< --out $(FRAMING_BUILD)/mutants_bad/runs --jobs 1 \
+	    --seconds $(FRAMING_SECONDS) \
+	    --command 'poppy sim --threads 2 --build-threads 2 -f {list} --top scu_tb +test=framing' \
+	    > $(FRAMING_BUILD)/mutants_bad/check.log
+	cat $(FRAMING_BUILD)/mutants_bad/check.log
+	grep -q 'SURVIVED' $(FRAMING_BUILD)/mutants_bad/check.log
+	@echo "framing-mutants-selftest: the survivor is reported and the check fails"
