@@ -41,6 +41,8 @@ ci:
 ci-framing:
 	$(MAKE) framing-bench-frozen
 	$(MAKE) framing-bench
+	$(MAKE) framing-mutants
+	$(MAKE) framing-mutants-selftest
 
 ci-layout: ci-ref reset-xcheck ci-flow floorplan-selftest ci-scan ci-early
 
@@ -135,6 +137,11 @@ signoff-checks-framing: signoff-checks-scu_revb framing-gds framing-checks
 	cat $(FRAMING_A)/final/framing.rpt $(FRAMING_B)/final/framing.rpt
 	$(call STEP,release 1.2 logic comparison on a wrong mapping)
 	$(MAKE) framing-selftest
+	$(call STEP,release 1.2 framing run and the patch's mutants)
+	$(MAKE) framing-bench-frozen
+	$(MAKE) framing-bench
+	$(MAKE) framing-mutants
+	$(MAKE) framing-mutants-selftest
 
 signoff-run-scu:
 	$(call STEP,revision A sign-off run)
