@@ -302,3 +302,48 @@ database, made by a script, and differs from revision A only as follows:
 The outline, every other pin, the supply pins, the clock tree and the SRAMs
 are those of revision A, and the netlist is equivalent to the frozen RTL.
 The chip team uses the set of views that matches its floorplan.
+
+11 Release 1.2
+==============
+
+Release 1.2 adds the memory link's read framing check (Stonefly-SCU
+interface, section 3.1) as a change in metal alone, on the 1.1 database of
+each revision. Spare cells already placed in release 1.1 take the new logic,
+and only wires change. For the top level the release differs from 1.1 as
+listed below.
+
+================== ===========================================================
+Item               Change in release 1.2
+================== ===========================================================
+Function           A valid read beat whose ``mem_rd_last`` disagrees with the
+                   block's count of four beats a line is a framing error. It
+                   sets a sticky flag, adds one to ``PROTO_COUNT`` and loads an
+                   empty error log with source 3, so ``irq_err`` rises while
+                   ``CTRL[1]`` is set. Miss path, fill rate and latency are
+                   unchanged.
+Software view      ``PROTO_COUNT`` also counts framing errors, ``ERR_LOG_INFO``
+                   has source code 3 and ``ERR_LOG_ADDR`` reads zero for it.
+                   ``CLEAR`` also clears the flag. On a source 3 error,
+                   software must assert ``rst_core_n``, because only the reset
+                   brings the link back into step.
+Timing models      Rebuilt from the changed layouts, with the same pins and
+                   arcs. ``mem_rd_valid`` now drives the framing register as
+                   well, and its setup rises by up to 0.07 ns at the slow
+                   corner and 0.03 ns at the fast one, and its hold by up to
+                   0.04 ns. Every other arc moves by less than 0.02 ns.
+Pins and LEF       Unchanged: the LEF abstracts and pin files equal those of
+                   release 1.1, which the views check confirms
+Power              Unchanged grid and supply pins. Three spare flip-flops,
+                   already clocked in 1.1, now toggle with read traffic
+================== ===========================================================
+
+The figures of the timing models come from ``scripts/compare_liberty.py``,
+which compares every arc of the 1.2 model with the 1.1 model of the same
+revision, corner and mode. About 8,000 of the 12,647 arcs of each slow and
+typical model move by 1 to 3 ps. They follow the clock tree, whose
+insertion delay at the slow corner rises by 2 to 5 ps (2.442 to 2.804 ns in
+1.1, 2.447 to 2.806 ns in 1.2 for revision A) as the new wires pass beside its
+nets. The fast models move less. The views of release 1.1
+are kept in ``views/1.1``, and a top level that still integrates 1.1 takes
+those. Release 1.1's layouts are unchanged, and the block can be built at
+either release (see the README).
