@@ -678,7 +678,7 @@ module scu_tb;
     if (data != 0)
       tb_error($sformatf("VOTER_COUNT reads %0d", data));
     read_reg(REG_PROTO_COUNT, data);
-    if (data != (proto_expected + framing_events > 65535 ? 65535 : proto_expected + framing_events))
+    if (!proto_count_ok(data, framing_events))
       tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes and saw %0d framing events", data,
                          proto_expected, framing_events));
     if (expect_filter_ce >= 0)
@@ -1229,6 +1229,7 @@ module scu_tb;
     if (read_beats_taken != beats)
       tb_error("framing: read beats taken during CLEAR");
     proto_expected = 0;
+    proto_shared   = 0;
     framing_clear(0);
   endtask
 
@@ -1240,6 +1241,7 @@ module scu_tb;
     memory_link_fault.delete();
     link_reads.delete();
     proto_expected = 0;
+    proto_shared   = 0;
     tick(4);
     rst_core_n = 1;
     wait_ready();
@@ -2194,14 +2196,16 @@ module scu_tb;
     mode[3] = MODE_RANDOM;
     tick(40);
     read_reg(REG_PROTO_COUNT, data);
-    if (data != proto_expected || data < 2)
-      tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes", data, proto_expected));
+    if (!proto_count_ok(data, 0) || data < 2)
+      tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes, %0d of them beside another answer",
+                         data, proto_expected, proto_shared));
 
     // rst_core_n alone, asserted between clock edges in mid-traffic
     #(period_ns * 0.3);
     rst_core_n = 0;
     golden_from_memory();
     proto_expected = 0;
+    proto_shared   = 0;
     tick(4);
     expect_reg(REG_PROTO_COUNT, 0, "counters during rst_core_n");
     expect_reg(REG_STATUS, 32'h0, "STATUS during rst_core_n");

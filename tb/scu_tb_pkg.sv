@@ -340,6 +340,12 @@ package scu_tb_pkg;
   longint      fills_done            = 0;
   int          ded_seen              = 0;
   int          proto_expected        = 0;
+
+  // A local bus counts one protocol error a cycle, so the reserved answers
+  // of two cores of one cluster to one snoop may count once. Such answers
+  // are counted here and widen the expected range of PROTO_COUNT.
+  int          proto_shared          = 0;
+  longint      reserved_answer_cycle [bit [27:0]];
   int          upgrade_grants        = 0;
   int          upgrade_lines         = 0;
   int          flipped_beats         = 0;
@@ -561,5 +567,12 @@ package scu_tb_pkg;
   axi_command_t axi_commands [$];
   axi_result_t  axi_results  [$];
   longint       axi_first_valid_cycle = -1;
+
+  // PROTO_COUNT against the reserved codes sent and further events
+  function automatic bit proto_count_ok(int data, int extra);
+    int low  = proto_expected - proto_shared + extra;
+    int high = proto_expected + extra;
+    return data >= (low > 65535 ? 65535 : low) && data <= (high > 65535 ? 65535 : high);
+  endfunction
 
 endpackage
