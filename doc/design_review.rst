@@ -182,7 +182,7 @@ memory link framing check made in metal alone) was checked the same way, one
 case at a time, against the requirements and the released block, by reading.
 No flow was run for the review. The failing cases are listed below. Cases 36
 and 37 were fixed in release 1.1's base layers and are covered by release
-1.2, whose function and metal-only change they concern. Cases 38 to 40 were
+1.2, whose function and metal-only change they concern. Cases 38 to 41 were
 found while release 1.2 was built and tested, and are left as stated.
 
 === ==================================== ======== ================================================== ======================================
@@ -246,10 +246,17 @@ No. Failing case                         Severity Fix                           
     which ``CLEAR`` acts is neither               again, so only a single mis-flagged beat can be    test makes the two coincide.
     counted nor logged, since ``CLEAR``           lost this way.
     wins over the flag and the log.
-40  The framing run measures the        Minor    None in release 1.2. The edge table of interface   Listed only.
+40  The framing run measures the         Minor    None in release 1.2. The edge table of interface   Listed only.
     count's and the reserved opcode's             3.1 is checked in relative terms: the framing
     delays at the pins and compares               event one cycle after its beat, against the
     them with each other, not with                reserved opcode's measured delay.
     fixed cycle counts, so a delay that
     changed for both alike would pass.
+41  Two cores of one cluster that answer Minor    None. The RTL is frozen, and each local bus        The testbench accepts a count lowered
+    one snoop with the reserved status            reports one protocol error a cycle. The interface  by the reserved answers that shared a
+    in the same cycle add one to                  states the limit (section 2.3).                    snoop with another in their cluster.
+    ``PROTO_COUNT``, not two. Found in                                                               Found by the sign-off gate-level run
+    the gate-level run of release 1.2,                                                               of ``+test=reset_core``.
+    whose reseeded traffic made two
+    such answers coincide.
 === ==================================== ======== ================================================== ======================================

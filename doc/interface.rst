@@ -131,6 +131,10 @@ Code Name                 Meaning
 3    Reserved             Treated as no data; counted in ``PROTO_COUNT``
 ==== ==================== =============================================
 
+Each local bus adds at most one to ``PROTO_COUNT`` a cycle. Two cores of one
+cluster that answer the same snoop with the reserved status may be taken in
+the same cycle, and then count once.
+
 2.4 Granted state
 -----------------
 
