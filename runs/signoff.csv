@@ -14,6 +14,38 @@ scu,setup_slack_ns,0.393718
 scu,synth_cells,57353
 scu,timed_endpoints,86338
 scu,wire_length_um,8.13341e+06
+scu_r12,bench_cycles_per_fill,4
+scu_r12,bench_miss_latency,8
+scu_r12,cell_area_um2,1.60297e+06
+scu_r12,core_area_um2,5.64669e+06
+scu_r12,die_area_um2,5.73405e+06
+scu_r12,eco_changed_cells,0
+scu_r12,excepted_endpoints,24168
+scu_r12,exceptions,9
+scu_r12,hold_slack_ns,0.042364
+scu_r12,max_delays_ns,65.3
+scu_r12,period_ns,8.695
+scu_r12,power_mw,45.2751
+scu_r12,setup_slack_ns,0.393716
+scu_r12,synth_cells,57801
+scu_r12,timed_endpoints,86342
+scu_r12,wire_length_um,8.14105e+06
+scu_r12_revb,bench_cycles_per_fill,4
+scu_r12_revb,bench_miss_latency,8
+scu_r12_revb,cell_area_um2,1.603e+06
+scu_r12_revb,core_area_um2,5.64669e+06
+scu_r12_revb,die_area_um2,5.73405e+06
+scu_r12_revb,eco_changed_cells,0
+scu_r12_revb,excepted_endpoints,24168
+scu_r12_revb,exceptions,9
+scu_r12_revb,hold_slack_ns,0.042349
+scu_r12_revb,max_delays_ns,65.3
+scu_r12_revb,period_ns,8.695
+scu_r12_revb,power_mw,45.3115
+scu_r12_revb,setup_slack_ns,0.307758
+scu_r12_revb,synth_cells,57801
+scu_r12_revb,timed_endpoints,86342
+scu_r12_revb,wire_length_um,8.34461e+06
 scu_revb,bench_cycles_per_fill,4
 scu_revb,bench_miss_latency,8
 scu_revb,cell_area_um2,1.603e+06
