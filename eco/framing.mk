@@ -96,3 +96,17 @@ framing-views-commit: framing-views
 	python3 scripts/framing_report.py $*/start/scu.def $*/final/scu.def \
 	    --route-log $*/logs/route.log > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# Pictures of the change: the touched nets' wires by layer and the spare
+# cells used, over the SRAMs and the spare clusters
+.PHONY: framing-picture
+
+framing-picture: doc/framing_eco.png doc/framing_eco_revb.png
+
+doc/framing_eco.png: $(FRAMING_A)/final/scu.odb scripts/framing_picture.py $(FRAMING_TABLE)
+	$(PYTHON_EXE) scripts/framing_picture.py $(FRAMING_A)/final/scu.def $(FRAMING_A)/map/touched_nets.txt \
+	    $(FRAMING_TABLE) $@
+
+doc/framing_eco_revb.png: $(FRAMING_B)/final/scu.odb scripts/framing_picture.py $(FRAMING_TABLE)
+	$(PYTHON_EXE) scripts/framing_picture.py $(FRAMING_B)/final/scu.def $(FRAMING_B)/map/touched_nets.txt \
+	    $(FRAMING_TABLE) $@
