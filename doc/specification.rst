@@ -1079,8 +1079,9 @@ router also reroutes 9 nets beside them while it clears its own conflicts,
 and the three renamed register nets give up their old names, so 73 nets
 differ from the 1.1 database. Global routing finds three antenna faults on
 the long new nets and repairs them with jumpers to a higher layer, so none of
-the clusters' diodes is used. Timing, the wire added and the other figures
-of the change are given in the run record of release 1.2.
+the clusters' diodes is used. The new wires and the spare cells used are
+drawn in ``doc/framing_eco.png``. Timing, the wire added and the other
+figures of the change are given in the run record of release 1.2.
 
 15 Power
 ========

@@ -51,7 +51,19 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
                              +0.37                                   1,602,995
 29   A and B,       57,353   +0.39,   0.00    +0.04   98       0     1,602,966,   r11
      release 1.1             +0.37                                   1,602,995
+30   A and B, 1.2   57,353   +0.42,   0.00    +0.04   n/a      0     1,602,966,   r12
+     ECO routed              +0.28                                   1,602,995
+31   A and B, 1.2   57,801   +0.39,   0.00    +0.04   n/a      0     1,602,966,   r12
+     signed off              +0.31                                   1,602,995
+     but gatesim
+32   A and B,       57,801   +0.39,   0.00    +0.04   n/a      0     1,602,966,   r12
+     release 1.2             +0.31                                   1,602,995
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
+
+Runs 30 to 32 are the metal-only ECO of release 1.2 on the 1.1 layouts of
+runs 27 to 29. Their cells are those of the synthesized patched RTL, while
+the layouts keep the cells of release 1.1, and their setup slack is the
+flow's in run 30 and sign-off's in runs 31 and 32.
 
 Runs 24 and 25 include revision B, the ECO on revision A's routed database.
 Its overflow is that of the incremental global route of the 190 moved nets,
