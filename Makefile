@@ -137,7 +137,7 @@ signoff-checks-framing: signoff-checks-scu_revb framing-gds framing-checks
 	cat $(FRAMING_A)/final/framing.rpt $(FRAMING_B)/final/framing.rpt
 	$(call STEP,release 1.2 logic comparison on a wrong mapping)
 	$(MAKE) framing-selftest
-	$(call STEP,release 1.2 framing run and the patch's mutants)
+	$(call STEP,release 1.2 framing runs and patch mutants)
 	$(MAKE) framing-bench-frozen
 	$(MAKE) framing-bench
 	$(MAKE) framing-mutants
