@@ -73,3 +73,20 @@ framing-mutants-selftest: $(FRAMING_BENCH)/patched.f scripts/patch_mutants.py
 	cat $(FRAMING_BUILD)/mutants_bad/check.log
 	grep -q 'SURVIVED' $(FRAMING_BUILD)/mutants_bad/check.log
 	@echo "framing-mutants-selftest: the survivor is reported and the check fails"
+
+# The bench list of release 1.1 (design.json) on the frozen RTL, each run in
+# the simulator, so that the testbench's changes are seen to keep release
+# 1.1 passing without a second build of the sign-off bench
+.PHONY: frozen-bench
+
+frozen-bench: $(FRAMING_BENCH)/frozen.f design.json
+	mkdir -p $(FRAMING_BENCH)/frozen_runs
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" \
+	    > $(FRAMING_BENCH)/frozen_runs/list.txt
+	test $$(wc -l < $(FRAMING_BENCH)/frozen_runs/list.txt) -ge 12
+	n=0; while read -r args; do n=$$((n + 1)); \
+	    timeout --kill-after=10 $(FRAMING_SECONDS) poppy sim --threads 2 --build-threads 4 -f $< \
+	        --top scu_tb $$args > $(FRAMING_BENCH)/frozen_runs/run$$n.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(FRAMING_BENCH)/frozen_runs/run$$n.log; then \
+	        echo "frozen-bench: $$args failed"; tail -5 $(FRAMING_BENCH)/frozen_runs/run$$n.log; exit 1; fi; \
+	    echo "frozen-bench: $$args passed"; done < $(FRAMING_BENCH)/frozen_runs/list.txt
