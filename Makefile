@@ -29,16 +29,17 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_NETLIST        := $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.v
 
 # The sign-off bench, coverage and mutant checks read only the RTL, so they
-# run beside the layout steps: on the patched copy of release 1.2, and the
-# bench alone on the frozen RTL of release 1.1. The framing run must fail on
-# the frozen RTL and pass on the patched copy.
+# run beside the layout steps, on the patched copy of release 1.2. Release
+# 1.1's bench list runs on the frozen RTL in the simulator. The framing run
+# must fail on the frozen RTL and pass on the patched copy.
 ci:
-	$(MAKE) -j 4 ci-signoff ci-signoff-1.1 ci-framing ci-layout
+	$(MAKE) -j 3 ci-signoff ci-framing ci-layout
 	@echo "ci: every step passed"
 
 .PHONY: ci-signoff-1.1 ci-framing
 
 ci-framing:
+	$(MAKE) frozen-bench
 	$(MAKE) framing-bench-frozen
 	$(MAKE) framing-bench
 	$(MAKE) framing-mutants
@@ -59,13 +60,14 @@ floorplan-selftest: ci-flow
 	bash tests/cases/floorplan_swapped_bits.sh $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 	python3 tests/cases/floorplan_spare_reset.py $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def
 
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 
 ci-signoff: framing-rtl
 	signoff validate signoff/scu_revb.toml
 	signoff validate signoff/scu_r12_revb.toml
 	signoff run signoff/scu_r12.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
 
+# The sign-off bench of release 1.1, outside CI
 ci-signoff-1.1:
 	signoff run signoff/scu.toml --only design,bench -j 4 --out build/signoff/ci_1.1
 
