@@ -1876,6 +1876,8 @@ module scu
     .scrub_corrected (scrub_corrected)
   );
 
+  logic                                     frame_error;
+
   scu_mem_link u_mem_link (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
@@ -1912,7 +1914,8 @@ module scu
     .wr_ready       (wr_ready),
     .wr_done_valid  (wr_done_valid),
     .wr_done_entry  (wr_done_entry),
-    .voter_error    (mem_link_voter_error)
+    .voter_error    (mem_link_voter_error),
+    .frame_error    (frame_error)
   );
 
   // ---------------------------------------------------------------------------
@@ -1967,6 +1970,7 @@ module scu
     .c0_proto_error (c0_proto_error),
     .c1_proto_error (c1_proto_error),
     .voter_mismatch (voter_mismatch),
+    .frame_error    (frame_error),
     .scrub_enable   (scrub_enable),
     .inject_filter  (inject_filter),
     .inject_buffer  (inject_buffer)

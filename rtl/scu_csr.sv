@@ -46,6 +46,7 @@ module scu_csr
   input  logic              c0_proto_error,
   input  logic              c1_proto_error,
   input  logic              voter_mismatch,
+  input  logic              frame_error,
 
   // Fabric controls
   output logic              scrub_enable,
@@ -79,6 +80,7 @@ module scu_csr
   localparam logic [1:0]  SOURCE_FILTER  = 2'd0;
   localparam logic [1:0]  SOURCE_BUFFER0 = 2'd1;
   localparam logic [1:0]  SOURCE_BUFFER1 = 2'd2;
+  localparam logic [1:0]  SOURCE_LINK    = 2'd3;
 
   function automatic logic mapped(input logic [11:0] addr);
     case (addr)
@@ -175,6 +177,8 @@ module scu_csr
   logic [15:0] buffer_ue_count;
   logic [15:0] voter_count;
   logic [15:0] proto_count;
+  logic        frame_flag;
+  logic        frame_event;
 
   logic              filter_set_clk;
   logic              buf0_addr_clk;
@@ -451,6 +455,25 @@ module scu_csr
   end
 
   // ---------------------------------------------------------------------------
+  // Memory link framing
+  // ---------------------------------------------------------------------------
+
+  // The flag holds a framing error until CLEAR or the reset. Only its rising
+  // edge is an event, so a link out of step counts once and not on every
+  // line.
+  assign frame_event = frame_error && !frame_flag;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      frame_flag <= 1'b0;
+    end else if (clear_pulse) begin
+      frame_flag <= 1'b0;
+    end else if (frame_error) begin
+      frame_flag <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
 
@@ -504,7 +527,7 @@ module scu_csr
     .rst_n     (rst_core_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
-    .increment ({1'b0, proto_q[0]} + {1'b0, proto_q[1]}),
+    .increment ({1'b0, proto_q[0]} + {1'b0, proto_q[1]} + {1'b0, frame_event}),
     .count     (proto_count)
   );
 
@@ -512,7 +535,7 @@ module scu_csr
   // Error log
   // ---------------------------------------------------------------------------
 
-  assign log_load = clear_pulse || (!log_valid && (filter_ue_q || buf_ue_q != 2'b00));
+  assign log_load = clear_pulse || (!log_valid && (filter_ue_q || buf_ue_q != 2'b00 || frame_event));
 
   scu_clock_gate u_cg_log (
     .clk       (clk_core),
@@ -521,7 +544,8 @@ module scu_csr
     .gated_clk (log_clk)
   );
 
-  // First uncorrectable error, filter before buffer 0 before buffer 1
+  // First uncorrectable error, filter before buffer 0 before buffer 1 before
+  // a framing error of the memory link, which logs no address
   always_ff @(posedge log_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       log_valid  <= 1'b0;
@@ -544,6 +568,10 @@ module scu_csr
         log_valid  <= 1'b1;
         log_addr   <= buf1_ue_addr_q;
         log_source <= SOURCE_BUFFER1;
+      end else if (frame_event) begin
+        log_valid  <= 1'b1;
+        log_addr   <= '0;
+        log_source <= SOURCE_LINK;
       end
     end
   end

@@ -49,7 +49,10 @@ module scu_mem_link (
   output logic        wr_done_valid,
   output logic [4:0]  wr_done_entry,
 
-  output logic        voter_error
+  output logic        voter_error,
+
+  // Framing check: a beat whose last flag disagrees with its position
+  output logic        frame_error
 );
 
   // ---------------------------------------------------------------------------
@@ -346,9 +349,6 @@ module scu_mem_link (
   logic [2:0]  rx_write;
   logic [2:0]  rx_read;
   logic [3:0]  rx_count;
-  logic        unused_rd_last;
-
-  assign unused_rd_last = mem_rd_last;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_rx
     logic        slot_clock;
@@ -412,6 +412,26 @@ module scu_mem_link (
   always_ff @(posedge head_clock) begin
     head_tag <= rx_line_tag[rx_read[2]];
   end
+
+  // Framing check. The last flag and the valid of each beat are taken into
+  // edge registers. One cycle later rx_write has moved on by that beat, so
+  // the beat was the fourth of its line exactly when rx_write[1:0] is 0
+  // again, and only then may its last flag be set. The link keeps framing
+  // by count; only the reset brings it back into step.
+  logic rd_last_q;
+  logic rd_valid_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_last_q  <= 1'b0;
+      rd_valid_q <= 1'b0;
+    end else begin
+      rd_last_q  <= mem_rd_last;
+      rd_valid_q <= mem_rd_valid;
+    end
+  end
+
+  assign frame_error = rd_valid_q && (rd_last_q != (rx_write[1:0] == 2'd0));
 
   assign rx_valid = rx_count != 4'd0;
   assign rx_data  = rx_slot_data[rx_read];
