@@ -29,13 +29,13 @@
  "clocks": [
   {
    "port": "clk_core",
-   "period_ns": 8.695,
-   "target_ns": 8.695
+   "period_ns": 8.0,
+   "target_ns": 8.0
   },
   {
    "port": "clk_axi",
-   "period_ns": 17.39,
-   "target_ns": 17.39
+   "period_ns": 16.0,
+   "target_ns": 16.0
   }
  ],
  "reset": {
@@ -76,7 +76,7 @@
    "+test=backpressure",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=random +seed=3"
+   "+test=framing"
   ]
  },
  "spec": "doc/specification.rst",

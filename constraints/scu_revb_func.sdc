@@ -12,16 +12,16 @@
 # Core ports
 # -----------------------------------------------------------------------------
 
-set_input_delay  {*}$core_clock -max 4.35 $core_inputs
+set_input_delay  {*}$core_clock -max 4.00 $core_inputs
 set_input_delay  {*}$core_clock -min 0.00 $core_inputs
-set_output_delay {*}$core_clock -max 4.35 $core_outputs
+set_output_delay {*}$core_clock -max 4.00 $core_outputs
 set_output_delay {*}$core_clock -min 0.00 $core_outputs
 
 # -----------------------------------------------------------------------------
 # Memory link
 # -----------------------------------------------------------------------------
 
-set_input_delay  {*}$core_clock -max 4.78 $memory_inputs
+set_input_delay  {*}$core_clock -max 4.40 $memory_inputs
 set_input_delay  {*}$core_clock -min 0.00 $memory_inputs
-set_output_delay {*}$core_clock -max 4.78 $memory_outputs
+set_output_delay {*}$core_clock -max 4.40 $memory_outputs
 set_output_delay {*}$core_clock -min 0.00 $memory_outputs
