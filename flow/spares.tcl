@@ -302,7 +302,8 @@ proc move_cluster {name x y} {
         [expr {$new_y + 3 * $::row_height}]]
 }
 
-set reach [expr {round(100 * $dbu)}]
+set reach  [expr {round(100 * $dbu)}]
+set settle [expr {round(25 * $dbu)}]
 set targets [place_and_find_registers]
 unplace
 foreach {name domain pattern} $beside {
@@ -348,13 +349,25 @@ for {set trial 2} {$trial <= 6} {incr trial} {
         lassign $target x y
         lassign $::cluster_box($name) x0 y0 x1 y1
         set distance [expr {hypot(($x0 + $x1) / 2 - $x, ($y0 + $y1) / 2 - $y)}]
-        if {$distance > $reach} {
-            puts [format "spares: placement %d moves %s by %.0f um" $trial $name \
-                [expr {$distance / $dbu}]]
-            if {!$moved} { unplace }
-            move_cluster $name $x $y
-            incr moved
+        if {$distance <= $reach} continue
+
+        # A cluster whose registers sit on or beside an SRAM may find no
+        # free room within reach. It stays where it is when the nearest free
+        # place is no closer than that, or trials would move it to and fro.
+        set place [free_place $x $y $::pitch $name]
+        if {![llength $place]} { error "spares: no room for the $name cluster" }
+        lassign $place px py
+        set nearest [expr {hypot($px + $::width / 2 - $x, $py + 1.5 * $::row_height - $y)}]
+        if {$nearest > $distance - $settle} {
+            puts [format "spares: placement %d keeps %s %.0f um from its registers, the nearest free place" \
+                $trial $name [expr {$distance / $dbu}]]
+            continue
         }
+        puts [format "spares: placement %d moves %s by %.0f um" $trial $name \
+            [expr {$distance / $dbu}]]
+        if {!$moved} { unplace }
+        move_cluster $name $x $y
+        incr moved
     }
     if {!$moved} break
 }
@@ -362,23 +375,6 @@ if {$moved} {
     error "spares: clusters still moving after [expr {$trial - 1}] placements"
 }
 puts "spares: placement $trial kept"
-
-# -----------------------------------------------------------------------------
-# The unread memory input
-# -----------------------------------------------------------------------------
-
-# mem_rd_last has no reader in the logic. It drives the D input of a spare
-# flip-flop beside the link's receive registers instead of a tie cell, so
-# that the pin carries a real load and timing arcs.
-set last_port [$block findBTerm mem_rd_last]
-set last_net  [$last_port getNet]
-if {$last_net eq "NULL"} {
-    set last_net [odb::dbNet_create $block mem_rd_last]
-    $last_port connect $last_net
-}
-set last_d [[dict get $cluster_cells(mem_rx) flop0] findITerm D]
-$last_d disconnect
-$last_d connect $last_net
 
 global_connect
 
