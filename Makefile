@@ -4,7 +4,7 @@
 
 SHELL := /bin/bash
 
-.PHONY: all ci ci-layout ci-signoff ci-early ci-ref floorplan-selftest model signoff drc-extra clean
+.PHONY: all ci ci-layout ci-signoff ci-early ci-ref floorplan-selftest model signoff clean
 
 all: place
 
@@ -16,10 +16,8 @@ include tools/eco.mk
 include flow/correlation.mk
 include tools/correlation.mk
 include tools/views.mk
+include tools/module_equivalence.mk
 include model/model.mk
-include eco/framing.mk
-include tools/framing.mk
-include tools/framing_bench.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -29,21 +27,10 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_NETLIST        := $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.v
 
 # The sign-off bench, coverage and mutant checks read only the RTL, so they
-# run beside the layout steps, on the patched copy of release 1.2. Release
-# 1.1's bench list runs on the frozen RTL in the simulator. The framing run
-# must fail on the frozen RTL and pass on the patched copy.
+# run beside the layout steps.
 ci:
-	$(MAKE) -j 3 ci-signoff ci-framing ci-layout
+	$(MAKE) -j 2 ci-signoff ci-layout
 	@echo "ci: every step passed"
-
-.PHONY: ci-signoff-1.1 ci-framing
-
-ci-framing:
-	$(MAKE) frozen-bench
-	$(MAKE) framing-bench-frozen
-	$(MAKE) framing-bench
-	$(MAKE) framing-mutants
-	$(MAKE) framing-mutants-selftest
 
 ci-layout: ci-ref reset-xcheck ci-flow floorplan-selftest ci-scan ci-early
 
@@ -62,48 +49,35 @@ floorplan-selftest: ci-flow
 
 SIGNOFF_CORES ?= 12
 
-ci-signoff: framing-rtl
-	signoff validate signoff/scu_revb.toml
-	signoff validate signoff/scu_r12_revb.toml
-	signoff run signoff/scu_r12.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
-
-# The sign-off bench of release 1.1, outside CI
-ci-signoff-1.1:
-	signoff run signoff/scu.toml --only design,bench -j 4 --out build/signoff/ci_1.1
+ci-signoff:
+	signoff validate signoff/scu_125_revb.toml
+	signoff run signoff/scu_125.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 ci-early: ci-flow
-	signoff run signoff/scu.toml --early $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def \
+	signoff run signoff/scu_125.toml --early $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def \
 	    --out build/signoff/early
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Release 1.2 is signed off here. Both 1.1 revisions are built and checked
-# by the project's own scripts first (clock insertion and skew over every
-# sink, the routed floorplan, a scan shift through every chain, the reset X
-# check, the revision B ECO's change limits), then the framing ECO is made
-# on each and checked the same way, with its own change limit of zero, its
-# figures, its equivalence with the patched RTL and the 1.2 views. The two
-# sign-off runs then go side by side. Each step prints its start time, so
-# that a run record can give wall times. signoff-1.1 signs off the 1.1
-# layouts with their own configurations.
+# Both revisions are built and checked by the project's own scripts first
+# (clock insertion and skew over every sink, the routed floorplan, a scan
+# shift through every chain, the reset X check, the revision B ECO's change
+# limits, the views against release 1.2's frame), and the two sign-off runs
+# then go side by side. Each step prints its start time, so that a run
+# record can give wall times. Releases 1.1 and 1.2 are built from their own
+# commits.
 SIGNOFF_FLAGS     ?=
 SIGNOFF_RUN_CORES ?= 6
 STEP = @date '+signoff step %T $(1)'
 
-signoff: signoff-checks-scu signoff-checks-scu_revb signoff-checks-framing framing-views
+signoff: signoff-checks-scu signoff-checks-scu_revb views views-frame-selftest
 	$(call STEP,sign-off runs)
-	$(MAKE) -j 2 signoff-run-scu_r12 signoff-run-scu_r12_revb
+	$(MAKE) -j 2 signoff-run-scu_125 signoff-run-scu_125_revb
 	$(call STEP,done)
 
-signoff-1.1: signoff-checks-scu signoff-checks-scu_revb views
-	$(call STEP,sign-off runs)
-	$(MAKE) -j 2 signoff-run-scu signoff-run-scu_revb
-	$(call STEP,done)
-
-.PHONY: signoff-1.1 signoff-checks-scu signoff-checks-scu_revb signoff-checks-framing
-.PHONY: signoff-run-scu signoff-run-scu_revb signoff-run-scu_r12 signoff-run-scu_r12_revb
+.PHONY: signoff-checks-scu signoff-checks-scu_revb signoff-run-scu_125 signoff-run-scu_125_revb
 
 signoff-checks-scu: gds clock
 	$(call STEP,revision A floorplan check)
@@ -122,46 +96,16 @@ signoff-checks-scu_revb: signoff-checks-scu eco-gds eco-clock eco-check
 	    --flow-dir flow --stage routed --memory-third north
 	$(call STEP,revision B scan shift)
 	$(MAKE) scan-sim NETLIST=$(ECO_BUILD)/final/scu.v
+	$(call STEP,memory link against release 1.2)
+	$(MAKE) module-equivalence-scu_mem_link module-equivalence-selftest
 
-signoff-checks-framing: signoff-checks-scu_revb framing-gds framing-checks
-	$(call STEP,release 1.2 floorplan checks)
-	python3 scripts/check_floorplan.py $(FRAMING_A)/final/scu.def --settings flow/flow.mk \
-	    --flow-dir flow --stage routed
-	python3 scripts/check_floorplan.py $(FRAMING_B)/final/scu.def --settings flow/flow.mk \
-	    --flow-dir flow --stage routed --memory-third north
-	$(call STEP,release 1.2 scan shift)
-	$(MAKE) scan-sim NETLIST=$(FRAMING_A)/final/scu.v OWNCHECKS_BUILD=$(FRAMING_BUILD)/ownchecks/scu
-	$(MAKE) scan-sim NETLIST=$(FRAMING_B)/final/scu.v OWNCHECKS_BUILD=$(FRAMING_BUILD)/ownchecks/scu_revb
-	$(call STEP,release 1.2 reset X check)
-	python3 scripts/reset_xcheck $(addprefix --replace ,$(FRAMING_FILES)) \
-	    --out $(FRAMING_BUILD)/ownchecks/reset_xcheck
-	$(call STEP,release 1.2 ECO figures)
-	cat $(FRAMING_A)/final/framing.rpt $(FRAMING_B)/final/framing.rpt
-	$(call STEP,release 1.2 logic comparison on a wrong mapping)
-	$(MAKE) framing-selftest
-	$(call STEP,release 1.2 framing runs and patch mutants)
-	$(MAKE) framing-bench-frozen
-	$(MAKE) framing-bench
-	$(MAKE) framing-mutants
-	$(MAKE) framing-mutants-selftest
-
-signoff-run-scu:
+signoff-run-scu_125:
 	$(call STEP,revision A sign-off run)
-	signoff run signoff/scu.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/scu_125.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
 
-signoff-run-scu_revb:
+signoff-run-scu_125_revb:
 	$(call STEP,revision B sign-off run)
-	signoff run signoff/scu_revb.toml -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
-	    -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
-
-signoff-run-scu_r12:
-	$(call STEP,release 1.2 revision A sign-off run)
-	signoff run signoff/scu_r12.toml -D layout=$(FRAMING_A) -D start=$(FLOW_BUILD) \
-	    -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
-
-signoff-run-scu_r12_revb:
-	$(call STEP,release 1.2 revision B sign-off run)
-	signoff run signoff/scu_r12_revb.toml -D layout=$(FRAMING_B) -D start=$(ECO_BUILD) \
+	signoff run signoff/scu_125_revb.toml -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
 	    -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
 
 # -----------------------------------------------------------------------------
@@ -170,35 +114,21 @@ signoff-run-scu_r12_revb:
 
 # A release of this size leaves the extra rules out, so they are run on
 # the final GDS of each revision by the drc check alone, side by side.
-# Each takes about an hour.
+# Each takes about two and a half hours.
 DRC_EXTRA_CORES ?= 4
 
+.PHONY: drc-extra drc-extra-scu_125 drc-extra-scu_125_revb
+
 drc-extra:
-	$(MAKE) -j 2 drc-extra-scu drc-extra-scu_revb
+	$(MAKE) -j 2 drc-extra-scu_125 drc-extra-scu_125_revb
 
-.PHONY: drc-extra-scu drc-extra-scu_revb
+drc-extra-scu_125:
+	signoff run signoff/scu_125.toml --only drc -D layout=$(FLOW_BUILD) -j $(DRC_EXTRA_CORES) \
+	    --out build/signoff/drc_extra/scu_125
 
-drc-extra-scu:
-	signoff run signoff/scu.toml --only drc -D layout=$(FLOW_BUILD) -j $(DRC_EXTRA_CORES) \
-	    --out build/signoff/drc_extra/scu
-
-drc-extra-scu_revb:
-	signoff run signoff/scu_revb.toml --only drc -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
-	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_revb
-
-# The same on the two changed layouts of release 1.2
-.PHONY: drc-extra-1.2 drc-extra-scu_r12 drc-extra-scu_r12_revb
-
-drc-extra-1.2:
-	$(MAKE) -j 2 drc-extra-scu_r12 drc-extra-scu_r12_revb
-
-drc-extra-scu_r12:
-	signoff run signoff/scu_r12.toml --only drc -D layout=$(FRAMING_A) -D start=$(FLOW_BUILD) \
-	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_r12
-
-drc-extra-scu_r12_revb:
-	signoff run signoff/scu_r12_revb.toml --only drc -D layout=$(FRAMING_B) -D start=$(ECO_BUILD) \
-	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_r12_revb
+drc-extra-scu_125_revb:
+	signoff run signoff/scu_125_revb.toml --only drc -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
+	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_125_revb
 
 clean:
 	rm -rf build/flow build/revb build/views build/signoff

@@ -1,10 +1,10 @@
 # =============================================================================
-# scu_revb.toml       Sign-off configuration of revision B
+# scu_125_revb.toml   Sign-off of the 125 MHz grade, revision B
 # =============================================================================
 
 include = [
-    "signoff/scu_revb.limits.toml",
-    "signoff/scu.limits.toml",
+    "signoff/scu_125_revb.limits.toml",
+    "signoff/scu_125.limits.toml",
     "signoff/scu_power.toml",
 ]
 design  = "design.json"
@@ -99,31 +99,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # that make builds from this layout.
 
 [[rebuilt]]
-committed = "views/1.1/scu_revb.lef"
+committed = "views/2.0/scu_revb.lef"
 built     = "build/views/scu_revb/scu_revb.lef"
 
 [[rebuilt]]
-committed = "views/1.1/scu_revb_slow.lib"
+committed = "views/2.0/scu_revb_slow.lib"
 built     = "build/views/scu_revb/scu_revb_slow.lib"
 
 [[rebuilt]]
-committed = "views/1.1/scu_revb_typ.lib"
+committed = "views/2.0/scu_revb_typ.lib"
 built     = "build/views/scu_revb/scu_revb_typ.lib"
 
 [[rebuilt]]
-committed = "views/1.1/scu_revb_fast.lib"
+committed = "views/2.0/scu_revb_fast.lib"
 built     = "build/views/scu_revb/scu_revb_fast.lib"
 
 [[rebuilt]]
-committed = "views/1.1/scu_revb_shift_slow.lib"
+committed = "views/2.0/scu_revb_shift_slow.lib"
 built     = "build/views/scu_revb/scu_revb_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/1.1/scu_revb_shift_fast.lib"
+committed = "views/2.0/scu_revb_shift_fast.lib"
 built     = "build/views/scu_revb/scu_revb_shift_fast.lib"
 
 [[rebuilt]]
-committed = "views/1.1/scu_revb_pins.csv"
+committed = "views/2.0/scu_revb_pins.csv"
 built     = "build/views/scu_revb/scu_revb_pins.csv"
 
 # -----------------------------------------------------------------------------

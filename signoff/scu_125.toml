@@ -1,8 +1,8 @@
 # =============================================================================
-# scu.toml            Sign-off configuration of the snoop control unit
+# scu_125.toml        Sign-off of the 125 MHz grade, revision A
 # =============================================================================
 
-include = ["signoff/scu.limits.toml", "signoff/scu_power.toml"]
+include = ["signoff/scu_125.limits.toml", "signoff/scu_power.toml"]
 design  = "design.json"
 
 # clk_axi is the top level's synchronous divide-by-two of clk_core with
@@ -92,31 +92,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # that make builds from this layout.
 
 [[rebuilt]]
-committed = "views/1.1/scu.lef"
+committed = "views/2.0/scu.lef"
 built     = "build/views/scu/scu.lef"
 
 [[rebuilt]]
-committed = "views/1.1/scu_slow.lib"
+committed = "views/2.0/scu_slow.lib"
 built     = "build/views/scu/scu_slow.lib"
 
 [[rebuilt]]
-committed = "views/1.1/scu_typ.lib"
+committed = "views/2.0/scu_typ.lib"
 built     = "build/views/scu/scu_typ.lib"
 
 [[rebuilt]]
-committed = "views/1.1/scu_fast.lib"
+committed = "views/2.0/scu_fast.lib"
 built     = "build/views/scu/scu_fast.lib"
 
 [[rebuilt]]
-committed = "views/1.1/scu_shift_slow.lib"
+committed = "views/2.0/scu_shift_slow.lib"
 built     = "build/views/scu/scu_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/1.1/scu_shift_fast.lib"
+committed = "views/2.0/scu_shift_fast.lib"
 built     = "build/views/scu/scu_shift_fast.lib"
 
 [[rebuilt]]
-committed = "views/1.1/scu_pins.csv"
+committed = "views/2.0/scu_pins.csv"
 built     = "build/views/scu/scu_pins.csv"
 
 # -----------------------------------------------------------------------------

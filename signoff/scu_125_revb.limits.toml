@@ -1,5 +1,5 @@
 # =============================================================================
-# scu_revb.limits.toml      Revision B port budgets
+# scu_125_revb.limits.toml  Revision B port budgets at 125 MHz
 # =============================================================================
 # Revision B moves the memory controller north. Its core ports get 50% of the
 # clk_core period and its memory link 55%, in functional mode. Every other
@@ -9,11 +9,11 @@
 [[timing.port]]
 name      = ["core*"]         # eight L1 data controllers, west edge
 modes     = ["func"]
-input_ns  = [0.0, 4.35]       # 50% of clk_core is 4.348 ns
-output_ns = [0.0, 4.35]
+input_ns  = [0.0, 4.0]        # 50% of clk_core
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name       = ["mem_*"]        # memory link, north third of the east edge
-modes      = ["func"]
-input_pct  = [0, 55]          # 4.78 ns of clk_core, above the stated 4.75 ns
-output_pct = [0, 55]
+name      = ["mem_*"]         # memory link, north third of the east edge
+modes     = ["func"]
+input_ns  = [0.0, 4.4]        # 55% of clk_core
+output_ns = [0.0, 4.4]

@@ -1,153 +1,0 @@
-# =============================================================================
-# scu_r12_revb.toml   Sign-off of release 1.2, revision B
-# =============================================================================
-
-include = [
-    "signoff/scu_revb.limits.toml",
-    "signoff/scu.limits.toml",
-    "signoff/scu_power.toml",
-]
-design  = "eco/design_framing.json"
-
-# clk_axi is the top level's synchronous divide-by-two of clk_core with
-# aligned rising edges, so paths between them are timed single-cycle paths.
-related_clocks = [["clk_axi", "clk_core"]]
-
-
-# Release 1.2 is the framing check, made in metal alone on the routed 1.1
-# database of this revision. Its netlist is compared with the synthesized
-# patched copy of the RTL, and its layout with the 1.1 database.
-[vars]
-layout = "build/framing/scu_revb"
-start  = "build/revb"
-
-[files]
-synth = "build/framing/synth/scu.v"
-def   = "$layout/final/scu.def"
-gds   = "$layout/final/scu.gds"
-
-# -----------------------------------------------------------------------------
-# Modes
-# -----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/scu_func.sdc", "constraints/scu_revb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/scu_shift.sdc"]
-
-# -----------------------------------------------------------------------------
-# Memories
-# -----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-# -----------------------------------------------------------------------------
-# Structure
-# -----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
-reason = "registers are 32-bit words, so the byte offset within a word selects nothing"
-
-[[allow]]
-what   = "unread_input"
-names  = ["axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
-reason = "the writable fields (CTRL, INJECT, CLEAR) lie in bits 3:0 of byte 0; the other bits and strobes write nothing"
-
-
-# -----------------------------------------------------------------------------
-# Scan
-# -----------------------------------------------------------------------------
-
-# -----------------------------------------------------------------------------
-# Clocks and crossings
-# -----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n"]
-modes  = ["func"]
-reason = "asserted asynchronously, released through the fabric's two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rst_axi_n"]
-modes  = ["func"]
-reason = "sampled by a two-stage synchronizer on clk_axi for both assertion and release, so the AXI registers change only after a clock edge"
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# -----------------------------------------------------------------------------
-# Hand-off views
-# -----------------------------------------------------------------------------
-
-# The committed abstract, timing models and pin file must equal the ones
-# that make builds from this layout.
-
-[[rebuilt]]
-committed = "views/scu_revb.lef"
-built     = "build/framing/views/scu_revb/scu_revb.lef"
-
-[[rebuilt]]
-committed = "views/scu_revb_slow.lib"
-built     = "build/framing/views/scu_revb/scu_revb_slow.lib"
-
-[[rebuilt]]
-committed = "views/scu_revb_typ.lib"
-built     = "build/framing/views/scu_revb/scu_revb_typ.lib"
-
-[[rebuilt]]
-committed = "views/scu_revb_fast.lib"
-built     = "build/framing/views/scu_revb/scu_revb_fast.lib"
-
-[[rebuilt]]
-committed = "views/scu_revb_shift_slow.lib"
-built     = "build/framing/views/scu_revb/scu_revb_shift_slow.lib"
-
-[[rebuilt]]
-committed = "views/scu_revb_shift_fast.lib"
-built     = "build/framing/views/scu_revb/scu_revb_shift_fast.lib"
-
-[[rebuilt]]
-committed = "views/scu_revb_pins.csv"
-built     = "build/framing/views/scu_revb/scu_revb_pins.csv"
-
-# -----------------------------------------------------------------------------
-# Decks
-# -----------------------------------------------------------------------------
-
-# The kit's extra rules run in every run but a release, which leaves them
-# out at this size; make drc-extra runs them on the final GDS alone.
-[decks]
-extra_rules = true
-
-# -----------------------------------------------------------------------------
-# Change from release 1.1
-# -----------------------------------------------------------------------------
-
-# The change rewires spare cells and reroutes nets. Cells, fill, the clock
-# tree, the pins and the outline stay those of the 1.1 database.
-[frozen]
-start  = "$start/final/scu.def"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a metal-only change on the signed-off 1.1 database of revision B"
-
-[[goal]]
-figure = "eco_changed_cells"      # added, removed, resized and moved, all counted together
-value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 0
