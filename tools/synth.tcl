@@ -52,6 +52,10 @@ set_keep_registers
 set_design_rules -same_polarity
 unset_dont_use sg13g2_slgcp_1
 set_clock_gating -cells sg13g2_slgcp_1
+
+# The memory link's receive slots and line tags keep their data enables, so
+# that no link input ends on a gate enable in its arrival cycle.
+set_clock_gating -except {u_mem_link.g_rx[*].data_q u_mem_link.g_rx_line[*].tag_q}
 set_reset_inputs {rst_core_n rst_axi_n}
 
 # -----------------------------------------------------------------------------

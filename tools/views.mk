@@ -17,15 +17,17 @@ VIEWS_CORNERS   := slow typ fast
 VIEWS_SHIFT_CORNERS := slow fast
 
 # Inputs that must be loaded in the netlist and have setup and hold arcs in
-# every functional model. mem_rd_last has no load in release 1.0, so that
-# release's views pass the check only with VIEWS_LOADED set empty.
+# every functional model
 VIEWS_LOADED    ?= mem_rd_last
 
 VIEWS_ROOT      ?= build/views
 
-# Release 1.1's views are kept beside the current release's
-VIEWS_COMMITTED ?= views/1.1
+# Release 2.0's views are kept in their own folder. Those of release 1.2, in
+# views/, give the frame that 2.0 keeps: LEF size, pin shapes and
+# obstructions, and the pin file but for its budgets.
+VIEWS_COMMITTED ?= views/2.0
 VIEWS_SAME_AS   ?=
+VIEWS_FRAME_AS  ?= views
 VIEWS_DIR       := $(VIEWS_ROOT)/$(VIEWS_NAME)
 VIEWS_ROUTED    := $(VIEWS_LAYOUT)/$(VIEWS_STAGE)
 VIEWS_FUNC_LIBS  = $(foreach c,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(c).lib)
@@ -35,7 +37,7 @@ VIEWS_ENV        = FLOW_DIR=flow FLOW_BUILD=$(VIEWS_LAYOUT) FLOW_THREADS=$(VIEWS
                    VIEWS_NAME=$(VIEWS_NAME) VIEWS_DIR=$(VIEWS_DIR) VIEWS_STAGE=$(VIEWS_STAGE) \
                    VIEWS_FUNC_SDC="$(strip $(VIEWS_FUNC_SDC))" VIEWS_SHIFT_SDC="$(strip $(VIEWS_SHIFT_SDC))"
 
-.PHONY: views views-one views-commit views-commit-one views-selftest
+.PHONY: views views-one views-commit views-commit-one views-selftest views-frame-selftest
 
 # -----------------------------------------------------------------------------
 # Abstract and pin file (laypnr)
@@ -95,7 +97,7 @@ check_views = python3 scripts/check_views.py --netlist $(VIEWS_DIR)/$(VIEWS_NAME
     --lib $(addprefix $(1)/,$(VIEWS_FUNC_LIBS)) --shift-lib $(addprefix $(1)/,$(VIEWS_SHIFT_LIBS)) \
     --func-sdc $(VIEWS_DIR)/$(VIEWS_NAME)_func.sdc --shift-sdc $(VIEWS_DIR)/$(VIEWS_NAME)_shift.sdc \
     $(addprefix --loaded ,$(VIEWS_LOADED)) --pins $(1)/$(VIEWS_NAME)_pins.csv \
-    $(if $(VIEWS_SAME_AS),--same-as $(VIEWS_SAME_AS))
+    $(if $(VIEWS_SAME_AS),--same-as $(VIEWS_SAME_AS)) $(if $(VIEWS_FRAME_AS),--frame-as $(VIEWS_FRAME_AS))
 
 VIEWS_BUILT := $(VIEWS_DIR)/$(VIEWS_NAME).lef \
     $(foreach c,$(VIEWS_CORNERS),.WAIT $(VIEWS_DIR)/$(VIEWS_NAME)_$(c).lib $(VIEWS_DIR)/$(VIEWS_NAME)_$(c).spef) \
@@ -141,3 +143,13 @@ views-selftest: $(VIEWS_BUILT)
 	$(call VIEWS_BAD,truncated)
 	$(call VIEWS_BAD,shift_pin)
 	$(call VIEWS_BAD,unclocked)
+
+# The frame comparison on release 1.2's LEF with one pin moved, for both
+# revisions
+views-frame-selftest: views
+	for name in $(VIEWS_REVISIONS); do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) views-frame-selftest-one VIEWS_NAME=$$name || exit 1; \
+	done
+
+views-frame-selftest-one:
+	$(call VIEWS_BAD,frame) --frame-as $(VIEWS_FRAME_AS)
