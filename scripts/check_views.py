@@ -679,6 +679,43 @@ def required_arcs(path, model, required):
     return details
 
 
+def compare_lef_frame(path, earlier, top):
+    ours = read_lef(path, top)
+    theirs = read_lef(earlier, top)
+    details = []
+    if ours["size"] != theirs["size"]:
+        details.append(f"SIZE {ours['size']} against {theirs['size']}")
+    for name in sorted(set(ours["pins"]) ^ set(theirs["pins"]), key=natural):
+        details.append(f"pin {name} is in {'this' if name in ours['pins'] else 'the earlier'} LEF alone")
+    for name in sorted(set(ours["pins"]) & set(theirs["pins"]), key=natural):
+        mine, other = ours["pins"][name], theirs["pins"][name]
+        for key in ("direction", "use"):
+            if mine[key] != other[key]:
+                details.append(f"{name}: {key.upper()} {mine[key]} against {other[key]}")
+        if sorted(mine["shapes"]) != sorted(other["shapes"]):
+            details.append(f"{name}: shapes {sorted(mine['shapes'])[:2]} against {sorted(other['shapes'])[:2]}")
+    for layer in sorted(set(ours["obs"]) | set(theirs["obs"])):
+        if sorted(ours["obs"].get(layer, [])) != sorted(theirs["obs"].get(layer, [])):
+            details.append(f"obstruction on {layer} differs")
+    return details
+
+
+def compare_pin_places(path, earlier, top):
+    ours = read_pin_file(path)
+    theirs = read_pin_file(earlier)
+    details = []
+    for name in sorted(set(ours) ^ set(theirs), key=natural):
+        details.append(f"{name} is in {'this' if name in ours else 'the earlier'} pin file alone")
+    for name in sorted(set(ours) & set(theirs), key=natural):
+        for column in PIN_COLUMNS:
+            if column != "budget_ns" and ours[name][column] != theirs[name][column]:
+                details.append(f"{name}: {column} {ours[name][column]} against {theirs[name][column]}")
+    order = [name for name in ours if name in theirs]
+    if order != [name for name in theirs if name in ours]:
+        details.append("the pins are listed in another order")
+    return details
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hand-off views held to the netlist and the routed DEF")
     parser.add_argument("--top", default="scu")
@@ -694,6 +731,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--same-as", metavar="DIR",
                         help="an earlier release's views, whose LEF and pin file these must equal")
+    parser.add_argument("--frame-as", metavar="DIR",
+                        help="an earlier release's views, whose LEF size, pin shapes and obstructions, "
+                             "and pin file but for the budgets, these must equal")
     arguments = parser.parse_args()
     if arguments.shift_lib and not arguments.shift_sdc:
         parser.error("--shift-lib needs --shift-sdc")
@@ -778,6 +818,17 @@ def main():
                 if len(ours) != len(theirs):
                     details.append(f"{len(ours)} lines against {len(theirs)}")
             report.check(f"{Path(path).name} equals {earlier}", details)
+
+    # Frame of an earlier release: size, pins and obstructions of the LEF, and
+    # every column of the pin file but the budget
+    if arguments.frame_as:
+        for path, compare in ((arguments.lef, compare_lef_frame), (arguments.pins, compare_pin_places)):
+            earlier = Path(arguments.frame_as) / Path(path).name
+            try:
+                details = compare(path, earlier, arguments.top)
+            except Unreadable as error:
+                details = [f"cannot read {error}"]
+            report.check(f"{Path(path).name}: frame equals {earlier}", details)
 
     # Outline and pin shapes of the LEF against the DEF
     details = []

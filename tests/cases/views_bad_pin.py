@@ -19,11 +19,12 @@ SHIFT_CORNERS = ["slow", "fast"]
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=["moved", "narrowed", "truncated", "shift_pin", "unclocked"])
+    parser.add_argument("mode", choices=["moved", "narrowed", "truncated", "shift_pin", "unclocked", "frame"])
     parser.add_argument("views", help="folder of the built views")
     parser.add_argument("def_file", help="routed DEF of the same revision")
     parser.add_argument("--name", default="scu")
     parser.add_argument("--out", default=str(ROOT / "build" / "views" / "bad"))
+    parser.add_argument("--frame-as", help="an earlier release's views, for the frame mode")
     args = parser.parse_args()
 
     views = Path(args.views)
@@ -32,6 +33,7 @@ def main():
              "lib": [views / f"{args.name}_{corner}.lib" for corner in CORNERS],
              "shift": [views / f"{args.name}_shift_{corner}.lib" for corner in SHIFT_CORNERS]}
     loaded = []
+    extra = []
     work = Path(args.out) / args.mode
     work.mkdir(parents=True, exist_ok=True)
 
@@ -58,6 +60,29 @@ def main():
         files["lef"].write_text(text[:pin.start()] + text[pin.end():])
         expected = [r"^      core3_req_addr is \[25:0\], in the netlist \[26:0\]$"]
         print("views_bad_pin: core3_req_addr[26] left out of the LEF")
+
+    # The earlier release's frame with one memory pin 10 um north, so that
+    # only the frame comparison differs
+    elif args.mode == "frame":
+        if not args.frame_as:
+            sys.exit("views_bad_pin: the frame mode needs --frame-as")
+        earlier = Path(args.frame_as)
+        frame = work / "frame"
+        frame.mkdir(exist_ok=True)
+        text = (earlier / files["lef"].name).read_text()
+        pin = re.search(r"^  PIN mem_rd_credit\n.*?^  END mem_rd_credit\n", text, re.M | re.S)
+        if not pin:
+            sys.exit("views_bad_pin: mem_rd_credit not found in the earlier LEF")
+        moved = re.sub(r"RECT ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ;",
+                       lambda m: f"RECT {m.group(1)} {float(m.group(2)) + 10:.3f} {m.group(3)} "
+                                 f"{float(m.group(4)) + 10:.3f} ;", pin.group(0))
+        if moved == pin.group(0):
+            sys.exit("views_bad_pin: no rectangle of mem_rd_credit was moved")
+        (frame / files["lef"].name).write_text(text[:pin.start()] + moved + text[pin.end():])
+        (frame / files["pins"].name).write_text((earlier / files["pins"].name).read_text())
+        extra = ["--frame-as", str(frame)]
+        expected = [r"^      mem_rd_credit: shapes "]
+        print("views_bad_pin: mem_rd_credit 10 um north in the earlier release's LEF")
 
     # The slow model cut short in the middle of a pin
     elif args.mode == "truncated":
@@ -106,6 +131,7 @@ def main():
                "--pins", str(files["pins"])]
     if loaded:
         command += ["--loaded", *loaded]
+    command += extra
     result = subprocess.run(command, capture_output=True, text=True)
     (work / "check.log").write_text(result.stdout + result.stderr)
     print(result.stdout, end="")
