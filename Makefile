@@ -32,7 +32,8 @@ ci:
 	$(MAKE) -j 2 ci-signoff ci-layout
 	@echo "ci: every step passed"
 
-ci-layout: ci-ref reset-xcheck ci-flow floorplan-selftest ci-scan ci-early
+ci-layout: ci-ref reset-xcheck module-equivalence-scu_mem_link module-equivalence-selftest \
+           ci-flow floorplan-selftest ci-scan ci-early
 
 ci-scan: ci-flow
 	$(MAKE) scan-sim NETLIST=$(CI_NETLIST)
