@@ -24,6 +24,7 @@ FLOW_CTS_MAX_SKEW       ?= 0.25
 FLOW_HOLD_MARGIN        ?= 0.1
 FLOW_SRAM_CLOCK_BUFFER  ?= sg13g2_buf_4
 FLOW_CLOCK_DELAY_BUFFER ?= sg13g2_buf_2
+FLOW_FILTER_CLOCK_ADVANCE ?= 0.15
 
 # Global routing capacity kept back on each layer
 FLOW_GRT_ADJUST    ?= Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -44,7 +45,7 @@ FLOW_NETLIST := $(FLOW_BUILD)/synth/scu.v
 export FLOW_BUILD FLOW_THREADS FLOW_UTILIZATION FLOW_ASPECT FLOW_CELL_GROWTH
 export FLOW_PLACE_DENSITY FLOW_SPARE_PITCH FLOW_SDC FLOW_SHIFT_SDC FLOW_NETLIST
 export FLOW_CTS_CLUSTER_SIZE FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GRT_ADJUST
-export FLOW_SRAM_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER
+export FLOW_SRAM_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER FLOW_FILTER_CLOCK_ADVANCE
 export FLOW_ROUTED_SETUP_MARGIN FLOW_ROUTED_HOLD_MARGIN FLOW_FILL_CELLS CLOCK_MAX_LATENCY CLOCK_MAX_SKEW
 export FLOW_DIR := flow
 
@@ -61,7 +62,7 @@ $(call flow_stage,macros):       $(call flow_stage,floorplan)
 $(call flow_stage,pins):         $(call flow_stage,macros)
 $(call flow_stage,pdn):          $(call flow_stage,pins)
 $(call flow_stage,scan_swap):    $(call flow_stage,pdn)
-$(call flow_stage,place):        $(call flow_stage,scan_swap) flow/spares.tcl
+$(call flow_stage,place):        $(call flow_stage,scan_swap) flow/spares.tcl flow/capture.tcl
 $(call flow_stage,scan_stitch):  $(call flow_stage,place)
 $(call flow_stage,detail_place): $(call flow_stage,scan_stitch)
 $(call flow_stage,cts):          $(call flow_stage,detail_place)

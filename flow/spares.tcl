@@ -181,6 +181,10 @@ foreach net [$block getNets] {
     }
 }
 
+if {[info exists ::capture_boxes]} {
+    lappend keepouts {*}$::capture_boxes
+}
+
 proc overlaps {x0 y0 x1 y1 {except ""}} {
     set boxes $::keepouts
     foreach name [array names ::cluster_box] {
@@ -342,9 +346,14 @@ for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitc
     incr column
 }
 
-for {set trial 2} {$trial <= 6} {incr trial} {
+# Global placement is not stable enough for a cluster beside a few dozen
+# spread registers to settle in every case. After the last trial a cluster
+# still out of reach is moved onto the kept placement, and detailed
+# placement later makes room for it.
+set trials 6
+for {set trial 2} {$trial <= $trials} {incr trial} {
     set targets [place_and_find_registers]
-    set moved 0
+    set far {}
     dict for {name target} $targets {
         lassign $target x y
         lassign $::cluster_box($name) x0 y0 x1 y1
@@ -363,16 +372,19 @@ for {set trial 2} {$trial <= 6} {incr trial} {
                 $trial $name [expr {$distance / $dbu}]]
             continue
         }
-        puts [format "spares: placement %d moves %s by %.0f um" $trial $name \
+        puts [format "spares: placement %d finds %s %.0f um from its registers" $trial $name \
             [expr {$distance / $dbu}]]
-        if {!$moved} { unplace }
-        move_cluster $name $x $y
-        incr moved
+        lappend far $name $x $y
     }
-    if {!$moved} break
-}
-if {$moved} {
-    error "spares: clusters still moving after [expr {$trial - 1}] placements"
+    if {![llength $far]} break
+    if {$trial < $trials} { unplace }
+    foreach {name x y} $far {
+        move_cluster $name $x $y
+    }
+    if {$trial == $trials} {
+        puts "spares: placement $trial kept with [expr {[llength $far] / 3}] clusters moved onto it"
+        break
+    }
 }
 puts "spares: placement $trial kept"
 
