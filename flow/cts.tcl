@@ -164,22 +164,55 @@ foreach inst [$block getInsts] {
         }
     }
 }
+#
+# The filter SRAMs are clocked ahead of the registers by
+# FLOW_FILTER_CLOCK_ADVANCE, which gives the filter read that much more of
+# the cycle and takes it from the cycle into the macros, which holds only
+# the port registers. A buffer that is still late at its leaf is hung one
+# level up the tree at a time, and then delayed to its target.
+proc tree_parent {inst} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set input [[$iterm getInst] findITerm A]
+            if {$input eq "NULL"} { return "" }
+            return [$input getNet]
+        }
+    }
+    return ""
+}
+
+set advance $::env(FLOW_FILTER_CLOCK_ADVANCE)
 foreach net $sram_nets {
     set sinks  {}
     set driver ""
+    set filter 0
     foreach iterm [$net getITerms] {
         set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         } elseif {[[[$iterm getInst] getMaster] isBlock]} {
             lappend sinks [get_pins $name]
+            if {[string match u_directory.u_bank* [[$iterm getInst] getName]]} { set filter 1 }
         }
     }
+    set target [expr {$filter ? $core_latency - $advance : $core_latency}]
+    set levels 0
+    while {[mean_arrival $sinks] > $target && $levels < 3} {
+        set parent [tree_parent $driver]
+        if {$parent eq "" || $parent eq "NULL"} break
+        set input [$driver findITerm A]
+        $input disconnect
+        $input connect $parent
+        estimate_parasitics -placement
+        incr levels
+    }
     lassign [$driver getLocation] x y
-    lassign [delay_to $core_latency $sinks [get_pins [$driver getName]/A] \
+    lassign [delay_to $target $sinks [get_pins [$driver getName]/A] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] count latency
-    puts [format "cts: %d buffers ahead of %s, mean latency %.3f ns" $count \
-        [get_full_name [lindex $sinks 0]] $latency]
+    puts [format "cts: %s hung %d levels up, %d buffers ahead, mean latency %.3f ns against %.3f" \
+        [get_full_name [lindex $sinks 0]] $levels $count $latency $target]
 }
 
 # -----------------------------------------------------------------------------

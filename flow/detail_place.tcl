@@ -26,6 +26,12 @@ repair_timing -setup -repair_tns 100
 
 detailed_placement
 optimize_mirroring
+
+# Legalization moves cells by up to a few rows, which reopens some paths,
+# so setup is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 check_placement -verbose
 global_connect
 
