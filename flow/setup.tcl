@@ -99,3 +99,55 @@ proc report_slacks {stage} {
             $stage [$scene name] {*}$figures]
     }
 }
+
+# -----------------------------------------------------------------------------
+# Worst setup slack by path class
+# -----------------------------------------------------------------------------
+
+# Classes are found by the names of a path's start and end, first match
+# first. Only paths within a nanosecond of failing are read.
+set path_classes {
+    filter_read      {u_directory\.u_bank.*u_macro}                   {}
+    directory_word   {}                                               {u_directory\.port_din}
+    directory_other  {}                                               {u_directory\.}
+    bridge_match     {}                                               {u_bridge\d\.(gq_|snoop_|line_held|breq_wb_ready|cand_|slot_)}
+    bridge_other     {}                                               {u_bridge\d\.}
+    memory_input     {^mem_}                                          {}
+    memory_output    {}                                               {^mem_}
+    core_input       {^core\d_}                                       {}
+    core_output      {}                                               {^core\d_}
+    clock_gate       {}                                               {u_cell/GATE$|_gate.*/GATE$}
+    inflight_table   {}                                               {u_global_bus\.|u_inflight\.}
+    local_bus        {}                                               {u_local\d\.}
+    memory_link      {}                                               {u_mem_link\.}
+    reset            {^rst_|u_rst_}                                   {}
+    other            {}                                               {}
+}
+
+proc report_classes {file} {
+    set worst {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 50000 \
+            -endpoint_path_count 1 -slack_max 1.0] {
+        set from [get_full_name [get_property $path startpoint]]
+        set to   [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        foreach {class start end} $::path_classes {
+            if {$start ne "" && ![regexp $start $from]} continue
+            if {$end ne "" && ![regexp $end $to]} continue
+            if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+                dict set worst $class [list $slack $from $to]
+            }
+            break
+        }
+    }
+    set out [open $file w]
+    foreach {class start end} $::path_classes {
+        if {[dict exists $worst $class]} {
+            lassign [dict get $worst $class] slack from to
+            puts $out [format "%-16s %8.3f  %s -> %s" $class $slack $from $to]
+        } else {
+            puts $out [format "%-16s %8s" $class "> 1.0"]
+        }
+    }
+    close $out
+}
