@@ -88,3 +88,12 @@ equivalence: $(EQCHECK_DIR)/pass
 
 ci-flow: $(FLOW_BUILD)/checks/func.ci $(FLOW_BUILD)/checks/shift.ci \
          $(FLOW_BUILD)/checks/floorplan.txt $(EQCHECK_DIR)/pass
+
+# Worst setup slack by path class of one stage (CLASS_STAGE)
+CLASS_STAGE ?= groute
+
+.PHONY: classes
+classes:
+	CLASS_STAGE=$(CLASS_STAGE) laypnr -exit flow/classes.tcl > $(FLOW_BUILD)/$(CLASS_STAGE)/classes.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/$(CLASS_STAGE)/classes.log; exit 1; }
+	cat $(FLOW_BUILD)/$(CLASS_STAGE)/classes.rpt
