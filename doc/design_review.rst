@@ -260,3 +260,71 @@ No. Failing case                         Severity Fix                           
     whose reseeded traffic made two
     such answers coincide.
 === ==================================== ======== ================================================== ======================================
+
+3 Review of release 2.0
+=======================
+
+The plan for release 2.0, the block at 125 MHz in both revisions with the
+function of release 1.2, was reviewed in the same way. Cases 42 to 46 are the
+failing cases of that review, each with what the runs of the release found.
+Cases 47 and 48 were found by those runs at 8.0 ns (runs 33 and 34). A class
+figure is the worst setup slack of that class of paths in the flow's report by
+path class. The spare flip-flop that took ``mem_rd_last`` in case 34 is tied
+low in release 2.0, because the framing check now reads the pin.
+
+=== ==================================== ======== ================================================== ======================================
+No. Failing case                         Severity Fix, or reason for none                            Covered by
+=== ==================================== ======== ================================================== ======================================
+42  The path that forms the directory's  Major    None. Once the filter read was repaired (case 48), The classes reports of the run record
+    write word for the filter SRAMs was           the directory word class was at +0.236 ns at       of release 2.0. Setup slack of both
+    expected to miss 8.0 ns and to need           global route in run 36, so the RTL is unchanged.   revisions in the release 2.0 sign-off
+    a change to the RTL.                                                                             run.
+43  The bridge's buffer address match,   Major    None. The bridge match class was at +0.286 ns at   As case 42.
+    which compares a broadcast address            global route in run 36. A rewrite of the match in
+    with the 64 buffered line addresses,          logic alone, tried in synthesis, took the worst
+    was expected to miss 8.0 ns.                  bridge path from 32 to 23 logic levels and 967
+                                                  cells out, and every bench run passed with it. It
+                                                  is not in the RTL, because no placed path asked
+                                                  for it.
+44  ``mem_rd_valid`` reached the enables Blocking The eight receive slots and the two line tags load ``make
+    of the receive slots' and line tags'          through data enables, which synthesis is told to   module-equivalence-scu_mem_link``,
+    clock gates in the cycle of its               keep, so every memory link input ends on a plain   EQUIVALENT with release 1.2's module
+    beat. On revision B its pin lies              register. The block has 298 clock gates, 10 fewer  and ``scan_en`` at 0, and ``make
+    about 940 um from the link, and the           than release 1.2 (specification 9, 12.1, 14.8).    module-equivalence-selftest``,
+    revision B ECO may neither move nor                                                              NOT-EQUIVALENT on a copy whose slot 5
+    resize a clock gate, so it could not                                                             loads on ``rx_write`` 6. Revision B's
+    repair the path. Run 35, with                                                                    sign-off in the release 2.0 sign-off
+    release 1.2's RTL, found the enable                                                              run.
+    of ``u_mem_link.g_rx[4].u_cg_slot``
+    at -0.41 ns after the pin move.
+45  A pipeline stage added to meet       Blocking No stage is added and no cycle at the pins moves.  ``+test=latency`` and
+    8.0 ns would take the miss past its           The period is met by the flow (case 48) and by the ``+test=workload`` of the locked
+    limit of 8 cycles, which it already           change of case 44, which keeps every register.     testbench, with ``miss_latency`` at
+    reaches in the worst slot phase                                                                  most 8 and ``cycles_per_fill`` at most
+    (specification 16.2).                                                                            4.0 in the release 2.0 sign-off run.
+46  Release 2.0's views differ from      Major    The views check compares release 2.0's views with  ``make views-frame-selftest``, which
+    release 1.2's in the LEF's antenna            release 1.2's frame: LEF size, pin shapes and      moves one pin of a copy of release
+    figures and the pin file's budgets,           layers, obstructions, and every column of the pin  1.2's LEF and must fail. The views
+    so they could not be checked equal            file but the budget.                               check of the release 2.0 sign-off run.
+    to the released views, as release
+    1.2's were to release 1.1's. A moved
+    pin or a changed obstruction would
+    then reach the top level unseen.
+47  In run 33, release 1.2's RTL at      Major    A cluster stays where it is when the nearest free  Run 36, whose placement was kept. The
+    8.0 ns, the AXI4-Lite registers were          place to its registers is not at least 25 um       cluster checks on the placed and the
+    placed beside an SRAM with no free            closer. A cluster still out of reach after six     routed layout.
+    place within 100 um. Their spare              placements is moved onto the kept placement, and
+    cluster was moved by 125 to 143 um            detailed placement makes room for it
+    in each of six trial placements, and          (specification 14.6).
+    placement stopped.
+48  In run 34 the filter read was at     Blocking The 248 filter capture flip-flops are fixed beside Run 36, with the filter read class at
+    -0.53 ns at global route, and at              their SRAM pins before global placement, and the   +0.460 ns and the block at +0.250 ns
+    -0.58 ns in the classes report, from          filter SRAM clocks are built 0.15 ns ahead of the  at global route. The clock script's
+    the SRAM of bank 1, ways 2 and 3, to          mean register arrival. The two-port SRAMs stay     skew over every sink, and setup slack
+    its capture flip-flop                         balanced as in case 17, and the advance eases the  of both revisions, in the release 2.0
+    ``cap_bank1_way23[46]``. The capture          filter's input hold (specification 12.1, 13.2,     sign-off run.
+    flip-flops had landed up to 240 um            13.3, 14.8).
+    from their pins, and the SRAM clock
+    arrived 0.33 ns after the
+    flip-flop's.
+=== ==================================== ======== ================================================== ======================================

@@ -15,8 +15,8 @@ The table below lists the clock and reset pins.
 ============== ===== ==================================================================
 Pin            Dir   Description
 ============== ===== ==================================================================
-``clk_core``   in    Fabric clock, 115 MHz (8.695 ns). Every port except AXI4-Lite.
-``clk_axi``    in    AXI4-Lite clock, 57.5 MHz, the top level's synchronous divide
+``clk_core``   in    Fabric clock, 125 MHz (8.0 ns). Every port except AXI4-Lite.
+``clk_axi``    in    AXI4-Lite clock, 62.5 MHz, the top level's synchronous divide
                      by two of ``clk_core``, rising edges aligned to ``clk_core``.
 ``rst_core_n`` in    Fabric reset, active low, asserted asynchronously.
 ``rst_axi_n``  in    AXI4-Lite reset, active low.
@@ -214,10 +214,11 @@ order. A write has no response.
 
 The block frames reads by counting beats. From ``rst_core_n`` on, every valid
 beat on ``mem_rd`` takes the next position of four, and the beat at position 3
-ends a line. Release 1.2 checks ``mem_rd_last`` against that position, and
-releases 1.0 and 1.1 ignore it. A valid beat whose ``mem_rd_last`` is high at
-position 0, 1 or 2, or low at position 3, is a framing error. A lost beat, an
-extra beat and a last flag on the wrong beat each give one.
+ends a line. Releases 1.2 and 2.0 check ``mem_rd_last`` against that
+position, and releases 1.0 and 1.1 ignore it. A valid beat whose
+``mem_rd_last`` is high at position 0, 1 or 2, or low at position 3, is a
+framing error. A lost beat, an extra beat and a last flag on the wrong beat
+each give one.
 
 A framing error sets the framing error flag, which stays set until ``CLEAR``
 or ``rst_core_n``. Only the flag's rising edge is counted. It adds one to
@@ -243,8 +244,8 @@ it acts, so that error is neither counted nor logged, and the flag stays
 clear.
 
 For a beat sampled at the rising ``clk_core`` edge N, the registers change as
-listed below. Register reads that sample after edge N+1 return the new
-values.
+listed below, in releases 1.2 and 2.0 alike. Register reads that sample
+after edge N+1 return the new values.
 
 ============================================= =======================================
 Change                                        Edge

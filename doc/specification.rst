@@ -7,7 +7,7 @@ processor. Two local buses each join a cluster of four L1 data controllers, two
 bridges pass their misses to one global bus, and the global bus keeps a snoop
 filter of 4,096 entries and a table of the transactions in flight. It is one
 flat block of about 31,000 standard cells and ten SRAMs in IHP SG13G2, clocked
-at 115 MHz. What is seen at the pins is specified in the interface document;
+at 125 MHz. What is seen at the pins is specified in the interface document;
 this document specifies the units, the pipeline, the memories, the clocks and
 the floorplan.
 
@@ -334,7 +334,10 @@ ahead of its four beats. It returns read-data credits as the receive buffer
 empties, and its 8 initial credits after the directory is cleared.
 
 Read beats land straight from the pins in the slot that ``rx_write`` points
-to, and a line ends at every fourth slot. In release 1.2 the link also takes
+to, and a line ends at every fourth slot. The eight slots and the two line
+tags are registers with a data enable rather than behind clock gates, so no
+input of the link reaches a clock-gate enable in the cycle in which it
+arrives (section 14.8). From release 1.2 the link also takes
 ``mem_rd_valid`` and ``mem_rd_last`` into edge registers (``rd_valid_q``,
 ``rd_last_q``). In the next cycle ``rx_write`` has moved on by that beat, so
 the beat ended a line exactly when ``rx_write[1:0]`` is 0 again, and
@@ -351,7 +354,7 @@ single-cycle paths of ``clk_core`` and need no synchronizer. Counters and the
 error log sit on ``clk_core``. Commands cross as levels, each change acting
 once in ``clk_core``.
 
-In release 1.2 the framing error flag (``frame_flag``) is set by
+From release 1.2 the framing error flag (``frame_flag``) is set by
 ``frame_error`` and cleared by the ``CLEAR`` pulse, which wins, and by
 ``rst_core_n``. The framing event is ``frame_error`` while the flag is clear.
 It enters the ``PROTO_COUNT`` increment as a third one-bit addend beside the
@@ -506,7 +509,7 @@ Signal                       Width   From       Description
 ``cK_buf_ue_addr``           27      bridge K   Its line address
 ``cK_proto_error``           1       local K    Reserved opcode or status (pulse)
 ``frame_error``              1       mem link   Framing error of the last registered beat
-                                                (pulse, release 1.2)
+                                                (pulse, from release 1.2)
 ``voter_mismatch``           1       all        OR of every ``scu_tmr_reg`` mismatch (pulse)
 ``scrub_enable``             1       csr        ``CTRL[0]`` (level)
 ``inject_filter``            2       csr        [0] single, [1] double (one-cycle pulse)
@@ -530,8 +533,8 @@ clock tree balances both.
 ============= ========= ========= ===================================================
 Clock         Frequency Period    Registers
 ============= ========= ========= ===================================================
-``clk_core``  115 MHz   8.695 ns  Every register except those below, and the ten SRAMs
-``clk_axi``   57.5 MHz  17.39 ns  AXI4-Lite slave, ``CTRL``, the command levels of
+``clk_core``  125 MHz   8.0 ns    Every register except those below, and the ten SRAMs
+``clk_axi``   62.5 MHz  16.0 ns   AXI4-Lite slave, ``CTRL``, the command levels of
                                   ``INJECT`` and ``CLEAR``, ``irq_err``, the
                                   ``rst_axi_n`` synchronizer
 ============= ========= ========= ===================================================
@@ -540,22 +543,28 @@ Clock         Frequency Period    Registers
 rising edges aligned at the pins. Because both trees are balanced to one
 target, a ``clk_axi`` register and a ``clk_core`` register see a shared rising
 edge at the same time. A path between the clocks is then a single-cycle path
-of ``clk_core`` (8.695 ns), which timing analysis derives from the two periods
+of ``clk_core`` (8.0 ns), which timing analysis derives from the two periods
 without an exception. There is no asynchronous clock.
 
 Insertion delay is at most 3.0 ns and skew at most 0.6 ns, over every sink of
 both trees. The sinks include the 16 SRAM clock pins (two on each of the six
 two-port macros and one on each of the four single-port macros). The sign-off
 skew figure counts only registers, so the project's clock script measures both
-limits over every sink after the tree is built. The SRAM clocks are balanced
-with the registers and are never advanced, because covering the macros' input
-hold with an early clock would take about 0.7 ns (section 13.3), more than the
-skew limit.
+limits over every sink after the tree is built. The clocks of the six
+two-port SRAMs are balanced with the registers. From release 2.0 the clocks
+of the four filter SRAMs are 0.15 ns ahead of the mean register arrival,
+which gives the filter read that much more of the cycle (section 13.2). The
+advance counts against the same skew limit. The macros' input hold is still
+repaired with delay cells, because covering it with an early clock would
+take about 0.7 ns (section 13.3), more than the skew limit.
 
 Every register group that loads under an enable (a skid-buffer entry, a queue
 entry, an in-flight entry, a buffer address line, a counter) is clocked through
-its own ``scu_clock_gate``, whose test enable is driven by ``scan_en``. The triplicated registers reload every cycle and the synchronizers
-sample every cycle, so they are not gated. A clock gate is a node of the tree,
+its own ``scu_clock_gate``, whose test enable is driven by ``scan_en``. The
+exceptions are the memory link's eight receive slots and two line tags, which
+load through data enables from release 2.0 (section 14.8), and synthesis is
+told not to gate them. The triplicated registers reload every cycle and the
+synchronizers sample every cycle, so they are not gated. A clock gate is a node of the tree,
 and the tree is balanced through it to the registers behind it.
 
 12.2 Resets
@@ -582,7 +591,7 @@ core ports raise ``ready``.
 ``rst_axi_n`` is sampled by a two-stage ``scu_sync`` on ``clk_axi`` whose own
 flip-flops have their reset held inactive, and its output resets the
 ``clk_axi`` registers. Assertion and release therefore both take effect at the
-second ``clk_axi`` edge after the pin changes, up to 34.8 ns later. Because
+second ``clk_axi`` edge after the pin changes, up to 32.0 ns later. Because
 of this, ``CTRL``, which the fabric reads every cycle, changes only at a clock
 edge, on a timed path. ``scu_reset_sync`` is not used here because it asserts
 asynchronously. ``rst_axi_n`` must be held low for at least three ``clk_axi``
@@ -625,33 +634,37 @@ and their own test pins are tied off.
 ----------------------
 
 The constraints of the two modes hold the nine exceptions listed below, and
-every other path is timed as a single-cycle path of its clock. The sign-off
-timing run of revision A in release 1.1 times 86,338 endpoints in the two
-modes, 458 more than release 1.0 because of the 114 spare flip-flops. The
-counts below are the endpoints that each exception reaches, 24,168 in all,
-with an endpoint counted once for each exception that covers it. A case analysis covers no endpoint itself, so its
-row gives the pins that it holds.
+every other path is timed as a single-cycle path of its clock. Release 2.0
+keeps the nine exceptions, with the bounds of its 8.0 ns period
+(section 16.4). A case analysis covers no endpoint itself, so its row gives
+the pins that it holds, and the 298 clock gates are those of release 2.0's
+synthesis. The other counts are the endpoints that each exception reaches
+in release 1.1, 24,168 in all, with an endpoint counted once for each
+exception that covers it. Release 1.1's sign-off timing run of revision A
+times 86,338 endpoints in the two modes, 458 more than release 1.0 because
+of the 114 spare flip-flops. Release 2.0's counts are those of its own
+sign-off run.
 
 === ===== =============================== ========== ==================================== ===============================
 No. Mode  Constraint                      Kind       Endpoints covered                    Reason
 === ===== =============================== ========== ==================================== ===============================
-1   func  ``set_case_analysis 0           Case       None. ``SCE`` of the 14,512 scan     ``scan_en`` is low in
-          [get_ports scan_en]``           analysis   flip-flops and the test enable of    functional use
-                                                     the 308 clock gates held at 0
+1   func  ``set_case_analysis 0           Case       None. ``SCE`` of every scan          ``scan_en`` is low in
+          [get_ports scan_en]``           analysis   flip-flop and the test enable of     functional use
+                                                     the 298 clock gates held at 0
 2   func  ``set_case_analysis 0           Case       None. Select of the two reset        ``test_mode`` is low in
           [get_ports test_mode]``         analysis   bypass multiplexers held at 0        functional use
-3   func  ``set_max_delay 8.43            Max delay  3: ``RESET_B`` of both flip-flops    Asynchronous input of the
+3   func  ``set_max_delay 7.74            Max delay  3: ``RESET_B`` of both flip-flops    Asynchronous input of the
           -ignore_clock_latency -from                of ``u_rst_core.u_sync``, and the    ``clk_core`` reset synchronizer
           [get_ports rst_core_n]``                   bypass multiplexer's raw input
-4   func  ``set_max_delay 17.13           Max delay  2: ``D`` of the first flip-flop of   Asynchronous input of the
+4   func  ``set_max_delay 15.74           Max delay  2: ``D`` of the first flip-flop of   Asynchronous input of the
           -ignore_clock_latency -from                ``u_csr.u_axi_reset_sync``, and the  ``clk_axi`` reset synchronizer
           [get_ports rst_axi_n]``                    bypass multiplexer's raw input
 5   func  ``set_false_path -hold -from    False path 5: the endpoints of 3 and 4          The synchronizers retime the
           [get_ports {rst_core_n          (hold)                                          change
           rst_axi_n}]``
-6   shift ``set_case_analysis 1           Case       None. ``SCE`` of the 14,512 scan     Shift holds every flip-flop on
-          [get_ports scan_en]``           analysis   flip-flops and the test enable of    its scan input
-                                                     the 308 clock gates held at 1
+6   shift ``set_case_analysis 1           Case       None. ``SCE`` of every scan          Shift holds every flip-flop on
+          [get_ports scan_en]``           analysis   flip-flop and the test enable of     its scan input
+                                                     the 298 clock gates held at 1
 7   shift ``set_case_analysis 1           Case       None. Select of the two reset        The tester drives every reset
           [get_ports test_mode]``         analysis   bypass multiplexers held at 1
 8   shift ``set_max_delay 39.74           Max delay  12,079: ``RESET_B`` of the 12,029    The tester holds both resets
@@ -682,13 +695,15 @@ hold or removal. No register beyond the synchronizers is reached.
 The release of each reset is timed from its synchronizer's clock. In the
 functional mode the output flip-flop of ``u_rst_core.u_sync`` drives the
 ``clk_core`` reset tree through its bypass multiplexer, and its paths to the
-reset pins of 12,027 registers (every other ``clk_core`` register with a
-reset, the 112 spare flip-flops of ``clk_core`` and the command levels of
-``INJECT`` and ``CLEAR``) are ordinary recovery and removal checks of a
-``clk_core`` flip-flop. The output flip-flop of ``u_csr.u_axi_reset_sync``
-reaches the reset pins of 49 ``clk_axi`` registers in the same way, two of
-them spare. No exception covers these paths, and their worst slacks in the
-sign-off of release 1.1 (run 27) are listed below.
+reset pins of every other ``clk_core`` register with a reset, the spare
+flip-flops of ``clk_core`` and the command levels of ``INJECT`` and
+``CLEAR`` are ordinary recovery and removal checks of a ``clk_core``
+flip-flop. The output flip-flop of ``u_csr.u_axi_reset_sync`` reaches the
+reset pins of the ``clk_axi`` registers in the same way. No exception covers
+these paths. In release 1.1 they reach 12,027 registers (112 of them spare)
+and 49 registers (two of them spare), and their worst slacks in its sign-off
+at 8.695 ns (run 27) are listed below. Release 2.0's are those of its own
+sign-off run.
 
 ========================== ========== ====================== ======================
 Synchronizer               Registers  Recovery, slow corner  Removal, fast corner
@@ -758,16 +773,24 @@ port A and use the bit masks to write one entry of a word.
 --------------
 
 The read cycle of a 512x64 is the tightest path of the block. With the setup
-uncertainty of 0.26 ns and 5% derate on the macro:
+uncertainty of 0.26 ns and 5% derate on the macro, a clock balanced with the
+registers leaves:
 
-    8.695 ns - 0.26 ns - 6.6 ns x 1.05 = 8.695 - 0.26 - 6.93 = 1.505 ns
+    8.0 ns - 0.26 ns - 6.6 ns x 1.05 = 8.0 - 0.26 - 6.93 = 0.81 ns
 
-About 1.5 ns is left for the wire to the capture flip-flop and its setup, so
-only a flip-flop may follow the output. Any lateness of the macro clock against
-its capture flip-flop comes out of the same 1.5 ns. The two-port macros leave
-8.695 - 0.26 - 5.4 x 1.05 = 2.77 ns, and their outputs are also captured
-straight into flip-flops, so that one placement rule covers every macro
-(section 14.4).
+The filter SRAMs are clocked 0.15 ns ahead of the mean register arrival
+(section 12.1), which adds that much to the read:
+
+    0.81 ns + 0.15 ns = 0.96 ns
+
+About 0.96 ns is left for the wire to the capture flip-flop and its setup, so
+only a flip-flop may follow the output, and it is placed at the pin
+(section 14.8). Any lateness of the macro clock against its capture flip-flop
+comes out of the same 0.96 ns. The advance is taken from the cycle into the
+macros, whose inputs come straight from registers. The two-port macros keep
+balanced clocks and leave 8.0 - 0.26 - 5.4 x 1.05 = 2.07 ns, and their
+outputs are also captured straight into flip-flops, so that one placement
+rule covers every macro (section 14.4).
 
 13.3 Input hold
 ---------------
@@ -777,7 +800,11 @@ masks) of hold after the clock, and a flip-flop driving them gives about
 0.35 ns from clock to output. With the macro clocks balanced to the registers,
 each input needs 0.85 - 0.35 = 0.50 ns to 1.05 - 0.35 = 0.70 ns of added
 delay, plus 0.05 ns of hold uncertainty, so about 0.7 ns per input. The
-functional inputs are counted below. Tied inputs need no repair.
+filter macros' clocks are 0.15 ns ahead of the registers (section 13.2), so
+their inputs arrive 0.15 ns later against the macro clock and need 0.35 ns
+to 0.55 ns, plus the same uncertainty. The advance therefore eases the
+filter's input hold. The functional inputs are counted below. Tied inputs
+need no repair.
 
 =============== ======================================================= ===== ======
 Macro           Functional inputs of one macro                          Count Inputs
@@ -907,8 +934,10 @@ SRAMs of an edge row, which the wider channels and low-density areas at the
 gap ends removed (run records r03 and r04).
 
 Every macro output is captured by a flip-flop within 50 um of the pin, inside
-the channel. Each channel, and 50 um beyond each of its ends, carries a partial
-placement blockage that caps density at 40%. It leaves room for the capture
+the channel. From release 2.0 the filter capture flip-flops are fixed beside
+their pins before global placement (section 14.8). Each channel, and 50 um
+beyond each of its ends, carries a partial placement blockage that caps
+density at 40%. It leaves room for the capture
 flip-flops, the hold delay cells and the tie cells of the two macros and keeps
 the global placer from filling the channel's mouths with other logic. A filter
 channel needs about 13,000 um2 of its 62,800 um2 (128 capture flip-flops at
@@ -947,9 +976,12 @@ ECO holds no patch.
 14.6 Spare cells
 ----------------
 
-Release 1.1 fixes the base layers, and later changes are made in metal
-alone on spare cells placed with them. The spare cells stand in clusters.
-Every cluster holds the cells listed below, in three rows about 31 um wide,
+From release 1.1 the block carries spare cells, so that a later change can
+be made in metal alone. Release 1.2 made its change that way (section 14.7).
+Release 2.0 is placed and routed again from its RTL and places its spare
+cells by the same rules, except for the change to clusters beside registers
+given below. The spare cells stand in clusters. Every cluster holds the
+cells listed below, in three rows about 31 um wide,
 and each cell's inputs are tied low through the cluster's tie cells, with at
 most eight pins on a tie cell. The outputs are left open.
 
@@ -1013,10 +1045,14 @@ than cut to 1%.
 A cluster beside registers is placed where those registers land. The block is
 placed with the clusters fixed, a cluster more than 100 um from the centre of
 its registers is moved there, and the block is placed again from scratch,
-until no cluster moves. The last placement, made with every cluster fixed in
-its final place, is kept, so the clusters are fixed before the kept global
-placement. The registers of each such cluster and their distance to it are
-checked on the placed and the routed layout.
+until no cluster moves, for at most six placements. From release 2.0 a
+cluster stays where it is when the nearest free place to its registers is
+not at least 25 um closer, as happens beside an SRAM. The last placement is
+kept, so the clusters are fixed before the kept global placement, except a
+cluster still out of reach after the sixth placement, which is moved onto
+the kept placement, and detailed placement makes room for it. The registers
+of each such cluster and their distance to it are checked on the placed and
+the routed layout.
 
 Every spare flip-flop is clocked, reset and scanned like the logic beside
 it. Its clock pin is a sink of the tree of its domain (``clk_axi`` beside the
@@ -1024,64 +1060,92 @@ AXI4-Lite registers, ``clk_core`` everywhere else), so the tree balances it
 with the other sinks, and its reset pin is a load of that domain's
 synchronized reset (section 12.2). The spare flip-flops are stitched into the
 scan chains by place with the other flip-flops of their clock. Their D inputs
-are tied low, except one.
+are tied low.
 
-``mem_rd_last`` has no reader in the logic, because the link frames each read
-by counting four beats. So that the pin carries its final load and timing
-arcs, it has a port buffer like every other input, and drives the D input of
-the first spare flip-flop beside the link's receive registers. That
-flip-flop's output reaches only its scan chain, so the netlist still matches
-the frozen RTL.
+In release 1.1, ``mem_rd_last`` had no reader in the logic, so its port buffer
+drove the D input of the first spare flip-flop beside the link's receive
+registers, and the pin carried its final load and timing arcs. Release 1.2
+used that flip-flop as the framing check's last flag register. From release
+2.0 the framing check reads the pin in the RTL, and the spare flip-flop's D
+input is tied low like the others.
 
-14.7 Release 1.2 framing check
-------------------------------
+14.7 Framing check
+------------------
 
-Release 1.2 adds the framing check of sections 9 and 10 in metal alone, on
-each revision's routed 1.1 database. The patch's logic is mapped by hand onto
-25 spare gates and 3 spare flip-flops in six clusters, and 16 pins of
-existing cells move to new nets. The mapping is the table
-``eco/framing_spares.csv`` (instance, pin, net and function), which the ECO's
-first stage applies to both revisions, since their netlists agree in every
-name that it uses. The groups of the change are listed below.
+Release 1.2 added the framing check of sections 9 and 10 in metal alone, on
+each revision's routed 1.1 database. Its logic was mapped by hand onto 25
+spare gates and 3 spare flip-flops in six clusters, and 16 pins of existing
+cells moved to new nets. The timing and the other figures of that change are
+given in the run record of release 1.2. From release 2.0 the check is part of
+the RTL and is synthesized, placed and routed with the rest of the block. Its
+function and its edges at the pins are those of release 1.2.
 
-=============================== =============================== ============================
-Group                           Spare cells                     Cluster
-=============================== =============================== ============================
-Last flag edge register         1 flip-flop (since 1.1)         Beside the receive registers
-Valid edge register, beat       1 flip-flop, NOR2, XOR2, NAND2, Grid, 150 um north of
-position check                  buffer                          ``rx_write``
-Flag, event, log load and       1 flip-flop, 2 NOR2, 2 NAND2,   Grid, 90 um north of the
-source                          MUX2, AND-OR, XOR2, buffer      error log
-Flag next state, log valid and  2 NOR2, AND-OR, MUX2            Grid, 215 um south of the
-source bit 1                                                    error log
-Counter increment and carries   2 NOR2, 2 NAND2, MUX2, AND-OR,  Beside the counters
-                                XOR2
-Counter enable, bit 1 addend    NOR2, XOR2                      Grid, 160 um north-west of
-                                                                the counter
-=============================== =============================== ============================
+14.8 Release 2.0 at 125 MHz
+---------------------------
 
-The counter's adder is the synthesized one, which adds the two reserved-code
-bits in place (their XOR and AND feed its bit-0 and bit-1 cells). The change
-adds the event to the increment's bit 0, replaces the bit-1 addend by a
-multiplexer that selects, with the event, the addend of three inputs, and
-ORs into the carry to bit 2 the one case that carries twice (all three
-events on an odd count). The log's hold select, clock gate enable and address
-holds follow the new load condition, so a framing event alone loads address
-zero without any change to the 27 address bits. The changed netlist is
-proved equal to the synthesized patched RTL by the project's equivalence run
-and by sign-off.
+Release 2.0 clocks the block at 8.0 ns in both revisions, with the function of
+release 1.2. It adds no pipeline stage and moves no cycle at the pins. Besides
+the framing check of section 14.7, it makes one RTL change, and the flow takes
+two measures for the filter read.
 
-The spare flip-flops keep their clock leaves, their reset by the
-synchronized ``rst_core_n`` and their places on the scan chains, so they
-reset like the RTL's registers. Of the 969 spare cells, 28 are used and 941
-are left, in every cluster but the six. The change touches 61 nets. The
-router also reroutes 9 nets beside them while it clears its own conflicts,
-and the three renamed register nets give up their old names, so 73 nets
-differ from the 1.1 database. Global routing finds three antenna faults on
-the long new nets and repairs them with jumpers to a higher layer, so none of
-the clusters' diodes is used. The new wires and the spare cells used are
-drawn in ``doc/framing_eco.png``. Timing, the wire added and the other
-figures of the change are given in the run record of release 1.2.
+The RTL change concerns the memory link's receive registers. In release 1.2
+each of the eight receive slots (``g_rx[*].data_q``) and the two line tags
+(``g_rx_line[*].tag_q``) sat behind its own clock gate, whose enable was
+decoded from ``mem_rd_valid`` in the cycle in which the beat arrives. In
+revision B that pin lies about 940 um from the link's registers. Run 35, with
+the release 1.2 RTL, found the path from ``mem_rd_valid`` to the enable of
+``u_mem_link.g_rx[4].u_cg_slot`` at -0.41 ns on revision B after the pin move
+(placement estimates). The gate's clock arrived at 1.53 ns against a mean of
+2.40 ns at the registers, and the revision B ECO may neither move nor resize a
+clock gate (section 14.5). The slots and tags now load through data enables,
+so the path ends on a plain register, which the ECO may move with its clock
+leaf, and synthesis is told not to turn those enables back into gates. The
+block therefore has 298 clock gates in synthesis, 10 fewer than release 1.2.
+The registers are the same, so the module was proved equal to its release 1.2
+version by the equivalence tool (``make module-equivalence-scu_mem_link``,
+EQUIVALENT with ``scan_en`` held at 0). A copy in which slot 5 loads on
+``rx_write`` equal to 6 gives NOT-EQUIVALENT (``make
+module-equivalence-selftest``).
+
+At 8.0 ns the filter read leaves 0.96 ns after the macro's clock to output
+(section 13.2). In run 34, at 8.0 ns with the receive enables, the filter
+capture flip-flops landed up to 240 um from their pins. Global routing
+ended at -0.527 ns, and the flow's report by path class put the filter read
+at -0.581 ns, on the path from
+``u_directory.u_bank1_way23.u_macro/A_DOUT[46]`` to ``cap_bank1_way23[46]``.
+On that path the SRAM clock arrived at 2.62 ns against 2.29 ns at the
+capture flip-flop, the wire carried 0.33 pF behind a rebuffer, and the
+flip-flop's setup was 0.55 ns on a 0.98 ns slew. The flow now takes the
+two measures below.
+
+- The 248 filter capture flip-flops (``cap_bank*_way*``) are fixed beside
+  their SRAM output pins, on the channel side, before global placement, and
+  are set free again for legalization. The spare clusters keep out of their
+  places.
+- The clock of each filter SRAM is built to 0.15 ns ahead of the mean
+  register arrival (``FLOW_FILTER_CLOCK_ADVANCE``). A clock buffer that is
+  still late at its leaf is hung one level up the tree at a time and then
+  delayed to that target. The two-port SRAMs stay balanced with the
+  registers.
+
+The flow also repairs setup a second time after legalization, in the
+detailed placement stage, and reports the worst setup slack of each path
+class at any stage (``make classes``). The filter read before and after the
+two measures is listed below, from the flow's own timing.
+
+================================ ============ ============
+Figure                           Run 34       Run 36
+================================ ============ ============
+Setup slack, clock tree          -0.141 ns    +0.044 ns
+Setup slack, global route        -0.527 ns    +0.250 ns
+Filter read class, global route  -0.581 ns    +0.460 ns
+================================ ============ ============
+
+Run 36 also gives +0.097 ns of hold at the fast corner and an overflow of 108
+at global route. The two paths that the review of release 2.0 expected to
+bind at 8.0 ns (Stonefly-SCU design review, section 3), the directory's
+write word and the bridge's buffer match, were at +0.236 ns and +0.286 ns at
+global route in run 36, so no RTL change was made for them.
 
 15 Power
 ========
@@ -1156,7 +1220,7 @@ phase and none in the worst, and no stage may be added to this path.
 16.3 Directory rate
 -------------------
 
-The global bus starts one lookup every two cycles, so it offers 57.5 million
+The global bus starts one lookup every two cycles, so it offers 62.5 million
 lookups a second. A fill takes one lookup, and at one fill every 4 cycles it
 uses half of the slots. A fill that also displaces a line with an Evict or a
 drain uses the other half, so Evicts take the lowest priority and may be
@@ -1177,19 +1241,22 @@ and the constraints of both modes take their values from this table.
 ============================== ===== ============ ========================== ========= =========
 Ports                          Mode  Clock        Source                     Budget    Inside
 ============================== ===== ============ ========================== ========= =========
-Core, revision A               func  ``clk_core`` Requirements               3.50 ns   4.935 ns
-Memory, revision A             func  ``clk_core`` Requirements, 45% of the   3.91 ns   4.525 ns
+Core, revision A               func  ``clk_core`` Requirements, 40% of the   3.20 ns   4.540 ns
                                                   period
-AXI4-Lite, ``irq_err``         func  ``clk_axi``  Requirements               8.70 ns   8.430 ns
-``scan_en``, ``test_mode``,    func  ``clk_core`` Requirements, 40% of the   3.48 ns   4.955 ns
+Memory, revision A             func  ``clk_core`` Requirements, 45% of the   3.60 ns   4.140 ns
+                                                  period
+AXI4-Lite, ``irq_err``         func  ``clk_axi``  Requirements, 50% of the   8.00 ns   7.740 ns
+                                                  period
+``scan_en``, ``test_mode``,    func  ``clk_core`` Requirements, 40% of the   3.20 ns   4.540 ns
 chains 0 to 14, ``rst_core_n``                    period
-Chain 15, ``rst_axi_n``        func  ``clk_axi``  Requirements, 40% of the   6.96 ns   10.170 ns
+Chain 15, ``rst_axi_n``        func  ``clk_axi``  Requirements, 40% of the   6.40 ns   9.340 ns
                                                   period
 Every port                     shift Both         Requirements, 40% of the   16.00 ns  23.740 ns
                                                   40 ns test period
-Core, revision B               func  ``clk_core`` Requirements, ECO          4.35 ns   4.085 ns
-                                                  revision
-Memory, revision B             func  ``clk_core`` Requirements, ECO          4.78 ns   3.655 ns
+Core, revision B               func  ``clk_core`` Requirements, ECO          4.00 ns   3.740 ns
+                                                  revision, 50% of the
+                                                  period
+Memory, revision B             func  ``clk_core`` Requirements, ECO          4.40 ns   3.340 ns
                                                   revision, 55% of the
                                                   period
 ============================== ===== ============ ========================== ========= =========
@@ -1202,20 +1269,24 @@ down to 10 ps. The bounds are listed below.
 =================================== ===== ======================= =========
 Pins                                Mode  Derivation              Bound
 =================================== ===== ======================= =========
-``rst_core_n``                      func  8.695 ns - 0.26 ns      8.43 ns
-``rst_axi_n``                       func  17.39 ns - 0.26 ns      17.13 ns
+``rst_core_n``                      func  8.0 ns - 0.26 ns        7.74 ns
+``rst_axi_n``                       func  16.0 ns - 0.26 ns       15.74 ns
 ``rst_core_n`` and ``rst_axi_n``    shift 40.0 ns - 0.26 ns       39.74 ns
 =================================== ===== ======================= =========
 
 Every port is registered at the pin, so the inside share holds only a wire
-and one register. The memory link's budget is given as 3.9 ns and 45% in
-revision A, and as 4.75 ns and 55% in revision B. In each case the larger
-figure, which leaves less time inside, is the one constrained (3.91 ns and
-4.78 ns). In revision B the memory pins move from the middle to the north
-third of the east edge, up to about 1,700 um from their registers. The
-worst such path (register to ``mem_wd_data[36]``) takes 3.15 ns from the
-register's clock pin to the block's pin after the ECO's repair, and meets
-the budget with 0.22 ns to spare in the ECO's own timing (section 14.5).
+and one register. Each budget keeps its fraction of the period, so at 8.0 ns
+the memory link's 45% and 55% are exactly 3.6 ns and 4.4 ns. At 115 MHz the
+requirements gave 3.9 ns and 4.75 ns beside those fractions, and the
+constraints took the larger figures (3.91 ns and 4.78 ns). In
+revision B the memory pins move from the middle to the north third of the
+east edge, up to about 1,700 um from their registers. In release 1.0 the
+worst such path (register to ``mem_wd_data[36]``) took 3.15 ns from the
+register's clock pin to the block's pin after the ECO's repair, and met its
+budget with 0.22 ns to spare in the ECO's own timing (section 14.5). At
+8.0 ns a memory input of revision B that ended on a clock-gate enable was
+beyond the ECO's repair, which is why the receive slots load through data
+enables (section 14.8).
 
 16.5 Cells and area
 -------------------
