@@ -14,8 +14,9 @@ ECO_SDC          ?= constraints/scu_revb_func.sdc
 ECO_SETUP_MARGIN ?= 0.25
 ECO_HOLD_MARGIN  ?= 0.03
 ECO_MAX_CHANGES  ?= 2000
+ECO_PORT_CELLS   ?= buf sg13g2_buf_8 inv sg13g2_inv_8
 
-export ECO_SDC ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export ECO_SDC ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_CELLS
 export ECO_DIR := eco
 
 # -----------------------------------------------------------------------------

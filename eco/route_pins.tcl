@@ -62,6 +62,72 @@ puts [format "eco pins: %d memory link pins moved north by %.2f um" \
 # Routes of the moved nets
 # -----------------------------------------------------------------------------
 
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Each memory link pin's buffer or inverter follows its pin north and is
+# upsized, so that the pin keeps a short net and a strong cell drives the
+# 940 um back to the link's registers. Left in place, the weakest port buffers drove
+# that distance at up to 1.5 ns of slew on revision B at 8.0 ns. Fill is
+# taken out for the legalization and placed again by the last stage, and
+# every other cell is locked meanwhile.
+remove_fillers
+set port_buffers {}
+set moved {}
+set kept {}
+foreach name $nets {
+    set net [$block findNet $name]
+    set cells  {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            lappend diodes $inst
+        } else {
+            lappend cells $inst
+        }
+    }
+
+    # A pin whose net fans out, or ends on other than a buffer or an
+    # inverter, is left to the timing repair.
+    set kind [regexp -inline {^sg13g2_(buf|inv)_} [[[lindex $cells 0] getMaster] getName]]
+    if {[llength $cells] != 1 || ![llength $kind]} {
+        lappend kept $name
+        continue
+    }
+
+    # A diode on the pin's net guards the cell's input, so it moves too.
+    foreach inst [concat $cells $diodes] {
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$y + $shift}]
+        lappend moved $inst
+    }
+    lappend port_buffers [list [lindex $cells 0] [lindex $kind 1]]
+}
+foreach entry $port_buffers {
+    lassign $entry buffer kind
+    replace_cell [$buffer getName] [dict get $::env(ECO_PORT_CELLS) $kind]
+    foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts [format "eco pins: %d port cells moved with their pins and upsized, %d diodes moved, %d pins left to repair: %s" \
+    [llength $port_buffers] [expr {[llength $moved] - [llength $port_buffers]}] [llength $kept] $kept]
+
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 route_finish
