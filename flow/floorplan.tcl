@@ -59,6 +59,16 @@ set site_width 0.48
 set row_height 3.78
 set core_width  [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($aspect * $core_width / $row_height) * $row_height}]
+
+# The outline is fixed at RTL freeze. A later release keeps it, and with it
+# the pins, macros and grid, whatever its own cell area would give.
+if {$::env(FLOW_CORE_SIZE) ne ""} {
+    lassign $::env(FLOW_CORE_SIZE) core_width core_height
+    puts [format "floorplan: core kept at %.2f x %.2f um, %.2f x %.2f um by the cell area" \
+        $core_width $core_height \
+        [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}] \
+        [expr {ceil($aspect * ceil(sqrt($core_area / $aspect) / $site_width) * $site_width / $row_height) * $row_height}]]
+}
 set margin_x    10.08
 set margin_y    7.56
 set die_width   [expr {$core_width + 2 * $margin_x}]

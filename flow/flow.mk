@@ -13,6 +13,10 @@ FLOW_ASPECT        ?= 1.4
 FLOW_CELL_GROWTH   ?= 0.16
 FLOW_PLACE_DENSITY ?= 0.42
 
+# Core of the outline frozen in release 1.0, in um; empty sizes it from
+# the cell area, the utilization and the aspect
+FLOW_CORE_SIZE     ?= 2007.84 2812.32
+
 # Spare cell clusters, one on each grid point of this pitch in um
 FLOW_SPARE_PITCH   ?= 300
 FLOW_SDC           ?= constraints/scu_func.sdc
@@ -43,7 +47,7 @@ RTL_FILES    := rtl/scu_pkg.sv $(filter-out rtl/scu_pkg.sv,$(sort $(wildcard rtl
 FLOW_NETLIST := $(FLOW_BUILD)/synth/scu.v
 
 export FLOW_BUILD FLOW_THREADS FLOW_UTILIZATION FLOW_ASPECT FLOW_CELL_GROWTH
-export FLOW_PLACE_DENSITY FLOW_SPARE_PITCH FLOW_SDC FLOW_SHIFT_SDC FLOW_NETLIST
+export FLOW_PLACE_DENSITY FLOW_CORE_SIZE FLOW_SPARE_PITCH FLOW_SDC FLOW_SHIFT_SDC FLOW_NETLIST
 export FLOW_CTS_CLUSTER_SIZE FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GRT_ADJUST
 export FLOW_SRAM_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER FLOW_FILTER_CLOCK_ADVANCE
 export FLOW_ROUTED_SETUP_MARGIN FLOW_ROUTED_HOLD_MARGIN FLOW_FILL_CELLS CLOCK_MAX_LATENCY CLOCK_MAX_SKEW
