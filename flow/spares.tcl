@@ -197,25 +197,37 @@ proc overlaps {x0 y0 x1 y1 {except ""}} {
     return 0
 }
 
+foreach row $rows {
+    lassign $row ry rx0 rx1
+    lappend row_segments($ry) [list $rx0 $rx1]
+}
+
 proc row_spans {y x0 x1} {
-    foreach row $::rows {
-        lassign $row ry rx0 rx1
-        if {$ry == $y && $rx0 <= $x0 && $x1 <= $rx1} { return 1 }
+    if {![info exists ::row_segments($y)]} { return 0 }
+    foreach segment $::row_segments($y) {
+        lassign $segment rx0 rx1
+        if {$rx0 <= $x0 && $x1 <= $rx1} { return 1 }
     }
     return 0
 }
 
 # Rows are tried nearest first, and along each row site by site outwards
-# from the target, up to the search distance.
+# from the target, up to the search distance. The nearest free place of all
+# rows is taken, so a row is searched only while it can still beat the best
+# place found.
 proc free_place {x y reach {except ""}} {
     set candidates {}
     foreach row $::rows {
         set distance [expr {abs([lindex $row 0] - $y)}]
         if {$distance <= $reach} { lappend candidates [list $distance {*}$row] }
     }
+    set best {}
+    set best_distance [expr {2 * $reach}]
     foreach candidate [lsort -integer -index 0 $candidates] {
         lassign $candidate distance ry rx0 rx1 orient
-        for {set step 0} {$step <= $reach} {incr step $::site_width} {
+        if {$distance >= $best_distance} break
+        for {set step 0} {$step <= $reach && $step < $best_distance} {incr step $::site_width} {
+            set found 0
             foreach sign {1 -1} {
                 set x0 [expr {$x - $::width / 2 + $sign * $step}]
                 set x0 [expr {$rx0 + (($x0 - $rx0) / $::site_width) * $::site_width}]
@@ -226,11 +238,18 @@ proc free_place {x y reach {except ""}} {
                 }
                 if {!$spanned} continue
                 if {[overlaps $x0 $ry $x1 [expr {$ry + 3 * $::row_height}] $except]} continue
-                return [list $x0 $ry]
+                set total [expr {hypot($step, $distance)}]
+                if {$total < $best_distance} {
+                    set best [list $x0 $ry]
+                    set best_distance $total
+                }
+                set found 1
+                break
             }
+            if {$found} break
         }
     }
-    return {}
+    return $best
 }
 
 # -----------------------------------------------------------------------------
