@@ -381,13 +381,20 @@ def check_spares(design, sizes, report, chains):
             return net
         return root(by_pin.get((owner, through)), depth + 1)
 
+    # Registers without a reset have RESET_B on a tie cell, which is no
+    # reset root, so they leave the reset count of their chain alone.
+    tied = {net for net, members in design["nets"].items()
+            if any(pin in ("L_HI", "L_LO") for _, pin in members)}
     chain_of = {flop: chain for chain, members in chains.items() for flop in members}
     logic_roots = {}
     for flop, chain in chain_of.items():
         if flop.startswith("spare_"):
             continue
         for pin in ("CLK", "RESET_B"):
-            key = (chain, pin, root(by_pin.get((flop, pin))))
+            found = root(by_pin.get((flop, pin)))
+            if pin == "RESET_B" and found in tied:
+                continue
+            key = (chain, pin, found)
             logic_roots[key] = logic_roots.get(key, 0) + 1
     spare_flops = sorted(n for n, (m, _) in components.items()
                          if n.startswith("spare_") and SCAN_FLOP.match(m))
