@@ -73,7 +73,7 @@ def main():
         pin = re.search(r"^  PIN mem_rd_credit\n.*?^  END mem_rd_credit\n", text, re.M | re.S)
         if not pin:
             sys.exit("views_bad_pin: mem_rd_credit not found in the earlier LEF")
-        moved = re.sub(r"RECT ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ;",
+        moved = re.sub(r"RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;",
                        lambda m: f"RECT {m.group(1)} {float(m.group(2)) + 10:.3f} {m.group(3)} "
                                  f"{float(m.group(4)) + 10:.3f} ;", pin.group(0))
         if moved == pin.group(0):
