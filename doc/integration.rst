@@ -3,7 +3,7 @@ Stonefly-SCU integration notes
 =============================================================================
 
 The snoop control unit ``scu`` is delivered as one flat hard block in IHP
-SG13G2, with its ten SRAMs inside, clocked at 115 MHz. It joins eight L1 data
+SG13G2, with its ten SRAMs inside, clocked at 125 MHz. It joins eight L1 data
 controllers on its west edge to one memory link on its east edge, and takes
 its clocks, resets, control port and test pins on its south edge. Its pins
 and their behaviour are specified in the Stonefly-SCU interface.
@@ -65,7 +65,8 @@ alternating between Metal2 and Metal4, with one pitch more between channels.
 Release 1.0 placed the pins of each edge in the order of their names as
 strings, so that bit 10 followed bit 1. Every pin of release 1.1 has moved
 from its release 1.0 place, on the same edge and layer, so a top level must
-take the release 1.1 pin file and abstract.
+take the release 1.1 pin file and abstract. Releases 1.2 and 2.0 keep the
+pin places of release 1.1.
 
 3 Routing layers
 ================
@@ -123,22 +124,34 @@ The clock pins are listed below.
 ============== ========= ========= ===============================================
 Pin            Frequency Period    Requirement at the pin
 ============== ========= ========= ===============================================
-``clk_core``   115 MHz   8.695 ns  Fabric clock
-``clk_axi``    57.5 MHz  17.39 ns  Synchronous divide-by-two of ``clk_core``, with
+``clk_core``   125 MHz   8.0 ns    Fabric clock
+``clk_axi``    62.5 MHz  16.0 ns   Synchronous divide-by-two of ``clk_core``, with
                                    rising edges aligned to those of ``clk_core``
 ============== ========= ========= ===============================================
 
 Each clock pin drives a tree of its own, and the ``clk_axi`` tree is
 balanced to the ``clk_core`` tree. The insertion delay is at most 3.0 ns and
-the skew at most 0.6 ns over every sink, the 16 SRAM clock pins included. At
-the slow corner, on extracted wires, the ``clk_core`` sinks are reached 2.44
-to 2.80 ns after the pin and the ``clk_axi`` sinks 2.62 to 2.65 ns after
-theirs, 0.36 ns of skew over all 14,528 sinks (the 114 spare flip-flops
-included), in both revisions. The Liberty models give the
-insertion delay of each clock at each corner. The top level must clock its registers that face the block
-at the block's mean register arrival, that is, reach the block's clock pins
-earlier than those registers by that delay, because the port budgets count
-from it.
+the skew at most 0.6 ns over every sink, the 16 SRAM clock pins included.
+The clock pins of the four filter SRAMs are reached 0.15 ns before the mean
+register arrival, which gives the filter read more time, and those of the
+two-port SRAMs are balanced to the registers. The Liberty models give the
+insertion delay of each clock at each corner. The top level must clock its
+registers that face the block at the block's mean register arrival, that
+is, reach the block's clock pins earlier than those registers by that delay,
+because the port budgets count from it.
+
+The arrival times at the slow corner, on extracted wires, are listed below.
+They were measured on the routed layouts of run 38 by the project's clock
+script. The 14,531 sinks include the 16 SRAM clock pins and the 114 spare
+flip-flops.
+
+============== ======== ================================ ================================
+Clock          Sinks    Revision A                       Revision B
+============== ======== ================================ ================================
+``clk_core``   14,450   2.134 to 2.445 ns                2.142 to 2.444 ns
+``clk_axi``    81       2.283 to 2.317 ns                2.283 to 2.317 ns
+Both clocks    14,531   2.134 to 2.445 ns, skew 0.311 ns 2.142 to 2.444 ns, skew 0.302 ns
+============== ======== ================================ ================================
 
 The block times paths between its two clocks as single-cycle ``clk_core``
 paths, with the rising edges aligned at its pins. Any offset between the two
@@ -167,19 +180,22 @@ output loaded with 20 fF. The budgets are listed below.
 ========================== ============= ============ ============
 Ports                      Clock         Revision A   Revision B
 ========================== ============= ============ ============
-``coreC_*``                ``clk_core``  3.5 ns       4.35 ns
-``mem_*``                  ``clk_core``  3.91 ns      4.78 ns
-``axi_*``, ``irq_err``     ``clk_axi``   8.7 ns       8.7 ns
-Test pins                  ``clk_core``  3.48 ns      3.48 ns
+``coreC_*``                ``clk_core``  3.2 ns       4.0 ns
+``mem_*``                  ``clk_core``  3.6 ns       4.4 ns
+``axi_*``, ``irq_err``     ``clk_axi``   8.0 ns       8.0 ns
+Test pins                  ``clk_core``  3.2 ns       3.2 ns
 ========================== ============= ============ ============
 
-The memory link's budgets are 45% and 55% of the ``clk_core`` period. The
-test pins' budget is 40% of the ``clk_core`` period, and that of
-``scan_in[15]``, ``scan_out[15]`` and ``rst_axi_n`` 40% of the ``clk_axi``
-period (6.96 ns). In scan shift every
-port has 40% of the 40 ns test clock period, which is 16 ns. Every port is
-registered at the block's edge, with no logic between the pin and its
-flip-flop.
+The memory link's budgets are 45% and 55% of the ``clk_core`` period, and
+the AXI4-Lite budget is 50% of the ``clk_axi`` period. The test pins' budget
+is 40% of the ``clk_core`` period, and that of ``scan_in[15]``,
+``scan_out[15]`` and ``rst_axi_n`` 40% of the ``clk_axi`` period (6.4 ns).
+In scan shift every port has 40% of the 40 ns test clock period, which is
+16 ns.
+
+Every port is registered at the block's edge. No logic lies between a pin
+and its flip-flop, except that ``mem_rd_data`` and ``mem_rd_tag`` pass the
+load enables of the receive slots before the slots' flip-flops.
 
 8 Scan
 ======
@@ -187,7 +203,8 @@ flip-flop.
 Every flip-flop of the block, the spare ones included, is on one of 16 scan
 chains, chain ``k`` running from ``scan_in[k]`` to ``scan_out[k]``. Chain 15
 holds only the 81 ``clk_axi`` flip-flops, and chains 0 to 14 hold 962 or 963
-``clk_core`` flip-flops each, 14,512 flip-flops in all. Shift runs at 25 MHz on both clock pins.
+``clk_core`` flip-flops each, 14,515 flip-flops in all (scan shift run of
+run 38). Shift runs at 25 MHz on both clock pins.
 
 During shift ``scan_en`` is high, which opens every clock gate, and
 ``test_mode`` is high, which lets the reset pins drive the internal resets
@@ -199,32 +216,33 @@ chains, and their built-in test pins are tied off inside the block.
 ================
 
 Each revision is delivered with the views listed below. The LEF abstracts,
-timing models and pin files are kept in the repository (``views/``), and
-the sign-off run of each revision checks that they equal the ones built from
-its routed database. The other views are built by ``make views`` and
-``make signoff``.
+timing models and pin files are kept in the repository, those of release 2.0
+in ``views/2.0``, those of release 1.2 in ``views/`` and those of release 1.1
+in ``views/1.1``. The sign-off run of each revision checks that they equal
+the ones built from its routed database. The other views are built by
+``make views`` and ``make signoff``.
 
-================ ================================ ====================================================
-View             File                             Contents
-================ ================================ ====================================================
-GDS              ``scu.gds``                      The full layout, with the SRAMs and standard cells
-                                                  merged
-LEF abstract     ``views/NAME.lef``               Outline, signal pins on their layers, ``VDD`` and
-                                                  ``VSS`` pins on the 22 TopMetal1 straps of each net,
-                                                  obstructions over the whole block on Metal1 to
-                                                  Metal5 and TopMetal1
-Liberty,         ``views/NAME_slow.lib``,         A timing model at each corner (1.08 V 125 C,
-functional       ``NAME_typ.lib``,                1.2 V 25 C, 1.32 V -40 C), functional mode
+================ ==================================== ====================================================
+View             File                                 Contents
+================ ==================================== ====================================================
+GDS              ``scu.gds``                          The full layout, with the SRAMs and standard cells
+                                                      merged
+LEF abstract     ``views/2.0/NAME.lef``               Outline, signal pins on their layers, ``VDD`` and
+                                                      ``VSS`` pins on the 22 TopMetal1 straps of each net,
+                                                      obstructions over the whole block on Metal1 to
+                                                      Metal5 and TopMetal1
+Liberty,         ``views/2.0/NAME_slow.lib``,         A timing model at each corner (1.08 V 125 C,
+functional       ``NAME_typ.lib``,                    1.2 V 25 C, 1.32 V -40 C), functional mode
                  ``NAME_fast.lib``
-Liberty, shift   ``views/NAME_shift_slow.lib``,   A timing model at the slow and fast corners, scan
-                 ``NAME_shift_fast.lib``          shift mode
-Pin file         ``views/NAME_pins.csv``          Name, direction, interface, edge, layer, position
-                                                  and budget of each pin
-Netlist          ``NAME.v``                       The routed Verilog netlist with its scan chains
-SPEF             ``NAME_CORNER.spef``             Parasitics of the routed block at each corner
-SDC              ``NAME_func.sdc``,               Constraints of the functional and shift modes
+Liberty, shift   ``views/2.0/NAME_shift_slow.lib``,   A timing model at the slow and fast corners, scan
+                 ``NAME_shift_fast.lib``              shift mode
+Pin file         ``views/2.0/NAME_pins.csv``          Name, direction, interface, edge, layer, position
+                                                      and budget of each pin
+Netlist          ``NAME.v``                           The routed Verilog netlist with its scan chains
+SPEF             ``NAME_CORNER.spef``                 Parasitics of the routed block at each corner
+SDC              ``NAME_func.sdc``,                   Constraints of the functional and shift modes
                  ``NAME_shift.sdc``
-================ ================================ ====================================================
+================ ==================================== ====================================================
 
 ``NAME`` is ``scu`` for revision A and ``scu_revb`` for revision B. Each
 timing model was written from the routed block's extracted parasitics, in a
@@ -263,11 +281,11 @@ on the scan enable, so neither mode's case analysis removes the functional
 or the scan data arcs. The shift model therefore differs from the
 functional model of its corner only at the reset pins, and every other
 table of the two agrees within 3 ps. At the slow corner the release of
-``rst_core_n`` must reach its pin 4.95 ns before the ``clk_core`` edge in
-shift, against 1.71 ns after it in functional use (both at the smallest
-slews). The minimum period that the shift model gives each clock is that of
-the functional paths, which stay timed, and lies far below the 40 ns shift
-period. The top level times its scan and reset paths in shift with the shift
+``rst_core_n`` must reach its pin 4.94 ns before the ``clk_core`` edge in
+shift, against 1.03 ns after it in functional use (both at the smallest
+slews, in the release 2.0 models of either revision). The minimum period
+that the shift model gives each clock is that of the functional paths, which
+stay timed, and lies far below the 40 ns shift period. The top level times its scan and reset paths in shift with the shift
 model and the 16 ns port budgets of the shift mode (section 7).
 
 Every input with a load in the netlist must show a nonzero pin capacitance
@@ -275,10 +293,12 @@ and setup and hold arcs to its clock in each model, unless its mode holds it
 constant or leaves it out of hold, and every ``scan_in`` and ``scan_out``
 pin must be timed in each shift model. ``axi_araddr[1:0]``,
 ``axi_awaddr[1:0]``, ``axi_wdata[31:4]`` and ``axi_wstrb[3:1]`` have no load
-and no arcs. ``mem_rd_last`` has no load in release 1.0. From release 1.1 it
-drives a flip-flop through a port buffer, and every functional model must
-show it with setup and hold arcs to ``clk_core``. The views of release 1.0
-fail that rule.
+and no arcs. ``mem_rd_last`` has no load in release 1.0. In release 1.1 it
+drives a spare flip-flop through a port buffer, and from release 1.2 on the
+framing check reads it. In release 2.0 it reaches the framing check's
+register through its input cell, a delay cell, and the spare flip-flop's D
+is tied low. Every functional model must show ``mem_rd_last`` with setup and
+hold arcs to ``clk_core``. The views of release 1.0 fail that rule.
 
 10 Revision B
 =============
@@ -290,18 +310,43 @@ database, made by a script, and differs from revision A only as follows:
 - Each ``mem_*`` pin lies 942.48 um north of its revision A place, in the
   north third of the east edge, in the same order and on the same layer and
   track.
-- The core port budgets are 4.35 ns and the memory link budgets 4.78 ns
+- The core port budgets are 4.0 ns and the memory link budgets 4.4 ns
   (section 7).
-- The moved nets are routed again, and the layout gains the few cells that
-  their repair needed. The run records list them.
-- The port buffers of the memory link stay where revision A placed them, so
-  each ``mem_*`` input presents the wire from its moved pin to its buffer:
-  0.12 to 0.26 pF in the slow model (``mem_rd_last`` 0.25 pF), against 3 to
-  6 fF in revision A. The top level sizes its drivers to these loads.
+- The port cell of each memory link pin, a buffer or an inverter, moves
+  north with its pin and is made an 8x cell (``sg13g2_buf_8`` or
+  ``sg13g2_inv_8``), and any antenna diode on the pin's net moves with it.
+  That holds for 189 of the 190 pins. ``mem_rd_last`` drives a delay cell,
+  which the change leaves in place for its timing repair. In the routed
+  layout the buffer of ``mem_rd_valid`` ends as an ``sg13g2_buf_16``.
+- The moved nets are routed again and repaired. The change touches 318
+  instances (295 resized, 223 moved, 200 of them both), against its limit
+  of 2,000. It changes no clock-tree cell and moves no port flip-flop.
 
 The outline, every other pin, the supply pins, the clock tree and the SRAMs
 are those of revision A, and the netlist is equivalent to the frozen RTL.
 The chip team uses the set of views that matches its floorplan.
+
+The ``mem_*`` input loads of the release 2.0 slow models are listed below,
+with those of release 1.2 for comparison. The top level sizes its drivers to
+them.
+
+====================================== ========== ============ ========== ============
+Inputs                                 1.2, A     1.2, B       2.0, A     2.0, B
+====================================== ========== ============ ========== ============
+73 of the 81 inputs                    3.2 to 5.9 182 to 259   3.3 to 5.4 9.5 to 11.7
+                                       fF         fF           fF         fF
+``mem_rd_valid``                       4.9 fF     166 fF       9.5 fF     21.0 fF
+``mem_rd_last``                        4.3 fF     252 fF       3.3 fF     162.5 fF
+``mem_rd_data[1]``, ``[11]``,          3.4 to 4.5 122 to 242   27.9 to    26.9 to
+``[26]``, ``[33]``, ``[53]``,          fF         fF           217.1 fF   172.2 fF
+``mem_rd_tag[1]``
+====================================== ========== ============ ========== ============
+
+The last six inputs drive a buffer or inverter that the timing repair of
+release 2.0 placed 140 to 1,090 um inside the east edge, so even revision A
+presents their wire. In revision B that cell moves north with its pin and
+keeps its distance from the edge. ``mem_rd_last`` in revision B still
+presents the wire from its moved pin to its delay cell.
 
 11 Release 1.2
 ==============
@@ -343,7 +388,117 @@ revision, corner and mode. About 8,000 of the 12,647 arcs of each slow and
 typical model move by 1 to 3 ps. They follow the clock tree, whose
 insertion delay at the slow corner rises by 2 to 5 ps (2.442 to 2.804 ns in
 1.1, 2.447 to 2.806 ns in 1.2 for revision A) as the new wires pass beside its
-nets. The fast models move less. The views of release 1.1
-are kept in ``views/1.1``, and a top level that still integrates 1.1 takes
-those. Release 1.1's layouts are unchanged, and the block can be built at
-either release (see the README).
+nets. The fast models move less.
+
+Release 1.2 was followed by release 2.0 (section 12). The views of release
+1.2 stay in ``views/`` and those of release 1.1 in ``views/1.1``, and a top
+level that still integrates one of these releases takes its views. The
+Stonefly-SCU README (section 2) describes how each release is built.
+
+12 Release 2.0
+==============
+
+Release 2.0 is the 125 MHz speed grade. Its layouts are placed, clocked and
+routed anew at a ``clk_core`` period of 8.0 ns. The outline, pins, supply
+pins, SRAMs and their places, power grid, spare clusters and clock structure
+are those of release 1.2. For the top level the release differs from 1.2 as
+listed below.
+
+================== ===========================================================
+Item               Change in release 2.0
+================== ===========================================================
+Function           Unchanged from release 1.2. The framing check is written
+                   into the RTL instead of being made from spare cells in
+                   metal. The memory link's receive slots load through data
+                   enables instead of clock gates, and no cycle at the pins
+                   changes.
+Software view      Unchanged
+Clocks and budgets ``clk_core`` runs at 125 MHz (8.0 ns) and ``clk_axi`` at
+                   62.5 MHz (16.0 ns), still the top level's divide-by-two.
+                   The functional budgets shrink with the period (section 7).
+                   Shift stays at 25 MHz with 16 ns budgets.
+Timing models      Rebuilt from the new layouts, with the same pins and arcs.
+                   The clock insertion delay is 0.26 to 0.39 ns shorter at the
+                   slow corner, so setup arcs rise and hold and
+                   clock-to-output arcs fall. The figures follow the table.
+Pins and LEF       The LEF's outline, pin shapes, layers and obstructions equal
+                   those of release 1.2, as do the pin files in every column
+                   but the budget. The LEF's antenna figures and the pin
+                   files' budgets are new.
+Revision B         Each memory link pin's port cell moves with its pin and is
+                   an 8x cell, so most ``mem_*`` inputs present 9.5 to 11.7 fF
+                   instead of 182 to 259 fF (section 10).
+Power              Grid and supply pins unchanged. The power at the
+                   workload's activity is reported by the release's sign-off
+                   run (section 4).
+================== ===========================================================
+
+The views check of each revision compares these parts of the 2.0 LEF
+abstract and pin file with those of release 1.2 and finds them equal. The
+antenna figures and the budgets are new, so the top level takes the LEF
+abstract, pin file and timing models of release 2.0 together.
+
+The timing models were compared with ``scripts/compare_liberty.py``, each
+with the release 1.2 model of the same revision, corner and mode. Every pair
+has the same 2,135 pins and the same arcs (12,647 in a functional model,
+12,648 in a shift model), and the script found no arc or pin in one model
+only. Nearly every table of release 2.0 has a slightly different index grid,
+which the script interpolates onto the 1.2 grid. At the slow corner 8,787
+arcs of revision A and 9,233 of revision B move by more than 20 ps.
+
+The models hold no port budget. The core port arcs of the two 2.0 revisions
+agree within 7 ps at every corner, although their budgets differ by 0.8 ns.
+The shorter budgets therefore reach the top level through the pin files and
+section 7, and the required time of each port moves by the change of its
+budget. The arcs move with the new layouts, and most of all with the clock
+tree. Its insertion delay in the models is 0.26 to 0.39 ns shorter at the
+slow corner, 0.13 to 0.23 ns at the typical corner and 0.05 to 0.16 ns at
+the fast corner. Every arc counts from the clock pin, so setup arcs rise and
+hold and clock-to-output arcs fall by about that much.
+
+The changes of the slow models by pin group are listed below in ns. Each
+figure is the script's largest change over a table's common points, and the
+median is taken over the arcs of the group.
+
+================================= ================ ======== ======== ======== ========
+Pins                              Arcs             Median,  Largest, Median,  Largest,
+                                                   A        A        B        B
+================================= ================ ======== ======== ======== ========
+``coreC_*`` inputs                Setup            +0.41    +1.22    +0.41    +1.22
+``coreC_*`` inputs                Hold             -0.44    -1.03    -0.44    -1.03
+``coreC_*`` outputs               Clock to output  -0.32    -0.92    -0.32    -0.92
+``mem_*`` inputs                  Setup            +0.58    +1.68    +0.39    +1.18
+``mem_*`` inputs                  Hold             -0.45    -1.51    -0.29    -0.97
+``mem_*`` outputs                 Clock to output  -0.08    -1.01    -0.85    -1.73
+``mem_*`` outputs                 Transition       0.00     +0.02    -1.54    -1.74
+``axi_*`` inputs                  Setup            +0.31    +0.38    +0.31    +0.38
+``axi_*`` inputs                  Hold             -0.34    -0.40    -0.34    -0.40
+``axi_*`` outputs, ``irq_err``    Clock to output  -0.17    +0.89    -0.17    +0.88
+``axi_*`` outputs, ``irq_err``    Transition       +0.54    +1.02    +0.54    +1.02
+``scan_in``                       Setup            +0.19    +0.94    +0.20    +0.94
+``scan_in``                       Hold             -0.24    -0.92    -0.24    -0.92
+``scan_out``                      Clock to output  -0.34    -0.64    -0.35    -0.64
+``rst_core_n``, ``rst_axi_n``     Setup            +0.35    +0.78    +0.35    +0.78
+================================= ================ ======== ======== ======== ========
+
+In revision A the largest setup and hold changes are those of
+``mem_rd_tag[3]`` (+1.68 and -1.51 ns), ``core5_req_op[1]`` (+1.22 ns) and
+``core3_wd_data[13]`` (-1.03 ns), and the largest clock-to-output changes
+those of ``mem_wd_data[7]`` (-1.01 ns) and ``core7_rd_data[69]`` (-0.92 ns).
+Revision B's memory link outputs are faster, because their 8x cells now sit
+at the pins. Their clock-to-output falls by up to 1.73 ns (``mem_wd_data[2]``)
+and their transition by 1.31 to 1.74 ns, over the loads of the 1.2 tables,
+which begin at the 0.14 to 0.25 pF of each pin's own wire. The AXI4-Lite
+outputs' transitions rise by up to 1.02 ns at the largest load of their
+tables (0.3 pF) but by at most 0.11 ns at the 20 fF of section 7. The
+minimum period of ``clk_core`` at the slow corner is 7.82 ns in revision A
+and 7.72 ns in revision B.
+
+The typical and fast models move less. Their largest changes are +0.94 ns
+(setup of ``mem_rd_tag[3]``) and +0.52 ns (setup of ``core3_wd_data[13]``)
+in revision A, and -1.21 ns and -0.92 ns (transition of ``mem_wd_data[6]``)
+in revision B. The shift models move as the functional models of their
+corner, and their reset arcs through the reset trees move further. At the
+slow corner the setup of ``rst_axi_n`` to ``clk_axi`` rises by 2.75 ns and
+that of ``rst_core_n`` to ``clk_axi`` by 1.32 ns, and at the fast corner by
+1.05 and 0.64 ns.
