@@ -164,14 +164,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
-#
+
 # The filter SRAMs are clocked ahead of the registers by
 # FLOW_FILTER_CLOCK_ADVANCE, which gives the filter read that much more of
 # the cycle and takes it from the cycle into the macros, which holds only
 # the port registers. A buffer that is still late at its leaf is hung one
 # level up the tree at a time, and then delayed to its target.
-proc tree_parent {inst} {
-    set net [[$inst findITerm A] getNet]
+proc tree_parent {net} {
     if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -183,7 +182,18 @@ proc tree_parent {inst} {
     return ""
 }
 
+proc tree_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+# A net that already drives as many sinks as the kit's fanout limit allows
+# is passed over for the next one up.
 set advance $::env(FLOW_FILTER_CLOCK_ADVANCE)
+set fanout  $::env(FLOW_CTS_CLUSTER_SIZE)
 foreach net $sram_nets {
     set sinks  {}
     set driver ""
@@ -199,14 +209,21 @@ foreach net $sram_nets {
     }
     set target [expr {$filter ? $core_latency - $advance : $core_latency}]
     set levels 0
+    set here [[$driver findITerm A] getNet]
     while {[mean_arrival $sinks] > $target && $levels < 3} {
-        set parent [tree_parent $driver]
-        if {$parent eq "" || $parent eq "NULL"} break
+        set parent [tree_parent $here]
+        set up 1
+        while {$parent ne "" && [tree_loads $parent] >= $fanout && $levels + $up < 3} {
+            set parent [tree_parent $parent]
+            incr up
+        }
+        if {$parent eq "" || [tree_loads $parent] >= $fanout} break
         set input [$driver findITerm A]
         $input disconnect
         $input connect $parent
         estimate_parasitics -placement
-        incr levels
+        set here $parent
+        incr levels $up
     }
     lassign [$driver getLocation] x y
     lassign [delay_to $target $sinks [get_pins [$driver getName]/A] \
