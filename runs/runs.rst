@@ -58,7 +58,22 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
      but gatesim
 32   A and B,       57,801   +0.39,   0.00    +0.04   n/a      0     1,602,966,   r12
      release 1.2             +0.31                                   1,602,995
+33   placement      58,260   n/a      n/a     n/a     n/a      n/a   n/a          r13
+34   global route   59,567   -0.53    -0.53   +0.10   803      n/a   n/a          r13
+35   routed, B pins 58,260   +0.11    0.00    +0.04   341      0     n/a          r13
+36   routed         59,567   +0.12    0.00    +0.04   108      0     n/a          r13
+37   B, routed      59,567   +0.28    0.00    +0.03   as 36    0     n/a          r13
+38   A and B,       59,567   +0.18,   0.00    +0.04   266      0     n/a          r13
+     routed                  +0.28
+39   A and B,       59,567   +0.15,   0.00    +0.05   152      0     n/a          r13
+     routed                  +0.27
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
+
+Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the
+flow's, on sign-off's parasitics once routed, and their cells those of
+synthesis at 8.0 ns. Run 35 placed the release 1.2 RTL without the memory
+link's receive enables, and runs 34, 36 and 37 had a core sized from their
+own cell area, which was then fixed at release 1.x's.
 
 Runs 30 to 32 are the metal-only ECO of release 1.2 on the 1.1 layouts of
 runs 27 to 29. Their cells are those of the synthesized patched RTL, while
