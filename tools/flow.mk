@@ -89,11 +89,21 @@ equivalence: $(EQCHECK_DIR)/pass
 ci-flow: $(FLOW_BUILD)/checks/func.ci $(FLOW_BUILD)/checks/shift.ci \
          $(FLOW_BUILD)/checks/floorplan.txt $(EQCHECK_DIR)/pass
 
-# Worst setup slack by path class of one stage (CLASS_STAGE)
-CLASS_STAGE ?= groute
+# Worst setup slack by path class of one stage (CLASS_STAGE). The routed
+# stage, final, is timed on extracted wires. classes-revb reads revision B's
+# routed checkpoint with its own constraints, into build/classes/revb.
+CLASS_STAGE       ?= groute
+CLASS_ODB         ?=
+CLASS_CONSTRAINTS ?= load_timing
 
-.PHONY: classes
+.PHONY: classes classes-revb
 classes:
-	CLASS_STAGE=$(CLASS_STAGE) laypnr -exit flow/classes.tcl > $(FLOW_BUILD)/$(CLASS_STAGE)/classes.log 2>&1 \
+	mkdir -p $(FLOW_BUILD)/$(CLASS_STAGE)
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_ODB=$(CLASS_ODB) CLASS_CONSTRAINTS=$(CLASS_CONSTRAINTS) \
+	    laypnr -exit flow/classes.tcl > $(FLOW_BUILD)/$(CLASS_STAGE)/classes.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/$(CLASS_STAGE)/classes.log; exit 1; }
 	cat $(FLOW_BUILD)/$(CLASS_STAGE)/classes.rpt
+
+classes-revb:
+	$(MAKE) classes FLOW_BUILD=build/classes/revb CLASS_STAGE=final \
+	    CLASS_ODB=$(ECO_BUILD)/final/scu.odb CLASS_CONSTRAINTS=load_revb_timing
