@@ -141,16 +141,16 @@ is, reach the block's clock pins earlier than those registers by that delay,
 because the port budgets count from it.
 
 The arrival times at the slow corner, on extracted wires, are listed below.
-They were measured on the routed layouts of run 38 by the project's clock
+They were measured on the routed layouts of run 39 by the project's clock
 script. The 14,531 sinks include the 16 SRAM clock pins and the 114 spare
 flip-flops.
 
 ============== ======== ================================ ================================
 Clock          Sinks    Revision A                       Revision B
 ============== ======== ================================ ================================
-``clk_core``   14,450   2.134 to 2.445 ns                2.142 to 2.444 ns
-``clk_axi``    81       2.283 to 2.317 ns                2.283 to 2.317 ns
-Both clocks    14,531   2.134 to 2.445 ns, skew 0.311 ns 2.142 to 2.444 ns, skew 0.302 ns
+``clk_core``   14,450   2.099 to 2.417 ns                2.093 to 2.412 ns
+``clk_axi``    81       2.276 to 2.309 ns                2.276 to 2.309 ns
+Both clocks    14,531   2.099 to 2.417 ns, skew 0.318 ns 2.093 to 2.412 ns, skew 0.319 ns
 ============== ======== ================================ ================================
 
 The block times paths between its two clocks as single-cycle ``clk_core``
@@ -204,7 +204,7 @@ Every flip-flop of the block, the spare ones included, is on one of 16 scan
 chains, chain ``k`` running from ``scan_in[k]`` to ``scan_out[k]``. Chain 15
 holds only the 81 ``clk_axi`` flip-flops, and chains 0 to 14 hold 962 or 963
 ``clk_core`` flip-flops each, 14,515 flip-flops in all (scan shift run of
-run 38). Shift runs at 25 MHz on both clock pins.
+run 39). Shift runs at 25 MHz on both clock pins.
 
 During shift ``scan_en`` is high, which opens every clock gate, and
 ``test_mode`` is high, which lets the reset pins drive the internal resets
@@ -315,12 +315,12 @@ database, made by a script, and differs from revision A only as follows:
 - The port cell of each memory link pin, a buffer or an inverter, moves
   north with its pin and is made an 8x cell (``sg13g2_buf_8`` or
   ``sg13g2_inv_8``), and any antenna diode on the pin's net moves with it.
-  That holds for 189 of the 190 pins. ``mem_rd_last`` drives a delay cell,
-  which the change leaves in place for its timing repair. In the routed
-  layout the buffer of ``mem_rd_valid`` ends as an ``sg13g2_buf_16``.
-- The moved nets are routed again and repaired. The change touches 318
-  instances (295 resized, 223 moved, 200 of them both), against its limit
-  of 2,000. It changes no clock-tree cell and moves no port flip-flop.
+  That holds for all 190 pins. In the routed layout the buffer of
+  ``mem_rd_valid`` ends as an ``sg13g2_buf_16``.
+- The moved nets are routed again and repaired. The change touches 292
+  instances (271 resized, 212 moved, 191 of them both), against its limit
+  of 2,000 (run 39). It changes no clock-tree cell and moves no port
+  flip-flop.
 
 The outline, every other pin, the supply pins, the clock tree and the SRAMs
 are those of revision A, and the netlist is equivalent to the frozen RTL.
@@ -333,20 +333,20 @@ them.
 ====================================== ========== ============ ========== ============
 Inputs                                 1.2, A     1.2, B       2.0, A     2.0, B
 ====================================== ========== ============ ========== ============
-73 of the 81 inputs                    3.2 to 5.9 182 to 259   3.3 to 5.4 9.5 to 11.7
-                                       fF         fF           fF         fF
-``mem_rd_valid``                       4.9 fF     166 fF       9.5 fF     21.0 fF
-``mem_rd_last``                        4.3 fF     252 fF       3.3 fF     162.5 fF
-``mem_rd_data[1]``, ``[11]``,          3.4 to 4.5 122 to 242   27.9 to    26.9 to
-``[26]``, ``[33]``, ``[53]``,          fF         fF           217.1 fF   172.2 fF
+73 of the 81 inputs                    3.2 to 5.9 182 to 259   3.3 to     9.6 to 11.8
+                                       fF         fF           10.8 fF    fF
+``mem_rd_valid``                       4.9 fF     166 fF       3.8 fF     20.7 fF
+``mem_rd_last``                        4.3 fF     252 fF       3.7 fF     10.3 fF
+``mem_rd_data[1]``, ``[11]``,          3.4 to 4.5 122 to 242   21.5 to    25.9 to
+``[26]``, ``[33]``, ``[53]``,          fF         fF           224.2 fF   161.6 fF
 ``mem_rd_tag[1]``
 ====================================== ========== ============ ========== ============
 
 The last six inputs drive a buffer or inverter that the timing repair of
 release 2.0 placed 140 to 1,090 um inside the east edge, so even revision A
 presents their wire. In revision B that cell moves north with its pin and
-keeps its distance from the edge. ``mem_rd_last`` in revision B still
-presents the wire from its moved pin to its delay cell.
+keeps its distance from the edge. The loads are the pin capacitances of the
+slow functional models of run 39, as committed in ``views/2.0``.
 
 11 Release 1.2
 ==============
@@ -426,7 +426,7 @@ Pins and LEF       The LEF's outline, pin shapes, layers and obstructions equal
                    but the budget. The LEF's antenna figures and the pin
                    files' budgets are new.
 Revision B         Each memory link pin's port cell moves with its pin and is
-                   an 8x cell, so most ``mem_*`` inputs present 9.5 to 11.7 fF
+                   an 8x cell, so most ``mem_*`` inputs present 9.6 to 11.8 fF
                    instead of 182 to 259 fF (section 10).
 Power              Grid and supply pins unchanged. The power at the
                    workload's activity is reported by the release's sign-off
