@@ -14,6 +14,37 @@ scu,setup_slack_ns,0.393718
 scu,synth_cells,57353
 scu,timed_endpoints,86338
 scu,wire_length_um,8.13341e+06
+scu_125,bench_cycles_per_fill,4
+scu_125,bench_miss_latency,8
+scu_125,cell_area_um2,1.65012e+06
+scu_125,core_area_um2,5.64669e+06
+scu_125,die_area_um2,5.73405e+06
+scu_125,excepted_endpoints,24174
+scu_125,exceptions,9
+scu_125,hold_slack_ns,0.05371
+scu_125,max_delays_ns,63.22
+scu_125,period_ns,8
+scu_125,power_mw,53.3211
+scu_125,setup_slack_ns,0.156584
+scu_125,synth_cells,59557
+scu_125,timed_endpoints,86334
+scu_125,wire_length_um,8.20218e+06
+scu_125_revb,bench_cycles_per_fill,4
+scu_125_revb,bench_miss_latency,8
+scu_125_revb,cell_area_um2,1.65333e+06
+scu_125_revb,core_area_um2,5.64669e+06
+scu_125_revb,die_area_um2,5.73405e+06
+scu_125_revb,eco_changed_cells,480
+scu_125_revb,excepted_endpoints,24174
+scu_125_revb,exceptions,9
+scu_125_revb,hold_slack_ns,0.053726
+scu_125_revb,max_delays_ns,63.22
+scu_125_revb,period_ns,8
+scu_125_revb,power_mw,53.4236
+scu_125_revb,setup_slack_ns,0.255955
+scu_125_revb,synth_cells,59557
+scu_125_revb,timed_endpoints,86334
+scu_125_revb,wire_length_um,8.38208e+06
 scu_r12,bench_cycles_per_fill,4
 scu_r12,bench_miss_latency,8
 scu_r12,cell_area_um2,1.60297e+06
