@@ -1360,36 +1360,54 @@ at the fast corner, and fails on a gap over 0.03 ns. One difference is left
 in the timers themselves. For an output whose budget counts from a reference
 pin, the layout tool takes that pin as a capture clock, with its early
 arrival and reconvergence credit for setup, while sign-off takes its late
-arrival. The flow therefore reads the memory link outputs of revision B up
-to 0.18 ns below sign-off, which is on the safe side. The gaps measured on
-the release 1.1 layouts, flow less sign-off, are listed below.
+arrival. The flow therefore reads the memory link outputs of revision B below
+sign-off, which is on the safe side: up to 0.18 ns on the release 1.1
+layouts, and 0.19 ns on ``mem_req_tag[1]`` of release 2.0 (+0.317 ns
+against +0.512 ns). The gaps, flow less sign-off, are listed below, for the
+release 1.1 layouts and for the release 2.0 layouts of run 40.
 
-========== ============================= ================ ===============
-Revision   Endpoints                     Most optimistic  Most pessimistic
-========== ============================= ================ ===============
-A          20 worst setup, slow corner   +0.035 ns        -0.010 ns
-A          20 worst hold, fast corner    +0.003 ns        -0.005 ns
-B          20 worst setup, slow corner   +0.034 ns        -0.179 ns
-B          20 worst hold, fast corner    +0.003 ns        -0.005 ns
-========== ============================= ================ ===============
+======= ========== ============================= ================ ===============
+Release Revision   Endpoints                     Most optimistic  Most pessimistic
+======= ========== ============================= ================ ===============
+1.1     A          20 worst setup, slow corner   +0.035 ns        -0.010 ns
+1.1     A          20 worst hold, fast corner    +0.003 ns        -0.005 ns
+1.1     B          20 worst setup, slow corner   +0.034 ns        -0.179 ns
+1.1     B          20 worst hold, fast corner    +0.003 ns        -0.005 ns
+2.0     A          20 worst setup, slow corner   +0.008 ns        -0.043 ns
+2.0     A          20 worst port paths, setup    +0.024 ns        +0.010 ns
+2.0     A          20 worst hold, fast corner    +0.001 ns        -0.006 ns
+2.0     B          20 worst setup, slow corner   +0.014 ns        -0.006 ns
+2.0     B          20 worst port paths, setup    +0.014 ns        +0.007 ns
+2.0     B          20 worst hold, fast corner    +0.001 ns        -0.007 ns
+======= ========== ============================= ================ ===============
 
-Hold agrees within 0.03 ns, but setup does not, in either direction. Where
-the bound is missed, each repair margin is at least the gap plus 0.05 ns, as
-listed below.
+Hold agrees within 0.03 ns in both releases. Setup does not, in release 1.1
+in both directions, and in release 2.0 on four of revision A's bridge
+endpoints, which the flow reads 0.029 to 0.043 ns below sign-off, on the
+safe side. Where the bound is missed, each repair margin is at least the
+optimistic gap plus 0.05 ns. The margins were derived from release 1.1's
+gaps and still hold for release 2.0's, whose largest optimistic gap is
+0.024 ns, so the fill, hold repair and ECO stages keep release 1.2's
+settings, as listed below.
 
-============================ ======= =================================================
+============================ ======= ===================================================
 Setting                      Margin  Derivation
-============================ ======= =================================================
-``FLOW_ROUTED_SETUP_MARGIN`` 0.10 ns Optimistic gap of 0.035 ns plus 0.05 ns is 0.085 ns
-``FLOW_ROUTED_HOLD_MARGIN``  0.03 ns Hold gap within 0.005 ns, so no raise is needed
-``ECO_SETUP_MARGIN``         0.25 ns Pessimistic gap of 0.179 ns plus 0.05 ns is 0.229 ns
-``ECO_HOLD_MARGIN``          0.03 ns Hold gap within 0.005 ns, so no raise is needed
-============================ ======= =================================================
+============================ ======= ===================================================
+``FLOW_ROUTED_SETUP_MARGIN`` 0.10 ns 1.1: optimistic gap of 0.035 ns plus 0.05 ns is
+                                     0.085 ns. 2.0: 0.024 ns plus 0.05 ns is 0.074 ns
+``FLOW_ROUTED_HOLD_MARGIN``  0.03 ns Hold gap within 0.007 ns, so no raise is needed
+``ECO_SETUP_MARGIN``         0.25 ns 1.1: pessimistic gap of 0.179 ns plus 0.05 ns is
+                                     0.229 ns. 2.0: optimistic gap of 0.014 ns plus
+                                     0.05 ns is 0.064 ns, within the setting
+``ECO_HOLD_MARGIN``          0.03 ns Hold gap within 0.007 ns, so no raise is needed
+============================ ======= ===================================================
 
 The ECO's setup margin exceeds what the optimistic gap needs, so the ECO
 repairs the memory link outputs until sign-off reads them about 0.2 ns
-better than the flow. A metal-only change, which has no repair to fall back
-on, must be judged on the flow's slack less the optimistic gap.
+better than the flow, and it also repairs other paths below 0.25 ns, such
+as revision A's bridge paths (run record r14, section 3). A metal-only
+change, which has no repair to fall back on, must be judged on the flow's
+slack less the optimistic gap.
 
 17 Protocol models
 ==================
