@@ -10,9 +10,35 @@ table cannot be read."""
 
 import argparse
 import re
+import statistics
 import sys
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
+
+ARC_KINDS = {
+    'setup':           ('setup_rising', ('rise_constraint', 'fall_constraint')),
+    'hold':            ('hold_rising', ('rise_constraint', 'fall_constraint')),
+    'clock to output': ('rising_edge', ('cell_rise', 'cell_fall')),
+    'transition':      ('rising_edge', ('rise_transition', 'fall_transition')),
+}
+
+PIN_GROUPS = [
+    ('core inputs',           r'core\d+_',           'setup'),
+    ('core inputs',           r'core\d+_',           'hold'),
+    ('core outputs',          r'core\d+_',           'clock to output'),
+    ('mem inputs',            r'mem_',               'setup'),
+    ('mem inputs',            r'mem_',               'hold'),
+    ('mem outputs',           r'mem_',               'clock to output'),
+    ('mem outputs',           r'mem_',               'transition'),
+    ('axi inputs',            r'axi_',               'setup'),
+    ('axi inputs',            r'axi_',               'hold'),
+    ('axi outputs, irq_err',  r'axi_|irq_err$',      'clock to output'),
+    ('axi outputs, irq_err',  r'axi_|irq_err$',      'transition'),
+    ('scan_in',               r'scan_in\[',          'setup'),
+    ('scan_in',               r'scan_in\[',          'hold'),
+    ('scan_out',              r'scan_out\[',         'clock to output'),
+    ('rst_core_n, rst_axi_n', r'rst_(core|axi)_n$',  'setup'),
+]
 
 
 def tokens(text):
@@ -110,11 +136,52 @@ def regridded_delta(grid_a, a, grid_b, b):
     return max(deltas, key=abs) if deltas else None
 
 
+def print_groups(changes, arcs_a, arcs_b):
+    """Change by pin group, of the reset arcs and of the clocks."""
+    print('changes by pin group (ns):')
+    print(f'  {"pins":<22} {"arcs":<16} {"count":>5} {"median":>8} {"largest":>8}  at')
+    for name, pattern, arc in PIN_GROUPS:
+        kind, tables = ARC_KINDS[arc]
+        group = [(delta, key) for _, delta, key in changes
+                 if re.match(pattern, key[0]) and key[2] == kind and key[3] in tables]
+        if not group:
+            print(f'  {name:<22} {arc:<16} {0:>5}')
+            continue
+        median = statistics.median(delta for delta, _ in group)
+        largest, key = max(group, key=lambda item: abs(item[0]))
+        print(f'  {name:<22} {arc:<16} {len(group):>5} {median:+8.4f} {largest:+8.4f}'
+              f'  {key[0]} from {key[1]}')
+
+    print('reset arcs (ns):')
+    for _, delta, key in sorted(changes, key=lambda change: change[2]):
+        if re.match(r'rst_', key[0]):
+            pin, related, kind, table = key[:4]
+            print(f'  {delta:+.4f}  {pin:<24} {kind:<22} {table:<16} from {related}')
+
+    # minimum_period is a scalar arc per edge, the larger edge counts
+    print('clocks (ns):')
+    for clock in sorted({key[0] for key in arcs_a if key[2] == 'minimum_period'}):
+        tree = [delta for _, delta, key in changes
+                if key[0] == clock and key[2].endswith('clock_tree_path')]
+        periods = [key for key in arcs_a
+                   if key[0] == clock and key[2] == 'minimum_period' and key in arcs_b]
+        if not periods:
+            continue
+        before = max(max(arcs_a[key][1]) for key in periods)
+        after = max(max(arcs_b[key][1]) for key in periods)
+        line = f'  {clock:<10} minimum period {before:.4f} -> {after:.4f}'
+        if tree:
+            line += f', clock tree paths {min(tree):+.4f} to {max(tree):+.4f}'
+        print(line)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('before')
     parser.add_argument('after')
     parser.add_argument('--top', type=int, default=10)
+    parser.add_argument('--groups', action='store_true',
+                        help='also print the change by pin group, of the reset arcs and of the clocks')
     args = parser.parse_args()
     try:
         arcs_a, caps_a = parse(args.before)
@@ -159,6 +226,8 @@ def main():
     for _, delta, key in changes[:args.top]:
         pin, related, kind, table = key[:4]
         print(f'  {delta:+.4f}  {pin:<24} {kind:<22} {table:<16} from {related}')
+    if args.groups:
+        print_groups(changes, arcs_a, arcs_b)
     return 1 if faults else 0
 
 
