@@ -418,7 +418,7 @@ Clocks and budgets ``clk_core`` runs at 125 MHz (8.0 ns) and ``clk_axi`` at
                    The functional budgets shrink with the period (section 7).
                    Shift stays at 25 MHz with 16 ns budgets.
 Timing models      Rebuilt from the new layouts, with the same pins and arcs.
-                   The clock insertion delay is 0.26 to 0.39 ns shorter at the
+                   The clock insertion delay is 0.27 to 0.42 ns shorter at the
                    slow corner, so setup arcs rise and hold and
                    clock-to-output arcs fall. The figures follow the table.
 Pins and LEF       The LEF's outline, pin shapes, layers and obstructions equal
@@ -429,8 +429,9 @@ Revision B         Each memory link pin's port cell moves with its pin and is
                    an 8x cell, so most ``mem_*`` inputs present 9.6 to 11.8 fF
                    instead of 182 to 259 fF (section 10).
 Power              Grid and supply pins unchanged. The power at the
-                   workload's activity is reported by the release's sign-off
-                   run (section 4).
+                   workload's activity is 53.32 mW in revision A and
+                   53.42 mW in revision B, against 45.28 and 45.31 mW in
+                   release 1.2 (sign-off, run 40 and run 32).
 ================== ===========================================================
 
 The views check of each revision compares these parts of the 2.0 LEF
@@ -438,67 +439,76 @@ abstract and pin file with those of release 1.2 and finds them equal. The
 antenna figures and the budgets are new, so the top level takes the LEF
 abstract, pin file and timing models of release 2.0 together.
 
-The timing models were compared with ``scripts/compare_liberty.py``, each
-with the release 1.2 model of the same revision, corner and mode. Every pair
-has the same 2,135 pins and the same arcs (12,647 in a functional model,
-12,648 in a shift model), and the script found no arc or pin in one model
-only. Nearly every table of release 2.0 has a slightly different index grid,
-which the script interpolates onto the 1.2 grid. At the slow corner 8,787
-arcs of revision A and 9,233 of revision B move by more than 20 ps.
+The committed timing models of ``views/2.0``, which come from the routed
+layouts of run 39 and which run 40 rebuilt byte for byte, were compared with
+``scripts/compare_liberty.py``, each with the release 1.2 model of the same
+revision, corner and mode. Every pair has the same 2,135 pins and the same
+arcs (12,647 in a functional model, 12,648 in a shift model), and the script
+found no arc or pin in one model only. Nearly every table of release 2.0 has
+a slightly different index grid, which the script interpolates onto the 1.2
+grid. At the slow corner 8,977 arcs of revision A and 9,412 of revision B
+move by more than 20 ps.
 
 The models hold no port budget. The core port arcs of the two 2.0 revisions
-agree within 7 ps at every corner, although their budgets differ by 0.8 ns.
+agree within 17 ps at every corner, although their budgets differ by 0.8 ns.
 The shorter budgets therefore reach the top level through the pin files and
 section 7, and the required time of each port moves by the change of its
 budget. The arcs move with the new layouts, and most of all with the clock
-tree. Its insertion delay in the models is 0.26 to 0.39 ns shorter at the
-slow corner, 0.13 to 0.23 ns at the typical corner and 0.05 to 0.16 ns at
+tree. Its insertion delay in the models is 0.27 to 0.42 ns shorter at the
+slow corner, 0.14 to 0.25 ns at the typical corner and 0.06 to 0.16 ns at
 the fast corner. Every arc counts from the clock pin, so setup arcs rise and
 hold and clock-to-output arcs fall by about that much.
 
-The changes of the slow models by pin group are listed below in ns. Each
-figure is the script's largest change over a table's common points, and the
-median is taken over the arcs of the group.
+The changes of the slow functional models by pin group are listed below in
+ns, as the script prints them with ``--groups``. Each figure is the script's
+largest change over a table's common points, and the median is taken over
+the arcs of the group.
 
 ================================= ================ ======== ======== ======== ========
 Pins                              Arcs             Median,  Largest, Median,  Largest,
                                                    A        A        B        B
 ================================= ================ ======== ======== ======== ========
-``coreC_*`` inputs                Setup            +0.41    +1.22    +0.41    +1.22
-``coreC_*`` inputs                Hold             -0.44    -1.03    -0.44    -1.03
-``coreC_*`` outputs               Clock to output  -0.32    -0.92    -0.32    -0.92
-``mem_*`` inputs                  Setup            +0.58    +1.68    +0.39    +1.18
-``mem_*`` inputs                  Hold             -0.45    -1.51    -0.29    -0.97
-``mem_*`` outputs                 Clock to output  -0.08    -1.01    -0.85    -1.73
-``mem_*`` outputs                 Transition       0.00     +0.02    -1.54    -1.74
-``axi_*`` inputs                  Setup            +0.31    +0.38    +0.31    +0.38
-``axi_*`` inputs                  Hold             -0.34    -0.40    -0.34    -0.40
-``axi_*`` outputs, ``irq_err``    Clock to output  -0.17    +0.89    -0.17    +0.88
+``coreC_*`` inputs                Setup            +0.39    +1.23    +0.40    +1.24
+``coreC_*`` inputs                Hold             -0.41    -0.98    -0.42    -0.99
+``coreC_*`` outputs               Clock to output  -0.28    -0.96    -0.29    -0.97
+``mem_*`` inputs                  Setup            +0.45    +1.20    +0.33    +1.27
+``mem_*`` inputs                  Hold             -0.28    -1.02    -0.20    -1.09
+``mem_*`` outputs                 Clock to output  -0.23    -1.24    -1.01    -2.16
+``mem_*`` outputs                 Transition       0.00     +0.03    -1.54    -1.74
+``axi_*`` inputs                  Setup            +0.31    +0.42    +0.31    +0.42
+``axi_*`` inputs                  Hold             -0.34    -0.45    -0.34    -0.45
+``axi_*`` outputs, ``irq_err``    Clock to output  -0.10    +1.08    -0.10    +1.08
 ``axi_*`` outputs, ``irq_err``    Transition       +0.54    +1.02    +0.54    +1.02
-``scan_in``                       Setup            +0.19    +0.94    +0.20    +0.94
-``scan_in``                       Hold             -0.24    -0.92    -0.24    -0.92
-``scan_out``                      Clock to output  -0.34    -0.64    -0.35    -0.64
-``rst_core_n``, ``rst_axi_n``     Setup            +0.35    +0.78    +0.35    +0.78
+``scan_in``                       Setup            +0.21    +1.13    +0.22    +1.14
+``scan_in``                       Hold             -0.25    -1.10    -0.26    -1.11
+``scan_out``                      Clock to output  -0.38    -0.74    -0.39    -0.75
+``rst_core_n``, ``rst_axi_n``     Setup            +0.36    +1.84    +0.36    +1.85
 ================================= ================ ======== ======== ======== ========
 
-In revision A the largest setup and hold changes are those of
-``mem_rd_tag[3]`` (+1.68 and -1.51 ns), ``core5_req_op[1]`` (+1.22 ns) and
-``core3_wd_data[13]`` (-1.03 ns), and the largest clock-to-output changes
-those of ``mem_wd_data[7]`` (-1.01 ns) and ``core7_rd_data[69]`` (-0.92 ns).
-Revision B's memory link outputs are faster, because their 8x cells now sit
-at the pins. Their clock-to-output falls by up to 1.73 ns (``mem_wd_data[2]``)
-and their transition by 1.31 to 1.74 ns, over the loads of the 1.2 tables,
-which begin at the 0.14 to 0.25 pF of each pin's own wire. The AXI4-Lite
-outputs' transitions rise by up to 1.02 ns at the largest load of their
-tables (0.3 pF) but by at most 0.11 ns at the 20 fF of section 7. The
-minimum period of ``clk_core`` at the slow corner is 7.82 ns in revision A
-and 7.72 ns in revision B.
+In revision A the largest setup changes are those of ``rst_core_n``
+(+1.84 ns), ``core5_req_op[1]`` (+1.23 ns) and ``mem_rd_data[64]``
+(+1.20 ns), and the largest hold changes those of ``scan_in[2]`` (-1.10 ns)
+and ``mem_rd_data[64]`` (-1.02 ns). The largest clock-to-output changes are
+those of ``mem_wd_data[9]`` (-1.24 ns) and ``mem_wd_data[4]`` (-1.19 ns),
+and among the core outputs that of ``core7_rd_data[69]`` (-0.96 ns).
+Revision B's memory link outputs are faster, because their 8x port cells
+now sit at the pins (section 10). The loads of their 1.2 tables begin at the
+0.14 to 0.25 pF of each pin's own wire, and those of their 2.0 tables at 1.2
+to 6.8 fF. Over the loads of the 1.2 tables their clock-to-output falls by
+up to 2.16 ns (``mem_wd_data[7]``) and their transition by 1.31 to 1.74 ns.
+The AXI4-Lite outputs' transitions rise by up to 1.02 ns at the largest load
+that the 1.2 and 2.0 tables share (0.19 pF for ``axi_rdata[5]``), but by at
+most 0.10 ns at the 20 fF of section 7. The minimum period of ``clk_core``
+in the slow models is 7.85 ns in revision A and 7.73 ns in revision B,
+against 8.28 ns in release 1.2.
 
-The typical and fast models move less. Their largest changes are +0.94 ns
-(setup of ``mem_rd_tag[3]``) and +0.52 ns (setup of ``core3_wd_data[13]``)
-in revision A, and -1.21 ns and -0.92 ns (transition of ``mem_wd_data[6]``)
-in revision B. The shift models move as the functional models of their
-corner, and their reset arcs through the reset trees move further. At the
-slow corner the setup of ``rst_axi_n`` to ``clk_axi`` rises by 2.75 ns and
-that of ``rst_core_n`` to ``clk_axi`` by 1.32 ns, and at the fast corner by
-1.05 and 0.64 ns.
+The typical and fast models move less. Their largest changes are +1.10 ns
+and +0.68 ns in revision A (setup of ``rst_core_n``), and -1.28 ns (clock to
+output of ``mem_wd_data[7]``) and -0.92 ns (transition of
+``mem_wd_data[6]``) in revision B. The shift models move as the functional
+models of their corner, except for their reset arcs. To ``clk_axi`` the
+setup of ``rst_axi_n`` rises by up to 2.91 ns at the slow corner and
+1.12 ns at the fast corner, and that of ``rst_core_n`` by 2.96 and 1.21 ns.
+The setup of ``rst_core_n`` to ``clk_core`` rises by 0.82 to 0.83 ns at the
+slow corner and by 0.08 ns at the fast corner, where the functional models
+give 1.84 to 1.85 and 0.68 ns.
