@@ -67,11 +67,19 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
      routed                  +0.28
 39   A and B,       59,567   +0.15,   0.00    +0.05   152      0     n/a          r13
      routed                  +0.27
+40   record of 39   59,557   +0.16,   0.00    +0.05   152      0     1,650,124,   r14
+                             +0.26                                   1,653,334
+41   release, out   59,557   n/a      n/a     n/a     152      n/a   n/a          r14
+     of memory
+42   A and B,       59,557   +0.16,   0.00    +0.05   152      0     1,650,124,   r14
+     release 2.0             +0.26                                   1,653,334
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the
 flow's, on sign-off's parasitics once routed, and their cells those of
-synthesis at 8.0 ns. Run 35 placed the release 1.2 RTL without the memory
+synthesis at 8.0 ns, with the ten SRAMs counted. Runs 40 to 42 give
+sign-off's figures of run 39's layouts, which they rebuilt byte for byte,
+and sign-off's cell count, without the SRAMs. Run 35 placed the release 1.2 RTL without the memory
 link's receive enables, and runs 34, 36 and 37 had a core sized from their
 own cell area, which was then fixed at release 1.x's.
 
@@ -123,3 +131,6 @@ Earlier, a whole ``make route clock gds picture`` from changed RTL took 5 to
 6 minutes, and the sign-off of slack and electrical limits alone 6 minutes.
 The kit's extra DRC rules took 9,048 s and 8,982 s on the two revisions,
 side by side, sharing the machine with other runs.
+
+The steps of release 2.0's release run, run 42, are timed in record r14,
+section 7.
