@@ -267,7 +267,8 @@ No. Failing case                         Severity Fix                           
 The plan for release 2.0, the block at 125 MHz in both revisions with the
 function of release 1.2, was reviewed in the same way. Cases 42 to 46 are the
 failing cases of that review, each with what the runs of the release found.
-Cases 47 and 48 were found by those runs at 8.0 ns (runs 33 and 34). A class
+Cases 47 and 48 were found by those runs at 8.0 ns (runs 33 and 34), and
+case 49 by its sign-off runs. A class
 figure is the worst setup slack of that class of paths in the flow's report by
 path class. The spare flip-flop that took ``mem_rd_last`` in case 34 is tied
 low in release 2.0, because the framing check now reads the pin.
@@ -327,4 +328,11 @@ No. Failing case                         Severity Fix, or reason for none       
     from their pins, and the SRAM clock
     arrived 0.33 ns after the
     flip-flop's.
+49  The kit's extra DRC rules on the     Minor    None within release 2.0. The release run's main    Open. The release 2.0 run record
+    release 2.0 GDS files had not                 deck found no marker on either revision, and the   (r14, section 5) gives the time-out
+    finished after 180 minutes, the               extra rules, which run on one core, need a run of  and the main deck's result.
+    sign-off command's time-out, on               about four hours with the machine to itself and a
+    either revision (run 40). On                  higher patience.
+    release 1.1's GDS they had taken
+    about 150 minutes.
 === ==================================== ======== ================================================== ======================================
