@@ -1,20 +1,19 @@
 # =============================================================================
-# module_equivalence.mk  Changed modules against release 1.2 (eqcheck)
+# module_equivalence.mk  Changed modules against release 2.0 (eqcheck)
 # =============================================================================
 
-MODULE_EQUIVALENCE       := scu_mem_link
+MODULE_EQUIVALENCE       := scu_mem_link scu_bridge
 MODULE_EQUIVALENCE_BUILD := build/module_equivalence
 
 # Sources of a module besides its own file
 MODULE_NEEDS              := scu_pkg.sv scu_clock_gate.sv
 MODULE_NEEDS_scu_mem_link := scu_tmr_reg.sv
+MODULE_NEEDS_scu_bridge   := scu_tmr_reg.sv scu_wb_ram.sv scu_secded72_check.sv
 
 module_sources = $(MODULE_NEEDS) $(MODULE_NEEDS_$(1)) $(1).sv
 
-# Release 1.2 is the RTL of this commit with that commit's framing patch.
-MODULE_RELEASE         := 45ef147
-MODULE_RELEASE_PATCH   := eco/framing.patch
-MODULE_RELEASE_PATCHED := scu.sv scu_csr.sv scu_mem_link.sv
+# Release 2.0's RTL, from its release commit
+MODULE_RELEASE := 8db5705
 
 # -----------------------------------------------------------------------------
 # Tool commands
@@ -22,8 +21,9 @@ MODULE_RELEASE_PATCHED := scu.sv scu_csr.sv scu_mem_link.sv
 
 # module_reference TOP, SOURCES, FILE
 # The kit's clock gate is read from the library, so that the reference
-# holds it as a known cell and eqcheck models its latch.
-module_reference = gatesyn ref --top $(1) --lib $(CELL_LIB) --findings $(3).findings -o $(3) $(2) \
+# holds it as a known cell and eqcheck models its latch. The SRAMs are
+# compared at their pins.
+module_reference = gatesyn ref --top $(1) --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) --findings $(3).findings -o $(3) $(2) \
     > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 
 # module_gates TOP, SOURCES, FILE
@@ -31,7 +31,7 @@ module_reference = gatesyn ref --top $(1) --lib $(CELL_LIB) --findings $(3).find
 # new source in generic gates, written right after bit blasting and before
 # any optimisation. A second job proves these gates against the new source.
 # The name has to end in .gates.v, or the dump is written in another form.
-module_gates = gatesyn --top $(1) --lib $(CELL_LIB) --registers keep --threads 4 \
+module_gates = gatesyn --top $(1) --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) --registers keep --threads 4 \
     --dump blast=$(3) --stop-after blast $(2) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 
 # module_eqcheck FOLDER, TOP, GOLDEN, CANDIDATE, EXIT, VERDICT
@@ -44,6 +44,9 @@ cp $(3) $(1)/in/golden.v
 cp $(3).boxes $(1)/in/golden.v.boxes
 cp $(4) $(1)/in/candidate.v
 cp $(CELL_LIB) $(1)/in/cells.lib
+cp $(word 1,$(SRAM_LIBS)) $(1)/in/sram_512x64.lib
+cp $(word 2,$(SRAM_LIBS)) $(1)/in/sram_256x32.lib
+cp $(word 3,$(SRAM_LIBS)) $(1)/in/sram_256x16.lib
 sed 's/@top@/$(2)/' tools/eqcheck/module_job.yaml > $(1)/job.yaml
 cd $$(realpath $(1)) && { eqcheck --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
 test "$$(cat $(1)/exit_code)" = $(5) || { tail -20 $(1)/run.log; exit 1; }
@@ -55,21 +58,17 @@ endef
 # -----------------------------------------------------------------------------
 
 # module_equivalence_rules TOP
-# The release job compares the 1.2 reference with the new gates, and the
+# The release job compares the 2.0 reference with the new gates, and the
 # form job the new reference with the same gates.
 define module_equivalence_rules
-$(MODULE_EQUIVALENCE_BUILD)/$(1)/old/.patched: tools/module_equivalence.mk
+$(MODULE_EQUIVALENCE_BUILD)/$(1)/old/.sources: tools/module_equivalence.mk
 	rm -rf $$(@D) && mkdir -p $$(@D)/rtl
-	for file in $(sort $(MODULE_RELEASE_PATCHED) $(call module_sources,$(1))); do \
+	for file in $(call module_sources,$(1)); do \
 	    git show $(MODULE_RELEASE):rtl/$$$$file > $$(@D)/rtl/$$$$file || exit 1; \
 	done
-	git show $(MODULE_RELEASE):$(MODULE_RELEASE_PATCH) > $$(@D)/release.patch
-	patch --directory=$$(@D) --strip=1 --fuzz=0 --no-backup-if-mismatch \
-	    < $$(@D)/release.patch > $$(@D)/patch.log
-	! grep -E 'offset|fuzz|FAILED|reject' $$(@D)/patch.log
 	touch $$@
 
-$(MODULE_EQUIVALENCE_BUILD)/$(1)/old/ref.v: $(MODULE_EQUIVALENCE_BUILD)/$(1)/old/.patched
+$(MODULE_EQUIVALENCE_BUILD)/$(1)/old/ref.v: $(MODULE_EQUIVALENCE_BUILD)/$(1)/old/.sources
 	$$(call module_reference,$(1),$(addprefix $$(@D)/rtl/,$(call module_sources,$(1))),$$@)
 
 $(MODULE_EQUIVALENCE_BUILD)/$(1)/new/ref.v: $(addprefix rtl/,$(call module_sources,$(1)))
