@@ -51,11 +51,11 @@ floorplan-selftest: ci-flow
 SIGNOFF_CORES ?= 12
 
 ci-signoff:
-	signoff validate signoff/scu_125_revb.toml
-	signoff run signoff/scu_125.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
+	signoff validate signoff/scu_r21_revb.toml
+	signoff run signoff/scu_r21.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 ci-early: ci-flow
-	signoff run signoff/scu_125.toml --early $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def \
+	signoff run signoff/scu_r21.toml --early $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def \
 	    --out build/signoff/early
 
 # -----------------------------------------------------------------------------
@@ -75,10 +75,10 @@ STEP = @date '+signoff step %T $(1)'
 
 signoff: signoff-checks-scu signoff-checks-scu_revb views views-frame-selftest
 	$(call STEP,sign-off runs)
-	$(MAKE) -j 2 signoff-run-scu_125 signoff-run-scu_125_revb
+	$(MAKE) -j 2 signoff-run-scu_r21 signoff-run-scu_r21_revb
 	$(call STEP,done)
 
-.PHONY: signoff-checks-scu signoff-checks-scu_revb signoff-run-scu_125 signoff-run-scu_125_revb
+.PHONY: signoff-checks-scu signoff-checks-scu_revb signoff-run-scu_r21 signoff-run-scu_r21_revb
 
 signoff-checks-scu: gds clock
 	$(call STEP,revision A floorplan check)
@@ -100,13 +100,13 @@ signoff-checks-scu_revb: signoff-checks-scu eco-gds eco-clock eco-check
 	$(call STEP,memory link against release 1.2)
 	$(MAKE) module-equivalence-scu_mem_link module-equivalence-selftest
 
-signoff-run-scu_125:
+signoff-run-scu_r21:
 	$(call STEP,revision A sign-off run)
-	signoff run signoff/scu_125.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/scu_r21.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
 
-signoff-run-scu_125_revb:
+signoff-run-scu_r21_revb:
 	$(call STEP,revision B sign-off run)
-	signoff run signoff/scu_125_revb.toml -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
+	signoff run signoff/scu_r21_revb.toml -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
 	    -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
 
 # -----------------------------------------------------------------------------
@@ -118,18 +118,18 @@ signoff-run-scu_125_revb:
 # Each takes about two and a half hours.
 DRC_EXTRA_CORES ?= 4
 
-.PHONY: drc-extra drc-extra-scu_125 drc-extra-scu_125_revb
+.PHONY: drc-extra drc-extra-scu_r21 drc-extra-scu_r21_revb
 
 drc-extra:
-	$(MAKE) -j 2 drc-extra-scu_125 drc-extra-scu_125_revb
+	$(MAKE) -j 2 drc-extra-scu_r21 drc-extra-scu_r21_revb
 
-drc-extra-scu_125:
-	signoff run signoff/scu_125.toml --only drc -D layout=$(FLOW_BUILD) -j $(DRC_EXTRA_CORES) \
-	    --out build/signoff/drc_extra/scu_125
+drc-extra-scu_r21:
+	signoff run signoff/scu_r21.toml --only drc -D layout=$(FLOW_BUILD) -j $(DRC_EXTRA_CORES) \
+	    --out build/signoff/drc_extra/scu_r21
 
-drc-extra-scu_125_revb:
-	signoff run signoff/scu_125_revb.toml --only drc -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
-	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_125_revb
+drc-extra-scu_r21_revb:
+	signoff run signoff/scu_r21_revb.toml --only drc -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
+	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_r21_revb
 
 clean:
 	rm -rf build/flow build/revb build/views build/signoff

@@ -731,8 +731,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--same-as", metavar="DIR",
                         help="an earlier release's views, whose LEF and pin file these must equal")
-    parser.add_argument("--frame-as", metavar="DIR",
-                        help="an earlier release's views, whose LEF size, pin shapes and obstructions, "
+    parser.add_argument("--frame-as", metavar="DIR", action="extend", nargs="+", default=[],
+                        help="earlier releases' views, whose LEF size, pin shapes and obstructions, "
                              "and pin file but for the budgets, these must equal")
     arguments = parser.parse_args()
     if arguments.shift_lib and not arguments.shift_sdc:
@@ -821,9 +821,9 @@ def main():
 
     # Frame of an earlier release: size, pins and obstructions of the LEF, and
     # every column of the pin file but the budget
-    if arguments.frame_as:
+    for frame in arguments.frame_as:
         for path, compare in ((arguments.lef, compare_lef_frame), (arguments.pins, compare_pin_places)):
-            earlier = Path(arguments.frame_as) / Path(path).name
+            earlier = Path(frame) / Path(path).name
             try:
                 details = compare(path, earlier, arguments.top)
             except Unreadable as error:
