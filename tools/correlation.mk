@@ -5,7 +5,7 @@
 .PHONY: correlation-slacks
 
 correlation-slacks:
-	@test -n "$(CORR_CONSTRAINTS)" || { echo "correlation: CORR_REVISION is scu_125 or scu_125_revb"; exit 1; }
+	@test -n "$(CORR_CONSTRAINTS)" || { echo "correlation: CORR_REVISION is scu_r21 or scu_r21_revb"; exit 1; }
 	@test -f $(CORR_ODB) || { echo "correlation: no routed checkpoint $(CORR_ODB)"; exit 1; }
 	mkdir -p $(CORR_BUILD)
 	FLOW_BUILD=$(CORR_BUILD) CORR_ODB=$(CORR_ODB) CORR_CONSTRAINTS=$(CORR_CONSTRAINTS) \

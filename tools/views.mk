@@ -22,12 +22,12 @@ VIEWS_LOADED    ?= mem_rd_last
 
 VIEWS_ROOT      ?= build/views
 
-# Release 2.0's views are kept in their own folder. Those of release 1.2, in
-# views/, give the frame that 2.0 keeps: LEF size, pin shapes and
-# obstructions, and the pin file but for its budgets.
-VIEWS_COMMITTED ?= views/2.0
+# Release 2.1's views are kept in their own folder. Those of release 2.0
+# and release 1.2 (in views/) give the frame that 2.1 keeps: LEF size, pin
+# shapes and obstructions, and the pin file but for its budgets.
+VIEWS_COMMITTED ?= views/2.1
 VIEWS_SAME_AS   ?=
-VIEWS_FRAME_AS  ?= views
+VIEWS_FRAME_AS  ?= views/2.0 views
 VIEWS_DIR       := $(VIEWS_ROOT)/$(VIEWS_NAME)
 VIEWS_ROUTED    := $(VIEWS_LAYOUT)/$(VIEWS_STAGE)
 VIEWS_FUNC_LIBS  = $(foreach c,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(c).lib)
@@ -144,12 +144,12 @@ views-selftest: $(VIEWS_BUILT)
 	$(call VIEWS_BAD,shift_pin)
 	$(call VIEWS_BAD,unclocked)
 
-# The frame comparison on release 1.2's LEF with one pin moved, for both
-# revisions
+# The frame comparison on each earlier release's LEF with one pin moved, for
+# both revisions
 views-frame-selftest: views
 	for name in $(VIEWS_REVISIONS); do \
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) views-frame-selftest-one VIEWS_NAME=$$name || exit 1; \
 	done
 
 views-frame-selftest-one:
-	$(call VIEWS_BAD,frame) --frame-as $(VIEWS_FRAME_AS)
+	for frame in $(VIEWS_FRAME_AS); do $(call VIEWS_BAD,frame) --frame-as $$frame || exit 1; done
