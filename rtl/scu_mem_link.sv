@@ -350,14 +350,23 @@ module scu_mem_link (
   logic [2:0]  rx_read;
   logic [3:0]  rx_count;
 
-  // The slots and line tags load through data enables rather than clock
-  // gates, so no input of the link reaches a gate enable in the cycle in
-  // which it arrives, and every such path ends on a plain register.
+  // Each slot and line tag is gated on the registered write pointer alone,
+  // and mem_rd_valid stays a data enable inside the gated clock, so that no
+  // link input reaches a gate enable in its arrival cycle. Synthesis must not
+  // infer a second gate from that data enable.
   for (genvar slot = 0; slot < 8; slot++) begin : g_rx
+    logic        slot_clock;
     logic [71:0] data_q;
 
-    always_ff @(posedge clk) begin
-      if (mem_rd_valid && (rx_write == 3'(slot))) begin
+    scu_clock_gate u_cg_slot (
+      .clk       (clk),
+      .enable    (rx_write == 3'(slot)),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      if (mem_rd_valid) begin
         data_q <= mem_rd_data;
       end
     end
@@ -366,10 +375,18 @@ module scu_mem_link (
   end
 
   for (genvar line = 0; line < 2; line++) begin : g_rx_line
+    logic       line_clock;
     logic [4:0] tag_q;
 
-    always_ff @(posedge clk) begin
-      if (mem_rd_valid && (rx_write == 3'(4 * line))) begin
+    scu_clock_gate u_cg_line (
+      .clk       (clk),
+      .enable    (rx_write == 3'(4 * line)),
+      .scan_en   (scan_en),
+      .gated_clk (line_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
+      if (mem_rd_valid) begin
         tag_q <= mem_rd_tag;
       end
     end
