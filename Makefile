@@ -32,7 +32,7 @@ ci:
 	$(MAKE) -j 2 ci-signoff ci-layout
 	@echo "ci: every step passed"
 
-ci-layout: ci-ref reset-xcheck module-equivalence-scu_mem_link module-equivalence-selftest \
+ci-layout: ci-ref reset-xcheck module-equivalence module-equivalence-selftest gate-enables gate-enables-selftest \
            ci-flow floorplan-selftest ci-scan ci-early
 
 ci-scan: ci-flow
@@ -65,7 +65,7 @@ ci-early: ci-flow
 # Both revisions are built and checked by the project's own scripts first
 # (clock insertion and skew over every sink, the routed floorplan, a scan
 # shift through every chain, the reset X check, the revision B ECO's change
-# limits, the views against release 1.2's frame), and the two sign-off runs
+# limits, the views against the frames of releases 2.0 and 1.2), and the two sign-off runs
 # then go side by side. Each step prints its start time, so that a run
 # record can give wall times. Releases 1.1 and 1.2 are built from their own
 # commits.
@@ -97,8 +97,8 @@ signoff-checks-scu_revb: signoff-checks-scu eco-gds eco-clock eco-check
 	    --flow-dir flow --stage routed --memory-third north
 	$(call STEP,revision B scan shift)
 	$(MAKE) scan-sim NETLIST=$(ECO_BUILD)/final/scu.v
-	$(call STEP,memory link against release 1.2)
-	$(MAKE) module-equivalence-scu_mem_link module-equivalence-selftest
+	$(call STEP,memory link and bridges against release 2.0)
+	$(MAKE) module-equivalence module-equivalence-selftest gate-enables gate-enables-selftest
 
 signoff-run-scu_r21:
 	$(call STEP,revision A sign-off run)
