@@ -103,7 +103,8 @@ module-equivalence: $(addprefix module-equivalence-,$(MODULE_EQUIVALENCE))
 # Failing case
 # -----------------------------------------------------------------------------
 
-# A copy of the memory link in which receive slot 5 loads on slot 6's write
+# A copy of the memory link in which the clock gate of receive slot 5 opens
+# on rx_write 6
 # must end NOT-EQUIVALENT. A crash or time-out fails the case.
 MODULE_WRONG := $(MODULE_EQUIVALENCE_BUILD)/scu_mem_link/wrong
 
@@ -114,4 +115,4 @@ module-equivalence-selftest: $(MODULE_EQUIVALENCE_BUILD)/scu_mem_link/old/ref.v
 	$(call module_gates,scu_mem_link,$(addprefix rtl/,$(MODULE_NEEDS) $(MODULE_NEEDS_scu_mem_link)) \
 	    $(MODULE_WRONG)/scu_mem_link.sv,$(MODULE_WRONG)/blast.gates.v)
 	$(call module_eqcheck,$(MODULE_WRONG)/check,scu_mem_link,$<,$(MODULE_WRONG)/blast.gates.v,1,NOT-EQUIVALENT)
-	@echo "module-equivalence-selftest: the wrong slot enable is found"
+	@echo "module-equivalence-selftest: the wrong slot gate enable is found"
