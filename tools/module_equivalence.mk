@@ -104,8 +104,7 @@ module-equivalence: $(addprefix module-equivalence-,$(MODULE_EQUIVALENCE))
 # -----------------------------------------------------------------------------
 
 # A copy of the memory link in which the clock gate of receive slot 5 opens
-# on rx_write 6
-# must end NOT-EQUIVALENT. A crash or time-out fails the case.
+# on rx_write 6 must end NOT-EQUIVALENT. A crash or time-out fails the case.
 MODULE_WRONG := $(MODULE_EQUIVALENCE_BUILD)/scu_mem_link/wrong
 
 .PHONY: module-equivalence-selftest
