@@ -65,7 +65,10 @@ set_reset_inputs {rst_core_n rst_axi_n}
 read_rtl -top scu {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out_dir/stages
+# At the default effort the clock is missed by about 4% in the estimate of
+# the layout, and layout then buys the rest with repair buffers. The high
+# effort meets it, and synthesis gives the slack beyond it to area.
+synthesize -effort high -stages $out_dir/stages
 write_hints $out_dir/hints
 
 # -----------------------------------------------------------------------------
