@@ -63,12 +63,13 @@ ci-early: ci-flow
 # -----------------------------------------------------------------------------
 
 # Both revisions are built and checked by the project's own scripts first
-# (clock insertion and skew over every sink, the routed floorplan, a scan
-# shift through every chain, the reset X check, the revision B ECO's change
-# limits, the views against the frames of releases 2.0 and 1.2), and the two sign-off runs
-# then go side by side. Each step prints its start time, so that a run
-# record can give wall times. Releases 1.1 and 1.2 are built from their own
-# commits.
+# (clock insertion and skew over every sink, the routed floorplan, one cell
+# beside every input pin, a scan shift through every chain, the reset X
+# check, the gate enables of the memory link, the revision B ECO's change
+# limits, the views against the frames of releases 2.0 and 1.2), and the two
+# sign-off runs then go side by side. Each step prints its start time, so
+# that a run record can give wall times. Releases 2.0, 1.2 and 1.1 are built
+# from their own commits.
 SIGNOFF_FLAGS     ?=
 SIGNOFF_RUN_CORES ?= 6
 STEP = @date '+signoff step %T $(1)'
@@ -84,6 +85,9 @@ signoff-checks-scu: gds clock
 	$(call STEP,revision A floorplan check)
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/final/scu.def --settings flow/flow.mk \
 	    --flow-dir flow --stage routed
+	$(call STEP,revision A input port cells)
+	python3 scripts/check_input_cells.py $(FLOW_BUILD)/final/scu.def
+	python3 tests/cases/input_cells_moved_buffer.py $(FLOW_BUILD)/final/scu.def
 	$(call STEP,revision A scan shift)
 	$(MAKE) scan-sim NETLIST=$(FLOW_BUILD)/final/scu.v
 	$(call STEP,reset X check)
@@ -95,6 +99,8 @@ signoff-checks-scu_revb: signoff-checks-scu eco-gds eco-clock eco-check
 	$(call STEP,revision B floorplan check)
 	python3 scripts/check_floorplan.py $(ECO_BUILD)/final/scu.def --settings flow/flow.mk \
 	    --flow-dir flow --stage routed --memory-third north
+	$(call STEP,revision B input port cells)
+	python3 scripts/check_input_cells.py $(ECO_BUILD)/final/scu.def
 	$(call STEP,revision B scan shift)
 	$(MAKE) scan-sim NETLIST=$(ECO_BUILD)/final/scu.v
 	$(call STEP,memory link and bridges against release 2.0)

@@ -19,26 +19,78 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 
 # Sign-off wants a buffer at every port that switches. The buffering
-# command leaves out inputs under case analysis (scan_en, test_mode), so
-# any input still driving other cells gets its buffer one by one.
-buffer_ports
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    if {[$bterm getName] in {clk_core clk_axi}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
-        }
+# command leaves out inputs under case analysis (scan_en, test_mode), and
+# scan_en already drives a buffer tree from the placement repair, so any
+# input that does not drive exactly one buffer gets one of its own.
+buffer_ports -inputs -buffer_cell $::env(FLOW_PORT_BUFFER)
+buffer_ports -outputs
+
+proc port_inputs {} {
+    set ports {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        if {[$bterm getName] in {clk_core clk_axi}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+        lappend ports $bterm
     }
-    if {$bare} {
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
-            -buffer_name port_buffer -net_name port_buffer
+    return $ports
+}
+
+foreach bterm [port_inputs] {
+    set net   [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 &&
+        [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -buffer_cell $::env(FLOW_PORT_BUFFER) -net [$net getName] \
+        -buffer_name port_buffer -net_name port_buffer
+}
+
+# Each input's buffer stands beside its pin, so that the pin presents one
+# buffer input and a few microns of wire. Buffers left by the placement
+# repair are taken over and sized like the new ones, the stronger cell for
+# loads over the kit's fanout limit. Repair buffers behind them.
+set port_cells {}
+set core [$block getCoreArea]
+foreach bterm [port_inputs] {
+    set inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set fanout 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { incr fanout }
     }
+    set cell $::env(FLOW_PORT_BUFFER)
+    if {$fanout > $::env(FLOW_CTS_CLUSTER_SIZE)} {
+        set cell $::env(FLOW_PORT_BUFFER_WIDE)
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+    set box    [[lindex [$bterm getBPins] 0] getBBox]
+    set master [$inst getMaster]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    lappend port_cells $bterm $inst
 }
 detailed_placement
+
+# Once wired and legal the port cells are fixed and left untouched, with the
+# nets from their pins, so that no repair moves, resizes or hides them.
+set farthest 0.0
+foreach {bterm inst} $port_cells {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "cts: %d input port cells fixed at their pins, farthest %.1f um" \
+    [expr {[llength $port_cells] / 2}] $farthest]
 
 # -----------------------------------------------------------------------------
 # SRAM clock buffers
@@ -72,14 +124,94 @@ detailed_placement
 puts "cts: $sram_buffers SRAM clock buffers"
 
 # -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+
+# Global placement leaves a clock gate some 400 um on average from the
+# centre of the registers it drives, and the tree then spends up to 1 ns
+# behind it. Each gate is moved onto that centre and legalized there, so
+# that its subtree stays short. A gate whose enable has less setup slack on
+# ideal clocks than FLOW_GATE_MOVE_SLACK stays, because the tree starts the
+# gate's clock up to 1 ns early and the move would lengthen its enable path.
+# The filter capture flip-flops are held in place while the gates are
+# legalized, so that they stay where placement left them beside their SRAM
+# pins.
+if {$::env(FLOW_GATES_AT_SINKS)} {
+    estimate_parasitics -placement
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match u_directory.u_bank* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set flop [$load getInst]
+                if {[string match sg13g2_sdfrbpq* [[$flop getMaster] getName]] &&
+                    [$flop getPlacementStatus] eq "PLACED"} {
+                    $flop setPlacementStatus FIRM
+                    lappend held $flop
+                }
+            }
+        }
+    }
+
+    set moved  0
+    set kept   0
+    set travel 0.0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set enable [get_property [get_pins "[$inst getName]/GATE"] slack_max]
+        if {$enable < $::env(FLOW_GATE_MOVE_SLACK)} {
+            incr kept
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        if {!$count} continue
+        set master [$inst getMaster]
+        lassign [$inst getLocation] old_x old_y
+        set new_x [expr {round($x / $count - [$master getWidth] / 2.0)}]
+        set new_y [expr {round($y / $count - [$master getHeight] / 2.0)}]
+        $inst setLocation $new_x $new_y
+        set travel [expr {$travel + (abs($new_x - $old_x) + abs($new_y - $old_y)) / double($dbu)}]
+        incr moved
+    }
+    detailed_placement
+    foreach flop $held {
+        $flop setPlacementStatus PLACED
+    }
+    puts [format "cts: %d clock gates moved onto their registers, %.0f um on average, %d kept for their enables, %d capture flip-flops held" \
+        $moved [expr {$moved ? $travel / $moved : 0}] $kept [llength $held]]
+}
+
+# -----------------------------------------------------------------------------
 # Trees
 # -----------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold
 # eight sinks at most.
 set max_skew [expr {$::env(FLOW_CTS_MAX_SKEW)}]
+set tree_options {}
+if {$::env(FLOW_CTS_BUFFERS) ne ""} {
+    lappend tree_options -buf_list $::env(FLOW_CTS_BUFFERS)
+}
+if {$::env(FLOW_CTS_ROOT_BUFFER) ne ""} {
+    lappend tree_options -root_buf $::env(FLOW_CTS_ROOT_BUFFER)
+}
+if {$::env(FLOW_CTS_MAX_SLEW) ne ""} {
+    lappend tree_options -max_slew $::env(FLOW_CTS_MAX_SLEW)
+}
 clock_tree_synthesis -sink_clustering_size $::env(FLOW_CTS_CLUSTER_SIZE) \
-    -max_skew $max_skew -apply_ndr none
+    -max_skew $max_skew -apply_ndr none {*}$tree_options
 estimate_parasitics -placement
 report_cts -out_file $reports/tree.rpt
 

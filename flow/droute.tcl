@@ -1,5 +1,5 @@
 # =============================================================================
-# droute.tcl          Detailed routing, fill and final checks
+# droute.tcl          Detailed routing and repair on extracted wires
 # =============================================================================
 
 set ::corners {slow fast}
@@ -14,7 +14,7 @@ load_timing
 # here rather than taken from the machine.
 set_thread_count 4
 
-set reports $::build/final
+set reports $::build/droute
 file mkdir $reports
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
@@ -37,54 +37,13 @@ route_finish
 time_routed load_timing
 repair_routed $::env(FLOW_ROUTED_SETUP_MARGIN) $::env(FLOW_ROUTED_HOLD_MARGIN) {}
 
-# -----------------------------------------------------------------------------
-# Fill
-# -----------------------------------------------------------------------------
-
-# Plain fill only: the kit's decap cells break rule M1.b beside some cells.
-filler_placement $::env(FLOW_FILL_CELLS)
 global_connect
-check_placement -verbose
-
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
-route_finish
-
-# -----------------------------------------------------------------------------
-# Checks
-# -----------------------------------------------------------------------------
-
-set drc_count 0
-if {[file exists $reports/drc.rpt]} {
-    set file [open $reports/drc.rpt]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" $line]} { incr drc_count }
-    }
-    close $file
-}
-set antenna_count [check_antennas -report_file $reports/antenna.rpt]
-set wiring_count  [count_wiring_faults]
-puts "droute: $drc_count routing violations, $antenna_count antenna violations,\
-    $wiring_count wiring faults"
-
-global_connect
-save_stage final
+save_stage droute
 
 # -----------------------------------------------------------------------------
 # Timing on extracted wires
 # -----------------------------------------------------------------------------
 
-# Extraction drops the router's patches from the database, so it follows
-# the saved checkpoint.
 time_routed load_timing
-foreach corner $::corners {
-    report_checks -path_delay max -scenes $corner -group_path_count 5 \
-        -fields {slew cap fanout} > $reports/setup_$corner.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 5 \
-        -fields {slew cap fanout} > $reports/hold_$corner.rpt
-    report_checks -path_delay min_max -scenes $corner -format slack_only \
-        > $reports/groups_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $reports/electrical.rpt
-report_slacks final
+report_slacks droute
 report_design_area

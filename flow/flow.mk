@@ -30,6 +30,21 @@ FLOW_SRAM_CLOCK_BUFFER  ?= sg13g2_buf_4
 FLOW_CLOCK_DELAY_BUFFER ?= sg13g2_buf_2
 FLOW_FILTER_CLOCK_ADVANCE ?= 0.15
 
+# Clock tree cells, empty for the tree builder's own choice. With
+# FLOW_GATES_AT_SINKS = 1 the clock gates are moved onto their registers,
+# except those whose enables have less setup slack than FLOW_GATE_MOVE_SLACK
+# in ns. Both stay off, since neither kept the default tree's setup, hold
+# and count of hold cells.
+FLOW_CTS_BUFFERS        ?=
+FLOW_CTS_ROOT_BUFFER    ?=
+FLOW_CTS_MAX_SLEW       ?=
+FLOW_GATES_AT_SINKS     ?= 0
+FLOW_GATE_MOVE_SLACK    ?= 1.5
+
+# Input port cells, the wider one for inputs over the fanout limit
+FLOW_PORT_BUFFER        ?= sg13g2_buf_2
+FLOW_PORT_BUFFER_WIDE   ?= sg13g2_buf_4
+
 # Global routing capacity kept back on each layer
 FLOW_GRT_ADJUST    ?= Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
@@ -37,6 +52,13 @@ FLOW_GRT_ADJUST    ?= Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 # of its own, at least the flow's optimistic gap to sign-off plus 0.05 ns.
 FLOW_ROUTED_SETUP_MARGIN ?= 0.1
 FLOW_ROUTED_HOLD_MARGIN ?= 0.03
+
+# Area recovery on routed wires. A cell is sized down only where every path
+# through it has more setup slack than revision B's repair margin plus the
+# flow's optimistic gap to sign-off on port paths (specification, section
+# 16.6), in both revisions.
+FLOW_RECOVER_GAP        ?= 0.024
+FLOW_RECOVER_PASSES     ?= 3
 FLOW_FILL_CELLS         ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Clock targets of the specification
@@ -50,7 +72,10 @@ export FLOW_BUILD FLOW_THREADS FLOW_UTILIZATION FLOW_ASPECT FLOW_CELL_GROWTH
 export FLOW_PLACE_DENSITY FLOW_CORE_SIZE FLOW_SPARE_PITCH FLOW_SDC FLOW_SHIFT_SDC FLOW_NETLIST
 export FLOW_CTS_CLUSTER_SIZE FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GRT_ADJUST
 export FLOW_SRAM_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER FLOW_FILTER_CLOCK_ADVANCE
-export FLOW_ROUTED_SETUP_MARGIN FLOW_ROUTED_HOLD_MARGIN FLOW_FILL_CELLS CLOCK_MAX_LATENCY CLOCK_MAX_SKEW
+export FLOW_CTS_BUFFERS FLOW_CTS_ROOT_BUFFER FLOW_CTS_MAX_SLEW FLOW_GATES_AT_SINKS FLOW_GATE_MOVE_SLACK
+export FLOW_PORT_BUFFER FLOW_PORT_BUFFER_WIDE
+export FLOW_ROUTED_SETUP_MARGIN FLOW_ROUTED_HOLD_MARGIN FLOW_RECOVER_GAP FLOW_RECOVER_PASSES \
+       FLOW_FILL_CELLS CLOCK_MAX_LATENCY CLOCK_MAX_SKEW
 export FLOW_DIR := flow
 
 # -----------------------------------------------------------------------------
@@ -58,7 +83,7 @@ export FLOW_DIR := flow
 # -----------------------------------------------------------------------------
 
 FLOW_STAGES := floorplan macros pins pdn scan_swap place scan_stitch detail_place \
-               cts shift_repair groute
+               cts shift_repair groute droute recover
 flow_stage   = $(FLOW_BUILD)/$(1)/scu.odb
 
 $(call flow_stage,floorplan):    $(FLOW_NETLIST) $(FLOW_SDC) flow/setup.tcl flow/flow.mk
@@ -72,6 +97,8 @@ $(call flow_stage,detail_place): $(call flow_stage,scan_stitch)
 $(call flow_stage,cts):          $(call flow_stage,detail_place)
 $(call flow_stage,shift_repair): $(call flow_stage,cts) $(FLOW_SHIFT_SDC)
 $(call flow_stage,groute):       $(call flow_stage,shift_repair)
+$(call flow_stage,droute):       $(call flow_stage,groute)
+$(call flow_stage,recover):      $(call flow_stage,droute) constraints/scu_revb_func.sdc eco/eco.mk
 
 # -----------------------------------------------------------------------------
 # Targets
