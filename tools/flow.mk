@@ -30,11 +30,14 @@ $(FLOW_BUILD)/%/scu.odb: flow/%.tcl flow/setup.tcl flow/parasitics.tcl
 	laypnr -exit flow/$*.tcl > $(FLOW_BUILD)/logs/$*.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/$*.log; exit 1; }
 
-# Detailed routing writes the final checkpoint rather than one of its own.
-$(FLOW_BUILD)/final/scu.odb: flow/droute.tcl flow/setup.tcl flow/parasitics.tcl tools/hooks/route.tcl $(call flow_stage,groute)
+# The routed stages use the router hooks, and the last of them, fill and
+# final routing, writes the final checkpoint.
+$(call flow_stage,droute) $(call flow_stage,recover): tools/hooks/route.tcl
+
+$(FLOW_BUILD)/final/scu.odb: flow/finish.tcl flow/setup.tcl flow/parasitics.tcl tools/hooks/route.tcl $(call flow_stage,recover)
 	mkdir -p $(FLOW_BUILD)/logs
-	laypnr -exit flow/droute.tcl > $(FLOW_BUILD)/logs/droute.log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/logs/droute.log; exit 1; }
+	laypnr -exit flow/finish.tcl > $(FLOW_BUILD)/logs/finish.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/finish.log; exit 1; }
 
 # Insertion delay and skew of both trees at the slow corner.
 $(FLOW_BUILD)/final/clock.rpt: $(FLOW_BUILD)/final/scu.odb scripts/clock_report.tcl
