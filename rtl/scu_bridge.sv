@@ -146,6 +146,8 @@ module scu_bridge
   // Request compare
   logic [ADDR_W-1:0]            match_addr;
   logic [LINES-1:0]             match_vector;
+  logic [2*LINES-1:1]           node_found;
+  logic [BUF_LINE_W-1:0]        node_line [1:2*LINES-1];
   logic [BUF_LINE_W-1:0]        match_line;
   logic                         match_found;
   logic                         match_taken;
@@ -357,20 +359,24 @@ module scu_bridge
   // it, so the request takes that line with a hit and the drain is dropped
   assign cand_hit = cand_valid & ~bsnp_valid & (cand_addr == breq_addr);
 
-  always_comb begin
-    match_line  = '0;
-    match_found = 1'b0;
-    for (int l = LINES - 1; l >= 0; l--) begin
-      if (match_vector[l]) begin
-        match_line  = BUF_LINE_W'(l);
-        match_found = 1'b1;
-      end
-    end
-    if (!match_found && cand_hit) begin
-      match_line  = cand_line;
-      match_found = 1'b1;
-    end
+  // Lowest matching line, by a tree of pairs in heap order. Node i has the
+  // children 2i, on the lower lines, and 2i+1, and leaf LINES+l is line l.
+  assign node_found[2*LINES-1:LINES] = match_vector;
+
+  for (genvar l = 0; l < LINES; l++) begin : g_leaf
+    assign node_line[LINES+l] = '0;
   end
+
+  for (genvar i = 1; i < LINES; i++) begin : g_node
+    localparam int LINE_BIT = BUF_LINE_W - $clog2(i + 1);
+
+    assign node_found[i] = node_found[2*i] | node_found[2*i+1];
+    assign node_line[i]  = node_found[2*i] ? node_line[2*i]
+                         : (node_line[2*i+1] | (BUF_LINE_W'(node_found[2*i+1]) << LINE_BIT));
+  end
+
+  assign match_found = node_found[1] | cand_hit;
+  assign match_line  = node_found[1] ? node_line[1] : (cand_hit ? cand_line : '0);
 
   // ---------------------------------------------------------------------------
   // Buffer line states
