@@ -22,14 +22,22 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 
 # No clock tree cell may change in revision B, so every clock net and every
-# cell that drives one is left alone by the repair.
+# cell that drives one is left alone by the repair. The cells are also held
+# in place while the repair legalizes its own, which would otherwise push a
+# tree buffer aside by a site.
 set clock_cells 0
+set held {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set_dont_touch [get_nets [$net getName]]
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
-        set_dont_touch [get_cells [[$iterm getInst] getName]]
+        set inst [$iterm getInst]
+        set_dont_touch [get_cells [$inst getName]]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
         incr clock_cells
     }
 }
@@ -50,6 +58,9 @@ time_routed load_revb_timing
 repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
     {-skip_remap -skip_gate_cloning -skip_cell_moves -skip_last_gasp -skip_placing_again}
 
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 save_stage eco_repair
 

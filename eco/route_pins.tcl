@@ -66,8 +66,8 @@ puts [format "eco pins: %d memory link pins moved north by %.2f um" \
 # Port buffers
 # -----------------------------------------------------------------------------
 
-# Each memory link pin's buffer or inverter follows its pin north and is
-# upsized, so that the pin keeps a short net and a strong cell drives the
+# Each memory link pin's buffer or inverter follows its pin north, and an
+# output's is upsized, so that the pin keeps a short net and a strong cell drives the
 # 940 um back to the link's registers. Left in place, the weakest port buffers drove
 # that distance at up to 1.5 ns of slew on revision B at 8.0 ns. Fill is
 # taken out for the legalization and placed again by the last stage, and
@@ -75,6 +75,7 @@ puts [format "eco pins: %d memory link pins moved north by %.2f um" \
 remove_fillers
 set port_buffers {}
 set moved {}
+set fixed {}
 set kept {}
 foreach name $nets {
     set net [$block findNet $name]
@@ -99,15 +100,24 @@ foreach name $nets {
 
     # A diode on the pin's net guards the cell's input, so it moves too.
     foreach inst [concat $cells $diodes] {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend fixed $inst
+        }
         lassign [$inst getLocation] x y
         $inst setLocation $x [expr {$y + $shift}]
         lappend moved $inst
     }
     lappend port_buffers [list [lindex $cells 0] [lindex $kind 1]]
 }
+# An input's cell is fixed and untouched, so that its pin presents one small
+# cell input in both revisions; it moves with its pin at its size, and the
+# repair buffers the long net behind it.
 foreach entry $port_buffers {
     lassign $entry buffer kind
-    replace_cell [$buffer getName] [dict get $::env(ECO_PORT_CELLS) $kind]
+    if {![$buffer isDoNotTouch]} {
+        replace_cell [$buffer getName] [dict get $::env(ECO_PORT_CELLS) $kind]
+    }
     foreach iterm [$buffer getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -124,6 +134,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $fixed {
+    $inst setPlacementStatus FIRM
 }
 puts [format "eco pins: %d port cells moved with their pins and upsized, %d diodes moved, %d pins left to repair: %s" \
     [llength $port_buffers] [expr {[llength $moved] - [llength $port_buffers]}] [llength $kept] $kept]

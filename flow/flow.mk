@@ -22,22 +22,28 @@ FLOW_SPARE_PITCH   ?= 300
 FLOW_SDC           ?= constraints/scu_func.sdc
 FLOW_SHIFT_SDC     ?= constraints/scu_shift.sdc
 
-# Clock tree and hold repair
+# Clock tree and hold repair. The hold margin of the tree and global route
+# stages covers the change from estimated to extracted wires; the routed
+# repair then aims at its own margin on extracted wires.
 FLOW_CTS_CLUSTER_SIZE   ?= 8
 FLOW_CTS_MAX_SKEW       ?= 0.25
-FLOW_HOLD_MARGIN        ?= 0.1
+FLOW_HOLD_MARGIN        ?= 0.05
 FLOW_SRAM_CLOCK_BUFFER  ?= sg13g2_buf_4
 FLOW_CLOCK_DELAY_BUFFER ?= sg13g2_buf_2
 FLOW_FILTER_CLOCK_ADVANCE ?= 0.15
 
-# Clock tree cells, empty for the tree builder's own choice. With
+# Clock tree cells, empty for the tree builder's own choice. The leaves aim
+# at a slew of FLOW_CTS_MAX_SLEW in ns at the slow corner, against the
+# builder's own 92.5 ps. Sign-off bounds the clock pin slew at the typical
+# corner, which is the faster, to 150 ps, and the slower edge lets each
+# leaf buffer drive a longer net with a smaller cell. With
 # FLOW_GATES_AT_SINKS = 1 the clock gates are moved onto their registers,
 # except those whose enables have less setup slack than FLOW_GATE_MOVE_SLACK
-# in ns. Both stay off, since neither kept the default tree's setup, hold
-# and count of hold cells.
+# in ns; it stays off, since it cost setup at the tree and gained little
+# power.
 FLOW_CTS_BUFFERS        ?=
 FLOW_CTS_ROOT_BUFFER    ?=
-FLOW_CTS_MAX_SLEW       ?=
+FLOW_CTS_MAX_SLEW       ?= 0.15
 FLOW_GATES_AT_SINKS     ?= 0
 FLOW_GATE_MOVE_SLACK    ?= 1.5
 
@@ -45,8 +51,11 @@ FLOW_GATE_MOVE_SLACK    ?= 1.5
 FLOW_PORT_BUFFER        ?= sg13g2_buf_2
 FLOW_PORT_BUFFER_WIDE   ?= sg13g2_buf_4
 
-# Global routing capacity kept back on each layer
-FLOW_GRT_ADJUST    ?= Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Global routing capacity kept back on each layer. With release 2.0's
+# shares (0.65, 0.65, 0.5, 0.15, 0.15) the 2.1 netlist left 1,744 tracks of
+# overflow, mostly in the way west of bridge 1's ECC SRAM and at the filter
+# SRAMs' east corners; these shares leave one track at one SRAM corner.
+FLOW_GRT_ADJUST    ?= Metal1 0.5 Metal2 0.25 Metal3 0.3 Metal4 0.0 Metal5 0.0
 
 # Detailed routing and fill. Setup is repaired on extracted wires to a margin
 # of its own, at least the flow's optimistic gap to sign-off plus 0.05 ns.

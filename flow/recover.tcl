@@ -121,7 +121,14 @@ foreach cell [get_cells *] {
 }
 puts [format "recover: %d cells kept by kind, %d on paths at or under %.3f ns, %d free,\
     %d slower in revision A than in B" [llength $kept] $tight $threshold [llength $free] $below]
-set_dont_touch $kept
+# Cells that came in untouched, the input port cells, stay so afterwards.
+set marked {}
+foreach cell $kept {
+    if {![[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+        lappend marked $cell
+    }
+}
+set_dont_touch $marked
 
 # -----------------------------------------------------------------------------
 # Sizing down
@@ -226,7 +233,7 @@ census sized
 time_routed load_timing
 report_slacks "sized A"
 repair_routed $::env(FLOW_ROUTED_SETUP_MARGIN) $::env(FLOW_ROUTED_HOLD_MARGIN) {}
-unset_dont_touch $kept
+unset_dont_touch $marked
 
 global_connect
 save_stage recover
