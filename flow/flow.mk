@@ -57,6 +57,10 @@ FLOW_PORT_BUFFER_WIDE   ?= sg13g2_buf_4
 # SRAMs' east corners; these shares leave one track at one SRAM corner.
 FLOW_GRT_ADJUST    ?= Metal1 0.5 Metal2 0.25 Metal3 0.3 Metal4 0.0 Metal5 0.0
 
+# Setup slack that the global route stage's repair keeps in hand, in ns; it
+# gives the rest to area
+FLOW_SPEND_MARGIN  ?= 0.35
+
 # Detailed routing and fill. Setup is repaired on extracted wires to a margin
 # of its own, at least the flow's optimistic gap to sign-off plus 0.05 ns.
 FLOW_ROUTED_SETUP_MARGIN ?= 0.1
@@ -79,7 +83,7 @@ FLOW_NETLIST := $(FLOW_BUILD)/synth/scu.v
 
 export FLOW_BUILD FLOW_THREADS FLOW_UTILIZATION FLOW_ASPECT FLOW_CELL_GROWTH
 export FLOW_PLACE_DENSITY FLOW_CORE_SIZE FLOW_SPARE_PITCH FLOW_SDC FLOW_SHIFT_SDC FLOW_NETLIST
-export FLOW_CTS_CLUSTER_SIZE FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GRT_ADJUST
+export FLOW_CTS_CLUSTER_SIZE FLOW_CTS_MAX_SKEW FLOW_HOLD_MARGIN FLOW_GRT_ADJUST FLOW_SPEND_MARGIN
 export FLOW_SRAM_CLOCK_BUFFER FLOW_CLOCK_DELAY_BUFFER FLOW_FILTER_CLOCK_ADVANCE
 export FLOW_CTS_BUFFERS FLOW_CTS_ROOT_BUFFER FLOW_CTS_MAX_SLEW FLOW_GATES_AT_SINKS FLOW_GATE_MOVE_SLACK
 export FLOW_PORT_BUFFER FLOW_PORT_BUFFER_WIDE

@@ -86,7 +86,11 @@ report_worst_slack -min
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+# Slack beyond FLOW_SPEND_MARGIN is given to area. The margin keeps the
+# recovery stage's threshold and the step from global to extracted wires.
+set_opt_config -spend_slack 1
+repair_timing -setup -repair_tns 100 -setup_margin $::env(FLOW_SPEND_MARGIN)
+set_opt_config -spend_slack 0
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
