@@ -336,3 +336,67 @@ No. Failing case                         Severity Fix, or reason for none       
     release 1.1's GDS they had taken
     about 150 minutes.
 === ==================================== ======== ================================================== ======================================
+
+4 Review of release 2.1
+=======================
+
+The plan for release 2.1, the 125 MHz grade at release 1.2's area and
+energy, was reviewed in the same way. Cases 50 to 54 are the failing cases of
+that review, each with what the runs of the release found, and cases 55 and
+56 were found by those runs (run record r15).
+
+=== ==================================== ======== ================================================== ======================================
+No. Failing case                         Severity Fix, or reason for none                            Covered by
+=== ==================================== ======== ================================================== ======================================
+50  Sharing hardware across the          Blocking No sharing across the cadence. The bridge's lowest ``make
+    two-cycle cadence to save area:               matching line is found by a balanced tree of pairs module-equivalence-scu_bridge``,
+    splitting the bridge's 64-line match          in place of a 64-deep priority chain, in logic     EQUIVALENT with release 2.0's module.
+    over two cycles gives a 9-cycle miss          alone, with every register kept; other area came   ``miss_latency`` 8 and
+    in the worst slot phase, and halving          from synthesis at high effort and from the flow    ``cycles_per_fill`` 4.0 of the locked
+    a per-beat read port of the                   (run record r15, section 2).                       testbench.
+    in-flight table gives about 8 cycles
+    per fill.
+51  Revision B's ECO repairs every path  Major    The recovery stage sizes a cell down only where    The recovery stage's log in runs 45
+    below its 0.25 ns margin, so a cell           its worst path has over 0.274 ns of setup in both  and 61, and revision B's change count
+    that revision A sized down on a path          revisions' constraints (the ECO margin plus the    and area in its sign-off run.
+    between the flow's 0.10 ns margin             flow's 0.024 ns optimistic gap on port paths), and
+    and 0.25 ns is sized up again in              never touches port cells, hold delay cells, slew,
+    revision B, which raises its area             load and fanout buffers, the clock tree, spares or
+    and change count. Removing buffers            SRAMs (specification 14.9).
+    that no path needs would also take
+    the port cells that the ECO moves.
+52  A receive gate enabled from the      Major    Each slot's and line tag's gate opens on the       ``make
+    credit state would leave a slot               registered write pointer alone, and                module-equivalence-scu_mem_link`` with
+    stale when a beat arrives with no             ``mem_rd_valid`` is the data enable inside, so the only ``scan_en`` held, and its failing
+    credit, while the pointer and the             next state equals release 2.0's in every case      case with slot 5's gate on
+    framing advance, and the stale beat           (specification 9, 14.9).                           ``rx_write`` 6. ``make gate-enables``
+    would be delivered with good check                                                               and its failing case.
+    bits.
+53  The skew under the 0.6 ns bound is   Major    A tree is kept only if setup and hold at the same  The tree records of run record r15,
+    not room for a weaker tree: it comes          stage are no worse than release 2.0's, port        section 5, and the clock script's
+    out of setup, hold at the fast                register skew stays at about 0.1 ns and hold delay insertion and skew over every sink in
+    corner and the port budgets, and              cells number at most 1,519. The kept tree aims its run 61.
+    release 2.0's shorter tree is what            leaves at 150 ps of slew. Its port register skew
+    removed 380 hold delay cells.                 of 0.153 ns is over the aim (weakness in case 55).
+54  One cap for both revisions hid the   Major    Revision B has its own goals, revision A's plus    The goals of both configurations in
+    ECO's own cost at 125 MHz: it added           the ECO's measured increment: 49.3 mW and          their sign-off runs.
+    3,210 um2 and 0.103 mW in release             1,606,200 um2.
+    2.0, so a common 1,603,000 um2 would
+    hold revision A to about 1,599,790
+    um2, and revision B's own 1.2 energy
+    at 8.0 ns is 49.25 mW.
+55  With the 2.1 netlist the clock       Minor    None in release 2.1. The same netlist with release Sign-off's clocks check of both
+    arrives at some port registers up to          2.0's tree settings read 0.17 to 0.22 ns, and a    revisions. Open in the README.
+    0.15 ns from the mean (sign-off's             step that delayed early leaves at the tree stage
+    port skew 0.153 ns on run 51,                 cost 0.5 ns of setup. Sign-off's bound is 0.5 ns,
+    against 0.099 ns in release 2.0),             and the port budgets are met in both revisions.
+    most of them in the memory link
+    behind the new receive gates and
+    beside them.
+56  Global routing of the 2.1 netlist    Minor    The shares are lowered to 0.5, 0.25, 0.3, 0 and 0  Run record r15, section 4. Open in the
+    with release 2.0's shares ended with          on Metal1 to Metal5, which took the overflow to    README and in ``signoff/pending``.
+    1,388 to 1,992 tracks of overflow,            one track with better setup and hold at global
+    and with lower shares one track               route. The last track moves between SRAM corners
+    stays at the east corner of a filter          and was not removed by capacity, by routing again
+    SRAM.                                         or by a routability-driven placement.
+=== ==================================== ======== ================================================== ======================================

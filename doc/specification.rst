@@ -334,10 +334,13 @@ ahead of its four beats. It returns read-data credits as the receive buffer
 empties, and its 8 initial credits after the directory is cleared.
 
 Read beats land straight from the pins in the slot that ``rx_write`` points
-to, and a line ends at every fourth slot. The eight slots and the two line
-tags are registers with a data enable rather than behind clock gates, so no
+to, and a line ends at every fourth slot. Each of the eight slots and the two
+line tags sits behind its own clock gate, whose enable is decoded from the
+registered ``rx_write`` alone: a slot's gate is open while the pointer rests
+on it, and ``mem_rd_valid`` is the data enable inside the gated clock. No
 input of the link reaches a clock-gate enable in the cycle in which it
-arrives (section 14.8). From release 1.2 the link also takes
+arrives (sections 14.8 and 14.9), and a beat that arrives without credit
+loads the slot at the pointer, as in every earlier release. From release 1.2 the link also takes
 ``mem_rd_valid`` and ``mem_rd_last`` into edge registers (``rd_valid_q``,
 ``rd_last_q``). In the next cycle ``rx_write`` has moved on by that beat, so
 the beat ended a line exactly when ``rx_write[1:0]`` is 0 again, and
@@ -1146,6 +1149,71 @@ at global route. The two paths that the review of release 2.0 expected to
 bind at 8.0 ns (Stonefly-SCU design review, section 3), the directory's
 write word and the bridge's buffer match, were at +0.236 ns and +0.286 ns at
 global route in run 36, so no RTL change was made for them.
+
+14.9 Release 2.1 at release 1.2's area and energy
+--------------------------------------------------
+
+Release 2.1 keeps the function, clocks, budgets, outline, pins, macros,
+power grid, spare clusters and clock structure of release 2.0, and brings
+the standard-cell area and the workload energy back to release 1.2's: at
+most 1,603,000 um2 and 49.2 mW for revision A, and 1,606,200 um2 and 49.3
+mW for revision B, which adds the ECO's own cost at 125 MHz in release 2.0
+(3,210 um2 and 0.103 mW). The workload is release 2.0's power run. No stage
+is added, no cycle at the pins moves and no hardware is shared across the
+two-cycle cadence, since the bridge's one comparator already serves requests
+and snoops in alternate cycles and the in-flight table's read ports serve
+every beat.
+
+Two RTL changes are logic only. The memory link's receive slots and line
+tags are gated again on the registered write pointer (section 9), which
+gives back the register and tree energy that release 2.0 spent on them. The
+bridge finds its lowest matching buffer line with a balanced tree of pairs
+in place of a 64-deep priority chain (section 5.3). Both modules are proved
+equal to their release 2.0 versions by the equivalence tool with
+``scan_en`` held at 0 (``make module-equivalence``). Synthesis runs at high
+effort, which meets 8.0 ns in its own estimate of the layout where the
+default effort missed it by 0.31 ns, so that layout repair buys less.
+
+The flow changes are listed below, with the figure that each one moves.
+
+- Every loaded input pin drives one ``sg13g2_buf_2``, or ``sg13g2_buf_4``
+  where its net has more than eight loads, placed beside the pin before the
+  clock tree. The cell and the net from the pin are fixed and untouched, so
+  that no repair moves, resizes or hides it behind a buffer, and repair
+  buffers the net behind it. Revision B's ECO moves the memory link's input
+  cells with their pins at their size (section 14.5). The largest input pin
+  capacitance is then under 9.6 fF, a ``sg13g2_buf_4`` input and 30 um of
+  wire, which ``scripts/check_input_cells.py`` checks on both routed
+  layouts. The unread AXI4-Lite inputs stay unloaded.
+- The hold margin of the tree and global route stages is 0.05 ns. It covers
+  the step from estimated to extracted wires, and the repair on extracted
+  wires aims at its own 0.03 ns (section 16.6).
+- The clock tree's leaves aim at 150 ps of slew at the slow corner, against
+  the tree builder's own 92.5 ps. Sign-off bounds the slew at the typical
+  corner, which is the faster, to 150 ps. Each leaf buffer then drives its
+  eight registers over a longer net with a smaller cell, and the trunk needs
+  fewer levels, which cut the clock network's power by about 2.2 mW. The
+  clock gates are left where placement puts them, because moving them onto
+  their registers cost setup at the tree for about 0.1 mW.
+- Global routing keeps back 0.5, 0.25, 0.3, 0 and 0 of the capacity of
+  Metal1 to Metal5, against 2.0's 0.65, 0.65, 0.5, 0.15 and 0.15, under which
+  the 2.1 netlist left over 1,000 tracks of overflow in the way west of
+  bridge 1's ECC SRAM.
+- Area recovery runs as a stage of its own on the routed database, after the
+  repair on extracted wires and before fill (``flow/recover.tcl``). It times
+  every cell on extracted wires under revision A's constraints and again with
+  revision B's, and sizes a cell one drive down only where the smaller of
+  its two worst slacks exceeds 0.274 ns, revision B's ECO setup margin of
+  0.25 ns plus the flow's largest optimistic gap to sign-off on port paths,
+  0.024 ns (section 16.6). Cells whose paths fall to the threshold are given
+  back, in up to three passes, the touched nets are routed again, and limits
+  and hold are repaired to the routed margins. Port cells, hold delay cells,
+  slew, load and fanout buffers, the clock tree and clock gates, every
+  flip-flop, spares, diodes and SRAMs are never changed, so the ECO has no
+  cause to size a recovered cell up again.
+
+The release 2.1 layout of run 61 is described with its figures in the run
+record r15, section 6, and in the README.
 
 15 Power
 ========

@@ -73,6 +73,28 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
      of memory
 42   A and B,       59,557   +0.16,   0.00    +0.05   152      0     1,650,124,   r14
      release 2.0             +0.26                                   1,653,334
+43   final          57,545   +0.13    0.00    +0.04   212      n/a   1,610,522    r15
+44   final          57,016   +0.20    0.00    +0.05   1,388    n/a   1,622,301    r15
+45   final          57,016   +0.19    0.00    +0.04   1,662    n/a   1,617,969    r15
+46   final          57,016   +0.22    0.00    +0.05   1,854    n/a   1,610,079    r15
+47   final          57,016   +0.15    0.00    +0.05   1,992    n/a   1,588,957    r15
+48   global route   57,016   +0.08    0.00    +0.07   1,727    n/a   n/a          r15
+49   global route   57,016   +0.44    0.00    n/a     1,807    n/a   n/a          r15
+50   global route   57,016   -0.12    -1.62   n/a     1,191    n/a   n/a          r15
+51   final          56,793   +0.14    0.00    +0.05   1,744    n/a   1,596,411    r15
+52   final          56,793   +0.12    0.00    +0.03   1,843    n/a   1,608,375    r15
+53   global route   56,793   +0.33    0.00    +0.06   64       n/a   n/a          r15
+54   global route   56,793   +0.33    0.00    +0.06   30       n/a   n/a          r15
+55   global route   56,793   +0.34    0.00    +0.06   4        n/a   n/a          r15
+56   global route   56,793   +0.37    0.00    +0.06   1        n/a   n/a          r15
+57   global route   56,793   +0.35    0.00    +0.06   1        n/a   n/a          r15
+58   global route   56,793   +0.34    0.00    +0.06   1        n/a   n/a          r15
+59   global route   56,793   +0.34    0.00    +0.06   1        n/a   n/a          r15
+61   final, A       56,793   +0.14    0.00    +0.04   1        n/a   1,606,214    r15
+62   final, A       56,793   +0.12    0.00    +0.03   1        n/a   1,598,378    r15
+63   global route   56,793   +0.41    0.00    +0.06   1        n/a   1,627,744    r15
+64   A and B        56,793   +0.12,   0.00    +0.03   1        n/a   1,598,378    r15
+                             +0.31
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the
