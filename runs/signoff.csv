@@ -77,6 +77,37 @@ scu_r12_revb,setup_slack_ns,0.307758
 scu_r12_revb,synth_cells,57801
 scu_r12_revb,timed_endpoints,86342
 scu_r12_revb,wire_length_um,8.34461e+06
+scu_r21,bench_cycles_per_fill,4
+scu_r21,bench_miss_latency,8
+scu_r21,cell_area_um2,1.59838e+06
+scu_r21,core_area_um2,5.64669e+06
+scu_r21,die_area_um2,5.73405e+06
+scu_r21,excepted_endpoints,24174
+scu_r21,exceptions,9
+scu_r21,hold_slack_ns,0.031909
+scu_r21,max_delays_ns,63.22
+scu_r21,period_ns,8
+scu_r21,power_mw,47.2501
+scu_r21,setup_slack_ns,0.126087
+scu_r21,synth_cells,56793
+scu_r21,timed_endpoints,86354
+scu_r21,wire_length_um,8.27429e+06
+scu_r21_revb,bench_cycles_per_fill,4
+scu_r21_revb,bench_miss_latency,8
+scu_r21_revb,cell_area_um2,1.60126e+06
+scu_r21_revb,core_area_um2,5.64669e+06
+scu_r21_revb,die_area_um2,5.73405e+06
+scu_r21_revb,eco_changed_cells,698
+scu_r21_revb,excepted_endpoints,24174
+scu_r21_revb,exceptions,9
+scu_r21_revb,hold_slack_ns,0.036753
+scu_r21_revb,max_delays_ns,63.22
+scu_r21_revb,period_ns,8
+scu_r21_revb,power_mw,47.3395
+scu_r21_revb,setup_slack_ns,0.302621
+scu_r21_revb,synth_cells,56793
+scu_r21_revb,timed_endpoints,86354
+scu_r21_revb,wire_length_um,8.4562e+06
 scu_revb,bench_cycles_per_fill,4
 scu_revb,bench_miss_latency,8
 scu_revb,cell_area_um2,1.603e+06
