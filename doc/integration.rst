@@ -512,3 +512,44 @@ setup of ``rst_axi_n`` rises by up to 2.91 ns at the slow corner and
 The setup of ``rst_core_n`` to ``clk_core`` rises by 0.82 to 0.83 ns at the
 slow corner and by 0.08 ns at the fast corner, where the functional models
 give 1.84 to 1.85 and 0.68 ns.
+
+13 Release 2.1
+==============
+
+Release 2.1 is the 125 MHz grade at release 1.2's area and energy. Its
+layouts are built anew from changed RTL and flow settings, with the
+function, clocks, budgets, outline, pins, supply pins, SRAMs and their
+places, power grid, spare clusters and clock structure of release 2.0. For
+the top level it differs from release 2.0 as listed below, from the views
+of run 64 in ``views/2.1``, rebuilt equal in run 67.
+
+================== ===========================================================
+Item               Change in release 2.1
+================== ===========================================================
+Function           Unchanged. The memory link's receive slots and line tags
+                   are gated again, on the registered write pointer, and the
+                   bridge's buffer match is rewritten in logic alone; both
+                   are proved equal to release 2.0's modules.
+Software view      Unchanged
+Clocks and budgets Unchanged from release 2.0 (section 7)
+Input pins         Every loaded input drives one fixed buffer beside its pin
+                   in both revisions. The loaded inputs present 3.5 to 7.6 fF
+                   in the slow models, where release 2.0 had up to 224.2 fF
+                   on ``mem_rd_tag[1]`` of revision A and 161.6 fF on revision
+                   B. The 35 unread AXI4-Lite inputs stay unloaded.
+Timing models      Rebuilt from the new layouts, with the same pins. The clock
+                   insertion delay over every sink is 2.640 ns in revision A
+                   and 2.671 ns in revision B at the slow corner (own clock
+                   script), against 2.417 and 2.412 ns in release 2.0.
+Pins and LEF       The LEF's outline, pin shapes, layers and obstructions equal
+                   those of releases 2.0 and 1.2, as do the pin files in every
+                   column but the budget (views check).
+Power              Grid and supply pins unchanged. Sign-off power at the
+                   workload 47.250 mW (A) and 47.339 mW (B), against
+                   53.321 and 53.424 mW in release 2.0; worst static
+                   drop 1.57% (run 67).
+================== ===========================================================
+
+The top level takes the LEF abstract, pin file and timing models of release
+2.1 together. The arcs of the 2.1 models were not compared with those of
+2.0 by ``scripts/compare_liberty.py`` in this release.

@@ -95,6 +95,10 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
 63   global route   56,793   +0.41    0.00    +0.06   1        n/a   1,627,744    r15
 64   A and B        56,793   +0.12,   0.00    +0.03   1        n/a   1,598,378    r15
                              +0.31
+66   sign-off, A, B 56,793   +0.126,  0.00    +0.032  1        PASS  1,598,378    r16
+                             +0.303
+67   release, A, B  56,793   +0.126,  0.00    +0.032  1        PASS  1,598,378    r16
+                             +0.303
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the
