@@ -8,8 +8,9 @@ import statistics
 import sys
 from pathlib import Path
 
-# Corner folder prefix, path side and check name of each compared list
-LISTS = [("slow", "max", "Setup"), ("fast", "min", "Hold")]
+# Corner folder prefix, path side and check name of each compared list:
+# setup and hold at both corners
+LISTS = [("slow", "max", "Setup"), ("slow", "min", "Hold"), ("fast", "max", "Setup"), ("fast", "min", "Hold")]
 
 
 class InputError(Exception):
@@ -122,14 +123,15 @@ def main():
             title = f"{check}, {folder.name}, {args.count} worst endpoints"
             lines, gaps, missing = compare(title, signoff, flow[prefix], side, args.count, False)
             report += lines + [""]
+            label = f"{check.lower()} {prefix}"
             if len(gaps) + len(missing) < args.count:
-                faults.append(f"{check.lower()}: sign-off lists only {len(gaps) + len(missing)} endpoints")
+                faults.append(f"{label}: sign-off lists only {len(gaps) + len(missing)} endpoints")
             if missing:
-                faults.append(f"{check.lower()}: {len(missing)} of {len(gaps) + len(missing)} endpoints "
+                faults.append(f"{label}: {len(missing)} of {len(gaps) + len(missing)} endpoints "
                               f"not in the flow's timing, first {missing[0]}")
             beyond = [gap for gap in gaps if abs(gap) > args.bound]
             if beyond:
-                faults.append(f"{check.lower()}: {len(beyond)} of {len(gaps)} gaps over {args.bound:.3f} ns, "
+                faults.append(f"{label}: {len(beyond)} of {len(gaps)} gaps over {args.bound:.3f} ns, "
                               f"worst {max(beyond, key=abs):+.3f} ns")
             if args.port_count > 0:
                 title = f"{check}, {folder.name}, {args.port_count} worst port paths (information)"

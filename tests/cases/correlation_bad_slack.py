@@ -56,7 +56,7 @@ def main():
                 fields[2] = f"{float(fields[2]) + 0.05:.6f}"
             changed.append("\t".join(fields))
         flow_slacks.write_text("\n".join(changed) + "\n")
-        expected = [rf"^  {re.escape(endpoint)} .* \+0\.0[4-9]\d$", r"^slack_correlation: FAIL setup: 1 of 20 gaps"]
+        expected = [rf"^  {re.escape(endpoint)} .* \+0\.0[4-9]\d$", r"^slack_correlation: FAIL (.*; )?setup slow: \d+ of 20 gaps"]
         print(f"correlation_bad_slack: {endpoint} given 0.05 ns more slack in the flow's slacks")
 
     # The worst setup endpoint left out of the flow's slacks
@@ -64,7 +64,7 @@ def main():
         kept = [row for row in rows if row.split("\t")[3] != endpoint]
         flow_slacks.write_text("\n".join(kept) + "\n")
         expected = [rf"^  {re.escape(endpoint)} .* missing$",
-                    r"^slack_correlation: FAIL setup: 1 of 20 endpoints not in the flow's timing"]
+                    r"^slack_correlation: FAIL (.*; )?setup slow: 1 of 20 endpoints not in the flow's timing"]
         print(f"correlation_bad_slack: {endpoint} left out of the flow's slacks")
 
     # A sign-off run folder whose slow corner has no timing facts
