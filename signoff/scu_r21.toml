@@ -13,6 +13,11 @@ design  = "design.json"
 # aligned rising edges, so paths between them are timed single-cycle paths.
 related_clocks = [["clk_axi", "clk_core"]]
 
+# The kit's extra DRC rules run on one core for about three hours at this
+# size, past the base time-out of an hour: every tool's time-out is taken
+# six times.
+patience = 6
+
 
 [vars]
 layout = "build/flow"

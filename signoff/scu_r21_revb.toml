@@ -14,6 +14,11 @@ design  = "design.json"
 # aligned rising edges, so paths between them are timed single-cycle paths.
 related_clocks = [["clk_axi", "clk_core"]]
 
+# The kit's extra DRC rules run on one core for about three hours at this
+# size, past the base time-out of an hour: every tool's time-out is taken
+# six times.
+patience = 6
+
 
 # Revision B is revision A's routed database changed by the ECO scripts, so
 # its netlist is compared with revision A's synthesized one.
