@@ -121,9 +121,10 @@ signoff-run-scu_r21_revb:
 
 # A release of this size leaves the extra rules out, so they are run on
 # the final GDS of each revision by the drc check alone, side by side, with
-# nothing else on the machine. The extra rules run on one core each and took
-# two and a half hours on release 1.1; the configurations' patience of 6
-# gives them six hours before the check's time-out.
+# nothing else on the machine. The check runs the rules as nine KLayout
+# runs a revision; on release 2.1 the whole target took 37 minutes. The
+# configurations' patience of 6 gives each run six hours before the check's
+# time-out.
 DRC_EXTRA_CORES ?= 4
 
 .PHONY: drc-extra drc-extra-scu_r21 drc-extra-scu_r21_revb

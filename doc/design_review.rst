@@ -328,11 +328,11 @@ No. Failing case                         Severity Fix, or reason for none       
     from their pins, and the SRAM clock
     arrived 0.33 ns after the
     flip-flop's.
-49  The kit's extra DRC rules on the     Minor    None within release 2.0. The release run's main    Open. The release 2.0 run record
-    release 2.0 GDS files had not                 deck found no marker on either revision, and the   (r14, section 5) gives the time-out
-    finished after 180 minutes, the               extra rules, which run on one core, need a run of  and the main deck's result.
-    sign-off command's time-out, on               about four hours with the machine to itself and a
-    either revision (run 40). On                  higher patience.
+49  The kit's extra DRC rules on the     Minor    None within release 2.0. The release run's main    Open for 2.0. The release 2.0 run
+    release 2.0 GDS files had not                 deck found no marker on either revision. On the    record (r14, section 5) gives the
+    finished after 180 minutes, the               2.1 GDS files, alone on the machine with a         time-out and the main deck's result;
+    sign-off command's time-out, on               patience of 6, the check passed in 37 minutes      run 70 (run record r17, section 4)
+    either revision (run 40). On                  with no marker on either revision.                 the 2.1 result.
     release 1.1's GDS they had taken
     about 150 minutes.
 === ==================================== ======== ================================================== ======================================
@@ -342,8 +342,10 @@ No. Failing case                         Severity Fix, or reason for none       
 
 The plan for release 2.1, the 125 MHz grade at release 1.2's area and
 energy, was reviewed in the same way. Cases 50 to 54 are the failing cases of
-that review, each with what the runs of the release found, and cases 55 and
-56 were found by those runs (run record r15).
+that review, each with what the runs of the release found, cases 55 and
+56 were found by those runs (run record r15), and cases 57 and 58 by the
+correlation trace and the cell comparison made on the release layouts
+after the release (run record r17).
 
 === ==================================== ======== ================================================== ======================================
 No. Failing case                         Severity Fix, or reason for none                            Covered by
@@ -399,4 +401,19 @@ No. Failing case                         Severity Fix, or reason for none       
     and with lower shares one track               route. The last track moves between SRAM corners
     stays at the east corner of a filter          and was not removed by capacity, by routing again
     SRAM.                                         or by a routability-driven placement.
+57  The flow's setup slack at the slow   Minor    Traced: on sign-off's SPEF files the flow's timer  ``make correlation`` and ``make
+    corner was over 0.03 ns from                  agrees within 0.004 ns on all eight lists of both  correlation-trace`` on run 66's layouts
+    sign-off's on 7 of revision A's 20            revisions, so every larger gap is the layout       (run record r17, section 2). The bound
+    worst endpoints and 8 of revision             tool's extraction, which reads short nets' ground  itself stays missed; extracting the
+    B's (up to +0.090 ns), in both                capacitance about 5% high and that of 20 to 100 fF routed stages as sign-off does is not
+    directions.                                   nets about 2.5% low. The routed, ECO and recovery  done in release 2.1.
+                                                  margins still cover the optimistic gaps plus
+                                                  0.05 ns, except the recovery threshold (case 58)
+                                                  (specification 16.6).
+58  Recovery's threshold of 0.274 ns     Minor    None in release 2.1. Of the 4,167 cells that       The comparison of the droute,
+    takes 2.0's optimistic gap of                 recovery sized down, revision B's ECO sized 89 up  recovery, revision A and revision B
+    0.024 ns, while 2.1's measured gap            again (87 of them repair buffers), which gave back DEFs of run 68 (run record r17,
+    is 0.090 ns on revision B; cells              183 um2 of the 15,368 um2 recovered. Revision B    section 3). Open in the README.
+    that recovery sized down are sized            stays under its area goal. Why the ECO found those
+    up again by the ECO.                          paths under its margin was not traced.
 === ==================================== ======== ================================================== ======================================

@@ -112,5 +112,6 @@ Revision B of 2.1: 1,601,257 um2 and 974.4 nJ; its port cells are
 setup gaps over 0.03 ns on 7 of the 20 worst endpoints of revision A
 (worst 0.045 ns) and on 8 of revision B (worst 0.090 ns). Their causes were
 not traced in the two timers. The kit's extra DRC rules were not run on the
-2.1 GDS files, for want of about four hours alone on the machine. One track
+2.1 GDS files, for want of about four hours alone on the machine. (Runs 69 and 70,
+after this record, traced the gaps and ran the extra rules: run record r17.) One track
 of global-route overflow stays (record r15, section 4).

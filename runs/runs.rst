@@ -99,6 +99,12 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
                              +0.303
 67   release, A, B  56,793   +0.126,  0.00    +0.032  1        PASS  1,598,378    r16
                              +0.303
+68   rebuild, A, B  56,793   +0.12,   0.00    +0.03   1        n/a   1,598,378    r17
+                             +0.31
+69   slack, A, B    56,793   +0.126,  0.00    +0.032  1        n/a   1,598,378    r17
+                             +0.303
+70   extra DRC,     56,793   n/a      n/a     n/a     1        PASS  1,598,378    r17
+     A, B
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the
