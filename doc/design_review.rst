@@ -412,8 +412,10 @@ No. Failing case                         Severity Fix, or reason for none       
                                                   (specification 16.6).
 58  Recovery's threshold of 0.274 ns     Minor    None in release 2.1. Of the 4,167 cells that       The comparison of the droute,
     takes 2.0's optimistic gap of                 recovery sized down, revision B's ECO sized 89 up  recovery, revision A and revision B
-    0.024 ns, while 2.1's measured gap            again (87 of them repair buffers), which gave back DEFs of run 68 (run record r17,
-    is 0.090 ns on revision B; cells              183 um2 of the 15,368 um2 recovered. Revision B    section 3). Open in the README.
-    that recovery sized down are sized            stays under its area goal. Why the ECO found those
-    up again by the ECO.                          paths under its margin was not traced.
+    0.024 ns, while 2.1's measured gap            again (87 of them repair buffers), which gave back DEFs of run 68, and run 71 with the
+    is 0.090 ns on revision B; cells              183 um2 of the 15,368 um2 recovered. Revision B    threshold at 0.340 ns (run record
+    that recovery sized down are sized            stays under its area goal. With the threshold at   r17, section 3). Open in the README.
+    up again by the ECO.                          0.340 ns (run 71, not signed off) 79 remain, so
+                                                  the gap is not their main cause; the cause was not
+                                                  traced per cell.
 === ==================================== ======== ================================================== ======================================

@@ -1,5 +1,5 @@
 =============================================================================
-r17  Runs 68 to 70, hand-off items of release 2.1
+r17  Runs 68 to 71, hand-off items of release 2.1
 =============================================================================
 
 1 Runs
@@ -22,7 +22,9 @@ revision B setup +0.30262 ns and hold +0.036753 ns. ``make correlation``
 compared the flow's slack with these runs, and ``make correlation-trace``
 timed each routed database three more ways (section 2).
 
-Run 70 ran the kit's extra DRC rules on both GDS files (section 4).
+Run 70 ran the kit's extra DRC rules on both GDS files (section 4), and
+run 71 tried recovery with the threshold that the measured gap gives
+(section 3).
 
 Excerpts of the sign-off reports are ``runs/r17_slack_report.txt`` and
 ``runs/r17_drc_extra_report.txt``, and of the correlation reports
@@ -106,6 +108,16 @@ and its required time 23 ps later, a gap of 45 ps. A path of many short
 nets, such as the bridge 1 request queue addresses, reads pessimistic by
 up to 0.034 ns.
 
+The layout tool offers five versions of its extractor. Each was run on
+revision A's routed database with the kit's rules and compared in the same
+way: ``e6c046fa`` (the flow's), ``164eeb49`` and ``79f63564`` give the same
+SPEF to the byte, and ``main`` and ``f48ff27f`` read nets under 5 fF 6.7%
+above sign-off, 5 to 20 fF 2 to 3% above and 50 fF and more 0.7 to 0.9%
+below, with most ground capacitance counted as coupling. Neither family
+matches sign-off at every size, and the extraction options that would bring
+them nearer (neighbour reach 10 tracks, context depth 5, coupling threshold
+0.1 fF, as OpenROAD's extractor takes by default) left the SPEF unchanged.
+
 The margins of specification section 16.6 cover the optimistic gaps plus
 0.05 ns: the routed repair margin of 0.10 ns against 0.095 ns for
 revision A, and the ECO margin of 0.25 ns against 0.140 ns for revision
@@ -119,7 +131,9 @@ layouts, and was not done in release 2.1.
 
 The routed DEFs of run 68 before recovery (``build/flow/droute``), after it
 (``build/flow/recover``), of revision A and of revision B were compared by
-instance. Recovery sized 4,167 cells down, for 15,368 um2. Revision B's ECO
+instance. 4,167 cells changed master across recovery, for 15,368 um2 less
+(the stage's log counts 4,219 sized down; its repair afterwards changes some
+of them again). Revision B's ECO
 resized 89 of them up again, 87 of them repair buffers
 (``rebuffer<n>``): 615 um2 in revision A, 798 um2 in revision B, against
 991 um2 before recovery. The case that recovery was built to avoid
@@ -128,8 +142,41 @@ revision B stays under its area goal (1,601,257 um2 against 1,606,200 um2).
 The threshold of 0.274 ns was set from release 2.0's optimistic gap on port
 paths (0.024 ns); release 2.1's largest optimistic gap, 0.090 ns on revision
 B, would give 0.340 ns. Why the ECO found these paths under its margin was
-not traced. The comparison was made with a short script on the DEFs and is
-not a committed check (design review case 58).
+not traced at first. The comparison was made with a short script on the
+DEFs and is not a committed check (design review case 58).
+
+Run 71 tried the threshold that release 2.1's gap gives. A copy of run
+68's build ran the recovery stage again from the same routed checkpoint
+with ``FLOW_RECOVER_GAP=0.090`` (threshold 0.340 ns), then the rest of
+revision A and revision B's ECO (``make gds clock eco-gds eco-clock
+eco-check`` into ``build/exp`` and ``build/exp_revb``, 1 min 48 s after
+the recovery's 46 s). The flow's figures against run 68's:
+
+=========================================== ============== ==============
+Figure (flow's own timing and counts)       Run 68         Run 71
+=========================================== ============== ==============
+Recovery threshold                          0.274 ns       0.340 ns
+Cells on paths at or under the threshold    1,513          2,876
+Cells sized down, after passes              4,219          4,286
+Cells given back in pass 1                  6,305          5,703
+Revision A area after recovery              1,598,378 um2  1,598,151 um2
+Revision A setup, hold (flow, final)        +0.120, +0.032 +0.125, +0.031
+Revision B changes (own count)              548            421
+Recovered cells sized up again by the ECO   89             79
+=========================================== ============== ==============
+
+The higher threshold freed fewer cells in the first pass but gave fewer
+back, so it cost no area, and the ECO made fewer changes. It did not stop
+the ECO from sizing recovered cells up: 79 remain, spread over the block
+(x 46 to 950 um, y 367 to 1,193 um), not gathered at the memory link. The
+gap is therefore not their main cause. The ECO's own log gives three
+candidates, none traced per cell: revision B's pin move leaves setup at
+-0.176 ns before repair, where recovery timed revision B's constraints on
+revision A's pins; the repair extracts selectively (its log: nets not
+priced exactly are read about 2% off, small nets 5%); and it repairs 58
+capacitance limits first. Run 71's layouts were not signed off, and
+release 2.1 keeps the threshold of 0.274 ns; the next release should take
+0.340 ns, or the gap of an extraction that matches sign-off's.
 
 4 The kit's extra DRC rules
 ===========================
@@ -192,6 +239,7 @@ the kit's black boxes and are not checked inside.
   sign-off's on 7 and 8 of the 20 worst endpoints; the cause is traced to
   the extraction (section 2), and the margins but recovery's cover it.
 - Recovery's threshold is below what release 2.1's gap gives, and the ECO
-  sizes 89 recovered cells up again (section 3).
+  sizes 89 recovered cells up again (section 3); with the threshold raised
+  (run 71) it still sizes 79 up, for causes not traced.
 - One track of global-route overflow, the two wiring loops and the port
   register skew of 0.164 ns stay as run record r16 gives them.

@@ -105,6 +105,8 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
                              +0.303
 70   extra DRC,     56,793   n/a      n/a     n/a     1        PASS  1,598,378    r17
      A, B
+71   recovery at    56,793   +0.125   0.00    +0.031  1        n/a   1,598,151    r17
+     0.340 ns
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the
