@@ -548,6 +548,10 @@ Power              Grid and supply pins unchanged. Sign-off power at the
                    workload 47.250 mW (A) and 47.339 mW (B), against
                    53.321 and 53.424 mW in release 2.0; worst static
                    drop 1.57% (run 67).
+DRC                The kit's main deck (run 67) and its extra rules, latch-up
+                   and fill rules included (run 70, 862 rules), find no
+                   marker in either revision's GDS. Fill and the density
+                   rules stay with the chip, as in earlier releases.
 ================== ===========================================================
 
 The top level takes the LEF abstract, pin file and timing models of release
