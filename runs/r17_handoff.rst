@@ -20,7 +20,12 @@ at seven cores each (``--only slack``, 147 s and 146 s). Both passed with
 run 66's figures: revision A setup +0.12609 ns and hold +0.031909 ns,
 revision B setup +0.30262 ns and hold +0.036753 ns. ``make correlation``
 compared the flow's slack with these runs, and ``make correlation-trace``
-timed each routed database three more ways (section 2).
+timed each routed database three more ways (section 2). Sign-off's
+``clocks`` check, run alone on revision A afterwards (``--only clocks``,
+826 s), passed with run 66's figures: port register skew 0.16447 ns at the
+slow corner, its worst register ``u_mem_link.rx_count[1]`` at 2.021 ns
+against a mean of 2.185 ns over 3,455 port registers, and a clock slew of
+95.4 ps.
 
 Run 70 ran the kit's extra DRC rules on both GDS files (section 4), and
 run 71 tried recovery with the threshold that the measured gap gives
