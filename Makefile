@@ -51,11 +51,11 @@ floorplan-selftest: ci-flow
 SIGNOFF_CORES ?= 12
 
 ci-signoff:
-	signoff validate signoff/scu_r21_revb.toml
-	signoff run signoff/scu_r21.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
+	signoff validate signoff/scu_r22_revb.toml
+	signoff run signoff/scu_r22.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 ci-early: ci-flow
-	signoff run signoff/scu_r21.toml --early $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def \
+	signoff run signoff/scu_r22.toml --early $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def \
 	    --out build/signoff/early
 
 # -----------------------------------------------------------------------------
@@ -66,7 +66,7 @@ ci-early: ci-flow
 # (clock insertion and skew over every sink, the routed floorplan, one cell
 # beside every input pin, a scan shift through every chain, the reset X
 # check, the gate enables of the memory link, the revision B ECO's change
-# limits, the views against the frames of releases 2.0 and 1.2), and the two
+# limits, the views against the frames of releases 2.1, 2.0 and 1.2), and the two
 # sign-off runs then go side by side. Each step prints its start time, so
 # that a run record can give wall times. Releases 2.0, 1.2 and 1.1 are built
 # from their own commits.
@@ -76,10 +76,10 @@ STEP = @date '+signoff step %T $(1)'
 
 signoff: signoff-checks-scu signoff-checks-scu_revb views views-frame-selftest
 	$(call STEP,sign-off runs)
-	$(MAKE) -j 2 signoff-run-scu_r21 signoff-run-scu_r21_revb
+	$(MAKE) -j 2 signoff-run-scu_r22 signoff-run-scu_r22_revb
 	$(call STEP,done)
 
-.PHONY: signoff-checks-scu signoff-checks-scu_revb signoff-run-scu_r21 signoff-run-scu_r21_revb
+.PHONY: signoff-checks-scu signoff-checks-scu_revb signoff-run-scu_r22 signoff-run-scu_r22_revb
 
 signoff-checks-scu: gds clock
 	$(call STEP,revision A floorplan check)
@@ -106,13 +106,13 @@ signoff-checks-scu_revb: signoff-checks-scu eco-gds eco-clock eco-check
 	$(call STEP,memory link and bridges against release 2.0)
 	$(MAKE) module-equivalence module-equivalence-selftest gate-enables gate-enables-selftest
 
-signoff-run-scu_r21:
+signoff-run-scu_r22:
 	$(call STEP,revision A sign-off run)
-	signoff run signoff/scu_r21.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/scu_r22.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
 
-signoff-run-scu_r21_revb:
+signoff-run-scu_r22_revb:
 	$(call STEP,revision B sign-off run)
-	signoff run signoff/scu_r21_revb.toml -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
+	signoff run signoff/scu_r22_revb.toml -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
 	    -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
 
 # -----------------------------------------------------------------------------
@@ -127,18 +127,18 @@ signoff-run-scu_r21_revb:
 # time-out.
 DRC_EXTRA_CORES ?= 4
 
-.PHONY: drc-extra drc-extra-scu_r21 drc-extra-scu_r21_revb
+.PHONY: drc-extra drc-extra-scu_r22 drc-extra-scu_r22_revb
 
 drc-extra:
-	$(MAKE) -j 2 drc-extra-scu_r21 drc-extra-scu_r21_revb
+	$(MAKE) -j 2 drc-extra-scu_r22 drc-extra-scu_r22_revb
 
-drc-extra-scu_r21:
-	signoff run signoff/scu_r21.toml --only drc -D layout=$(FLOW_BUILD) -j $(DRC_EXTRA_CORES) \
-	    --out build/signoff/drc_extra/scu_r21
+drc-extra-scu_r22:
+	signoff run signoff/scu_r22.toml --only drc -D layout=$(FLOW_BUILD) -j $(DRC_EXTRA_CORES) \
+	    --out build/signoff/drc_extra/scu_r22
 
-drc-extra-scu_r21_revb:
-	signoff run signoff/scu_r21_revb.toml --only drc -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
-	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_r21_revb
+drc-extra-scu_r22_revb:
+	signoff run signoff/scu_r22_revb.toml --only drc -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
+	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_r22_revb
 
 clean:
 	rm -rf build/flow build/revb build/views build/signoff

@@ -1,7 +1,8 @@
 # =============================================================================
-# scu_r21_revb.toml   Sign-off of release 2.1, revision B
+# scu_r22_revb.toml   Sign-off of release 2.2, revision B
 # =============================================================================
 
+# Release 2.2 keeps the area and energy goals of release 2.1.
 include = [
     "signoff/scu_125_revb.limits.toml",
     "signoff/scu_r21_revb.limits.toml",
@@ -105,31 +106,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # that make builds from this layout.
 
 [[rebuilt]]
-committed = "views/2.1/scu_revb.lef"
+committed = "views/2.2/scu_revb.lef"
 built     = "build/views/scu_revb/scu_revb.lef"
 
 [[rebuilt]]
-committed = "views/2.1/scu_revb_slow.lib"
+committed = "views/2.2/scu_revb_slow.lib"
 built     = "build/views/scu_revb/scu_revb_slow.lib"
 
 [[rebuilt]]
-committed = "views/2.1/scu_revb_typ.lib"
+committed = "views/2.2/scu_revb_typ.lib"
 built     = "build/views/scu_revb/scu_revb_typ.lib"
 
 [[rebuilt]]
-committed = "views/2.1/scu_revb_fast.lib"
+committed = "views/2.2/scu_revb_fast.lib"
 built     = "build/views/scu_revb/scu_revb_fast.lib"
 
 [[rebuilt]]
-committed = "views/2.1/scu_revb_shift_slow.lib"
+committed = "views/2.2/scu_revb_shift_slow.lib"
 built     = "build/views/scu_revb/scu_revb_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/2.1/scu_revb_shift_fast.lib"
+committed = "views/2.2/scu_revb_shift_fast.lib"
 built     = "build/views/scu_revb/scu_revb_shift_fast.lib"
 
 [[rebuilt]]
-committed = "views/2.1/scu_revb_pins.csv"
+committed = "views/2.2/scu_revb_pins.csv"
 built     = "build/views/scu_revb/scu_revb_pins.csv"
 
 # -----------------------------------------------------------------------------

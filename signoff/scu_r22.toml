@@ -1,7 +1,8 @@
 # =============================================================================
-# scu_r21.toml        Sign-off of release 2.1, revision A
+# scu_r22.toml        Sign-off of release 2.2, revision A
 # =============================================================================
 
+# Release 2.2 keeps the area and energy goals of release 2.1.
 include = [
     "signoff/scu_r21.limits.toml",
     "signoff/scu_125.limits.toml",
@@ -101,31 +102,31 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # that make builds from this layout.
 
 [[rebuilt]]
-committed = "views/2.1/scu.lef"
+committed = "views/2.2/scu.lef"
 built     = "build/views/scu/scu.lef"
 
 [[rebuilt]]
-committed = "views/2.1/scu_slow.lib"
+committed = "views/2.2/scu_slow.lib"
 built     = "build/views/scu/scu_slow.lib"
 
 [[rebuilt]]
-committed = "views/2.1/scu_typ.lib"
+committed = "views/2.2/scu_typ.lib"
 built     = "build/views/scu/scu_typ.lib"
 
 [[rebuilt]]
-committed = "views/2.1/scu_fast.lib"
+committed = "views/2.2/scu_fast.lib"
 built     = "build/views/scu/scu_fast.lib"
 
 [[rebuilt]]
-committed = "views/2.1/scu_shift_slow.lib"
+committed = "views/2.2/scu_shift_slow.lib"
 built     = "build/views/scu/scu_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/2.1/scu_shift_fast.lib"
+committed = "views/2.2/scu_shift_fast.lib"
 built     = "build/views/scu/scu_shift_fast.lib"
 
 [[rebuilt]]
-committed = "views/2.1/scu_pins.csv"
+committed = "views/2.2/scu_pins.csv"
 built     = "build/views/scu/scu_pins.csv"
 
 # -----------------------------------------------------------------------------
