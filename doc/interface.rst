@@ -97,8 +97,8 @@ used. Fills of one core can return in any order. A core must not request a line
 while it has a request outstanding for the same line, or a WriteBack line of
 it not yet sent on ``wd``.
 
-An Evict is a hint. The block may drop it, because a stale presence bit only
-costs a snoop.
+A core may drop a line in S or E without an Evict. An Evict is a hint. The
+block may drop it, because a stale presence bit only costs a snoop.
 
 2.2 Snoops
 ----------
@@ -116,6 +116,11 @@ Code Name                Core in E or M          Next state of the core
 
 A core answers every snoop with exactly one ``rsp`` transfer, in the order of
 its snoop handshakes. A core in S or I answers "no data".
+
+A core has at most four snoops and WriteBack gos outstanding. A snoop counts
+from its handshake until its answer on ``rsp`` and, if the answer calls for
+data, its line on ``wd``. A go counts from its handshake until its line on
+``wd``.
 
 2.3 Snoop status
 ----------------
@@ -142,8 +147,8 @@ the same cycle, and then count once.
 response: 0 for I (a WriteBack's go), 1 for S, 2 for E and 3 for M. A line
 granted M is dirty, and memory does not hold its data.
 
-2.5 Data order on ``wd``
-------------------------
+2.5 Data order on ``wd`` and ``rd``
+-----------------------------------
 
 A core sends lines on ``wd`` in the order of its go handshakes on ``rd`` and
 its snoop handshakes on ``snp`` that call for data. A snoop calls for data when
@@ -151,6 +156,14 @@ its answer is clean or dirty data. Where a go and a snoop are handshaken in the
 same cycle, the go's line comes first. A line is four beats with ``last`` on
 the fourth, except a void line, which is one beat with ``void`` and ``last``
 high and its data ignored.
+
+A snoop's line may come on ``wd`` before, with or after its ``rsp`` transfer.
+The block takes at most two beats of the line before that transfer, so a core
+must not hold its answer back until the line has been taken.
+
+The beats of a response are consecutive on ``rd``, never interleaved with
+those of another response, although cycles without a beat may fall between
+them. ``rd_id``, ``rd_state`` and ``rd_nodata`` hold on every beat.
 
 2.6 WriteBack
 -------------
@@ -202,12 +215,15 @@ credits. The block returns 8 read-data credits in the 8 cycles after the
 directory has been cleared. Memory returns its request and write-data credits
 by pulses, starting no earlier than the cycle after the block's first
 read-data credit, so that no pulse falls while the block's reset synchronizer
-still holds it in reset. A write request is followed by its four beats on ``mem_wd``, in
+still holds it in reset. The block holds at most 31 request credits and 31
+write-data credits, and memory must not return more than that. A write
+request is followed by its four beats on ``mem_wd``, in
 request order. The block sends a write's four beats before it issues any later
 request to the same line. Memory completes requests to one line in their order
-of arrival and returns each read as four consecutive beats of one tag, with
-``mem_rd_last`` high on the fourth. Reads of different lines may return in any
-order. A write has no response.
+of arrival and returns each read as four beats of one tag, with no beat of
+another read between them and ``mem_rd_last`` high on the fourth. Cycles
+without a beat may fall between them. Reads of different lines may return in
+any order. A write has no response.
 
 3.1 Read framing
 ----------------
@@ -235,13 +251,17 @@ After a lost or an extra beat every later line is built from the wrong beats.
 Each line takes the four beats that follow the previous line by count,
 whatever their tags and last flags, and carries the tag of its first beat.
 The beats keep valid check bits, so the check bits do not reveal the fault.
-After an extra beat, the next line goes to the tag of the read that the extra
-beat belonged to, so a core can receive a line with no request outstanding.
+Read beats go on to the requester one by one, without waiting for the rest
+of their line, and each goes to the requester that its line's tag names
+when the beat leaves. After an extra beat, the next line carries the tag of
+the read that the extra beat belonged to. Its beats can then be split
+between that read's core, which receives part of a response with no request
+outstanding, and a later request that took the tag, whose response ends
+early.
 Only ``rst_core_n`` brings the link back into step. ``CLEAR`` clears the flag
 but not the shift, so a link still out of step counts once more at its next
-misplaced last flag. ``CLEAR`` wins over a framing error in the cycle in which
-it acts, so that error is neither counted nor logged, and the flag stays
-clear.
+misplaced last flag. A framing error in the cycle in which ``CLEAR`` acts
+leaves the flag clear.
 
 For a beat sampled at the rising ``clk_core`` edge N, the registers change as
 listed below, in releases 1.2 and 2.0 alike. Register reads that sample
@@ -307,7 +327,8 @@ Offset  Name               Type Reset      Fields
 0x000   ``ID``             RO   0x53435501 Block identifier
 0x004   ``CTRL``           RW   0x3        [0] scrub enable, [1] interrupt enable
 0x008   ``STATUS``         RO   --         [0] directory cleared, [1] error log valid,
-                                           [2] interrupt pending
+                                           [2] interrupt pending (the value of
+                                           ``irq_err``, 0 while ``CTRL[1]`` is 0)
 0x00C   ``INJECT``         W1T  0x0        [0] filter single, [1] filter double,
                                            [2] buffer single, [3] buffer double
 0x010   ``CLEAR``          W1T  0x0        [0] clear counters and error log
@@ -329,29 +350,36 @@ Offset  Name               Type Reset      Fields
 
 ``INJECT`` and ``CLEAR`` are write-one-to-toggle command levels. Each written
 one toggles a level that crosses to ``clk_core``, where a change is detected
-and acts once. An armed injection flips bit 0 (single) or bits 0 and 1
+and acts once. A read of ``INJECT`` or ``CLEAR`` returns the command levels.
+An armed injection flips bit 0 (single) or bits 0 and 1
 (double) of the next codeword written to the filter, or of the next beat
 written to each writeback buffer, and then disarms. ``irq_err`` is a ``clk_axi``
 flip-flop that is high while the error log is valid and ``CTRL[1]`` is set.
 ``CLEAR`` zeroes the counters and the log, and clears the framing error flag
-(section 3.1). The log holds the first uncorrectable filter or buffer error,
+(section 3.1). ``CLEAR`` wins over every count and log load in the cycle in
+which it acts. The log holds the first uncorrectable filter or buffer error,
 or the first framing error, until ``CLEAR`` or ``rst_core_n``.
 
 5 Error protection
 ==================
 
 Directory entries carry 6 SEC-DED bits over 25 bits (tag and presence vector).
-Every lookup corrects single-bit errors, counts them in ``FILTER_CE`` and
-writes the corrected entry back with its update. A double-bit error is counted
-in ``FILTER_UE`` and logged, and the entry is treated as free, which can lose a
-presence bit; the interrupt reports it. The scrubber reads each set in idle
-pipeline slots and writes back any set with a corrected error.
+Every lookup checks the four entries of its set, corrects single-bit errors
+and writes the corrected entries back with its update. A double-bit error is
+logged. The lookup that finds it treats the entry as free and writes over it,
+so it is counted once, and a presence bit can be lost, which the interrupt
+reports. A lookup adds one to ``FILTER_CE`` if it corrects any entry and one
+to ``FILTER_UE`` if any entry has a double-bit error. The scrubber reads each
+set in turn in idle pipeline slots. A scrub read is a lookup. It corrects,
+counts and writes back single-bit errors, and counts and logs a double-bit
+error like any lookup.
 
-Buffered lines are checked against the cores' 8 check bits when they leave the
-writeback buffer. A single-bit error is corrected before the data moves on and
-counted in ``BUFFER_CE``. A double-bit error is counted in ``BUFFER_UE`` and
-logged, and the data moves on uncorrected, so the receiving core's own check
-sees it.
+Buffered lines are checked beat by beat against the cores' 8 check bits when
+they leave the writeback buffer. A single-bit error is corrected before the
+data moves on and counted in ``BUFFER_CE``. A double-bit error is counted in
+``BUFFER_UE`` and logged, and the data moves on uncorrected, so the receiving
+core's own check sees it. ``BUFFER_CE`` and ``BUFFER_UE`` count once for each
+beat.
 
 The arbiters' state, the credit counters and the in-flight table's valid and
 state fields are held three times. Every copy reloads the voted value each
