@@ -257,6 +257,15 @@ each clock. Neither mode's model holds power. The extraction rules of the
 kit have one corner, so the models of one mode differ by their cell
 libraries, not by their wire values.
 
+The timing models and the sign-off figures come from the cell libraries that
+sign-off reads, those of the OpenROAD flow platform for IHP SG13G2. They are
+``sg13g2_stdcell`` at revision 0.1.3, and the slow corner's library is
+``sg13g2_stdcell_slow_1p08V_125C``. The kit's later views of the same cells,
+revision 0.1.4, were measured up to 0.28 ns slower on the block's worst paths
+(run record r10, release 1.0), and the 125 MHz margin was not measured on
+them. At the required 115 MHz the period is 0.695 ns longer than at 125 MHz,
+which covers that gap.
+
 The two modes' models differ as listed below. Revision B has no shift
 constraints of its own, because its budgets change only in the functional
 mode.
