@@ -238,10 +238,13 @@ No. Failing case                         Severity Fix                           
     link stays out of step, and lines             fault. The interface tells software to assert      which expects those four beats and
     keep valid check bits, so no core             ``rst_core_n`` on a source 3 log (interface 3.1).  counts them.
     sees bad data as an error. After an
-    extra beat, the next line goes to
+    extra beat, the next line carries
     the tag of the read the beat
-    belonged to, so a core receives a
-    line with no request outstanding.
+    belonged to, so its beats can go
+    in part to that read's core, with
+    no request outstanding, and in
+    part to a later request that took
+    the tag, whose response ends early.
 39  A framing error in the cycle in      Minor    None. On a link out of step the next line counts   Stated in the interface (3.1). No
     which ``CLEAR`` acts is neither               again, so only a single mis-flagged beat can be    test makes the two coincide.
     counted nor logged, since ``CLEAR``           lost this way.
