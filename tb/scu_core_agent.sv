@@ -500,9 +500,6 @@ module scu_core_agent
       if (reserved_status_pct > 0 && rng_pct(reserved_status_pct)) begin
         status = STATUS_RESERVED;
         proto_expected++;
-        if (reserved_answer_cycle.exists({CORE >= 4, addr}) && cycle - reserved_answer_cycle[{CORE >= 4, addr}] < 64)
-          proto_shared++;
-        reserved_answer_cycle[{CORE >= 4, addr}] = cycle;
       end
       if (snp_op != SNOOP_SHARED && state == ST_S)
         drop_line(addr);

@@ -678,7 +678,7 @@ module scu_tb;
     if (data != 0)
       tb_error($sformatf("VOTER_COUNT reads %0d", data));
     read_reg(REG_PROTO_COUNT, data);
-    if (!proto_count_ok(data, framing_events))
+    if (data != proto_count_expected(framing_events))
       tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes and saw %0d framing events", data,
                          proto_expected, framing_events));
     if (expect_filter_ce >= 0)
@@ -1229,7 +1229,6 @@ module scu_tb;
     if (read_beats_taken != beats)
       tb_error("framing: read beats taken during CLEAR");
     proto_expected = 0;
-    proto_shared   = 0;
     framing_clear(0);
   endtask
 
@@ -1241,7 +1240,6 @@ module scu_tb;
     memory_link_fault.delete();
     link_reads.delete();
     proto_expected = 0;
-    proto_shared   = 0;
     tick(4);
     rst_core_n = 1;
     wait_ready();
@@ -1425,6 +1423,74 @@ module scu_tb;
     end
     if (coincided != 1)
       tb_error($sformatf("framing: %0d trials had both events at the counter in one cycle, expected 1", coincided));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reserved codes in one cycle
+  // ---------------------------------------------------------------------------
+
+  // Cores 0 and 1 share a line, and both answer core 4's SnoopUnique with
+  // the reserved status at the same edge
+  task automatic reserved_answer_pair(line_t line);
+    bit [31:0] first_count;
+    bit [31:0] last_count;
+    longint    mark;
+    int        reserved [$];
+    push_request(0, READ_SHARED, line);
+    wait_core(0);
+    push_request(1, READ_SHARED, line);
+    wait_core(1);
+    read_reg(REG_PROTO_COUNT, first_count);
+    reserved_status_pct = 100;
+    mark = cycle;
+    push_request(4, READ_UNIQUE, line);
+    wait_core(4);
+    reserved_status_pct = 0;
+    tick(20);
+    read_reg(REG_PROTO_COUNT, last_count);
+    foreach (snoop_log[i])
+      if (snoop_log[i].at >= mark && snoop_log[i].addr == line && snoop_log[i].status == STATUS_RESERVED)
+        reserved.push_back(i);
+    if (reserved.size() != 2 || snoop_log[reserved[0]].at != snoop_log[reserved[1]].at)
+      tb_error($sformatf("reserved pair: %0d reserved answers for %h, not two taken at one edge", reserved.size(), line));
+    if (last_count - first_count != 2)
+      tb_error($sformatf("two reserved answers of cluster 0 at one edge: PROTO_COUNT rose by %0d, expected 2",
+                         last_count - first_count));
+  endtask
+
+  // Core 0 answers a SnoopUnique of a line it dropped with the reserved
+  // status, while core 2 of the same cluster sends a reserved opcode a given
+  // number of cycles after core 4's request. The offset between the two
+  // handshakes at the pins is reported with the count.
+  task automatic reserved_opcode_beside_answer(line_t line, line_t other, int delay);
+    bit [31:0] first_count;
+    bit [31:0] last_count;
+    longint    mark;
+    longint    snooped = -1;
+    push_request(0, READ_SHARED, line);
+    push_drop(0, line);
+    wait_core(0);
+    read_reg(REG_PROTO_COUNT, first_count);
+    reserved_status_pct = 100;
+    reserved_edges.delete();
+    mark = cycle;
+    push_request(4, READ_UNIQUE, line);
+    push_pause(2, delay);
+    push_request(2, 3'd6, other);
+    wait_core(4);
+    wait_core(2);
+    reserved_status_pct = 0;
+    tick(20);
+    read_reg(REG_PROTO_COUNT, last_count);
+    foreach (snoop_log[i])
+      if (snoop_log[i].at >= mark && snoop_log[i].addr == line && snoop_log[i].core == 0)
+        snooped = snoop_log[i].at;
+    if (snooped < 0 || reserved_edges.size() != 1)
+      tb_error($sformatf("reserved opcode beside a reserved answer: %0d opcodes taken, core0 %0s", reserved_edges.size(),
+                         snooped < 0 ? "not snooped" : "snooped"));
+    else if (last_count - first_count != 2)
+      tb_error($sformatf("reserved opcode handshake %0d after core0's snoop handshake, answered reserved: PROTO_COUNT rose by %0d, expected 2",
+                         reserved_edges[0] - snooped, last_count - first_count));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2196,16 +2262,14 @@ module scu_tb;
     mode[3] = MODE_RANDOM;
     tick(40);
     read_reg(REG_PROTO_COUNT, data);
-    if (!proto_count_ok(data, 0) || data < 2)
-      tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes, %0d of them beside another answer",
-                         data, proto_expected, proto_shared));
+    if (data != proto_count_expected(0) || data < 2)
+      tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes", data, proto_expected));
 
     // rst_core_n alone, asserted between clock edges in mid-traffic
     #(period_ns * 0.3);
     rst_core_n = 0;
     golden_from_memory();
     proto_expected = 0;
-    proto_shared   = 0;
     tick(4);
     expect_reg(REG_PROTO_COUNT, 0, "counters during rst_core_n");
     expect_reg(REG_STATUS, 32'h0, "STATUS during rst_core_n");
@@ -2226,6 +2290,11 @@ module scu_tb;
                            first_handshake[core], first_ready[core]));
     expect_reg(REG_STATUS, 32'h1, "STATUS after the clear");
     expect_reg(REG_PROTO_COUNT, 0, "counters after rst_core_n");
+
+    // Reserved codes of one cluster in one cycle
+    reserved_answer_pair(line_at('h830, 430));
+    for (int delay = 9; delay < 15; delay++)
+      reserved_opcode_beside_answer(line_at('h831, 431 + delay), line_at('h832, 431 + delay), delay);
 
     all_random(40);
     tick(800);

@@ -340,12 +340,6 @@ package scu_tb_pkg;
   longint      fills_done            = 0;
   int          ded_seen              = 0;
   int          proto_expected        = 0;
-
-  // A local bus counts one protocol error a cycle, so the reserved answers
-  // of two cores of one cluster to one snoop may count once. Such answers
-  // are counted here and widen the expected range of PROTO_COUNT.
-  int          proto_shared          = 0;
-  longint      reserved_answer_cycle [bit [27:0]];
   int          upgrade_grants        = 0;
   int          upgrade_lines         = 0;
   int          flipped_beats         = 0;
@@ -445,6 +439,7 @@ package scu_tb_pkg;
   bit     memory_hold_wd_credits  = 0;
   bit     memory_hold_read_data   = 0;
   bit     memory_shuffle          = 0;
+
   int     memory_extra_delay [line_t];
   int     poison_allowed       = 0;
   longint memory_reads         = 0;
@@ -568,11 +563,10 @@ package scu_tb_pkg;
   axi_result_t  axi_results  [$];
   longint       axi_first_valid_cycle = -1;
 
-  // PROTO_COUNT against the reserved codes sent and further events
-  function automatic bit proto_count_ok(int data, int extra);
-    int low  = proto_expected - proto_shared + extra;
-    int high = proto_expected + extra;
-    return data >= (low > 65535 ? 65535 : low) && data <= (high > 65535 ? 65535 : high);
+  // PROTO_COUNT expected from the reserved codes sent and further events
+  function automatic int proto_count_expected(int extra);
+    int count = proto_expected + extra;
+    return count > 65535 ? 65535 : count;
   endfunction
 
 endpackage
