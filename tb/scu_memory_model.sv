@@ -102,6 +102,7 @@ module scu_memory_model
       writes.push_back(write);
       write_tag_live[tag] = 1;
       memory_writes++;
+      memory_writes_of[addr] = memory_writes_to(addr) + 1;
     end else begin
       read_t read;
       int    extra = 0;

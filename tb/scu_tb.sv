@@ -737,6 +737,29 @@ module scu_tb;
     end
   endtask
 
+  task automatic wait_request_taken(int core, line_t addr, longint since, int limit, string what);
+    longint start = cycle;
+    while (!(request_edge.exists(key(core, addr)) && request_edge[key(core, addr)] >= since)) begin
+      tick();
+      if (cycle - start > limit) begin
+        tb_error($sformatf("%s: request of core%0d for %h not taken", what, core, addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_go(int core, line_t addr, longint since, int limit, string what);
+    fill_record_t record;
+    longint       start = cycle;
+    while (!(last_fill(core, addr, record) && record.op == WRITEBACK && record.at >= since)) begin
+      tick();
+      if (cycle - start > limit) begin
+        tb_error($sformatf("%s: core%0d got no go for %h", what, core, addr));
+        return;
+      end
+    end
+  endtask
+
   // Filter entry with a double-bit error on a line nobody keeps. The other
   // three ways of the set are held, so the lookup that finds the error must
   // reuse that way, and no corrupted entry stays behind for the scrubber.
@@ -989,6 +1012,99 @@ module scu_tb;
     wait_until_idle();
     expect_state(first + 1, held, ST_S, "Reserved line after its beats");
     expect_memory(held, "Reserved line after its beats");
+  endtask
+
+  // Core 2 writes back x and holds its beats until the SnoopInvalidate of x
+  // as a victim has reached it, so the bridge's snoop waits on the Reserved
+  // line and takes it in the cycle that the last beat makes it Full. The
+  // other three ways of the set stay live behind slow memory reads. Every
+  // beat carries a single-bit error, so each read-out of the line counts
+  // four in BUFFER_CE.
+  //
+  // A rejected drain is offered again only when some in-flight entry frees.
+  // Core 7 holds a fill of another line at its rd pins and takes it a given
+  // number of cycles after the beats, so that its entry frees at a chosen
+  // point of the victim's read-out.
+  task automatic buffered_victim(int tag, int set, int free_delay);
+    line_t     x = line_at(tag, set);
+    line_t     z = line_at(tag + 4, set);
+    line_t     live [3];
+    line_t     held = line_at(tag, set + 1);
+    int        live_core [3] = '{0, 1, 4};
+    int        writes;
+    longint    mark;
+    bit [31:0] corrected;
+    make_dirty(2, x);
+    for (int i = 0; i < 3; i++) begin
+      live[i] = line_at(tag + 1 + i, set);
+      memory_extra_delay[live[i]] = 150;
+      push_request(live_core[i], READ_SHARED, live[i]);
+    end
+    rd_hold[7] = 1;
+    push_request(7, READ_SHARED, held);
+    tick(30);
+    read_reg(REG_BUFFER_CE, corrected);
+    writes = memory_writes_to(x);
+    for (int beat = 0; beat < 4; beat++)
+      wd_flip_bits[2].push_back(8 + 16 * beat);
+    wd_beats_left[2] = 0;
+    mark = cycle;
+    push_request(2, WRITEBACK, x);
+    wait_go(2, x, mark, 200, "buffered victim");
+    push_request(5, READ_SHARED, z);
+    wait_snooped(2, x, mark, 300, "buffered victim");
+    tick(2);
+    wd_beats_left[2] = -1;
+    tick(free_delay);
+    rd_hold[7] = 0;
+    wait_until_idle();
+    if (memory_writes_to(x) - writes != 1)
+      tb_error($sformatf("buffered victim: memory got %0d writes of %h, expected the victim's one",
+                         memory_writes_to(x) - writes, x));
+    expect_reg(REG_BUFFER_CE, corrected + 4, "buffered victim read out once");
+    expect_memory(x, "buffered victim");
+    expect_grant(5, z, ST_E, 0, "request with a buffered victim");
+  endtask
+
+  // A snoop that finds two Reserved lines of one address. Core 3's WriteBack
+  // of x loses the line to core 1's ReadUnique while its go waits at the rd
+  // pins, so it will send a void line. Core 1 writes x and writes it back,
+  // holding its beats, and core 7 then asks for x. Core 3's void line and
+  // core 1's beats are released the given numbers of cycles after the snoop
+  // has reached core 1.
+  task automatic two_reserved_lines(int tag, int set, bit [2:0] op, int void_delay, int beat_delay);
+    line_t  x = line_at(tag, set);
+    longint mark;
+    make_dirty(3, x);
+    snp_hold[3] = 1;
+    rd_hold[3]  = 1;
+    push_request(1, READ_UNIQUE, x);
+    wait_snoop_pending(3, 200, "two Reserved lines");
+    mark = cycle;
+    push_request(3, WRITEBACK, x);
+    wait_request_taken(3, x, mark, 50, "two Reserved lines");
+    snp_hold[3] = 0;
+    wait_core(1);
+    push_write(1, x);
+    wd_beats_left[1] = 0;
+    mark = cycle;
+    push_request(1, WRITEBACK, x);
+    wait_go(1, x, mark, 200, "two Reserved lines");
+    mark = cycle;
+    push_request(7, op, x);
+    wait_snooped(1, x, mark, 300, "two Reserved lines");
+    for (int t = 0; t <= void_delay || t <= beat_delay; t++) begin
+      if (t == void_delay)
+        rd_hold[3] = 0;
+      if (t == beat_delay)
+        wd_beats_left[1] = -1;
+      tick();
+    end
+    wait_until_idle();
+    expect_grant(7, x, op == READ_UNIQUE ? ST_M : ST_S, 0,
+                 $sformatf("%s with two Reserved lines, void line after %0d and beats after %0d cycles",
+                           op_name(op), void_delay, beat_delay));
+    expect_memory(x, "two Reserved lines");
   endtask
 
   // One core of a cluster asks for lines that a neighbour supplies with gaps
@@ -1918,6 +2034,11 @@ module scu_tb;
     wait_until_idle();
     expect_grant(6, line, ST_M, 0, "case 5 same line");
 
+    // Two Reserved lines of one address, void line and beats 0 to 12 cycles
+    // after the snoop
+    for (int i = 0; i < 7; i++)
+      two_reserved_lines('h4F0, 700 + i, i % 2 ? READ_SHARED : READ_UNIQUE, 2 * i, (5 * i + 3) % 13);
+
     // R4 full buffer with cross-cluster snoops to dirty lines
     for (int core = 0; core < 4; core++)
       for (int i = 0; i < 17; i++) begin
@@ -2099,6 +2220,13 @@ module scu_tb;
         first_fill = record.at;
     if (!memory_request_cycle.exists(live[4]) || memory_request_cycle[live[4]] < first_fill - 2)
       tb_error("R8: a request found a way although all four were live");
+
+    // Victim's buffered line taken by its snoop as it becomes Full, with the
+    // drain offered again at several points of the line's read-out
+    for (int delay = 7; delay < 12; delay++) begin
+      buffered_victim('h620 + delay, 202 + 2 * delay, delay);
+      expect_buffer_ce += 4;
+    end
   endtask
 
   task automatic test_ecc();

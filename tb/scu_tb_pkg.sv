@@ -447,9 +447,14 @@ package scu_tb_pkg;
   longint memory_last_activity = 0;
   int     memory_pending       = 0;
   longint memory_request_cycle [line_t];
+  int     memory_writes_of [line_t];
   int     block_wd_credits  = 0;
   int     block_req_credits = 0;
   int     memory_rd_credits = 0;
+
+  function automatic int memory_writes_to(line_t addr);
+    return memory_writes_of.exists(addr) ? memory_writes_of[addr] : 0;
+  endfunction
 
   // Link faults, each applied once to the next read of its line
   typedef enum int {
