@@ -44,8 +44,17 @@ module scu_memory_model
     bit [71:0] data [4];
   } write_t;
 
+  // Writes whose space is not all returned, with the beats taken and
+  // credited, and the tags of earlier reads of the line still to return
+  typedef struct {
+    int         beats;
+    int         credited;
+    bit [31:0]  reads_ahead;
+  } commit_t;
+
   read_t   reads  [$];
   write_t  writes [$];
+  commit_t commits [$];
 
   // Credits the block holds, and credits owed back to it
   int      req_credits_held;
@@ -95,11 +104,18 @@ module scu_memory_model
                            mem_req_write ? "write" : "read", addr, tag, writes[i].tag));
 
     if (mem_req_write) begin
-      write_t write;
+      write_t  write;
+      commit_t commit;
       write.addr  = addr;
       write.tag   = 5'(tag);
       write.beats = 0;
       writes.push_back(write);
+      commit.beats       = 0;
+      commit.credited    = 0;
+      commit.reads_ahead = '0;
+      for (int t = 0; t < 32; t++)
+        commit.reads_ahead[t] = read_tag_live[t] && read_tag_line[t] == addr;
+      commits.push_back(commit);
       write_tag_live[tag] = 1;
       memory_writes++;
       memory_writes_of[addr] = memory_writes_to(addr) + 1;
@@ -162,6 +178,11 @@ module scu_memory_model
       tb_error($sformatf("memory: mem_wd_last %0d on beat %0d of %h", mem_wd_last, writes[0].beats, writes[0].addr));
     writes[0].data[writes[0].beats] = mem_wd_data;
     writes[0].beats++;
+    foreach (commits[i])
+      if (commits[i].beats < 4) begin
+        commits[i].beats++;
+        break;
+      end
     if (writes[0].beats == 4) begin
       for (int i = 0; i < 4; i++)
         memory_beat[{writes[0].addr, 2'(i)}] = writes[0].data[i];
@@ -222,9 +243,25 @@ module scu_memory_model
     return candidates[0];
   endfunction
 
+  // Each beat's space is free in the next cycle, or with commits in order
+  // once its write is complete and behind no read of its line. Leaving that
+  // mode frees every beat taken at once.
+  function automatic void commit_writes();
+    foreach (commits[i]) begin
+      if (memory_commit_writes && (i > 0 || commits[i].beats < 4 || commits[i].reads_ahead != 0))
+        break;
+      for (int beat = commits[i].credited; beat < commits[i].beats; beat++)
+        wd_credit_due.push_back(cycle + 1);
+      commits[i].credited = commits[i].beats;
+    end
+    while (commits.size() > 0 && commits[0].credited == 4)
+      void'(commits.pop_front());
+  endfunction
+
   function automatic void clear_memory();
     reads.delete();
     writes.delete();
+    commits.delete();
     req_credit_due.delete();
     wd_credit_due.delete();
     req_credits_held    = 0;
@@ -278,7 +315,6 @@ module scu_memory_model
         else
           wd_credits_held--;
         take_beat();
-        wd_credit_due.push_back(cycle + 1);
       end
       if (mem_req_credit)
         req_credits_held++;
@@ -290,9 +326,13 @@ module scu_memory_model
       if (mem_rd_valid) begin
         tb_trace($sformatf("memory rd tag %0d last %0d", mem_rd_tag, mem_rd_last));
         beats_sent++;
-        if (rd_final)
+        if (rd_final) begin
           read_tag_live[mem_rd_tag] = 0;
+          foreach (commits[i])
+            commits[i].reads_ahead[mem_rd_tag] = 0;
+        end
       end
+      commit_writes();
 
       if (mem_rd_credit) begin
         rd_credits++;
@@ -352,7 +392,7 @@ module scu_memory_model
       end else
         mem_rd_valid <= 0;
 
-      memory_pending   = reads.size() + writes.size() + sending;
+      memory_pending   = reads.size() + writes.size() + commits.size() + sending;
       block_wd_credits  = wd_credits_held;
       block_req_credits = req_credits_held;
       memory_rd_credits = rd_credits;

@@ -440,6 +440,11 @@ package scu_tb_pkg;
   bit     memory_hold_read_data   = 0;
   bit     memory_shuffle          = 0;
 
+  // Write-data credits return only as writes commit. Writes commit in
+  // order, each after every read of its line that arrived before it has
+  // returned its last beat.
+  bit     memory_commit_writes    = 0;
+
   int     memory_extra_delay [line_t];
   int     poison_allowed       = 0;
   longint memory_reads         = 0;
