@@ -508,7 +508,7 @@ module scu_tb;
     end
   endtask
 
-  task automatic wait_until_idle(int limit = 6000);
+  task automatic wait_until_idle(int limit = 6000, string what = "traffic");
     longint start = cycle;
     int     quiet_cycles = 0;
     while (quiet_cycles < 100) begin
@@ -518,7 +518,7 @@ module scu_tb;
       else
         quiet_cycles = 0;
       if (cycle - start > limit) begin
-        tb_error($sformatf("traffic still moving after %0d cycles", limit));
+        tb_error($sformatf("%s still moving after %0d cycles", what, limit));
         for (int core = 0; core < CORES; core++)
           $display("  core%0d idle %0d outstanding %0d queued %0d pending %0d", core, agent_idle[core],
                    outstanding[core], commands[core].size(), agent_pending[core]);
@@ -1105,6 +1105,125 @@ module scu_tb;
                  $sformatf("%s with two Reserved lines, void line after %0d and beats after %0d cycles",
                            op_name(op), void_delay, beat_delay));
     expect_memory(x, "two Reserved lines");
+  endtask
+
+  task automatic expect_fill_within(int core, line_t addr, longint since, int limit, string what);
+    fill_record_t record;
+    while (!(last_fill(core, addr, record) && record.at >= since) && cycle - since < limit)
+      tick();
+    if (!(last_fill(core, addr, record) && record.at >= since))
+      tb_error($sformatf("%s: core%0d got no line for %h within %0d cycles", what, core, addr, limit));
+  endtask
+
+  // Memory commits writes in order and each only after the earlier reads of
+  // its line. Core 4's ReadShared of a line that core 3 holds in M has its
+  // memory read held back, so the dirty copy's write stays uncommitted and
+  // keeps half the write-data space. Core 0's WriteBack of another line
+  // then drains into the other half, and memory returns no write-data
+  // credit until the held read has returned.
+  task automatic hold_write_space(line_t slow, line_t drained, int delay);
+    longint start;
+    memory_commit_writes     = 1;
+    memory_extra_delay[slow] = delay;
+    push_request(4, READ_SHARED, slow);
+    wait_core(4);
+    start = cycle;
+    while (block_wd_credits > 4 && cycle - start < 100)
+      tick();
+    push_request(0, WRITEBACK, drained);
+    while (block_wd_credits > 0 && cycle - start < 200)
+      tick();
+    if (block_wd_credits > 0)
+      tb_error($sformatf("write space held: block still holds %0d write-data credits", block_wd_credits));
+  endtask
+
+  // Progress once memory has returned the held read, else memory leaves the
+  // commit order so that the run can go on
+  task automatic expect_progress(int limit, string what);
+    wait_until_idle(limit, what);
+    memory_commit_writes = 0;
+    wait_until_idle();
+  endtask
+
+  // ReadShared of a line that core 2 holds in M while memory withholds its
+  // write-data space, from the same cluster or from core 5. The requester's
+  // copy must not wait for the memory write. For core 5, cores 6 and 7 then
+  // miss on two lines whose memory data has to pass cluster 1's inbound
+  // channel, and fill the receive buffer while memory still holds back the
+  // read that its credits wait for.
+  task automatic dirty_fill_without_space(int tag, int set, int requester);
+    line_t  slow    = line_at(tag, set);
+    line_t  drained = line_at(tag, set + 1);
+    line_t  dirty   = line_at(tag, set + 2);
+    longint mark;
+    push_request(3, READ_UNIQUE, slow);
+    push_write(3, slow);
+    push_request(0, READ_UNIQUE, drained);
+    push_write(0, drained);
+    push_request(2, READ_UNIQUE, dirty);
+    push_write(2, dirty);
+    wait_until_idle();
+
+    hold_write_space(slow, drained, 400);
+    mark = cycle;
+    push_request(requester, READ_SHARED, dirty);
+    if (requester >= 4) begin
+      tick(20);
+      push_request(6, READ_SHARED, line_at(tag, set + 3));
+      push_request(7, READ_SHARED, line_at(tag, set + 4));
+    end
+    expect_fill_within(requester, dirty, mark, 200, "ReadShared of a dirty line with write-data credits withheld");
+    expect_progress(1200, "ReadShared of a dirty line with write-data credits withheld");
+    expect_grant(requester, dirty, ST_S, 0, "ReadShared of a dirty line with write-data credits withheld");
+    expect_state(2, dirty, ST_S, "holder with write-data credits withheld");
+    expect_memory(dirty, "dirty copy with write-data credits withheld");
+  endtask
+
+  // A buffered line supplied to core 5 while memory withholds its write-data
+  // space. Core 0 writes back four lines, whose drains take the last space
+  // and occupy bridge 0's read-out, and then the line that core 5 asks for.
+  // Cores 6 and 7 then ask for lines that cores 1 and 2 hold in E, so their
+  // snoops go to cluster 0 while their memory data waits in the receive
+  // buffer.
+  task automatic buffer_supply_without_space(int tag, int set);
+    line_t  slow = line_at(tag, set);
+    line_t  drained [4];
+    line_t  supplied = line_at(tag, set + 5);
+    line_t  clean [2];
+    longint mark;
+    push_request(3, READ_UNIQUE, slow);
+    push_write(3, slow);
+    for (int i = 0; i < 4; i++) begin
+      drained[i] = line_at(tag, set + 1 + i);
+      push_request(0, READ_UNIQUE, drained[i]);
+      push_write(0, drained[i]);
+    end
+    push_request(0, READ_UNIQUE, supplied);
+    push_write(0, supplied);
+    for (int i = 0; i < 2; i++) begin
+      clean[i] = line_at(tag, set + 6 + i);
+      push_request(1 + i, READ_SHARED, clean[i]);
+    end
+    wait_until_idle();
+
+    hold_write_space(slow, drained[0], 400);
+    for (int i = 1; i < 4; i++)
+      push_request(0, WRITEBACK, drained[i]);
+    tick(40);
+    push_request(0, WRITEBACK, supplied);
+    tick(30);
+    mark = cycle;
+    push_request(5, READ_SHARED, supplied);
+    tick(10);
+    push_request(6, READ_SHARED, clean[0]);
+    push_request(7, READ_SHARED, clean[1]);
+    expect_fill_within(5, supplied, mark, 200, "buffered line with write-data credits withheld");
+    expect_fill_within(6, clean[0], mark, 200, "snoop of cluster 0 with write-data credits withheld");
+    expect_fill_within(7, clean[1], mark, 200, "snoop of cluster 0 with write-data credits withheld");
+    expect_progress(1200, "buffer supply with write-data credits withheld");
+    for (int i = 0; i < 4; i++)
+      expect_memory(drained[i], "drain with write-data credits withheld");
+    expect_memory(supplied, "buffered line with write-data credits withheld");
   endtask
 
   // One core of a cluster asks for lines that a neighbour supplies with gaps
@@ -1893,6 +2012,10 @@ module scu_tb;
     expect_memory(line, "case 1 dirty copy");
     push_request(4, READ_UNIQUE, line);
     wait_until_idle();
+
+    // ReadShared of a dirty line while memory withholds write-data credits
+    dirty_fill_without_space('h380, 80, 1);
+    dirty_fill_without_space('h381, 80, 5);
   endtask
 
   task automatic test_writeback();
@@ -2492,6 +2615,9 @@ module scu_tb;
   endtask
 
   task automatic test_backpressure();
+    // Buffer supply and snoops while memory withholds write-data credits
+    buffer_supply_without_space('hA80, 640);
+
     random_pool(4, 4, 'hA00, 600);
     all_random(50);
     for (int core = 0; core < CORES; core++) begin
