@@ -1661,6 +1661,87 @@ module scu_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Fabric reset under a register read
+  // ---------------------------------------------------------------------------
+
+  // First rising clk_core edge, counted from 1 after rst_core_n falls, at
+  // which irq_err and the data of a register read may show the reset
+  localparam int RESET_SEEN_EDGE = 2;
+
+  // Rising clk_core edges after the fall by which irq_err must be low
+  localparam int RESET_IRQ_EDGES = 12;
+
+  // A read of one register is under way with a framing error logged and
+  // CTRL[1] set, so irq_err is high. rst_core_n falls a given time before
+  // the clk_axi edge that follows the read's address handshake, and the
+  // rising clk_core edges after the fall are counted at irq_err and at the
+  // edge that raises rvalid with the read data.
+  task automatic reset_under_read(bit [11:0] addr, real lead_ns);
+    axi_command_t command;
+    axi_result_t  result;
+    bit [31:0]    held;
+    longint       start;
+    int           fell_at   = 0;
+    int           loaded_at = 0;
+
+    clear_log();
+    read_with_fault(LINK_EARLY_LAST, 0);
+    wait_core(0);
+    expect_events(1, "framing error before rst_core_n");
+    read_reg(addr, held);
+    tick(4);
+    if (!irq_err)
+      tb_error("irq_err low with a framing error logged before rst_core_n");
+
+    command.write = 0;
+    command.addr  = addr;
+    command.data  = 0;
+    command.strb  = 0;
+    read_edges.delete();
+    axi_results.delete();
+    axi_commands.push_back(command);
+    start = cycle;
+    while (read_edges.size() == 0 && cycle - start < 20)
+      tick();
+    tick();
+    #(period_ns / 2.0 - lead_ns);
+    rst_core_n = 0;
+    golden_from_memory();
+    memory_link_fault.delete();
+    link_reads.delete();
+    proto_expected = 0;
+
+    for (int count = 1; count <= RESET_IRQ_EDGES; count++) begin
+      tick();
+      if (axi_rvalid && loaded_at == 0)
+        loaded_at = count;
+      if (!irq_err && fell_at == 0)
+        fell_at = count;
+      if (irq_err && fell_at != 0) begin
+        tb_error($sformatf("irq_err high again at clk_core edge %0d after rst_core_n fell", count));
+        break;
+      end
+    end
+    if (fell_at == 0)
+      tb_error($sformatf("irq_err still high %0d clk_core edges after rst_core_n fell", RESET_IRQ_EDGES));
+    else if (fell_at < RESET_SEEN_EDGE)
+      tb_error($sformatf("irq_err fell at clk_core edge %0d after rst_core_n fell %0.2f ns before a clk_axi edge, before edge %0d",
+                         fell_at, lead_ns, RESET_SEEN_EDGE));
+
+    if (axi_results.size() != 1 || loaded_at == 0)
+      tb_error($sformatf("read of %h under rst_core_n not answered", addr));
+    else begin
+      result = axi_results.pop_front();
+      if (loaded_at < RESET_SEEN_EDGE && result.data != held)
+        tb_error($sformatf("read of %h with rvalid from clk_core edge %0d after rst_core_n fell %0.2f ns before a clk_axi edge returns %h, expected %h",
+                           addr, loaded_at, lead_ns, result.data, held));
+    end
+    rst_core_n = 1;
+    wait_ready();
+    tick(30);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Reserved codes in one cycle
   // ---------------------------------------------------------------------------
 
@@ -2556,6 +2637,12 @@ module scu_tb;
     longint       release_cycle;
     axi_command_t command;
     axi_result_t  result;
+
+    // rst_core_n falling under a register read, just before a clk_axi edge
+    reset_under_read(REG_STATUS, period_ns * 0.02);
+    reset_under_read(REG_PROTO_COUNT, period_ns * 0.15);
+    reset_under_read(REG_ERR_INFO, period_ns * 0.3);
+    reset_under_read(REG_CLEAR, period_ns * 0.45);
 
     // Case 6 rst_axi_n alone after a CLEAR and a logged error
     write_reg(REG_CLEAR, 32'h1);
