@@ -338,6 +338,8 @@ module scu
   logic [1:0]                               c0_bwr_beat;
   logic [DATA_W-1:0]                        c0_bwr_data;
   logic                                     c0_bwr_void;
+  logic                                     c0_bwr_copy;
+  logic                                     c0_bcopy_room;
   logic                                     c0_bline_valid;
   logic                                     c0_bline_ready;
   logic [DATA_W-1:0]                        c0_bline_data;
@@ -480,6 +482,8 @@ module scu
   logic [1:0]                               c1_bwr_beat;
   logic [DATA_W-1:0]                        c1_bwr_data;
   logic                                     c1_bwr_void;
+  logic                                     c1_bwr_copy;
+  logic                                     c1_bcopy_room;
   logic                                     c1_bline_valid;
   logic                                     c1_bline_ready;
   logic [DATA_W-1:0]                        c1_bline_data;
@@ -613,9 +617,12 @@ module scu
   logic [1:0]               snp_room;
   logic [1:0]               bcmd_room;
   logic                     mem_room;
+  logic                     wd_room;
+  logic                     wd_reserve;
 
   // In-flight table compare and free entries
   logic                     cmp_conflict;
+  logic [TAG_W-1:0]         cmp_entry;
   logic [3:0]               cmp_live_ways;
   logic [TAG_W-1:0]         free_entry0;
   logic [TAG_W-1:0]         free_entry1;
@@ -639,8 +646,6 @@ module scu
   // In-flight table read ports
   logic [TAG_W-1:0]         snp_rd_entry;
   logic [TAG_W-1:0]         rx_rd_entry;
-  logic [TAG_W-1:0]         gout_chk_entry0;
-  logic [TAG_W-1:0]         gout_chk_entry1;
   logic [ADDR_W-1:0]        snp_rd_addr;
   logic [2:0]               snp_rd_core;
   logic [1:0]               snp_rd_id;
@@ -650,8 +655,6 @@ module scu
   logic [2:0]               rx_rd_core;
   logic [1:0]               rx_rd_id;
   logic                     rx_rd_shared;
-  logic                     gout_chk_pend0;
-  logic                     gout_chk_pend1;
 
   // Dataless grants
   logic                     grant_taken;
@@ -1230,6 +1233,8 @@ module scu
     .bwr_beat           (c0_bwr_beat),
     .bwr_data           (c0_bwr_data),
     .bwr_void           (c0_bwr_void),
+    .bwr_copy           (c0_bwr_copy),
+    .bcopy_room         (c0_bcopy_room),
     .bline_valid        (c0_bline_valid),
     .bline_ready        (c0_bline_ready),
     .bline_data         (c0_bline_data),
@@ -1312,6 +1317,8 @@ module scu
     .bwr_beat           (c0_bwr_beat),
     .bwr_data           (c0_bwr_data),
     .bwr_void           (c0_bwr_void),
+    .bwr_copy           (c0_bwr_copy),
+    .bcopy_room         (c0_bcopy_room),
     .bline_valid        (c0_bline_valid),
     .bline_ready        (c0_bline_ready),
     .bline_data         (c0_bline_data),
@@ -1335,6 +1342,7 @@ module scu
     .gres_slot          (c0_gres_slot),
     .gres_accept        (c0_gres_accept),
     .entry_freed        (c0_entry_freed),
+    .wd_room            (wd_room),
     .bcmd_valid         (c0_bcmd_valid),
     .bcmd_ready         (c0_bcmd_ready),
     .bcmd_line          (c0_bcmd_line),
@@ -1414,6 +1422,8 @@ module scu
     .bwr_beat           (c1_bwr_beat),
     .bwr_data           (c1_bwr_data),
     .bwr_void           (c1_bwr_void),
+    .bwr_copy           (c1_bwr_copy),
+    .bcopy_room         (c1_bcopy_room),
     .bline_valid        (c1_bline_valid),
     .bline_ready        (c1_bline_ready),
     .bline_data         (c1_bline_data),
@@ -1496,6 +1506,8 @@ module scu
     .bwr_beat           (c1_bwr_beat),
     .bwr_data           (c1_bwr_data),
     .bwr_void           (c1_bwr_void),
+    .bwr_copy           (c1_bwr_copy),
+    .bcopy_room         (c1_bcopy_room),
     .bline_valid        (c1_bline_valid),
     .bline_ready        (c1_bline_ready),
     .bline_data         (c1_bline_data),
@@ -1519,6 +1531,7 @@ module scu
     .gres_slot          (c1_gres_slot),
     .gres_accept        (c1_gres_accept),
     .entry_freed        (c1_entry_freed),
+    .wd_room            (wd_room),
     .bcmd_valid         (c1_bcmd_valid),
     .bcmd_ready         (c1_bcmd_ready),
     .bcmd_line          (c1_bcmd_line),
@@ -1714,10 +1727,6 @@ module scu
     .rx_rd_core       (rx_rd_core),
     .rx_rd_id         (rx_rd_id),
     .rx_rd_shared     (rx_rd_shared),
-    .gout_chk_entry0  (gout_chk_entry0),
-    .gout_chk_entry1  (gout_chk_entry1),
-    .gout_chk_pend0   (gout_chk_pend0),
-    .gout_chk_pend1   (gout_chk_pend1),
     .grant_valid      (grant_valid),
     .grant_entry      (grant_entry),
     .grant_core       (grant_core),
@@ -1756,6 +1765,7 @@ module scu
     .lk_slot         (lk_slot),
     .lk_cluster      (lk_cluster),
     .cmp_conflict    (cmp_conflict),
+    .cmp_entry       (cmp_entry),
     .cmp_live_ways   (cmp_live_ways),
     .free_entry0     (free_entry0),
     .free_entry1     (free_entry1),
@@ -1764,6 +1774,8 @@ module scu
     .snp_room        (snp_room),
     .bcmd_room       (bcmd_room),
     .mem_room        (mem_room),
+    .wd_room         (wd_room),
+    .wd_reserve      (wd_reserve),
     .rd_req_valid    (rd_req_valid),
     .rd_req_addr     (rd_req_addr),
     .rd_req_tag      (rd_req_tag),
@@ -1806,6 +1818,7 @@ module scu
     .scan_en          (scan_en),
     .lk_addr          (lk_addr),
     .cmp_conflict     (cmp_conflict),
+    .cmp_entry        (cmp_entry),
     .cmp_live_ways    (cmp_live_ways),
     .free_entry0      (free_entry0),
     .free_entry1      (free_entry1),
@@ -1851,10 +1864,6 @@ module scu
     .rx_rd_core       (rx_rd_core),
     .rx_rd_id         (rx_rd_id),
     .rx_rd_shared     (rx_rd_shared),
-    .gout_chk_entry0  (gout_chk_entry0),
-    .gout_chk_entry1  (gout_chk_entry1),
-    .gout_chk_pend0   (gout_chk_pend0),
-    .gout_chk_pend1   (gout_chk_pend1),
     .grant_valid      (grant_valid),
     .grant_entry      (grant_entry),
     .grant_core       (grant_core),
@@ -1912,6 +1921,8 @@ module scu
     .wr_entry       (wr_entry),
     .wr_addr        (wr_addr),
     .wr_ready       (wr_ready),
+    .wd_reserve     (wd_reserve),
+    .wd_room        (wd_room),
     .wr_done_valid  (wr_done_valid),
     .wr_done_entry  (wr_done_entry),
     .voter_error    (mem_link_voter_error),

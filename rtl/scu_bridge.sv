@@ -47,6 +47,8 @@ module scu_bridge
   input  logic [1:0]                       bwr_beat,
   input  logic [DATA_W-1:0]                bwr_data,
   input  logic                             bwr_void,
+  input  logic                             bwr_copy,
+  output logic                             bcopy_room,
 
   // Local bus: buffer read-out beats
   output logic                             bline_valid,
@@ -74,6 +76,7 @@ module scu_bridge
   input  logic [2:0]                       gres_slot,
   input  logic                             gres_accept,
   input  logic                             entry_freed,
+  input  logic                             wd_room,
 
   // Global bus: buffer command
   input  logic                             bcmd_valid,
@@ -97,6 +100,7 @@ module scu_bridge
   localparam int SLOTS = 8;
 
   localparam logic [2:0] OP_DRAIN = 3'd5;
+  localparam logic [2:0] OP_COPY  = 3'd7;
 
   localparam logic [1:0] SLOT_IDLE    = 2'd0;
   localparam logic [1:0] SLOT_OFFERED = 2'd1;
@@ -134,6 +138,11 @@ module scu_bridge
   logic                         write_beat;
   logic                         write_full;
   logic                         write_void;
+  logic [BUF_LINE_W-1:0]        write_line;
+  logic                         copy_alloc;
+  logic [BUF_LINE_W-1:0]        copy_line;
+  logic                         copy_clk;
+  logic                         release_copy;
   logic                         take_snoop;
   logic                         take_engine;
   logic [BUF_LINE_W-1:0]        take_engine_line;
@@ -160,6 +169,7 @@ module scu_bridge
   logic [BUF_LINE_W-1:0]        cand_line;
   logic [ADDR_W-1:0]            cand_addr;
   logic [1:0]                   cand_core;
+  logic                         cand_copy;
   logic                         cand_insert;
   logic                         cand_cancel;
   logic [BUF_LINE_W-1:0]        addr_read_line;
@@ -229,6 +239,7 @@ module scu_bridge
   logic [1:0]                   eng_state;
   logic [BUF_LINE_W-1:0]        eng_line;
   logic                         eng_drain;
+  logic                         eng_copy;
   logic [ADDR_W-1:0]            eng_addr;
   logic [2:0]                   eng_issued;
   logic                         eng_start_snoop;
@@ -320,7 +331,7 @@ module scu_bridge
 
     scu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (wb_insert && wb_line == BUF_LINE_W'(l)),
+      .enable    ((wb_insert || copy_alloc) && wb_line == BUF_LINE_W'(l)),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
@@ -330,7 +341,7 @@ module scu_bridge
         addr_q <= '0;
         core_q <= '0;
       end else begin
-        addr_q <= breq_addr;
+        addr_q <= wb_insert ? breq_addr : bsnp_addr;
         core_q <= breq_core;
       end
     end
@@ -356,8 +367,9 @@ module scu_bridge
   assign match_vector = addr_equal & line_match & ~line_taken & ~(line_drain & {LINES{~bsnp_valid}});
 
   // A drain that is picked but not yet queued cannot order a request behind
-  // it, so the request takes that line with a hit and the drain is dropped
-  assign cand_hit = cand_valid & ~bsnp_valid & (cand_addr == breq_addr);
+  // it, so the request takes that line with a hit and the drain is dropped.
+  // A copy is never hit, because its entry holds later requests of the line.
+  assign cand_hit = cand_valid & ~cand_copy & ~bsnp_valid & (cand_addr == breq_addr);
 
   // Lowest matching line, by a tree of pairs in heap order. Node i has the
   // children 2i, on the lower lines, and 2i+1, and leaf LINES+l is line l.
@@ -379,6 +391,32 @@ module scu_bridge
   assign match_line  = node_found[1] ? node_line[1] : (cand_hit ? cand_line : '0);
 
   // ---------------------------------------------------------------------------
+  // Copy lines
+  // ---------------------------------------------------------------------------
+
+  // A dirty line that a core supplies to a shared fill or a victim takes the
+  // lowest free line with its first beat. The local bus allocates no
+  // WriteBack line in that cycle, and holds the beat while no line is free.
+  assign bcopy_room = (line_alloc != '1);
+  assign copy_alloc = bwr_valid & bwr_copy & (bwr_beat == 2'd0);
+  assign write_line = !bwr_copy ? bwr_line : (copy_alloc ? wb_line : copy_line);
+
+  scu_clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (copy_alloc),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_line <= '0;
+    end else begin
+      copy_line <= wb_line;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Buffer line states
   // ---------------------------------------------------------------------------
 
@@ -395,7 +433,7 @@ module scu_bridge
 
   always_comb begin
     line_alloc_next = line_alloc & ~line_free;
-    if (wb_insert) begin
+    if (wb_insert || copy_alloc) begin
       line_alloc_next[wb_line] = 1'b1;
     end
   end
@@ -424,11 +462,11 @@ module scu_bridge
 
       // Beats written
       if (write_full) begin
-        line_full[bwr_line] <= 1'b1;
+        line_full[write_line] <= 1'b1;
       end
       if (write_void) begin
-        line_taken[bwr_line] <= 1'b1;
-        line_match[bwr_line] <= 1'b0;
+        line_taken[write_line] <= 1'b1;
+        line_match[write_line] <= 1'b0;
       end
 
       // Taken by a snoop or read out
@@ -437,8 +475,18 @@ module scu_bridge
         line_match[snoop_line] <= 1'b0;
       end
       if (take_engine) begin
-        line_taken[take_engine_line] <= 1'b1;
+        line_taken[take_engine_line] <= ~eng_copy;
         line_match[take_engine_line] <= 1'b0;
+      end
+
+      // A line supplied to a shared fill or taken by a victim stays as the
+      // memory copy, to be written like a drain
+      if (take_engine && eng_copy) begin
+        line_held[take_engine_line] <= 1'b0;
+      end
+      if (release_copy) begin
+        line_taken[snoop_line] <= 1'b0;
+        line_held[snoop_line]  <= 1'b0;
       end
 
       // Hits hold a line against draining
@@ -505,10 +553,12 @@ module scu_bridge
       cand_line <= '0;
       cand_addr <= '0;
       cand_core <= '0;
+      cand_copy <= 1'b0;
     end else begin
       cand_line <= pick_line;
       cand_addr <= addr_read;
       cand_core <= line_core[pick_line];
+      cand_copy <= ~line_match[pick_line];
     end
   end
 
@@ -523,17 +573,17 @@ module scu_bridge
   assign cand_insert = cand_valid & ~cand_cancel & ~req_insert & slot_available;
 
   assign ins_valid = req_insert | cand_insert;
-  assign ins_op    = req_insert ? breq_op : OP_DRAIN;
+  assign ins_op    = req_insert ? breq_op : (cand_copy ? OP_COPY : OP_DRAIN);
   assign ins_addr  = req_insert ? breq_addr : cand_addr;
   assign ins_core  = req_insert ? breq_core : cand_core;
   assign ins_id    = req_insert ? breq_id : 2'd0;
   // A line taken in the insert cycle gives no hit, and a Reserved line makes
   // the request wait for its beats
   assign match_taken = (take_snoop && snoop_line == match_line) || (take_engine && take_engine_line == match_line)
-                     || (write_void && bwr_line == match_line) || (supply_accept && supply_line == match_line);
+                     || (write_void && write_line == match_line) || (supply_accept && supply_line == match_line);
 
   assign ins_hit   = req_insert & match_found & ~match_taken & (breq_op != OP_EVICT);
-  assign ins_wait  = ins_hit & ~line_full[match_line] & ~(write_full && bwr_line == match_line);
+  assign ins_wait  = ins_hit & ~line_full[match_line] & ~(write_full && write_line == match_line);
   assign ins_line  = ins_hit ? match_line : cand_line;
 
   assign hit_insert = ins_hit;
@@ -557,10 +607,12 @@ module scu_bridge
   // Queue offer
   // ---------------------------------------------------------------------------
 
+  // Drains and copies (opcodes 5 and 7) are offered only while the link
+  // holds a line's write-data credits
   for (genvar i = 0; i < SLOTS; i++) begin : g_eligible
-    assign slot_drain[i]    = (slot_op[i] == OP_DRAIN);
+    assign slot_drain[i]    = slot_op[i][2] & slot_op[i][0];
     assign slot_eligible[i] = slot_valid[i] & ~slot_leave[i] & (slot_state[i] == SLOT_IDLE) & ~slot_cancel[i]
-                            & ~slot_wait[i] & ((slot_after[i] & slot_valid) == '0);
+                            & ~slot_wait[i] & ((slot_after[i] & slot_valid) == '0) & (~slot_drain[i] | wd_room);
   end
 
   // Drains first, then the oldest eligible request
@@ -638,8 +690,8 @@ module scu_bridge
   for (genvar i = 0; i < SLOTS; i++) begin : g_take
     assign slot_take_snoop[i]  = take_snoop & (slot_line[i] == snoop_line);
     assign slot_take_engine[i] = take_engine & (slot_line[i] == take_engine_line);
-    assign slot_take_void[i]   = write_void & (slot_line[i] == bwr_line);
-    assign slot_take_fill[i]   = write_full & (slot_line[i] == bwr_line);
+    assign slot_take_void[i]   = write_void & (slot_line[i] == write_line);
+    assign slot_take_fill[i]   = write_full & (slot_line[i] == write_line);
     assign slot_take_any[i]    = slot_take_snoop[i] | slot_take_engine[i] | slot_take_void[i]
                                | (supply_accept & slot_after[i][gres_slot]);
     assign slot_live_drain[i]  = slot_valid[i] & slot_drain[i] & ~slot_cancel[i];
@@ -769,7 +821,7 @@ module scu_bridge
           slot_wait[i]   <= ins_wait;
           slot_freed[i]  <= 1'b0;
           slot_cancel[i] <= 1'b0;
-          slot_after[i]  <= slot_same;
+          slot_after[i]  <= (cand_copy && !req_insert) ? '0 : slot_same;
         end else begin
           // Offer and result
           if (offer_load && offer_slot == 3'(i)) begin
@@ -877,7 +929,7 @@ module scu_bridge
         end
         SNP_RELEASE: begin
           if (bsnp_release_valid) begin
-            if (bsnp_release_send && snoop_kind != 2'd2) begin
+            if (bsnp_release_send && !snoop_kind[1]) begin
               snoop_cmd <= 1'b1;
             end else begin
               snoop_state <= SNP_IDLE;
@@ -894,6 +946,9 @@ module scu_bridge
       endcase
     end
   end
+
+  // A victim's line that the buffer gives up becomes its memory copy
+  assign release_copy = (snoop_state == SNP_RELEASE) & bsnp_release_valid & bsnp_release_send & (snoop_kind == 2'd3);
 
   // ---------------------------------------------------------------------------
   // Read-out engine
@@ -926,6 +981,7 @@ module scu_bridge
     if (!rst_n) begin
       eng_line     <= '0;
       eng_drain    <= 1'b0;
+      eng_copy     <= 1'b0;
       bline_to_req <= 1'b0;
       bline_core   <= '0;
       bline_id     <= '0;
@@ -935,20 +991,22 @@ module scu_bridge
     end else if (eng_start_snoop) begin
       eng_line     <= snoop_line;
       eng_drain    <= 1'b0;
-      bline_to_req <= (snoop_kind != 2'd3);
+      eng_copy     <= (snoop_kind == 2'd0);
+      bline_to_req <= 1'b1;
       bline_core   <= snoop_core;
       bline_id     <= snoop_id;
       bline_state  <= (snoop_kind == 2'd0) ? ST_S : ST_M;
-      bline_to_mem <= (snoop_kind != 2'd1);
+      bline_to_mem <= 1'b0;
       bline_entry  <= snoop_entry;
     end else begin
       eng_line     <= bcmd_line;
       eng_drain    <= bcmd_drain;
+      eng_copy     <= ~bcmd_drain & bcmd_mem;
       bline_to_req <= ~bcmd_drain;
       bline_core   <= bcmd_core;
       bline_id     <= bcmd_id;
       bline_state  <= bcmd_state;
-      bline_to_mem <= bcmd_drain | bcmd_mem;
+      bline_to_mem <= bcmd_drain;
       bline_entry  <= bcmd_entry;
     end
   end
@@ -1003,7 +1061,7 @@ module scu_bridge
   scu_wb_ram #(.WIDTH(32)) u_wb_lo (
     .clk          (clk),
     .write_enable (write_beat),
-    .write_addr   ({bwr_line, bwr_beat}),
+    .write_addr   ({write_line, bwr_beat}),
     .write_data   (write_data[31:0]),
     .read_enable  (read_issue),
     .read_addr    ({eng_line, read_beat}),
@@ -1013,7 +1071,7 @@ module scu_bridge
   scu_wb_ram #(.WIDTH(32)) u_wb_hi (
     .clk          (clk),
     .write_enable (write_beat),
-    .write_addr   ({bwr_line, bwr_beat}),
+    .write_addr   ({write_line, bwr_beat}),
     .write_data   (write_data[63:32]),
     .read_enable  (read_issue),
     .read_addr    ({eng_line, read_beat}),
@@ -1023,7 +1081,7 @@ module scu_bridge
   scu_wb_ram #(.WIDTH(16)) u_wb_ecc (
     .clk          (clk),
     .write_enable (write_beat),
-    .write_addr   ({bwr_line, bwr_beat}),
+    .write_addr   ({write_line, bwr_beat}),
     .write_data   ({8'd0, write_data[71:64]}),
     .read_enable  (read_issue),
     .read_addr    ({eng_line, read_beat}),
@@ -1095,6 +1153,8 @@ module scu_bridge
     end
   end
 
+  // A line read out for a fill that leaves a copy is counted when the copy
+  // is written to memory, so each beat counts once
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bline_valid <= 1'b0;
@@ -1106,14 +1166,14 @@ module scu_bridge
       end else if (bline_ready) begin
         bline_valid <= 1'b0;
       end
-      buf_ce <= cap_move & check_single;
-      buf_ue <= cap_move & check_double;
+      buf_ce <= cap_move & check_single & ~eng_copy;
+      buf_ue <= cap_move & check_double & ~eng_copy;
     end
   end
 
   scu_clock_gate u_ue_gate (
     .clk       (clk),
-    .enable    (cap_move & check_double),
+    .enable    (cap_move & check_double & ~eng_copy),
     .scan_en   (scan_en),
     .gated_clk (ue_clk)
   );

@@ -27,6 +27,7 @@ module scu_directory
 
   // Table compare and free entries
   input  logic        cmp_conflict,
+  input  logic [4:0]  cmp_entry,
   input  logic [3:0]  cmp_live_ways,
   input  logic [4:0]  free_entry0,
   input  logic [4:0]  free_entry1,
@@ -37,6 +38,8 @@ module scu_directory
   input  logic [1:0]  snp_room,
   input  logic [1:0]  bcmd_room,
   input  logic        mem_room,
+  input  logic        wd_room,
+  output logic        wd_reserve,
 
   // Memory read request, loaded into the memory request register
   output logic        rd_req_valid,
@@ -80,6 +83,7 @@ module scu_directory
 );
 
   localparam logic [2:0] OP_DRAIN = 3'd5;
+  localparam logic [2:0] OP_COPY  = 3'd7;
 
   logic dec_fresh;
   logic dec_valid_held;
@@ -413,6 +417,7 @@ module scu_directory
   logic       is_upgrade;
   logic       is_evict;
   logic       is_drain;
+  logic       is_copy;
   logic       is_request;
   logic       upgrade_dataless;
   logic       buffer_supply;
@@ -425,6 +430,7 @@ module scu_directory
   logic       way_ok;
   logic       request_ok;
   logic       drain_ok;
+  logic       copy_ok;
   logic       accept;
   logic       evict_update;
   logic       drain_update;
@@ -437,6 +443,7 @@ module scu_directory
   assign is_upgrade     = !s2_scrub && (s2_op == OP_UPGRADE);
   assign is_evict       = !s2_scrub && (s2_op == OP_EVICT);
   assign is_drain       = !s2_scrub && (s2_op == OP_DRAIN);
+  assign is_copy        = !s2_scrub && (s2_op == OP_COPY);
   assign is_request     = is_read_shared || is_read_unique || is_upgrade;
 
   // an Upgrade whose copy was lost is served as a ReadUnique
@@ -453,8 +460,11 @@ module scu_directory
   assign way_ok   = hit || any_free || victim_possible;
 
   assign request_ok = !conflict && way_ok && free_request_ok && snoop_room_ok && (!buffer_supply || bcmd_room[s2_cluster]) && (!read_needed || mem_room);
-  assign drain_ok   = !conflict && free_drain_ok && bcmd_room[s2_cluster];
-  assign accept     = is_request ? request_ok : (is_drain ? drain_ok : 1'b1);
+  // A write to memory is accepted only with a line's write-data credits in
+  // hand. A buffered copy is written under the live entry of its line.
+  assign drain_ok   = !conflict && free_drain_ok && bcmd_room[s2_cluster] && wd_room;
+  assign copy_ok    = cmp_conflict && bcmd_room[s2_cluster] && wd_room;
+  assign accept     = is_request ? request_ok : (is_drain ? drain_ok : (is_copy ? copy_ok : 1'b1));
 
   // an Evict against a live entry is dropped, and so is any other opcode
   assign evict_update = is_evict && !conflict && requester_present;
@@ -606,12 +616,14 @@ module scu_directory
   end
 
   // ---------------------------------------------------------------------------
-  // Memory read request
+  // Memory read request and write credits
   // ---------------------------------------------------------------------------
 
   assign rd_req_valid = decide_cycle && s2_valid && read_needed && request_ok;
   assign rd_req_addr  = s2_addr;
   assign rd_req_tag   = free_entry0;
+
+  assign wd_reserve = decide_cycle && s2_valid && ((is_drain && drain_ok) || (is_copy && copy_ok));
 
   // ---------------------------------------------------------------------------
   // Decision registers
@@ -649,7 +661,7 @@ module scu_directory
         dec_valid_held     <= s2_valid && !s2_scrub;
         dec_req_alloc_held <= s2_valid && ((is_request && request_ok) || (is_drain && drain_ok));
         dec_vic_alloc_held <= s2_valid && victim_alloc;
-        dec_bcmd_held      <= s2_valid && ((buffer_supply && request_ok) || (is_drain && drain_ok));
+        dec_bcmd_held      <= s2_valid && ((buffer_supply && request_ok) || (is_drain && drain_ok) || (is_copy && copy_ok));
         dec_accept         <= accept;
         if (s2_valid && |entry_ue) begin
           filter_ue_set <= s2_set;
@@ -664,7 +676,7 @@ module scu_directory
   always_ff @(posedge dec_clock) begin
     dec_cluster    <= s2_cluster;
     dec_slot       <= s2_slot;
-    dec_req_entry  <= free_entry0;
+    dec_req_entry  <= is_copy ? cmp_entry : free_entry0;
     dec_req_addr   <= s2_addr;
     dec_req_way    <= alloc_way;
     dec_req_kind   <= request_kind;
@@ -679,7 +691,7 @@ module scu_directory
     dec_vic_entry  <= free_entry1;
     dec_vic_addr   <= {victim_tag, s2_set};
     dec_vic_snp    <= victim_snoops;
-    dec_bcmd_drain <= is_drain;
+    dec_bcmd_drain <= is_drain || is_copy;
     dec_bcmd_line  <= s2_buf_line;
     dec_bcmd_state <= is_read_shared ? ST_S : ST_M;
     dec_bcmd_mem   <= is_read_shared;

@@ -204,10 +204,6 @@ module scu_global_bus
   input  logic [2:0]  rx_rd_core,
   input  logic [1:0]  rx_rd_id,
   input  logic        rx_rd_shared,
-  output logic [4:0]  gout_chk_entry0,
-  output logic [4:0]  gout_chk_entry1,
-  input  logic        gout_chk_pend0,
-  input  logic        gout_chk_pend1,
   input  logic        grant_valid,
   input  logic [4:0]  grant_entry,
   input  logic [2:0]  grant_core,
@@ -230,7 +226,6 @@ module scu_global_bus
   output logic        voter_error
 );
 
-  localparam logic [2:0] OP_DRAIN = 3'd5;
 
   localparam logic [1:0] LOCK_NONE   = 2'd0;
   localparam logic [1:0] LOCK_REMOTE = 2'd1;
@@ -245,19 +240,17 @@ module scu_global_bus
   logic       write_busy;
   logic       write_owner;
   logic [1:0] gin_lock [2];
-  logic [1:0] remote_ahead;
   logic       lookup_last_next;
   logic       snoop_last_next;
   logic       write_busy_next;
   logic       write_owner_next;
   logic [1:0] gin_lock_next [2];
-  logic [1:0] remote_ahead_next;
 
-  scu_tmr_reg #(.WIDTH(10)) u_arbiter_state (
+  scu_tmr_reg #(.WIDTH(8)) u_arbiter_state (
     .clk      (clk),
     .rst_n    (rst_n),
-    .d        ({remote_ahead_next, gin_lock_next[1], gin_lock_next[0], write_owner_next, write_busy_next, snoop_last_next, lookup_last_next}),
-    .q        ({remote_ahead, gin_lock[1], gin_lock[0], write_owner, write_busy, snoop_last, lookup_last}),
+    .d        ({gin_lock_next[1], gin_lock_next[0], write_owner_next, write_busy_next, snoop_last_next, lookup_last_next}),
+    .q        ({gin_lock[1], gin_lock[0], write_owner, write_busy, snoop_last, lookup_last}),
     .mismatch (voter_error)
   );
 
@@ -273,9 +266,10 @@ module scu_global_bus
   logic       lookup_clock;
 
   assign offer_valid = {c1_gq_valid, c0_gq_valid};
-  assign offer_drain = {c1_gq_valid && (c1_gq_op == OP_DRAIN), c0_gq_valid && (c0_gq_op == OP_DRAIN)};
+  // Drains and buffered copies (opcodes 5 and 7) first, then requests round
+  // robin, then scrub reads
+  assign offer_drain = {c1_gq_valid && c1_gq_op[2] && c1_gq_op[0], c0_gq_valid && c0_gq_op[2] && c0_gq_op[0]};
 
-  // drains first, then requests round robin, then scrub reads
   always_comb begin
     logic [1:0] candidates;
     candidates = (|offer_drain) ? offer_drain : offer_valid;
@@ -610,7 +604,6 @@ module scu_global_bus
   logic [1:0]  gout_to_core;
   logic [1:0]  gout_to_mem;
   logic [1:0]  gout_last;
-  logic [1:0]  gout_pending;
   logic [71:0] gout_data [2];
   logic [4:0]  gout_entry [2];
   logic [2:0]  gout_core [2];
@@ -633,12 +626,6 @@ module scu_global_bus
   assign gout_state[0] = c0_gout_state;
   assign gout_state[1] = c1_gout_state;
 
-  // A snooped line goes to memory only after its cluster's response has set
-  // the entry's write flag. The entry then cannot free before the write ends.
-  assign gout_chk_entry0 = c0_gout_entry;
-  assign gout_chk_entry1 = c1_gout_entry;
-  assign gout_pending    = {gout_chk_pend1, gout_chk_pend0};
-
   assign c0_gout_ready = gout_ready[0];
   assign c1_gout_ready = gout_ready[1];
 
@@ -657,7 +644,6 @@ module scu_global_bus
   logic [1:0]  gin_free;
   logic [1:0]  take_memory;
   logic [1:0]  take_remote;
-  logic [1:0]  take_ahead;
   logic [1:0]  take_grant;
   logic [1:0]  gin_load;
   logic [1:0]  remote_offer;
@@ -669,21 +655,11 @@ module scu_global_bus
   assign gin_ready = {c1_gin_ready, c0_gin_ready};
   assign gin_free  = ~gin_valid | gin_ready;
 
-  // Memory write port owner, held from the first beat taken to the last.
-  // A local line to a core and memory holds the core's rd while it waits for
-  // the port, so the port owner must never wait for a core. A remote line to
-  // a core and memory therefore sends its first beat to the inbound channel
-  // alone (remote_ahead) and claims the port with that beat only after the
-  // local bus has taken it and so holds the core's rd for the line.
-  logic [1:0] needs_core;
-  logic [1:0] ahead_waiting;
-  logic [1:0] memory_only;
-
-  assign needs_core      = gout_to_core & ~remote_ahead;
-  assign ahead_waiting   = remote_ahead & {gin_valid[0], gin_valid[1]};
-  assign write_candidate = gout_valid & gout_to_mem & ~gout_pending & ~ahead_waiting;
-  assign memory_only     = write_candidate & ~needs_core;
-  assign write_select    = write_busy ? write_owner : ((|memory_only) ? !memory_only[0] : !write_candidate[0]);
+  // Memory write port owner, held from the first beat taken to the last. An
+  // outbound line goes either to a core of the other cluster or to memory,
+  // and every write reaches the link with its credits set aside.
+  assign write_candidate = gout_valid & gout_to_mem;
+  assign write_select    = write_busy ? write_owner : !write_candidate[0];
 
   for (genvar k = 0; k < 2; k++) begin : g_take
     assign memory_take[k] = wr_ready && (write_select == 1'(k)) && write_candidate[k];
@@ -693,26 +669,21 @@ module scu_global_bus
   for (genvar k = 0; k < 2; k++) begin : g_source
     localparam int OTHER = 1 - k;
 
-    assign remote_offer[k] = gout_valid[OTHER] && needs_core[OTHER];
+    assign remote_offer[k] = gout_valid[OTHER] && gout_to_core[OTHER];
     assign take_memory[k]  = gin_free[k] && rx_deliver[k] && (gin_lock[k] != LOCK_REMOTE);
-    assign take_ahead[k]   = gin_free[k] && remote_offer[k] && write_candidate[OTHER] && (gin_lock[k] == LOCK_NONE) && !take_memory[k];
-    assign take_remote[k]  = gin_free[k] && remote_offer[k] && (gin_lock[k] != LOCK_MEMORY) && !take_memory[k]
-                          && (!gout_to_mem[OTHER] || ((gin_lock[k] == LOCK_REMOTE) && memory_take[OTHER]));
+    assign take_remote[k]  = gin_free[k] && remote_offer[k] && (gin_lock[k] != LOCK_MEMORY) && !take_memory[k];
     assign take_grant[k]   = gin_free[k] && grant_valid && (grant_core[2] == 1'(k)) && (gin_lock[k] == LOCK_NONE) && !rx_deliver[k] && !remote_offer[k];
-    assign gin_load[k]     = take_memory[k] || take_remote[k] || take_ahead[k] || take_grant[k];
+    assign gin_load[k]     = take_memory[k] || take_remote[k] || take_grant[k];
 
     always_comb begin
       gin_lock_next[k] = gin_lock[k];
       if (take_memory[k]) begin
         gin_lock_next[k] = rx_last ? LOCK_NONE : LOCK_MEMORY;
       end
-      if (take_remote[k] || take_ahead[k]) begin
+      if (take_remote[k]) begin
         gin_lock_next[k] = gout_last[OTHER] ? LOCK_NONE : LOCK_REMOTE;
       end
     end
-
-    // the beat sent ahead stays on the outbound channel until memory takes it
-    assign remote_ahead_next[OTHER] = take_ahead[k] || (remote_ahead[OTHER] && !memory_take[OTHER]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -731,8 +702,7 @@ module scu_global_bus
       .gated_clk (gin_clock[k])
     );
 
-    // a beat to both destinations moves only when both take it
-    assign gout_ready[k] = gout_valid[k] && (!needs_core[k] || take_remote[OTHER]) && (!gout_to_mem[k] || memory_take[k]);
+    assign gout_ready[k] = gout_valid[k] && (gout_to_mem[k] ? memory_take[k] : take_remote[OTHER]);
   end
 
   assign grant_taken = |take_grant;
@@ -761,7 +731,7 @@ module scu_global_bus
         gin_id_next[k]     = rx_rd_id;
         gin_state_next[k]  = rx_rd_shared ? ST_S : ST_E;
         gin_entry_next[k]  = rx_tag;
-      end else if (take_remote[k] || take_ahead[k]) begin
+      end else if (take_remote[k]) begin
         gin_data_next[k]   = gout_data[OTHER];
         gin_last_next[k]   = gout_last[OTHER];
         gin_nodata_next[k] = 1'b0;
@@ -807,7 +777,7 @@ module scu_global_bus
   // Write beats to the memory link
   logic write_offer;
 
-  assign write_offer = write_candidate[write_select] && (!needs_core[write_select] || take_remote[!write_select]);
+  assign write_offer = write_candidate[write_select];
   assign wr_valid    = write_offer;
   assign wr_data     = gout_data[write_select];
   assign wr_last     = gout_last[write_select];

@@ -12,6 +12,7 @@ module scu_inflight #(
   // Compare of the lookup in flight
   input  logic [26:0] lk_addr,
   output logic        cmp_conflict,
+  output logic [4:0]  cmp_entry,
   output logic [3:0]  cmp_live_ways,
 
   // Free entries
@@ -65,10 +66,6 @@ module scu_inflight #(
   output logic [2:0]  rx_rd_core,
   output logic [1:0]  rx_rd_id,
   output logic        rx_rd_shared,
-  input  logic [4:0]  gout_chk_entry0,
-  input  logic [4:0]  gout_chk_entry1,
-  output logic        gout_chk_pend0,
-  output logic        gout_chk_pend1,
 
   // Dataless grants ready to leave
   output logic        grant_valid,
@@ -236,18 +233,28 @@ module scu_inflight #(
   // Compare of line address and set index
   // ---------------------------------------------------------------------------
 
+  // At most one live entry holds a line, and a buffered copy of the line is
+  // written to memory under that entry's number
+  logic [N-1:0] line_hit;
+  logic [4:0]   hit_entry;
+
+  always_comb begin
+    hit_entry = '0;
+    for (int i = 0; i < N; i++) begin
+      line_hit[i] = live[i] && (entry_addr[i] == lk_addr);
+      hit_entry   = hit_entry | (line_hit[i] ? 5'(i) : 5'd0);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmp_conflict  <= 1'b0;
+      cmp_entry     <= '0;
       cmp_live_ways <= '0;
     end else begin
-      cmp_conflict  <= 1'b0;
+      cmp_conflict  <= |line_hit;
+      cmp_entry     <= hit_entry;
       cmp_live_ways <= '0;
-      for (int i = 0; i < N; i++) begin
-        if (live[i] && (entry_addr[i] == lk_addr)) begin
-          cmp_conflict <= 1'b1;
-        end
-      end
       for (int way = 0; way < 4; way++) begin
         for (int i = 0; i < N; i++) begin
           if (live[i] && (entry_addr[i][9:0] == lk_addr[9:0]) && (entry_way[i] == 2'(way))) begin
@@ -296,13 +303,9 @@ module scu_inflight #(
   // entry numbers past the table read as entry 0
   logic [INDEX_W-1:0] snp_index;
   logic [INDEX_W-1:0] rx_index;
-  logic [INDEX_W-1:0] check_index0;
-  logic [INDEX_W-1:0] check_index1;
 
   assign snp_index    = (snp_rd_entry < 5'(N)) ? INDEX_W'(snp_rd_entry) : '0;
   assign rx_index     = (rx_rd_entry < 5'(N)) ? INDEX_W'(rx_rd_entry) : '0;
-  assign check_index0 = (gout_chk_entry0 < 5'(N)) ? INDEX_W'(gout_chk_entry0) : '0;
-  assign check_index1 = (gout_chk_entry1 < 5'(N)) ? INDEX_W'(gout_chk_entry1) : '0;
 
   assign snp_rd_addr    = entry_addr[snp_index];
   assign snp_rd_core    = entry_core[snp_index];
@@ -313,8 +316,6 @@ module scu_inflight #(
   assign rx_rd_core     = entry_core[rx_index];
   assign rx_rd_id       = entry_id[rx_index];
   assign rx_rd_shared   = entry_shared[rx_index];
-  assign gout_chk_pend0 = state[check_index0][F_SNOOP0];
-  assign gout_chk_pend1 = state[check_index1][F_SNOOP1];
 
   // ---------------------------------------------------------------------------
   // Dataless grants

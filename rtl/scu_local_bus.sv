@@ -86,6 +86,8 @@ module scu_local_bus
   output logic [1:0]                       bwr_beat,
   output logic [DATA_W-1:0]                bwr_data,
   output logic                             bwr_void,
+  output logic                             bwr_copy,
+  input  logic                             bcopy_room,
 
   // Bridge: buffer read-out beats
   input  logic                             bline_valid,
@@ -256,6 +258,10 @@ module scu_local_bus
   logic [1:0]             mover_rd_core;
   logic                   mover_to_remote;
   logic                   mover_to_mem;
+  logic                   mover_to_copy;
+  logic                   copy_route;
+  logic                   copy_ok;
+  logic                   copy_beat;
   logic [2:0]             mover_core;
   logic [1:0]             mover_id;
   logic [1:0]             mover_state;
@@ -295,12 +301,13 @@ module scu_local_bus
   // ---------------------------------------------------------------------------
 
   // Reads need a queue entry and a WriteBack needs a buffer line. Evicts
-  // and reserved opcodes are always taken.
+  // and reserved opcodes are always taken. No WriteBack is granted while a
+  // supplied line may take the bridge's free line as its memory copy.
   for (genvar c = 0; c < 4; c++) begin : g_req_eligible
     always_comb begin
       case (port_req_op[c])
         OP_READ_SHARED, OP_READ_UNIQUE, OP_UPGRADE: req_eligible[c] = port_req_valid[c] & breq_ready;
-        OP_WRITEBACK:                               req_eligible[c] = port_req_valid[c] & breq_wb_ready;
+        OP_WRITEBACK:                               req_eligible[c] = port_req_valid[c] & breq_wb_ready & ~copy_route;
         default:                                    req_eligible[c] = port_req_valid[c];
       endcase
     end
@@ -676,8 +683,8 @@ module scu_local_bus
         // Credits cover entries and handshakes still at the core port
         credit[c] <= credit[c] - 3'(take_credit) + 3'(order_pop[c]);
 
-        // Beat number of a go's line
-        if (beat_take && head_go[c]) begin
+        // Beat number of the line on wd
+        if (beat_take) begin
           wd_beat[c] <= (port_wd_last[c] || port_wd_void[c]) ? 2'd0 : 2'(wd_beat[c] + 2'd1);
         end
       end
@@ -716,11 +723,15 @@ module scu_local_bus
   assign wd_core = snoop_active ? route_supplier : write_core;
   assign wd_bus  = port_wd_data[wd_core];
 
-  assign bwr_valid = (write_request != '0);
+  // A dirty line that a core supplies for a shared fill or a victim is also
+  // written to a buffer line of its own, the copy, which the bridge then
+  // writes to memory under the snoop's entry. The bridge picks the line.
+  assign bwr_valid = (write_request != '0) | copy_beat;
+  assign bwr_copy  = copy_beat;
   assign bwr_line  = head_line[write_core];
-  assign bwr_beat  = wd_beat[write_core];
+  assign bwr_beat  = wd_beat[wd_core];
   assign bwr_data  = wd_bus;
-  assign bwr_void  = port_wd_void[write_core];
+  assign bwr_void  = port_wd_void[write_core] & ~snoop_active;
 
   // ---------------------------------------------------------------------------
   // Local mover: supplied snoop lines and buffer read-out
@@ -740,7 +751,7 @@ module scu_local_bus
       mover_to_rd     = route_to_rd;
       mover_rd_core   = snoop_core[1:0];
       mover_to_remote = route_to_remote;
-      mover_to_mem    = route_to_mem;
+      mover_to_mem    = 1'b0;
       mover_core      = snoop_core;
       mover_id        = snoop_id;
       mover_state     = route_state;
@@ -759,13 +770,21 @@ module scu_local_bus
     end
   end
 
+  // A copy line is allocated with its first beat, never in the cycle in
+  // which a WriteBack takes a line
+  assign copy_route    = route_valid & route_core & route_to_mem;
+  assign mover_to_copy = mover_snoop & route_to_mem;
+  assign copy_ok       = ~mover_to_copy | (mover_owner != MOVER_NONE)
+                       | (bcopy_room & ~(breq_valid & (breq_op == OP_WRITEBACK)));
+  assign copy_beat     = mover_move & mover_to_copy;
+
   assign mover_to_gout = mover_to_remote | mover_to_mem;
   assign gout_free     = ~gout_valid | gout_ready;
   assign mover_rd_ok   = ~mover_to_rd
                        | (port_rd_ready[mover_rd_core] & local_can[mover_rd_core] & ~gin_move
                           & (~mover_last | fill_room[mover_rd_core]));
   assign mover_gout_ok = ~mover_to_gout | gout_free;
-  assign mover_move    = mover_valid & mover_rd_ok & mover_gout_ok;
+  assign mover_move    = mover_valid & mover_rd_ok & mover_gout_ok & copy_ok;
 
   assign bline_ready = mover_move & mover_bline;
 

@@ -45,6 +45,10 @@ module scu_mem_link (
   input  logic [26:0] wr_addr,
   output logic        wr_ready,
 
+  // Write-data credits set aside for an accepted write
+  input  logic        wd_reserve,
+  output logic        wd_room,
+
   // Write completion
   output logic        wr_done_valid,
   output logic [4:0]  wr_done_entry,
@@ -84,10 +88,13 @@ module scu_mem_link (
     end
   end
 
-  // the receive buffer's 8 slots are offered once the directory is clear
+  // The receive buffer's 8 slots are offered once the directory is clear.
+  // A write takes its line's four write-data credits when it is accepted,
+  // so its beats never wait for memory.
   assign initial_sent_next = initial_sent || init_done;
   assign req_credits_next  = req_credits + 5'(req_credit_in) - 5'(req_send);
-  assign wd_credits_next   = wd_credits + 5'(wd_credit_in) - 5'(wd_send);
+  assign wd_credits_next   = wd_credits + 5'(wd_credit_in) - (wd_reserve ? 5'd4 : 5'd0);
+  assign wd_room           = wd_credits >= 5'd4;
   assign rd_owed_next      = rd_owed + ((init_done && !initial_sent) ? 5'd8 : 5'd0) + 5'(rx_pop) - 5'(rd_owed != 5'd0);
 
   scu_tmr_reg #(.WIDTH(16)) u_credits (
@@ -232,9 +239,9 @@ module scu_mem_link (
   logic         sent_last;
 
   assign write_wants  = write_state == WRITE_REQUEST;
-  assign wr_ready     = (write_state == WRITE_IDLE) || ((write_state == WRITE_DATA) && !beat_held && (wd_credits != 5'd0));
+  assign wr_ready     = (write_state == WRITE_IDLE) || ((write_state == WRITE_DATA) && !beat_held);
   assign wr_take      = wr_valid && wr_ready;
-  assign beat_release = (write_state == WRITE_DATA) && beat_held && (wd_credits != 5'd0);
+  assign beat_release = (write_state == WRITE_DATA) && beat_held;
   assign wd_send      = beat_release || (wr_take && (write_state == WRITE_DATA));
   assign sent_last    = beat_release ? mem_wd_last : wr_last;
 
