@@ -219,9 +219,12 @@ request with a hit, or a drain) has been presented to the global bus and not
 yet answered. The answer then waits for that offer's result. The global bus
 rejects such an offer while the snoop's entry is live, so the wait is short
 and the snoop takes the line. Once a request with a hit is accepted, the line
-is treated as draining, and later requests take no hit on it. A line that supplies data is dropped,
-and a queued drain of it is removed from the queue. A hit carried by a waiting
-request is withdrawn when a snoop takes its line.
+is treated as draining, and later requests take no hit on it. A line that
+supplies data is dropped, and a queued drain of it is removed from the queue.
+A hit carried by a waiting request is withdrawn when a snoop takes its line.
+The drain of a line is not picked while a snoop holds the line or in the cycle
+in which a request hits it, so a line that a snoop takes as it becomes Full
+is written to memory only once.
 
 Beats leave the buffer through the SEC-DED checker. Buffered data uses 72 of
 the 80 bits of each SRAM word, in two 256x32 SRAMs (bits 63:0) and one 256x16

@@ -151,6 +151,7 @@ module scu_bridge
   logic                         cand_pick;
   logic [BUF_LINE_W-1:0]        pick_line;
   logic                         pick_found;
+  logic                         pick_claimed;
 
   // Request compare
   logic [ADDR_W-1:0]            match_addr;
@@ -524,7 +525,11 @@ module scu_bridge
   assign addr_read_line = (eng_state == ENG_ADDR) ? eng_line : pick_line;
   assign addr_read      = line_addr[addr_read_line];
 
-  assign cand_pick = ~cand_valid & pick_found & (eng_state != ENG_ADDR);
+  // A line that the snoop holds, or that a request hits in this cycle, is
+  // about to be taken or held, so its drain is not picked
+  assign pick_claimed = ((snoop_state != SNP_IDLE) && (snoop_line == pick_line))
+                      || (hit_insert && (match_line == pick_line));
+  assign cand_pick    = ~cand_valid & pick_found & (eng_state != ENG_ADDR) & ~pick_claimed;
 
   // A line taken or hit before its drain enters the queue drops the candidate
   assign cand_claimed = cand_valid & hit_insert & (match_line == cand_line);
