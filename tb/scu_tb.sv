@@ -508,7 +508,7 @@ module scu_tb;
     end
   endtask
 
-  task automatic wait_until_idle(int limit = 6000);
+  task automatic wait_until_idle(int limit = 6000, string what = "traffic");
     longint start = cycle;
     int     quiet_cycles = 0;
     while (quiet_cycles < 100) begin
@@ -518,7 +518,7 @@ module scu_tb;
       else
         quiet_cycles = 0;
       if (cycle - start > limit) begin
-        tb_error($sformatf("traffic still moving after %0d cycles", limit));
+        tb_error($sformatf("%s still moving after %0d cycles", what, limit));
         for (int core = 0; core < CORES; core++)
           $display("  core%0d idle %0d outstanding %0d queued %0d pending %0d", core, agent_idle[core],
                    outstanding[core], commands[core].size(), agent_pending[core]);
@@ -678,7 +678,7 @@ module scu_tb;
     if (data != 0)
       tb_error($sformatf("VOTER_COUNT reads %0d", data));
     read_reg(REG_PROTO_COUNT, data);
-    if (!proto_count_ok(data, framing_events))
+    if (data != proto_count_expected(framing_events))
       tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes and saw %0d framing events", data,
                          proto_expected, framing_events));
     if (expect_filter_ce >= 0)
@@ -732,6 +732,29 @@ module scu_tb;
       tick();
       if (cycle - start > limit) begin
         tb_error($sformatf("%s: no snoop presented to core%0d", what, core));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_request_taken(int core, line_t addr, longint since, int limit, string what);
+    longint start = cycle;
+    while (!(request_edge.exists(key(core, addr)) && request_edge[key(core, addr)] >= since)) begin
+      tick();
+      if (cycle - start > limit) begin
+        tb_error($sformatf("%s: request of core%0d for %h not taken", what, core, addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_go(int core, line_t addr, longint since, int limit, string what);
+    fill_record_t record;
+    longint       start = cycle;
+    while (!(last_fill(core, addr, record) && record.op == WRITEBACK && record.at >= since)) begin
+      tick();
+      if (cycle - start > limit) begin
+        tb_error($sformatf("%s: core%0d got no go for %h", what, core, addr));
         return;
       end
     end
@@ -991,6 +1014,218 @@ module scu_tb;
     expect_memory(held, "Reserved line after its beats");
   endtask
 
+  // Core 2 writes back x and holds its beats until the SnoopInvalidate of x
+  // as a victim has reached it, so the bridge's snoop waits on the Reserved
+  // line and takes it in the cycle that the last beat makes it Full. The
+  // other three ways of the set stay live behind slow memory reads. Every
+  // beat carries a single-bit error, so each read-out of the line counts
+  // four in BUFFER_CE.
+  //
+  // A rejected drain is offered again only when some in-flight entry frees.
+  // Core 7 holds a fill of another line at its rd pins and takes it a given
+  // number of cycles after the beats, so that its entry frees at a chosen
+  // point of the victim's read-out.
+  task automatic buffered_victim(int tag, int set, int free_delay);
+    line_t     x = line_at(tag, set);
+    line_t     z = line_at(tag + 4, set);
+    line_t     live [3];
+    line_t     held = line_at(tag, set + 1);
+    int        live_core [3] = '{0, 1, 4};
+    int        writes;
+    longint    mark;
+    bit [31:0] corrected;
+    make_dirty(2, x);
+    for (int i = 0; i < 3; i++) begin
+      live[i] = line_at(tag + 1 + i, set);
+      memory_extra_delay[live[i]] = 150;
+      push_request(live_core[i], READ_SHARED, live[i]);
+    end
+    rd_hold[7] = 1;
+    push_request(7, READ_SHARED, held);
+    tick(30);
+    read_reg(REG_BUFFER_CE, corrected);
+    writes = memory_writes_to(x);
+    for (int beat = 0; beat < 4; beat++)
+      wd_flip_bits[2].push_back(8 + 16 * beat);
+    wd_beats_left[2] = 0;
+    mark = cycle;
+    push_request(2, WRITEBACK, x);
+    wait_go(2, x, mark, 200, "buffered victim");
+    push_request(5, READ_SHARED, z);
+    wait_snooped(2, x, mark, 300, "buffered victim");
+    tick(2);
+    wd_beats_left[2] = -1;
+    tick(free_delay);
+    rd_hold[7] = 0;
+    wait_until_idle();
+    if (memory_writes_to(x) - writes != 1)
+      tb_error($sformatf("buffered victim: memory got %0d writes of %h, expected the victim's one",
+                         memory_writes_to(x) - writes, x));
+    expect_reg(REG_BUFFER_CE, corrected + 4, "buffered victim read out once");
+    expect_memory(x, "buffered victim");
+    expect_grant(5, z, ST_E, 0, "request with a buffered victim");
+  endtask
+
+  // A snoop that finds two Reserved lines of one address. Core 3's WriteBack
+  // of x loses the line to core 1's ReadUnique while its go waits at the rd
+  // pins, so it will send a void line. Core 1 writes x and writes it back,
+  // holding its beats, and core 7 then asks for x. Core 3's void line and
+  // core 1's beats are released the given numbers of cycles after the snoop
+  // has reached core 1.
+  task automatic two_reserved_lines(int tag, int set, bit [2:0] op, int void_delay, int beat_delay);
+    line_t  x = line_at(tag, set);
+    longint mark;
+    make_dirty(3, x);
+    snp_hold[3] = 1;
+    rd_hold[3]  = 1;
+    push_request(1, READ_UNIQUE, x);
+    wait_snoop_pending(3, 200, "two Reserved lines");
+    mark = cycle;
+    push_request(3, WRITEBACK, x);
+    wait_request_taken(3, x, mark, 50, "two Reserved lines");
+    snp_hold[3] = 0;
+    wait_core(1);
+    push_write(1, x);
+    wd_beats_left[1] = 0;
+    mark = cycle;
+    push_request(1, WRITEBACK, x);
+    wait_go(1, x, mark, 200, "two Reserved lines");
+    mark = cycle;
+    push_request(7, op, x);
+    wait_snooped(1, x, mark, 300, "two Reserved lines");
+    for (int t = 0; t <= void_delay || t <= beat_delay; t++) begin
+      if (t == void_delay)
+        rd_hold[3] = 0;
+      if (t == beat_delay)
+        wd_beats_left[1] = -1;
+      tick();
+    end
+    wait_until_idle();
+    expect_grant(7, x, op == READ_UNIQUE ? ST_M : ST_S, 0,
+                 $sformatf("%s with two Reserved lines, void line after %0d and beats after %0d cycles",
+                           op_name(op), void_delay, beat_delay));
+    expect_memory(x, "two Reserved lines");
+  endtask
+
+  task automatic expect_fill_within(int core, line_t addr, longint since, int limit, string what);
+    fill_record_t record;
+    while (!(last_fill(core, addr, record) && record.at >= since) && cycle - since < limit)
+      tick();
+    if (!(last_fill(core, addr, record) && record.at >= since))
+      tb_error($sformatf("%s: core%0d got no line for %h within %0d cycles", what, core, addr, limit));
+  endtask
+
+  // Memory commits writes in order and each only after the earlier reads of
+  // its line. Core 4's ReadShared of a line that core 3 holds in M has its
+  // memory read held back, so the dirty copy's write stays uncommitted and
+  // keeps half the write-data space. Core 0's WriteBack of another line
+  // then drains into the other half, and memory returns no write-data
+  // credit until the held read has returned.
+  task automatic hold_write_space(line_t slow, line_t drained, int delay);
+    longint start;
+    memory_commit_writes     = 1;
+    memory_extra_delay[slow] = delay;
+    push_request(4, READ_SHARED, slow);
+    wait_core(4);
+    start = cycle;
+    while (block_wd_credits > 4 && cycle - start < 100)
+      tick();
+    push_request(0, WRITEBACK, drained);
+    while (block_wd_credits > 0 && cycle - start < 200)
+      tick();
+    if (block_wd_credits > 0)
+      tb_error($sformatf("write space held: block still holds %0d write-data credits", block_wd_credits));
+  endtask
+
+  // Progress once memory has returned the held read, else memory leaves the
+  // commit order so that the run can go on
+  task automatic expect_progress(int limit, string what);
+    wait_until_idle(limit, what);
+    memory_commit_writes = 0;
+    wait_until_idle();
+  endtask
+
+  // ReadShared of a line that core 2 holds in M while memory withholds its
+  // write-data space, from the same cluster or from core 5. The requester's
+  // copy must not wait for the memory write. For core 5, cores 6 and 7 then
+  // miss on two lines whose memory data has to pass cluster 1's inbound
+  // channel, and fill the receive buffer while memory still holds back the
+  // read that its credits wait for.
+  task automatic dirty_fill_without_space(int tag, int set, int requester);
+    line_t  slow    = line_at(tag, set);
+    line_t  drained = line_at(tag, set + 1);
+    line_t  dirty   = line_at(tag, set + 2);
+    longint mark;
+    push_request(3, READ_UNIQUE, slow);
+    push_write(3, slow);
+    push_request(0, READ_UNIQUE, drained);
+    push_write(0, drained);
+    push_request(2, READ_UNIQUE, dirty);
+    push_write(2, dirty);
+    wait_until_idle();
+
+    hold_write_space(slow, drained, 400);
+    mark = cycle;
+    push_request(requester, READ_SHARED, dirty);
+    if (requester >= 4) begin
+      tick(20);
+      push_request(6, READ_SHARED, line_at(tag, set + 3));
+      push_request(7, READ_SHARED, line_at(tag, set + 4));
+    end
+    expect_fill_within(requester, dirty, mark, 200, "ReadShared of a dirty line with write-data credits withheld");
+    expect_progress(1200, "ReadShared of a dirty line with write-data credits withheld");
+    expect_grant(requester, dirty, ST_S, 0, "ReadShared of a dirty line with write-data credits withheld");
+    expect_state(2, dirty, ST_S, "holder with write-data credits withheld");
+    expect_memory(dirty, "dirty copy with write-data credits withheld");
+  endtask
+
+  // A buffered line supplied to core 5 while memory withholds its write-data
+  // space. Core 0 writes back four lines, whose drains take the last space
+  // and occupy bridge 0's read-out, and then the line that core 5 asks for.
+  // Cores 6 and 7 then ask for lines that cores 1 and 2 hold in E, so their
+  // snoops go to cluster 0 while their memory data waits in the receive
+  // buffer.
+  task automatic buffer_supply_without_space(int tag, int set);
+    line_t  slow = line_at(tag, set);
+    line_t  drained [4];
+    line_t  supplied = line_at(tag, set + 5);
+    line_t  clean [2];
+    longint mark;
+    push_request(3, READ_UNIQUE, slow);
+    push_write(3, slow);
+    for (int i = 0; i < 4; i++) begin
+      drained[i] = line_at(tag, set + 1 + i);
+      push_request(0, READ_UNIQUE, drained[i]);
+      push_write(0, drained[i]);
+    end
+    push_request(0, READ_UNIQUE, supplied);
+    push_write(0, supplied);
+    for (int i = 0; i < 2; i++) begin
+      clean[i] = line_at(tag, set + 6 + i);
+      push_request(1 + i, READ_SHARED, clean[i]);
+    end
+    wait_until_idle();
+
+    hold_write_space(slow, drained[0], 400);
+    for (int i = 1; i < 4; i++)
+      push_request(0, WRITEBACK, drained[i]);
+    tick(40);
+    push_request(0, WRITEBACK, supplied);
+    tick(30);
+    mark = cycle;
+    push_request(5, READ_SHARED, supplied);
+    tick(10);
+    push_request(6, READ_SHARED, clean[0]);
+    push_request(7, READ_SHARED, clean[1]);
+    expect_fill_within(5, supplied, mark, 200, "buffered line with write-data credits withheld");
+    expect_fill_within(6, clean[0], mark, 200, "snoop of cluster 0 with write-data credits withheld");
+    expect_fill_within(7, clean[1], mark, 200, "snoop of cluster 0 with write-data credits withheld");
+    expect_progress(1200, "buffer supply with write-data credits withheld");
+    for (int i = 0; i < 4; i++)
+      expect_memory(drained[i], "drain with write-data credits withheld");
+    expect_memory(supplied, "buffered line with write-data credits withheld");
+  endtask
+
   // One core of a cluster asks for lines that a neighbour supplies with gaps
   // between its beats, and for lines that sit in the buffer, at the same time
   task automatic mover_mix(int first, int tag, int set_base);
@@ -1229,7 +1464,6 @@ module scu_tb;
     if (read_beats_taken != beats)
       tb_error("framing: read beats taken during CLEAR");
     proto_expected = 0;
-    proto_shared   = 0;
     framing_clear(0);
   endtask
 
@@ -1241,7 +1475,6 @@ module scu_tb;
     memory_link_fault.delete();
     link_reads.delete();
     proto_expected = 0;
-    proto_shared   = 0;
     tick(4);
     rst_core_n = 1;
     wait_ready();
@@ -1425,6 +1658,155 @@ module scu_tb;
     end
     if (coincided != 1)
       tb_error($sformatf("framing: %0d trials had both events at the counter in one cycle, expected 1", coincided));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fabric reset under a register read
+  // ---------------------------------------------------------------------------
+
+  // First rising clk_core edge, counted from 1 after rst_core_n falls, at
+  // which irq_err and the data of a register read may show the reset
+  localparam int RESET_SEEN_EDGE = 2;
+
+  // Rising clk_core edges after the fall by which irq_err must be low
+  localparam int RESET_IRQ_EDGES = 12;
+
+  // A read of one register is under way with a framing error logged and
+  // CTRL[1] set, so irq_err is high. rst_core_n falls a given time before
+  // the clk_axi edge that follows the read's address handshake, and the
+  // rising clk_core edges after the fall are counted at irq_err and at the
+  // edge that raises rvalid with the read data.
+  task automatic reset_under_read(bit [11:0] addr, real lead_ns);
+    axi_command_t command;
+    axi_result_t  result;
+    bit [31:0]    held;
+    longint       start;
+    int           fell_at   = 0;
+    int           loaded_at = 0;
+
+    clear_log();
+    read_with_fault(LINK_EARLY_LAST, 0);
+    wait_core(0);
+    expect_events(1, "framing error before rst_core_n");
+    read_reg(addr, held);
+    tick(4);
+    if (!irq_err)
+      tb_error("irq_err low with a framing error logged before rst_core_n");
+
+    command.write = 0;
+    command.addr  = addr;
+    command.data  = 0;
+    command.strb  = 0;
+    read_edges.delete();
+    axi_results.delete();
+    axi_commands.push_back(command);
+    start = cycle;
+    while (read_edges.size() == 0 && cycle - start < 20)
+      tick();
+    tick();
+    #(period_ns / 2.0 - lead_ns);
+    rst_core_n = 0;
+    golden_from_memory();
+    memory_link_fault.delete();
+    link_reads.delete();
+    proto_expected = 0;
+
+    for (int count = 1; count <= RESET_IRQ_EDGES; count++) begin
+      tick();
+      if (axi_rvalid && loaded_at == 0)
+        loaded_at = count;
+      if (!irq_err && fell_at == 0)
+        fell_at = count;
+      if (irq_err && fell_at != 0) begin
+        tb_error($sformatf("irq_err high again at clk_core edge %0d after rst_core_n fell", count));
+        break;
+      end
+    end
+    if (fell_at == 0)
+      tb_error($sformatf("irq_err still high %0d clk_core edges after rst_core_n fell", RESET_IRQ_EDGES));
+    else if (fell_at < RESET_SEEN_EDGE)
+      tb_error($sformatf("irq_err fell at clk_core edge %0d after rst_core_n fell %0.2f ns before a clk_axi edge, before edge %0d",
+                         fell_at, lead_ns, RESET_SEEN_EDGE));
+
+    if (axi_results.size() != 1 || loaded_at == 0)
+      tb_error($sformatf("read of %h under rst_core_n not answered", addr));
+    else begin
+      result = axi_results.pop_front();
+      if (loaded_at < RESET_SEEN_EDGE && result.data != held)
+        tb_error($sformatf("read of %h with rvalid from clk_core edge %0d after rst_core_n fell %0.2f ns before a clk_axi edge returns %h, expected %h",
+                           addr, loaded_at, lead_ns, result.data, held));
+    end
+    rst_core_n = 1;
+    wait_ready();
+    tick(30);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reserved codes in one cycle
+  // ---------------------------------------------------------------------------
+
+  // Cores 0 and 1 share a line, and both answer core 4's SnoopUnique with
+  // the reserved status at the same edge
+  task automatic reserved_answer_pair(line_t line);
+    bit [31:0] first_count;
+    bit [31:0] last_count;
+    longint    mark;
+    int        reserved [$];
+    push_request(0, READ_SHARED, line);
+    wait_core(0);
+    push_request(1, READ_SHARED, line);
+    wait_core(1);
+    read_reg(REG_PROTO_COUNT, first_count);
+    reserved_status_pct = 100;
+    mark = cycle;
+    push_request(4, READ_UNIQUE, line);
+    wait_core(4);
+    reserved_status_pct = 0;
+    tick(20);
+    read_reg(REG_PROTO_COUNT, last_count);
+    foreach (snoop_log[i])
+      if (snoop_log[i].at >= mark && snoop_log[i].addr == line && snoop_log[i].status == STATUS_RESERVED)
+        reserved.push_back(i);
+    if (reserved.size() != 2 || snoop_log[reserved[0]].at != snoop_log[reserved[1]].at)
+      tb_error($sformatf("reserved pair: %0d reserved answers for %h, not two taken at one edge", reserved.size(), line));
+    if (last_count - first_count != 2)
+      tb_error($sformatf("two reserved answers of cluster 0 at one edge: PROTO_COUNT rose by %0d, expected 2",
+                         last_count - first_count));
+  endtask
+
+  // Core 0 answers a SnoopUnique of a line it dropped with the reserved
+  // status, while core 2 of the same cluster sends a reserved opcode a given
+  // number of cycles after core 4's request. The offset between the two
+  // handshakes at the pins is reported with the count.
+  task automatic reserved_opcode_beside_answer(line_t line, line_t other, int delay);
+    bit [31:0] first_count;
+    bit [31:0] last_count;
+    longint    mark;
+    longint    snooped = -1;
+    push_request(0, READ_SHARED, line);
+    push_drop(0, line);
+    wait_core(0);
+    read_reg(REG_PROTO_COUNT, first_count);
+    reserved_status_pct = 100;
+    reserved_edges.delete();
+    mark = cycle;
+    push_request(4, READ_UNIQUE, line);
+    push_pause(2, delay);
+    push_request(2, 3'd6, other);
+    wait_core(4);
+    wait_core(2);
+    reserved_status_pct = 0;
+    tick(20);
+    read_reg(REG_PROTO_COUNT, last_count);
+    foreach (snoop_log[i])
+      if (snoop_log[i].at >= mark && snoop_log[i].addr == line && snoop_log[i].core == 0)
+        snooped = snoop_log[i].at;
+    if (snooped < 0 || reserved_edges.size() != 1)
+      tb_error($sformatf("reserved opcode beside a reserved answer: %0d opcodes taken, core0 %0s", reserved_edges.size(),
+                         snooped < 0 ? "not snooped" : "snooped"));
+    else if (last_count - first_count != 2)
+      tb_error($sformatf("reserved opcode handshake %0d after core0's snoop handshake, answered reserved: PROTO_COUNT rose by %0d, expected 2",
+                         reserved_edges[0] - snooped, last_count - first_count));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1711,6 +2093,10 @@ module scu_tb;
     expect_memory(line, "case 1 dirty copy");
     push_request(4, READ_UNIQUE, line);
     wait_until_idle();
+
+    // ReadShared of a dirty line while memory withholds write-data credits
+    dirty_fill_without_space('h380, 80, 1);
+    dirty_fill_without_space('h381, 80, 5);
   endtask
 
   task automatic test_writeback();
@@ -1851,6 +2237,11 @@ module scu_tb;
     snp_hold[2] = 0;
     wait_until_idle();
     expect_grant(6, line, ST_M, 0, "case 5 same line");
+
+    // Two Reserved lines of one address, void line and beats 0 to 12 cycles
+    // after the snoop
+    for (int i = 0; i < 7; i++)
+      two_reserved_lines('h4F0, 700 + i, i % 2 ? READ_SHARED : READ_UNIQUE, 2 * i, (5 * i + 3) % 13);
 
     // R4 full buffer with cross-cluster snoops to dirty lines
     for (int core = 0; core < 4; core++)
@@ -2033,6 +2424,13 @@ module scu_tb;
         first_fill = record.at;
     if (!memory_request_cycle.exists(live[4]) || memory_request_cycle[live[4]] < first_fill - 2)
       tb_error("R8: a request found a way although all four were live");
+
+    // Victim's buffered line taken by its snoop as it becomes Full, with the
+    // drain offered again at several points of the line's read-out
+    for (int delay = 7; delay < 12; delay++) begin
+      buffered_victim('h620 + delay, 202 + 2 * delay, delay);
+      expect_buffer_ce += 4;
+    end
   endtask
 
   task automatic test_ecc();
@@ -2196,16 +2594,14 @@ module scu_tb;
     mode[3] = MODE_RANDOM;
     tick(40);
     read_reg(REG_PROTO_COUNT, data);
-    if (!proto_count_ok(data, 0) || data < 2)
-      tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes, %0d of them beside another answer",
-                         data, proto_expected, proto_shared));
+    if (data != proto_count_expected(0) || data < 2)
+      tb_error($sformatf("PROTO_COUNT reads %0d, the bench sent %0d reserved codes", data, proto_expected));
 
     // rst_core_n alone, asserted between clock edges in mid-traffic
     #(period_ns * 0.3);
     rst_core_n = 0;
     golden_from_memory();
     proto_expected = 0;
-    proto_shared   = 0;
     tick(4);
     expect_reg(REG_PROTO_COUNT, 0, "counters during rst_core_n");
     expect_reg(REG_STATUS, 32'h0, "STATUS during rst_core_n");
@@ -2227,6 +2623,11 @@ module scu_tb;
     expect_reg(REG_STATUS, 32'h1, "STATUS after the clear");
     expect_reg(REG_PROTO_COUNT, 0, "counters after rst_core_n");
 
+    // Reserved codes of one cluster in one cycle
+    reserved_answer_pair(line_at('h830, 430));
+    for (int delay = 9; delay < 15; delay++)
+      reserved_opcode_beside_answer(line_at('h831, 431 + delay), line_at('h832, 431 + delay), delay);
+
     all_random(40);
     tick(800);
   endtask
@@ -2236,6 +2637,12 @@ module scu_tb;
     longint       release_cycle;
     axi_command_t command;
     axi_result_t  result;
+
+    // rst_core_n falling under a register read, just before a clk_axi edge
+    reset_under_read(REG_STATUS, period_ns * 0.02);
+    reset_under_read(REG_PROTO_COUNT, period_ns * 0.15);
+    reset_under_read(REG_ERR_INFO, period_ns * 0.3);
+    reset_under_read(REG_CLEAR, period_ns * 0.45);
 
     // Case 6 rst_axi_n alone after a CLEAR and a logged error
     write_reg(REG_CLEAR, 32'h1);
@@ -2295,6 +2702,9 @@ module scu_tb;
   endtask
 
   task automatic test_backpressure();
+    // Buffer supply and snoops while memory withholds write-data credits
+    buffer_supply_without_space('hA80, 640);
+
     random_pool(4, 4, 'hA00, 600);
     all_random(50);
     for (int core = 0; core < CORES; core++) begin
