@@ -414,7 +414,7 @@ module scu
   logic                                     c0_buf_ce;
   logic                                     c0_buf_ue;
   logic [ADDR_W-1:0]                        c0_buf_ue_addr;
-  logic                                     c0_proto_error;
+  logic [2:0]                               c0_proto_events;
   logic                                     c0_local_voter_error;
 
   // ---------------------------------------------------------------------------
@@ -556,7 +556,7 @@ module scu
   logic                                     c1_buf_ce;
   logic                                     c1_buf_ue;
   logic [ADDR_W-1:0]                        c1_buf_ue_addr;
-  logic                                     c1_proto_error;
+  logic [2:0]                               c1_proto_events;
   logic                                     c1_local_voter_error;
 
   // ---------------------------------------------------------------------------
@@ -1275,7 +1275,7 @@ module scu
     .gin_entry          (c0_gin_entry),
     .fdone_valid        (c0_fdone_valid),
     .fdone_entry        (c0_fdone_entry),
-    .proto_error        (c0_proto_error),
+    .proto_events       (c0_proto_events),
     .voter_error        (c0_local_voter_error)
   );
 
@@ -1459,7 +1459,7 @@ module scu
     .gin_entry          (c1_gin_entry),
     .fdone_valid        (c1_fdone_valid),
     .fdone_entry        (c1_fdone_entry),
-    .proto_error        (c1_proto_error),
+    .proto_events       (c1_proto_events),
     .voter_error        (c1_local_voter_error)
   );
 
@@ -1933,47 +1933,47 @@ module scu
   assign unused_scrub_corrected = ^scrub_corrected;
 
   scu_csr u_csr (
-    .clk_core       (clk_core),
-    .clk_axi        (clk_axi),
-    .rst_core_n     (core_rst_n),
-    .rst_axi_n      (rst_axi_n),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .axi_awaddr     (axi_awaddr),
-    .axi_awvalid    (axi_awvalid),
-    .axi_awready    (axi_awready),
-    .axi_wdata      (axi_wdata),
-    .axi_wstrb      (axi_wstrb),
-    .axi_wvalid     (axi_wvalid),
-    .axi_wready     (axi_wready),
-    .axi_bresp      (axi_bresp),
-    .axi_bvalid     (axi_bvalid),
-    .axi_bready     (axi_bready),
-    .axi_araddr     (axi_araddr),
-    .axi_arvalid    (axi_arvalid),
-    .axi_arready    (axi_arready),
-    .axi_rdata      (axi_rdata),
-    .axi_rresp      (axi_rresp),
-    .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready),
-    .irq_err        (irq_err),
-    .init_done      (init_done),
-    .filter_ce      (filter_ce),
-    .filter_ue      (filter_ue),
-    .filter_ue_set  (filter_ue_set),
-    .c0_buf_ce      (c0_buf_ce),
-    .c0_buf_ue      (c0_buf_ue),
-    .c0_buf_ue_addr (c0_buf_ue_addr),
-    .c1_buf_ce      (c1_buf_ce),
-    .c1_buf_ue      (c1_buf_ue),
-    .c1_buf_ue_addr (c1_buf_ue_addr),
-    .c0_proto_error (c0_proto_error),
-    .c1_proto_error (c1_proto_error),
-    .voter_mismatch (voter_mismatch),
-    .frame_error    (frame_error),
-    .scrub_enable   (scrub_enable),
-    .inject_filter  (inject_filter),
-    .inject_buffer  (inject_buffer)
+    .clk_core        (clk_core),
+    .clk_axi         (clk_axi),
+    .rst_core_n      (core_rst_n),
+    .rst_axi_n       (rst_axi_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_araddr      (axi_araddr),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .irq_err         (irq_err),
+    .init_done       (init_done),
+    .filter_ce       (filter_ce),
+    .filter_ue       (filter_ue),
+    .filter_ue_set   (filter_ue_set),
+    .c0_buf_ce       (c0_buf_ce),
+    .c0_buf_ue       (c0_buf_ue),
+    .c0_buf_ue_addr  (c0_buf_ue_addr),
+    .c1_buf_ce       (c1_buf_ce),
+    .c1_buf_ue       (c1_buf_ue),
+    .c1_buf_ue_addr  (c1_buf_ue_addr),
+    .c0_proto_events (c0_proto_events),
+    .c1_proto_events (c1_proto_events),
+    .voter_mismatch  (voter_mismatch),
+    .frame_error     (frame_error),
+    .scrub_enable    (scrub_enable),
+    .inject_filter   (inject_filter),
+    .inject_buffer   (inject_buffer)
   );
 
   // ---------------------------------------------------------------------------

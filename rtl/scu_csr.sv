@@ -43,8 +43,8 @@ module scu_csr
   input  logic              c1_buf_ce,
   input  logic              c1_buf_ue,
   input  logic [ADDR_W-1:0] c1_buf_ue_addr,
-  input  logic              c0_proto_error,
-  input  logic              c1_proto_error,
+  input  logic [2:0]        c0_proto_events,
+  input  logic [2:0]        c1_proto_events,
   input  logic              voter_mismatch,
   input  logic              frame_error,
 
@@ -168,7 +168,7 @@ module scu_csr
   logic [1:0]        buf_ue_q;
   logic [ADDR_W-1:0] buf0_ue_addr_q;
   logic [ADDR_W-1:0] buf1_ue_addr_q;
-  logic [1:0]        proto_q;
+  logic [3:0]        proto_q;
   logic              voter_q;
 
   logic [15:0] filter_ce_count;
@@ -409,14 +409,14 @@ module scu_csr
       filter_ue_q <= 1'b0;
       buf_ce_q    <= 2'b00;
       buf_ue_q    <= 2'b00;
-      proto_q     <= 2'b00;
+      proto_q     <= 4'd0;
       voter_q     <= 1'b0;
     end else begin
       filter_ce_q <= filter_ce;
       filter_ue_q <= filter_ue;
       buf_ce_q    <= {c1_buf_ce, c0_buf_ce};
       buf_ue_q    <= {c1_buf_ue, c0_buf_ue};
-      proto_q     <= {c1_proto_error, c0_proto_error};
+      proto_q     <= 4'(c0_proto_events) + 4'(c1_proto_events);
       voter_q     <= voter_mismatch;
     end
   end
@@ -522,12 +522,13 @@ module scu_csr
     .count     (voter_count)
   );
 
-  scu_event_counter u_proto_count (
+  // Up to 14 events of the local buses and a framing event in one cycle
+  scu_event_counter #(.INC_WIDTH(4)) u_proto_count (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
-    .increment ({1'b0, proto_q[0]} + {1'b0, proto_q[1]} + {1'b0, frame_event}),
+    .increment (proto_q + 4'(frame_event)),
     .count     (proto_count)
   );
 

@@ -145,7 +145,7 @@ module scu_local_bus
   output logic [4:0]                       fdone_entry,
 
   // Status
-  output logic                             proto_error,
+  output logic [2:0]                       proto_events,
   output logic                             voter_error
 );
 
@@ -201,11 +201,13 @@ module scu_local_bus
   logic                   combine;
   logic                   late_answer;
   logic [3:0]             rsp_take;
-  logic                   rsp_reserved;
+  logic [3:0]             rsp_reserved;
   logic [3:0]             line_wait;
   logic [1:0]             first_core;
   logic                   core_supplies;
-  logic                   extra_supplier;
+  logic [3:0]             extra_core;
+  logic                   extra_buffer;
+  logic [3:0]             proto_flags;
   logic                   supplier_dirty;
   logic                   requester_local;
 
@@ -420,13 +422,8 @@ module scu_local_bus
   assign port_rsp_ready = rsp_pending & snoop_seen;
   assign rsp_take       = port_rsp_valid & port_rsp_ready;
 
-  always_comb begin
-    rsp_reserved = 1'b0;
-    for (int c = 0; c < 4; c++) begin
-      if (rsp_take[c] && port_rsp_status[c] == 2'd3) begin
-        rsp_reserved = 1'b1;
-      end
-    end
+  for (genvar c = 0; c < 4; c++) begin : g_rsp_reserved
+    assign rsp_reserved[c] = rsp_take[c] & (port_rsp_status[c] == 2'd3);
   end
 
   // Combine once every answer is in. A core that supplies outranks the
@@ -448,7 +445,8 @@ module scu_local_bus
 
   assign core_supplies   = (rsp_data != '0);
   assign supplier_dirty  = core_supplies ? rsp_dirty[first_core] : buffer_data;
-  assign extra_supplier  = core_supplies & (((rsp_data & (rsp_data - 4'd1)) != '0) | (buffer_data & ~buffer_wait));
+  assign extra_core      = rsp_data & (rsp_data - 4'd1);
+  assign extra_buffer    = core_supplies & buffer_data & ~buffer_wait;
   assign requester_local = (snoop_core[2] == CLUSTER[0]);
 
   // Destination by snoop kind
@@ -957,11 +955,17 @@ module scu_local_bus
   // Protocol errors
   // ---------------------------------------------------------------------------
 
+  // Each reserved opcode, reserved status and supplier beyond the first is
+  // one event. Answers are taken only before the combine, so the reserved
+  // statuses and the extra cores never meet in one cycle and share a vector.
+  assign proto_flags = rsp_reserved | (combine ? extra_core : 4'b0000);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      proto_error <= 1'b0;
+      proto_events <= '0;
     end else begin
-      proto_error <= grant_reserved | rsp_reserved | (combine & extra_supplier) | late_answer;
+      proto_events <= 3'(grant_reserved) + 3'(proto_flags[0]) + 3'(proto_flags[1]) + 3'(proto_flags[2])
+                    + 3'(proto_flags[3]) + 3'(combine & extra_buffer) + 3'(late_answer);
     end
   end
 
