@@ -92,11 +92,13 @@ module scu_csr
   endfunction
 
   // ---------------------------------------------------------------------------
-  // AXI reset
+  // Resets
   // ---------------------------------------------------------------------------
 
   logic axi_sync_n;
   logic axi_rst_n;
+  logic status_sync_n;
+  logic status_rst_n;
 
   // Assertion is synchronized as well as release, so the port's registers
   // only ever reset just after a clk_axi edge.
@@ -108,6 +110,19 @@ module scu_csr
   );
 
   assign axi_rst_n = test_mode ? rst_axi_n : axi_sync_n;
+
+  // clk_axi registers read the counters, the log, the status and the
+  // command levels, so every register below takes a copy of the fabric
+  // reset that asserts as well as releases two clk_core edges after it, and
+  // therefore changes only at a clock edge.
+  scu_sync #(.RESET_VALUE(1'b0)) u_status_reset_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (rst_core_n),
+    .q     (status_sync_n)
+  );
+
+  assign status_rst_n = test_mode ? rst_core_n : status_sync_n;
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -170,6 +185,7 @@ module scu_csr
   logic [ADDR_W-1:0] buf1_ue_addr_q;
   logic [3:0]        proto_q;
   logic              voter_q;
+  logic              init_q;
 
   logic [15:0] filter_ce_count;
   logic [15:0] filter_ue_count;
@@ -264,10 +280,10 @@ module scu_csr
     end
   end
 
-  // Command levels stay under the fabric reset, so an AXI reset alone
+  // Command levels stay under the status reset, so an AXI reset alone
   // neither issues nor loses a command.
-  always_ff @(posedge clk_axi or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_axi or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       inject_level <= 4'b0000;
       clear_level  <= 1'b0;
     end else begin
@@ -334,13 +350,14 @@ module scu_csr
   assign read_mapped = mapped(ar_addr);
 
   // Counters and the log are read straight from clk_core. The clocks share
-  // rising edges, so these are single-cycle clk_core paths.
+  // rising edges, so these are single-cycle clk_core paths, and every source
+  // is on a reset that changes it only at a clock edge.
   always_comb begin
     read_value = '0;
     case (ar_addr)
       REG_ID:           read_value = BLOCK_ID;
       REG_CTRL:         read_value = {30'd0, ctrl_q};
-      REG_STATUS:       read_value = {29'd0, irq_q, log_valid, init_done};
+      REG_STATUS:       read_value = {29'd0, irq_q, log_valid, init_q};
       REG_INJECT:       read_value = {28'd0, inject_level};
       REG_CLEAR:        read_value = {31'd0, clear_level};
       REG_FILTER_CE:    read_value = {16'd0, filter_ce_count};
@@ -382,8 +399,8 @@ module scu_csr
   // Command edges on clk_core
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       inject_seen  <= 4'b0000;
       inject_pulse <= 4'b0000;
       clear_seen   <= 1'b0;
@@ -403,14 +420,15 @@ module scu_csr
   // Event inputs
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       filter_ce_q <= 1'b0;
       filter_ue_q <= 1'b0;
       buf_ce_q    <= 2'b00;
       buf_ue_q    <= 2'b00;
       proto_q     <= 4'd0;
       voter_q     <= 1'b0;
+      init_q      <= 1'b0;
     end else begin
       filter_ce_q <= filter_ce;
       filter_ue_q <= filter_ue;
@@ -418,6 +436,7 @@ module scu_csr
       buf_ue_q    <= {c1_buf_ue, c0_buf_ue};
       proto_q     <= 4'(c0_proto_events) + 4'(c1_proto_events);
       voter_q     <= voter_mismatch;
+      init_q      <= init_done;
     end
   end
 
@@ -463,8 +482,8 @@ module scu_csr
   // line.
   assign frame_event = frame_error && !frame_flag;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       frame_flag <= 1'b0;
     end else if (clear_pulse) begin
       frame_flag <= 1'b0;
@@ -479,7 +498,7 @@ module scu_csr
 
   scu_event_counter u_filter_ce_count (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .rst_n     (status_rst_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, filter_ce_q}),
@@ -488,7 +507,7 @@ module scu_csr
 
   scu_event_counter u_filter_ue_count (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .rst_n     (status_rst_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, filter_ue_q}),
@@ -497,7 +516,7 @@ module scu_csr
 
   scu_event_counter u_buffer_ce_count (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .rst_n     (status_rst_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, buf_ce_q[0]} + {1'b0, buf_ce_q[1]}),
@@ -506,7 +525,7 @@ module scu_csr
 
   scu_event_counter u_buffer_ue_count (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .rst_n     (status_rst_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, buf_ue_q[0]} + {1'b0, buf_ue_q[1]}),
@@ -515,7 +534,7 @@ module scu_csr
 
   scu_event_counter u_voter_count (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .rst_n     (status_rst_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, voter_q}),
@@ -525,7 +544,7 @@ module scu_csr
   // Up to 14 events of the local buses and a framing event in one cycle
   scu_event_counter #(.INC_WIDTH(4)) u_proto_count (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .rst_n     (status_rst_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment (proto_q + 4'(frame_event)),
@@ -547,8 +566,8 @@ module scu_csr
 
   // First uncorrectable error, filter before buffer 0 before buffer 1 before
   // a framing error of the memory link, which logs no address
-  always_ff @(posedge log_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge log_clk or negedge status_rst_n) begin
+    if (!status_rst_n) begin
       log_valid  <= 1'b0;
       log_addr   <= '0;
       log_source <= SOURCE_FILTER;
