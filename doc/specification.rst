@@ -213,10 +213,9 @@ arrived: it then carries a hit if the line is Full, and none if a void line
 freed it. This keeps a request from waiting on a line that turns out void.
 A match against a line with a queued or accepted drain is not a hit; the
 request then follows the drain in line order. A snoop that matches answers for
-the buffer: for a Reserved line only once its beats have arrived (no data if
-the line was void), otherwise at once, unless an offer that names the line (a
-request with a hit, or a drain) has been presented to the global bus and not
-yet answered. The answer then waits for that offer's result. The global bus
+the buffer: for a Reserved line only once its beats have arrived, otherwise at
+once, unless an offer that names the line (a request with a hit, or a drain)
+has been presented to the global bus and not yet answered. The answer then waits for that offer's result. The global bus
 rejects such an offer while the snoop's entry is live, so the wait is short
 and the snoop takes the line. Once a request with a hit is accepted, the line
 is treated as draining, and later requests take no hit on it. A line that
@@ -225,6 +224,17 @@ A hit carried by a waiting request is withdrawn when a snoop takes its line.
 The drain of a line is not picked while a snoop holds the line or in the cycle
 in which a request hits it, so a line that a snoop takes as it becomes Full
 is written to memory only once.
+
+A snoop and a request each record the lowest matching line, but one address
+can match several lines, because every WriteBack whose go has issued enters
+the match and at most one of them is not void. When the line that a snoop
+waits for turns void, the bridge compares the snoop's address with the buffer
+again, in the next cycle with no granted request, and the snoop answers for
+the next matching line, or no data when none is left. A request whose line
+turned void goes on without a hit. If the line that still holds data is the
+requester's own WriteBack, the requester's presence bit is set, and its
+decision then snoops the requester's cluster (section 6), so the same compare
+finds the line.
 
 Beats leave the buffer through the SEC-DED checker. Buffered data uses 72 of
 the 80 bits of each SRAM word, in two 256x32 SRAMs (bits 63:0) and one 256x16
@@ -278,6 +288,12 @@ memory under it. The victim's snoops may go to the requester's own core,
 because they concern another line. The request and its victim allocate in the
 same decision. A miss takes the lowest-numbered free way.
 
+A ReadShared or ReadUnique whose requester's own bit is in ``P`` also snoops
+the requester's cluster. The requester is left out of the targets, so the
+snoop may target no core and check only that cluster's buffer. The bit is
+stale, or it is that of the requester's own WriteBack line, which the buffer
+may still hold (section 5.3).
+
 A lookup that sees a correctable error counts it and uses the corrected entry.
 An uncorrectable error is counted, logged with its set index, and the entry is
 treated as free. An armed injection flips codeword bit 0, or bits 0 and 1, of
@@ -316,11 +332,12 @@ a match rejects the request, and an Evict that matches is dropped.
 The global bus arbitrates among the two bridges and the scrubber, one slot
 every two cycles: drains first, then requests round robin between the bridges,
 scrub reads in otherwise idle slots. It sends each decision's snoops to the
-targeted clusters, combines their responses, and then decides the data source
-of memory-supplied fills. Memory data whose entry has a supplying holder is
-dropped. Memory data whose entry still awaits responses waits in the memory
-link's receive buffer. A fill from memory is granted S for a ReadShared that
-snooped holders, E otherwise.
+targeted clusters, never to the requester itself, so a snoop of the
+requester's cluster may target no core and check only the buffer. It combines
+their responses, and then decides the data source of memory-supplied fills.
+Memory data whose entry has a supplying holder is dropped. Memory data whose
+entry still awaits responses waits in the memory link's receive buffer. A fill
+from memory is granted S for a ReadShared that snooped holders, E otherwise.
 
 The global line switch moves lines from a cluster's outbound channel to the
 other cluster's inbound channel, to the memory link, or to both, and from the

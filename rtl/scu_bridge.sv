@@ -154,6 +154,8 @@ module scu_bridge
   logic                         pick_claimed;
 
   // Request compare
+  logic                         rematch;
+  logic                         snoop_compare;
   logic [ADDR_W-1:0]            match_addr;
   logic [LINES-1:0]             match_vector;
   logic [2*LINES-1:1]           node_found;
@@ -355,8 +357,13 @@ module scu_bridge
   // Address match of requests and snoops
   // ---------------------------------------------------------------------------
 
-  // The local bus never broadcasts a request and a snoop in one cycle
-  assign match_addr = bsnp_valid ? bsnp_addr : breq_addr;
+  // The local bus never broadcasts a request and a snoop in one cycle. A
+  // snoop whose line turned void compares its address again in a cycle with
+  // no granted request, because another line of the address may still
+  // supply it.
+  assign rematch       = (snoop_state == SNP_LOOKUP) & snoop_hit & line_taken[snoop_line] & ~breq_valid;
+  assign snoop_compare = bsnp_valid | rematch;
+  assign match_addr    = snoop_compare ? bsnp_addr : breq_addr;
 
   for (genvar l = 0; l < LINES; l++) begin : g_compare
     assign addr_equal[l] = (line_addr[l] == match_addr);
@@ -365,12 +372,12 @@ module scu_bridge
   // A request hits a line with no drain queued or accepted and no supply
   // accepted. A snoop takes any matching line, because the in-flight table
   // never lets one meet a line whose drain or supply was accepted.
-  assign match_vector = addr_equal & line_match & ~line_taken & ~(line_drain & {LINES{~bsnp_valid}});
+  assign match_vector = addr_equal & line_match & ~line_taken & ~(line_drain & {LINES{~snoop_compare}});
 
   // A drain that is picked but not yet queued cannot order a request behind
   // it, so the request takes that line with a hit and the drain is dropped.
   // A copy is never hit, because its entry holds later requests of the line.
-  assign cand_hit = cand_valid & ~cand_copy & ~bsnp_valid & (cand_addr == breq_addr);
+  assign cand_hit = cand_valid & ~cand_copy & ~snoop_compare & (cand_addr == breq_addr);
 
   // Lowest matching line, by a tree of pairs in heap order. Node i has the
   // children 2i, on the lower lines, and 2i+1, and leaf LINES+l is line l.
@@ -887,16 +894,16 @@ module scu_bridge
     end
   end
 
-  // A Reserved line answers once its beats are in, and a void one answers
-  // no data
+  // A Reserved line answers once its beats are in. A void one is replaced by
+  // the next matching line, and no data is answered once none is left.
   always_comb begin
     bsnp_answer_valid = 1'b0;
     bsnp_answer_data  = 1'b0;
     take_snoop        = 1'b0;
     if (snoop_state == SNP_LOOKUP) begin
-      if (!snoop_hit || line_taken[snoop_line]) begin
+      if (!snoop_hit) begin
         bsnp_answer_valid = 1'b1;
-      end else if (line_full[snoop_line] && !offer_holds_line) begin
+      end else if (line_full[snoop_line] && !line_taken[snoop_line] && !offer_holds_line) begin
         bsnp_answer_valid = 1'b1;
         bsnp_answer_data  = 1'b1;
         take_snoop        = 1'b1;
@@ -928,6 +935,10 @@ module scu_bridge
           end
         end
         SNP_LOOKUP: begin
+          if (rematch) begin
+            snoop_hit  <= match_found;
+            snoop_line <= match_line;
+          end
           if (bsnp_answer_valid) begin
             snoop_state <= bsnp_answer_data ? SNP_RELEASE : SNP_IDLE;
           end

@@ -451,7 +451,11 @@ module scu_directory
   assign buffer_supply    = is_request && s2_buf_hit;
   assign read_needed      = is_request && !s2_buf_hit && !upgrade_dataless;
 
-  assign request_snoops = (is_request && !s2_buf_hit) ? holders : 8'd0;
+  // A ReadShared or ReadUnique whose requester still has its presence bit
+  // also snoops its own cluster with no core target. The bit may be that of
+  // its own WriteBack line, which the buffer can hold behind a void line of
+  // the same address that the request met.
+  assign request_snoops = (is_request && !s2_buf_hit) ? (hit_presence & ~(is_upgrade ? requester : 8'd0)) : 8'd0;
   assign victim_snoops  = (is_request && victim_needed) ? victim_presence : 8'd0;
   assign snoop_clusters = {|{request_snoops[7:4], victim_snoops[7:4]}, |{request_snoops[3:0], victim_snoops[3:0]}};
   assign snoop_room_ok  = &(snp_room | ~snoop_clusters);

@@ -445,6 +445,7 @@ module scu_global_bus
   assign snp_ready = {c1_snp_ready, c0_snp_ready};
 
   for (genvar k = 0; k < 2; k++) begin : g_queue
+    logic [3:0] requester_local;
     logic [3:0] request_targets;
     logic [3:0] victim_targets;
     logic       push_request;
@@ -452,9 +453,12 @@ module scu_global_bus
     logic [1:0] push_count;
     logic [1:0] victim_slot;
 
-    assign request_targets = dec_req_snp[4*k +: 4];
+    // The requester's own bit asks for a check of its cluster's buffer and
+    // never snoops the requester itself
+    assign requester_local = (dec_req_core[2] == 1'(k)) ? (4'd1 << dec_req_core[1:0]) : 4'd0;
+    assign request_targets = dec_req_snp[4*k +: 4] & ~requester_local;
     assign victim_targets  = dec_vic_snp[4*k +: 4];
-    assign push_request    = dec_req_alloc && |request_targets;
+    assign push_request    = dec_req_alloc && |dec_req_snp[4*k +: 4];
     assign push_victim     = dec_vic_alloc && |victim_targets;
     assign push_count      = 2'(push_request) + 2'(push_victim);
     assign victim_slot     = push_request ? queue_write[k] + 2'd1 : queue_write[k];
