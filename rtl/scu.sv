@@ -267,12 +267,16 @@ module scu
   // ---------------------------------------------------------------------------
 
   logic core_rst_n;
+  logic status_rst_n;
 
+  // The register file's clk_core side and command levels take the copy that
+  // asserts at a clock edge, because clk_axi registers sample them.
   scu_reset_sync u_rst_core (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk             (clk_core),
+    .rst_in_n        (rst_core_n),
+    .test_mode       (test_mode),
+    .rst_out_n       (core_rst_n),
+    .rst_timed_out_n (status_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -1935,7 +1939,7 @@ module scu
   scu_csr u_csr (
     .clk_core        (clk_core),
     .clk_axi         (clk_axi),
-    .rst_core_n      (core_rst_n),
+    .rst_status_n    (status_rst_n),
     .rst_axi_n       (rst_axi_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),

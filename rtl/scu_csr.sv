@@ -7,7 +7,7 @@ module scu_csr
 (
   input  logic              clk_core,
   input  logic              clk_axi,
-  input  logic              rst_core_n,
+  input  logic              rst_status_n,
   input  logic              rst_axi_n,
   input  logic              test_mode,
   input  logic              scan_en,
@@ -92,13 +92,11 @@ module scu_csr
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Resets
+  // AXI reset
   // ---------------------------------------------------------------------------
 
   logic axi_sync_n;
   logic axi_rst_n;
-  logic status_sync_n;
-  logic status_rst_n;
 
   // Assertion is synchronized as well as release, so the port's registers
   // only ever reset just after a clk_axi edge.
@@ -110,19 +108,6 @@ module scu_csr
   );
 
   assign axi_rst_n = test_mode ? rst_axi_n : axi_sync_n;
-
-  // clk_axi registers read the counters, the log, the status and the
-  // command levels, so every register below takes a copy of the fabric
-  // reset that asserts as well as releases two clk_core edges after it, and
-  // therefore changes only at a clock edge.
-  scu_sync #(.RESET_VALUE(1'b0)) u_status_reset_sync (
-    .clk   (clk_core),
-    .rst_n (1'b1),
-    .d     (rst_core_n),
-    .q     (status_sync_n)
-  );
-
-  assign status_rst_n = test_mode ? rst_core_n : status_sync_n;
 
   // ---------------------------------------------------------------------------
   // Declarations
@@ -282,8 +267,8 @@ module scu_csr
 
   // Command levels stay under the status reset, so an AXI reset alone
   // neither issues nor loses a command.
-  always_ff @(posedge clk_axi or negedge status_rst_n) begin
-    if (!status_rst_n) begin
+  always_ff @(posedge clk_axi or negedge rst_status_n) begin
+    if (!rst_status_n) begin
       inject_level <= 4'b0000;
       clear_level  <= 1'b0;
     end else begin
@@ -399,8 +384,8 @@ module scu_csr
   // Command edges on clk_core
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_core or negedge status_rst_n) begin
-    if (!status_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_status_n) begin
+    if (!rst_status_n) begin
       inject_seen  <= 4'b0000;
       inject_pulse <= 4'b0000;
       clear_seen   <= 1'b0;
@@ -420,8 +405,8 @@ module scu_csr
   // Event inputs
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk_core or negedge status_rst_n) begin
-    if (!status_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_status_n) begin
+    if (!rst_status_n) begin
       filter_ce_q <= 1'b0;
       filter_ue_q <= 1'b0;
       buf_ce_q    <= 2'b00;
@@ -482,8 +467,8 @@ module scu_csr
   // line.
   assign frame_event = frame_error && !frame_flag;
 
-  always_ff @(posedge clk_core or negedge status_rst_n) begin
-    if (!status_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_status_n) begin
+    if (!rst_status_n) begin
       frame_flag <= 1'b0;
     end else if (clear_pulse) begin
       frame_flag <= 1'b0;
@@ -498,7 +483,7 @@ module scu_csr
 
   scu_event_counter u_filter_ce_count (
     .clk       (clk_core),
-    .rst_n     (status_rst_n),
+    .rst_n     (rst_status_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, filter_ce_q}),
@@ -507,7 +492,7 @@ module scu_csr
 
   scu_event_counter u_filter_ue_count (
     .clk       (clk_core),
-    .rst_n     (status_rst_n),
+    .rst_n     (rst_status_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, filter_ue_q}),
@@ -516,7 +501,7 @@ module scu_csr
 
   scu_event_counter u_buffer_ce_count (
     .clk       (clk_core),
-    .rst_n     (status_rst_n),
+    .rst_n     (rst_status_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, buf_ce_q[0]} + {1'b0, buf_ce_q[1]}),
@@ -525,7 +510,7 @@ module scu_csr
 
   scu_event_counter u_buffer_ue_count (
     .clk       (clk_core),
-    .rst_n     (status_rst_n),
+    .rst_n     (rst_status_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, buf_ue_q[0]} + {1'b0, buf_ue_q[1]}),
@@ -534,7 +519,7 @@ module scu_csr
 
   scu_event_counter u_voter_count (
     .clk       (clk_core),
-    .rst_n     (status_rst_n),
+    .rst_n     (rst_status_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment ({1'b0, voter_q}),
@@ -544,7 +529,7 @@ module scu_csr
   // Up to 14 events of the local buses and a framing event in one cycle
   scu_event_counter #(.INC_WIDTH(4)) u_proto_count (
     .clk       (clk_core),
-    .rst_n     (status_rst_n),
+    .rst_n     (rst_status_n),
     .scan_en   (scan_en),
     .clear     (clear_pulse),
     .increment (proto_q + 4'(frame_event)),
@@ -566,8 +551,8 @@ module scu_csr
 
   // First uncorrectable error, filter before buffer 0 before buffer 1 before
   // a framing error of the memory link, which logs no address
-  always_ff @(posedge log_clk or negedge status_rst_n) begin
-    if (!status_rst_n) begin
+  always_ff @(posedge log_clk or negedge rst_status_n) begin
+    if (!rst_status_n) begin
       log_valid  <= 1'b0;
       log_addr   <= '0;
       log_source <= SOURCE_FILTER;
