@@ -162,10 +162,13 @@ hold uncertainty of 50 ps. During scan shift both clock pins carry the
 ``rst_core_n`` is asserted asynchronously and released inside the block on
 ``clk_core``. After its release the block clears its directory for 512
 cycles, and only then do the core ports raise ``ready`` and the memory link
-return its read-data credits. ``rst_axi_n`` is sampled on ``clk_axi`` for both
-assertion and release, so it must be held low for at least three ``clk_axi``
-cycles with the clock running. Either reset may be asserted alone, and both
-clocks must run while a reset is released.
+return its read-data credits. The counters, the error log and the command
+levels, which the AXI4-Lite port reads, clear only at the second ``clk_core``
+edge after ``rst_core_n`` falls (interface, section 6), so it must be held low
+for at least three ``clk_core`` cycles with the clock running. ``rst_axi_n`` is
+sampled on ``clk_axi`` for both assertion and release, so it must be held low
+for at least three ``clk_axi`` cycles with the clock running. Either reset may
+be asserted alone, and both clocks must run while a reset is released.
 
 7 Port timing budgets
 =====================

@@ -131,9 +131,9 @@ Code Name                 Meaning
 3    Reserved             Treated as no data; counted in ``PROTO_COUNT``
 ==== ==================== =============================================
 
-Each local bus adds at most one to ``PROTO_COUNT`` a cycle. Two cores of one
-cluster that answer the same snoop with the reserved status may be taken in
-the same cycle, and then count once.
+Each protocol event adds one to ``PROTO_COUNT``, so a local bus can add more
+than one in a cycle. Two cores of one cluster that answer the same snoop with
+the reserved status at the same edge add two.
 
 2.4 Granted state
 -----------------
@@ -365,10 +365,30 @@ nothing: ``req_ready``, ``rsp_ready``, ``wd_ready`` are low, ``snp_valid``,
 ``rd_valid``, ``mem_req_valid``, ``mem_wd_valid`` and ``mem_rd_credit`` are
 low. After its release the directory clears every word in 512 cycles, and only
 then do the core ports raise ``ready`` and the block return its read-data
-credits. The counters, the log and the framing error flag clear with
-``rst_core_n``, and the read framing starts again at position 0. The AXI4-Lite port
-keeps running; during the reset its counter reads return zero and
-``STATUS[0]`` reads zero.
+credits. The read framing starts again at position 0.
+
+The AXI4-Lite port keeps running through ``rst_core_n``. The counters, the
+log, the framing error flag and the command levels of ``INJECT`` and
+``CLEAR`` clear at the second ``clk_core`` edge after the pin falls and leave
+reset at the fourth ``clk_core`` edge after it rises, so every register that
+the port reads changes only at a clock edge. ``rst_core_n`` must stay low for
+at least three ``clk_core`` cycles with the clock running. A read returns the
+values sampled at the ``clk_axi`` edge at which ``rvalid`` rises. Counting
+``clk_core`` edges from the fall of ``rst_core_n``, the port returns the
+values listed below.
+
+=============================================== ===================================================
+Output                                          Value while ``rst_core_n`` is low
+=============================================== ===================================================
+``irq_err``                                     Unchanged up to the first ``clk_axi`` edge after
+                                                edge 2, and low from that edge
+Counters, ``ERR_LOG_ADDR``, ``ERR_LOG_INFO``,   As in normal operation in reads sampled at or
+``STATUS[1]``, ``INJECT`` and ``CLEAR``         before edge 2, and zero in reads sampled after it
+``STATUS[0]``                                   Zero in reads sampled after edge 1, because it
+                                                follows the directory one ``clk_core`` edge later
+``STATUS[2]``                                   The value of ``irq_err`` before the sampling edge
+``ID`` and ``CTRL``                             Unchanged
+=============================================== ===================================================
 
 From the second ``clk_axi`` edge after ``rst_axi_n`` falls until the second
 ``clk_axi`` edge after it rises, the AXI4-Lite port accepts nothing

@@ -355,16 +355,27 @@ The AXI4-Lite slave runs on ``clk_axi``. Because ``clk_axi`` is a synchronous
 divide-by-two of ``clk_core`` with aligned edges, paths between the domains are
 single-cycle paths of ``clk_core`` and need no synchronizer. Counters and the
 error log sit on ``clk_core``. Commands cross as levels, each change acting
-once in ``clk_core``.
+once in ``clk_core``. The counters, the log, a copy of the directory's cleared
+flag for ``STATUS[0]`` and the command levels take the status reset
+(section 12.2), so the ``clk_axi`` registers that read them never see a
+change between clock edges.
+
+Each local bus registers the number of protocol events of a cycle, from 0
+to 7. A granted reserved opcode and each reserved status taken count one,
+and so does every supplier beyond the first, which is a core after the first
+in core order, the buffer when a core has supplied, or a buffer whose data
+answer comes after the combine. No answer is taken in the cycle of the
+combine, so reserved statuses and extra suppliers never meet in one cycle.
+The register file adds the two counts into one register, a stage before the
+counter.
 
 From release 1.2 the framing error flag (``frame_flag``) is set by
-``frame_error`` and cleared by the ``CLEAR`` pulse, which wins, and by
-``rst_core_n``. The framing event is ``frame_error`` while the flag is clear.
-It enters the ``PROTO_COUNT`` increment as a third one-bit addend beside the
-two local buses' registered reserved codes, so the increment runs from 0 to
-3, and the counter's clock gate opens for it. It also loads an empty log
-with source 3 and address 0, at the lowest priority, through the log's load
-condition and clock gate.
+``frame_error`` and cleared by the ``CLEAR`` pulse, which wins, and by the
+status reset. The framing event is ``frame_error`` while the flag is clear.
+It is added to the registered sum of the local buses' events, so the
+``PROTO_COUNT`` increment runs from 0 to 15, and the counter's clock gate
+opens for it. It also loads an empty log with source 3 and address 0, at
+the lowest priority, through the log's load condition and clock gate.
 
 11 Internal channels
 ====================
@@ -510,7 +521,7 @@ Signal                       Width   From       Description
 ``cK_buf_ce``                1       bridge K   Corrected buffer error (pulse)
 ``cK_buf_ue``                1       bridge K   Uncorrectable buffer error (pulse)
 ``cK_buf_ue_addr``           27      bridge K   Its line address
-``cK_proto_error``           1       local K    Reserved opcode or status (pulse)
+``cK_proto_events``          3       local K    Protocol events of the cycle (count)
 ``frame_error``              1       mem link   Framing error of the last registered beat
                                                 (pulse, from release 1.2)
 ``voter_mismatch``           1       all        OR of every ``scu_tmr_reg`` mismatch (pulse)
@@ -575,21 +586,41 @@ and the tree is balanced through it to the registers behind it.
 
 Each reset and its timing are listed below.
 
-================ ======================== ============================ ============================
-Reset            Registers                Assertion                    Release
-================ ======================== ============================ ============================
-``rst_core_n``   Every ``clk_core``       At once (asynchronous)       Second ``clk_core`` edge
-                 register, and the                                     after the pin rises
-                 command levels
-``rst_axi_n``    Every other ``clk_axi``  Second ``clk_axi`` edge      Second ``clk_axi`` edge
-                 register                 after the pin falls          after the pin rises
-================ ======================== ============================ ============================
+================ ========================== ============================ ============================
+Reset            Registers                  Assertion                    Release
+================ ========================== ============================ ============================
+``rst_core_n``,  Every ``clk_core``         At once (asynchronous)       Second ``clk_core`` edge
+fabric           register outside the                                    after the pin rises
+                 status reset
+``rst_core_n``,  The ``clk_core`` registers Second ``clk_core`` edge     Fourth ``clk_core`` edge
+status           of ``u_csr`` with a reset, after the pin falls          after the pin rises
+                 and the command levels
+``rst_axi_n``    Every other ``clk_axi``    Second ``clk_axi`` edge      Second ``clk_axi`` edge
+                 register                   after the pin falls          after the pin rises
+================ ========================== ============================ ============================
 
 ``rst_core_n`` is asserted asynchronously, so the core ports and the memory
-link stop at once. Its release passes the two flip-flops of
-``scu_reset_sync`` on ``clk_core``, so every register leaves reset on one edge
-over timed recovery paths. The directory then clears for 512 cycles before the
-core ports raise ``ready``.
+link stop at once. Its release passes the two flip-flops of ``scu_reset_sync``
+on ``clk_core``, so every register on the fabric reset leaves reset on one
+edge over timed recovery paths. The directory then clears for 512 cycles
+before the core ports raise ``ready``.
+
+The status reset covers every register that a ``clk_axi`` register reads and
+``rst_core_n`` clears: the counters, the error log, the framing error flag,
+the event and command edge registers in front of them, a copy of the
+directory's cleared flag for ``STATUS[0]``, and the command levels. It is the
+fabric reset sampled again by a second two-stage ``scu_sync`` on ``clk_core``
+in ``scu_reset_sync`` (``u_rst_core.u_timed_sync``) whose own flip-flops have
+their reset held inactive, so both of its edges leave a ``clk_core``
+flip-flop. ``irq_err`` and the read data therefore never sample a change
+between clock edges. ``rst_core_n`` must be held low for at least three
+``clk_core`` cycles with the clock running, so that the status reset asserts.
+Its release comes two cycles after the fabric's, while the directory is
+clearing and before any traffic can raise an event. The status registers
+sample fabric outputs, which clear as the pin falls, so in the two cycles
+before the status reset asserts such a register can take that change close to
+its edge. It then settles within the slack of a single-cycle path before a
+``clk_axi`` register samples it.
 
 ``rst_axi_n`` is sampled by a two-stage ``scu_sync`` on ``clk_axi`` whose own
 flip-flops have their reset held inactive, and its output resets the
@@ -601,13 +632,13 @@ asynchronously. ``rst_axi_n`` must be held low for at least three ``clk_axi``
 cycles with the clock running.
 
 The command levels of ``INJECT`` and ``CLEAR`` are ``clk_axi`` flip-flops on
-the internal ``clk_core`` reset. They clear together with their ``clk_core``
-copies, so no change is seen and no command acts. Their release is a
-``clk_core`` edge, which reaches them over a timed path like any other path
+the status reset. They clear together with their ``clk_core`` copies, so no
+change is seen and no command acts. Both edges of the status reset leave a
+``clk_core`` flip-flop and reach them over timed paths like any other path
 between the two clocks.
 
-``test_mode`` bypasses both synchronizers, so that the reset pins drive the
-internal resets directly and every reset is controllable in scan.
+``test_mode`` bypasses all three synchronizers, so that the reset pins drive
+the internal resets directly and every reset is controllable in scan.
 
 12.3 Scan
 ---------
@@ -654,7 +685,7 @@ No. Mode  Constraint                      Kind       Endpoints covered          
 1   func  ``set_case_analysis 0           Case       None. ``SCE`` of every scan          ``scan_en`` is low in
           [get_ports scan_en]``           analysis   flip-flop and the test enable of     functional use
                                                      the 298 clock gates held at 0
-2   func  ``set_case_analysis 0           Case       None. Select of the two reset        ``test_mode`` is low in
+2   func  ``set_case_analysis 0           Case       None. Select of the three reset      ``test_mode`` is low in
           [get_ports test_mode]``         analysis   bypass multiplexers held at 0        functional use
 3   func  ``set_max_delay 7.74            Max delay  3: ``RESET_B`` of both flip-flops    Asynchronous input of the
           -ignore_clock_latency -from                of ``u_rst_core.u_sync``, and the    ``clk_core`` reset synchronizer
@@ -668,7 +699,7 @@ No. Mode  Constraint                      Kind       Endpoints covered          
 6   shift ``set_case_analysis 1           Case       None. ``SCE`` of every scan          Shift holds every flip-flop on
           [get_ports scan_en]``           analysis   flip-flop and the test enable of     its scan input
                                                      the 298 clock gates held at 1
-7   shift ``set_case_analysis 1           Case       None. Select of the two reset        The tester drives every reset
+7   shift ``set_case_analysis 1           Case       None. Select of the three reset      The tester drives every reset
           [get_ports test_mode]``         analysis   bypass multiplexers held at 1
 8   shift ``set_max_delay 39.74           Max delay  12,079: ``RESET_B`` of the 12,029    The tester holds both resets
           -ignore_clock_latency -from                registers on ``rst_core_n`` and the  high through the shift
@@ -683,7 +714,7 @@ No. Mode  Constraint                      Kind       Endpoints covered          
 enables of the clock gates. Exception 1 therefore removes only the scan data
 paths into ``SCD``, which serve shift alone, and keeps the functional ``D``
 inputs and the clock gates' functional enables timed. ``test_mode`` drives
-only the select of the two bypass multiplexers (section 12.2). Exception 2
+only the select of the three bypass multiplexers (section 12.2). Exception 2
 removes the raw reset paths from the pins and keeps the synchronizer outputs
 on the reset trees.
 
@@ -692,21 +723,26 @@ synchronizers. Those pins are asynchronous to the block's clocks, and the
 second flip-flop of each synchronizer resolves the first one's sample. Each
 path is therefore bounded to one period of its clock less the setup
 uncertainty, counted from the top level's edge with the outside budget
-included and without clock latency (section 16.4), and is not checked for
-hold or removal. No register beyond the synchronizers is reached.
+included and without clock latency (section 16.4), and is not checked for hold
+or removal. No register beyond the synchronizers is reached. The status
+reset's bypass multiplexer is a second raw input of ``rst_core_n``, which
+exceptions 3 and 5 also cover. Release 1.1's counts do not include it.
 
 The release of each reset is timed from its synchronizer's clock. In the
 functional mode the output flip-flop of ``u_rst_core.u_sync`` drives the
 ``clk_core`` reset tree through its bypass multiplexer, and its paths to the
-reset pins of every other ``clk_core`` register with a reset, the spare
-flip-flops of ``clk_core`` and the command levels of ``INJECT`` and
-``CLEAR`` are ordinary recovery and removal checks of a ``clk_core``
-flip-flop. The output flip-flop of ``u_csr.u_axi_reset_sync`` reaches the
-reset pins of the ``clk_axi`` registers in the same way. No exception covers
-these paths. In release 1.1 they reach 12,027 registers (112 of them spare)
-and 49 registers (two of them spare), and their worst slacks in its sign-off
-at 8.695 ns (run 27) are listed below. Release 2.0's are those of its own
-sign-off run.
+reset pins of every other ``clk_core`` register with a reset and the spare
+flip-flops of ``clk_core`` are ordinary recovery and removal checks of a
+``clk_core`` flip-flop. Its path to the first flip-flop of
+``u_rst_core.u_timed_sync`` is an ordinary setup and hold path. The output
+flip-flops of ``u_rst_core.u_timed_sync`` and ``u_csr.u_axi_reset_sync`` reach
+the reset pins of the status registers (the command levels among them) and of
+the ``clk_axi`` registers in the same way. No exception covers these paths.
+Release 1.1 had no status reset, so its fabric synchronizer also reset the
+status registers. There the two synchronizers reach 12,027 registers (112 of
+them spare) and 49 registers (two of them spare), and their worst slacks in
+its sign-off at 8.695 ns (run 27) are listed below. Release 2.0's are those of
+its own sign-off run.
 
 ========================== ========== ====================== ======================
 Synchronizer               Registers  Recovery, slow corner  Removal, fast corner
@@ -720,8 +756,9 @@ output flip-flop to its output through the flip-flop's clear arc, which the
 timer does not propagate. The assertion through the reset tree is therefore
 not timed in the functional mode, and it needs no timing, because it clears
 each register whenever it arrives and the release that follows is the timed
-path above. ``rst_axi_n`` is asserted through its synchronizer like its
-release, so both of its edges reach the registers over timed paths.
+path above. ``rst_axi_n`` and the status reset are asserted through their
+synchronizers like their release, so both of their edges reach the
+registers over timed paths.
 
 Only in shift do the reset pins drive the reset trees. Exceptions 6 and 7
 select the scan inputs, open the clock gates and switch the bypass
@@ -729,8 +766,7 @@ multiplexers to the pins. Exceptions 8 and 9 then bound the path from each
 reset pin through its tree to every register to one shift period less the
 setup uncertainty (section 16.4), and leave it out of removal because the
 tester holds both resets high through the shift. Every functional path is
-timed in the functional mode, so none is lost to the shift mode's
-exceptions.
+timed in the functional mode, so none is lost to the shift mode's exceptions.
 
 13 Memories
 ===========
