@@ -79,7 +79,7 @@ reason = "the writable fields (CTRL, INJECT, CLEAR) lie in bits 3:0 of byte 0; t
 scheme = "reset"
 from   = ["rst_core_n"]
 modes  = ["func"]
-reason = "asserted asynchronously, released through the fabric's two-stage reset synchronizer"
+reason = "asserted asynchronously, released through the fabric's two-stage reset synchronizer; a second two-stage synchronizer on clk_core samples that one's output, so the registers that clk_axi registers read assert and release at clk_core edges"
 
 [[crossing]]
 scheme = "synchroniser"
