@@ -342,7 +342,7 @@ module scu_bridge
         addr_q <= '0;
         core_q <= '0;
       end else begin
-        addr_q <= wb_insert ? breq_addr : bsnp_addr;
+        addr_q <= match_addr;
         core_q <= breq_core;
       end
     end
@@ -355,8 +355,9 @@ module scu_bridge
   // Address match of requests and snoops
   // ---------------------------------------------------------------------------
 
-  // The local bus never broadcasts a request and a snoop in one cycle
-  assign match_addr = bsnp_valid ? bsnp_addr : breq_addr;
+  // The local bus never presents a request in the cycle of a snoop broadcast
+  // or of a copy line's first beat, which take the snoop's address
+  assign match_addr = breq_valid ? breq_addr : bsnp_addr;
 
   for (genvar l = 0; l < LINES; l++) begin : g_compare
     assign addr_equal[l] = (line_addr[l] == match_addr);
@@ -396,9 +397,8 @@ module scu_bridge
   // ---------------------------------------------------------------------------
 
   // A dirty line that a core supplies to a shared fill or a victim takes the
-  // lowest free line with its first beat. The local bus allocates no
-  // WriteBack line in that cycle, and holds the beat while no line is free.
-  assign bcopy_room = (line_alloc != '1);
+  // lowest free line with its first beat. The local bus presents no request
+  // in that cycle, and holds the beat while no line is free.
   assign copy_alloc = bwr_valid & bwr_copy & (bwr_beat == 2'd0);
   assign write_line = !bwr_copy ? bwr_line : (copy_alloc ? wb_line : copy_line);
 
@@ -857,14 +857,16 @@ module scu_bridge
     end
   end
 
-  // Entry kept for drains
+  // Entry kept for drains, and a free line for a WriteBack or a copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       breq_ready    <= 1'b0;
       breq_wb_ready <= 1'b0;
+      bcopy_room    <= 1'b0;
     end else begin
       breq_ready    <= (slot_count_next < 4'd7);
       breq_wb_ready <= (line_alloc_next != '1) & ~((go_valid & ~go_issue) | wb_insert);
+      bcopy_room    <= (line_alloc_next != '1);
     end
   end
 

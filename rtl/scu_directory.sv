@@ -623,7 +623,9 @@ module scu_directory
   assign rd_req_addr  = s2_addr;
   assign rd_req_tag   = free_entry0;
 
-  assign wd_reserve = decide_cycle && s2_valid && ((is_drain && drain_ok) || (is_copy && copy_ok));
+  // The link sets a write's credits aside in the cycle after its decision,
+  // before the next decision
+  assign wd_reserve = dec_bcmd_valid && dec_bcmd_drain;
 
   // ---------------------------------------------------------------------------
   // Decision registers

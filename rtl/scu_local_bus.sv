@@ -770,12 +770,12 @@ module scu_local_bus
     end
   end
 
-  // A copy line is allocated with its first beat, never in the cycle in
-  // which a WriteBack takes a line
+  // A copy line is allocated with its first beat, which waits for a cycle
+  // with no granted request, because the bridge takes the line's address
+  // from its request and snoop address mux
   assign copy_route    = route_valid & route_core & route_to_mem;
   assign mover_to_copy = mover_snoop & route_to_mem;
-  assign copy_ok       = ~mover_to_copy | (mover_owner != MOVER_NONE)
-                       | (bcopy_room & ~(breq_valid & (breq_op == OP_WRITEBACK)));
+  assign copy_ok       = ~mover_to_copy | (mover_owner != MOVER_NONE) | (bcopy_room & ~breq_valid);
   assign copy_beat     = mover_move & mover_to_copy;
 
   assign mover_to_gout = mover_to_remote | mover_to_mem;
