@@ -207,7 +207,9 @@ request order. The block sends a write's four beats before it issues any later
 request to the same line. Memory completes requests to one line in their order
 of arrival and returns each read as four consecutive beats of one tag, with
 ``mem_rd_last`` high on the fourth. Reads of different lines may return in any
-order. A write has no response.
+order. A write has no response. Memory may hold back write-data credits until
+it has returned earlier reads. The block takes read data and serves fills
+without waiting for write-data credits.
 
 3.1 Read framing
 ----------------
@@ -349,7 +351,8 @@ pipeline slots and writes back any set with a corrected error.
 
 Buffered lines are checked against the cores' 8 check bits when they leave the
 writeback buffer. A single-bit error is corrected before the data moves on and
-counted in ``BUFFER_CE``. A double-bit error is counted in ``BUFFER_UE`` and
+counted in ``BUFFER_CE``, once for each beat, also when a line leaves for a
+fill and then for memory. A double-bit error is counted in ``BUFFER_UE`` and
 logged, and the data moves on uncorrected, so the receiving core's own check
 sees it.
 
@@ -433,6 +436,9 @@ Snoop and go of one line to one core                 The go is held while the sn
 Go and snoop handshaken in one cycle                 The go's line comes first on ``wd``.
 Buffer drain against a request of the same line      The drain's in-flight entry orders them; a request after
                                                      the drain reads the drained data from memory.
+Dirty line written to memory for a ReadShared or a   The requester's line never waits for the write. A later
+victim                                               request of the line is served after the write's beats
+                                                     have left.
 Full set with live ways, dirty victim                No way with a live entry is chosen; the victim's holders
                                                      get SnoopInvalidate, and dirty data is written to memory
                                                      under the victim's own entry. A request whose four ways

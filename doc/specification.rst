@@ -134,26 +134,35 @@ core port's handshake reports. The list holds four places for each core, and
 a go or a snoop is issued to a core only while a place is free, counting those
 issued and not yet answered, so the list never overflows. A WriteBack's line
 goes to its reserved buffer line. A snoop's line goes where the snoop's kind
-sends it.
+sends it, as the table below lists.
 
 ============== ================== ====================================================
 Snoop kind     Answer             Destination of the supplied line and granted state
 ============== ================== ====================================================
 Fill, shared   clean data         Requester, state S
-Fill, shared   dirty data         Requester, state S, and memory
+Fill, shared   dirty data         Requester, state S, and a copy line
 Fill, unique   clean data         Requester, state E
 Fill, unique   dirty data         Requester, state M
 Invalidate     any data           Dropped (never expected)
-Victim         dirty data         Memory
+Victim         dirty data         A copy line
 Victim         clean data         Dropped
 ============== ================== ====================================================
 
 A requester in the same cluster is reached through the local line switch
 alone; one in the other cluster through the outbound channel and the global
-line switch. A buffer that matches a snoop answers as a core in M would, and
-drops its line. If more than one agent answers with data, the first in core
-order, then the buffer, supplies, and the others' lines are dropped and
-counted as protocol errors.
+line switch. A buffer that matches a snoop answers as a core in M would. If
+more than one agent answers with data, the first in core order, then the
+buffer, supplies, and the others' lines are dropped and counted as protocol
+errors.
+
+A dirty line that memory must receive never goes to memory from a core.
+Each beat is written, as it moves, to a free line of the cluster's writeback
+buffer, the copy line, which the bridge writes to memory later under the
+snoop's in-flight entry (section 5.3). The requester's beats therefore never
+wait for memory. The bridge takes the lowest free line with the first beat.
+That beat waits while no line is free or a request is presented to the
+bridge, and no WriteBack is granted while such a line is routed, so that a
+WriteBack and a copy never take one line.
 
 When the last beat of a response (a line or a dataless grant) for a
 transaction is handshaken at the requester's ``rd`` pins, the local bus reports
@@ -190,7 +199,8 @@ A WriteBack does not go to the global bus. The bridge reserves a free buffer
 line for it and sends the go through the local bus. The line address enters
 the buffer's address match at the cycle that the local bus issues the go. The
 line's beats then arrive from the core's ``wd`` channel. A void line frees the
-reserved line. A line is drained when it is full and no request holds it.
+reserved line. A line is drained when it is full and no request holds it,
+once the memory link holds a line's write-data credits (section 9).
 
 5.3 Buffer line states
 ----------------------
@@ -201,7 +211,9 @@ State        Meaning
 Free         No address
 Reserved     Go issued, address matching, beats not yet all written
 Full         Line written; a drain may be queued
-Draining     Drain accepted by the global bus, beats leaving for memory
+Copy         Line written, outside the address match, memory's copy of a line
+             that a fill or a victim took; its write may be queued
+Draining     Drain or copy accepted by the global bus, beats leaving for memory
 ============ ================================================================
 
 Every address that the local bus broadcasts, request or snoop, is compared with
@@ -220,16 +232,30 @@ yet answered. The answer then waits for that offer's result. The global bus
 rejects such an offer while the snoop's entry is live, so the wait is short
 and the snoop takes the line. Once a request with a hit is accepted, the line
 is treated as draining, and later requests take no hit on it. A line that
-supplies data is dropped, and a queued drain of it is removed from the queue.
-A hit carried by a waiting request is withdrawn when a snoop takes its line.
+supplies data is dropped, unless it becomes a copy (below), and a queued drain
+of it is removed from the queue. A hit carried by a waiting request is
+withdrawn when a snoop takes its line.
 The drain of a line is not picked while a snoop holds the line or in the cycle
 in which a request hits it, so a line that a snoop takes as it becomes Full
 is written to memory only once.
 
+A line becomes a copy when it supplies a ReadShared, through a buffer hit or
+a SnoopShared, once its beats have gone to the requester, and when a
+victim's snoop takes it. A dirty line that a core supplies is written into a
+new copy line (section 4). A copy is offered like a drain, with opcode 7, and
+is written under the live in-flight entry of its line, which the table's
+compare finds by the line address. That entry's memory write flag holds later
+requests of the line until the copy's last beat has left, so a copy is never
+hit, and its offer does not wait behind a queued request of its line. Drains
+and copies are offered only while the memory link holds a line's write-data
+credits.
+
 Beats leave the buffer through the SEC-DED checker. Buffered data uses 72 of
 the 80 bits of each SRAM word, in two 256x32 SRAMs (bits 63:0) and one 256x16
 SRAM (bits 71:64). A line's four beats lie at addresses ``4*line`` to
-``4*line+3``. Writes use port A and reads port B.
+``4*line+3``. Writes use port A and reads port B. A line read out for a
+fill that leaves a copy counts its corrected beats in ``BUFFER_CE`` when the
+copy is written to memory, so each beat is counted once.
 
 6 Directory
 ===========
@@ -251,8 +277,8 @@ bit, ``P`` the corrected presence vector, and holders are ``P`` without ``R``.
 =========== ====================================== =============================================
 Operation   Condition                              Action
 =========== ====================================== =============================================
-ReadShared  buffer hit                             Buffer supplies (state S, copy to memory);
-                                                   ``P`` gains ``R``
+ReadShared  buffer hit                             Buffer supplies (state S) and keeps the line
+                                                   as a copy for memory; ``P`` gains ``R``
 ReadShared  holders                                SnoopShared to holders, memory read;
                                                    ``P`` gains ``R``
 ReadShared  no holders                             Memory read, state E; ``P`` gains ``R``
@@ -263,8 +289,10 @@ Upgrade     ``R`` in ``P``                         SnoopInvalidate to holders, d
                                                    once all have answered; ``P = R``
 Upgrade     ``R`` not in ``P``                     As ReadUnique
 Evict       tag hit                                ``P`` loses ``R``; no entry
-Drain       any                                    Buffer line to memory; ``P`` loses the
+Drain       no live entry of the line              Buffer line to memory; ``P`` loses the
                                                    buffer's core bit
+Copy        live entry of the line                 Buffer line to memory under that entry;
+                                                   no entry, no update
 Scrub       correctable error in the set           Corrected entries written back
 =========== ====================================== =============================================
 
@@ -277,6 +305,12 @@ own, whose SnoopInvalidate goes to those holders; dirty data is written to
 memory under it. The victim's snoops may go to the requester's own core,
 because they concern another line. The request and its victim allocate in the
 same decision. A miss takes the lowest-numbered free way.
+
+A drain or a copy is accepted only while the memory link holds at least four
+write-data credits not yet set aside, and the link sets four aside for it in
+the next cycle, before the next decision. Its beats then leave without
+waiting for memory. Either also needs room for a buffer command, and a drain
+needs a free entry.
 
 A lookup that sees a correctable error counts it and uses the corrected entry.
 An uncorrectable error is counted, logged with its set index, and the entry is
@@ -308,24 +342,36 @@ Fill pending        The requester's cluster reports the fill done
 
 An entry frees when all its flags are clear. Each decision compares the line
 address with every live entry and with the previous decision's allocations;
-a match rejects the request, and an Evict that matches is dropped.
+a match rejects the request, and an Evict that matches is dropped. A line has
+at most one live entry, and the compare also gives its number, under which a
+copy is written.
+
+The memory write flag is set at allocation for a drain and for a ReadShared
+with a buffer hit, and by a cluster response that supplies dirty data to a
+ReadShared or a victim. For a ReadShared or a victim the write comes from a
+copy line, so the entry stays live, and later requests of the line wait,
+until memory has the line's data.
 
 8 Global bus
 ============
 
 The global bus arbitrates among the two bridges and the scrubber, one slot
-every two cycles: drains first, then requests round robin between the bridges,
-scrub reads in otherwise idle slots. It sends each decision's snoops to the
-targeted clusters, combines their responses, and then decides the data source
-of memory-supplied fills. Memory data whose entry has a supplying holder is
+every two cycles: drains and copies first, then requests round robin between
+the bridges, scrub reads in otherwise idle slots. It sends each decision's
+snoops to the targeted clusters, combines their responses, and then decides
+the data source of memory-supplied fills. Memory data whose entry has a supplying holder is
 dropped. Memory data whose entry still awaits responses waits in the memory
 link's receive buffer. A fill from memory is granted S for a ReadShared that
 snooped holders, E otherwise.
 
 The global line switch moves lines from a cluster's outbound channel to the
-other cluster's inbound channel, to the memory link, or to both, and from the
-memory link to either cluster. An Upgrade's dataless grant leaves on the
-requester's inbound channel once every response is combined.
+other cluster's inbound channel or to the memory link, and from the memory
+link to either cluster. An Upgrade's dataless grant leaves on the requester's
+inbound channel once every response is combined. Every line bound for memory
+is a drain or a copy whose write-data credits were set aside when it was
+accepted, so the memory write port, which a line holds from its first beat to
+its last, never waits for memory credits, and no line to a requester waits
+for the port.
 
 9 Memory link
 =============
@@ -335,6 +381,15 @@ write beat path and an 8-beat receive buffer. It sends read requests in the
 cycle after the decision when a request credit is held, and a write request
 ahead of its four beats. It returns read-data credits as the receive buffer
 empties, and its 8 initial credits after the directory is cleared.
+
+The write-data counter holds the credits that no accepted write has set
+aside. The directory accepts a drain or a copy only while it holds four
+(``wd_room``), and the counter loses four in the cycle after the decision
+(``wd_reserve``), so a write's beats are sent without a further check. Memory
+may hold back write-data credits until it has returned earlier reads. The
+block meanwhile takes read data, answers snoops and serves fills, none of
+which waits for a write while the supplying cluster's buffer has a free line
+for a copy (section 4).
 
 Read beats land straight from the pins in the slot that ``rx_write`` points
 to, and a line ends at every fourth slot. Each of the eight slots and the two
@@ -386,12 +441,13 @@ Signal            Width Description
 ``gq_valid``      1     Offer valid
 ``gq_ready``      1     Taken by the global bus into its pipeline
 ``gq_addr``       27    Line address
-``gq_op``         3     0 ReadShared, 1 ReadUnique, 2 Upgrade, 4 Evict, 5 Drain
+``gq_op``         3     0 ReadShared, 1 ReadUnique, 2 Upgrade, 4 Evict, 5 Drain,
+                        7 Copy
 ``gq_core``       3     Requester's global core number (for a drain, the
                         core that wrote the line back)
 ``gq_id``         2     Requester's request ID
 ``gq_buf_hit``    1     The request matched a line of this cluster's buffer
-``gq_buf_line``   6     That buffer line, or the drained line
+``gq_buf_line``   6     That buffer line, or the drained or copied line
 ``gq_slot``       3     Queue slot, returned with the result
 ================= ===== ======================================================
 
@@ -408,18 +464,19 @@ Signal            Width Description
 ``bcmd_valid``    1
 ``bcmd_ready``    1
 ``bcmd_line``     6     Buffer line
-``bcmd_drain``    1     1: drain the line to memory; 0: supply it to a requester
-``bcmd_entry``    5     In-flight entry
+``bcmd_drain``    1     1: write the line to memory (drain or copy); 0: supply it
+                        to a requester
+``bcmd_entry``    5     In-flight entry (for a copy, the entry of its line)
 ``bcmd_core``     3     Requester (supply only)
 ``bcmd_id``       2     Request ID (supply only)
 ``bcmd_state``    2     Granted state (supply only)
-``bcmd_mem``      1     Also write the line to memory (supply for a ReadShared)
+``bcmd_mem``      1     Keep the line as a copy after the supply (ReadShared)
 ================= ===== ======================================================
 
-A supply sends the four beats to the requester's ``rd`` through the local bus,
-and when ``bcmd_mem`` is set also to the outbound channel with ``gout_to_mem``.
-A drain sends them to the outbound channel with ``gout_to_mem`` alone. The line
-is freed after its last beat has left.
+A supply sends the four beats to the requester's ``rd`` through the local bus.
+The line is freed after its last beat has left, or with ``bcmd_mem`` set stays
+as a copy. A drain or a copy sends the beats to the outbound channel with
+``gout_to_mem``, and the line is then freed.
 
 11.3 Global bus to local bus: snoop (``snp_``)
 ----------------------------------------------
@@ -462,20 +519,19 @@ Signal            Width Description
 ``gout_data``     72    Beat
 ``gout_last``     1     Last beat
 ``gout_entry``    5     In-flight entry (memory tag, and the write's address)
-``gout_to_core``  1     Deliver to a core of the other cluster
+``gout_to_core``  1     Deliver to a core of the other cluster (0 with
+                        ``gout_to_mem``)
 ``gout_core``     3     That core's global number
 ``gout_id``       2     Request ID
 ``gout_state``    2     Granted state
 ``gout_to_mem``   1     Write the line to memory under the entry
 ================= ===== ======================================================
 
-A line with both ``gout_to_core`` and ``gout_to_mem`` sends its first beat to
-the other cluster alone, and claims the memory write port only once that beat
-has been taken. Its later beats move when both destinations take them. The
-memory link takes a line's first beat into a holding register and keeps
-``mem_wd_valid`` low until the line's write request has left. Claiming the
-port first could deadlock, because a local line may hold the core's ``rd``
-while it waits for the port.
+A line goes to a core of the other cluster or to memory, never to both, so a
+fill never waits for a memory write. A line to memory is a drain or a copy
+with its write-data credits set aside. The memory link takes a line's first
+beat into a holding register and keeps ``mem_wd_valid`` low until the line's
+write request has left.
 
 11.6 Global bus to cluster: inbound line (``gin_``)
 ---------------------------------------------------
