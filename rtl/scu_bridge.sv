@@ -154,6 +154,7 @@ module scu_bridge
   logic                         pick_claimed;
 
   // Request compare
+  logic                         snoop_stale;
   logic                         rematch;
   logic                         snoop_compare;
   logic [ADDR_W-1:0]            match_addr;
@@ -344,7 +345,7 @@ module scu_bridge
         addr_q <= '0;
         core_q <= '0;
       end else begin
-        addr_q <= wb_insert ? breq_addr : bsnp_addr;
+        addr_q <= match_addr;
         core_q <= breq_core;
       end
     end
@@ -357,13 +358,15 @@ module scu_bridge
   // Address match of requests and snoops
   // ---------------------------------------------------------------------------
 
-  // The local bus never broadcasts a request and a snoop in one cycle. A
-  // snoop whose line turned void compares its address again in a cycle with
-  // no granted request, because another line of the address may still
-  // supply it.
-  assign rematch       = (snoop_state == SNP_LOOKUP) & snoop_hit & line_taken[snoop_line] & ~breq_valid;
+  // The local bus never presents a request in the cycle of a snoop broadcast
+  // or of a copy line's first beat, which take the snoop's address. A snoop
+  // whose line turned void compares its address again in a cycle with no
+  // granted request, because another line of the address may still supply
+  // it. The void line is taken from a register, which keeps the line state
+  // mux off the compare path.
+  assign rematch       = snoop_stale & ~breq_valid;
   assign snoop_compare = bsnp_valid | rematch;
-  assign match_addr    = snoop_compare ? bsnp_addr : breq_addr;
+  assign match_addr    = breq_valid ? breq_addr : bsnp_addr;
 
   for (genvar l = 0; l < LINES; l++) begin : g_compare
     assign addr_equal[l] = (line_addr[l] == match_addr);
@@ -403,9 +406,8 @@ module scu_bridge
   // ---------------------------------------------------------------------------
 
   // A dirty line that a core supplies to a shared fill or a victim takes the
-  // lowest free line with its first beat. The local bus allocates no
-  // WriteBack line in that cycle, and holds the beat while no line is free.
-  assign bcopy_room = (line_alloc != '1);
+  // lowest free line with its first beat. The local bus presents no request
+  // in that cycle, and holds the beat while no line is free.
   assign copy_alloc = bwr_valid & bwr_copy & (bwr_beat == 2'd0);
   assign write_line = !bwr_copy ? bwr_line : (copy_alloc ? wb_line : copy_line);
 
@@ -864,14 +866,16 @@ module scu_bridge
     end
   end
 
-  // Entry kept for drains
+  // Entry kept for drains, and a free line for a WriteBack or a copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       breq_ready    <= 1'b0;
       breq_wb_ready <= 1'b0;
+      bcopy_room    <= 1'b0;
     end else begin
       breq_ready    <= (slot_count_next < 4'd7);
       breq_wb_ready <= (line_alloc_next != '1) & ~((go_valid & ~go_issue) | wb_insert);
+      bcopy_room    <= (line_alloc_next != '1);
     end
   end
 
@@ -960,6 +964,15 @@ module scu_bridge
           snoop_state <= SNP_IDLE;
         end
       endcase
+    end
+  end
+
+  // The snoop's line turned void while the snoop waits on it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_stale <= 1'b0;
+    end else begin
+      snoop_stale <= (snoop_state == SNP_LOOKUP) & snoop_hit & line_taken[snoop_line] & ~rematch;
     end
   end
 
