@@ -255,13 +255,13 @@ No. Failing case                         Severity Fix                           
     them with each other, not with                reserved opcode's measured delay.
     fixed cycle counts, so a delay that
     changed for both alike would pass.
-41  Two cores of one cluster that answer Minor    None. The RTL is frozen, and each local bus        The testbench accepts a count lowered
-    one snoop with the reserved status            reports one protocol error a cycle. The interface  by the reserved answers that shared a
-    in the same cycle add one to                  states the limit (section 2.3).                    snoop with another in their cluster.
-    ``PROTO_COUNT``, not two. Found in                                                               Found by the sign-off gate-level run
-    the gate-level run of release 1.2,                                                               of ``+test=reset_core``.
-    whose reseeded traffic made two
-    such answers coincide.
+41  Two cores of one cluster that answer Minor    None in releases 1.2 to 2.1, whose RTL was frozen. Found by the sign-off gate-level run
+    one snoop with the reserved status            Mended in release 2.2 (case 63).                   of ``+test=reset_core``. Covered as
+    in the same cycle add one to                                                                     case 63.
+    ``PROTO_COUNT``, not two. Found in
+    the gate-level run of release 1.2,
+    whose reseeded traffic made two such
+    answers coincide.
 === ==================================== ======== ================================================== ======================================
 
 3 Review of release 2.0
@@ -421,4 +421,57 @@ No. Failing case                         Severity Fix, or reason for none       
     up again by the ECO.                          0.340 ns (run 71, not signed off) 79 remain, so
                                                   the gap is not their main cause; the cause was not
                                                   traced per cell.
+=== ==================================== ======== ================================================== ======================================
+
+5 Review of release 2.2
+=======================
+
+Release 2.2 mends six cases in which release 2.1 broke the interface. Each
+has a directed case in the testbench, which fails on release 2.1's RTL and
+passes on release 2.2's.
+
+=== ==================================== ======== ================================================== ======================================
+No. Failing case                         Severity Fix, or reason for none                            Covered by
+=== ==================================== ======== ================================================== ======================================
+59  A snoop that met two Reserved buffer Blocking The snoop compares its address with the buffer     ``+test=writeback``, two Reserved
+    lines of one address recorded the             again when its line turns void, and answers for    lines of one address, with the void
+    lower one and answered no data when           the next matching line, or no data when none is    line and the other line's beats 0 to
+    that line turned void, while the              left. A ReadShared or ReadUnique whose requester's 12 cycles after the snoop, in seven
+    other line held the latest data, so           bit is set also snoops its own cluster with no     rounds.
+    the requester got memory's stale              core target, so the same compare serves the
+    copy. A request of the same cluster           request (specification 5.3, 6 and 8).
+    lost its hit in the same way.
+60  A buffered line's supply, and every  Blocking A drain or a copy is accepted only while the       ``+test=backpressure``, a buffered
+    later snoop of its cluster, waited            memory link holds a line's write-data credits,     line supplied behind four drains with
+    behind a drain whose beats waited             which are set aside for it at acceptance, so its   write-data credits withheld, and two
+    for write-data credits in the                 beats never wait for memory (specification 5.3 and snoops of its cluster behind it.
+    bridge's one read-out engine. With a          6, interface 3).
+    memory that returns those credits
+    only after earlier reads of the
+    line, the block hung.
+61  The fill of a ReadShared of a dirty  Blocking The requester's copy leaves at once. Memory's copy ``+test=conflict``, a ReadShared of a
+    line moved in step with its memory            is written into a copy line of the supplying       dirty line from the holder's cluster
+    write, so with write-data credits             cluster's buffer and offered like a drain under    and from the other cluster, with
+    withheld the requester got one beat           the line's live entry, whose write flag holds      write-data credits withheld.
+    at most, and the block could hang.            later requests of the line until the copy has left
+                                                  (specification 4, 5.3, 7 and 11.5).
+62  A buffered line that a snoop took in Major    No drain is picked for a line that the snoop holds ``+test=victim``, a victim's buffered
+    the cycle its last beat made it Full          or that a request hits in the same cycle           line taken as it becomes Full, in five
+    was picked for a drain as well. The           (specification 5.3).                               rounds, with memory writes counted per
+    drain ran once the victim's entry                                                                line.
+    freed, so memory got two writes of
+    the line and ``BUFFER_CE`` counted
+    each corrected beat twice.
+63  Two protocol events of one cluster   Minor    Each local bus reports the number of its events in ``+test=reset_core``, two reserved
+    in one cycle added one to                     a cycle, and the counter adds them (interface      answers of one cluster at one edge and
+    ``PROTO_COUNT`` (case 41).                    2.3).                                              a reserved opcode beside a reserved
+                                                                                                     answer. Every run checks
+                                                                                                     ``PROTO_COUNT`` exactly.
+64  The ``clk_axi`` registers of         Major    The counters, the log, the status and the command  ``+test=reset_axi``, ``rst_core_n``
+    ``irq_err`` and of the read data              levels take a copy of the fabric reset that a      falling 0.02 to 0.45 of a period
+    sampled registers that                        second two-stage synchronizer on ``clk_core``      before the ``clk_axi`` edge of four
+    ``rst_core_n`` cleared                        asserts and releases at clock edges (specification reads. Zero-delay simulation shows no
+    asynchronously, so both could                 12.2, interface 6).                                metastability, so the synchronizer's
+    capture a change between clock                                                                   logic was also read.
+    edges.
 === ==================================== ======== ================================================== ======================================
