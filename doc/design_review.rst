@@ -168,10 +168,11 @@ No. Failing case                         Severity Fix                           
 31  The order list of expected ``wd``    Major    The list holds four places a core, and a go or a   Message model (21-step trace).
     lines had no stated depth and could           snoop is issued only with a place free
     overflow.                                     (specification 4).
-32  A line to both a core and memory     Blocking Such a line sends its first beat to the core side  ``+test=reset_axi`` and
-    claimed the memory write port first,          alone and claims the port after it                 ``+test=random`` in the team
-    while a local line held the core's            (specification 11.5).                              simulator.
-    ``rd`` and waited for the port.
+32  A line to both a core and memory     Blocking Until release 2.1, such a line sent its first beat ``+test=reset_axi`` and
+    claimed the memory write port first,          to the core side alone and claimed the port after  ``+test=random`` in the team
+    while a local line held the core's            it. From release 2.2 no line goes to a core and    simulator. From release 2.2
+    ``rd`` and waited for the port.               memory together: memory's copy is written later    ``+test=conflict`` (case 61).
+                                                  from a copy line (case 61, specification 11.5).
 === ==================================== ======== ================================================== ======================================
 
 2 Review of the releases after 1.0
