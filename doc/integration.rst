@@ -569,3 +569,50 @@ DRC                The kit's main deck (run 67) and its extra rules, latch-up
 The top level takes the LEF abstract, pin file and timing models of release
 2.1 together. The arcs of the 2.1 models were not compared with those of
 2.0 by ``scripts/compare_liberty.py`` in this release.
+
+14 Release 2.2
+==============
+
+Release 2.2 mends six cases in which release 2.1 broke the interface
+(design review, section 5). Its layouts are built anew from the mended RTL
+with release 2.1's flow settings, clocks, budgets, outline, pins, supply
+pins, SRAMs and their places, power grid, spare clusters and clock
+structure. For the top level it differs from release 2.1 as listed below,
+from the views of run 75 in ``views/2.2``.
+
+================== ===========================================================
+Item               Change in release 2.2
+================== ===========================================================
+Function           A snoop that meets two buffer lines of one address is
+                   answered by the line that holds data. Fills, snoop answers
+                   and later snoops never wait for memory's write-data
+                   credits, and a ReadShared of a dirty line reaches the
+                   requester before memory has the line. A line taken by a
+                   snoop as it becomes Full is written to memory once.
+Memory link        Memory may hold back write-data credits until it has
+                   returned earlier reads (interface, section 3). A drain or
+                   a copy is accepted only while the block holds four
+                   write-data credits.
+Software view      Each protocol event adds one to ``PROTO_COUNT``, so a
+                   local bus can add more than one in a cycle. During
+                   ``rst_core_n`` the AXI4-Lite port returns the values that
+                   interface section 6 lists.
+Resets             ``rst_core_n`` must be held low for at least three
+                   ``clk_core`` cycles with the clock running (section 6).
+Clocks and budgets Unchanged from release 2.1 (section 7)
+Timing models      Rebuilt from the new layouts, with the same pins. The clock
+                   insertion delay over every sink is 2.583 ns in revision A
+                   and 2.608 ns in revision B at the slow corner (own clock
+                   script), against 2.640 and 2.671 ns in release 2.1.
+Pins and LEF       The LEF's outline, pin shapes, layers and obstructions equal
+                   those of releases 2.1, 2.0 and 1.2, as do the pin files in
+                   every column but the budget (views check).
+Power              Grid and supply pins unchanged. Sign-off power at the
+                   workload 48.567 mW (A) and 48.644 mW (B), against 47.250
+                   and 47.339 mW in release 2.1 (run 76).
+DRC                @DRCROW@
+================== ===========================================================
+
+The top level takes the LEF abstract, pin file and timing models of release
+2.2 together. The arcs of the 2.2 models were not compared with those of
+2.1 by ``scripts/compare_liberty.py``.

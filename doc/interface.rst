@@ -340,8 +340,10 @@ Offset  Name               Type Reset      Fields
 0x02C   ``BUFFER_UE``      RO   0          Uncorrectable buffer errors (both bridges)
 0x030   ``VOTER_COUNT``    RO   0          Voter disagreements
 0x034   ``PROTO_COUNT``    RO   0          Reserved opcodes and statuses received,
-                                           and memory link framing errors (one for
-                                           each rise of the framing error flag)
+                                           data answers to one snoop beyond the
+                                           first, and memory link framing errors
+                                           (one for each rise of the framing
+                                           error flag)
 0x040   ``ERR_LOG_ADDR``   RO   0          [26:0] line address (buffer), set index
                                            (filter, in [9:0]) or zero (memory link)
                                            of the first logged error

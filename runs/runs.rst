@@ -107,6 +107,14 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
      A, B
 71   recovery at    56,793   +0.125   0.00    +0.031  1        n/a   1,598,151    r17
      0.340 ns
+72   rebuild of     56,793   +0.12    0.00    +0.03   1        n/a   1,598,378    r18
+     2.1, A, B
+73   final, A, B    58,648   +0.13    0.00    +0.03   2        n/a   1,608,645    r18
+74   final, A       59,011   -0.25    -14.95  +0.07   n/a      n/a   1,638,548    r18
+75   final, A, B    58,441   +0.14    0.00    +0.04   5        n/a   1,602,845    r18
+76   sign-off, A, B 58,431   +0.129,  0.00    +0.042  5        n/a   1,602,845    r18
+                             +0.247
+77   release, A, B  @R77@
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the
