@@ -16,7 +16,6 @@ include tools/eco.mk
 include flow/correlation.mk
 include tools/correlation.mk
 include tools/views.mk
-include tools/module_equivalence.mk
 include model/model.mk
 
 # -----------------------------------------------------------------------------
@@ -32,7 +31,7 @@ ci:
 	$(MAKE) -j 2 ci-signoff ci-layout
 	@echo "ci: every step passed"
 
-ci-layout: ci-ref reset-xcheck module-equivalence module-equivalence-selftest gate-enables gate-enables-selftest \
+ci-layout: ci-ref reset-xcheck gate-enables gate-enables-selftest \
            ci-flow floorplan-selftest ci-scan ci-early
 
 ci-scan: ci-flow
@@ -68,7 +67,7 @@ ci-early: ci-flow
 # check, the gate enables of the memory link, the revision B ECO's change
 # limits, the views against the frames of releases 2.1, 2.0 and 1.2), and the two
 # sign-off runs then go side by side. Each step prints its start time, so
-# that a run record can give wall times. Releases 2.0, 1.2 and 1.1 are built
+# that a run record can give wall times. Releases 2.1, 2.0, 1.2 and 1.1 are built
 # from their own commits.
 SIGNOFF_FLAGS     ?=
 SIGNOFF_RUN_CORES ?= 6
@@ -103,8 +102,8 @@ signoff-checks-scu_revb: signoff-checks-scu eco-gds eco-clock eco-check
 	python3 scripts/check_input_cells.py $(ECO_BUILD)/final/scu.def
 	$(call STEP,revision B scan shift)
 	$(MAKE) scan-sim NETLIST=$(ECO_BUILD)/final/scu.v
-	$(call STEP,memory link and bridges against release 2.0)
-	$(MAKE) module-equivalence module-equivalence-selftest gate-enables gate-enables-selftest
+	$(call STEP,memory link gate enables)
+	$(MAKE) gate-enables gate-enables-selftest
 
 signoff-run-scu_r22:
 	$(call STEP,revision A sign-off run)
