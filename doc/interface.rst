@@ -136,9 +136,9 @@ Code Name                 Meaning
 3    Reserved             Treated as no data; counted in ``PROTO_COUNT``
 ==== ==================== =============================================
 
-Each local bus adds at most one to ``PROTO_COUNT`` a cycle. Two cores of one
-cluster that answer the same snoop with the reserved status may be taken in
-the same cycle, and then count once.
+Each protocol event adds one to ``PROTO_COUNT``, so a local bus can add more
+than one in a cycle. Two cores of one cluster that answer the same snoop with
+the reserved status at the same edge add two.
 
 2.4 Granted state
 -----------------
@@ -223,7 +223,9 @@ request to the same line. Memory completes requests to one line in their order
 of arrival and returns each read as four beats of one tag, with no beat of
 another read between them and ``mem_rd_last`` high on the fourth. Cycles
 without a beat may fall between them. Reads of different lines may return in
-any order. A write has no response.
+any order. A write has no response. Memory may hold back write-data
+credits until it has returned earlier reads. The block takes read data and
+serves fills without waiting for write-data credits.
 
 3.1 Read framing
 ----------------
@@ -374,12 +376,12 @@ set in turn in idle pipeline slots. A scrub read is a lookup. It corrects,
 counts and writes back single-bit errors, and counts and logs a double-bit
 error like any lookup.
 
-Buffered lines are checked beat by beat against the cores' 8 check bits when
-they leave the writeback buffer. A single-bit error is corrected before the
-data moves on and counted in ``BUFFER_CE``. A double-bit error is counted in
-``BUFFER_UE`` and logged, and the data moves on uncorrected, so the receiving
-core's own check sees it. ``BUFFER_CE`` and ``BUFFER_UE`` count once for each
-beat.
+Buffered lines are checked against the cores' 8 check bits when they leave the
+writeback buffer. A single-bit error is corrected before the data moves on and
+counted in ``BUFFER_CE``, once for each beat, also when a line leaves for a
+fill and then for memory. A double-bit error is counted in ``BUFFER_UE`` and
+logged, and the data moves on uncorrected, so the receiving core's own check
+sees it.
 
 The arbiters' state, the credit counters and the in-flight table's valid and
 state fields are held three times. Every copy reloads the voted value each
@@ -393,10 +395,30 @@ nothing: ``req_ready``, ``rsp_ready``, ``wd_ready`` are low, ``snp_valid``,
 ``rd_valid``, ``mem_req_valid``, ``mem_wd_valid`` and ``mem_rd_credit`` are
 low. After its release the directory clears every word in 512 cycles, and only
 then do the core ports raise ``ready`` and the block return its read-data
-credits. The counters, the log and the framing error flag clear with
-``rst_core_n``, and the read framing starts again at position 0. The AXI4-Lite port
-keeps running; during the reset its counter reads return zero and
-``STATUS[0]`` reads zero.
+credits. The read framing starts again at position 0.
+
+The AXI4-Lite port keeps running through ``rst_core_n``. The counters, the
+log, the framing error flag and the command levels of ``INJECT`` and
+``CLEAR`` clear at the second ``clk_core`` edge after the pin falls and leave
+reset at the fourth ``clk_core`` edge after it rises, so every register that
+the port reads changes only at a clock edge. ``rst_core_n`` must stay low for
+at least three ``clk_core`` cycles with the clock running. A read returns the
+values sampled at the ``clk_axi`` edge at which ``rvalid`` rises. Counting
+``clk_core`` edges from the fall of ``rst_core_n``, the port returns the
+values listed below.
+
+=============================================== ===================================================
+Output                                          Value while ``rst_core_n`` is low
+=============================================== ===================================================
+``irq_err``                                     Unchanged up to the first ``clk_axi`` edge after
+                                                edge 2, and low from that edge
+Counters, ``ERR_LOG_ADDR``, ``ERR_LOG_INFO``,   As in normal operation in reads sampled at or
+``STATUS[1]``, ``INJECT`` and ``CLEAR``         before edge 2, and zero in reads sampled after it
+``STATUS[0]``                                   Zero in reads sampled after edge 1, because it
+                                                follows the directory one ``clk_core`` edge later
+``STATUS[2]``                                   The value of ``irq_err`` before the sampling edge
+``ID`` and ``CTRL``                             Unchanged
+=============================================== ===================================================
 
 From the second ``clk_axi`` edge after ``rst_axi_n`` falls until the second
 ``clk_axi`` edge after it rises, the AXI4-Lite port accepts nothing
@@ -461,6 +483,9 @@ Snoop and go of one line to one core                 The go is held while the sn
 Go and snoop handshaken in one cycle                 The go's line comes first on ``wd``.
 Buffer drain against a request of the same line      The drain's in-flight entry orders them; a request after
                                                      the drain reads the drained data from memory.
+Dirty line written to memory for a ReadShared or a   The requester's line never waits for the write. A later
+victim                                               request of the line is served after the write's beats
+                                                     have left.
 Full set with live ways, dirty victim                No way with a live entry is chosen; the victim's holders
                                                      get SnoopInvalidate, and dirty data is written to memory
                                                      under the victim's own entry. A request whose four ways

@@ -134,26 +134,35 @@ core port's handshake reports. The list holds four places for each core, and
 a go or a snoop is issued to a core only while a place is free, counting those
 issued and not yet answered, so the list never overflows. A WriteBack's line
 goes to its reserved buffer line. A snoop's line goes where the snoop's kind
-sends it.
+sends it, as the table below lists.
 
 ============== ================== ====================================================
 Snoop kind     Answer             Destination of the supplied line and granted state
 ============== ================== ====================================================
 Fill, shared   clean data         Requester, state S
-Fill, shared   dirty data         Requester, state S, and memory
+Fill, shared   dirty data         Requester, state S, and a copy line
 Fill, unique   clean data         Requester, state E
 Fill, unique   dirty data         Requester, state M
 Invalidate     any data           Dropped (never expected)
-Victim         dirty data         Memory
+Victim         dirty data         A copy line
 Victim         clean data         Dropped
 ============== ================== ====================================================
 
 A requester in the same cluster is reached through the local line switch
 alone; one in the other cluster through the outbound channel and the global
-line switch. A buffer that matches a snoop answers as a core in M would, and
-drops its line. If more than one agent answers with data, the first in core
-order, then the buffer, supplies, and the others' lines are dropped and
-counted as protocol errors.
+line switch. A buffer that matches a snoop answers as a core in M would. If
+more than one agent answers with data, the first in core order, then the
+buffer, supplies, and the others' lines are dropped and counted as protocol
+errors.
+
+A dirty line that memory must receive never goes to memory from a core.
+Each beat is written, as it moves, to a free line of the cluster's writeback
+buffer, the copy line, which the bridge writes to memory later under the
+snoop's in-flight entry (section 5.3). The requester's beats therefore never
+wait for memory. The bridge takes the lowest free line with the first beat.
+That beat waits while no line is free or a request is presented to the
+bridge, and no WriteBack is granted while such a line is routed, so that a
+WriteBack and a copy never take one line.
 
 When the last beat of a response (a line or a dataless grant) for a
 transaction is handshaken at the requester's ``rd`` pins, the local bus reports
@@ -190,7 +199,8 @@ A WriteBack does not go to the global bus. The bridge reserves a free buffer
 line for it and sends the go through the local bus. The line address enters
 the buffer's address match at the cycle that the local bus issues the go. The
 line's beats then arrive from the core's ``wd`` channel. A void line frees the
-reserved line. A line is drained when it is full and no request holds it.
+reserved line. A line is drained when it is full and no request holds it,
+once the memory link holds a line's write-data credits (section 9).
 
 5.3 Buffer line states
 ----------------------
@@ -201,7 +211,9 @@ State        Meaning
 Free         No address
 Reserved     Go issued, address matching, beats not yet all written
 Full         Line written; a drain may be queued
-Draining     Drain accepted by the global bus, beats leaving for memory
+Copy         Line written, outside the address match, memory's copy of a line
+             that a fill or a victim took; its write may be queued
+Draining     Drain or copy accepted by the global bus, beats leaving for memory
 ============ ================================================================
 
 Every address that the local bus broadcasts, request or snoop, is compared with
@@ -213,20 +225,48 @@ arrived: it then carries a hit if the line is Full, and none if a void line
 freed it. This keeps a request from waiting on a line that turns out void.
 A match against a line with a queued or accepted drain is not a hit; the
 request then follows the drain in line order. A snoop that matches answers for
-the buffer: for a Reserved line only once its beats have arrived (no data if
-the line was void), otherwise at once, unless an offer that names the line (a
-request with a hit, or a drain) has been presented to the global bus and not
-yet answered. The answer then waits for that offer's result. The global bus
+the buffer: for a Reserved line only once its beats have arrived, otherwise at
+once, unless an offer that names the line (a request with a hit, or a drain)
+has been presented to the global bus and not yet answered. The answer then waits for that offer's result. The global bus
 rejects such an offer while the snoop's entry is live, so the wait is short
 and the snoop takes the line. Once a request with a hit is accepted, the line
-is treated as draining, and later requests take no hit on it. A line that supplies data is dropped,
-and a queued drain of it is removed from the queue. A hit carried by a waiting
-request is withdrawn when a snoop takes its line.
+is treated as draining, and later requests take no hit on it. A line that
+supplies data is dropped, unless it becomes a copy (below), and a queued drain
+of it is removed from the queue. A hit carried by a waiting request is
+withdrawn when a snoop takes its line.
+The drain of a line is not picked while a snoop holds the line or in the cycle
+in which a request hits it, so a line that a snoop takes as it becomes Full
+is written to memory only once.
+
+A snoop and a request each record the lowest matching line, but one address
+can match several lines, because every WriteBack whose go has issued enters
+the match and at most one of them is not void. When the line that a snoop
+waits for turns void, the bridge compares the snoop's address with the buffer
+again, from the second cycle after, in a cycle with no granted request, and
+the snoop answers for the next matching line, or no data when none is left.
+A request whose line
+turned void goes on without a hit. If the line that still holds data is the
+requester's own WriteBack, the requester's presence bit is set, and its
+decision then snoops the requester's cluster (section 6), so the same compare
+finds the line.
+
+A line becomes a copy when it supplies a ReadShared, through a buffer hit or
+a SnoopShared, once its beats have gone to the requester, and when a
+victim's snoop takes it. A dirty line that a core supplies is written into a
+new copy line (section 4). A copy is offered like a drain, with opcode 7, and
+is written under the live in-flight entry of its line, which the table's
+compare finds by the line address. That entry's memory write flag holds later
+requests of the line until the copy's last beat has left, so a copy is never
+hit, and its offer does not wait behind a queued request of its line. Drains
+and copies are offered only while the memory link holds a line's write-data
+credits.
 
 Beats leave the buffer through the SEC-DED checker. Buffered data uses 72 of
 the 80 bits of each SRAM word, in two 256x32 SRAMs (bits 63:0) and one 256x16
 SRAM (bits 71:64). A line's four beats lie at addresses ``4*line`` to
-``4*line+3``. Writes use port A and reads port B.
+``4*line+3``. Writes use port A and reads port B. A line read out for a
+fill that leaves a copy counts its corrected beats in ``BUFFER_CE`` when the
+copy is written to memory, so each beat is counted once.
 
 6 Directory
 ===========
@@ -248,8 +288,8 @@ bit, ``P`` the corrected presence vector, and holders are ``P`` without ``R``.
 =========== ====================================== =============================================
 Operation   Condition                              Action
 =========== ====================================== =============================================
-ReadShared  buffer hit                             Buffer supplies (state S, copy to memory);
-                                                   ``P`` gains ``R``
+ReadShared  buffer hit                             Buffer supplies (state S) and keeps the line
+                                                   as a copy for memory; ``P`` gains ``R``
 ReadShared  holders                                SnoopShared to holders, memory read;
                                                    ``P`` gains ``R``
 ReadShared  no holders                             Memory read, state E; ``P`` gains ``R``
@@ -260,8 +300,10 @@ Upgrade     ``R`` in ``P``                         SnoopInvalidate to holders, d
                                                    once all have answered; ``P = R``
 Upgrade     ``R`` not in ``P``                     As ReadUnique
 Evict       tag hit                                ``P`` loses ``R``; no entry
-Drain       any                                    Buffer line to memory; ``P`` loses the
+Drain       no live entry of the line              Buffer line to memory; ``P`` loses the
                                                    buffer's core bit
+Copy        live entry of the line                 Buffer line to memory under that entry;
+                                                   no entry, no update
 Scrub       correctable error in the set           Corrected entries written back
 =========== ====================================== =============================================
 
@@ -274,6 +316,18 @@ own, whose SnoopInvalidate goes to those holders; dirty data is written to
 memory under it. The victim's snoops may go to the requester's own core,
 because they concern another line. The request and its victim allocate in the
 same decision. A miss takes the lowest-numbered free way.
+
+A ReadShared or ReadUnique whose requester's own bit is in ``P`` also snoops
+the requester's cluster. The requester is left out of the targets, so the
+snoop may target no core and check only that cluster's buffer. The bit is
+stale, or it is that of the requester's own WriteBack line, which the buffer
+may still hold (section 5.3).
+
+A drain or a copy is accepted only while the memory link holds at least four
+write-data credits not yet set aside, and the link sets four aside for it in
+the next cycle, before the next decision. Its beats then leave without
+waiting for memory. Either also needs room for a buffer command, and a drain
+needs a free entry.
 
 A lookup that sees a correctable error counts it and uses the corrected entry.
 An uncorrectable error is counted, logged with its set index, and the entry is
@@ -305,24 +359,38 @@ Fill pending        The requester's cluster reports the fill done
 
 An entry frees when all its flags are clear. Each decision compares the line
 address with every live entry and with the previous decision's allocations;
-a match rejects the request, and an Evict that matches is dropped.
+a match rejects the request, and an Evict that matches is dropped. A line has
+at most one live entry, and the compare also gives its number, under which a
+copy is written.
+
+The memory write flag is set at allocation for a drain and for a ReadShared
+with a buffer hit, and by a cluster response that supplies dirty data to a
+ReadShared or a victim. For a ReadShared or a victim the write comes from a
+copy line, so the entry stays live, and later requests of the line wait,
+until memory has the line's data.
 
 8 Global bus
 ============
 
 The global bus arbitrates among the two bridges and the scrubber, one slot
-every two cycles: drains first, then requests round robin between the bridges,
-scrub reads in otherwise idle slots. It sends each decision's snoops to the
-targeted clusters, combines their responses, and then decides the data source
-of memory-supplied fills. Memory data whose entry has a supplying holder is
-dropped. Memory data whose entry still awaits responses waits in the memory
-link's receive buffer. A fill from memory is granted S for a ReadShared that
-snooped holders, E otherwise.
+every two cycles: drains and copies first, then requests round robin between
+the bridges, scrub reads in otherwise idle slots. It sends each decision's
+snoops to the targeted clusters, never to the requester itself, so a snoop of
+the requester's cluster may target no core and check only the buffer. It
+combines their responses, and then decides the data source of memory-supplied
+fills. Memory data whose entry has a supplying holder is dropped. Memory data
+whose entry still awaits responses waits in the memory link's receive buffer. A
+fill from memory is granted S for a ReadShared that snooped holders, E
+otherwise.
 
 The global line switch moves lines from a cluster's outbound channel to the
-other cluster's inbound channel, to the memory link, or to both, and from the
-memory link to either cluster. An Upgrade's dataless grant leaves on the
-requester's inbound channel once every response is combined.
+other cluster's inbound channel or to the memory link, and from the memory
+link to either cluster. An Upgrade's dataless grant leaves on the requester's
+inbound channel once every response is combined. Every line bound for memory
+is a drain or a copy whose write-data credits were set aside when it was
+accepted, so the memory write port, which a line holds from its first beat to
+its last, never waits for memory credits, and no line to a requester waits
+for the port.
 
 9 Memory link
 =============
@@ -332,6 +400,15 @@ write beat path and an 8-beat receive buffer. It sends read requests in the
 cycle after the decision when a request credit is held, and a write request
 ahead of its four beats. It returns read-data credits as the receive buffer
 empties, and its 8 initial credits after the directory is cleared.
+
+The write-data counter holds the credits that no accepted write has set
+aside. The directory accepts a drain or a copy only while it holds four
+(``wd_room``), and the counter loses four in the cycle after the decision
+(``wd_reserve``), so a write's beats are sent without a further check. Memory
+may hold back write-data credits until it has returned earlier reads. The
+block meanwhile takes read data, answers snoops and serves fills, none of
+which waits for a write while the supplying cluster's buffer has a free line
+for a copy (section 4).
 
 Read beats land straight from the pins in the slot that ``rx_write`` points
 to, and a line ends at every fourth slot. Each of the eight slots and the two
@@ -355,16 +432,27 @@ The AXI4-Lite slave runs on ``clk_axi``. Because ``clk_axi`` is a synchronous
 divide-by-two of ``clk_core`` with aligned edges, paths between the domains are
 single-cycle paths of ``clk_core`` and need no synchronizer. Counters and the
 error log sit on ``clk_core``. Commands cross as levels, each change acting
-once in ``clk_core``.
+once in ``clk_core``. The counters, the log, a copy of the directory's cleared
+flag for ``STATUS[0]`` and the command levels take the status reset
+(section 12.2), so the ``clk_axi`` registers that read them never see a
+change between clock edges.
+
+Each local bus registers the number of protocol events of a cycle, from 0
+to 7. A granted reserved opcode and each reserved status taken count one,
+and so does every supplier beyond the first, which is a core after the first
+in core order, the buffer when a core has supplied, or a buffer whose data
+answer comes after the combine. No answer is taken in the cycle of the
+combine, so reserved statuses and extra suppliers never meet in one cycle.
+The register file adds the two counts into one register, a stage before the
+counter.
 
 From release 1.2 the framing error flag (``frame_flag``) is set by
-``frame_error`` and cleared by the ``CLEAR`` pulse, which wins, and by
-``rst_core_n``. The framing event is ``frame_error`` while the flag is clear.
-It enters the ``PROTO_COUNT`` increment as a third one-bit addend beside the
-two local buses' registered reserved codes, so the increment runs from 0 to
-3, and the counter's clock gate opens for it. It also loads an empty log
-with source 3 and address 0, at the lowest priority, through the log's load
-condition and clock gate.
+``frame_error`` and cleared by the ``CLEAR`` pulse, which wins, and by the
+status reset. The framing event is ``frame_error`` while the flag is clear.
+It is added to the registered sum of the local buses' events, so the
+``PROTO_COUNT`` increment runs from 0 to 15, and the counter's clock gate
+opens for it. It also loads an empty log with source 3 and address 0, at
+the lowest priority, through the log's load condition and clock gate.
 
 11 Internal channels
 ====================
@@ -383,12 +471,13 @@ Signal            Width Description
 ``gq_valid``      1     Offer valid
 ``gq_ready``      1     Taken by the global bus into its pipeline
 ``gq_addr``       27    Line address
-``gq_op``         3     0 ReadShared, 1 ReadUnique, 2 Upgrade, 4 Evict, 5 Drain
+``gq_op``         3     0 ReadShared, 1 ReadUnique, 2 Upgrade, 4 Evict, 5 Drain,
+                        7 Copy
 ``gq_core``       3     Requester's global core number (for a drain, the
                         core that wrote the line back)
 ``gq_id``         2     Requester's request ID
 ``gq_buf_hit``    1     The request matched a line of this cluster's buffer
-``gq_buf_line``   6     That buffer line, or the drained line
+``gq_buf_line``   6     That buffer line, or the drained or copied line
 ``gq_slot``       3     Queue slot, returned with the result
 ================= ===== ======================================================
 
@@ -405,18 +494,19 @@ Signal            Width Description
 ``bcmd_valid``    1
 ``bcmd_ready``    1
 ``bcmd_line``     6     Buffer line
-``bcmd_drain``    1     1: drain the line to memory; 0: supply it to a requester
-``bcmd_entry``    5     In-flight entry
+``bcmd_drain``    1     1: write the line to memory (drain or copy); 0: supply it
+                        to a requester
+``bcmd_entry``    5     In-flight entry (for a copy, the entry of its line)
 ``bcmd_core``     3     Requester (supply only)
 ``bcmd_id``       2     Request ID (supply only)
 ``bcmd_state``    2     Granted state (supply only)
-``bcmd_mem``      1     Also write the line to memory (supply for a ReadShared)
+``bcmd_mem``      1     Keep the line as a copy after the supply (ReadShared)
 ================= ===== ======================================================
 
-A supply sends the four beats to the requester's ``rd`` through the local bus,
-and when ``bcmd_mem`` is set also to the outbound channel with ``gout_to_mem``.
-A drain sends them to the outbound channel with ``gout_to_mem`` alone. The line
-is freed after its last beat has left.
+A supply sends the four beats to the requester's ``rd`` through the local bus.
+The line is freed after its last beat has left, or with ``bcmd_mem`` set stays
+as a copy. A drain or a copy sends the beats to the outbound channel with
+``gout_to_mem``, and the line is then freed.
 
 11.3 Global bus to local bus: snoop (``snp_``)
 ----------------------------------------------
@@ -459,20 +549,19 @@ Signal            Width Description
 ``gout_data``     72    Beat
 ``gout_last``     1     Last beat
 ``gout_entry``    5     In-flight entry (memory tag, and the write's address)
-``gout_to_core``  1     Deliver to a core of the other cluster
+``gout_to_core``  1     Deliver to a core of the other cluster (0 with
+                        ``gout_to_mem``)
 ``gout_core``     3     That core's global number
 ``gout_id``       2     Request ID
 ``gout_state``    2     Granted state
 ``gout_to_mem``   1     Write the line to memory under the entry
 ================= ===== ======================================================
 
-A line with both ``gout_to_core`` and ``gout_to_mem`` sends its first beat to
-the other cluster alone, and claims the memory write port only once that beat
-has been taken. Its later beats move when both destinations take them. The
-memory link takes a line's first beat into a holding register and keeps
-``mem_wd_valid`` low until the line's write request has left. Claiming the
-port first could deadlock, because a local line may hold the core's ``rd``
-while it waits for the port.
+A line goes to a core of the other cluster or to memory, never to both, so a
+fill never waits for a memory write. A line to memory is a drain or a copy
+with its write-data credits set aside. The memory link takes a line's first
+beat into a holding register and keeps ``mem_wd_valid`` low until the line's
+write request has left.
 
 11.6 Global bus to cluster: inbound line (``gin_``)
 ---------------------------------------------------
@@ -510,7 +599,7 @@ Signal                       Width   From       Description
 ``cK_buf_ce``                1       bridge K   Corrected buffer error (pulse)
 ``cK_buf_ue``                1       bridge K   Uncorrectable buffer error (pulse)
 ``cK_buf_ue_addr``           27      bridge K   Its line address
-``cK_proto_error``           1       local K    Reserved opcode or status (pulse)
+``cK_proto_events``          3       local K    Protocol events of the cycle (count)
 ``frame_error``              1       mem link   Framing error of the last registered beat
                                                 (pulse, from release 1.2)
 ``voter_mismatch``           1       all        OR of every ``scu_tmr_reg`` mismatch (pulse)
@@ -575,21 +664,41 @@ and the tree is balanced through it to the registers behind it.
 
 Each reset and its timing are listed below.
 
-================ ======================== ============================ ============================
-Reset            Registers                Assertion                    Release
-================ ======================== ============================ ============================
-``rst_core_n``   Every ``clk_core``       At once (asynchronous)       Second ``clk_core`` edge
-                 register, and the                                     after the pin rises
-                 command levels
-``rst_axi_n``    Every other ``clk_axi``  Second ``clk_axi`` edge      Second ``clk_axi`` edge
-                 register                 after the pin falls          after the pin rises
-================ ======================== ============================ ============================
+================ ========================== ============================ ============================
+Reset            Registers                  Assertion                    Release
+================ ========================== ============================ ============================
+``rst_core_n``,  Every ``clk_core``         At once (asynchronous)       Second ``clk_core`` edge
+fabric           register outside the                                    after the pin rises
+                 status reset
+``rst_core_n``,  The ``clk_core`` registers Second ``clk_core`` edge     Fourth ``clk_core`` edge
+status           of ``u_csr`` with a reset, after the pin falls          after the pin rises
+                 and the command levels
+``rst_axi_n``    Every other ``clk_axi``    Second ``clk_axi`` edge      Second ``clk_axi`` edge
+                 register                   after the pin falls          after the pin rises
+================ ========================== ============================ ============================
 
 ``rst_core_n`` is asserted asynchronously, so the core ports and the memory
-link stop at once. Its release passes the two flip-flops of
-``scu_reset_sync`` on ``clk_core``, so every register leaves reset on one edge
-over timed recovery paths. The directory then clears for 512 cycles before the
-core ports raise ``ready``.
+link stop at once. Its release passes the two flip-flops of ``scu_reset_sync``
+on ``clk_core``, so every register on the fabric reset leaves reset on one
+edge over timed recovery paths. The directory then clears for 512 cycles
+before the core ports raise ``ready``.
+
+The status reset covers every register that a ``clk_axi`` register reads and
+``rst_core_n`` clears: the counters, the error log, the framing error flag,
+the event and command edge registers in front of them, a copy of the
+directory's cleared flag for ``STATUS[0]``, and the command levels. It is the
+fabric reset sampled again by a second two-stage ``scu_sync`` on ``clk_core``
+in ``scu_reset_sync`` (``u_rst_core.u_timed_sync``) whose own flip-flops have
+their reset held inactive, so both of its edges leave a ``clk_core``
+flip-flop. ``irq_err`` and the read data therefore never sample a change
+between clock edges. ``rst_core_n`` must be held low for at least three
+``clk_core`` cycles with the clock running, so that the status reset asserts.
+Its release comes two cycles after the fabric's, while the directory is
+clearing and before any traffic can raise an event. The status registers
+sample fabric outputs, which clear as the pin falls, so in the two cycles
+before the status reset asserts such a register can take that change close to
+its edge. It then settles within the slack of a single-cycle path before a
+``clk_axi`` register samples it.
 
 ``rst_axi_n`` is sampled by a two-stage ``scu_sync`` on ``clk_axi`` whose own
 flip-flops have their reset held inactive, and its output resets the
@@ -601,13 +710,13 @@ asynchronously. ``rst_axi_n`` must be held low for at least three ``clk_axi``
 cycles with the clock running.
 
 The command levels of ``INJECT`` and ``CLEAR`` are ``clk_axi`` flip-flops on
-the internal ``clk_core`` reset. They clear together with their ``clk_core``
-copies, so no change is seen and no command acts. Their release is a
-``clk_core`` edge, which reaches them over a timed path like any other path
+the status reset. They clear together with their ``clk_core`` copies, so no
+change is seen and no command acts. Both edges of the status reset leave a
+``clk_core`` flip-flop and reach them over timed paths like any other path
 between the two clocks.
 
-``test_mode`` bypasses both synchronizers, so that the reset pins drive the
-internal resets directly and every reset is controllable in scan.
+``test_mode`` bypasses all three synchronizers, so that the reset pins drive
+the internal resets directly and every reset is controllable in scan.
 
 12.3 Scan
 ---------
@@ -654,7 +763,7 @@ No. Mode  Constraint                      Kind       Endpoints covered          
 1   func  ``set_case_analysis 0           Case       None. ``SCE`` of every scan          ``scan_en`` is low in
           [get_ports scan_en]``           analysis   flip-flop and the test enable of     functional use
                                                      the 298 clock gates held at 0
-2   func  ``set_case_analysis 0           Case       None. Select of the two reset        ``test_mode`` is low in
+2   func  ``set_case_analysis 0           Case       None. Select of the three reset      ``test_mode`` is low in
           [get_ports test_mode]``         analysis   bypass multiplexers held at 0        functional use
 3   func  ``set_max_delay 7.74            Max delay  3: ``RESET_B`` of both flip-flops    Asynchronous input of the
           -ignore_clock_latency -from                of ``u_rst_core.u_sync``, and the    ``clk_core`` reset synchronizer
@@ -668,7 +777,7 @@ No. Mode  Constraint                      Kind       Endpoints covered          
 6   shift ``set_case_analysis 1           Case       None. ``SCE`` of every scan          Shift holds every flip-flop on
           [get_ports scan_en]``           analysis   flip-flop and the test enable of     its scan input
                                                      the 298 clock gates held at 1
-7   shift ``set_case_analysis 1           Case       None. Select of the two reset        The tester drives every reset
+7   shift ``set_case_analysis 1           Case       None. Select of the three reset      The tester drives every reset
           [get_ports test_mode]``         analysis   bypass multiplexers held at 1
 8   shift ``set_max_delay 39.74           Max delay  12,079: ``RESET_B`` of the 12,029    The tester holds both resets
           -ignore_clock_latency -from                registers on ``rst_core_n`` and the  high through the shift
@@ -683,7 +792,7 @@ No. Mode  Constraint                      Kind       Endpoints covered          
 enables of the clock gates. Exception 1 therefore removes only the scan data
 paths into ``SCD``, which serve shift alone, and keeps the functional ``D``
 inputs and the clock gates' functional enables timed. ``test_mode`` drives
-only the select of the two bypass multiplexers (section 12.2). Exception 2
+only the select of the three bypass multiplexers (section 12.2). Exception 2
 removes the raw reset paths from the pins and keeps the synchronizer outputs
 on the reset trees.
 
@@ -692,21 +801,26 @@ synchronizers. Those pins are asynchronous to the block's clocks, and the
 second flip-flop of each synchronizer resolves the first one's sample. Each
 path is therefore bounded to one period of its clock less the setup
 uncertainty, counted from the top level's edge with the outside budget
-included and without clock latency (section 16.4), and is not checked for
-hold or removal. No register beyond the synchronizers is reached.
+included and without clock latency (section 16.4), and is not checked for hold
+or removal. No register beyond the synchronizers is reached. The status
+reset's bypass multiplexer is a second raw input of ``rst_core_n``, which
+exceptions 3 and 5 also cover. Release 1.1's counts do not include it.
 
 The release of each reset is timed from its synchronizer's clock. In the
 functional mode the output flip-flop of ``u_rst_core.u_sync`` drives the
 ``clk_core`` reset tree through its bypass multiplexer, and its paths to the
-reset pins of every other ``clk_core`` register with a reset, the spare
-flip-flops of ``clk_core`` and the command levels of ``INJECT`` and
-``CLEAR`` are ordinary recovery and removal checks of a ``clk_core``
-flip-flop. The output flip-flop of ``u_csr.u_axi_reset_sync`` reaches the
-reset pins of the ``clk_axi`` registers in the same way. No exception covers
-these paths. In release 1.1 they reach 12,027 registers (112 of them spare)
-and 49 registers (two of them spare), and their worst slacks in its sign-off
-at 8.695 ns (run 27) are listed below. Release 2.0's are those of its own
-sign-off run.
+reset pins of every other ``clk_core`` register with a reset and the spare
+flip-flops of ``clk_core`` are ordinary recovery and removal checks of a
+``clk_core`` flip-flop. Its path to the first flip-flop of
+``u_rst_core.u_timed_sync`` is an ordinary setup and hold path. The output
+flip-flops of ``u_rst_core.u_timed_sync`` and ``u_csr.u_axi_reset_sync`` reach
+the reset pins of the status registers (the command levels among them) and of
+the ``clk_axi`` registers in the same way. No exception covers these paths.
+Release 1.1 had no status reset, so its fabric synchronizer also reset the
+status registers. There the two synchronizers reach 12,027 registers (112 of
+them spare) and 49 registers (two of them spare), and their worst slacks in
+its sign-off at 8.695 ns (run 27) are listed below. Release 2.0's are those of
+its own sign-off run.
 
 ========================== ========== ====================== ======================
 Synchronizer               Registers  Recovery, slow corner  Removal, fast corner
@@ -720,8 +834,9 @@ output flip-flop to its output through the flip-flop's clear arc, which the
 timer does not propagate. The assertion through the reset tree is therefore
 not timed in the functional mode, and it needs no timing, because it clears
 each register whenever it arrives and the release that follows is the timed
-path above. ``rst_axi_n`` is asserted through its synchronizer like its
-release, so both of its edges reach the registers over timed paths.
+path above. ``rst_axi_n`` and the status reset are asserted through their
+synchronizers like their release, so both of their edges reach the
+registers over timed paths.
 
 Only in shift do the reset pins drive the reset trees. Exceptions 6 and 7
 select the scan inputs, open the clock gates and switch the bypass
@@ -729,8 +844,7 @@ multiplexers to the pins. Exceptions 8 and 9 then bound the path from each
 reset pin through its tree to every register to one shift period less the
 setup uncertainty (section 16.4), and leave it out of removal because the
 tester holds both resets high through the shift. Every functional path is
-timed in the functional mode, so none is lost to the shift mode's
-exceptions.
+timed in the functional mode, so none is lost to the shift mode's exceptions.
 
 13 Memories
 ===========

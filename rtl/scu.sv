@@ -267,12 +267,16 @@ module scu
   // ---------------------------------------------------------------------------
 
   logic core_rst_n;
+  logic status_rst_n;
 
+  // The register file's clk_core side and command levels take the copy that
+  // asserts at a clock edge, because clk_axi registers sample them.
   scu_reset_sync u_rst_core (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .clk             (clk_core),
+    .rst_in_n        (rst_core_n),
+    .test_mode       (test_mode),
+    .rst_out_n       (core_rst_n),
+    .rst_timed_out_n (status_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -338,6 +342,8 @@ module scu
   logic [1:0]                               c0_bwr_beat;
   logic [DATA_W-1:0]                        c0_bwr_data;
   logic                                     c0_bwr_void;
+  logic                                     c0_bwr_copy;
+  logic                                     c0_bcopy_room;
   logic                                     c0_bline_valid;
   logic                                     c0_bline_ready;
   logic [DATA_W-1:0]                        c0_bline_data;
@@ -414,7 +420,7 @@ module scu
   logic                                     c0_buf_ce;
   logic                                     c0_buf_ue;
   logic [ADDR_W-1:0]                        c0_buf_ue_addr;
-  logic                                     c0_proto_error;
+  logic [2:0]                               c0_proto_events;
   logic                                     c0_local_voter_error;
 
   // ---------------------------------------------------------------------------
@@ -480,6 +486,8 @@ module scu
   logic [1:0]                               c1_bwr_beat;
   logic [DATA_W-1:0]                        c1_bwr_data;
   logic                                     c1_bwr_void;
+  logic                                     c1_bwr_copy;
+  logic                                     c1_bcopy_room;
   logic                                     c1_bline_valid;
   logic                                     c1_bline_ready;
   logic [DATA_W-1:0]                        c1_bline_data;
@@ -556,7 +564,7 @@ module scu
   logic                                     c1_buf_ce;
   logic                                     c1_buf_ue;
   logic [ADDR_W-1:0]                        c1_buf_ue_addr;
-  logic                                     c1_proto_error;
+  logic [2:0]                               c1_proto_events;
   logic                                     c1_local_voter_error;
 
   // ---------------------------------------------------------------------------
@@ -613,9 +621,12 @@ module scu
   logic [1:0]               snp_room;
   logic [1:0]               bcmd_room;
   logic                     mem_room;
+  logic                     wd_room;
+  logic                     wd_reserve;
 
   // In-flight table compare and free entries
   logic                     cmp_conflict;
+  logic [TAG_W-1:0]         cmp_entry;
   logic [3:0]               cmp_live_ways;
   logic [TAG_W-1:0]         free_entry0;
   logic [TAG_W-1:0]         free_entry1;
@@ -639,8 +650,6 @@ module scu
   // In-flight table read ports
   logic [TAG_W-1:0]         snp_rd_entry;
   logic [TAG_W-1:0]         rx_rd_entry;
-  logic [TAG_W-1:0]         gout_chk_entry0;
-  logic [TAG_W-1:0]         gout_chk_entry1;
   logic [ADDR_W-1:0]        snp_rd_addr;
   logic [2:0]               snp_rd_core;
   logic [1:0]               snp_rd_id;
@@ -650,8 +659,6 @@ module scu
   logic [2:0]               rx_rd_core;
   logic [1:0]               rx_rd_id;
   logic                     rx_rd_shared;
-  logic                     gout_chk_pend0;
-  logic                     gout_chk_pend1;
 
   // Dataless grants
   logic                     grant_taken;
@@ -1230,6 +1237,8 @@ module scu
     .bwr_beat           (c0_bwr_beat),
     .bwr_data           (c0_bwr_data),
     .bwr_void           (c0_bwr_void),
+    .bwr_copy           (c0_bwr_copy),
+    .bcopy_room         (c0_bcopy_room),
     .bline_valid        (c0_bline_valid),
     .bline_ready        (c0_bline_ready),
     .bline_data         (c0_bline_data),
@@ -1275,7 +1284,7 @@ module scu
     .gin_entry          (c0_gin_entry),
     .fdone_valid        (c0_fdone_valid),
     .fdone_entry        (c0_fdone_entry),
-    .proto_error        (c0_proto_error),
+    .proto_events       (c0_proto_events),
     .voter_error        (c0_local_voter_error)
   );
 
@@ -1312,6 +1321,8 @@ module scu
     .bwr_beat           (c0_bwr_beat),
     .bwr_data           (c0_bwr_data),
     .bwr_void           (c0_bwr_void),
+    .bwr_copy           (c0_bwr_copy),
+    .bcopy_room         (c0_bcopy_room),
     .bline_valid        (c0_bline_valid),
     .bline_ready        (c0_bline_ready),
     .bline_data         (c0_bline_data),
@@ -1335,6 +1346,7 @@ module scu
     .gres_slot          (c0_gres_slot),
     .gres_accept        (c0_gres_accept),
     .entry_freed        (c0_entry_freed),
+    .wd_room            (wd_room),
     .bcmd_valid         (c0_bcmd_valid),
     .bcmd_ready         (c0_bcmd_ready),
     .bcmd_line          (c0_bcmd_line),
@@ -1414,6 +1426,8 @@ module scu
     .bwr_beat           (c1_bwr_beat),
     .bwr_data           (c1_bwr_data),
     .bwr_void           (c1_bwr_void),
+    .bwr_copy           (c1_bwr_copy),
+    .bcopy_room         (c1_bcopy_room),
     .bline_valid        (c1_bline_valid),
     .bline_ready        (c1_bline_ready),
     .bline_data         (c1_bline_data),
@@ -1459,7 +1473,7 @@ module scu
     .gin_entry          (c1_gin_entry),
     .fdone_valid        (c1_fdone_valid),
     .fdone_entry        (c1_fdone_entry),
-    .proto_error        (c1_proto_error),
+    .proto_events       (c1_proto_events),
     .voter_error        (c1_local_voter_error)
   );
 
@@ -1496,6 +1510,8 @@ module scu
     .bwr_beat           (c1_bwr_beat),
     .bwr_data           (c1_bwr_data),
     .bwr_void           (c1_bwr_void),
+    .bwr_copy           (c1_bwr_copy),
+    .bcopy_room         (c1_bcopy_room),
     .bline_valid        (c1_bline_valid),
     .bline_ready        (c1_bline_ready),
     .bline_data         (c1_bline_data),
@@ -1519,6 +1535,7 @@ module scu
     .gres_slot          (c1_gres_slot),
     .gres_accept        (c1_gres_accept),
     .entry_freed        (c1_entry_freed),
+    .wd_room            (wd_room),
     .bcmd_valid         (c1_bcmd_valid),
     .bcmd_ready         (c1_bcmd_ready),
     .bcmd_line          (c1_bcmd_line),
@@ -1714,10 +1731,6 @@ module scu
     .rx_rd_core       (rx_rd_core),
     .rx_rd_id         (rx_rd_id),
     .rx_rd_shared     (rx_rd_shared),
-    .gout_chk_entry0  (gout_chk_entry0),
-    .gout_chk_entry1  (gout_chk_entry1),
-    .gout_chk_pend0   (gout_chk_pend0),
-    .gout_chk_pend1   (gout_chk_pend1),
     .grant_valid      (grant_valid),
     .grant_entry      (grant_entry),
     .grant_core       (grant_core),
@@ -1756,6 +1769,7 @@ module scu
     .lk_slot         (lk_slot),
     .lk_cluster      (lk_cluster),
     .cmp_conflict    (cmp_conflict),
+    .cmp_entry       (cmp_entry),
     .cmp_live_ways   (cmp_live_ways),
     .free_entry0     (free_entry0),
     .free_entry1     (free_entry1),
@@ -1764,6 +1778,8 @@ module scu
     .snp_room        (snp_room),
     .bcmd_room       (bcmd_room),
     .mem_room        (mem_room),
+    .wd_room         (wd_room),
+    .wd_reserve      (wd_reserve),
     .rd_req_valid    (rd_req_valid),
     .rd_req_addr     (rd_req_addr),
     .rd_req_tag      (rd_req_tag),
@@ -1806,6 +1822,7 @@ module scu
     .scan_en          (scan_en),
     .lk_addr          (lk_addr),
     .cmp_conflict     (cmp_conflict),
+    .cmp_entry        (cmp_entry),
     .cmp_live_ways    (cmp_live_ways),
     .free_entry0      (free_entry0),
     .free_entry1      (free_entry1),
@@ -1851,10 +1868,6 @@ module scu
     .rx_rd_core       (rx_rd_core),
     .rx_rd_id         (rx_rd_id),
     .rx_rd_shared     (rx_rd_shared),
-    .gout_chk_entry0  (gout_chk_entry0),
-    .gout_chk_entry1  (gout_chk_entry1),
-    .gout_chk_pend0   (gout_chk_pend0),
-    .gout_chk_pend1   (gout_chk_pend1),
     .grant_valid      (grant_valid),
     .grant_entry      (grant_entry),
     .grant_core       (grant_core),
@@ -1912,6 +1925,8 @@ module scu
     .wr_entry       (wr_entry),
     .wr_addr        (wr_addr),
     .wr_ready       (wr_ready),
+    .wd_reserve     (wd_reserve),
+    .wd_room        (wd_room),
     .wr_done_valid  (wr_done_valid),
     .wr_done_entry  (wr_done_entry),
     .voter_error    (mem_link_voter_error),
@@ -1933,47 +1948,47 @@ module scu
   assign unused_scrub_corrected = ^scrub_corrected;
 
   scu_csr u_csr (
-    .clk_core       (clk_core),
-    .clk_axi        (clk_axi),
-    .rst_core_n     (core_rst_n),
-    .rst_axi_n      (rst_axi_n),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .axi_awaddr     (axi_awaddr),
-    .axi_awvalid    (axi_awvalid),
-    .axi_awready    (axi_awready),
-    .axi_wdata      (axi_wdata),
-    .axi_wstrb      (axi_wstrb),
-    .axi_wvalid     (axi_wvalid),
-    .axi_wready     (axi_wready),
-    .axi_bresp      (axi_bresp),
-    .axi_bvalid     (axi_bvalid),
-    .axi_bready     (axi_bready),
-    .axi_araddr     (axi_araddr),
-    .axi_arvalid    (axi_arvalid),
-    .axi_arready    (axi_arready),
-    .axi_rdata      (axi_rdata),
-    .axi_rresp      (axi_rresp),
-    .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready),
-    .irq_err        (irq_err),
-    .init_done      (init_done),
-    .filter_ce      (filter_ce),
-    .filter_ue      (filter_ue),
-    .filter_ue_set  (filter_ue_set),
-    .c0_buf_ce      (c0_buf_ce),
-    .c0_buf_ue      (c0_buf_ue),
-    .c0_buf_ue_addr (c0_buf_ue_addr),
-    .c1_buf_ce      (c1_buf_ce),
-    .c1_buf_ue      (c1_buf_ue),
-    .c1_buf_ue_addr (c1_buf_ue_addr),
-    .c0_proto_error (c0_proto_error),
-    .c1_proto_error (c1_proto_error),
-    .voter_mismatch (voter_mismatch),
-    .frame_error    (frame_error),
-    .scrub_enable   (scrub_enable),
-    .inject_filter  (inject_filter),
-    .inject_buffer  (inject_buffer)
+    .clk_core        (clk_core),
+    .clk_axi         (clk_axi),
+    .rst_status_n    (status_rst_n),
+    .rst_axi_n       (rst_axi_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .axi_awaddr      (axi_awaddr),
+    .axi_awvalid     (axi_awvalid),
+    .axi_awready     (axi_awready),
+    .axi_wdata       (axi_wdata),
+    .axi_wstrb       (axi_wstrb),
+    .axi_wvalid      (axi_wvalid),
+    .axi_wready      (axi_wready),
+    .axi_bresp       (axi_bresp),
+    .axi_bvalid      (axi_bvalid),
+    .axi_bready      (axi_bready),
+    .axi_araddr      (axi_araddr),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .irq_err         (irq_err),
+    .init_done       (init_done),
+    .filter_ce       (filter_ce),
+    .filter_ue       (filter_ue),
+    .filter_ue_set   (filter_ue_set),
+    .c0_buf_ce       (c0_buf_ce),
+    .c0_buf_ue       (c0_buf_ue),
+    .c0_buf_ue_addr  (c0_buf_ue_addr),
+    .c1_buf_ce       (c1_buf_ce),
+    .c1_buf_ue       (c1_buf_ue),
+    .c1_buf_ue_addr  (c1_buf_ue_addr),
+    .c0_proto_events (c0_proto_events),
+    .c1_proto_events (c1_proto_events),
+    .voter_mismatch  (voter_mismatch),
+    .frame_error     (frame_error),
+    .scrub_enable    (scrub_enable),
+    .inject_filter   (inject_filter),
+    .inject_buffer   (inject_buffer)
   );
 
   // ---------------------------------------------------------------------------

@@ -86,6 +86,8 @@ module scu_local_bus
   output logic [1:0]                       bwr_beat,
   output logic [DATA_W-1:0]                bwr_data,
   output logic                             bwr_void,
+  output logic                             bwr_copy,
+  input  logic                             bcopy_room,
 
   // Bridge: buffer read-out beats
   input  logic                             bline_valid,
@@ -145,7 +147,7 @@ module scu_local_bus
   output logic [4:0]                       fdone_entry,
 
   // Status
-  output logic                             proto_error,
+  output logic [2:0]                       proto_events,
   output logic                             voter_error
 );
 
@@ -201,11 +203,13 @@ module scu_local_bus
   logic                   combine;
   logic                   late_answer;
   logic [3:0]             rsp_take;
-  logic                   rsp_reserved;
+  logic [3:0]             rsp_reserved;
   logic [3:0]             line_wait;
   logic [1:0]             first_core;
   logic                   core_supplies;
-  logic                   extra_supplier;
+  logic [3:0]             extra_core;
+  logic                   extra_buffer;
+  logic [3:0]             proto_flags;
   logic                   supplier_dirty;
   logic                   requester_local;
 
@@ -256,6 +260,10 @@ module scu_local_bus
   logic [1:0]             mover_rd_core;
   logic                   mover_to_remote;
   logic                   mover_to_mem;
+  logic                   mover_to_copy;
+  logic                   copy_route;
+  logic                   copy_ok;
+  logic                   copy_beat;
   logic [2:0]             mover_core;
   logic [1:0]             mover_id;
   logic [1:0]             mover_state;
@@ -295,12 +303,13 @@ module scu_local_bus
   // ---------------------------------------------------------------------------
 
   // Reads need a queue entry and a WriteBack needs a buffer line. Evicts
-  // and reserved opcodes are always taken.
+  // and reserved opcodes are always taken. No WriteBack is granted while a
+  // supplied line may take the bridge's free line as its memory copy.
   for (genvar c = 0; c < 4; c++) begin : g_req_eligible
     always_comb begin
       case (port_req_op[c])
         OP_READ_SHARED, OP_READ_UNIQUE, OP_UPGRADE: req_eligible[c] = port_req_valid[c] & breq_ready;
-        OP_WRITEBACK:                               req_eligible[c] = port_req_valid[c] & breq_wb_ready;
+        OP_WRITEBACK:                               req_eligible[c] = port_req_valid[c] & breq_wb_ready & ~copy_route;
         default:                                    req_eligible[c] = port_req_valid[c];
       endcase
     end
@@ -420,13 +429,8 @@ module scu_local_bus
   assign port_rsp_ready = rsp_pending & snoop_seen;
   assign rsp_take       = port_rsp_valid & port_rsp_ready;
 
-  always_comb begin
-    rsp_reserved = 1'b0;
-    for (int c = 0; c < 4; c++) begin
-      if (rsp_take[c] && port_rsp_status[c] == 2'd3) begin
-        rsp_reserved = 1'b1;
-      end
-    end
+  for (genvar c = 0; c < 4; c++) begin : g_rsp_reserved
+    assign rsp_reserved[c] = rsp_take[c] & (port_rsp_status[c] == 2'd3);
   end
 
   // Combine once every answer is in. A core that supplies outranks the
@@ -448,7 +452,8 @@ module scu_local_bus
 
   assign core_supplies   = (rsp_data != '0);
   assign supplier_dirty  = core_supplies ? rsp_dirty[first_core] : buffer_data;
-  assign extra_supplier  = core_supplies & (((rsp_data & (rsp_data - 4'd1)) != '0) | (buffer_data & ~buffer_wait));
+  assign extra_core      = rsp_data & (rsp_data - 4'd1);
+  assign extra_buffer    = core_supplies & buffer_data & ~buffer_wait;
   assign requester_local = (snoop_core[2] == CLUSTER[0]);
 
   // Destination by snoop kind
@@ -676,8 +681,8 @@ module scu_local_bus
         // Credits cover entries and handshakes still at the core port
         credit[c] <= credit[c] - 3'(take_credit) + 3'(order_pop[c]);
 
-        // Beat number of a go's line
-        if (beat_take && head_go[c]) begin
+        // Beat number of the line on wd
+        if (beat_take) begin
           wd_beat[c] <= (port_wd_last[c] || port_wd_void[c]) ? 2'd0 : 2'(wd_beat[c] + 2'd1);
         end
       end
@@ -716,11 +721,15 @@ module scu_local_bus
   assign wd_core = snoop_active ? route_supplier : write_core;
   assign wd_bus  = port_wd_data[wd_core];
 
-  assign bwr_valid = (write_request != '0);
+  // A dirty line that a core supplies for a shared fill or a victim is also
+  // written to a buffer line of its own, the copy, which the bridge then
+  // writes to memory under the snoop's entry. The bridge picks the line.
+  assign bwr_valid = (write_request != '0) | copy_beat;
+  assign bwr_copy  = copy_beat;
   assign bwr_line  = head_line[write_core];
-  assign bwr_beat  = wd_beat[write_core];
+  assign bwr_beat  = wd_beat[wd_core];
   assign bwr_data  = wd_bus;
-  assign bwr_void  = port_wd_void[write_core];
+  assign bwr_void  = port_wd_void[write_core] & ~snoop_active;
 
   // ---------------------------------------------------------------------------
   // Local mover: supplied snoop lines and buffer read-out
@@ -740,7 +749,7 @@ module scu_local_bus
       mover_to_rd     = route_to_rd;
       mover_rd_core   = snoop_core[1:0];
       mover_to_remote = route_to_remote;
-      mover_to_mem    = route_to_mem;
+      mover_to_mem    = 1'b0;
       mover_core      = snoop_core;
       mover_id        = snoop_id;
       mover_state     = route_state;
@@ -759,13 +768,21 @@ module scu_local_bus
     end
   end
 
+  // A copy line is allocated with its first beat, which waits for a cycle
+  // with no granted request, because the bridge takes the line's address
+  // from its request and snoop address mux
+  assign copy_route    = route_valid & route_core & route_to_mem;
+  assign mover_to_copy = mover_snoop & route_to_mem;
+  assign copy_ok       = ~mover_to_copy | (mover_owner != MOVER_NONE) | (bcopy_room & ~breq_valid);
+  assign copy_beat     = mover_move & mover_to_copy;
+
   assign mover_to_gout = mover_to_remote | mover_to_mem;
   assign gout_free     = ~gout_valid | gout_ready;
   assign mover_rd_ok   = ~mover_to_rd
                        | (port_rd_ready[mover_rd_core] & local_can[mover_rd_core] & ~gin_move
                           & (~mover_last | fill_room[mover_rd_core]));
   assign mover_gout_ok = ~mover_to_gout | gout_free;
-  assign mover_move    = mover_valid & mover_rd_ok & mover_gout_ok;
+  assign mover_move    = mover_valid & mover_rd_ok & mover_gout_ok & copy_ok;
 
   assign bline_ready = mover_move & mover_bline;
 
@@ -957,11 +974,17 @@ module scu_local_bus
   // Protocol errors
   // ---------------------------------------------------------------------------
 
+  // Each reserved opcode, reserved status and supplier beyond the first is
+  // one event. Answers are taken only before the combine, so the reserved
+  // statuses and the extra cores never meet in one cycle and share a vector.
+  assign proto_flags = rsp_reserved | (combine ? extra_core : 4'b0000);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      proto_error <= 1'b0;
+      proto_events <= '0;
     end else begin
-      proto_error <= grant_reserved | rsp_reserved | (combine & extra_supplier) | late_answer;
+      proto_events <= 3'(grant_reserved) + 3'(proto_flags[0]) + 3'(proto_flags[1]) + 3'(proto_flags[2])
+                    + 3'(proto_flags[3]) + 3'(combine & extra_buffer) + 3'(late_answer);
     end
   end
 
