@@ -610,7 +610,10 @@ Pins and LEF       The LEF's outline, pin shapes, layers and obstructions equal
 Power              Grid and supply pins unchanged. Sign-off power at the
                    workload 48.567 mW (A) and 48.644 mW (B), against 47.250
                    and 47.339 mW in release 2.1 (run 76).
-DRC                @DRCROW@
+DRC                The kit's main deck and LVS find no marker in either
+                   revision's GDS (run 77). The extra rules were not run on
+                   the 2.2 GDS files. Fill and the density rules stay with
+                   the chip.
 ================== ===========================================================
 
 The top level takes the LEF abstract, pin file and timing models of release

@@ -114,7 +114,8 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
 75   final, A, B    58,441   +0.14    0.00    +0.04   5        n/a   1,602,845    r18
 76   sign-off, A, B 58,431   +0.129,  0.00    +0.042  5        n/a   1,602,845    r18
                              +0.247
-77   release, A, B  @R77@
+77   release, A, B  58,431   +0.129,  0.00    +0.042  5        PASS  1,602,845    r18
+                             +0.247
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the
