@@ -2,31 +2,60 @@
 -- scu_messages.m      Message-level model of the coherence protocol
 -- =============================================================================
 
--- Two clusters of two cores, of which three issue requests, one line in a
--- one-way directory, one request ID per core, one writeback buffer line per
--- cluster, and an in-flight table of four entries of which two are kept for
--- drains and victims. Victims and lines that differ are left to the pipeline
--- model, because a second line takes this model past five minutes.
+-- Two clusters of two cores, one request ID per core, one writeback buffer
+-- line per cluster, and an in-flight table of four entries of which two are
+-- kept for drains and victims. Memory gives one line of write-data credit
+-- and has a receive buffer of one line. Request credits are taken to return
+-- as memory takes each request, so they never hold anything back.
+--
+-- Memory completes one line's requests in order of arrival. It returns a
+-- read only into a free line of the receive buffer, and commits a write,
+-- which returns its credit, only once every read that arrived before the
+-- write has returned. That is the latest that interface 3 lets it return
+-- write-data credits, so any wait of the block on them shows as a deadlock.
+--
+-- Two workloads start from reset. In the first, three cores issue any
+-- request to one line. In the second, on four lines in four ways, the cores
+-- issue a fixed set of six requests, each once and in any order: core 2
+-- owns lines 0, 1 and 2, core 1 owns line 3 and then reads line 2, and
+-- core 0 reads line 0. A core stores into a line it owns as the line
+-- arrives, and writes back only lines 1 and 3. That set holds the stalls of
+-- a drain behind withheld write-data credits and of a dirty line for a
+-- shared fill behind its memory write, which need four and three lines and
+-- do not fit in five minutes with free requests. Two lines with free
+-- requests ran past five minutes.
+--
+-- Left out: victims, because neither workload has more lines than ways;
+-- two buffer lines of one address; Upgrades and Evicts in the second
+-- workload; a copy rejected for want of the buffer command register,
+-- because read-outs here follow their decision at once; and the bridge's
+-- races within a cycle, such as a drain picked in the cycle in which a
+-- snoop takes its line. Steps that the RTL takes over several cycles are
+-- atomic: a snoop's handshake and answer, the path from the request pin to
+-- the bridge, a decision, a read-out and a line's move.
 
 const
   CLUSTERS      : 2;
   CLUSTER_CORES : 2;
   CORES         : 4;
   ACTIVE_CORES  : 3;
-  LINES         : 1;
-  WAYS          : 1;
+  LINES         : 4;
+  WAYS          : 4;
   ENTRIES       : 4;
   KEPT_ENTRIES  : 2;
   QUEUE_SLOTS   : 4;
   SNOOP_SLOTS   : 4;
-  MEMORY_SLOTS  : 6;
   WD_SLOTS      : 2;
+  BUFFER_LINES  : 1;
+  WD_CREDITS    : 1;
+  RX_SLOTS      : 1;
+  MEMORY_SLOTS  : 5;
 
 type
   Core        : 0..CORES-1;
   LocalCore   : 0..CLUSTER_CORES-1;
   Cluster     : 0..CLUSTERS-1;
-  Line        : scalarset(LINES);
+  Line        : 0..LINES-1;
   Way         : 0..WAYS-1;
   Entry       : scalarset(ENTRIES);
   Value       : 0..1;
@@ -40,13 +69,21 @@ type
   WdIndex     : 0..WD_SLOTS-1;
   WdCount     : 0..WD_SLOTS;
   WayPick     : -1..WAYS-1;
+  BufferIndex : 0..BUFFER_LINES-1;
+  BufferPick  : -1..BUFFER_LINES-1;
+  RxIndex     : 0..RX_SLOTS-1;
+  RxCount     : 0..RX_SLOTS;
+  Credits     : 0..WD_CREDITS;
 
   LineState   : enum { I, S, E, M };
   Operation   : enum { ReadShared, ReadUnique, Upgrade, WriteBack, Evict,
-                       Drain, VictimWrite };
+                       Drain, Copy, VictimWrite };
   SnoopOp     : enum { SnoopShared, SnoopUnique, SnoopInvalidate };
   SnoopKind   : enum { FillShared, FillUnique, KindInvalidate, KindVictim };
-  BufferState : enum { BufFree, BufReserved, BufFull, BufDraining };
+  BufferState : enum { BufFree, BufAllocated, BufReserved, BufFull, BufCopy,
+                       BufReadOut };
+  PortState   : enum { PortIdle, PortCollect, PortFinish };
+  Workload    : enum { OneLine, Credit };
 
   -- Line owed on wd, in handshake order
   WdItem : record
@@ -61,23 +98,24 @@ type
   end;
 
   CoreRecord : record
-    state     : array [Line] of LineState;
-    data      : array [Line] of Value;
-    busy      : boolean;
-    op        : Operation;
-    line      : Line;
-    go_issued : boolean;
-    snp_valid : boolean;
-    snp_line  : Line;
-    snp_op    : SnoopOp;
-    rd_valid  : boolean;
-    rd_go     : boolean;
-    rd_nodata : boolean;
-    rd_data   : Value;
-    rd_state  : LineState;
-    rd_entry  : Entry;
-    wd_count  : WdCount;
-    wd        : array [WdIndex] of WdItem;
+    state      : array [Line] of LineState;
+    data       : array [Line] of Value;
+    busy       : boolean;
+    op         : Operation;
+    line       : Line;
+    wb_granted : boolean;
+    go_issued  : boolean;
+    snp_valid  : boolean;
+    snp_line   : Line;
+    snp_op     : SnoopOp;
+    rd_valid   : boolean;
+    rd_go      : boolean;
+    rd_nodata  : boolean;
+    rd_data    : Value;
+    rd_state   : LineState;
+    rd_entry   : Entry;
+    wd_count   : WdCount;
+    wd         : array [WdIndex] of WdItem;
   end;
 
   SnoopMessage : record
@@ -94,57 +132,64 @@ type
     line    : Line;
     core    : Core;
     hit     : boolean;
+    index   : BufferIndex;
     waiting : boolean;
   end;
 
   BufferLine : record
-    state        : BufferState;
-    line         : Line;
-    data         : Value;
-    core         : Core;
-    drain_queued : boolean;
+    state  : BufferState;
+    line   : Line;
+    data   : Value;
+    core   : Core;
+    queued : boolean;
+    entry  : Entry;
   end;
 
+  -- Read-out of a buffer line by the bridge's engine
   BufferCommand : record
-    drain     : boolean;
+    index     : BufferIndex;
+    to_core   : boolean;
+    to_memory : boolean;
+    keep      : boolean;
     entry     : Entry;
     requester : Core;
     state     : LineState;
-    memory    : boolean;
   end;
 
   ClusterRecord : record
     snoop_count   : SnoopCount;
     snoops        : array [SnoopIndex] of SnoopMessage;
-    active        : boolean;
+    port          : PortState;
     current       : SnoopMessage;
     answered      : array [LocalCore] of boolean;
     supplied      : array [LocalCore] of boolean;
     dirty         : array [LocalCore] of boolean;
     buffer_match  : boolean;
+    match_index   : BufferIndex;
+    copy_route    : boolean;
     queue_count   : QueueCount;
     queue         : array [QueueIndex] of QueueItem;
-    buffer        : BufferLine;
+    buffer        : array [BufferIndex] of BufferLine;
     command_valid : boolean;
     command       : BufferCommand;
+    snoop_valid   : boolean;
+    snoop_command : BufferCommand;
   end;
 
   EntryRecord : record
-    live       : boolean;
-    line       : Line;
-    has_way    : boolean;
-    way        : Way;
-    op         : Operation;
-    requester  : Core;
-    snoops     : 0..CLUSTERS;
-    shared     : boolean;
-    supplied   : boolean;
-    grant      : boolean;
-    read       : boolean;
-    read_valid : boolean;
-    read_data  : Value;
-    write      : boolean;
-    fill       : boolean;
+    live      : boolean;
+    line      : Line;
+    has_way   : boolean;
+    way       : Way;
+    op        : Operation;
+    requester : Core;
+    snoops    : 0..CLUSTERS;
+    shared    : boolean;
+    supplied  : boolean;
+    grant     : boolean;
+    read      : boolean;
+    write     : boolean;
+    fill      : boolean;
   end;
 
   Presence : array [Core] of boolean;
@@ -161,7 +206,15 @@ type
     tag   : Entry;
   end;
 
+  RxItem : record
+    entry : Entry;
+    data  : Value;
+  end;
+
 var
+  workload     : Workload;
+  budget       : array [Core] of array [Line] of boolean;
+  resting      : boolean;
   cores        : array [Core] of CoreRecord;
   clusters     : array [Cluster] of ClusterRecord;
   entries      : array [Entry] of EntryRecord;
@@ -169,6 +222,9 @@ var
   memory       : array [Line] of Value;
   memory_count : MemoryCount;
   memory_queue : array [MemoryIndex] of MemoryItem;
+  wd_credits   : Credits;
+  rx_count     : RxCount;
+  rx           : array [RxIndex] of RxItem;
   latest       : array [Line] of Value;
 
 -- =============================================================================
@@ -190,12 +246,32 @@ begin
   return k * CLUSTER_CORES + j;
 end;
 
+-- Requests of each workload
+function may_request(c : Core; l : Line; op : Operation) : boolean;
+begin
+  if workload = OneLine then
+    return c < ACTIVE_CORES & l = 0;
+  endif;
+  if !budget[c][l] then
+    return false;
+  endif;
+  switch c
+  case 0:
+    return op = ReadShared;
+  case 1:
+    return (l = 2 & op = ReadShared) | (l = 3 & op = ReadUnique);
+  else
+    return op = ReadUnique;
+  endswitch;
+end;
+
 function requests_queued(k : Cluster) : QueueCount;
 var n : QueueCount;
 begin
   n := 0;
   for i : QueueIndex do
-    if i < clusters[k].queue_count & clusters[k].queue[i].op != Drain then
+    if i < clusters[k].queue_count & clusters[k].queue[i].op != Drain &
+       clusters[k].queue[i].op != Copy then
       n := n + 1;
     endif;
   endfor;
@@ -209,11 +285,65 @@ begin
          clusters[k].queue_count < QUEUE_SLOTS;
 end;
 
-function buffer_hit(k : Cluster; l : Line) : boolean;
+function free_buffer(k : Cluster) : BufferPick;
 begin
-  return (clusters[k].buffer.state = BufReserved |
-          clusters[k].buffer.state = BufFull) &
-         clusters[k].buffer.line = l & !clusters[k].buffer.drain_queued;
+  for b : BufferIndex do
+    if clusters[k].buffer[b].state = BufFree then
+      return b;
+    endif;
+  endfor;
+  return -1;
+end;
+
+-- Lowest line that a request of the cluster would hit
+function buffer_hit(k : Cluster; l : Line) : BufferPick;
+begin
+  for b : BufferIndex do
+    if (clusters[k].buffer[b].state = BufReserved |
+        clusters[k].buffer[b].state = BufFull) &
+       clusters[k].buffer[b].line = l & !clusters[k].buffer[b].queued then
+      return b;
+    endif;
+  endfor;
+  return -1;
+end;
+
+-- Lowest line that a snoop of the cluster matches
+function buffer_snoop_match(k : Cluster; l : Line) : BufferPick;
+begin
+  for b : BufferIndex do
+    if (clusters[k].buffer[b].state = BufReserved |
+        clusters[k].buffer[b].state = BufFull) &
+       clusters[k].buffer[b].line = l then
+      return b;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function match_state(k : Cluster) : BufferState;
+begin
+  if clusters[k].port != PortIdle & clusters[k].buffer_match then
+    return clusters[k].buffer[clusters[k].match_index].state;
+  endif;
+  return BufFree;
+end;
+
+function hit_held(k : Cluster; b : BufferIndex) : boolean;
+begin
+  for i : QueueIndex do
+    if i < clusters[k].queue_count & clusters[k].queue[i].hit &
+       clusters[k].queue[i].index = b then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function snoop_holds(k : Cluster; b : BufferIndex) : boolean;
+begin
+  return clusters[k].port != PortIdle & clusters[k].buffer_match &
+         clusters[k].match_index = b;
 end;
 
 function owes_writeback(c : Core; l : Line) : boolean;
@@ -241,14 +371,49 @@ begin
   return n;
 end;
 
-function hit_held(k : Cluster) : boolean;
+function needs_copy(item : WdItem) : boolean;
 begin
-  for i : QueueIndex do
-    if i < clusters[k].queue_count & clusters[k].queue[i].hit then
-      return true;
-    endif;
+  return !item.writeback & item.dirty &
+         (item.kind = FillShared | item.kind = KindVictim);
+end;
+
+-- The head of the core's wd is the line of the snoop that its cluster has
+-- combined and now routes
+function head_routed(c : Core) : boolean;
+var k : Cluster;
+begin
+  k := cluster_of(c);
+  return cores[c].wd_count > 0 & !cores[c].wd[0].writeback &
+         clusters[k].port = PortFinish &
+         clusters[k].current.entry = cores[c].wd[0].entry &
+         clusters[k].current.line = cores[c].wd[0].line;
+end;
+
+-- A supplied line of the snoop that the cluster routes is still owed
+function routed_owed(k : Cluster) : boolean;
+var c : Core;
+begin
+  for j : LocalCore do
+    c := core_of(k, j);
+    for i : WdIndex do
+      if i < cores[c].wd_count & !cores[c].wd[i].writeback &
+         cores[c].wd[i].entry = clusters[k].current.entry &
+         cores[c].wd[i].line = clusters[k].current.line then
+        return true;
+      endif;
+    endfor;
   endfor;
   return false;
+end;
+
+-- A routed line that waits for a free buffer line for its memory copy keeps
+-- the local mover and the buffer's write port
+function copy_waiting(k : Cluster) : boolean;
+begin
+  return free_buffer(k) < 0 &
+    exists j : LocalCore do
+      head_routed(core_of(k, j)) & needs_copy(cores[core_of(k, j)].wd[0])
+    endexists;
 end;
 
 function free_entries() : 0..ENTRIES;
@@ -319,19 +484,30 @@ begin
   return pick;
 end;
 
--- Drains first, then the oldest eligible entry
+-- Drains and copies first, then the oldest eligible entry. Drains and
+-- copies are offered only while a line of write-data credit is in hand.
 function eligible(k : Cluster; i : QueueIndex) : boolean;
+var item : QueueItem;
 begin
   if i >= clusters[k].queue_count | clusters[k].queue[i].waiting then
     return false;
   endif;
+  item := clusters[k].queue[i];
+  if (item.op = Drain | item.op = Copy) & wd_credits = 0 then
+    return false;
+  endif;
+
+  -- A copy never waits behind requests of its line
+  if item.op = Copy then
+    return true;
+  endif;
 
   -- A hit on a Reserved line waits for the beats, which may be a void line
-  if clusters[k].queue[i].hit & clusters[k].buffer.state = BufReserved then
+  if item.hit & clusters[k].buffer[item.index].state = BufReserved then
     return false;
   endif;
   for j : QueueIndex do
-    if j < i & clusters[k].queue[j].line = clusters[k].queue[i].line then
+    if j < i & clusters[k].queue[j].line = item.line then
       return false;
     endif;
   endfor;
@@ -341,7 +517,8 @@ end;
 function offer(k : Cluster) : QueuePick;
 begin
   for i : QueueIndex do
-    if eligible(k, i) & clusters[k].queue[i].op = Drain then
+    if eligible(k, i) &
+       (clusters[k].queue[i].op = Drain | clusters[k].queue[i].op = Copy) then
       return i;
     endif;
   endfor;
@@ -380,23 +557,55 @@ end;
 function buffered(l : Line) : boolean;
 begin
   return exists k : Cluster do
-    clusters[k].buffer.state != BufFree & clusters[k].buffer.line = l
+    exists b : BufferIndex do
+      clusters[k].buffer[b].state != BufFree & clusters[k].buffer[b].line = l
+    endexists
   endexists;
+end;
+
+-- Credits set aside for accepted writes whose beats have not left
+function credits_set_aside() : 0..CLUSTERS;
+var n : 0..CLUSTERS;
+begin
+  n := 0;
+  for k : Cluster do
+    if clusters[k].command_valid & clusters[k].command.to_memory then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function writes_in_memory() : MemoryCount;
+var n : MemoryCount;
+begin
+  n := 0;
+  for i : MemoryIndex do
+    if i < memory_count & memory_queue[i].write then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
 end;
 
 -- =============================================================================
 -- Channel operations
 -- =============================================================================
 
-procedure enqueue(k : Cluster; op : Operation; l : Line; c : Core; hit : boolean);
+procedure enqueue(k : Cluster; op : Operation; l : Line; c : Core;
+                  hit : BufferPick);
 var n : QueueCount;
 begin
   n := clusters[k].queue_count;
   assert n < QUEUE_SLOTS "bridge queue overflow";
+  undefine clusters[k].queue[n];
   clusters[k].queue[n].op := op;
   clusters[k].queue[n].line := l;
   clusters[k].queue[n].core := c;
-  clusters[k].queue[n].hit := hit;
+  clusters[k].queue[n].hit := hit >= 0;
+  if hit >= 0 then
+    clusters[k].queue[n].index := hit;
+  endif;
   clusters[k].queue[n].waiting := false;
   clusters[k].queue_count := n + 1;
 end;
@@ -419,6 +628,7 @@ var n : MemoryCount;
 begin
   n := memory_count;
   assert n < MEMORY_SLOTS "memory queue overflow";
+  undefine memory_queue[n];
   memory_queue[n].write := write;
   memory_queue[n].line := l;
   if write then
@@ -457,32 +667,6 @@ begin
   cores[r].rd_entry := e;
 end;
 
--- Route a supplied line by snoop kind. A clean victim line is dropped without
--- its entry, which may have freed by then.
-procedure route_supply(kind : SnoopKind; r : Core; e : Entry; l : Line;
-                       v : Value; dirty : boolean);
-begin
-  assert (kind = KindVictim & !dirty) |
-         (entries[e].live & entries[e].line = l) "supply for a dead entry";
-  switch kind
-  case FillShared:
-    deliver_fill(r, e, v, S, false);
-    if dirty then
-      send_memory(true, l, v, e);
-      entries[e].write := false;
-    endif;
-  case FillUnique:
-    deliver_fill(r, e, v, dirty ? M : E, false);
-  case KindInvalidate:
-    error "data answer to the SnoopInvalidate of an Upgrade";
-  case KindVictim:
-    if dirty then
-      send_memory(true, l, v, e);
-      entries[e].write := false;
-    endif;
-  endswitch;
-end;
-
 procedure release_entry(e : Entry);
 begin
   undefine entries[e];
@@ -496,58 +680,67 @@ begin
   endfor;
 end;
 
--- Memory fills, grants and frees follow at once from the flags
-procedure progress();
-var r : Core;
+procedure withdraw_hits(k : Cluster; b : BufferIndex);
 begin
-  for e : Entry do
-    if entries[e].live & entries[e].snoops = 0 then
-      r := entries[e].requester;
-      if entries[e].read_valid & entries[e].supplied then
-        entries[e].read_valid := false;
-        undefine entries[e].read_data;
-      elsif entries[e].read_valid & !cores[r].rd_valid then
-        deliver_fill(r, e, entries[e].read_data, entries[e].shared ? S : E,
-                     false);
-        entries[e].read_valid := false;
-        undefine entries[e].read_data;
-      endif;
-      if entries[e].grant & !cores[r].rd_valid then
-        assert !entries[e].supplied "data answer to an Upgrade";
-        deliver_fill(r, e, 0, E, true);
-        entries[e].grant := false;
-      endif;
-      if !entries[e].read & !entries[e].read_valid & !entries[e].write &
-         !entries[e].fill & !entries[e].grant then
-        release_entry(e);
-      endif;
+  for i : QueueIndex do
+    if i < clusters[k].queue_count & clusters[k].queue[i].hit &
+       clusters[k].queue[i].index = b then
+      clusters[k].queue[i].hit := false;
+      undefine clusters[k].queue[i].index;
     endif;
   endfor;
 end;
 
-
-procedure withdraw_hits(k : Cluster);
+-- A queued drain of a taken line leaves the queue
+procedure remove_drain(k : Cluster; b : BufferIndex);
 begin
-  for i : QueueIndex do
-    if i < clusters[k].queue_count then
-      clusters[k].queue[i].hit := false;
-    endif;
-  endfor;
+  if clusters[k].buffer[b].queued then
+    for i : QueueIndex do
+      if i < clusters[k].queue_count & clusters[k].queue[i].op = Drain &
+         clusters[k].queue[i].index = b then
+        dequeue(k, i);
+      endif;
+    endfor;
+    clusters[k].buffer[b].queued := false;
+  endif;
 end;
 
 -- Every way a line leaves the buffer withdraws the hits queued against it
-procedure drop_buffer_line(k : Cluster);
+procedure free_buffer_line(k : Cluster; b : BufferIndex);
 begin
-  withdraw_hits(k);
+  withdraw_hits(k, b);
 
   -- A snoop waiting on this line's beats takes "no data" now, before the line
   -- can be reserved again for the same address
-  if clusters[k].active then
+  if snoop_holds(k, b) then
     clusters[k].buffer_match := false;
+    undefine clusters[k].match_index;
   endif;
-  undefine clusters[k].buffer;
-  clusters[k].buffer.state := BufFree;
-  clusters[k].buffer.drain_queued := false;
+  undefine clusters[k].buffer[b];
+  clusters[k].buffer[b].state := BufFree;
+  clusters[k].buffer[b].queued := false;
+end;
+
+-- A copy enters the queue as soon as there is room
+procedure queue_copy(k : Cluster; b : BufferIndex);
+begin
+  if clusters[k].queue_count < QUEUE_SLOTS then
+    enqueue(k, Copy, clusters[k].buffer[b].line, 0, -1);
+    clusters[k].queue[clusters[k].queue_count - 1].index := b;
+    clusters[k].buffer[b].queued := true;
+  endif;
+end;
+
+-- The line stays in the buffer as the memory copy, written under entry e
+procedure keep_copy(k : Cluster; b : BufferIndex; e : Entry);
+begin
+  withdraw_hits(k, b);
+  remove_drain(k, b);
+  clusters[k].buffer[b].state := BufCopy;
+  clusters[k].buffer[b].queued := false;
+  clusters[k].buffer[b].entry := e;
+  undefine clusters[k].buffer[b].core;
+  queue_copy(k, b);
 end;
 
 -- Snoops to the clusters that hold bits in the vector
@@ -590,9 +783,136 @@ begin
   entries[e].supplied := false;
   entries[e].grant := false;
   entries[e].read := false;
-  entries[e].read_valid := false;
   entries[e].write := false;
   entries[e].fill := false;
+end;
+
+procedure load_command(k : Cluster; b : BufferIndex; e : Entry;
+                       to_core : boolean; to_memory : boolean; keep : boolean;
+                       r : Core; st : LineState);
+begin
+  assert !clusters[k].command_valid "buffer command overflow";
+  undefine clusters[k].command;
+  clusters[k].command_valid := true;
+  clusters[k].command.index := b;
+  clusters[k].command.entry := e;
+  clusters[k].command.to_core := to_core;
+  clusters[k].command.to_memory := to_memory;
+  clusters[k].command.keep := keep;
+  if to_core then
+    clusters[k].command.requester := r;
+    clusters[k].command.state := st;
+  endif;
+  clusters[k].buffer[b].state := BufReadOut;
+  clusters[k].buffer[b].queued := false;
+end;
+
+-- One read-out of the bridge's engine
+procedure read_out(k : Cluster; cmd : BufferCommand);
+var b : BufferIndex; l : Line; v : Value;
+begin
+  b := cmd.index;
+  assert clusters[k].buffer[b].state = BufReadOut "read-out of a line not held";
+  l := clusters[k].buffer[b].line;
+  v := clusters[k].buffer[b].data;
+  assert entries[cmd.entry].live & entries[cmd.entry].line = l
+    "read-out for a dead entry";
+  if cmd.to_core then
+    deliver_fill(cmd.requester, cmd.entry, v, cmd.state, false);
+  endif;
+  if cmd.to_memory then
+    assert entries[cmd.entry].write "write for an entry that expects none";
+    send_memory(true, l, v, cmd.entry);
+    entries[cmd.entry].write := false;
+  endif;
+  if cmd.keep then
+    keep_copy(k, b, cmd.entry);
+  else
+    free_buffer_line(k, b);
+  endif;
+end;
+
+-- The engine serves the snoop port first. Under these rules a read-out
+-- waits for nothing but the local mover, which a routed line waiting for a
+-- copy line keeps.
+procedure engine_step(k : Cluster);
+begin
+  if !copy_waiting(k) then
+    if clusters[k].snoop_valid then
+      read_out(k, clusters[k].snoop_command);
+      clusters[k].snoop_valid := false;
+      undefine clusters[k].snoop_command;
+    endif;
+    if clusters[k].command_valid then
+      read_out(k, clusters[k].command);
+      clusters[k].command_valid := false;
+      undefine clusters[k].command;
+    endif;
+  endif;
+end;
+
+-- The next snoop waits until the supplied lines have moved and a Reserved
+-- line that a core outranked has had its beats
+procedure try_finish(k : Cluster);
+begin
+  if clusters[k].port = PortFinish & !routed_owed(k) &
+     match_state(k) != BufReserved then
+    assert match_state(k) != BufFull "more than one supplier";
+    clusters[k].port := PortIdle;
+    undefine clusters[k].current;
+    undefine clusters[k].buffer_match;
+    undefine clusters[k].match_index;
+    undefine clusters[k].copy_route;
+  endif;
+end;
+
+-- Read-outs, grants, frees and the end of a snoop follow at once
+procedure progress();
+var r : Core;
+begin
+  for k : Cluster do
+    engine_step(k);
+  endfor;
+  for e : Entry do
+    if entries[e].live & entries[e].snoops = 0 then
+      r := entries[e].requester;
+      if entries[e].grant & !cores[r].rd_valid then
+        assert !entries[e].supplied "data answer to an Upgrade";
+        deliver_fill(r, e, 0, E, true);
+        entries[e].grant := false;
+      endif;
+      if !entries[e].read & !entries[e].write & !entries[e].fill &
+         !entries[e].grant then
+        release_entry(e);
+      endif;
+    endif;
+  endfor;
+  for k : Cluster do
+    try_finish(k);
+  endfor;
+end;
+
+-- Go held while a snoop of its line to its core awaits the answer, or while
+-- the core's list of owed wd lines is full
+function go_free(c : Core) : boolean;
+begin
+  return owed(c) < WD_SLOTS &
+         !(cores[c].snp_valid & cores[c].snp_line = cores[c].line);
+end;
+
+-- The line address enters the buffer match with the go
+procedure issue_go(k : Cluster; c : Core);
+begin
+  assert !cores[c].rd_valid "response channel overflow";
+  for b : BufferIndex do
+    if clusters[k].buffer[b].state = BufAllocated then
+      assert clusters[k].buffer[b].core = c "go for another core's line";
+      clusters[k].buffer[b].state := BufReserved;
+    endif;
+  endfor;
+  cores[c].go_issued := true;
+  cores[c].rd_valid := true;
+  cores[c].rd_go := true;
 end;
 
 -- =============================================================================
@@ -609,6 +929,7 @@ var
   any     : boolean;
   mine    : boolean;
   op      : Operation;
+  b       : BufferIndex;
 begin
   item := clusters[k].queue[i];
   w := tag_way(item.line);
@@ -625,42 +946,60 @@ begin
     return;
   endif;
 
+  -- Copy, written under the live entry of its line
+  if item.op = Copy then
+    b := item.index;
+    assert clusters[k].buffer[b].state = BufCopy &
+           clusters[k].buffer[b].queued &
+           clusters[k].buffer[b].line = item.line "copy of a line not held";
+    e := clusters[k].buffer[b].entry;
+    assert entries[e].live & entries[e].line = item.line & entries[e].write
+      "copy without the live entry of its line";
+    if clusters[k].command_valid | wd_credits = 0 then
+      clusters[k].queue[i].waiting := true;
+      return;
+    endif;
+    wd_credits := wd_credits - 1;
+    load_command(k, b, e, false, true, false, item.core, I);
+    dequeue(k, i);
+    return;
+  endif;
+
   -- Conflict with a live entry
   if line_live(item.line) then
     clusters[k].queue[i].waiting := true;
     return;
   endif;
 
-  -- Drain
+  -- Drain, with a line of write-data credit set aside
   if item.op = Drain then
-    if free_entries() = 0 then
+    if free_entries() = 0 | clusters[k].command_valid | wd_credits = 0 then
       clusters[k].queue[i].waiting := true;
       return;
     endif;
-    assert clusters[k].buffer.state = BufFull &
-           clusters[k].buffer.line = item.line "drain of a line not held";
+    b := item.index;
+    assert clusters[k].buffer[b].state = BufFull &
+           clusters[k].buffer[b].queued &
+           clusters[k].buffer[b].line = item.line "drain of a line not held";
     e := free_entry_number();
     allocate(e, Drain, item.line, item.core, w);
     entries[e].write := true;
     if w >= 0 then
-      directory[w].present[clusters[k].buffer.core] := false;
+      directory[w].present[clusters[k].buffer[b].core] := false;
       if way_free(w) then
         undefine directory[w].line;
       endif;
     endif;
-    clusters[k].buffer.state := BufDraining;
-    clusters[k].buffer.drain_queued := false;
-    assert !clusters[k].command_valid "buffer command overflow";
-    undefine clusters[k].command;
-    clusters[k].command_valid := true;
-    clusters[k].command.drain := true;
-    clusters[k].command.entry := e;
+    wd_credits := wd_credits - 1;
+    load_command(k, b, e, false, true, false, item.core, I);
     dequeue(k, i);
     return;
   endif;
 
-  -- Requests keep two entries for drains and victims
-  if free_entries() <= KEPT_ENTRIES then
+  -- Requests keep two entries for drains and victims, and a supply needs the
+  -- buffer command register
+  if free_entries() <= KEPT_ENTRIES |
+     (item.hit & clusters[k].command_valid) then
     clusters[k].queue[i].waiting := true;
     return;
   endif;
@@ -675,7 +1014,6 @@ begin
     if !way_free(w) then
       victim := free_entry_number();
       allocate(victim, VictimWrite, directory[w].line, item.core, w);
-      entries[victim].requester := item.core;
       snoop_holders(victim, directory[w].line, SnoopInvalidate, KindVictim,
                     item.core, directory[w].present);
     endif;
@@ -739,16 +1077,18 @@ begin
     endfor;
   endswitch;
 
-  -- Buffer supplies a hit
+  -- Buffer supplies a hit. A line supplied to a ReadShared stays as the
+  -- memory copy.
   if item.hit & op != Upgrade then
-    assert !clusters[k].command_valid "buffer command overflow";
-    undefine clusters[k].command;
-    clusters[k].command_valid := true;
-    clusters[k].command.drain := false;
-    clusters[k].command.entry := e;
-    clusters[k].command.requester := item.core;
-    clusters[k].command.state := op = ReadShared ? S : M;
-    clusters[k].command.memory := op = ReadShared;
+    b := item.index;
+    assert clusters[k].buffer[b].state = BufFull &
+           clusters[k].buffer[b].line = item.line
+      "supply from a buffer line that no longer holds the line";
+    dequeue(k, i);
+    withdraw_hits(k, b);
+    load_command(k, b, e, true, false, op = ReadShared, item.core,
+                 op = ReadShared ? S : M);
+    return;
   endif;
 
   dequeue(k, i);
@@ -758,13 +1098,22 @@ end;
 -- Start state
 -- =============================================================================
 
-startstate "reset"
+procedure reset(w : Workload);
 begin
+  workload := w;
+  resting := false;
+  for c : Core do
+    for l : Line do
+      budget[c][l] := w = Credit &
+        ((c = 0 & l = 0) | (c = 1 & l >= 2) | (c = 2 & l <= 2));
+    endfor;
+  endfor;
   undefine cores;
   undefine clusters;
   undefine entries;
   undefine directory;
   undefine memory_queue;
+  undefine rx;
   for c : Core do
     for l : Line do
       cores[c].state[l] := I;
@@ -776,11 +1125,14 @@ begin
   endfor;
   for k : Cluster do
     clusters[k].snoop_count := 0;
-    clusters[k].active := false;
+    clusters[k].port := PortIdle;
     clusters[k].queue_count := 0;
-    clusters[k].buffer.state := BufFree;
-    clusters[k].buffer.drain_queued := false;
+    for b : BufferIndex do
+      clusters[k].buffer[b].state := BufFree;
+      clusters[k].buffer[b].queued := false;
+    endfor;
     clusters[k].command_valid := false;
+    clusters[k].snoop_valid := false;
   endfor;
   for e : Entry do
     entries[e].live := false;
@@ -795,6 +1147,18 @@ begin
     latest[l] := 0;
   endfor;
   memory_count := 0;
+  wd_credits := WD_CREDITS;
+  rx_count := 0;
+end;
+
+startstate "reset, one line"
+begin
+  reset(OneLine);
+end;
+
+startstate "reset, credit workload"
+begin
+  reset(Credit);
 end;
 
 -- =============================================================================
@@ -804,63 +1168,70 @@ end;
 ruleset c : Core; l : Line do
 
   rule "core ReadShared"
-    c < ACTIVE_CORES & !cores[c].busy & cores[c].state[l] = I & !owes_writeback(c, l) &
-    request_room(cluster_of(c))
+    may_request(c, l, ReadShared) & !cores[c].busy & cores[c].state[l] = I &
+    !owes_writeback(c, l) & request_room(cluster_of(c))
   ==>
   begin
     cores[c].busy := true;
     cores[c].op := ReadShared;
     cores[c].line := l;
+    budget[c][l] := false;
     enqueue(cluster_of(c), ReadShared, l, c, buffer_hit(cluster_of(c), l));
   end;
 
   rule "core ReadUnique"
-    c < ACTIVE_CORES & !cores[c].busy & cores[c].state[l] = I & !owes_writeback(c, l) &
-    request_room(cluster_of(c))
+    may_request(c, l, ReadUnique) & !cores[c].busy & cores[c].state[l] = I &
+    !owes_writeback(c, l) & request_room(cluster_of(c))
   ==>
   begin
     cores[c].busy := true;
     cores[c].op := ReadUnique;
     cores[c].line := l;
+    budget[c][l] := false;
     enqueue(cluster_of(c), ReadUnique, l, c, buffer_hit(cluster_of(c), l));
   end;
 
   rule "core Upgrade"
-    c < ACTIVE_CORES & !cores[c].busy & cores[c].state[l] = S & request_room(cluster_of(c))
+    may_request(c, l, Upgrade) & !cores[c].busy & cores[c].state[l] = S &
+    request_room(cluster_of(c))
   ==>
   begin
     cores[c].busy := true;
     cores[c].op := Upgrade;
     cores[c].line := l;
+    budget[c][l] := false;
     enqueue(cluster_of(c), Upgrade, l, c, buffer_hit(cluster_of(c), l));
   end;
 
   -- Evicts are hints, so the model drops every Evict that finds the queue busy
   rule "core Evict"
-    (cores[c].state[l] = S | cores[c].state[l] = E) &
+    may_request(c, l, Evict) & (cores[c].state[l] = S | cores[c].state[l] = E) &
     !(cores[c].busy & cores[c].line = l)
   ==>
   begin
     cores[c].state[l] := I;
     undefine cores[c].data[l];
     if clusters[cluster_of(c)].queue_count = 0 then
-      enqueue(cluster_of(c), Evict, l, c, false);
+      enqueue(cluster_of(c), Evict, l, c, -1);
     endif;
   end;
 
   rule "core WriteBack"
-    !cores[c].busy & cores[c].state[l] = M
+    !cores[c].busy & cores[c].state[l] = M &
+    (workload = OneLine | l = 1 | l = 3)
   ==>
   begin
     cores[c].busy := true;
     cores[c].op := WriteBack;
     cores[c].line := l;
+    cores[c].wb_granted := false;
     cores[c].go_issued := false;
   end;
 
   -- One store per line in E. A second store in M could only bring the value
   -- back to what memory holds and hide a stale copy.
   rule "core store"
+    workload = OneLine &
     cores[c].state[l] = E & !(cores[c].busy & cores[c].line = l)
   ==>
   begin
@@ -890,7 +1261,7 @@ ruleset c : Core do
     j := local_of(c);
     l := cores[c].snp_line;
     m := clusters[k].current;
-    assert clusters[k].active & m.line = l & m.targets[j] &
+    assert clusters[k].port = PortCollect & m.line = l & m.targets[j] &
            !clusters[k].answered[j] "snoop answer without a snoop";
     st := cores[c].state[l];
     data := st = E | st = M;
@@ -920,9 +1291,6 @@ ruleset c : Core do
       cores[c].wd[n].entry := m.entry;
       cores[c].wd[n].requester := m.requester;
       cores[c].wd_count := n + 1;
-      if st = M & (m.kind = FillShared | m.kind = KindVictim) then
-        entries[m.entry].write := true;
-      endif;
     endif;
     if cores[c].state[l] = I then
       undefine cores[c].data[l];
@@ -931,7 +1299,6 @@ ruleset c : Core do
     cores[c].snp_valid := false;
     undefine cores[c].snp_line;
     undefine cores[c].snp_op;
-    progress();
   end;
 
   -- Go handshake gives up the line
@@ -959,6 +1326,7 @@ ruleset c : Core do
     cores[c].busy := false;
     undefine cores[c].op;
     undefine cores[c].line;
+    undefine cores[c].wb_granted;
     undefine cores[c].go_issued;
     cores[c].rd_valid := false;
     undefine cores[c].rd_go;
@@ -986,6 +1354,13 @@ ruleset c : Core do
       endswitch;
       cores[c].state[l] := st;
       cores[c].data[l] := cores[c].rd_data;
+
+      -- The credit workload stores at once into a line it owns
+      if workload = Credit & cores[c].op = ReadUnique & st = E then
+        cores[c].state[l] := M;
+        cores[c].data[l] := 1 - cores[c].data[l];
+        latest[l] := cores[c].data[l];
+      endif;
     endif;
 
     entries[cores[c].rd_entry].fill := false;
@@ -1001,11 +1376,13 @@ ruleset c : Core do
     progress();
   end;
 
-  -- Line leaves on wd and the local bus routes it
-  rule "core sends line"
-    cores[c].wd_count > 0 & memory_count < MEMORY_SLOTS
+  -- A WriteBack line goes to its reserved buffer line, unless a routed line
+  -- holds the buffer's write port
+  rule "core sends WriteBack line"
+    cores[c].wd_count > 0 & cores[c].wd[0].writeback &
+    !copy_waiting(cluster_of(c))
   ==>
-  var item : WdItem; k : Cluster; n : WdCount;
+  var item : WdItem; k : Cluster; n : WdCount; b : BufferPick;
   begin
     item := cores[c].wd[0];
     k := cluster_of(c);
@@ -1018,19 +1395,69 @@ ruleset c : Core do
     undefine cores[c].wd[n - 1];
     cores[c].wd_count := n - 1;
 
-    if item.writeback then
-      assert clusters[k].buffer.state = BufReserved &
-             clusters[k].buffer.line = item.line &
-             clusters[k].buffer.core = c "WriteBack line without a reserved line";
-      if item.void then
-        drop_buffer_line(k);
-      else
-        clusters[k].buffer.state := BufFull;
-        clusters[k].buffer.data := item.data;
+    b := -1;
+    for x : BufferIndex do
+      if clusters[k].buffer[x].state = BufReserved &
+         clusters[k].buffer[x].line = item.line &
+         clusters[k].buffer[x].core = c then
+        b := x;
       endif;
+    endfor;
+    assert b >= 0 "WriteBack line without a reserved line";
+    if item.void then
+      free_buffer_line(k, b);
     else
-      route_supply(item.kind, item.requester, item.entry, item.line,
-                   item.data, item.dirty);
+      clusters[k].buffer[b].state := BufFull;
+      clusters[k].buffer[b].data := item.data;
+    endif;
+    progress();
+  end;
+
+  -- A snoop's line moves once its cluster has combined the answers. A dirty
+  -- line for a shared fill or a victim also needs a free buffer line of the
+  -- cluster for its memory copy.
+  rule "core sends snoop line"
+    head_routed(c) &
+    (!needs_copy(cores[c].wd[0]) | free_buffer(cluster_of(c)) >= 0)
+  ==>
+  var item : WdItem; k : Cluster; n : WdCount; b : BufferPick; e : Entry;
+  begin
+    item := cores[c].wd[0];
+    k := cluster_of(c);
+    e := item.entry;
+    n := cores[c].wd_count;
+    for i : WdIndex do
+      if i + 1 < n then
+        cores[c].wd[i] := cores[c].wd[i + 1];
+      endif;
+    endfor;
+    undefine cores[c].wd[n - 1];
+    cores[c].wd_count := n - 1;
+
+    assert (item.kind = KindVictim & !item.dirty) |
+           (entries[e].live & entries[e].line = item.line)
+      "supply for a dead entry";
+    switch item.kind
+    case FillShared:
+      deliver_fill(item.requester, e, item.data, S, false);
+    case FillUnique:
+      deliver_fill(item.requester, e, item.data, item.dirty ? M : E, false);
+    case KindInvalidate:
+      error "data answer to the SnoopInvalidate of an Upgrade";
+    case KindVictim:
+    endswitch;
+
+    -- Memory copy
+    if needs_copy(item) then
+      assert entries[e].write "copy for an entry that expects no write";
+      b := free_buffer(k);
+      undefine clusters[k].buffer[b];
+      clusters[k].buffer[b].state := BufCopy;
+      clusters[k].buffer[b].line := item.line;
+      clusters[k].buffer[b].data := item.data;
+      clusters[k].buffer[b].queued := false;
+      clusters[k].buffer[b].entry := e;
+      queue_copy(k, b);
     endif;
     progress();
   end;
@@ -1043,16 +1470,18 @@ endruleset;
 
 ruleset k : Cluster do
 
-  -- One snoop at a time; the buffer match is taken in the broadcast cycle. A
+  -- One snoop at a time, and none while the bridge's snoop port holds a taken
+  -- line for the engine. The buffer match is taken in the broadcast cycle. A
   -- snoop or a go waits while the core's list of owed wd lines is full.
   rule "local bus broadcasts snoop"
-    !clusters[k].active & clusters[k].snoop_count > 0 &
+    clusters[k].port = PortIdle & !clusters[k].snoop_valid &
+    clusters[k].snoop_count > 0 &
     (forall j : LocalCore do
        !clusters[k].snoops[0].targets[j] |
        owed(core_of(k, j)) < WD_SLOTS
      endforall)
   ==>
-  var m : SnoopMessage; c : Core; n : SnoopCount;
+  var m : SnoopMessage; c : Core; n : SnoopCount; b : BufferPick;
   begin
     m := clusters[k].snoops[0];
     n := clusters[k].snoop_count;
@@ -1064,8 +1493,9 @@ ruleset k : Cluster do
     undefine clusters[k].snoops[n - 1];
     clusters[k].snoop_count := n - 1;
 
-    clusters[k].active := true;
+    clusters[k].port := PortCollect;
     clusters[k].current := m;
+    clusters[k].copy_route := false;
     for j : LocalCore do
       c := core_of(k, j);
       clusters[k].answered[j] := !m.targets[j];
@@ -1079,28 +1509,34 @@ ruleset k : Cluster do
         cores[c].snp_op := m.op;
       endif;
     endfor;
-    clusters[k].buffer_match := clusters[k].buffer.state != BufFree &
-                                clusters[k].buffer.line = m.line;
+    b := buffer_snoop_match(k, m.line);
+    clusters[k].buffer_match := b >= 0;
+    if b >= 0 then
+      clusters[k].match_index := b;
+    endif;
   end;
 
-  -- A Reserved line answers once its beats have arrived
+  -- A Reserved line answers once its beats have arrived, unless a core
+  -- supplies
   rule "local bus combines answers"
-    clusters[k].active & memory_count < MEMORY_SLOTS &
+    clusters[k].port = PortCollect &
     (forall j : LocalCore do clusters[k].answered[j] endforall) &
-    !(clusters[k].buffer_match & clusters[k].buffer.state = BufReserved &
-      clusters[k].buffer.line = clusters[k].current.line)
+    !(match_state(k) = BufReserved &
+      !(exists j : LocalCore do clusters[k].supplied[j] endexists))
   ==>
   var m : SnoopMessage; buffer : boolean; count : 0..CLUSTER_CORES+1;
-      dirty : boolean; e : Entry;
+      dirty : boolean; e : Entry; b : BufferIndex;
   begin
     m := clusters[k].current;
     e := m.entry;
     buffer := false;
-    if clusters[k].buffer_match & clusters[k].buffer.state != BufFree &
-       clusters[k].buffer.line = m.line then
-      assert clusters[k].buffer.state != BufDraining
-        "snoop meets a draining buffer line";
-      buffer := clusters[k].buffer.state = BufFull;
+    if clusters[k].buffer_match then
+      b := clusters[k].match_index;
+      assert clusters[k].buffer[b].line = m.line &
+             (clusters[k].buffer[b].state = BufFull |
+              clusters[k].buffer[b].state = BufReserved)
+        "snoop meets a buffer line being read out";
+      buffer := clusters[k].buffer[b].state = BufFull;
     endif;
 
     count := 0;
@@ -1120,102 +1556,113 @@ ruleset k : Cluster do
       "cluster response for an entry that awaits none";
     assert !(count > 0 & entries[e].supplied) "more than one supplier";
 
-    -- Buffer answers as a core in M would and drops its line
+    -- A dirty line for a shared fill or a victim is written under the entry
+    if dirty & (m.kind = FillShared | m.kind = KindVictim) then
+      entries[e].write := true;
+    endif;
+    clusters[k].copy_route := dirty & !buffer &
+                              (m.kind = FillShared | m.kind = KindVictim);
+
+    -- Buffer answers as a core in M would. The taken line waits at the
+    -- bridge's snoop port for the engine, or stays as a victim's copy.
     if buffer then
-      if m.kind = FillShared | m.kind = KindVictim then
-        entries[e].write := true;
-      endif;
-      route_supply(m.kind, m.requester, e, m.line, clusters[k].buffer.data,
-                   true);
-      if clusters[k].buffer.drain_queued then
-        for i : QueueIndex do
-          if i < clusters[k].queue_count & clusters[k].queue[i].op = Drain then
-            dequeue(k, i);
-          endif;
-        endfor;
-      endif;
-      drop_buffer_line(k);
+      remove_drain(k, b);
+      withdraw_hits(k, b);
+      clusters[k].buffer_match := false;
+      undefine clusters[k].match_index;
+      switch m.kind
+      case FillShared, FillUnique:
+        clusters[k].buffer[b].state := BufReadOut;
+        undefine clusters[k].snoop_command;
+        clusters[k].snoop_valid := true;
+        clusters[k].snoop_command.index := b;
+        clusters[k].snoop_command.entry := e;
+        clusters[k].snoop_command.to_core := true;
+        clusters[k].snoop_command.to_memory := false;
+        clusters[k].snoop_command.keep := m.kind = FillShared;
+        clusters[k].snoop_command.requester := m.requester;
+        clusters[k].snoop_command.state := m.kind = FillShared ? S : M;
+      case KindVictim:
+        keep_copy(k, b, e);
+      case KindInvalidate:
+        error "buffer answer to the SnoopInvalidate of an Upgrade";
+      endswitch;
     endif;
 
     entries[e].snoops := entries[e].snoops - 1;
     entries[e].supplied := entries[e].supplied | count > 0;
-
-    clusters[k].active := false;
-    undefine clusters[k].current;
+    clusters[k].port := PortFinish;
     undefine clusters[k].answered;
     undefine clusters[k].supplied;
     undefine clusters[k].dirty;
-    undefine clusters[k].buffer_match;
     progress();
   end;
 
-  -- Go held while a snoop of its line to its core awaits the answer
+  -- A WriteBack takes a buffer line, but not while a routed line may need the
+  -- free line for its memory copy. One go waits at a time. The go follows at
+  -- once unless it is held.
   ruleset j : LocalCore do
-    rule "bridge issues go"
+    rule "bridge takes WriteBack"
       cores[core_of(k, j)].busy & cores[core_of(k, j)].op = WriteBack &
-      !cores[core_of(k, j)].go_issued & clusters[k].buffer.state = BufFree &
-      owed(core_of(k, j)) < WD_SLOTS &
-      !(cores[core_of(k, j)].snp_valid &
-        cores[core_of(k, j)].snp_line = cores[core_of(k, j)].line)
+      !cores[core_of(k, j)].wb_granted & free_buffer(k) >= 0 &
+      !(clusters[k].port = PortFinish & clusters[k].copy_route) &
+      !(exists b : BufferIndex do
+          clusters[k].buffer[b].state = BufAllocated
+        endexists)
     ==>
-    var c : Core;
+    var c : Core; b : BufferIndex;
     begin
       c := core_of(k, j);
-      assert !cores[c].rd_valid "response channel overflow";
-      clusters[k].buffer.state := BufReserved;
-      clusters[k].buffer.line := cores[c].line;
-      clusters[k].buffer.core := c;
-      clusters[k].buffer.drain_queued := false;
-      cores[c].go_issued := true;
-      cores[c].rd_valid := true;
-      cores[c].rd_go := true;
+      b := free_buffer(k);
+      undefine clusters[k].buffer[b];
+      clusters[k].buffer[b].state := BufAllocated;
+      clusters[k].buffer[b].line := cores[c].line;
+      clusters[k].buffer[b].core := c;
+      clusters[k].buffer[b].queued := false;
+      cores[c].wb_granted := true;
+      if go_free(c) then
+        issue_go(k, c);
+      endif;
+    end;
+
+    rule "bridge issues held go"
+      cores[core_of(k, j)].busy & cores[core_of(k, j)].op = WriteBack &
+      cores[core_of(k, j)].wb_granted & !cores[core_of(k, j)].go_issued &
+      go_free(core_of(k, j))
+    ==>
+    begin
+      issue_go(k, core_of(k, j));
     end;
   endruleset;
 
-  -- The hit holds the line until its supply has left, not only while queued
-  rule "bridge queues drain"
-    clusters[k].buffer.state = BufFull & !clusters[k].buffer.drain_queued &
-    !hit_held(k) & !clusters[k].command_valid &
-    clusters[k].queue_count < QUEUE_SLOTS
-  ==>
-  begin
-    enqueue(k, Drain, clusters[k].buffer.line, clusters[k].buffer.core, false);
-    clusters[k].buffer.drain_queued := true;
-  end;
+  -- No drain is picked for a line that a snoop holds or a request has hit
+  ruleset b : BufferIndex do
+    rule "bridge queues drain"
+      clusters[k].buffer[b].state = BufFull & !clusters[k].buffer[b].queued &
+      !hit_held(k, b) & !snoop_holds(k, b) &
+      clusters[k].queue_count < QUEUE_SLOTS
+    ==>
+    begin
+      enqueue(k, Drain, clusters[k].buffer[b].line, clusters[k].buffer[b].core,
+              -1);
+      clusters[k].queue[clusters[k].queue_count - 1].index := b;
+      clusters[k].buffer[b].queued := true;
+    end;
 
-  -- A supply waits for the beats of a Reserved line
-  rule "bridge executes buffer command"
-    clusters[k].command_valid & memory_count < MEMORY_SLOTS &
-    !(!clusters[k].command.drain & clusters[k].buffer.state = BufReserved &
-      clusters[k].buffer.line = entries[clusters[k].command.entry].line)
-  ==>
-  var cmd : BufferCommand; e : Entry; l : Line;
-  begin
-    cmd := clusters[k].command;
-    e := cmd.entry;
-    l := entries[e].line;
-    if cmd.drain then
-      assert clusters[k].buffer.state = BufDraining & clusters[k].buffer.line = l
-        "drain of a line not held";
-      send_memory(true, l, clusters[k].buffer.data, e);
-      entries[e].write := false;
-    else
-      assert clusters[k].buffer.state = BufFull & clusters[k].buffer.line = l
-        "supply from a buffer line that no longer holds the line";
-      deliver_fill(cmd.requester, e, clusters[k].buffer.data, cmd.state, false);
-      if cmd.memory then
-        send_memory(true, l, clusters[k].buffer.data, e);
-        entries[e].write := false;
-      endif;
-    endif;
-    drop_buffer_line(k);
-    clusters[k].command_valid := false;
-    undefine clusters[k].command;
-    progress();
-  end;
+    -- A copy that found the queue full
+    rule "bridge queues copy"
+      clusters[k].buffer[b].state = BufCopy & !clusters[k].buffer[b].queued &
+      clusters[k].queue_count < QUEUE_SLOTS
+    ==>
+    begin
+      enqueue(k, Copy, clusters[k].buffer[b].line, 0, -1);
+      clusters[k].queue[clusters[k].queue_count - 1].index := b;
+      clusters[k].buffer[b].queued := true;
+    end;
+  endruleset;
 
   rule "global bus decides"
-    offer(k) >= 0 & memory_count < MEMORY_SLOTS
+    offer(k) >= 0
   ==>
   begin
     decide(k, offer(k));
@@ -1228,11 +1675,13 @@ endruleset;
 -- Memory
 -- =============================================================================
 
--- Memory completes one line's requests in order of arrival. A full memory
--- queue stands for spent credits and holds back every rule that sends to it.
+-- Memory completes one line's requests in order of arrival, returns a read
+-- only into a free line of the receive buffer, and commits a write, which
+-- returns its line of write-data credit, only once every read that arrived
+-- before it has returned.
 ruleset i : MemoryIndex do
-  rule "memory completes request"
-    i < memory_count &
+  rule "memory returns read"
+    i < memory_count & !memory_queue[i].write & rx_count < RX_SLOTS &
     (forall j : MemoryIndex do
        j >= i | memory_queue[j].line != memory_queue[i].line
      endforall)
@@ -1248,21 +1697,84 @@ ruleset i : MemoryIndex do
     undefine memory_queue[memory_count - 1];
     memory_count := memory_count - 1;
 
-    if item.write then
-      memory[item.line] := item.data;
-    else
-      e := item.tag;
-      assert entries[e].live & entries[e].read & entries[e].line = item.line
-        "read data for an entry that awaits none";
-      entries[e].read := false;
-      if !(entries[e].snoops = 0 & entries[e].supplied) then
-        entries[e].read_valid := true;
-        entries[e].read_data := memory[item.line];
+    e := item.tag;
+    assert entries[e].live & entries[e].read & entries[e].line = item.line
+      "read data for an entry that awaits none";
+    rx[rx_count].entry := e;
+    rx[rx_count].data := memory[item.line];
+    rx_count := rx_count + 1;
+  end;
+
+  rule "memory commits write"
+    i < memory_count & memory_queue[i].write &
+    (forall j : MemoryIndex do
+       j >= i | (memory_queue[j].write &
+                 memory_queue[j].line != memory_queue[i].line)
+     endforall)
+  ==>
+  var item : MemoryItem;
+  begin
+    item := memory_queue[i];
+    for j : MemoryIndex do
+      if j >= i & j + 1 < memory_count then
+        memory_queue[j] := memory_queue[j + 1];
       endif;
-    endif;
-    progress();
+    endfor;
+    undefine memory_queue[memory_count - 1];
+    memory_count := memory_count - 1;
+
+    memory[item.line] := item.data;
+    assert wd_credits < WD_CREDITS "write-data credit overflow";
+    wd_credits := wd_credits + 1;
   end;
 endruleset;
+
+-- The head of the receive buffer waits for its entry's responses. It is then
+-- dropped if a holder supplied, or else goes to the requester.
+rule "memory link delivers read data"
+  rx_count > 0 & entries[rx[0].entry].snoops = 0 &
+  (entries[rx[0].entry].supplied |
+   !cores[entries[rx[0].entry].requester].rd_valid)
+==>
+var e : Entry;
+begin
+  e := rx[0].entry;
+  assert entries[e].live & entries[e].read "read data for a dead entry";
+  if !entries[e].supplied then
+    deliver_fill(entries[e].requester, e, rx[0].data,
+                 entries[e].shared ? S : E, false);
+  endif;
+  entries[e].read := false;
+  for x : RxIndex do
+    if x + 1 < rx_count then
+      rx[x] := rx[x + 1];
+    endif;
+  endfor;
+  undefine rx[rx_count - 1];
+  rx_count := rx_count - 1;
+  progress();
+end;
+
+-- A credit workload that has finished and settled alternates a flag, so that
+-- the deadlock check flags only states in which something waits
+rule "credit workload rests"
+  workload = Credit &
+  (forall c : Core do
+     !cores[c].busy & cores[c].wd_count = 0 & !cores[c].snp_valid &
+     (forall l : Line do !budget[c][l] endforall)
+   endforall) &
+  (forall k : Cluster do
+     clusters[k].queue_count = 0 & clusters[k].snoop_count = 0 &
+     clusters[k].port = PortIdle & !clusters[k].command_valid &
+     !clusters[k].snoop_valid &
+     (forall b : BufferIndex do clusters[k].buffer[b].state = BufFree endforall)
+   endforall) &
+  (forall e : Entry do !entries[e].live endforall) &
+  memory_count = 0 & rx_count = 0
+==>
+begin
+  resting := !resting;
+end;
 
 -- =============================================================================
 -- Properties
@@ -1299,3 +1811,6 @@ invariant "a cached line is tracked by the directory"
       (tag_way(l) >= 0 & directory[tag_way(l)].present[c])
     endforall
   endforall;
+
+invariant "write-data credits are set aside or held by memory"
+  wd_credits + credits_set_aside() + writes_in_memory() = WD_CREDITS;
