@@ -1518,24 +1518,59 @@ slack less the optimistic gap.
 ==================
 
 Two Murphi models check the protocol before and beside the RTL (``make
-model``). Their sizes and results are listed below.
+model``). In the message model a message that its receiver does not expect is
+an error, and the verifier checks single writer or many readers, that every
+valid copy holds the last value written, that memory holds it for a line
+nobody owns, that the directory tracks every cached line, that each line of
+write-data credit is in the memory link, set aside for an accepted write or
+held by memory, and deadlock. The pipeline model checks the lookup pipeline
+cycle by cycle against a reference map of the filter. The sizes and the
+results of one ``make -k model`` run with four threads are listed below.
 
-================= ================================================ ============ ==========
-Model             Size checked                                     States       Result
-================= ================================================ ============ ==========
-Messages          Two clusters of two cores (three issue           1,391,416    No error
-                  requests), one line, a one-way directory, four
-                  table entries, one buffer line a cluster
-Pipeline          Two sets of two ways, three tags, three          6,646,117    No error
+================= ================================================ ============ ======= ==========
+Model             Size checked                                     States       Time    Result
+================= ================================================ ============ ======= ==========
+Messages          Two clusters of two cores, four table entries,   34,831       1 s     Deadlock
+                  one buffer line a cluster, one line of
+                  write-data credit, a receive buffer of one
+                  line. Two workloads: three cores with any
+                  request to one line, and six fixed requests
+                  over four lines
+Pipeline          Two sets of two ways, three tags, three          6,646,117    43 s    No error
                   entries, one requester, single-bit errors and
                   the scrubber
-================= ================================================ ============ ==========
+================= ================================================ ============ ======= ==========
 
-The message model with a second line ran past five minutes, so it was cut to
-one line. It therefore leaves out, at message level, a full set with live
-ways and a dirty victim, a two-way directory, and requests to different
-lines; the pipeline model checks victim masking of live ways. Its liveness
-property was also removed, leaving the verifier's deadlock check. The
-pipeline model has no uncorrectable errors. Steps that the RTL takes over
-several cycles are atomic in the message model: a snoop's handshake and its
-answer, the path from the request pin to the bridge, and a decision.
+Memory in the message model completes one line's requests in order, returns
+a read only into a free line of the receive buffer, and commits a write,
+which returns its credit, only once every read that arrived before it has
+returned. Request credits return as memory takes each request. The second
+workload is a fixed set of requests, each issued once in any order, that
+holds the stalls of a drain behind withheld write-data credits and of a
+dirty line for a shared fill behind its memory write. Those need four and
+three lines, and two lines with free requests already ran past five
+minutes.
+
+The message model stops at a deadlock 17 or 18 steps from reset, in the
+first workload. A core supplies a dirty line for a ReadShared while the only
+buffer line of its cluster is reserved for its own WriteBack, whose void
+line follows on ``wd``. The line's copy for memory waits for a free buffer
+line, and holds the local mover and the buffer's write port, so no buffer
+line can free. The RTL hangs in the same way whenever a cluster's 64 buffer
+lines are all allocated as a dirty line for a ReadShared or a victim
+arrives, even once write-data credits are in hand. The run ends at the
+first error, so the rest of the message model's state space is unchecked.
+The count of states at a first error varies from run to run, because the
+four threads search in no fixed order.
+
+The message model leaves out victims, since neither workload has more lines
+than ways, and the pipeline model checks victim masking of live ways
+instead. It also leaves out two buffer lines of one address, Upgrades and
+Evicts in the second workload, a copy rejected for want of the buffer
+command register, and the bridge's races within one cycle, such as a drain
+picked in the cycle in which a snoop takes its line. Steps that the RTL
+takes over several cycles are atomic in the message model: a snoop's
+handshake and its answer, the path from the request pin to the bridge, a
+decision, a read-out and a line's move. The verifier's deadlock check flags
+a state in which nothing can move, not a stall that leaves other traffic
+moving. The pipeline model has no uncorrectable errors.
