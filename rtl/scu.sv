@@ -343,7 +343,7 @@ module scu
   logic [DATA_W-1:0]                        c0_bwr_data;
   logic                                     c0_bwr_void;
   logic                                     c0_bwr_copy;
-  logic                                     c0_bcopy_room;
+  logic                                     c0_copy_release;
   logic                                     c0_bline_valid;
   logic                                     c0_bline_ready;
   logic [DATA_W-1:0]                        c0_bline_data;
@@ -487,7 +487,7 @@ module scu
   logic [DATA_W-1:0]                        c1_bwr_data;
   logic                                     c1_bwr_void;
   logic                                     c1_bwr_copy;
-  logic                                     c1_bcopy_room;
+  logic                                     c1_copy_release;
   logic                                     c1_bline_valid;
   logic                                     c1_bline_ready;
   logic [DATA_W-1:0]                        c1_bline_data;
@@ -620,6 +620,8 @@ module scu
   // Room downstream
   logic [1:0]               snp_room;
   logic [1:0]               bcmd_room;
+  logic [1:0]               copy_room;
+  logic [3:0]               copy_promise;
   logic                     mem_room;
   logic                     wd_room;
   logic                     wd_reserve;
@@ -1238,7 +1240,7 @@ module scu
     .bwr_data           (c0_bwr_data),
     .bwr_void           (c0_bwr_void),
     .bwr_copy           (c0_bwr_copy),
-    .bcopy_room         (c0_bcopy_room),
+    .copy_release       (c0_copy_release),
     .bline_valid        (c0_bline_valid),
     .bline_ready        (c0_bline_ready),
     .bline_data         (c0_bline_data),
@@ -1322,7 +1324,9 @@ module scu
     .bwr_data           (c0_bwr_data),
     .bwr_void           (c0_bwr_void),
     .bwr_copy           (c0_bwr_copy),
-    .bcopy_room         (c0_bcopy_room),
+    .copy_release       (c0_copy_release),
+    .copy_promise       (copy_promise[1:0]),
+    .copy_room          (copy_room[0]),
     .bline_valid        (c0_bline_valid),
     .bline_ready        (c0_bline_ready),
     .bline_data         (c0_bline_data),
@@ -1427,7 +1431,7 @@ module scu
     .bwr_data           (c1_bwr_data),
     .bwr_void           (c1_bwr_void),
     .bwr_copy           (c1_bwr_copy),
-    .bcopy_room         (c1_bcopy_room),
+    .copy_release       (c1_copy_release),
     .bline_valid        (c1_bline_valid),
     .bline_ready        (c1_bline_ready),
     .bline_data         (c1_bline_data),
@@ -1511,7 +1515,9 @@ module scu
     .bwr_data           (c1_bwr_data),
     .bwr_void           (c1_bwr_void),
     .bwr_copy           (c1_bwr_copy),
-    .bcopy_room         (c1_bcopy_room),
+    .copy_release       (c1_copy_release),
+    .copy_promise       (copy_promise[3:2]),
+    .copy_room          (copy_room[1]),
     .bline_valid        (c1_bline_valid),
     .bline_ready        (c1_bline_ready),
     .bline_data         (c1_bline_data),
@@ -1777,6 +1783,8 @@ module scu
     .free_drain_ok   (free_drain_ok),
     .snp_room        (snp_room),
     .bcmd_room       (bcmd_room),
+    .copy_room       (copy_room),
+    .copy_promise    (copy_promise),
     .mem_room        (mem_room),
     .wd_room         (wd_room),
     .wd_reserve      (wd_reserve),

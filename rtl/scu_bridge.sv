@@ -48,7 +48,11 @@ module scu_bridge
   input  logic [DATA_W-1:0]                bwr_data,
   input  logic                             bwr_void,
   input  logic                             bwr_copy,
-  output logic                             bcopy_room,
+  input  logic                             copy_release,
+
+  // Directory: copy lines promised, and room for them
+  input  logic [1:0]                       copy_promise,
+  output logic                             copy_room,
 
   // Local bus: buffer read-out beats
   output logic                             bline_valid,
@@ -143,6 +147,10 @@ module scu_bridge
   logic [BUF_LINE_W-1:0]        copy_line;
   logic                         copy_clk;
   logic                         release_copy;
+  logic [1:0]                   copy_promised;
+  logic [1:0]                   copy_promised_next;
+  logic                         free_low;
+  logic [1:0]                   free_top;
   logic                         take_snoop;
   logic                         take_engine;
   logic [BUF_LINE_W-1:0]        take_engine_line;
@@ -406,8 +414,8 @@ module scu_bridge
   // ---------------------------------------------------------------------------
 
   // A dirty line that a core supplies to a shared fill or a victim takes the
-  // lowest free line with its first beat. The local bus presents no request
-  // in that cycle, and holds the beat while no line is free.
+  // lowest free line with its first beat, in a cycle with no request. The
+  // directory promised that line when it accepted the snoop's request.
   assign copy_alloc = bwr_valid & bwr_copy & (bwr_beat == 2'd0);
   assign write_line = !bwr_copy ? bwr_line : (copy_alloc ? wb_line : copy_line);
 
@@ -866,16 +874,29 @@ module scu_bridge
     end
   end
 
+  // Copy line promises
+  //
+  // The directory promises a line for each snoop that may need a copy, and
+  // only while none stands and three lines are free, one of them below the
+  // top two. One WriteBack granted before the promise arrives then takes a
+  // low line. Later WriteBacks leave as many top lines free as promises
+  // stand, so a supplied line never waits for room while holding the mover.
+  assign copy_promised_next = copy_promised + copy_promise - 2'(copy_release) - 2'(copy_alloc);
+  assign free_low           = (line_alloc_next[LINES-3:0] != '1);
+  assign free_top           = 2'(~line_alloc_next[LINES-1]) + 2'(~line_alloc_next[LINES-2]);
+
   // Entry kept for drains, and a free line for a WriteBack or a copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       breq_ready    <= 1'b0;
       breq_wb_ready <= 1'b0;
-      bcopy_room    <= 1'b0;
+      copy_promised <= '0;
+      copy_room     <= 1'b0;
     end else begin
       breq_ready    <= (slot_count_next < 4'd7);
-      breq_wb_ready <= (line_alloc_next != '1) & ~((go_valid & ~go_issue) | wb_insert);
-      bcopy_room    <= (line_alloc_next != '1);
+      breq_wb_ready <= (free_low | (free_top > copy_promised_next)) & ~((go_valid & ~go_issue) | wb_insert);
+      copy_promised <= copy_promised_next;
+      copy_room     <= free_low & (free_top == 2'd2) & (copy_promised_next == '0);
     end
   end
 

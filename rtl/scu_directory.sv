@@ -37,6 +37,8 @@ module scu_directory
   // Room downstream
   input  logic [1:0]  snp_room,
   input  logic [1:0]  bcmd_room,
+  input  logic [1:0]  copy_room,
+  output logic [3:0]  copy_promise,
   input  logic        mem_room,
   input  logic        wd_room,
   output logic        wd_reserve,
@@ -426,6 +428,8 @@ module scu_directory
   logic [7:0] victim_snoops;
   logic [1:0] snoop_clusters;
   logic       snoop_room_ok;
+  logic [1:0] copy_clusters;
+  logic       copy_room_ok;
   logic       conflict;
   logic       way_ok;
   logic       request_ok;
@@ -460,10 +464,17 @@ module scu_directory
   assign snoop_clusters = {|{request_snoops[7:4], victim_snoops[7:4]}, |{request_snoops[3:0], victim_snoops[3:0]}};
   assign snoop_room_ok  = &(snp_room | ~snoop_clusters);
 
+  // A SnoopShared or a victim's snoop can find a dirty core, whose line then
+  // takes a copy line in its cluster's buffer. The cluster must have room to
+  // promise one for each such snoop.
+  assign copy_clusters = {|{request_snoops[7:4] & {4{is_read_shared}}, victim_snoops[7:4]},
+                          |{request_snoops[3:0] & {4{is_read_shared}}, victim_snoops[3:0]}};
+  assign copy_room_ok  = &(copy_room | ~copy_clusters);
+
   assign conflict = cmp_conflict || prev_match;
   assign way_ok   = hit || any_free || victim_possible;
 
-  assign request_ok = !conflict && way_ok && free_request_ok && snoop_room_ok && (!buffer_supply || bcmd_room[s2_cluster]) && (!read_needed || mem_room);
+  assign request_ok = !conflict && way_ok && free_request_ok && snoop_room_ok && copy_room_ok && (!buffer_supply || bcmd_room[s2_cluster]) && (!read_needed || mem_room);
   // A write to memory is accepted only with a line's write-data credits in
   // hand. A buffered copy is written under the live entry of its line.
   assign drain_ok   = !conflict && free_drain_ok && bcmd_room[s2_cluster] && wd_room;
@@ -708,5 +719,10 @@ module scu_directory
   assign dec_req_alloc  = dec_fresh && dec_req_alloc_held;
   assign dec_vic_alloc  = dec_fresh && dec_vic_alloc_held;
   assign dec_bcmd_valid = dec_fresh && dec_bcmd_held;
+
+  for (genvar k = 0; k < 2; k++) begin : g_copy_promise
+    assign copy_promise[2*k +: 2] = 2'(dec_req_alloc && (dec_req_kind == 2'd0) && |dec_req_snp[4*k +: 4])
+                                  + 2'(dec_vic_alloc && |dec_vic_snp[4*k +: 4]);
+  end
 
 endmodule

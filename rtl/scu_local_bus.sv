@@ -87,7 +87,7 @@ module scu_local_bus
   output logic [DATA_W-1:0]                bwr_data,
   output logic                             bwr_void,
   output logic                             bwr_copy,
-  input  logic                             bcopy_room,
+  output logic                             copy_release,
 
   // Bridge: buffer read-out beats
   input  logic                             bline_valid,
@@ -439,6 +439,10 @@ module scu_local_bus
   assign combine = (snoop_state == SNP_COLLECT) & (rsp_pending == '0) & (~buffer_wait | core_supplies)
                  & ~crsp_valid;
 
+  // A SnoopShared or a victim's snoop holds a copy line promise, which the
+  // combine gives back unless a core supplies a dirty line for memory
+  assign copy_release = combine & ((snoop_kind == 2'd0) | (snoop_kind == 2'd3)) & ~(core_supplies & route_to_mem_next);
+
   assign late_answer = bsnp_answer_valid & bsnp_answer_data & (combine | (snoop_state == SNP_FINISH));
 
   always_comb begin
@@ -770,10 +774,10 @@ module scu_local_bus
 
   // A copy line is allocated with its first beat, which waits for a cycle
   // with no granted request, because the bridge takes the line's address
-  // from its request and snoop address mux
+  // from its request and snoop address mux. The line was promised.
   assign copy_route    = route_valid & route_core & route_to_mem;
   assign mover_to_copy = mover_snoop & route_to_mem;
-  assign copy_ok       = ~mover_to_copy | (mover_owner != MOVER_NONE) | (bcopy_room & ~breq_valid);
+  assign copy_ok       = ~mover_to_copy | (mover_owner != MOVER_NONE) | ~breq_valid;
   assign copy_beat     = mover_move & mover_to_copy;
 
   assign mover_to_gout = mover_to_remote | mover_to_mem;
