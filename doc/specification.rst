@@ -159,10 +159,11 @@ A dirty line that memory must receive never goes to memory from a core.
 Each beat is written, as it moves, to a free line of the cluster's writeback
 buffer, the copy line, which the bridge writes to memory later under the
 snoop's in-flight entry (section 5.3). The requester's beats therefore never
-wait for memory. The bridge takes the lowest free line with the first beat.
-That beat waits while no line is free or a request is presented to the
-bridge, and no WriteBack is granted while such a line is routed, so that a
-WriteBack and a copy never take one line.
+wait for memory. The bridge takes the lowest free line with the first beat,
+in a cycle in which no request is presented to the bridge, and no WriteBack is
+granted while such a line is routed. The line was promised when the request
+was accepted (section 6), so the beat never waits for buffer room while it
+holds the line switch that the buffer's read-out also needs.
 
 When the last beat of a response (a line or a dataless grant) for a
 transaction is handshaken at the requester's ``rd`` pins, the local bus reports
@@ -322,6 +323,20 @@ the requester's cluster. The requester is left out of the targets, so the
 snoop may target no core and check only that cluster's buffer. The bit is
 stale, or it is that of the requester's own WriteBack line, which the buffer
 may still hold (section 5.3).
+
+A SnoopShared or a victim's snoop can find a core with dirty data, whose line
+then takes a copy line in that cluster's buffer. A request whose decision
+sends such a snoop into a cluster is accepted only while that cluster's
+bridge reports copy room: no promise standing, lines 62 and 63 free, and one
+more free line below them. The decision then promises the cluster one copy
+line for each such snoop, at most two (the request's and its victim's).
+While promises stand, the bridge grants a WriteBack a line only if a line
+below 62 is free, or more of lines 62 and 63 are free than promises stand.
+The one WriteBack that can be granted before a promise reaches the bridge
+takes a line below 62. A promise is given back when its snoop's answers are
+combined without a dirty line from a core for memory, or when its copy line
+is taken. A request that lacks copy room waits, like one that lacks snoop
+room, and nothing is issued for it.
 
 A drain or a copy is accepted only while the memory link holds at least four
 write-data credits not yet set aside, and the link sets four aside for it in
