@@ -13,10 +13,14 @@ ECO_SDC          ?= constraints/scu_revb_func.sdc
 # clock. The setup margin is that gap plus 0.05 ns.
 ECO_SETUP_MARGIN ?= 0.25
 ECO_HOLD_MARGIN  ?= 0.03
+# Share of each pin's capacitance limit, in percent, that the limit repair
+# keeps in hand, because the router's extraction reads long nets up to 6%
+# below sign-off's (specification, section 16.6).
+ECO_CAP_MARGIN   ?= 6
 ECO_MAX_CHANGES  ?= 2000
 ECO_PORT_CELLS   ?= buf sg13g2_buf_8 inv sg13g2_inv_8
 
-export ECO_SDC ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_CELLS
+export ECO_SDC ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_PORT_CELLS
 export ECO_DIR := eco
 
 # -----------------------------------------------------------------------------

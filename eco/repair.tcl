@@ -44,19 +44,37 @@ foreach net [$block getNets] {
 puts "eco repair: $clock_cells clock tree drivers kept"
 
 # -----------------------------------------------------------------------------
+# Capacitance margin
+# -----------------------------------------------------------------------------
+
+# Every load is kept ECO_CAP_MARGIN percent under its own driver's limit,
+# to cover the router's low extraction of the long moved nets. The margin
+# scales with the limit, so an upsized driver clears it, where a
+# design-wide limit would bind the large drivers too. The routed repair
+# below calls the limit repair only where a limit is broken outright, so
+# this pass runs on its own first.
+remove_fillers
+time_routed load_revb_timing
+global_route -start_incremental
+repair_design -cap_margin $::env(ECO_CAP_MARGIN)
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+route_finish
+
+# -----------------------------------------------------------------------------
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
 
 # The long memory link nets are driven by the small port buffers of
 # revision A. Buffers and sizes mend their slew and setup, with logic
 # kept as it is and no cell moved, so that the netlist stays equal to the
-# frozen RTL and the change stays small. The constraints are read once on
+# frozen RTL and the change stays small. The constraints are read again on
 # the extracted wires first, so that the port budgets count from the mean
 # clock arrival that sign-off finds.
-remove_fillers
 time_routed load_revb_timing
 repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
-    {-skip_remap -skip_gate_cloning -skip_cell_moves -skip_last_gasp -skip_placing_again}
+    {-skip_remap -skip_gate_cloning -skip_cell_moves -skip_last_gasp -skip_placing_again} \
+    [list -cap_margin $::env(ECO_CAP_MARGIN)]
 
 foreach inst $held {
     $inst setPlacementStatus PLACED
