@@ -1076,7 +1076,8 @@ three steps with a checkpoint after each:
 1. The pins are moved, the wires of their 190 nets are removed, and only
    those nets are routed again, globally and in detail.
 2. Setup, hold and the electrical limits are repaired on extracted wires with
-   sizes and buffers only. Logic is not restructured, no cell is moved to
+   sizes and buffers only, each load kept 6% under its driver's
+   capacitance limit (section 16.6). Logic is not restructured, no cell is moved to
    shorten a path, and every clock net and clock tree cell is left alone.
 3. Fill is placed again, the changed nets are routed, and antennas are
    checked.
@@ -1616,6 +1617,8 @@ Setting                      Margin  Derivation
                                      optimistic gap of 0.090 ns plus 0.05 ns is
                                      0.140 ns
 ``ECO_HOLD_MARGIN``          0.03 ns Hold gap within 0.007 ns, so no raise is needed
+``ECO_CAP_MARGIN``           6%      2.2: largest capacitance gap of 6.0% on nets over
+                                     150 fF, 4.6% on nets over 250 fF (below)
 ============================ ======= ===================================================
 
 The ECO's setup margin exceeds what the optimistic gap needs, so the ECO
@@ -1624,6 +1627,30 @@ better than the flow, and it also repairs other paths below 0.25 ns, such
 as revision A's bridge paths (run record r14, section 3). A metal-only
 change, which has no repair to fall back on, must be judged on the flow's
 slack less the optimistic gap.
+
+The same extraction reads the wire capacitance of long nets below sign-off,
+so the flow's load on a pin can sit under its limit while sign-off's breaks
+it. On release 2.2's revision B (run record r19) the gaps over the 518 nets
+with more than 150 fF of wire at nominal capacitance are given below, as
+sign-off's capacitance over the flow's. Both scale alike by corner.
+
+================== ====== ====== ================ =======
+Wire capacitance   Nets   Median 95th percentile  Largest
+================== ====== ====== ================ =======
+150 to 250 fF      372    +0.8%  +3.3%            +6.0%
+250 to 300 fF      121    +1.2%  +3.6%            +4.6%
+Over 300 fF        25     +0.6%  +2.3%            +2.3%
+================== ====== ====== ================ =======
+
+Nine of the 25 largest gaps lie on the moved memory link nets, which run
+about 1 mm on the vertical layers. A pin's load also holds the input
+capacitance of its loads, which has no gap, so a margin of 6% of each pin's
+own limit covers every net measured. The ECO keeps that margin on every
+driver. In the library only the smallest cells have the 300 fF limit (49
+output pins, counting those that take the library's default), and the
+other limits are 600 fF to 4.8 pF. A margin on each pin's own limit
+therefore binds only the pins that come near it, where a design-wide limit
+of 285 fF also binds drivers with twice that limit or more.
 
 17 Protocol models
 ==================

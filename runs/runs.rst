@@ -116,6 +116,12 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
                              +0.247
 77   release, A, B  58,431   +0.129,  0.00    +0.042  5        PASS  1,602,845    r18
                              +0.247
+78   rebuild, A, B  58,441   +0.247   0.00    +0.034  5        n/a   1,605,245    r19
+     B sign-off
+79   B, margin in   58,441   +0.247   0.00    +0.034  n/a      n/a   1,605,299    r19
+     routed repair
+80   B, margin      58,441   +0.275   0.00    +0.038  n/a      n/a   1,605,301    r19
+     pass
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the
@@ -148,6 +154,9 @@ parasitics (runs 26 and 27) or sign-off's (runs 28 and 29), and the overflow
 is that of revision A's global route. Runs 27 to 29 share one layout of each
 revision, and run 26 differs from them in detailed routing, the ECO and the
 names of the spare tie nets.
+
+Runs 78 to 80 give revision B's slack and area from sign-off, and the cells
+after synthesis from the flow.
 
 2 Run times
 ===========
