@@ -620,7 +620,7 @@ module scu
   // Room downstream
   logic [1:0]               snp_room;
   logic [1:0]               bcmd_room;
-  logic [1:0]               copy_room;
+  logic [3:0]               copy_room;
   logic [3:0]               copy_promise;
   logic                     mem_room;
   logic                     wd_room;
@@ -1326,7 +1326,7 @@ module scu
     .bwr_copy           (c0_bwr_copy),
     .copy_release       (c0_copy_release),
     .copy_promise       (copy_promise[1:0]),
-    .copy_room          (copy_room[0]),
+    .copy_room          (copy_room[1:0]),
     .bline_valid        (c0_bline_valid),
     .bline_ready        (c0_bline_ready),
     .bline_data         (c0_bline_data),
@@ -1517,7 +1517,7 @@ module scu
     .bwr_copy           (c1_bwr_copy),
     .copy_release       (c1_copy_release),
     .copy_promise       (copy_promise[3:2]),
-    .copy_room          (copy_room[1]),
+    .copy_room          (copy_room[3:2]),
     .bline_valid        (c1_bline_valid),
     .bline_ready        (c1_bline_ready),
     .bline_data         (c1_bline_data),

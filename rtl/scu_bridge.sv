@@ -52,7 +52,7 @@ module scu_bridge
 
   // Directory: copy lines promised, and room for them
   input  logic [1:0]                       copy_promise,
-  output logic                             copy_room,
+  output logic [1:0]                       copy_room,
 
   // Local bus: buffer read-out beats
   output logic                             bline_valid,
@@ -138,6 +138,8 @@ module scu_bridge
   // Line events
   logic                         wb_insert;
   logic [BUF_LINE_W-1:0]        wb_line;
+  logic [BUF_LINE_W-1:0]        copy_target;
+  logic [BUF_LINE_W-1:0]        new_line;
   logic                         go_issue;
   logic                         write_beat;
   logic                         write_full;
@@ -293,9 +295,10 @@ module scu_bridge
 
   assign wb_insert = breq_valid & (breq_op == OP_WRITEBACK);
 
+  // The top two lines are kept for copies
   always_comb begin
     wb_line = '0;
-    for (int l = LINES - 1; l >= 0; l--) begin
+    for (int l = LINES - 3; l >= 0; l--) begin
       if (!line_alloc[l]) begin
         wb_line = BUF_LINE_W'(l);
       end
@@ -343,7 +346,7 @@ module scu_bridge
 
     scu_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((wb_insert || copy_alloc) && wb_line == BUF_LINE_W'(l)),
+      .enable    ((wb_insert || copy_alloc) && new_line == BUF_LINE_W'(l)),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
     );
@@ -413,11 +416,13 @@ module scu_bridge
   // Copy lines
   // ---------------------------------------------------------------------------
 
-  // A dirty line that a core supplies to a shared fill or a victim takes the
-  // lowest free line with its first beat, in a cycle with no request. The
-  // directory promised that line when it accepted the snoop's request.
+  // A dirty line that a core supplies to a shared fill or a victim takes a
+  // free one of the top two lines with its first beat, in a cycle with no
+  // request. The directory promised that line when it accepted the request.
   assign copy_alloc = bwr_valid & bwr_copy & (bwr_beat == 2'd0);
-  assign write_line = !bwr_copy ? bwr_line : (copy_alloc ? wb_line : copy_line);
+  assign copy_target = line_alloc[LINES-2] ? BUF_LINE_W'(LINES - 1) : BUF_LINE_W'(LINES - 2);
+  assign new_line    = copy_alloc ? copy_target : wb_line;
+  assign write_line  = !bwr_copy ? bwr_line : (copy_alloc ? copy_target : copy_line);
 
   scu_clock_gate u_copy_gate (
     .clk       (clk),
@@ -430,7 +435,7 @@ module scu_bridge
     if (!rst_n) begin
       copy_line <= '0;
     end else begin
-      copy_line <= wb_line;
+      copy_line <= copy_target;
     end
   end
 
@@ -452,7 +457,7 @@ module scu_bridge
   always_comb begin
     line_alloc_next = line_alloc & ~line_free;
     if (wb_insert || copy_alloc) begin
-      line_alloc_next[wb_line] = 1'b1;
+      line_alloc_next[new_line] = 1'b1;
     end
   end
 
@@ -876,27 +881,26 @@ module scu_bridge
 
   // Copy line promises
   //
-  // The directory promises a line for each snoop that may need a copy, and
-  // only while none stands and three lines are free, one of them below the
-  // top two. One WriteBack granted before the promise arrives then takes a
-  // low line. Later WriteBacks leave as many top lines free as promises
-  // stand, so a supplied line never waits for room while holding the mover.
+  // WriteBacks never take the top two lines. The directory promises one of
+  // them to each snoop that may need a copy, and tells it how many are free
+  // and not promised. A copy line's write waits only for write-data credits,
+  // so a promise never waits behind a request.
   assign copy_promised_next = copy_promised + copy_promise - 2'(copy_release) - 2'(copy_alloc);
   assign free_low           = (line_alloc_next[LINES-3:0] != '1);
   assign free_top           = 2'(~line_alloc_next[LINES-1]) + 2'(~line_alloc_next[LINES-2]);
 
-  // Entry kept for drains, and a free line for a WriteBack or a copy
+  // Entry kept for drains, and a free line for a WriteBack
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       breq_ready    <= 1'b0;
       breq_wb_ready <= 1'b0;
       copy_promised <= '0;
-      copy_room     <= 1'b0;
+      copy_room     <= '0;
     end else begin
       breq_ready    <= (slot_count_next < 4'd7);
-      breq_wb_ready <= (free_low | (free_top > copy_promised_next)) & ~((go_valid & ~go_issue) | wb_insert);
+      breq_wb_ready <= free_low & ~((go_valid & ~go_issue) | wb_insert);
       copy_promised <= copy_promised_next;
-      copy_room     <= free_low & (free_top == 2'd2) & (copy_promised_next == '0);
+      copy_room     <= free_top - copy_promised_next;
     end
   end
 

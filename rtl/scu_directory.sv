@@ -37,7 +37,7 @@ module scu_directory
   // Room downstream
   input  logic [1:0]  snp_room,
   input  logic [1:0]  bcmd_room,
-  input  logic [1:0]  copy_room,
+  input  logic [3:0]  copy_room,
   output logic [3:0]  copy_promise,
   input  logic        mem_room,
   input  logic        wd_room,
@@ -428,7 +428,7 @@ module scu_directory
   logic [7:0] victim_snoops;
   logic [1:0] snoop_clusters;
   logic       snoop_room_ok;
-  logic [1:0] copy_clusters;
+  logic [1:0] copy_need [2];
   logic       copy_room_ok;
   logic       conflict;
   logic       way_ok;
@@ -465,11 +465,12 @@ module scu_directory
   assign snoop_room_ok  = &(snp_room | ~snoop_clusters);
 
   // A SnoopShared or a victim's snoop can find a dirty core, whose line then
-  // takes a copy line in its cluster's buffer. The cluster must have room to
-  // promise one for each such snoop.
-  assign copy_clusters = {|{request_snoops[7:4] & {4{is_read_shared}}, victim_snoops[7:4]},
-                          |{request_snoops[3:0] & {4{is_read_shared}}, victim_snoops[3:0]}};
-  assign copy_room_ok  = &(copy_room | ~copy_clusters);
+  // takes a copy line in its cluster's buffer. The cluster must have one free
+  // and not promised for each such snoop.
+  for (genvar k = 0; k < 2; k++) begin : g_copy_need
+    assign copy_need[k] = 2'(is_read_shared && |request_snoops[4*k +: 4]) + 2'(|victim_snoops[4*k +: 4]);
+  end
+  assign copy_room_ok = (copy_need[0] <= copy_room[1:0]) && (copy_need[1] <= copy_room[3:2]);
 
   assign conflict = cmp_conflict || prev_match;
   assign way_ok   = hit || any_free || victim_possible;

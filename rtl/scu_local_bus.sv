@@ -261,7 +261,6 @@ module scu_local_bus
   logic                   mover_to_remote;
   logic                   mover_to_mem;
   logic                   mover_to_copy;
-  logic                   copy_route;
   logic                   copy_ok;
   logic                   copy_beat;
   logic [2:0]             mover_core;
@@ -303,13 +302,12 @@ module scu_local_bus
   // ---------------------------------------------------------------------------
 
   // Reads need a queue entry and a WriteBack needs a buffer line. Evicts
-  // and reserved opcodes are always taken. No WriteBack is granted while a
-  // supplied line may take the bridge's free line as its memory copy.
+  // and reserved opcodes are always taken.
   for (genvar c = 0; c < 4; c++) begin : g_req_eligible
     always_comb begin
       case (port_req_op[c])
         OP_READ_SHARED, OP_READ_UNIQUE, OP_UPGRADE: req_eligible[c] = port_req_valid[c] & breq_ready;
-        OP_WRITEBACK:                               req_eligible[c] = port_req_valid[c] & breq_wb_ready & ~copy_route;
+        OP_WRITEBACK:                               req_eligible[c] = port_req_valid[c] & breq_wb_ready;
         default:                                    req_eligible[c] = port_req_valid[c];
       endcase
     end
@@ -775,7 +773,6 @@ module scu_local_bus
   // A copy line is allocated with its first beat, which waits for a cycle
   // with no granted request, because the bridge takes the line's address
   // from its request and snoop address mux. The line was promised.
-  assign copy_route    = route_valid & route_core & route_to_mem;
   assign mover_to_copy = mover_snoop & route_to_mem;
   assign copy_ok       = ~mover_to_copy | (mover_owner != MOVER_NONE) | ~breq_valid;
   assign copy_beat     = mover_move & mover_to_copy;
