@@ -159,9 +159,9 @@ A dirty line that memory must receive never goes to memory from a core.
 Each beat is written, as it moves, to a free line of the cluster's writeback
 buffer, the copy line, which the bridge writes to memory later under the
 snoop's in-flight entry (section 5.3). The requester's beats therefore never
-wait for memory. The bridge takes the lowest free line with the first beat,
-in a cycle in which no request is presented to the bridge, and no WriteBack is
-granted while such a line is routed. The line was promised when the request
+wait for memory. The bridge takes a free one of the buffer's top two lines,
+which are kept for copies, with the first beat, in a cycle in which no
+request is presented to the bridge. The line was promised when the request
 was accepted (section 6), so the beat never waits for buffer room while it
 holds the line switch that the buffer's read-out also needs.
 
@@ -197,7 +197,8 @@ requests to one line leave the queue in their order of arrival.
 -------------
 
 A WriteBack does not go to the global bus. The bridge reserves a free buffer
-line for it and sends the go through the local bus. The line address enters
+line for it, the lowest of lines 0 to 61, and sends the go through the local
+bus. The line address enters
 the buffer's address match at the cycle that the local bus issues the go. The
 line's beats then arrive from the core's ``wd`` channel. A void line frees the
 reserved line. A line is drained when it is full and no request holds it,
@@ -325,18 +326,16 @@ stale, or it is that of the requester's own WriteBack line, which the buffer
 may still hold (section 5.3).
 
 A SnoopShared or a victim's snoop can find a core with dirty data, whose line
-then takes a copy line in that cluster's buffer. A request whose decision
-sends such a snoop into a cluster is accepted only while that cluster's
-bridge reports copy room: no promise standing, lines 62 and 63 free, and one
-more free line below them. The decision then promises the cluster one copy
-line for each such snoop, at most two (the request's and its victim's).
-While promises stand, the bridge grants a WriteBack a line only if a line
-below 62 is free, or more of lines 62 and 63 are free than promises stand.
-The one WriteBack that can be granted before a promise reaches the bridge
-takes a line below 62. A promise is given back when its snoop's answers are
-combined without a dirty line from a core for memory, or when its copy line
-is taken. A request that lacks copy room waits, like one that lacks snoop
-room, and nothing is issued for it.
+then takes a copy line in that cluster's buffer (section 4). Each bridge
+reports how many of its two copy lines are free and not promised, and a
+request is accepted only if every cluster has one for each such snoop that
+its decision sends there, at most two (the request's and its victim's). The
+decision promises them, and the count is back at the bridge before the next
+decision. A promise is given back when its snoop's answers are combined
+without a dirty line from a core for memory, or when its copy line is taken.
+A request that lacks copy room waits, like one that lacks snoop room, and
+nothing is issued for it. A copy line frees once its write has left, which
+waits only for write-data credits, so a promise never waits behind a request.
 
 A drain or a copy is accepted only while the memory link holds at least four
 write-data credits not yet set aside, and the link sets four aside for it in
