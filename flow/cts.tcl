@@ -342,10 +342,10 @@ foreach net $sram_nets {
     set target [expr {$filter ? $core_latency - $advance : $core_latency}]
     set levels 0
     set here [[$driver findITerm A] getNet]
-    while {[mean_arrival $sinks] > $target && $levels < 3} {
+    while {[mean_arrival $sinks] > $target && $levels < 5} {
         set parent [tree_parent $here]
         set up 1
-        while {$parent ne "" && [tree_loads $parent] >= $fanout && $levels + $up < 3} {
+        while {$parent ne "" && [tree_loads $parent] >= $fanout && $levels + $up < 5} {
             set parent [tree_parent $parent]
             incr up
         }
