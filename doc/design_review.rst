@@ -476,13 +476,12 @@ No. Failing case                         Severity Fix, or reason for none       
     asynchronously, so both could                 12.2, interface 6).                                metastability, so the synchronizer's
     capture a change between clock                                                                   logic was also read.
     edges.
-65  With all 64 buffer lines of a      Blocking WriteBacks take lines 0 to 61 only, and lines 62  ``+test=backpressure``, a cluster's
-    cluster taken, a dirty line that a            and 63 hold copies. The directory accepts a        WriteBack lines all taken with
-    core supplied for a shared fill or            request only if each cluster it snoops for a       write-data credits withheld, then a
-    a victim waited for a copy line               shared fill or a victim has a copy line free and   ReadShared of a dirty line from each
-    while its first beat held the line            not promised for each such snoop, and promises     cluster and a request with a dirty
-    mover, which the drains that would            them (specification 4 and 6). A copy line's write  victim. ``make model`` (message
-    free a line also need, so the                 waits only for write-data credits, so a promise    model, specification 17).
-    cluster hung (message model, 18               never waits behind a request.
-    steps).
+65  With all 64 buffer lines of a        Blocking WriteBacks take lines 0 to 61 only, and lines 62   ``+test=backpressure``, a cluster's
+    cluster taken, a dirty line that a            and 63 hold copies. The directory accepts a        WriteBack lines all taken with write-
+    core supplied for a shared fill or a          request only if each cluster that it snoops for a  data credits withheld, then a
+    victim waited for a copy line while           shared fill or a victim has a copy line free and   ReadShared of a dirty line from each
+    its first beat held the line mover,           not promised for each such snoop, and promises     cluster and a request with a dirty
+    which the drains that would free a            them (specification 4 and 6). A copy line's write  victim. ``make model`` (message model,
+    line also need, so the cluster hung           waits only for write-data credits, so a promise    specification 17).
+    (message model, 18 steps).                    never waits behind a request.
 === ==================================== ======== ================================================== ======================================
