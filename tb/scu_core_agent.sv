@@ -90,6 +90,10 @@ module scu_core_agent
   int         wd_wait;
   bit         overflowed;
 
+  // Response whose last beat is still to come
+  bit         rd_open;
+  bit [1:0]   rd_open_id;
+
   // Output hold checks
   bit         snp_stalled;
   bit [26:0]  snp_held_addr;
@@ -134,6 +138,7 @@ module scu_core_agent
     overflowed  = 0;
     snp_stalled = 0;
     rd_stalled  = 0;
+    rd_open     = 0;
     for (int id = 0; id < IDS; id++) begin
       out_valid[id] = 0;
       out_taken[id] = 0;
@@ -415,6 +420,13 @@ module scu_core_agent
     int check;
     tb_trace($sformatf("%s rd id %0d state %s last %0d nodata %0d data %h", who(), rd_id, state_name(rd_state),
                        rd_last, rd_nodata, rd_data));
+
+    // The beats of a response are never interleaved with another's. A link
+    // out of step may end a response early, so the check rests until reset.
+    if (rd_open && rd_id != rd_open_id && !link_shifted)
+      tb_error($sformatf("%s rd beat of id %0d inside the response of id %0d", who(), rd_id, rd_open_id));
+    rd_open    = !rd_last;
+    rd_open_id = rd_id;
     if (!out_valid[id] || !out_taken[id]) begin
       // A line framed from an extra beat goes to the tag of that beat's read
       if (link_shifted) begin
