@@ -1257,24 +1257,47 @@ module scu_tb;
   endtask
 
   // A supplied line that pauses after its first beat keeps the cluster's
-  // line switch, so a drain that becomes ready meanwhile waits for the rest
-  // of the line instead of mixing its beats into the same memory write
+  // line mover, so buffer read-outs that become ready in the pause wait for
+  // the rest of the line. One is a fill of the same requester, whose beats
+  // would otherwise fall between those of the paused response on its rd,
+  // and one is a drain. No WriteBack is granted while a supplied line is
+  // routed to a copy line, so both WriteBacks take their gos before the
+  // snoop and hold their beats back until the pause.
   task automatic mover_pause(int first, int tag, int set);
-    line_t snooped  = line_at(tag, set);
-    line_t buffered = line_at(tag + 1, set);
+    line_t  snooped  = line_at(tag, set);
+    line_t  buffered = line_at(tag + 1, set);
+    line_t  drained  = line_at(tag + 2, set);
+    longint mark;
     make_dirty(first + 1, snooped);
     make_dirty(first + 2, buffered);
-    wd_beats_left[first + 1] = 1;
-    push_request(first, READ_SHARED, snooped);
-    wait_snooped(first + 1, snooped, cycle, 200, "line paused after its first beat");
-    tick(20);
+    make_dirty(first + 3, drained);
+
+    // Reserved lines, one of them asked for by the requester
+    wd_beats_left[first + 2] = 0;
+    wd_beats_left[first + 3] = 0;
+    mark = cycle;
     push_request(first + 2, WRITEBACK, buffered);
+    push_request(first + 3, WRITEBACK, drained);
+    wait_go(first + 2, buffered, mark, 200, "line paused after its first beat");
+    wait_go(first + 3, drained, mark, 200, "line paused after its first beat");
+    push_request(first, READ_UNIQUE, buffered);
+    tick(20);
+
+    // Supplied line paused after one beat, buffered lines completed in the pause
+    wd_beats_left[first + 1] = 1;
+    mark = cycle;
+    push_request(first, READ_SHARED, snooped);
+    wait_snooped(first + 1, snooped, mark, 200, "line paused after its first beat");
+    tick(20);
+    wd_beats_left[first + 2] = -1;
+    wd_beats_left[first + 3] = -1;
     tick(150);
     wd_beats_left[first + 1] = -1;
     wait_until_idle();
     expect_grant(first, snooped, ST_S, 0, "line paused after its first beat");
+    expect_grant(first, buffered, ST_M, 0, "buffered line behind a paused line");
     expect_memory(snooped, "line paused after its first beat");
-    expect_memory(buffered, "drain behind a paused line");
+    expect_memory(drained, "drain behind a paused line");
   endtask
 
   // Four dataless grants for each chosen core of a cluster, held at the rd
