@@ -1300,6 +1300,105 @@ module scu_tb;
     expect_memory(drained, "drain behind a paused line");
   endtask
 
+  function automatic int gos_since(int cluster, longint mark);
+    int count = 0;
+    foreach (fill_log[i])
+      if (fill_log[i].at >= mark && fill_log[i].op == WRITEBACK && fill_log[i].core / 4 == cluster)
+        count++;
+    return count;
+  endfunction
+
+  // One cluster's buffer full of WriteBack lines whose drains wait for
+  // write-data credits, then a ReadShared whose snoop of that cluster finds
+  // a dirty line, which needs a copy line. The dirty line is held by core
+  // first + 1, or with a victim by the cores of the cluster in all four ways
+  // of the requested line's set. The block holds its credits for two
+  // drains, so two more WriteBacks than lines are sent, and one more that
+  // must wait shows the buffer full. With one line left free the copy
+  // takes it at once, and the case catches a copy that then waits for
+  // another line.
+  task automatic full_buffer_copy(int first, int requester, int taken, bit victim, int tag, int set);
+    line_t  wanted = line_at(tag + 4 * victim, set);
+    line_t  ways [4];
+    line_t  spill [68];
+    int     count;
+    int     gos;
+    longint mark;
+    longint start;
+    fill_record_t record;
+    string  what = $sformatf("%0s with %0d lines of buffer %0d taken", victim ? "victim" : "ReadShared of a dirty line",
+                             taken, first / 4);
+
+    // Dirty lines, and the lines to be written back
+    if (victim)
+      for (int w = 0; w < 4; w++) begin
+        ways[w] = line_at(tag + w, set);
+        push_request(first + w, READ_UNIQUE, ways[w]);
+        push_write(first + w, ways[w]);
+      end
+    else begin
+      push_request(first + 1, READ_UNIQUE, wanted);
+      push_write(first + 1, wanted);
+    end
+    for (int i = 0; i < 68; i++) begin
+      spill[i] = line_at(tag + 8, set + 1 + i);
+      push_request(first + i % 4, READ_UNIQUE, spill[i]);
+      push_write(first + i % 4, spill[i]);
+    end
+    wait_until_idle();
+
+    // Buffer filled with its drains stalled
+    memory_hold_wd_credits = 1;
+    tick(4);
+    count = taken + block_wd_credits / 4;
+    mark  = cycle;
+    for (int i = 0; i < count + (taken == 64); i++)
+      push_request(first + i % 4, WRITEBACK, spill[i]);
+    start = cycle;
+    do begin
+      tick(50);
+      gos = gos_since(first / 4, mark);
+    end while (gos < count && cycle - start < 2000);
+    tick(150);
+    gos = gos_since(first / 4, mark);
+    if (gos != count)
+      tb_error($sformatf("%s: %0d WriteBacks answered with write-data credits withheld, expected %0d", what, gos,
+                         count));
+
+    // Request, then the credits returned
+    mark = cycle;
+    push_request(requester, READ_SHARED, wanted);
+    tick(200);
+    memory_hold_wd_credits = 0;
+    start = cycle;
+    while (!(last_fill(requester, wanted, record) && record.at >= mark) && cycle - start < 2000)
+      tick();
+    if (!(last_fill(requester, wanted, record) && record.at >= mark)) begin
+      tb_error($sformatf("%s: core%0d got no line for %h within 2000 cycles of the write-data credits' return, so cluster %0d hangs",
+                         what, requester, wanted, first / 4));
+      conclude();
+    end
+    wait_until_idle();
+
+    expect_grant(requester, wanted, victim ? ST_E : ST_S, 0, what);
+    if (victim) begin
+      int victims = 0;
+      foreach (snoop_log[i])
+        for (int w = 0; w < 4; w++)
+          if (snoop_log[i].at >= mark && snoop_log[i].addr == ways[w] && snoop_log[i].op == SNOOP_INVALIDATE)
+            victims++;
+      if (victims != 1)
+        tb_error($sformatf("%s: %0d victims snooped, expected one", what, victims));
+      for (int w = 0; w < 4; w++)
+        expect_memory(ways[w], what);
+    end else begin
+      expect_state(first + 1, wanted, ST_S, what);
+      expect_memory(wanted, what);
+    end
+    for (int i = 0; i < count + (taken == 64); i++)
+      expect_memory(spill[i], what);
+  endtask
+
   // Four dataless grants for each chosen core of a cluster, held at the rd
   // pins so that several wait in the core ports, then every line taken
   // again. The second core in the other cluster evicts its copy first, so the
@@ -2727,6 +2826,14 @@ module scu_tb;
   task automatic test_backpressure();
     // Buffer supply and snoops while memory withholds write-data credits
     buffer_supply_without_space('hA80, 640);
+
+    // Dirty lines for a cluster whose buffer is full or has one line free
+    full_buffer_copy(0, 5, 64, 0, 'hE00, 100);
+    full_buffer_copy(0, 2, 64, 0, 'hE10, 170);
+    full_buffer_copy(0, 6, 64, 1, 'hE20, 240);
+    full_buffer_copy(4, 7, 64, 0, 'hE30, 310);
+    full_buffer_copy(0, 4, 63, 0, 'hE40, 380);
+    full_buffer_copy(4, 1, 63, 0, 'hE50, 450);
 
     random_pool(4, 4, 'hA00, 600);
     all_random(50);
