@@ -1931,6 +1931,32 @@ module scu_tb;
                          reserved_edges[0] - snooped, last_count - first_count));
   endtask
 
+  // rst_core_n with test_mode high, which bypasses the reset synchronizers,
+  // so the pin clears the counters directly. A reserved opcode first gives
+  // PROTO_COUNT a count to lose.
+  task automatic reset_in_test_mode(line_t line);
+    bit [31:0] data;
+    push_request(2, 3'd5, line);
+    wait_until_idle();
+    read_reg(REG_PROTO_COUNT, data);
+    if (data == 0)
+      tb_error("test mode reset: PROTO_COUNT reads 0 after a reserved opcode");
+    test_mode = 1;
+    tick(2);
+    #(period_ns * 0.3);
+    rst_core_n = 0;
+    golden_from_memory();
+    proto_expected = 0;
+    tick(6);
+    expect_reg(REG_PROTO_COUNT, 0, "rst_core_n with test_mode high");
+    rst_core_n = 1;
+    tick(4);
+    test_mode = 0;
+    wait_ready();
+    tick(30);
+    expect_reg(REG_PROTO_COUNT, 0, "after rst_core_n with test_mode high");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Tests
   // ---------------------------------------------------------------------------
@@ -2749,6 +2775,9 @@ module scu_tb;
     reserved_answer_pair(line_at('h830, 430));
     for (int delay = 9; delay < 15; delay++)
       reserved_opcode_beside_answer(line_at('h831, 431 + delay), line_at('h832, 431 + delay), delay);
+
+    // Reset bypass of test_mode
+    reset_in_test_mode(line_at('h840, 450));
 
     all_random(40);
     tick(800);
