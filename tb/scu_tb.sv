@@ -3066,6 +3066,8 @@ module scu_tb;
     void'($value$plusargs("seed=%d", seed));
     if (test_name == "writeback")
       max_cycles = 50000;
+    else if (test_name == "backpressure")
+      max_cycles = 40000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("credit_start=%d", memory_credit_start));
