@@ -1257,24 +1257,146 @@ module scu_tb;
   endtask
 
   // A supplied line that pauses after its first beat keeps the cluster's
-  // line switch, so a drain that becomes ready meanwhile waits for the rest
-  // of the line instead of mixing its beats into the same memory write
+  // line mover, so buffer read-outs that become ready in the pause wait for
+  // the rest of the line. One is a fill of the same requester, whose beats
+  // would otherwise fall between those of the paused response on its rd,
+  // and one is a drain. No WriteBack is granted while a supplied line is
+  // routed to a copy line, so both WriteBacks take their gos before the
+  // snoop and hold their beats back until the pause.
   task automatic mover_pause(int first, int tag, int set);
-    line_t snooped  = line_at(tag, set);
-    line_t buffered = line_at(tag + 1, set);
+    line_t  snooped  = line_at(tag, set);
+    line_t  buffered = line_at(tag + 1, set);
+    line_t  drained  = line_at(tag + 2, set);
+    longint mark;
     make_dirty(first + 1, snooped);
     make_dirty(first + 2, buffered);
-    wd_beats_left[first + 1] = 1;
-    push_request(first, READ_SHARED, snooped);
-    wait_snooped(first + 1, snooped, cycle, 200, "line paused after its first beat");
-    tick(20);
+    make_dirty(first + 3, drained);
+
+    // Reserved lines, one of them asked for by the requester
+    wd_beats_left[first + 2] = 0;
+    wd_beats_left[first + 3] = 0;
+    mark = cycle;
     push_request(first + 2, WRITEBACK, buffered);
+    push_request(first + 3, WRITEBACK, drained);
+    wait_go(first + 2, buffered, mark, 200, "line paused after its first beat");
+    wait_go(first + 3, drained, mark, 200, "line paused after its first beat");
+    push_request(first, READ_UNIQUE, buffered);
+    tick(20);
+
+    // Supplied line paused after one beat, buffered lines completed in the pause
+    wd_beats_left[first + 1] = 1;
+    mark = cycle;
+    push_request(first, READ_SHARED, snooped);
+    wait_snooped(first + 1, snooped, mark, 200, "line paused after its first beat");
+    tick(20);
+    wd_beats_left[first + 2] = -1;
+    wd_beats_left[first + 3] = -1;
     tick(150);
     wd_beats_left[first + 1] = -1;
     wait_until_idle();
     expect_grant(first, snooped, ST_S, 0, "line paused after its first beat");
+    expect_grant(first, buffered, ST_M, 0, "buffered line behind a paused line");
     expect_memory(snooped, "line paused after its first beat");
-    expect_memory(buffered, "drain behind a paused line");
+    expect_memory(drained, "drain behind a paused line");
+  endtask
+
+  function automatic int gos_since(int cluster, longint mark);
+    int count = 0;
+    foreach (fill_log[i])
+      if (fill_log[i].at >= mark && fill_log[i].op == WRITEBACK && fill_log[i].core / 4 == cluster)
+        count++;
+    return count;
+  endfunction
+
+  // One cluster's buffer full of WriteBack lines whose drains wait for
+  // write-data credits, then a ReadShared whose snoop of that cluster finds
+  // a dirty line, which needs a copy line. The dirty line is held by core
+  // first + 1, or with a victim by the cores of the cluster in all four ways
+  // of the requested line's set. The block holds its credits for two
+  // drains, so two more WriteBacks than lines are sent, and one more that
+  // must wait shows the buffer full. With one line left free the copy
+  // takes it at once, and the case catches a copy that then waits for
+  // another line.
+  task automatic full_buffer_copy(int first, int requester, int taken, bit victim, int tag, int set);
+    line_t  wanted = line_at(tag + 4 * victim, set);
+    line_t  ways [4];
+    line_t  spill [68];
+    int     count;
+    int     gos;
+    longint mark;
+    longint start;
+    fill_record_t record;
+    string  what = $sformatf("%0s with %0d lines of buffer %0d taken", victim ? "victim" : "ReadShared of a dirty line",
+                             taken, first / 4);
+
+    // Dirty lines, and the lines to be written back
+    if (victim)
+      for (int w = 0; w < 4; w++) begin
+        ways[w] = line_at(tag + w, set);
+        push_request(first + w, READ_UNIQUE, ways[w]);
+        push_write(first + w, ways[w]);
+      end
+    else begin
+      push_request(first + 1, READ_UNIQUE, wanted);
+      push_write(first + 1, wanted);
+    end
+    for (int i = 0; i < 68; i++) begin
+      spill[i] = line_at(tag + 8, set + 1 + i);
+      push_request(first + i % 4, READ_UNIQUE, spill[i]);
+      push_write(first + i % 4, spill[i]);
+    end
+    wait_until_idle();
+
+    // Buffer filled with its drains stalled
+    memory_hold_wd_credits = 1;
+    tick(4);
+    count = taken + block_wd_credits / 4;
+    mark  = cycle;
+    for (int i = 0; i < count + (taken == 64); i++)
+      push_request(first + i % 4, WRITEBACK, spill[i]);
+    start = cycle;
+    do begin
+      tick(50);
+      gos = gos_since(first / 4, mark);
+    end while (gos < count && cycle - start < 2000);
+    tick(150);
+    gos = gos_since(first / 4, mark);
+    if (gos != count)
+      tb_error($sformatf("%s: %0d WriteBacks answered with write-data credits withheld, expected %0d", what, gos,
+                         count));
+
+    // Request, then the credits returned
+    mark = cycle;
+    push_request(requester, READ_SHARED, wanted);
+    tick(200);
+    memory_hold_wd_credits = 0;
+    start = cycle;
+    while (!(last_fill(requester, wanted, record) && record.at >= mark) && cycle - start < 2000)
+      tick();
+    if (!(last_fill(requester, wanted, record) && record.at >= mark)) begin
+      tb_error($sformatf("%s: core%0d got no line for %h within 2000 cycles of the write-data credits' return, so cluster %0d hangs",
+                         what, requester, wanted, first / 4));
+      conclude();
+    end
+    wait_until_idle();
+
+    expect_grant(requester, wanted, victim ? ST_E : ST_S, 0, what);
+    if (victim) begin
+      int victims = 0;
+      foreach (snoop_log[i])
+        for (int w = 0; w < 4; w++)
+          if (snoop_log[i].at >= mark && snoop_log[i].addr == ways[w] && snoop_log[i].op == SNOOP_INVALIDATE)
+            victims++;
+      if (victims != 1)
+        tb_error($sformatf("%s: %0d victims snooped, expected one", what, victims));
+      for (int w = 0; w < 4; w++)
+        expect_memory(ways[w], what);
+    end else begin
+      expect_state(first + 1, wanted, ST_S, what);
+      expect_memory(wanted, what);
+    end
+    for (int i = 0; i < count + (taken == 64); i++)
+      expect_memory(spill[i], what);
   endtask
 
   // Four dataless grants for each chosen core of a cluster, held at the rd
@@ -1807,6 +1929,32 @@ module scu_tb;
     else if (last_count - first_count != 2)
       tb_error($sformatf("reserved opcode handshake %0d after core0's snoop handshake, answered reserved: PROTO_COUNT rose by %0d, expected 2",
                          reserved_edges[0] - snooped, last_count - first_count));
+  endtask
+
+  // rst_core_n with test_mode high, which bypasses the reset synchronizers,
+  // so the pin clears the counters directly. A reserved opcode first gives
+  // PROTO_COUNT a count to lose.
+  task automatic reset_in_test_mode(line_t line);
+    bit [31:0] data;
+    push_request(2, 3'd5, line);
+    wait_until_idle();
+    read_reg(REG_PROTO_COUNT, data);
+    if (data == 0)
+      tb_error("test mode reset: PROTO_COUNT reads 0 after a reserved opcode");
+    test_mode = 1;
+    tick(2);
+    #(period_ns * 0.3);
+    rst_core_n = 0;
+    golden_from_memory();
+    proto_expected = 0;
+    tick(6);
+    expect_reg(REG_PROTO_COUNT, 0, "rst_core_n with test_mode high");
+    rst_core_n = 1;
+    tick(4);
+    test_mode = 0;
+    wait_ready();
+    tick(30);
+    expect_reg(REG_PROTO_COUNT, 0, "after rst_core_n with test_mode high");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2628,6 +2776,9 @@ module scu_tb;
     for (int delay = 9; delay < 15; delay++)
       reserved_opcode_beside_answer(line_at('h831, 431 + delay), line_at('h832, 431 + delay), delay);
 
+    // Reset bypass of test_mode
+    reset_in_test_mode(line_at('h840, 450));
+
     all_random(40);
     tick(800);
   endtask
@@ -2704,6 +2855,14 @@ module scu_tb;
   task automatic test_backpressure();
     // Buffer supply and snoops while memory withholds write-data credits
     buffer_supply_without_space('hA80, 640);
+
+    // Dirty lines for a cluster whose buffer is full or has one line free
+    full_buffer_copy(0, 5, 64, 0, 'hE00, 100);
+    full_buffer_copy(0, 2, 64, 0, 'hE10, 170);
+    full_buffer_copy(0, 6, 64, 1, 'hE20, 240);
+    full_buffer_copy(4, 7, 64, 0, 'hE30, 310);
+    full_buffer_copy(0, 4, 63, 0, 'hE40, 380);
+    full_buffer_copy(4, 1, 63, 0, 'hE50, 450);
 
     random_pool(4, 4, 'hA00, 600);
     all_random(50);
@@ -2907,6 +3066,8 @@ module scu_tb;
     void'($value$plusargs("seed=%d", seed));
     if (test_name == "writeback")
       max_cycles = 50000;
+    else if (test_name == "backpressure")
+      max_cycles = 40000;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("credit_start=%d", memory_credit_start));
