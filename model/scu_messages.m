@@ -2,9 +2,11 @@
 -- scu_messages.m      Message-level model of the coherence protocol
 -- =============================================================================
 
--- Two clusters of two cores, one request ID per core, one writeback buffer
--- line per cluster, and an in-flight table of four entries of which two are
--- kept for drains and victims. Memory gives one line of write-data credit
+-- Two clusters of two cores, one request ID per core, three writeback buffer
+-- lines per cluster, and an in-flight table of four entries of which two are
+-- kept for drains and victims. The buffer's top two lines stand for lines 62
+-- and 63 of the RTL and the line below them for lines 0 to 61, so the copy
+-- room rules keep their shape. Memory gives one line of write-data credit
 -- and has a receive buffer of one line. Request credits are taken to return
 -- as memory takes each request, so they never hold anything back.
 --
@@ -25,14 +27,15 @@
 -- do not fit in five minutes with free requests. Two lines with free
 -- requests ran past five minutes.
 --
--- Left out: victims, because neither workload has more lines than ways;
--- two buffer lines of one address; Upgrades and Evicts in the second
--- workload; a copy rejected for want of the buffer command register,
--- because read-outs here follow their decision at once; and the bridge's
--- races within a cycle, such as a drain picked in the cycle in which a
--- snoop takes its line. Steps that the RTL takes over several cycles are
--- atomic: a snoop's handshake and answer, the path from the request pin to
--- the bridge, a decision, a read-out and a line's move.
+-- Left out: victims, because neither workload has more lines than ways, so
+-- no victim's snoop takes a promise; two buffer lines of one address, so a
+-- WriteBack waits while its address is in the match; Upgrades and Evicts in
+-- the second workload; a copy rejected for want of the buffer command
+-- register, because read-outs here follow their decision at once; and the
+-- bridge's races within a cycle, such as a drain picked in the cycle in
+-- which a snoop takes its line. Steps that the RTL takes over several cycles
+-- are atomic: a snoop's handshake and answer, the path from the request pin
+-- to the bridge, a decision, a read-out and a line's move.
 
 const
   CLUSTERS      : 2;
@@ -46,7 +49,9 @@ const
   QUEUE_SLOTS   : 4;
   SNOOP_SLOTS   : 4;
   WD_SLOTS      : 2;
-  BUFFER_LINES  : 1;
+  BUFFER_LINES  : 3;
+  TOP_LINES     : 2;
+  MAX_PROMISES  : 2;
   WD_CREDITS    : 1;
   RX_SLOTS      : 1;
   MEMORY_SLOTS  : 5;
@@ -74,6 +79,7 @@ type
   RxIndex     : 0..RX_SLOTS-1;
   RxCount     : 0..RX_SLOTS;
   Credits     : 0..WD_CREDITS;
+  Promises    : 0..MAX_PROMISES;
 
   LineState   : enum { I, S, E, M };
   Operation   : enum { ReadShared, ReadUnique, Upgrade, WriteBack, Evict,
@@ -174,6 +180,7 @@ type
     command       : BufferCommand;
     snoop_valid   : boolean;
     snoop_command : BufferCommand;
+    promises      : Promises;
   end;
 
   EntryRecord : record
@@ -295,6 +302,39 @@ begin
   return -1;
 end;
 
+-- The top lines are kept for the copy lines that the directory has promised
+function low_free(k : Cluster) : boolean;
+begin
+  return exists b : BufferIndex do
+    b < BUFFER_LINES - TOP_LINES & clusters[k].buffer[b].state = BufFree
+  endexists;
+end;
+
+function top_free(k : Cluster) : 0..TOP_LINES;
+var n : 0..TOP_LINES;
+begin
+  n := 0;
+  for b : BufferIndex do
+    if b >= BUFFER_LINES - TOP_LINES &
+       clusters[k].buffer[b].state = BufFree then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function copy_room(k : Cluster) : boolean;
+begin
+  return low_free(k) & top_free(k) = TOP_LINES & clusters[k].promises = 0;
+end;
+
+-- A WriteBack takes the lowest free line, and leaves a top line free for
+-- each promise standing
+function writeback_room(k : Cluster) : boolean;
+begin
+  return low_free(k) | top_free(k) > clusters[k].promises;
+end;
+
 -- Lowest line that a request of the cluster would hit
 function buffer_hit(k : Cluster; l : Line) : BufferPick;
 begin
@@ -371,10 +411,15 @@ begin
   return n;
 end;
 
+-- Snoop kinds that take a copy line's promise
+function promised(kind : SnoopKind) : boolean;
+begin
+  return kind = FillShared | kind = KindVictim;
+end;
+
 function needs_copy(item : WdItem) : boolean;
 begin
-  return !item.writeback & item.dirty &
-         (item.kind = FillShared | item.kind = KindVictim);
+  return !item.writeback & item.dirty & promised(item.kind);
 end;
 
 -- The head of the core's wd is the line of the snoop that its cluster has
@@ -406,14 +451,25 @@ begin
   return false;
 end;
 
--- A routed line that waits for a free buffer line for its memory copy keeps
--- the local mover and the buffer's write port
-function copy_waiting(k : Cluster) : boolean;
+-- Shared and victim snoops of the cluster that have not yet combined, and
+-- the one whose dirty line has not yet taken its copy line
+function promised_snoops(k : Cluster) : 0..SNOOP_SLOTS+1;
+var n : 0..SNOOP_SLOTS+1;
 begin
-  return free_buffer(k) < 0 &
-    exists j : LocalCore do
-      head_routed(core_of(k, j)) & needs_copy(cores[core_of(k, j)].wd[0])
-    endexists;
+  n := 0;
+  for i : SnoopIndex do
+    if i < clusters[k].snoop_count & promised(clusters[k].snoops[i].kind) then
+      n := n + 1;
+    endif;
+  endfor;
+  if clusters[k].port = PortCollect & promised(clusters[k].current.kind) then
+    n := n + 1;
+  endif;
+  if clusters[k].port = PortFinish & clusters[k].copy_route &
+     routed_owed(k) then
+    n := n + 1;
+  endif;
+  return n;
 end;
 
 function free_entries() : 0..ENTRIES;
@@ -763,6 +819,9 @@ begin
       m.requester := r;
       send_snoop(k, m);
       entries[e].snoops := entries[e].snoops + 1;
+      if promised(kind) then
+        clusters[k].promises := clusters[k].promises + 1;
+      endif;
     endif;
   endfor;
 end;
@@ -832,22 +891,18 @@ begin
   endif;
 end;
 
--- The engine serves the snoop port first. Under these rules a read-out
--- waits for nothing but the local mover, which a routed line waiting for a
--- copy line keeps.
+-- The engine serves the snoop port first
 procedure engine_step(k : Cluster);
 begin
-  if !copy_waiting(k) then
-    if clusters[k].snoop_valid then
-      read_out(k, clusters[k].snoop_command);
-      clusters[k].snoop_valid := false;
-      undefine clusters[k].snoop_command;
-    endif;
-    if clusters[k].command_valid then
-      read_out(k, clusters[k].command);
-      clusters[k].command_valid := false;
-      undefine clusters[k].command;
-    endif;
+  if clusters[k].snoop_valid then
+    read_out(k, clusters[k].snoop_command);
+    clusters[k].snoop_valid := false;
+    undefine clusters[k].snoop_command;
+  endif;
+  if clusters[k].command_valid then
+    read_out(k, clusters[k].command);
+    clusters[k].command_valid := false;
+    undefine clusters[k].command;
   endif;
 end;
 
@@ -919,6 +974,22 @@ end;
 -- Global bus decision
 -- =============================================================================
 
+-- The decision sends a SnoopShared or a victim's snoop into the cluster. A
+-- tag miss snoops only the victim's holders.
+function takes_promise(k : Cluster; item : QueueItem; w : Way;
+                       miss : boolean) : boolean;
+var c : Core;
+begin
+  for j : LocalCore do
+    c := core_of(k, j);
+    if directory[w].present[c] &
+       (miss | (item.op = ReadShared & !item.hit & c != item.core)) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 procedure decide(k : Cluster; i : QueueIndex);
 var
   item    : QueueItem;
@@ -928,6 +999,7 @@ var
   holders : Presence;
   any     : boolean;
   mine    : boolean;
+  miss    : boolean;
   op      : Operation;
   b       : BufferIndex;
 begin
@@ -1005,12 +1077,25 @@ begin
   endif;
 
   -- Tag miss takes a free way or a victim without a live entry
-  if w < 0 then
+  miss := w < 0;
+  if miss then
     w := new_way();
     if w < 0 then
       clusters[k].queue[i].waiting := true;
       return;
     endif;
+  endif;
+
+  -- Copy room in each cluster that will owe a copy line. A request refused
+  -- here waits, as for any other refusal, until an in-flight entry frees.
+  for x : Cluster do
+    if takes_promise(x, item, w, miss) & !copy_room(x) then
+      clusters[k].queue[i].waiting := true;
+      return;
+    endif;
+  endfor;
+
+  if miss then
     if !way_free(w) then
       victim := free_entry_number();
       allocate(victim, VictimWrite, directory[w].line, item.core, w);
@@ -1133,6 +1218,7 @@ begin
     endfor;
     clusters[k].command_valid := false;
     clusters[k].snoop_valid := false;
+    clusters[k].promises := 0;
   endfor;
   for e : Entry do
     entries[e].live := false;
@@ -1376,11 +1462,9 @@ ruleset c : Core do
     progress();
   end;
 
-  -- A WriteBack line goes to its reserved buffer line, unless a routed line
-  -- holds the buffer's write port
+  -- A WriteBack line goes to its reserved buffer line
   rule "core sends WriteBack line"
-    cores[c].wd_count > 0 & cores[c].wd[0].writeback &
-    !copy_waiting(cluster_of(c))
+    cores[c].wd_count > 0 & cores[c].wd[0].writeback
   ==>
   var item : WdItem; k : Cluster; n : WdCount; b : BufferPick;
   begin
@@ -1414,11 +1498,10 @@ ruleset c : Core do
   end;
 
   -- A snoop's line moves once its cluster has combined the answers. A dirty
-  -- line for a shared fill or a victim also needs a free buffer line of the
-  -- cluster for its memory copy.
+  -- line for a shared fill or a victim takes its promised copy line with the
+  -- first beat, and never waits for one.
   rule "core sends snoop line"
-    head_routed(c) &
-    (!needs_copy(cores[c].wd[0]) | free_buffer(cluster_of(c)) >= 0)
+    head_routed(c)
   ==>
   var item : WdItem; k : Cluster; n : WdCount; b : BufferPick; e : Entry;
   begin
@@ -1450,7 +1533,10 @@ ruleset c : Core do
     -- Memory copy
     if needs_copy(item) then
       assert entries[e].write "copy for an entry that expects no write";
+      assert clusters[k].promises > 0 "copy line without a promise";
       b := free_buffer(k);
+      assert b >= 0 "no free copy line for a supplied dirty line";
+      clusters[k].promises := clusters[k].promises - 1;
       undefine clusters[k].buffer[b];
       clusters[k].buffer[b].state := BufCopy;
       clusters[k].buffer[b].line := item.line;
@@ -1557,11 +1643,16 @@ ruleset k : Cluster do
     assert !(count > 0 & entries[e].supplied) "more than one supplier";
 
     -- A dirty line for a shared fill or a victim is written under the entry
-    if dirty & (m.kind = FillShared | m.kind = KindVictim) then
+    if dirty & promised(m.kind) then
       entries[e].write := true;
     endif;
-    clusters[k].copy_route := dirty & !buffer &
-                              (m.kind = FillShared | m.kind = KindVictim);
+    clusters[k].copy_route := dirty & !buffer & promised(m.kind);
+
+    -- Promise released unless a core's dirty line still needs its copy line
+    if promised(m.kind) & !clusters[k].copy_route then
+      assert clusters[k].promises > 0 "promised snoop without a promise";
+      clusters[k].promises := clusters[k].promises - 1;
+    endif;
 
     -- Buffer answers as a core in M would. The taken line waits at the
     -- bridge's snoop port for the engine, or stays as a victim's copy.
@@ -1599,12 +1690,15 @@ ruleset k : Cluster do
   end;
 
   -- A WriteBack takes a buffer line, but not while a routed line may need the
-  -- free line for its memory copy. One go waits at a time. The go follows at
-  -- once unless it is held.
+  -- free line for its memory copy, nor a top line that a promise needs. One
+  -- go waits at a time. The go follows at once unless it is held. The model
+  -- leaves out two lines of one address in the match, so a WriteBack also
+  -- waits while its address is there.
   ruleset j : LocalCore do
     rule "bridge takes WriteBack"
       cores[core_of(k, j)].busy & cores[core_of(k, j)].op = WriteBack &
-      !cores[core_of(k, j)].wb_granted & free_buffer(k) >= 0 &
+      !cores[core_of(k, j)].wb_granted & writeback_room(k) &
+      buffer_snoop_match(k, cores[core_of(k, j)].line) < 0 &
       !(clusters[k].port = PortFinish & clusters[k].copy_route) &
       !(exists b : BufferIndex do
           clusters[k].buffer[b].state = BufAllocated
@@ -1814,3 +1908,8 @@ invariant "a cached line is tracked by the directory"
 
 invariant "write-data credits are set aside or held by memory"
   wd_credits + credits_set_aside() + writes_in_memory() = WD_CREDITS;
+
+invariant "every promise stands for a shared or victim snoop in flight"
+  forall k : Cluster do
+    clusters[k].promises = promised_snoops(k)
+  endforall;
