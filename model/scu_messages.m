@@ -16,21 +16,24 @@
 -- write has returned. That is the latest that interface 3 lets it return
 -- write-data credits, so any wait of the block on them shows as a deadlock.
 --
--- Two workloads start from reset. In the first, three cores issue any
--- request to one line. In the second, on four lines in four ways, the cores
--- issue a fixed set of six requests, each once and in any order: core 2
--- owns lines 0, 1 and 2, core 1 owns line 3 and then reads line 2, and
--- core 0 reads line 0. A core stores into a line it owns as the line
--- arrives, and writes back only lines 1 and 3. That set holds the stalls of
--- a drain behind withheld write-data credits and of a dirty line for a
--- shared fill behind its memory write, which need four and three lines and
--- do not fit in five minutes with free requests. Two lines with free
--- requests ran past five minutes.
+-- There are three workloads. In the first, three cores issue any request to
+-- one line from reset. In the second, also from reset, on four lines in four
+-- ways, the cores issue a fixed set of six requests, each once and in any
+-- order: core 2 owns lines 0, 1 and 2, core 1 owns line 3 and then reads
+-- line 2, and core 0 reads line 0. A core stores into a line it owns as the
+-- line arrives, and writes back only lines 1 and 3. That set holds the
+-- stalls of a drain behind withheld write-data credits and of a dirty line
+-- for a shared fill behind its memory write, which need four and three
+-- lines and do not fit in five minutes with free requests. Two lines with
+-- free requests ran past five minutes. The third starts where core 1 owns
+-- line 0 and core 0 lines 1 to 3, all stored to. Core 2 reads line 0 and
+-- core 1 line 3, each once, and core 0 may write back its three lines, which
+-- is enough to fill cluster 0's buffer while a copy line is promised.
 --
--- Left out: victims, because neither workload has more lines than ways, so
--- no victim's snoop takes a promise; two buffer lines of one address, so a
+-- Left out: victims, because no workload has more lines than ways, so no
+-- victim's snoop takes a promise; two buffer lines of one address, so a
 -- WriteBack waits while its address is in the match; Upgrades and Evicts in
--- the second workload; a copy rejected for want of the buffer command
+-- the fixed workloads; a copy rejected for want of the buffer command
 -- register, because read-outs here follow their decision at once; and the
 -- bridge's races within a cycle, such as a drain picked in the cycle in
 -- which a snoop takes its line. Steps that the RTL takes over several cycles
@@ -89,7 +92,7 @@ type
   BufferState : enum { BufFree, BufAllocated, BufReserved, BufFull, BufCopy,
                        BufReadOut };
   PortState   : enum { PortIdle, PortCollect, PortFinish };
-  Workload    : enum { OneLine, Credit };
+  Workload    : enum { OneLine, Credit, Fill };
 
   -- Line owed on wd, in handshake order
   WdItem : record
@@ -262,6 +265,9 @@ begin
   if !budget[c][l] then
     return false;
   endif;
+  if workload = Fill then
+    return op = ReadShared;
+  endif;
   switch c
   case 0:
     return op = ReadShared;
@@ -269,6 +275,18 @@ begin
     return (l = 2 & op = ReadShared) | (l = 3 & op = ReadUnique);
   else
     return op = ReadUnique;
+  endswitch;
+end;
+
+function may_write_back(c : Core; l : Line) : boolean;
+begin
+  switch workload
+  case OneLine:
+    return true;
+  case Credit:
+    return l = 1 | l = 3;
+  else
+    return c = 0;
   endswitch;
 end;
 
@@ -1189,8 +1207,14 @@ begin
   resting := false;
   for c : Core do
     for l : Line do
-      budget[c][l] := w = Credit &
-        ((c = 0 & l = 0) | (c = 1 & l >= 2) | (c = 2 & l <= 2));
+      switch w
+      case Credit:
+        budget[c][l] := (c = 0 & l = 0) | (c = 1 & l >= 2) | (c = 2 & l <= 2);
+      case Fill:
+        budget[c][l] := (c = 1 & l = 3) | (c = 2 & l = 0);
+      else
+        budget[c][l] := false;
+      endswitch;
     endfor;
   endfor;
   undefine cores;
@@ -1245,6 +1269,22 @@ end;
 startstate "reset, credit workload"
 begin
   reset(Credit);
+end;
+
+-- Core 1 starts with line 0 and core 0 with the others, each line in its
+-- own way and stored to
+startstate "reset, fill workload"
+var owner : Core;
+begin
+  reset(Fill);
+  for l : Line do
+    owner := l = 0 ? 1 : 0;
+    directory[l].line := l;
+    directory[l].present[owner] := true;
+    cores[owner].state[l] := M;
+    cores[owner].data[l] := 1;
+    latest[l] := 1;
+  endfor;
 end;
 
 -- =============================================================================
@@ -1303,8 +1343,7 @@ ruleset c : Core; l : Line do
   end;
 
   rule "core WriteBack"
-    !cores[c].busy & cores[c].state[l] = M &
-    (workload = OneLine | l = 1 | l = 3)
+    !cores[c].busy & cores[c].state[l] = M & may_write_back(c, l)
   ==>
   begin
     cores[c].busy := true;
@@ -1849,10 +1888,10 @@ begin
   progress();
 end;
 
--- A credit workload that has finished and settled alternates a flag, so that
+-- A fixed workload that has finished and settled alternates a flag, so that
 -- the deadlock check flags only states in which something waits
-rule "credit workload rests"
-  workload = Credit &
+rule "fixed workload rests"
+  workload != OneLine &
   (forall c : Core do
      !cores[c].busy & cores[c].wd_count = 0 & !cores[c].snp_valid &
      (forall l : Line do !budget[c][l] endforall)
