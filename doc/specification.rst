@@ -1634,23 +1634,38 @@ an error, and the verifier checks single writer or many readers, that every
 valid copy holds the last value written, that memory holds it for a line
 nobody owns, that the directory tracks every cached line, that each line of
 write-data credit is in the memory link, set aside for an accepted write or
-held by memory, and deadlock. The pipeline model checks the lookup pipeline
-cycle by cycle against a reference map of the filter. The sizes and the
-results of one ``make -k model`` run with four threads are listed below.
+held by memory, that each copy-line promise stands for a SnoopShared or a
+victim's snoop in flight, that a dirty line bound for memory finds a free
+copy line as its first beat moves, and deadlock. The pipeline model checks
+the lookup pipeline cycle by cycle against a reference map of the filter.
+The sizes and the results of one ``make -k model`` run with four threads are
+listed below.
 
 ================= ================================================ ============ ======= ==========
 Model             Size checked                                     States       Time    Result
 ================= ================================================ ============ ======= ==========
-Messages          Two clusters of two cores, four table entries,   34,831       1 s     Deadlock
-                  one buffer line a cluster, one line of
+Messages          Two clusters of two cores, four table entries,   47,090       2 s     Deadlock
+                  three buffer lines a cluster of which the top
+                  two are kept for copy lines, one line of
                   write-data credit, a receive buffer of one
-                  line. Two workloads: three cores with any
-                  request to one line, and six fixed requests
-                  over four lines
-Pipeline          Two sets of two ways, three tags, three          6,646,117    43 s    No error
+                  line. Three workloads: three cores with any
+                  request to one line, six fixed requests over
+                  four lines, and two fixed ReadShareds while
+                  core 0 may write back three dirty lines
+Pipeline          Two sets of two ways, three tags, three          6,646,117    41 s    No error
                   entries, one requester, single-bit errors and
                   the scrubber
 ================= ================================================ ============ ======= ==========
+
+The message model holds the copy-line promise of release 2.2. The directory
+accepts a decision that sends a SnoopShared or a victim's snoop into a
+cluster only while that cluster has copy room, and then promises the cluster
+one copy line for each such snoop. A WriteBack is granted a line meanwhile
+only if it leaves a top line free for each promise. A promise is released
+when its snoop combines without a core's dirty line bound for memory, or
+when the copy line is taken. The model's top two buffer lines stand for
+lines 62 and 63 and the line below them for lines 0 to 61, so copy room is
+a free low line, both top lines free and no promise standing.
 
 Memory in the message model completes one line's requests in order, returns
 a read only into a free line of the receive buffer, and commits a write,
@@ -1660,28 +1675,49 @@ workload is a fixed set of requests, each issued once in any order, that
 holds the stalls of a drain behind withheld write-data credits and of a
 dirty line for a shared fill behind its memory write. Those need four and
 three lines, and two lines with free requests already ran past five
-minutes.
+minutes. The third workload starts with core 1 holding line 0 and core 0
+lines 1 to 3, all dirty. Core 2 reads line 0 and core 1 reads line 3, so
+core 0's WriteBacks can fill cluster 0's buffer while a copy line is
+promised.
 
-The message model stops at a deadlock 17 or 18 steps from reset, in the
-first workload. A core supplies a dirty line for a ReadShared while the only
-buffer line of its cluster is reserved for its own WriteBack, whose void
-line follows on ``wd``. The line's copy for memory waits for a free buffer
-line, and holds the local mover and the buffer's write port, so no buffer
-line can free. The RTL hangs in the same way whenever a cluster's 64 buffer
-lines are all allocated as a dirty line for a ReadShared or a victim
-arrives, even once write-data credits are in hand. The run ends at the
-first error, so the rest of the message model's state space is unchecked.
-The count of states at a first error varies from run to run, because the
+The message model stops at a deadlock 15 steps from reset, in the first
+workload. A ReadShared is refused for want of copy room because the
+WriteBack of the line that it reads holds a buffer line, and that line
+cannot free. Its drain is queued behind the refused request, which is older
+and of the same line, or a later request of the line carries a hit on it and
+holds it against draining. The request is offered again each time an entry
+frees, and is refused each time. In the RTL lines 0 to 61 cannot all be held
+in this way, but a WriteBack takes line 62 or 63 whenever lines 0 to 61 are
+taken and no promise stands. A run of the third workload alone reaches that
+form of the deadlock in 23 steps. The ``make`` run ends at the first error,
+and the count of states at a first error varies from run to run, because the
 four threads search in no fixed order.
 
-The message model leaves out victims, since neither workload has more lines
-than ways, and the pipeline model checks victim masking of live ways
-instead. It also leaves out two buffer lines of one address, Upgrades and
-Evicts in the second workload, a copy rejected for want of the buffer
-command register, and the bridge's races within one cycle, such as a drain
-picked in the cycle in which a snoop takes its line. Steps that the RTL
-takes over several cycles are atomic in the message model: a snoop's
-handshake and its answer, the path from the request pin to the bridge, a
-decision, a read-out and a line's move. The verifier's deadlock check flags
-a state in which nothing can move, not a stall that leaves other traffic
-moving. The pipeline model has no uncorrectable errors.
+A run of the same model that goes on past errors (``--max-errors 2000``)
+covers the whole state space, 5,880,360 states in 250 s, and reports 55
+deadlock states and no other error. Besides the kind above it finds a
+second kind, in the first and third workloads. The line that denied copy
+room belongs to a WriteBack whose line turns out void, so it frees while no
+in-flight entry frees, and the refused request is never offered again. Built
+without the deadlock check, the model passes over the same 5,880,360 states
+(248 s), so every supplied dirty line found its copy line and every promise
+matched a snoop in flight. The copy-line check fails 14 steps into the third
+workload when the WriteBack limit is taken out of the model, and also when
+both the copy room and the limit are taken out, which is the full-buffer
+hang of the RTL before the promise.
+
+The message model leaves out victims, since no workload has more lines than
+ways, so the promise of a victim's snoop is never taken. The pipeline model
+checks victim masking of live ways instead. The message model also leaves
+out two buffer lines of one address, so a WriteBack waits while its address
+is in the buffer's match. Upgrades and Evicts in the second and third
+workloads, a copy rejected for want of the buffer command register, and the
+bridge's races within one cycle, such as a drain picked in the cycle in
+which a snoop takes its line, are left out as well. Steps that the RTL takes
+over several cycles are atomic in the message model: a snoop's handshake and
+its answer, the path from the request pin to the bridge, a decision, a
+read-out and a line's move. The copy room's register stage and a WriteBack
+granted in the cycle of an acceptance are therefore not checked. The
+verifier's deadlock check flags a state in which nothing can move, not a
+stall that leaves other traffic moving. The pipeline model has no
+uncorrectable errors.
