@@ -5,10 +5,10 @@
 -- Two clusters of two cores, one request ID per core, three writeback buffer
 -- lines per cluster, and an in-flight table of four entries of which two are
 -- kept for drains and victims. The buffer's top two lines stand for lines 62
--- and 63 of the RTL and the line below them for lines 0 to 61, so the copy
--- room rules keep their shape. Memory gives one line of write-data credit
--- and has a receive buffer of one line. Request credits are taken to return
--- as memory takes each request, so they never hold anything back.
+-- and 63 of the RTL, which only copies take, and the line below them for
+-- lines 0 to 61. Memory gives one line of write-data credit and has a
+-- receive buffer of one line. Request credits are taken to return as memory
+-- takes each request, so they never hold anything back.
 --
 -- Memory completes one line's requests in order of arrival. It returns a
 -- read only into a free line of the receive buffer, and commits a write,
@@ -341,16 +341,16 @@ begin
   return n;
 end;
 
-function copy_room(k : Cluster) : boolean;
+-- Copy room as the bridge reports it
+function copy_room(k : Cluster) : 0..TOP_LINES;
 begin
-  return low_free(k) & top_free(k) = TOP_LINES & clusters[k].promises = 0;
+  return top_free(k) - clusters[k].promises;
 end;
 
--- A WriteBack takes the lowest free line, and leaves a top line free for
--- each promise standing
+-- A WriteBack takes the lowest free line below the top lines
 function writeback_room(k : Cluster) : boolean;
 begin
-  return low_free(k) | top_free(k) > clusters[k].promises;
+  return low_free(k);
 end;
 
 -- Lowest line that a request of the cluster would hit
@@ -992,20 +992,26 @@ end;
 -- Global bus decision
 -- =============================================================================
 
--- The decision sends a SnoopShared or a victim's snoop into the cluster. A
--- tag miss snoops only the victim's holders.
-function takes_promise(k : Cluster; item : QueueItem; w : Way;
-                       miss : boolean) : boolean;
-var c : Core;
+-- Copy lines that the decision would promise the cluster, one for a
+-- SnoopShared and one for a victim's snoop. On a tag miss the way's holders
+-- are the victim's.
+function promises_taken(k : Cluster; item : QueueItem; w : Way;
+                        miss : boolean) : 0..2;
+var c : Core; shared : boolean; victim : boolean;
 begin
+  shared := false;
+  victim := false;
   for j : LocalCore do
     c := core_of(k, j);
-    if directory[w].present[c] &
-       (miss | (item.op = ReadShared & !item.hit & c != item.core)) then
-      return true;
+    if directory[w].present[c] then
+      if miss then
+        victim := true;
+      elsif item.op = ReadShared & !item.hit & c != item.core then
+        shared := true;
+      endif;
     endif;
   endfor;
-  return false;
+  return (shared ? 1 : 0) + (victim ? 1 : 0);
 end;
 
 procedure decide(k : Cluster; i : QueueIndex);
@@ -1107,7 +1113,7 @@ begin
   -- Copy room in each cluster that will owe a copy line. A request refused
   -- here waits, as for any other refusal, until an in-flight entry frees.
   for x : Cluster do
-    if takes_promise(x, item, w, miss) & !copy_room(x) then
+    if promises_taken(x, item, w, miss) > copy_room(x) then
       clusters[k].queue[i].waiting := true;
       return;
     endif;
@@ -1728,11 +1734,11 @@ ruleset k : Cluster do
     progress();
   end;
 
-  -- A WriteBack takes a buffer line, but not while a routed line may need the
-  -- free line for its memory copy, nor a top line that a promise needs. One
-  -- go waits at a time. The go follows at once unless it is held. The model
-  -- leaves out two lines of one address in the match, so a WriteBack also
-  -- waits while its address is there.
+  -- A WriteBack takes a line below the top lines, but not while a routed line
+  -- may need the free line for its memory copy. One go waits at a time. The
+  -- go follows at once unless it is held. The model leaves out two lines of
+  -- one address in the match, so a WriteBack also waits while its address is
+  -- there.
   ruleset j : LocalCore do
     rule "bridge takes WriteBack"
       cores[core_of(k, j)].busy & cores[core_of(k, j)].op = WriteBack &
