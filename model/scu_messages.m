@@ -16,7 +16,7 @@
 -- write has returned. That is the latest that interface 3 lets it return
 -- write-data credits, so any wait of the block on them shows as a deadlock.
 --
--- There are three workloads. In the first, three cores issue any request to
+-- There are four workloads. In the first, three cores issue any request to
 -- one line from reset. In the second, also from reset, on four lines in four
 -- ways, the cores issue a fixed set of six requests, each once and in any
 -- order: core 2 owns lines 0, 1 and 2, core 1 owns line 3 and then reads
@@ -28,7 +28,10 @@
 -- free requests ran past five minutes. The third starts where core 1 owns
 -- line 0 and core 0 lines 1 to 3, all stored to. Core 2 reads line 0 and
 -- core 1 line 3, each once, and core 0 may write back its three lines, which
--- is enough to fill cluster 0's buffer while a copy line is promised.
+-- is enough to fill cluster 0's buffer while a copy line is promised. The
+-- fourth is the third with one copy line a cluster. With two table entries
+-- for requests, two copy lines are never used up, so only the fourth
+-- refuses a ReadShared for copy room and offers it again.
 --
 -- Left out: victims, because no workload has more lines than ways, so no
 -- victim's snoop takes a promise; two buffer lines of one address, so a
@@ -83,6 +86,7 @@ type
   RxCount     : 0..RX_SLOTS;
   Credits     : 0..WD_CREDITS;
   Promises    : 0..MAX_PROMISES;
+  CopyLines   : 1..TOP_LINES;
 
   LineState   : enum { I, S, E, M };
   Operation   : enum { ReadShared, ReadUnique, Upgrade, WriteBack, Evict,
@@ -223,6 +227,7 @@ type
 
 var
   workload     : Workload;
+  copy_lines   : CopyLines;
   budget       : array [Core] of array [Line] of boolean;
   resting      : boolean;
   cores        : array [Core] of CoreRecord;
@@ -310,10 +315,16 @@ begin
          clusters[k].queue_count < QUEUE_SLOTS;
 end;
 
+-- Top lines above the workload's copy lines are never used
+function fitted(b : BufferIndex) : boolean;
+begin
+  return b < BUFFER_LINES - TOP_LINES + copy_lines;
+end;
+
 function free_buffer(k : Cluster) : BufferPick;
 begin
   for b : BufferIndex do
-    if clusters[k].buffer[b].state = BufFree then
+    if fitted(b) & clusters[k].buffer[b].state = BufFree then
       return b;
     endif;
   endfor;
@@ -333,7 +344,7 @@ var n : 0..TOP_LINES;
 begin
   n := 0;
   for b : BufferIndex do
-    if b >= BUFFER_LINES - TOP_LINES &
+    if b >= BUFFER_LINES - TOP_LINES & fitted(b) &
        clusters[k].buffer[b].state = BufFree then
       n := n + 1;
     endif;
@@ -1207,9 +1218,10 @@ end;
 -- Start state
 -- =============================================================================
 
-procedure reset(w : Workload);
+procedure reset(w : Workload; n : CopyLines);
 begin
   workload := w;
+  copy_lines := n;
   resting := false;
   for c : Core do
     for l : Line do
@@ -1269,20 +1281,20 @@ end;
 
 startstate "reset, one line"
 begin
-  reset(OneLine);
+  reset(OneLine, TOP_LINES);
 end;
 
 startstate "reset, credit workload"
 begin
-  reset(Credit);
+  reset(Credit, TOP_LINES);
 end;
 
 -- Core 1 starts with line 0 and core 0 with the others, each line in its
 -- own way and stored to
-startstate "reset, fill workload"
+procedure start_fill(n : CopyLines);
 var owner : Core;
 begin
-  reset(Fill);
+  reset(Fill, n);
   for l : Line do
     owner := l = 0 ? 1 : 0;
     directory[l].line := l;
@@ -1291,6 +1303,16 @@ begin
     cores[owner].data[l] := 1;
     latest[l] := 1;
   endfor;
+end;
+
+startstate "reset, fill workload"
+begin
+  start_fill(TOP_LINES);
+end;
+
+startstate "reset, fill workload, one copy line"
+begin
+  start_fill(1);
 end;
 
 -- =============================================================================
