@@ -1644,28 +1644,30 @@ listed below.
 ================= ================================================ ============ ======= ==========
 Model             Size checked                                     States       Time    Result
 ================= ================================================ ============ ======= ==========
-Messages          Two clusters of two cores, four table entries,   47,090       2 s     Deadlock
+Messages          Two clusters of two cores, four table entries,   5,567,560    229 s   No error
                   three buffer lines a cluster of which the top
-                  two are kept for copy lines, one line of
-                  write-data credit, a receive buffer of one
-                  line. Three workloads: three cores with any
-                  request to one line, six fixed requests over
-                  four lines, and two fixed ReadShareds while
-                  core 0 may write back three dirty lines
-Pipeline          Two sets of two ways, three tags, three          6,646,117    41 s    No error
+                  two are copy lines, one line of write-data
+                  credit, a receive buffer of one line. Four
+                  workloads: three cores with any request to one
+                  line, six fixed requests over four lines, two
+                  fixed ReadShareds while core 0 may write back
+                  three dirty lines, and the same with one copy
+                  line a cluster
+Pipeline          Two sets of two ways, three tags, three          6,646,117    44 s    No error
                   entries, one requester, single-bit errors and
                   the scrubber
 ================= ================================================ ============ ======= ==========
 
-The message model holds the copy-line promise of release 2.2. The directory
-accepts a decision that sends a SnoopShared or a victim's snoop into a
-cluster only while that cluster has copy room, and then promises the cluster
-one copy line for each such snoop. A WriteBack is granted a line meanwhile
-only if it leaves a top line free for each promise. A promise is released
-when its snoop combines without a core's dirty line bound for memory, or
-when the copy line is taken. The model's top two buffer lines stand for
-lines 62 and 63 and the line below them for lines 0 to 61, so copy room is
-a free low line, both top lines free and no promise standing.
+The message model holds the copy-line rule of release 2.2. The model's top
+two buffer lines stand for lines 62 and 63, which only copies take, and the
+line below them for lines 0 to 61, which WriteBacks take. Copy room is the
+number of free top lines less the promises standing. The directory accepts
+a decision only if the copy lines that it would promise each cluster, one
+for a SnoopShared and one for a victim's snoop, are at most that cluster's
+copy room. A promise is released when its snoop combines without a core's
+dirty line bound for memory, or when the copy line is taken. A refused
+request waits, as for any other refusal, until an in-flight entry frees. A
+copy line frees as its read-out leaves the buffer, before its entry frees.
 
 Memory in the message model completes one line's requests in order, returns
 a read only into a free line of the receive buffer, and commits a write,
@@ -1678,46 +1680,39 @@ three lines, and two lines with free requests already ran past five
 minutes. The third workload starts with core 1 holding line 0 and core 0
 lines 1 to 3, all dirty. Core 2 reads line 0 and core 1 reads line 3, so
 core 0's WriteBacks can fill cluster 0's buffer while a copy line is
-promised.
+promised. With four table entries at most two requests are in flight, and
+they never use up two copy lines, so the fourth workload runs the third
+with one copy line a cluster. Only there is a request refused for copy
+room.
 
-The message model stops at a deadlock 15 steps from reset, in the first
-workload. A ReadShared is refused for want of copy room because the
-WriteBack of the line that it reads holds a buffer line, and that line
-cannot free. Its drain is queued behind the refused request, which is older
-and of the same line, or a later request of the line carries a hit on it and
-holds it against draining. The request is offered again each time an entry
-frees, and is refused each time. In the RTL lines 0 to 61 cannot all be held
-in this way, but a WriteBack takes line 62 or 63 whenever lines 0 to 61 are
-taken and no promise stands. A run of the third workload alone reaches that
-form of the deadlock in 23 steps. The ``make`` run ends at the first error,
-and the count of states at a first error varies from run to run, because the
-four threads search in no fixed order.
+The checks were seen to fail on three scratch edits of the message model,
+each run on its own with four threads, as listed below.
 
-A run of the same model that goes on past errors (``--max-errors 2000``)
-covers the whole state space, 5,880,360 states in 250 s, and reports 55
-deadlock states and no other error. Besides the kind above it finds a
-second kind, in the first and third workloads. The line that denied copy
-room belongs to a WriteBack whose line turns out void, so it frees while no
-in-flight entry frees, and the refused request is never offered again. Built
-without the deadlock check, the model passes over the same 5,880,360 states
-(248 s), so every supplied dirty line found its copy line and every promise
-matched a snoop in flight. The copy-line check fails 14 steps into the third
-workload when the WriteBack limit is taken out of the model, and also when
-both the copy room and the limit are taken out, which is the full-buffer
-hang of the RTL before the promise.
+===================================================== ===================================================
+Edit                                                  Result
+===================================================== ===================================================
+WriteBacks also take the top lines                    Copy-line check fails, 11 steps into the fourth
+                                                      workload (23,038 states). Without the fourth, it
+                                                      fails 14 steps into the third (112,510 states)
+Copy room counts free top lines but not promises      Copy-line check fails, 14 steps into the fourth
+                                                      workload (38,499 states). The other three
+                                                      workloads pass (5,474,983 states)
+A copy line frees in a later step than its entry      Deadlock 20 steps into the fourth workload
+                                                      (215,366 states), because a ReadShared refused
+                                                      for copy room is never offered again
+===================================================== ===================================================
 
 The message model leaves out victims, since no workload has more lines than
 ways, so the promise of a victim's snoop is never taken. The pipeline model
 checks victim masking of live ways instead. The message model also leaves
 out two buffer lines of one address, so a WriteBack waits while its address
-is in the buffer's match. Upgrades and Evicts in the second and third
-workloads, a copy rejected for want of the buffer command register, and the
-bridge's races within one cycle, such as a drain picked in the cycle in
-which a snoop takes its line, are left out as well. Steps that the RTL takes
-over several cycles are atomic in the message model: a snoop's handshake and
-its answer, the path from the request pin to the bridge, a decision, a
-read-out and a line's move. The copy room's register stage and a WriteBack
-granted in the cycle of an acceptance are therefore not checked. The
-verifier's deadlock check flags a state in which nothing can move, not a
-stall that leaves other traffic moving. The pipeline model has no
-uncorrectable errors.
+is in the buffer's match. Upgrades and Evicts in the fixed workloads, a
+copy rejected for want of the buffer command register, and the bridge's
+races within one cycle, such as a drain picked in the cycle in which a
+snoop takes its line, are left out as well. Steps that the RTL takes over
+several cycles are atomic in the message model: a snoop's handshake and its
+answer, the path from the request pin to the bridge, a decision, a read-out
+and a line's move. The copy room's register stage is therefore not
+checked. The verifier's deadlock check flags a state in which nothing can
+move, not a stall that leaves other traffic moving. The pipeline model has
+no uncorrectable errors.
