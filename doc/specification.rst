@@ -1675,23 +1675,40 @@ an error, and the verifier checks single writer or many readers, that every
 valid copy holds the last value written, that memory holds it for a line
 nobody owns, that the directory tracks every cached line, that each line of
 write-data credit is in the memory link, set aside for an accepted write or
-held by memory, and deadlock. The pipeline model checks the lookup pipeline
-cycle by cycle against a reference map of the filter. The sizes and the
-results of one ``make -k model`` run with four threads are listed below.
+held by memory, that each copy-line promise stands for a SnoopShared or a
+victim's snoop in flight, that a dirty line bound for memory finds a free
+copy line as its first beat moves, and deadlock. The pipeline model checks
+the lookup pipeline cycle by cycle against a reference map of the filter.
+The sizes and the results of one ``make -k model`` run with four threads are
+listed below.
 
 ================= ================================================ ============ ======= ==========
 Model             Size checked                                     States       Time    Result
 ================= ================================================ ============ ======= ==========
-Messages          Two clusters of two cores, four table entries,   34,831       1 s     Deadlock
-                  one buffer line a cluster, one line of
-                  write-data credit, a receive buffer of one
-                  line. Two workloads: three cores with any
-                  request to one line, and six fixed requests
-                  over four lines
-Pipeline          Two sets of two ways, three tags, three          6,646,117    43 s    No error
+Messages          Two clusters of two cores, four table entries,   5,567,560    229 s   No error
+                  three buffer lines a cluster of which the top
+                  two are copy lines, one line of write-data
+                  credit, a receive buffer of one line. Four
+                  workloads: three cores with any request to one
+                  line, six fixed requests over four lines, two
+                  fixed ReadShareds while core 0 may write back
+                  three dirty lines, and the same with one copy
+                  line a cluster
+Pipeline          Two sets of two ways, three tags, three          6,646,117    44 s    No error
                   entries, one requester, single-bit errors and
                   the scrubber
 ================= ================================================ ============ ======= ==========
+
+The message model holds the copy-line rule of release 2.2. The model's top
+two buffer lines stand for lines 62 and 63, which only copies take, and the
+line below them for lines 0 to 61, which WriteBacks take. Copy room is the
+number of free top lines less the promises standing. The directory accepts
+a decision only if the copy lines that it would promise each cluster, one
+for a SnoopShared and one for a victim's snoop, are at most that cluster's
+copy room. A promise is released when its snoop combines without a core's
+dirty line bound for memory, or when the copy line is taken. A refused
+request waits, as for any other refusal, until an in-flight entry frees. A
+copy line frees as its read-out leaves the buffer, before its entry frees.
 
 Memory in the message model completes one line's requests in order, returns
 a read only into a free line of the receive buffer, and commits a write,
@@ -1701,28 +1718,42 @@ workload is a fixed set of requests, each issued once in any order, that
 holds the stalls of a drain behind withheld write-data credits and of a
 dirty line for a shared fill behind its memory write. Those need four and
 three lines, and two lines with free requests already ran past five
-minutes.
+minutes. The third workload starts with core 1 holding line 0 and core 0
+lines 1 to 3, all dirty. Core 2 reads line 0 and core 1 reads line 3, so
+core 0's WriteBacks can fill cluster 0's buffer while a copy line is
+promised. With four table entries at most two requests are in flight, and
+they never use up two copy lines, so the fourth workload runs the third
+with one copy line a cluster. Only there is a request refused for copy
+room.
 
-The message model stops at a deadlock 17 or 18 steps from reset, in the
-first workload. A core supplies a dirty line for a ReadShared while the only
-buffer line of its cluster is reserved for its own WriteBack, whose void
-line follows on ``wd``. The line's copy for memory waits for a free buffer
-line, and holds the local mover and the buffer's write port, so no buffer
-line can free. The RTL hangs in the same way whenever a cluster's 64 buffer
-lines are all allocated as a dirty line for a ReadShared or a victim
-arrives, even once write-data credits are in hand. The run ends at the
-first error, so the rest of the message model's state space is unchecked.
-The count of states at a first error varies from run to run, because the
-four threads search in no fixed order.
+The checks were seen to fail on three scratch edits of the message model,
+each run on its own with four threads, as listed below.
 
-The message model leaves out victims, since neither workload has more lines
-than ways, and the pipeline model checks victim masking of live ways
-instead. It also leaves out two buffer lines of one address, Upgrades and
-Evicts in the second workload, a copy rejected for want of the buffer
-command register, and the bridge's races within one cycle, such as a drain
-picked in the cycle in which a snoop takes its line. Steps that the RTL
-takes over several cycles are atomic in the message model: a snoop's
-handshake and its answer, the path from the request pin to the bridge, a
-decision, a read-out and a line's move. The verifier's deadlock check flags
-a state in which nothing can move, not a stall that leaves other traffic
-moving. The pipeline model has no uncorrectable errors.
+===================================================== ===================================================
+Edit                                                  Result
+===================================================== ===================================================
+WriteBacks also take the top lines                    Copy-line check fails, 11 steps into the fourth
+                                                      workload (23,038 states). Without the fourth, it
+                                                      fails 14 steps into the third (112,510 states)
+Copy room counts free top lines but not promises      Copy-line check fails, 14 steps into the fourth
+                                                      workload (38,499 states). The other three
+                                                      workloads pass (5,474,983 states)
+A copy line frees in a later step than its entry      Deadlock 20 steps into the fourth workload
+                                                      (215,366 states), because a ReadShared refused
+                                                      for copy room is never offered again
+===================================================== ===================================================
+
+The message model leaves out victims, since no workload has more lines than
+ways, so the promise of a victim's snoop is never taken. The pipeline model
+checks victim masking of live ways instead. The message model also leaves
+out two buffer lines of one address, so a WriteBack waits while its address
+is in the buffer's match. Upgrades and Evicts in the fixed workloads, a
+copy rejected for want of the buffer command register, and the bridge's
+races within one cycle, such as a drain picked in the cycle in which a
+snoop takes its line, are left out as well. Steps that the RTL takes over
+several cycles are atomic in the message model: a snoop's handshake and its
+answer, the path from the request pin to the bridge, a decision, a read-out
+and a line's move. The copy room's register stage is therefore not
+checked. The verifier's deadlock check flags a state in which nothing can
+move, not a stall that leaves other traffic moving. The pipeline model has
+no uncorrectable errors.

@@ -2,11 +2,13 @@
 -- scu_messages.m      Message-level model of the coherence protocol
 -- =============================================================================
 
--- Two clusters of two cores, one request ID per core, one writeback buffer
--- line per cluster, and an in-flight table of four entries of which two are
--- kept for drains and victims. Memory gives one line of write-data credit
--- and has a receive buffer of one line. Request credits are taken to return
--- as memory takes each request, so they never hold anything back.
+-- Two clusters of two cores, one request ID per core, three writeback buffer
+-- lines per cluster, and an in-flight table of four entries of which two are
+-- kept for drains and victims. The buffer's top two lines stand for lines 62
+-- and 63 of the RTL, which only copies take, and the line below them for
+-- lines 0 to 61. Memory gives one line of write-data credit and has a
+-- receive buffer of one line. Request credits are taken to return as memory
+-- takes each request, so they never hold anything back.
 --
 -- Memory completes one line's requests in order of arrival. It returns a
 -- read only into a free line of the receive buffer, and commits a write,
@@ -14,25 +16,32 @@
 -- write has returned. That is the latest that interface 3 lets it return
 -- write-data credits, so any wait of the block on them shows as a deadlock.
 --
--- Two workloads start from reset. In the first, three cores issue any
--- request to one line. In the second, on four lines in four ways, the cores
--- issue a fixed set of six requests, each once and in any order: core 2
--- owns lines 0, 1 and 2, core 1 owns line 3 and then reads line 2, and
--- core 0 reads line 0. A core stores into a line it owns as the line
--- arrives, and writes back only lines 1 and 3. That set holds the stalls of
--- a drain behind withheld write-data credits and of a dirty line for a
--- shared fill behind its memory write, which need four and three lines and
--- do not fit in five minutes with free requests. Two lines with free
--- requests ran past five minutes.
+-- There are four workloads. In the first, three cores issue any request to
+-- one line from reset. In the second, also from reset, on four lines in four
+-- ways, the cores issue a fixed set of six requests, each once and in any
+-- order: core 2 owns lines 0, 1 and 2, core 1 owns line 3 and then reads
+-- line 2, and core 0 reads line 0. A core stores into a line it owns as the
+-- line arrives, and writes back only lines 1 and 3. That set holds the
+-- stalls of a drain behind withheld write-data credits and of a dirty line
+-- for a shared fill behind its memory write, which need four and three
+-- lines and do not fit in five minutes with free requests. Two lines with
+-- free requests ran past five minutes. The third starts where core 1 owns
+-- line 0 and core 0 lines 1 to 3, all stored to. Core 2 reads line 0 and
+-- core 1 line 3, each once, and core 0 may write back its three lines, which
+-- is enough to fill cluster 0's buffer while a copy line is promised. The
+-- fourth is the third with one copy line a cluster. With two table entries
+-- for requests, two copy lines are never used up, so only the fourth
+-- refuses a ReadShared for copy room and offers it again.
 --
--- Left out: victims, because neither workload has more lines than ways;
--- two buffer lines of one address; Upgrades and Evicts in the second
--- workload; a copy rejected for want of the buffer command register,
--- because read-outs here follow their decision at once; and the bridge's
--- races within a cycle, such as a drain picked in the cycle in which a
--- snoop takes its line. Steps that the RTL takes over several cycles are
--- atomic: a snoop's handshake and answer, the path from the request pin to
--- the bridge, a decision, a read-out and a line's move.
+-- Left out: victims, because no workload has more lines than ways, so no
+-- victim's snoop takes a promise; two buffer lines of one address, so a
+-- WriteBack waits while its address is in the match; Upgrades and Evicts in
+-- the fixed workloads; a copy rejected for want of the buffer command
+-- register, because read-outs here follow their decision at once; and the
+-- bridge's races within a cycle, such as a drain picked in the cycle in
+-- which a snoop takes its line. Steps that the RTL takes over several cycles
+-- are atomic: a snoop's handshake and answer, the path from the request pin
+-- to the bridge, a decision, a read-out and a line's move.
 
 const
   CLUSTERS      : 2;
@@ -46,7 +55,9 @@ const
   QUEUE_SLOTS   : 4;
   SNOOP_SLOTS   : 4;
   WD_SLOTS      : 2;
-  BUFFER_LINES  : 1;
+  BUFFER_LINES  : 3;
+  TOP_LINES     : 2;
+  MAX_PROMISES  : 2;
   WD_CREDITS    : 1;
   RX_SLOTS      : 1;
   MEMORY_SLOTS  : 5;
@@ -74,6 +85,8 @@ type
   RxIndex     : 0..RX_SLOTS-1;
   RxCount     : 0..RX_SLOTS;
   Credits     : 0..WD_CREDITS;
+  Promises    : 0..MAX_PROMISES;
+  CopyLines   : 1..TOP_LINES;
 
   LineState   : enum { I, S, E, M };
   Operation   : enum { ReadShared, ReadUnique, Upgrade, WriteBack, Evict,
@@ -83,7 +96,7 @@ type
   BufferState : enum { BufFree, BufAllocated, BufReserved, BufFull, BufCopy,
                        BufReadOut };
   PortState   : enum { PortIdle, PortCollect, PortFinish };
-  Workload    : enum { OneLine, Credit };
+  Workload    : enum { OneLine, Credit, Fill };
 
   -- Line owed on wd, in handshake order
   WdItem : record
@@ -174,6 +187,7 @@ type
     command       : BufferCommand;
     snoop_valid   : boolean;
     snoop_command : BufferCommand;
+    promises      : Promises;
   end;
 
   EntryRecord : record
@@ -213,6 +227,7 @@ type
 
 var
   workload     : Workload;
+  copy_lines   : CopyLines;
   budget       : array [Core] of array [Line] of boolean;
   resting      : boolean;
   cores        : array [Core] of CoreRecord;
@@ -255,6 +270,9 @@ begin
   if !budget[c][l] then
     return false;
   endif;
+  if workload = Fill then
+    return op = ReadShared;
+  endif;
   switch c
   case 0:
     return op = ReadShared;
@@ -262,6 +280,18 @@ begin
     return (l = 2 & op = ReadShared) | (l = 3 & op = ReadUnique);
   else
     return op = ReadUnique;
+  endswitch;
+end;
+
+function may_write_back(c : Core; l : Line) : boolean;
+begin
+  switch workload
+  case OneLine:
+    return true;
+  case Credit:
+    return l = 1 | l = 3;
+  else
+    return c = 0;
   endswitch;
 end;
 
@@ -285,14 +315,53 @@ begin
          clusters[k].queue_count < QUEUE_SLOTS;
 end;
 
+-- Top lines above the workload's copy lines are never used
+function fitted(b : BufferIndex) : boolean;
+begin
+  return b < BUFFER_LINES - TOP_LINES + copy_lines;
+end;
+
 function free_buffer(k : Cluster) : BufferPick;
 begin
   for b : BufferIndex do
-    if clusters[k].buffer[b].state = BufFree then
+    if fitted(b) & clusters[k].buffer[b].state = BufFree then
       return b;
     endif;
   endfor;
   return -1;
+end;
+
+-- The top lines are kept for the copy lines that the directory has promised
+function low_free(k : Cluster) : boolean;
+begin
+  return exists b : BufferIndex do
+    b < BUFFER_LINES - TOP_LINES & clusters[k].buffer[b].state = BufFree
+  endexists;
+end;
+
+function top_free(k : Cluster) : 0..TOP_LINES;
+var n : 0..TOP_LINES;
+begin
+  n := 0;
+  for b : BufferIndex do
+    if b >= BUFFER_LINES - TOP_LINES & fitted(b) &
+       clusters[k].buffer[b].state = BufFree then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- Copy room as the bridge reports it
+function copy_room(k : Cluster) : 0..TOP_LINES;
+begin
+  return top_free(k) - clusters[k].promises;
+end;
+
+-- A WriteBack takes the lowest free line below the top lines
+function writeback_room(k : Cluster) : boolean;
+begin
+  return low_free(k);
 end;
 
 -- Lowest line that a request of the cluster would hit
@@ -371,10 +440,15 @@ begin
   return n;
 end;
 
+-- Snoop kinds that take a copy line's promise
+function promised(kind : SnoopKind) : boolean;
+begin
+  return kind = FillShared | kind = KindVictim;
+end;
+
 function needs_copy(item : WdItem) : boolean;
 begin
-  return !item.writeback & item.dirty &
-         (item.kind = FillShared | item.kind = KindVictim);
+  return !item.writeback & item.dirty & promised(item.kind);
 end;
 
 -- The head of the core's wd is the line of the snoop that its cluster has
@@ -406,14 +480,25 @@ begin
   return false;
 end;
 
--- A routed line that waits for a free buffer line for its memory copy keeps
--- the local mover and the buffer's write port
-function copy_waiting(k : Cluster) : boolean;
+-- Shared and victim snoops of the cluster that have not yet combined, and
+-- the one whose dirty line has not yet taken its copy line
+function promised_snoops(k : Cluster) : 0..SNOOP_SLOTS+1;
+var n : 0..SNOOP_SLOTS+1;
 begin
-  return free_buffer(k) < 0 &
-    exists j : LocalCore do
-      head_routed(core_of(k, j)) & needs_copy(cores[core_of(k, j)].wd[0])
-    endexists;
+  n := 0;
+  for i : SnoopIndex do
+    if i < clusters[k].snoop_count & promised(clusters[k].snoops[i].kind) then
+      n := n + 1;
+    endif;
+  endfor;
+  if clusters[k].port = PortCollect & promised(clusters[k].current.kind) then
+    n := n + 1;
+  endif;
+  if clusters[k].port = PortFinish & clusters[k].copy_route &
+     routed_owed(k) then
+    n := n + 1;
+  endif;
+  return n;
 end;
 
 function free_entries() : 0..ENTRIES;
@@ -763,6 +848,9 @@ begin
       m.requester := r;
       send_snoop(k, m);
       entries[e].snoops := entries[e].snoops + 1;
+      if promised(kind) then
+        clusters[k].promises := clusters[k].promises + 1;
+      endif;
     endif;
   endfor;
 end;
@@ -832,22 +920,18 @@ begin
   endif;
 end;
 
--- The engine serves the snoop port first. Under these rules a read-out
--- waits for nothing but the local mover, which a routed line waiting for a
--- copy line keeps.
+-- The engine serves the snoop port first
 procedure engine_step(k : Cluster);
 begin
-  if !copy_waiting(k) then
-    if clusters[k].snoop_valid then
-      read_out(k, clusters[k].snoop_command);
-      clusters[k].snoop_valid := false;
-      undefine clusters[k].snoop_command;
-    endif;
-    if clusters[k].command_valid then
-      read_out(k, clusters[k].command);
-      clusters[k].command_valid := false;
-      undefine clusters[k].command;
-    endif;
+  if clusters[k].snoop_valid then
+    read_out(k, clusters[k].snoop_command);
+    clusters[k].snoop_valid := false;
+    undefine clusters[k].snoop_command;
+  endif;
+  if clusters[k].command_valid then
+    read_out(k, clusters[k].command);
+    clusters[k].command_valid := false;
+    undefine clusters[k].command;
   endif;
 end;
 
@@ -919,6 +1003,28 @@ end;
 -- Global bus decision
 -- =============================================================================
 
+-- Copy lines that the decision would promise the cluster, one for a
+-- SnoopShared and one for a victim's snoop. On a tag miss the way's holders
+-- are the victim's.
+function promises_taken(k : Cluster; item : QueueItem; w : Way;
+                        miss : boolean) : 0..2;
+var c : Core; shared : boolean; victim : boolean;
+begin
+  shared := false;
+  victim := false;
+  for j : LocalCore do
+    c := core_of(k, j);
+    if directory[w].present[c] then
+      if miss then
+        victim := true;
+      elsif item.op = ReadShared & !item.hit & c != item.core then
+        shared := true;
+      endif;
+    endif;
+  endfor;
+  return (shared ? 1 : 0) + (victim ? 1 : 0);
+end;
+
 procedure decide(k : Cluster; i : QueueIndex);
 var
   item    : QueueItem;
@@ -928,6 +1034,7 @@ var
   holders : Presence;
   any     : boolean;
   mine    : boolean;
+  miss    : boolean;
   op      : Operation;
   b       : BufferIndex;
 begin
@@ -1005,12 +1112,25 @@ begin
   endif;
 
   -- Tag miss takes a free way or a victim without a live entry
-  if w < 0 then
+  miss := w < 0;
+  if miss then
     w := new_way();
     if w < 0 then
       clusters[k].queue[i].waiting := true;
       return;
     endif;
+  endif;
+
+  -- Copy room in each cluster that will owe a copy line. A request refused
+  -- here waits, as for any other refusal, until an in-flight entry frees.
+  for x : Cluster do
+    if promises_taken(x, item, w, miss) > copy_room(x) then
+      clusters[k].queue[i].waiting := true;
+      return;
+    endif;
+  endfor;
+
+  if miss then
     if !way_free(w) then
       victim := free_entry_number();
       allocate(victim, VictimWrite, directory[w].line, item.core, w);
@@ -1098,14 +1218,21 @@ end;
 -- Start state
 -- =============================================================================
 
-procedure reset(w : Workload);
+procedure reset(w : Workload; n : CopyLines);
 begin
   workload := w;
+  copy_lines := n;
   resting := false;
   for c : Core do
     for l : Line do
-      budget[c][l] := w = Credit &
-        ((c = 0 & l = 0) | (c = 1 & l >= 2) | (c = 2 & l <= 2));
+      switch w
+      case Credit:
+        budget[c][l] := (c = 0 & l = 0) | (c = 1 & l >= 2) | (c = 2 & l <= 2);
+      case Fill:
+        budget[c][l] := (c = 1 & l = 3) | (c = 2 & l = 0);
+      else
+        budget[c][l] := false;
+      endswitch;
     endfor;
   endfor;
   undefine cores;
@@ -1133,6 +1260,7 @@ begin
     endfor;
     clusters[k].command_valid := false;
     clusters[k].snoop_valid := false;
+    clusters[k].promises := 0;
   endfor;
   for e : Entry do
     entries[e].live := false;
@@ -1153,12 +1281,38 @@ end;
 
 startstate "reset, one line"
 begin
-  reset(OneLine);
+  reset(OneLine, TOP_LINES);
 end;
 
 startstate "reset, credit workload"
 begin
-  reset(Credit);
+  reset(Credit, TOP_LINES);
+end;
+
+-- Core 1 starts with line 0 and core 0 with the others, each line in its
+-- own way and stored to
+procedure start_fill(n : CopyLines);
+var owner : Core;
+begin
+  reset(Fill, n);
+  for l : Line do
+    owner := l = 0 ? 1 : 0;
+    directory[l].line := l;
+    directory[l].present[owner] := true;
+    cores[owner].state[l] := M;
+    cores[owner].data[l] := 1;
+    latest[l] := 1;
+  endfor;
+end;
+
+startstate "reset, fill workload"
+begin
+  start_fill(TOP_LINES);
+end;
+
+startstate "reset, fill workload, one copy line"
+begin
+  start_fill(1);
 end;
 
 -- =============================================================================
@@ -1217,8 +1371,7 @@ ruleset c : Core; l : Line do
   end;
 
   rule "core WriteBack"
-    !cores[c].busy & cores[c].state[l] = M &
-    (workload = OneLine | l = 1 | l = 3)
+    !cores[c].busy & cores[c].state[l] = M & may_write_back(c, l)
   ==>
   begin
     cores[c].busy := true;
@@ -1376,11 +1529,9 @@ ruleset c : Core do
     progress();
   end;
 
-  -- A WriteBack line goes to its reserved buffer line, unless a routed line
-  -- holds the buffer's write port
+  -- A WriteBack line goes to its reserved buffer line
   rule "core sends WriteBack line"
-    cores[c].wd_count > 0 & cores[c].wd[0].writeback &
-    !copy_waiting(cluster_of(c))
+    cores[c].wd_count > 0 & cores[c].wd[0].writeback
   ==>
   var item : WdItem; k : Cluster; n : WdCount; b : BufferPick;
   begin
@@ -1414,11 +1565,10 @@ ruleset c : Core do
   end;
 
   -- A snoop's line moves once its cluster has combined the answers. A dirty
-  -- line for a shared fill or a victim also needs a free buffer line of the
-  -- cluster for its memory copy.
+  -- line for a shared fill or a victim takes its promised copy line with the
+  -- first beat, and never waits for one.
   rule "core sends snoop line"
-    head_routed(c) &
-    (!needs_copy(cores[c].wd[0]) | free_buffer(cluster_of(c)) >= 0)
+    head_routed(c)
   ==>
   var item : WdItem; k : Cluster; n : WdCount; b : BufferPick; e : Entry;
   begin
@@ -1450,7 +1600,10 @@ ruleset c : Core do
     -- Memory copy
     if needs_copy(item) then
       assert entries[e].write "copy for an entry that expects no write";
+      assert clusters[k].promises > 0 "copy line without a promise";
       b := free_buffer(k);
+      assert b >= 0 "no free copy line for a supplied dirty line";
+      clusters[k].promises := clusters[k].promises - 1;
       undefine clusters[k].buffer[b];
       clusters[k].buffer[b].state := BufCopy;
       clusters[k].buffer[b].line := item.line;
@@ -1557,11 +1710,16 @@ ruleset k : Cluster do
     assert !(count > 0 & entries[e].supplied) "more than one supplier";
 
     -- A dirty line for a shared fill or a victim is written under the entry
-    if dirty & (m.kind = FillShared | m.kind = KindVictim) then
+    if dirty & promised(m.kind) then
       entries[e].write := true;
     endif;
-    clusters[k].copy_route := dirty & !buffer &
-                              (m.kind = FillShared | m.kind = KindVictim);
+    clusters[k].copy_route := dirty & !buffer & promised(m.kind);
+
+    -- Promise released unless a core's dirty line still needs its copy line
+    if promised(m.kind) & !clusters[k].copy_route then
+      assert clusters[k].promises > 0 "promised snoop without a promise";
+      clusters[k].promises := clusters[k].promises - 1;
+    endif;
 
     -- Buffer answers as a core in M would. The taken line waits at the
     -- bridge's snoop port for the engine, or stays as a victim's copy.
@@ -1598,13 +1756,16 @@ ruleset k : Cluster do
     progress();
   end;
 
-  -- A WriteBack takes a buffer line, but not while a routed line may need the
-  -- free line for its memory copy. One go waits at a time. The go follows at
-  -- once unless it is held.
+  -- A WriteBack takes a line below the top lines, but not while a routed line
+  -- may need the free line for its memory copy. One go waits at a time. The
+  -- go follows at once unless it is held. The model leaves out two lines of
+  -- one address in the match, so a WriteBack also waits while its address is
+  -- there.
   ruleset j : LocalCore do
     rule "bridge takes WriteBack"
       cores[core_of(k, j)].busy & cores[core_of(k, j)].op = WriteBack &
-      !cores[core_of(k, j)].wb_granted & free_buffer(k) >= 0 &
+      !cores[core_of(k, j)].wb_granted & writeback_room(k) &
+      buffer_snoop_match(k, cores[core_of(k, j)].line) < 0 &
       !(clusters[k].port = PortFinish & clusters[k].copy_route) &
       !(exists b : BufferIndex do
           clusters[k].buffer[b].state = BufAllocated
@@ -1755,10 +1916,10 @@ begin
   progress();
 end;
 
--- A credit workload that has finished and settled alternates a flag, so that
+-- A fixed workload that has finished and settled alternates a flag, so that
 -- the deadlock check flags only states in which something waits
-rule "credit workload rests"
-  workload = Credit &
+rule "fixed workload rests"
+  workload != OneLine &
   (forall c : Core do
      !cores[c].busy & cores[c].wd_count = 0 & !cores[c].snp_valid &
      (forall l : Line do !budget[c][l] endforall)
@@ -1814,3 +1975,8 @@ invariant "a cached line is tracked by the directory"
 
 invariant "write-data credits are set aside or held by memory"
   wd_credits + credits_set_aside() + writes_in_memory() = WD_CREDITS;
+
+invariant "every promise stands for a shared or victim snoop in flight"
+  forall k : Cluster do
+    clusters[k].promises = promised_snoops(k)
+  endforall;
