@@ -1308,15 +1308,14 @@ module scu_tb;
     return count;
   endfunction
 
-  // One cluster's buffer full of WriteBack lines whose drains wait for
+  // One cluster's WriteBack lines all taken by lines whose drains wait for
   // write-data credits, then a ReadShared whose snoop of that cluster finds
   // a dirty line, which needs a copy line. The dirty line is held by core
   // first + 1, or with a victim by the cores of the cluster in all four ways
   // of the requested line's set. The block holds its credits for two
   // drains, so two more WriteBacks than lines are sent, and one more that
-  // must wait shows the buffer full. With one line left free the copy
-  // takes it at once, and the case catches a copy that then waits for
-  // another line.
+  // must wait shows the WriteBack lines full. The rounds with one line left
+  // free check the same with a WriteBack line still free.
   task automatic full_buffer_copy(int first, int requester, int taken, bit victim, int tag, int set);
     line_t  wanted = line_at(tag + 4 * victim, set);
     line_t  ways [4];
@@ -1352,7 +1351,7 @@ module scu_tb;
     tick(4);
     count = taken + block_wd_credits / 4;
     mark  = cycle;
-    for (int i = 0; i < count + (taken == 64); i++)
+    for (int i = 0; i < count + (taken == WB_LINES); i++)
       push_request(first + i % 4, WRITEBACK, spill[i]);
     start = cycle;
     do begin
@@ -1395,7 +1394,7 @@ module scu_tb;
       expect_state(first + 1, wanted, ST_S, what);
       expect_memory(wanted, what);
     end
-    for (int i = 0; i < count + (taken == 64); i++)
+    for (int i = 0; i < count + (taken == WB_LINES); i++)
       expect_memory(spill[i], what);
   endtask
 
@@ -2413,10 +2412,10 @@ module scu_tb;
         gos++;
     tb_note($sformatf("R4: %0d gos with write-data credits withheld (block held %0d credits)", gos,
                       held));
-    if (gos < 64)
+    if (gos < WB_LINES + held / 4)
       tb_error($sformatf("R4: only %0d WriteBacks answered while the buffer had free lines", gos));
-    if (gos > 64 + held / 4)
-      tb_error($sformatf("R4: %0d WriteBacks answered, more than the 64-line buffer can hold", gos));
+    if (gos > WB_LINES + held / 4)
+      tb_error($sformatf("R4: %0d WriteBacks answered, more than the buffer's WriteBack lines can hold", gos));
     for (int core = 0; core < 4; core++) begin
       push_request(core + 4, READ_UNIQUE, dirty[core][16]);
       push_write(core + 4, dirty[core][16]);
@@ -2857,12 +2856,12 @@ module scu_tb;
     buffer_supply_without_space('hA80, 640);
 
     // Dirty lines for a cluster whose buffer is full or has one line free
-    full_buffer_copy(0, 5, 64, 0, 'hE00, 100);
-    full_buffer_copy(0, 2, 64, 0, 'hE10, 170);
-    full_buffer_copy(0, 6, 64, 1, 'hE20, 240);
-    full_buffer_copy(4, 7, 64, 0, 'hE30, 310);
-    full_buffer_copy(0, 4, 63, 0, 'hE40, 380);
-    full_buffer_copy(4, 1, 63, 0, 'hE50, 450);
+    full_buffer_copy(0, 5, WB_LINES, 0, 'hE00, 100);
+    full_buffer_copy(0, 2, WB_LINES, 0, 'hE10, 170);
+    full_buffer_copy(0, 6, WB_LINES, 1, 'hE20, 240);
+    full_buffer_copy(4, 7, WB_LINES, 0, 'hE30, 310);
+    full_buffer_copy(0, 4, WB_LINES - 1, 0, 'hE40, 380);
+    full_buffer_copy(4, 1, WB_LINES - 1, 0, 'hE50, 450);
 
     random_pool(4, 4, 'hA00, 600);
     all_random(50);

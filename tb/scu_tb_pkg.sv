@@ -13,6 +13,9 @@ package scu_tb_pkg;
   localparam int CORES = 8;
   localparam int IDS   = 4;
 
+  // Buffer lines of a cluster that take WriteBacks (specification 5.2)
+  localparam int WB_LINES = 62;
+
   localparam bit [2:0] READ_SHARED = 3'd0;
   localparam bit [2:0] READ_UNIQUE = 3'd1;
   localparam bit [2:0] UPGRADE     = 3'd2;
