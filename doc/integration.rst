@@ -573,12 +573,12 @@ The top level takes the LEF abstract, pin file and timing models of release
 14 Release 2.2
 ==============
 
-Release 2.2 mends six cases in which release 2.1 broke the interface
-(design review, section 5). Its layouts are built anew from the mended RTL
-with release 2.1's flow settings, clocks, budgets, outline, pins, supply
-pins, SRAMs and their places, power grid, spare clusters and clock
+Release 2.2 mends seven cases in which release 2.1 broke the interface or
+could hang (design review, section 5). Its layouts are built anew from the
+mended RTL with release 2.1's flow settings, clocks, budgets, outline, pins,
+supply pins, SRAMs and their places, power grid, spare clusters and clock
 structure. For the top level it differs from release 2.1 as listed below,
-from the views of run 75 in ``views/2.2``.
+from the views of run 83 in ``views/2.2``.
 
 ================== ===========================================================
 Item               Change in release 2.2
@@ -588,7 +588,9 @@ Function           A snoop that meets two buffer lines of one address is
                    and later snoops never wait for memory's write-data
                    credits, and a ReadShared of a dirty line reaches the
                    requester before memory has the line. A line taken by a
-                   snoop as it becomes Full is written to memory once.
+                   snoop as it becomes Full is written to memory once. Each
+                   cluster's buffer takes up to 62 WriteBacks, and its other
+                   two lines hold the copies of dirty lines for memory.
 Memory link        Memory may hold back write-data credits until it has
                    returned earlier reads (interface, section 3). A drain or
                    a copy is accepted only while the block holds four
@@ -601,19 +603,18 @@ Resets             ``rst_core_n`` must be held low for at least three
                    ``clk_core`` cycles with the clock running (section 6).
 Clocks and budgets Unchanged from release 2.1 (section 7)
 Timing models      Rebuilt from the new layouts, with the same pins. The clock
-                   insertion delay over every sink is 2.583 ns in revision A
-                   and 2.608 ns in revision B at the slow corner (own clock
+                   insertion delay over every sink is 2.415 ns in revision A
+                   and 2.423 ns in revision B at the slow corner (own clock
                    script), against 2.640 and 2.671 ns in release 2.1.
 Pins and LEF       The LEF's outline, pin shapes, layers and obstructions equal
                    those of releases 2.1, 2.0 and 1.2, as do the pin files in
                    every column but the budget (views check).
 Power              Grid and supply pins unchanged. Sign-off power at the
-                   workload 48.567 mW (A) and 48.644 mW (B), against 47.250
-                   and 47.339 mW in release 2.1 (run 76).
+                   workload 48.294 mW (A) and 48.365 mW (B) in run 85,
+                   against 47.250 and 47.339 mW in release 2.1.
 DRC                The kit's main deck and LVS find no marker in either
-                   revision's GDS (run 77). The extra rules were not run on
-                   the 2.2 GDS files. Fill and the density rules stay with
-                   the chip.
+                   revision's GDS (run 88). DRCX_INTEGRATION Fill and the
+                   density rules stay with the chip.
 ================== ===========================================================
 
 The top level takes the LEF abstract, pin file and timing models of release

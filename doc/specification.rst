@@ -1256,8 +1256,9 @@ two measures below.
   places.
 - The clock of each filter SRAM is built to 0.15 ns ahead of the mean
   register arrival (``FLOW_FILTER_CLOCK_ADVANCE``). A clock buffer that is
-  still late at its leaf is hung one level up the tree at a time and then
-  delayed to that target. The two-port SRAMs stay balanced with the
+  still late at its leaf is hung one level up the tree at a time, at most
+  five levels and past parents that already drive the fanout limit, and
+  then delayed to that target. The two-port SRAMs stay balanced with the
   registers.
 
 The flow also repairs setup a second time after legalization, in the
