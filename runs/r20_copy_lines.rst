@@ -30,6 +30,9 @@ Cell area, revision A (um2)           1,598,686    n/a          1,587,742
 Revision B change (own count)         582          n/a          374
 ===================================== ============ ============ ============
 
+Cells are the flow's count after synthesis in runs 82 and 83 (57,527) and
+sign-off's in run 81 (58,213), whose flow log was overwritten.
+
 Run 81's RTL promised a copy line when the directory accepted a request
 that snoops a cluster for a shared fill or a victim, and kept the top free
 lines for the promise while WriteBacks took the rest. The message model

@@ -122,6 +122,18 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
      routed repair
 80   B, margin      58,441   +0.275   0.00    +0.038  n/a      n/a   1,605,301    r19
      pass
+81   final, A, B,   58,213   +0.14    0.00    +0.04   5        n/a   1,598,686    r20
+     copy promise
+82   final, A, top  57,527   -0.20    -11.04  +0.04   2        n/a   n/a          r20
+     copy lines
+83   final, A, B,   57,527   +0.155   0.00    +0.031  1        n/a   1,587,742    r20
+     SRAM clock
+84   sign-off, A, B 57,517   +0.109,  0.00    +0.037  1        PASS  1,587,742    r20
+                             +0.208
+85   record, A, B   57,517   +0.109,  0.00    +0.037  1        n/a   1,587,742    r20
+                             +0.208
+86   coverage,      57,517   n/a      n/a     n/a     n/a      n/a   n/a          r20
+     mutants
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the

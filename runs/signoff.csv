@@ -110,19 +110,19 @@ scu_r21_revb,timed_endpoints,86354
 scu_r21_revb,wire_length_um,8.4562e+06
 scu_r22,bench_cycles_per_fill,4
 scu_r22,bench_miss_latency,8
-scu_r22,cell_area_um2,1.60284e+06
+scu_r22,cell_area_um2,1.58774e+06
 scu_r22,core_area_um2,5.64669e+06
 scu_r22,die_area_um2,5.73405e+06
-scu_r22,excepted_endpoints,24228
+scu_r22,excepted_endpoints,24240
 scu_r22,exceptions,9
-scu_r22,hold_slack_ns,0.042464
+scu_r22,hold_slack_ns,0.037405
 scu_r22,max_delays_ns,63.22
 scu_r22,period_ns,8
-scu_r22,power_mw,48.5667
-scu_r22,setup_slack_ns,0.129064
-scu_r22,synth_cells,58431
-scu_r22,timed_endpoints,86523
-scu_r22,wire_length_um,8.06162e+06
+scu_r22,power_mw,48.2937
+scu_r22,setup_slack_ns,0.109475
+scu_r22,synth_cells,57517
+scu_r22,timed_endpoints,86539
+scu_r22,wire_length_um,7.98765e+06
 scu_r22_revb,bench_cycles_per_fill,4
 scu_r22_revb,bench_miss_latency,8
 scu_r22_revb,cell_area_um2,1.60525e+06
