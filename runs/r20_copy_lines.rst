@@ -77,6 +77,8 @@ five cores each, side by side: 20 checks passed for revision A and 21 for
 revision B. Run 85 recorded the figures with ``--record`` (bench, size,
 placement, routing, power, slack, sdc, exceptions, constrained and goals),
 and run 86 ran coverage and mutants on the final RTL and testbench.
+Revision B's record was run again with the frozen check, whose figures
+the goal on ECO changes reads (492 changed cells).
 
 ================================ ============ ============ ============ ============
 Figure                           A, run 77    A, run 84    B, run 77    B, run 84

@@ -125,19 +125,20 @@ scu_r22,timed_endpoints,86539
 scu_r22,wire_length_um,7.98765e+06
 scu_r22_revb,bench_cycles_per_fill,4
 scu_r22_revb,bench_miss_latency,8
-scu_r22_revb,cell_area_um2,1.60525e+06
+scu_r22_revb,cell_area_um2,1.59003e+06
 scu_r22_revb,core_area_um2,5.64669e+06
 scu_r22_revb,die_area_um2,5.73405e+06
-scu_r22_revb,excepted_endpoints,24228
+scu_r22_revb,eco_changed_cells,492
+scu_r22_revb,excepted_endpoints,24240
 scu_r22_revb,exceptions,9
-scu_r22_revb,hold_slack_ns,0.033996
+scu_r22_revb,hold_slack_ns,0.037671
 scu_r22_revb,max_delays_ns,63.22
 scu_r22_revb,period_ns,8
-scu_r22_revb,power_mw,48.6443
-scu_r22_revb,setup_slack_ns,0.24675
-scu_r22_revb,synth_cells,58431
-scu_r22_revb,timed_endpoints,86523
-scu_r22_revb,wire_length_um,8.24323e+06
+scu_r22_revb,power_mw,48.365
+scu_r22_revb,setup_slack_ns,0.207871
+scu_r22_revb,synth_cells,57517
+scu_r22_revb,timed_endpoints,86539
+scu_r22_revb,wire_length_um,8.16737e+06
 scu_revb,bench_cycles_per_fill,4
 scu_revb,bench_miss_latency,8
 scu_revb,cell_area_um2,1.603e+06
