@@ -613,8 +613,8 @@ Power              Grid and supply pins unchanged. Sign-off power at the
                    workload 48.294 mW (A) and 48.365 mW (B) in run 85,
                    against 47.250 and 47.339 mW in release 2.1.
 DRC                The kit's main deck and LVS find no marker in either
-                   revision's GDS (run 88). DRCX_INTEGRATION Fill and the
-                   density rules stay with the chip.
+                   revision's GDS (run 88), nor do its extra rules (run 87).
+                   Fill and the density rules stay with the chip.
 ================== ===========================================================
 
 The top level takes the LEF abstract, pin file and timing models of release

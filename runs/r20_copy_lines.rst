@@ -110,8 +110,21 @@ them bridge 1's line drain flags. The hold lists agree within 0.002 ns.
 Sign-off's slack stays positive, but the gap is above the routed setup
 margin of 0.1 ns and stays open in the pending list.
 
-4 Release run
+4 Extra DRC rules
+=================
+
+Run 87 ran ``make drc-extra DRC_EXTRA_CORES=3`` on run 83's GDS files, both
+revisions side by side, sharing the machine with runs 85 and 86 and a CI
+rehearsal (50 min 32 s)::
+
+    PASS  drc          3 of 3 items passed, 3016 s     (revision A)
+    PASS  drc          3 of 3 items passed, 3011 s     (revision B)
+
+Each report's deck item reads "ran 862 KLayout rules", with
+``drc_violations`` 0. The SRAMs are black boxes to the deck, and density
+was not checked.
+
+5 Release run
 =============
 
-Run 88 is the release run, in section 5 of this record once made. The kit's
-extra DRC rules (run 87) are in the same section.
+RELEASE_SECTION
