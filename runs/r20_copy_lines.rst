@@ -127,4 +127,20 @@ was not checked.
 5 Release run
 =============
 
-RELEASE_SECTION
+Run 88 ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_RUN_CORES=7`` in a
+clean clone of commit ``2db0b44`` (46 min 47 s), sharing the machine with
+the end of run 87. It rebuilt both layouts, whose routed DEFs equal run 83's
+byte for byte (md5 revision A ``520fab7697b6c47065f3fe4bc7152253``,
+revision B ``6386d5bd6746e05451f3b7905586cdf2``), and every own check of
+``make signoff`` passed: routed floorplan, input port cells (largest pin 8.0
+fF) and their failing case, scan shift through all 16 chains, reset X check
+(52 outputs), revision B's floorplan and change limits, the gate enable
+check and its failing case, and the views against the committed ones and
+the frames of releases 2.1, 2.0 and 1.2. Sign-off gave::
+
+    SIGNOFF PASS scu_r22_revb: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS scu_r22: 31 passed; not applicable: frozen, levels, faults
+
+Every figure equals those of runs 84 to 86 (section 3), and revision B's
+ECO changed 492 cells (4 added, 283 resized, 205 moved). The excerpt of
+both reports is ``runs/r20_signoff_report.txt``.

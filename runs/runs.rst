@@ -134,6 +134,10 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
                              +0.208
 86   coverage,      57,517   n/a      n/a     n/a     n/a      n/a   n/a          r20
      mutants
+87   extra DRC, A,  n/a      n/a      n/a     n/a     n/a      PASS  n/a          r20
+     B
+88   release, A, B  57,517   +0.109,  0.00    +0.037  1        PASS  1,587,742    r20
+                             +0.208
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the
