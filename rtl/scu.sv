@@ -331,6 +331,7 @@ module scu
   logic                                     c0_bsnp_answer_data;
   logic                                     c0_bsnp_release_valid;
   logic                                     c0_bsnp_release_send;
+  logic                                     c0_bsnp_supplied;
   logic                                     c0_go_valid;
   logic                                     c0_go_ready;
   logic [1:0]                               c0_go_core;
@@ -475,6 +476,7 @@ module scu
   logic                                     c1_bsnp_answer_data;
   logic                                     c1_bsnp_release_valid;
   logic                                     c1_bsnp_release_send;
+  logic                                     c1_bsnp_supplied;
   logic                                     c1_go_valid;
   logic                                     c1_go_ready;
   logic [1:0]                               c1_go_core;
@@ -1228,6 +1230,7 @@ module scu
     .bsnp_answer_data   (c0_bsnp_answer_data),
     .bsnp_release_valid (c0_bsnp_release_valid),
     .bsnp_release_send  (c0_bsnp_release_send),
+    .bsnp_supplied      (c0_bsnp_supplied),
     .go_valid           (c0_go_valid),
     .go_ready           (c0_go_ready),
     .go_core            (c0_go_core),
@@ -1312,6 +1315,7 @@ module scu
     .bsnp_answer_data   (c0_bsnp_answer_data),
     .bsnp_release_valid (c0_bsnp_release_valid),
     .bsnp_release_send  (c0_bsnp_release_send),
+    .bsnp_supplied      (c0_bsnp_supplied),
     .go_valid           (c0_go_valid),
     .go_ready           (c0_go_ready),
     .go_core            (c0_go_core),
@@ -1419,6 +1423,7 @@ module scu
     .bsnp_answer_data   (c1_bsnp_answer_data),
     .bsnp_release_valid (c1_bsnp_release_valid),
     .bsnp_release_send  (c1_bsnp_release_send),
+    .bsnp_supplied      (c1_bsnp_supplied),
     .go_valid           (c1_go_valid),
     .go_ready           (c1_go_ready),
     .go_core            (c1_go_core),
@@ -1503,6 +1508,7 @@ module scu
     .bsnp_answer_data   (c1_bsnp_answer_data),
     .bsnp_release_valid (c1_bsnp_release_valid),
     .bsnp_release_send  (c1_bsnp_release_send),
+    .bsnp_supplied      (c1_bsnp_supplied),
     .go_valid           (c1_go_valid),
     .go_ready           (c1_go_ready),
     .go_core            (c1_go_core),

@@ -32,6 +32,7 @@ module scu_bridge
   output logic                             bsnp_answer_data,
   input  logic                             bsnp_release_valid,
   input  logic                             bsnp_release_send,
+  input  logic                             bsnp_supplied,
 
   // Local bus: WriteBack go
   output logic                             go_valid,
@@ -179,6 +180,8 @@ module scu_bridge
 
   // Drain candidate
   logic [LINES-1:0]             drain_ready;
+  logic [LINES-1:0]             pick_ready;
+  logic                         cand_yield;
   logic                         cand_valid;
   logic [BUF_LINE_W-1:0]        cand_line;
   logic [ADDR_W-1:0]            cand_addr;
@@ -214,6 +217,9 @@ module scu_bridge
   logic [BUF_LINE_W-1:0]        supply_line;
   logic                         offer_holds_line;
   logic [SLOTS-1:0]             slot_live_drain;
+  logic [SLOTS-1:0]             slot_evictable;
+  logic                         slot_evict;
+  logic [2:0]                   evict_slot;
   logic [SLOTS-1:0]             slot_offered;
   logic [SLOTS-1:0]             slot_same;
   logic [SLOTS-1:0]             slot_eligible;
@@ -242,6 +248,7 @@ module scu_bridge
   // Snoop answer
   logic [1:0]                   snoop_state;
   logic                         snoop_hit;
+  logic                         snoop_late;
   logic [BUF_LINE_W-1:0]        snoop_line;
   logic [1:0]                   snoop_kind;
   logic [4:0]                   snoop_entry;
@@ -532,11 +539,14 @@ module scu_bridge
 
   assign drain_ready = line_alloc & line_full & ~line_taken & ~line_drain & ~line_held;
 
+  // With every queue entry taken, only copies are picked
+  assign pick_ready = drain_ready & ~(line_match & {LINES{~slot_available}});
+
   always_comb begin
     pick_line  = '0;
     pick_found = 1'b0;
     for (int l = LINES - 1; l >= 0; l--) begin
-      if (drain_ready[l]) begin
+      if (pick_ready[l]) begin
         pick_line  = BUF_LINE_W'(l);
         pick_found = 1'b1;
       end
@@ -553,9 +563,12 @@ module scu_bridge
                       || (hit_insert && (match_line == pick_line));
   assign cand_pick    = ~cand_valid & pick_found & (eng_state != ENG_ADDR) & ~pick_claimed;
 
-  // A line taken or hit before its drain enters the queue drops the candidate
+  // A line taken or hit before its drain enters the queue drops the
+  // candidate. A drain that finds no entry gives way, so that a copy can be
+  // picked, and is picked again later.
   assign cand_claimed = cand_valid & hit_insert & (match_line == cand_line);
-  assign cand_cancel  = cand_claimed | (cand_valid
+  assign cand_yield   = cand_valid & ~cand_copy & ~slot_available;
+  assign cand_cancel  = cand_claimed | cand_yield | (cand_valid
                       & ((take_snoop && snoop_line == cand_line) || (take_engine && take_engine_line == cand_line)));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -634,8 +647,8 @@ module scu_bridge
   // Queue offer
   // ---------------------------------------------------------------------------
 
-  // Drains and copies (opcodes 5 and 7) are offered only while the link
-  // holds a line's write-data credits
+  // Drains and copies (opcodes 5 and 7) are offered only while the memory
+  // link can take a whole line
   for (genvar i = 0; i < SLOTS; i++) begin : g_eligible
     assign slot_drain[i]    = slot_op[i][2] & slot_op[i][0];
     assign slot_eligible[i] = slot_valid[i] & ~slot_leave[i] & (slot_state[i] == SLOT_IDLE) & ~slot_cancel[i]
@@ -658,7 +671,7 @@ module scu_bridge
     end
   end
 
-  assign offer_load = (slot_select != '0) & (~gq_valid | gq_ready);
+  assign offer_load = (slot_select != '0) & (~gq_valid | gq_ready) & ~slot_evict;
 
   // A request that finds nothing ahead of it is offered in the cycle that it
   // enters the queue, to keep the miss path at one register per unit
@@ -736,10 +749,34 @@ module scu_bridge
   assign result_cancel = slot_cancel[gres_slot]
                        | (slot_drain[gres_slot] & (slot_take_snoop[gres_slot] | slot_take_engine[gres_slot]));
 
+  // A copy that finds every entry taken removes a queued drain that is not
+  // offered, whose line is picked again later, and no offer is made in that
+  // cycle. Requests take at most seven entries, so one always holds a drain
+  // or a copy, and a drain can wait there behind a request of its line that
+  // waits for the copy.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_evict
+    assign slot_evictable[i] = slot_live_drain[i] & ~slot_op[i][1] & ~slot_offered[i]
+                             & ~(slot_take_snoop[i] | slot_take_engine[i]);
+  end
+
+  assign slot_evict = cand_valid & cand_copy & ~slot_available & (slot_evictable != '0);
+
+  always_comb begin
+    evict_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (slot_evictable[i]) begin
+        evict_slot = 3'(i);
+      end
+    end
+  end
+
   always_comb begin
     slot_leave = slot_live_drain & ~slot_offered & (slot_take_snoop | slot_take_engine);
     if (gres_valid && (gres_accept || result_cancel)) begin
       slot_leave[gres_slot] = 1'b1;
+    end
+    if (slot_evict) begin
+      slot_leave[evict_slot] = 1'b1;
     end
   end
 
@@ -754,8 +791,11 @@ module scu_bridge
     if (gres_valid && !gres_accept && result_cancel) begin
       drain_drop[slot_line[gres_slot]] = 1'b1;
     end
-    if (cand_claimed) begin
+    if (cand_claimed || cand_yield) begin
       drain_drop[cand_line] = 1'b1;
+    end
+    if (slot_evict) begin
+      drain_drop[slot_line[evict_slot]] = 1'b1;
     end
   end
 
@@ -883,13 +923,14 @@ module scu_bridge
   //
   // WriteBacks never take the top two lines. The directory promises one of
   // them to each snoop that may need a copy, and tells it how many are free
-  // and not promised. A copy line's write waits only for write-data credits,
-  // so a promise never waits behind a request.
+  // and not promised. A copy line's write waits only for the entry kept for
+  // copies and for room in the memory link, so a promise never waits behind
+  // a request.
   assign copy_promised_next = copy_promised + copy_promise - 2'(copy_release) - 2'(copy_alloc);
   assign free_low           = (line_alloc_next[LINES-3:0] != '1);
   assign free_top           = 2'(~line_alloc_next[LINES-1]) + 2'(~line_alloc_next[LINES-2]);
 
-  // Entry kept for drains, and a free line for a WriteBack
+  // Entry kept for drains and copies, and a free line for a WriteBack
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       breq_ready    <= 1'b0;
@@ -924,7 +965,8 @@ module scu_bridge
   end
 
   // A Reserved line answers once its beats are in. A void one is replaced by
-  // the next matching line, and no data is answered once none is left.
+  // the next matching line, and no data is answered once none is left or a
+  // core has supplied.
   always_comb begin
     bsnp_answer_valid = 1'b0;
     bsnp_answer_data  = 1'b0;
@@ -965,7 +1007,7 @@ module scu_bridge
         end
         SNP_LOOKUP: begin
           if (rematch) begin
-            snoop_hit  <= match_found;
+            snoop_hit  <= match_found & ~(snoop_late | bsnp_supplied);
             snoop_line <= match_line;
           end
           if (bsnp_answer_valid) begin
@@ -989,6 +1031,19 @@ module scu_bridge
           snoop_state <= SNP_IDLE;
         end
       endcase
+    end
+  end
+
+  // Once a core's line has been combined for the snoop, a line of the
+  // address that turns void is not replaced. Any other line of the address
+  // can then be a WriteBack made after the snoop's request was served.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_late <= 1'b0;
+    end else if (snoop_state == SNP_IDLE) begin
+      snoop_late <= 1'b0;
+    end else if (bsnp_supplied) begin
+      snoop_late <= 1'b1;
     end
   end
 

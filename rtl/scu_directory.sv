@@ -476,8 +476,8 @@ module scu_directory
   assign way_ok   = hit || any_free || victim_possible;
 
   assign request_ok = !conflict && way_ok && free_request_ok && snoop_room_ok && copy_room_ok && (!buffer_supply || bcmd_room[s2_cluster]) && (!read_needed || mem_room);
-  // A write to memory is accepted only with a line's write-data credits in
-  // hand. A buffered copy is written under the live entry of its line.
+  // A write to memory is accepted only while the memory link can take its
+  // whole line. A buffered copy is written under the live entry of its line.
   assign drain_ok   = !conflict && free_drain_ok && bcmd_room[s2_cluster] && wd_room;
   assign copy_ok    = cmp_conflict && bcmd_room[s2_cluster] && wd_room;
   assign accept     = is_request ? request_ok : (is_drain ? drain_ok : (is_copy ? copy_ok : 1'b1));

@@ -661,7 +661,7 @@ module scu_global_bus
 
   // Memory write port owner, held from the first beat taken to the last. An
   // outbound line goes either to a core of the other cluster or to memory,
-  // and every write reaches the link with its credits set aside.
+  // and every write reaches the link with room set aside for its beats.
   assign write_candidate = gout_valid & gout_to_mem;
   assign write_select    = write_busy ? write_owner : !write_candidate[0];
 

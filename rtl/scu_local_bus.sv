@@ -71,6 +71,7 @@ module scu_local_bus
   input  logic                             bsnp_answer_data,
   output logic                             bsnp_release_valid,
   output logic                             bsnp_release_send,
+  output logic                             bsnp_supplied,
 
   // Bridge: WriteBack go
   input  logic                             go_valid,
@@ -507,8 +508,10 @@ module scu_local_bus
       crsp_dirty         <= 1'b0;
       bsnp_release_valid <= 1'b0;
       bsnp_release_send  <= 1'b0;
+      bsnp_supplied      <= 1'b0;
     end else begin
       bsnp_release_valid <= 1'b0;
+      bsnp_supplied      <= combine & core_supplies;
 
       if (crsp_ready) begin
         crsp_valid <= 1'b0;

@@ -45,7 +45,7 @@ module scu_mem_link (
   input  logic [26:0] wr_addr,
   output logic        wr_ready,
 
-  // Write-data credits set aside for an accepted write
+  // Room for a whole line, and four beats set aside for an accepted write
   input  logic        wd_reserve,
   output logic        wd_room,
 
@@ -67,10 +67,12 @@ module scu_mem_link (
   logic       wd_credit_in;
   logic [4:0] req_credits;
   logic [4:0] wd_credits;
+  logic [5:0] wd_space;
   logic [4:0] rd_owed;
   logic       initial_sent;
   logic [4:0] req_credits_next;
   logic [4:0] wd_credits_next;
+  logic [5:0] wd_space_next;
   logic [4:0] rd_owed_next;
   logic       initial_sent_next;
   logic       req_send;
@@ -89,19 +91,23 @@ module scu_mem_link (
   end
 
   // The receive buffer's 8 slots are offered once the directory is clear.
-  // A write takes its line's four write-data credits when it is accepted,
-  // so its beats never wait for memory.
+  // wd_space counts the beats that the link can take without waiting: the
+  // write-data credits held and the three beat registers of the write path,
+  // less four for each accepted write whose beats have not arrived. A write
+  // is accepted only with room for its whole line, so its beats never wait
+  // at the global bus, whatever number of credits memory grants.
   assign initial_sent_next = initial_sent || init_done;
   assign req_credits_next  = req_credits + 5'(req_credit_in) - 5'(req_send);
-  assign wd_credits_next   = wd_credits + 5'(wd_credit_in) - (wd_reserve ? 5'd4 : 5'd0);
-  assign wd_room           = wd_credits >= 5'd4;
+  assign wd_credits_next   = wd_credits + 5'(wd_credit_in) - 5'(wd_send);
+  assign wd_space_next     = wd_space + 6'(wd_credit_in) - (wd_reserve ? 6'd4 : 6'd0);
+  assign wd_room           = wd_space >= 6'd4;
   assign rd_owed_next      = rd_owed + ((init_done && !initial_sent) ? 5'd8 : 5'd0) + 5'(rx_pop) - 5'(rd_owed != 5'd0);
 
-  scu_tmr_reg #(.WIDTH(16)) u_credits (
+  scu_tmr_reg #(.WIDTH(22), .RESET_VALUE(22'(3) << 16)) u_credits (
     .clk      (clk),
     .rst_n    (rst_n),
-    .d        ({initial_sent_next, rd_owed_next, wd_credits_next, req_credits_next}),
-    .q        ({initial_sent, rd_owed, wd_credits, req_credits}),
+    .d        ({wd_space_next, initial_sent_next, rd_owed_next, wd_credits_next, req_credits_next}),
+    .q        ({wd_space, initial_sent, rd_owed, wd_credits, req_credits}),
     .mismatch (voter_error)
   );
 
@@ -220,8 +226,9 @@ module scu_mem_link (
   // A line's first beat is taken at once and held in the beat register,
   // with mem_wd_valid low, until its write request has left, so the global
   // bus never waits on a request credit with a beat half moved. The line's
-  // address arrives from the table in the next cycle. The beats follow in
-  // request order because one line is open at a time.
+  // address arrives from the table in the next cycle. Later beats wait in
+  // the beat register and two staging registers for write-data credits. The
+  // next line's first beat is taken once the last beat has been sent.
   typedef enum logic [1:0] {
     WRITE_IDLE,
     WRITE_REQUEST,
@@ -232,29 +239,52 @@ module scu_mem_link (
   logic         write_clock;
   logic         write_tag_clock;
   logic         wd_clock;
-  logic [4:0]   wd_entry;
   logic         beat_held;
+  logic         line_in;
   logic         wr_take;
-  logic         beat_release;
+  logic         pin_load;
+  logic         pin_from_stage;
+  logic [71:0]  pin_data;
+  logic         pin_last;
   logic         sent_last;
+  logic [71:0]  stage_data [2];
+  logic [1:0]   stage_last;
+  logic [1:0]   stage_count;
+  logic         stage_read;
+  logic         stage_write;
+  logic         stage_push;
+  logic         stage_pop;
 
-  assign write_wants  = write_state == WRITE_REQUEST;
-  assign wr_ready     = (write_state == WRITE_IDLE) || ((write_state == WRITE_DATA) && !beat_held);
-  assign wr_take      = wr_valid && wr_ready;
-  assign beat_release = (write_state == WRITE_DATA) && beat_held;
-  assign wd_send      = beat_release || (wr_take && (write_state == WRITE_DATA));
-  assign sent_last    = beat_release ? mem_wd_last : wr_last;
+  assign write_wants = write_state == WRITE_REQUEST;
+  assign wr_ready    = (write_state == WRITE_IDLE)
+                     || ((write_state == WRITE_DATA) && !line_in && (stage_count != 2'd2));
+  assign wr_take     = wr_valid && wr_ready;
+
+  // The beat register loads from staging first, then from the bus
+  assign pin_from_stage = stage_count != 2'd0;
+  assign pin_load       = !beat_held && (pin_from_stage || wr_take);
+  assign stage_pop      = pin_load && pin_from_stage;
+  assign stage_push     = wr_take && (beat_held || pin_from_stage);
+  assign pin_data       = pin_from_stage ? stage_data[stage_read] : wr_data;
+  assign pin_last       = pin_from_stage ? stage_last[stage_read] : wr_last;
+
+  assign wd_send   = (write_state == WRITE_DATA) && (wd_credits != 5'd0) && (beat_held || pin_load);
+  assign sent_last = beat_held ? mem_wd_last : pin_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_state <= WRITE_IDLE;
       beat_held   <= 1'b0;
+      line_in     <= 1'b0;
     end else begin
+      beat_held <= (beat_held || pin_load) && !wd_send;
+      if (wr_take && wr_last) begin
+        line_in <= 1'b1;
+      end
       case (write_state)
         WRITE_IDLE: begin
           if (wr_take) begin
             write_state <= WRITE_REQUEST;
-            beat_held   <= 1'b1;
           end
         end
         WRITE_REQUEST: begin
@@ -263,15 +293,51 @@ module scu_mem_link (
           end
         end
         default: begin
-          if (beat_release) begin
-            beat_held <= 1'b0;
-          end
           if (wd_send && sent_last) begin
             write_state <= WRITE_IDLE;
+            line_in     <= 1'b0;
           end
         end
       endcase
     end
+  end
+
+  // Staging registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_count <= '0;
+      stage_read  <= 1'b0;
+      stage_write <= 1'b0;
+    end else begin
+      stage_count <= stage_count + 2'(stage_push) - 2'(stage_pop);
+      if (stage_push) begin
+        stage_write <= !stage_write;
+      end
+      if (stage_pop) begin
+        stage_read <= !stage_read;
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_stage
+    logic        stage_clock;
+    logic [71:0] data_q;
+    logic        last_q;
+
+    scu_clock_gate u_cg_stage (
+      .clk       (clk),
+      .enable    (stage_push && (stage_write == 1'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clock)
+    );
+
+    always_ff @(posedge stage_clock) begin
+      data_q <= wr_data;
+      last_q <= wr_last;
+    end
+
+    assign stage_data[slot] = data_q;
+    assign stage_last[slot] = last_q;
   end
 
   // reads queued before the write, counting one pushed in its first cycle
@@ -317,15 +383,14 @@ module scu_mem_link (
 
   scu_clock_gate u_cg_wd (
     .clk       (clk),
-    .enable    (wr_take),
+    .enable    (pin_load),
     .scan_en   (scan_en),
     .gated_clk (wd_clock)
   );
 
   always_ff @(posedge wd_clock) begin
-    mem_wd_data <= wr_data;
-    mem_wd_last <= wr_last;
-    wd_entry    <= wr_entry;
+    mem_wd_data <= pin_data;
+    mem_wd_last <= pin_last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -337,7 +402,7 @@ module scu_mem_link (
   end
 
   assign wr_done_valid = mem_wd_valid && mem_wd_last;
-  assign wr_done_entry = wd_entry;
+  assign wr_done_entry = write_tag;
 
   // ---------------------------------------------------------------------------
   // Receive buffer
