@@ -1107,6 +1107,78 @@ module scu_tb;
     expect_memory(x, "two Reserved lines");
   endtask
 
+  // Core 1's WriteBack of x loses the line to core 0's ReadUnique while its
+  // go waits at the rd pins, so the buffer's part of that snoop waits on
+  // core 1's Reserved line, and the cluster answers with core 1's dirty
+  // line alone. Core 0 writes x and writes it back at once, and core 1
+  // takes its go a given number of cycles after core 0's WriteBack request,
+  // so its void line comes after core 0's line has entered the buffer. The
+  // finished snoop must not take core 0's line. Core 6 then reads x.
+  task automatic void_line_after_writeback(int tag, int set, int delay);
+    line_t        x = line_at(tag, set);
+    longint       mark;
+    bit [31:0]    count_before;
+    bit [31:0]    count_after;
+    int           voids_before;
+    fill_record_t fill;
+    fill_record_t first_go;
+    fill_record_t second_go;
+    string        what = $sformatf("void line %0d cycles after a later WriteBack", delay);
+
+    make_dirty(1, x);
+    wait_until_idle();
+    read_reg(REG_PROTO_COUNT, count_before);
+    voids_before = void_lines;
+
+    // Go held at core 1's rd pins, then the snoop of core 0's ReadUnique
+    rd_hold[1] = 1;
+    mark = cycle;
+    push_request(1, WRITEBACK, x);
+    push_request(0, READ_UNIQUE, x);
+    push_write(0, x);
+    push_request(0, WRITEBACK, x);
+    wait_go_pending(1, 200, what);
+    if (snoops_of(1, x, mark) != 0)
+      tb_error($sformatf("%s: core1 snooped for %h before its go was presented", what, x));
+    wait_snooped(1, x, mark, 300, what);
+    foreach (snoop_log[i])
+      if (snoop_log[i].core == 1 && snoop_log[i].addr == x && snoop_log[i].at >= mark &&
+          snoop_log[i].status != STATUS_DIRTY)
+        tb_error($sformatf("%s: core1 answered the snoop of %h without its dirty line", what, x));
+
+    // Core 0's WriteBack, then core 1's go
+    expect_fill_within(0, x, mark, 300, what);
+    void'(last_fill(0, x, fill));
+    if (fill.op != READ_UNIQUE || fill.state != ST_M)
+      tb_error($sformatf("%s: core0's ReadUnique of %h granted %s", what, x, state_name(fill.state)));
+    wait_request_taken(0, x, fill.at, 100, what);
+    tick(delay);
+    rd_hold[1] = 0;
+    wait_go(1, x, mark, 100, what);
+    wait_go(0, x, fill.at, 100, what);
+    tick(20);
+    if (void_lines != voids_before + 1)
+      tb_error($sformatf("%s: core1 sent %0d void lines, expected one", what, void_lines - voids_before));
+    void'(last_fill(0, x, first_go));
+    void'(last_fill(1, x, second_go));
+    tb_note($sformatf("%s: core0's go at cycle %0d, core1's go at cycle %0d", what, first_go.at, second_go.at));
+
+    // Later reader
+    tick(40);
+    mark = cycle;
+    push_request(6, READ_SHARED, x);
+    wait_until_idle();
+    if (!last_fill(6, x, fill) || fill.at < mark)
+      tb_error($sformatf("%s: core6 got no line for %h", what, x));
+    else if (l1_data.exists(key(6, x)) && l1_data[key(6, x)] != golden_line(x))
+      tb_error($sformatf("%s: core6 read %h, not core0's value %h", what, l1_data[key(6, x)], golden_line(x)));
+    expect_memory(x, what);
+    read_reg(REG_PROTO_COUNT, count_after);
+    if (count_after != count_before)
+      tb_error($sformatf("%s: PROTO_COUNT rose from %0d to %0d with no protocol event", what, count_before,
+                         count_after));
+  endtask
+
   task automatic expect_fill_within(int core, line_t addr, longint since, int limit, string what);
     fill_record_t record;
     while (!(last_fill(core, addr, record) && record.at >= since) && cycle - since < limit)
@@ -2389,6 +2461,11 @@ module scu_tb;
     // after the snoop
     for (int i = 0; i < 7; i++)
       two_reserved_lines('h4F0, 700 + i, i % 2 ? READ_SHARED : READ_UNIQUE, 2 * i, (5 * i + 3) % 13);
+
+    // Void line after a later WriteBack of the line, 0 to 40 cycles after
+    // its request
+    for (int i = 0; i < 6; i++)
+      void_line_after_writeback('h4E0 + i, 720 + i, 8 * i);
 
     // R4 full buffer with cross-cluster snoops to dirty lines
     for (int core = 0; core < 4; core++)
