@@ -639,7 +639,7 @@ module scu_core_agent
       end
 
       // Snoop responses in snoop order
-      if (!rsp_on && rsp_codes.size() > 0 && rsp_due[0] <= cycle)
+      if (!rsp_on && rsp_codes.size() > 0 && rsp_due[0] <= cycle && !rsp_hold[CORE])
         rsp_on = 1;
 
       // Write data lines in go and snoop order, with a beat budget if one is set

@@ -587,6 +587,7 @@ module scu_tb;
       mode[core]          = MODE_DIRECTED;
       rd_hold[core]       = 0;
       snp_hold[core]      = 0;
+      rsp_hold[core]      = 0;
       rd_stall_pct[core]  = 0;
       snp_stall_pct[core] = 0;
       rsp_delay_max[core] = 0;
@@ -1468,6 +1469,132 @@ module scu_tb;
     end
     for (int i = 0; i < count + (taken == WB_LINES); i++)
       expect_memory(spill[i], what);
+  endtask
+
+  // Cores 4 and 5 ask for x and y, which cores 1 and 2 hold in M, so both
+  // SnoopShared into cluster 0 promise its copy lines. Core 1 holds its
+  // answer and line for x, and the snoop of y waits behind it. Core 0's
+  // ReadShared of w, which core 3 holds in M, then waits for copy room, and
+  // six ReadUniques of x and y wait for their lines' entries, so bridge 0's
+  // queue holds seven requests. Core 3's WriteBack of w adds a drain that is
+  // ordered behind core 0's request. Once core 1 answers, both copies must
+  // be written and every request served.
+  task automatic copies_behind_full_queue(int tag, int set);
+    line_t  x = line_at(tag, set);
+    line_t  y = line_at(tag, set + 1);
+    line_t  w = line_at(tag, set + 2);
+    int     waiting_core [7] = '{0, 0, 0, 3, 3, 1, 2};
+    int     waiting_at   [7] = '{24, 44, 56, 68, 80, 92, 104};
+    line_t  waiting_line [7];
+    bit     served [7];
+    int     count;
+    longint mark;
+    longint answered;
+    fill_record_t record;
+    string  what = "copies with bridge 0's queue full";
+
+    waiting_line = '{w, x, y, x, y, y, x};
+    make_dirty(1, x);
+    make_dirty(2, y);
+    make_dirty(3, w);
+
+    // Snoops of x and y, core 1's answer held
+    rsp_hold[1]      = 1;
+    wd_beats_left[1] = 0;
+    mark = cycle;
+    push_request(4, READ_SHARED, x);
+    push_request(5, READ_SHARED, y);
+    wait_snooped(1, x, mark, 200, what);
+
+    // Seven requests queued, then the drain of w
+    for (int i = 0; i < 7; i++) begin
+      while (cycle - mark < waiting_at[i])
+        tick();
+      push_request(waiting_core[i], i == 0 ? READ_SHARED : READ_UNIQUE, waiting_line[i]);
+    end
+    while (cycle - mark < 156)
+      tick();
+    for (int i = 0; i < 7; i++)
+      if (!(request_edge.exists(key(waiting_core[i], waiting_line[i])) &&
+            request_edge[key(waiting_core[i], waiting_line[i])] >= mark))
+        tb_error($sformatf("%s: core%0d's request of %h not taken before core3's WriteBack, so the queue does not hold seven requests",
+                           what, waiting_core[i], waiting_line[i]));
+    push_request(3, WRITEBACK, w);
+    wait_go(3, w, mark, 100, what);
+    while (cycle - mark < 236)
+      tick();
+    for (int i = 0; i < 7; i++)
+      if (last_fill(waiting_core[i], waiting_line[i], record) && record.at >= mark)
+        tb_error($sformatf("%s: core%0d got %h while core1 held its answer", what, waiting_core[i],
+                           waiting_line[i]));
+    if (last_fill(4, x, record) && record.at >= mark)
+      tb_error($sformatf("%s: core4 got %h while core1 held its answer", what, x));
+    if (snoops_of(2, y, mark) != 0)
+      tb_error($sformatf("%s: core2 snooped for %h while core1 held its answer for %h", what, y, x));
+
+    // Answer released
+    rsp_hold[1]      = 0;
+    wd_beats_left[1] = -1;
+    answered = cycle;
+    do begin
+      tick();
+      count = 0;
+      for (int i = 0; i < 7; i++) begin
+        served[i] = last_fill(waiting_core[i], waiting_line[i], record) && record.at >= mark;
+        count += served[i];
+      end
+    end while (count < 7 && cycle - answered < 2000);
+    if (count < 7) begin
+      for (int i = 0; i < 7; i++)
+        if (!served[i])
+          tb_error($sformatf("%s: core%0d's %s of %h not served within 2000 cycles of core1's answer", what,
+                             waiting_core[i], op_name(i == 0 ? READ_SHARED : READ_UNIQUE), waiting_line[i]));
+      tb_error($sformatf("%s: memory holds %0s of x and %0s of y, so cluster 0 hangs", what,
+                         memory_line(x) == golden_line(x) ? "the copy" : "no copy",
+                         memory_line(y) == golden_line(y) ? "the copy" : "no copy"));
+      return;
+    end
+    wait_until_idle();
+    expect_grant(4, x, ST_S, 0, what);
+    expect_grant(5, y, ST_S, 0, what);
+    foreach (waiting_line[i])
+      expect_memory(waiting_line[i], what);
+  endtask
+
+  // Memory grants fewer write-data credits than a line has beats and
+  // returns one for each beat it takes. Core 2's WriteBack of z must drain,
+  // and core 4's ReadShared of x, which core 1 holds in M, leaves a copy
+  // whose write core 5's ReadUnique waits for.
+  task automatic few_write_credits(int tag, int set);
+    line_t  x = line_at(tag, set);
+    line_t  z = line_at(tag, set + 1);
+    longint mark;
+    bit     filled;
+    fill_record_t record;
+    string  what = $sformatf("%0d write-data credits from memory", memory_wd_credits);
+
+    make_dirty(1, x);
+    make_dirty(2, z);
+    mark = cycle;
+    push_request(2, WRITEBACK, z);
+    push_request(4, READ_SHARED, x);
+    expect_fill_within(4, x, mark, 200, what);
+    push_request(5, READ_UNIQUE, x);
+    do begin
+      tick();
+      filled = last_fill(5, x, record) && record.at >= mark;
+    end while (!(filled && memory_line(z) == golden_line(z)) && cycle - mark < 1500);
+    if (memory_line(z) != golden_line(z))
+      tb_error($sformatf("%s: WriteBack of %h not drained within 1500 cycles", what, z));
+    if (!filled) begin
+      tb_error($sformatf("%s: core5 got no line for %h within 1500 cycles, memory holds %0s", what, x,
+                         memory_line(x) == golden_line(x) ? "the copy" : "no copy"));
+      return;
+    end
+    wait_until_idle();
+    expect_grant(4, x, ST_S, 0, what);
+    expect_grant(5, x, ST_E, 0, what);
+    expect_memory(z, what);
   endtask
 
   // Four dataless grants for each chosen core of a cluster, held at the rd
@@ -2929,6 +3056,21 @@ module scu_tb;
   endtask
 
   task automatic test_backpressure();
+    // Copies behind a full queue, with 12 request credits
+    memory_req_credits = 12;
+    reset_core_only();
+    copies_behind_full_queue('hA90, 660);
+
+    // Fewer write-data credits than a line has beats
+    memory_req_credits = 8;
+    for (int credits = 1; credits < 4; credits++) begin
+      memory_wd_credits = credits;
+      reset_core_only();
+      few_write_credits('hAA0 + credits, 680 + 2 * credits);
+    end
+    memory_wd_credits = 8;
+    reset_core_only();
+
     // Buffer supply and snoops while memory withholds write-data credits
     buffer_supply_without_space('hA80, 640);
 

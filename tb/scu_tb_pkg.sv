@@ -322,6 +322,7 @@ package scu_tb_pkg;
   agent_mode_e mode     [CORES]      = '{default: MODE_DIRECTED};
   bit          rd_hold  [CORES]      = '{default: 0};
   bit          snp_hold [CORES]      = '{default: 0};
+  bit          rsp_hold [CORES]      = '{default: 0};
   int          rd_stall_pct  [CORES] = '{default: 0};
   int          snp_stall_pct [CORES] = '{default: 0};
   int          rsp_delay_max [CORES] = '{default: 0};
