@@ -3138,6 +3138,18 @@ module scu_tb;
     memory_random_delay = 20;
     memory_shuffle      = 1;
     tick(cycles);
+
+    // Cluster 0 alone on two to six lines, with slow snoop answers
+    for (int core = 4; core < CORES; core++)
+      mode[core] = MODE_DIRECTED;
+    random_pool(2 + rng_below(5), 1, 'hB20, 830 + rng_below(100));
+    for (int core = 0; core < 4; core++) begin
+      rd_stall_pct[core]  = 30;
+      snp_stall_pct[core] = 30;
+      rsp_delay_max[core] = 30;
+      wd_gap_pct[core]    = 30;
+    end
+    tick(cycles);
   endtask
 
   task automatic test_framing();
