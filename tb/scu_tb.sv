@@ -587,6 +587,7 @@ module scu_tb;
       mode[core]          = MODE_DIRECTED;
       rd_hold[core]       = 0;
       snp_hold[core]      = 0;
+      rsp_hold[core]      = 0;
       rd_stall_pct[core]  = 0;
       snp_stall_pct[core] = 0;
       rsp_delay_max[core] = 0;
@@ -1107,6 +1108,78 @@ module scu_tb;
     expect_memory(x, "two Reserved lines");
   endtask
 
+  // Core 1's WriteBack of x loses the line to core 0's ReadUnique while its
+  // go waits at the rd pins, so the buffer's part of that snoop waits on
+  // core 1's Reserved line, and the cluster answers with core 1's dirty
+  // line alone. Core 0 writes x and writes it back at once, and core 1
+  // takes its go a given number of cycles after core 0's WriteBack request,
+  // so its void line comes after core 0's line has entered the buffer. The
+  // finished snoop must not take core 0's line. Core 6 then reads x.
+  task automatic void_line_after_writeback(int tag, int set, int delay);
+    line_t        x = line_at(tag, set);
+    longint       mark;
+    bit [31:0]    count_before;
+    bit [31:0]    count_after;
+    int           voids_before;
+    fill_record_t fill;
+    fill_record_t first_go;
+    fill_record_t second_go;
+    string        what = $sformatf("void line %0d cycles after a later WriteBack", delay);
+
+    make_dirty(1, x);
+    wait_until_idle();
+    read_reg(REG_PROTO_COUNT, count_before);
+    voids_before = void_lines;
+
+    // Go held at core 1's rd pins, then the snoop of core 0's ReadUnique
+    rd_hold[1] = 1;
+    mark = cycle;
+    push_request(1, WRITEBACK, x);
+    push_request(0, READ_UNIQUE, x);
+    push_write(0, x);
+    push_request(0, WRITEBACK, x);
+    wait_go_pending(1, 200, what);
+    if (snoops_of(1, x, mark) != 0)
+      tb_error($sformatf("%s: core1 snooped for %h before its go was presented", what, x));
+    wait_snooped(1, x, mark, 300, what);
+    foreach (snoop_log[i])
+      if (snoop_log[i].core == 1 && snoop_log[i].addr == x && snoop_log[i].at >= mark &&
+          snoop_log[i].status != STATUS_DIRTY)
+        tb_error($sformatf("%s: core1 answered the snoop of %h without its dirty line", what, x));
+
+    // Core 0's WriteBack, then core 1's go
+    expect_fill_within(0, x, mark, 300, what);
+    void'(last_fill(0, x, fill));
+    if (fill.op != READ_UNIQUE || fill.state != ST_M)
+      tb_error($sformatf("%s: core0's ReadUnique of %h granted %s", what, x, state_name(fill.state)));
+    wait_request_taken(0, x, fill.at, 100, what);
+    tick(delay);
+    rd_hold[1] = 0;
+    wait_go(1, x, mark, 100, what);
+    wait_go(0, x, fill.at, 100, what);
+    tick(20);
+    if (void_lines != voids_before + 1)
+      tb_error($sformatf("%s: core1 sent %0d void lines, expected one", what, void_lines - voids_before));
+    void'(last_fill(0, x, first_go));
+    void'(last_fill(1, x, second_go));
+    tb_note($sformatf("%s: core0's go at cycle %0d, core1's go at cycle %0d", what, first_go.at, second_go.at));
+
+    // Later reader
+    tick(40);
+    mark = cycle;
+    push_request(6, READ_SHARED, x);
+    wait_until_idle();
+    if (!last_fill(6, x, fill) || fill.at < mark)
+      tb_error($sformatf("%s: core6 got no line for %h", what, x));
+    else if (l1_data.exists(key(6, x)) && l1_data[key(6, x)] != golden_line(x))
+      tb_error($sformatf("%s: core6 read %h, not core0's value %h", what, l1_data[key(6, x)], golden_line(x)));
+    expect_memory(x, what);
+    read_reg(REG_PROTO_COUNT, count_after);
+    if (count_after != count_before)
+      tb_error($sformatf("%s: PROTO_COUNT rose from %0d to %0d with no protocol event", what, count_before,
+                         count_after));
+  endtask
+
   task automatic expect_fill_within(int core, line_t addr, longint since, int limit, string what);
     fill_record_t record;
     while (!(last_fill(core, addr, record) && record.at >= since) && cycle - since < limit)
@@ -1396,6 +1469,132 @@ module scu_tb;
     end
     for (int i = 0; i < count + (taken == WB_LINES); i++)
       expect_memory(spill[i], what);
+  endtask
+
+  // Cores 4 and 5 ask for x and y, which cores 1 and 2 hold in M, so both
+  // SnoopShared into cluster 0 promise its copy lines. Core 1 holds its
+  // answer and line for x, and the snoop of y waits behind it. Core 0's
+  // ReadShared of w, which core 3 holds in M, then waits for copy room, and
+  // six ReadUniques of x and y wait for their lines' entries, so bridge 0's
+  // queue holds seven requests. Core 3's WriteBack of w adds a drain that is
+  // ordered behind core 0's request. Once core 1 answers, both copies must
+  // be written and every request served.
+  task automatic copies_behind_full_queue(int tag, int set);
+    line_t  x = line_at(tag, set);
+    line_t  y = line_at(tag, set + 1);
+    line_t  w = line_at(tag, set + 2);
+    int     waiting_core [7] = '{0, 0, 0, 3, 3, 1, 2};
+    int     waiting_at   [7] = '{24, 44, 56, 68, 80, 92, 104};
+    line_t  waiting_line [7];
+    bit     served [7];
+    int     count;
+    longint mark;
+    longint answered;
+    fill_record_t record;
+    string  what = "copies with bridge 0's queue full";
+
+    waiting_line = '{w, x, y, x, y, y, x};
+    make_dirty(1, x);
+    make_dirty(2, y);
+    make_dirty(3, w);
+
+    // Snoops of x and y, core 1's answer held
+    rsp_hold[1]      = 1;
+    wd_beats_left[1] = 0;
+    mark = cycle;
+    push_request(4, READ_SHARED, x);
+    push_request(5, READ_SHARED, y);
+    wait_snooped(1, x, mark, 200, what);
+
+    // Seven requests queued, then the drain of w
+    for (int i = 0; i < 7; i++) begin
+      while (cycle - mark < waiting_at[i])
+        tick();
+      push_request(waiting_core[i], i == 0 ? READ_SHARED : READ_UNIQUE, waiting_line[i]);
+    end
+    while (cycle - mark < 156)
+      tick();
+    for (int i = 0; i < 7; i++)
+      if (!(request_edge.exists(key(waiting_core[i], waiting_line[i])) &&
+            request_edge[key(waiting_core[i], waiting_line[i])] >= mark))
+        tb_error($sformatf("%s: core%0d's request of %h not taken before core3's WriteBack, so the queue does not hold seven requests",
+                           what, waiting_core[i], waiting_line[i]));
+    push_request(3, WRITEBACK, w);
+    wait_go(3, w, mark, 100, what);
+    while (cycle - mark < 236)
+      tick();
+    for (int i = 0; i < 7; i++)
+      if (last_fill(waiting_core[i], waiting_line[i], record) && record.at >= mark)
+        tb_error($sformatf("%s: core%0d got %h while core1 held its answer", what, waiting_core[i],
+                           waiting_line[i]));
+    if (last_fill(4, x, record) && record.at >= mark)
+      tb_error($sformatf("%s: core4 got %h while core1 held its answer", what, x));
+    if (snoops_of(2, y, mark) != 0)
+      tb_error($sformatf("%s: core2 snooped for %h while core1 held its answer for %h", what, y, x));
+
+    // Answer released
+    rsp_hold[1]      = 0;
+    wd_beats_left[1] = -1;
+    answered = cycle;
+    do begin
+      tick();
+      count = 0;
+      for (int i = 0; i < 7; i++) begin
+        served[i] = last_fill(waiting_core[i], waiting_line[i], record) && record.at >= mark;
+        count += served[i];
+      end
+    end while (count < 7 && cycle - answered < 2000);
+    if (count < 7) begin
+      for (int i = 0; i < 7; i++)
+        if (!served[i])
+          tb_error($sformatf("%s: core%0d's %s of %h not served within 2000 cycles of core1's answer", what,
+                             waiting_core[i], op_name(i == 0 ? READ_SHARED : READ_UNIQUE), waiting_line[i]));
+      tb_error($sformatf("%s: memory holds %0s of x and %0s of y, so cluster 0 hangs", what,
+                         memory_line(x) == golden_line(x) ? "the copy" : "no copy",
+                         memory_line(y) == golden_line(y) ? "the copy" : "no copy"));
+      return;
+    end
+    wait_until_idle();
+    expect_grant(4, x, ST_S, 0, what);
+    expect_grant(5, y, ST_S, 0, what);
+    foreach (waiting_line[i])
+      expect_memory(waiting_line[i], what);
+  endtask
+
+  // Memory grants fewer write-data credits than a line has beats and
+  // returns one for each beat it takes. Core 2's WriteBack of z must drain,
+  // and core 4's ReadShared of x, which core 1 holds in M, leaves a copy
+  // whose write core 5's ReadUnique waits for.
+  task automatic few_write_credits(int tag, int set);
+    line_t  x = line_at(tag, set);
+    line_t  z = line_at(tag, set + 1);
+    longint mark;
+    bit     filled;
+    fill_record_t record;
+    string  what = $sformatf("%0d write-data credits from memory", memory_wd_credits);
+
+    make_dirty(1, x);
+    make_dirty(2, z);
+    mark = cycle;
+    push_request(2, WRITEBACK, z);
+    push_request(4, READ_SHARED, x);
+    expect_fill_within(4, x, mark, 200, what);
+    push_request(5, READ_UNIQUE, x);
+    do begin
+      tick();
+      filled = last_fill(5, x, record) && record.at >= mark;
+    end while (!(filled && memory_line(z) == golden_line(z)) && cycle - mark < 1500);
+    if (memory_line(z) != golden_line(z))
+      tb_error($sformatf("%s: WriteBack of %h not drained within 1500 cycles", what, z));
+    if (!filled) begin
+      tb_error($sformatf("%s: core5 got no line for %h within 1500 cycles, memory holds %0s", what, x,
+                         memory_line(x) == golden_line(x) ? "the copy" : "no copy"));
+      return;
+    end
+    wait_until_idle();
+    expect_grant(4, x, ST_S, 0, what);
+    expect_grant(5, x, ST_E, 0, what);
+    expect_memory(z, what);
   endtask
 
   // Four dataless grants for each chosen core of a cluster, held at the rd
@@ -2390,6 +2589,11 @@ module scu_tb;
     for (int i = 0; i < 7; i++)
       two_reserved_lines('h4F0, 700 + i, i % 2 ? READ_SHARED : READ_UNIQUE, 2 * i, (5 * i + 3) % 13);
 
+    // Void line after a later WriteBack of the line, 0 to 40 cycles after
+    // its request
+    for (int i = 0; i < 6; i++)
+      void_line_after_writeback('h4E0 + i, 720 + i, 8 * i);
+
     // R4 full buffer with cross-cluster snoops to dirty lines
     for (int core = 0; core < 4; core++)
       for (int i = 0; i < 17; i++) begin
@@ -2852,6 +3056,21 @@ module scu_tb;
   endtask
 
   task automatic test_backpressure();
+    // Copies behind a full queue, with 12 request credits
+    memory_req_credits = 12;
+    reset_core_only();
+    copies_behind_full_queue('hA90, 660);
+
+    // Fewer write-data credits than a line has beats
+    memory_req_credits = 8;
+    for (int credits = 1; credits < 4; credits++) begin
+      memory_wd_credits = credits;
+      reset_core_only();
+      few_write_credits('hAA0 + credits, 680 + 2 * credits);
+    end
+    memory_wd_credits = 8;
+    reset_core_only();
+
     // Buffer supply and snoops while memory withholds write-data credits
     buffer_supply_without_space('hA80, 640);
 
@@ -2918,6 +3137,18 @@ module scu_tb;
     end
     memory_random_delay = 20;
     memory_shuffle      = 1;
+    tick(cycles);
+
+    // Cluster 0 alone on two to six lines, with slow snoop answers
+    for (int core = 4; core < CORES; core++)
+      mode[core] = MODE_DIRECTED;
+    random_pool(2 + rng_below(5), 1, 'hB20, 830 + rng_below(100));
+    for (int core = 0; core < 4; core++) begin
+      rd_stall_pct[core]  = 30;
+      snp_stall_pct[core] = 30;
+      rsp_delay_max[core] = 30;
+      wd_gap_pct[core]    = 30;
+    end
     tick(cycles);
   endtask
 
