@@ -755,8 +755,7 @@ module scu_bridge
   // or a copy, and a drain can wait there behind a request of its line that
   // waits for the copy.
   for (genvar i = 0; i < SLOTS; i++) begin : g_evict
-    assign slot_evictable[i] = slot_live_drain[i] & ~slot_op[i][1] & ~slot_offered[i]
-                             & ~(slot_take_snoop[i] | slot_take_engine[i]);
+    assign slot_evictable[i] = slot_live_drain[i] & ~slot_op[i][1] & ~slot_offered[i];
   end
 
   assign slot_evict = cand_valid & cand_copy & ~slot_available & (slot_evictable != '0);
