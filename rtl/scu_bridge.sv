@@ -181,6 +181,7 @@ module scu_bridge
   // Drain candidate
   logic [LINES-1:0]             drain_ready;
   logic [LINES-1:0]             pick_ready;
+  logic                         queue_full;
   logic                         cand_yield;
   logic                         cand_valid;
   logic [BUF_LINE_W-1:0]        cand_line;
@@ -539,8 +540,9 @@ module scu_bridge
 
   assign drain_ready = line_alloc & line_full & ~line_taken & ~line_drain & ~line_held;
 
-  // With every queue entry taken, only copies are picked
-  assign pick_ready = drain_ready & ~(line_match & {LINES{~slot_available}});
+  // With every queue entry taken, only copies are picked. The flag is a
+  // register of its own, because the pick is the bridge's longest path.
+  assign pick_ready = drain_ready & ~(line_match & {LINES{queue_full}});
 
   always_comb begin
     pick_line  = '0;
@@ -933,11 +935,13 @@ module scu_bridge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       breq_ready    <= 1'b0;
+      queue_full    <= 1'b0;
       breq_wb_ready <= 1'b0;
       copy_promised <= '0;
       copy_room     <= '0;
     end else begin
       breq_ready    <= (slot_count_next < 4'd7);
+      queue_full    <= (slot_valid_next == '1);
       breq_wb_ready <= free_low & ~((go_valid & ~go_issue) | wb_insert);
       copy_promised <= copy_promised_next;
       copy_room     <= free_top - copy_promised_next;
