@@ -444,10 +444,10 @@ No. Failing case                         Severity Fix, or reason for none       
     copy. A request of the same cluster           request (specification 5.3, 6 and 8).
     lost its hit in the same way.
 60  A buffered line's supply, and every  Blocking A drain or a copy is accepted only while the       ``+test=backpressure``, a buffered
-    later snoop of its cluster, waited            memory link holds a line's write-data credits,     line supplied behind four drains with
-    behind a drain whose beats waited             which are set aside for it at acceptance, so its   write-data credits withheld, and two
-    for write-data credits in the                 beats never wait for memory (specification 5.3 and snoops of its cluster behind it.
-    bridge's one read-out engine. With a          6, interface 3).
+    later snoop of its cluster, waited            memory link has room for its line, which is set    line supplied behind four drains with
+    behind a drain whose beats waited             aside for it at acceptance, so its beats never     write-data credits withheld, and two
+    for write-data credits in the                 wait for memory (room from release 2.3, case 68)   snoops of its cluster behind it.
+    bridge's one read-out engine. With a          (specification 5.3 and 6, interface 3).
     memory that returns those credits
     only after earlier reads of the
     line, the block hung.
@@ -482,6 +482,44 @@ No. Failing case                         Severity Fix, or reason for none       
     victim waited for a copy line while           shared fill or a victim has a copy line free and   ReadShared of a dirty line from each
     its first beat held the line mover,           not promised for each such snoop, and promises     cluster and a request with a dirty
     which the drains that would free a            them (specification 4 and 6). A copy line's write  victim. ``make model`` (message model,
-    line also need, so the cluster hung           waits only for write-data credits, so a promise    specification 17).
-    (message model, 18 steps).                    never waits behind a request.
+    line also need, so the cluster hung           waits only for room in the memory link and for the specification 17).
+    (message model, 18 steps).                    queue entry that requests leave (case 67), so a
+                                                  promise never waits behind a request.
+=== ==================================== ======== ================================================== ======================================
+
+6 Review of release 2.3
+=======================
+
+Release 2.3 mends three cases in which release 2.2 lost a written-back line
+or hung, with input that the interface allows (66 to 68). Release 2.1's RTL
+serves all three. Each has a directed case in the testbench, which fails on
+release 2.2's RTL and passes on release 2.3's.
+
+=== ==================================== ======== ================================================== ======================================
+No. Failing case                         Severity Fix, or reason for none                            Covered by
+=== ==================================== ======== ================================================== ======================================
+66  A snoop whose Reserved buffer line   Blocking Once a core's line has been combined for the       ``+test=writeback``, core 1's void
+    belonged to the WriteBack of the              snoop, a void line is not replaced and the snoop   line 0 to 40 cycles after core 0's
+    core that supplied the line compared          answers no data. Only lines whose go issued before later WriteBack of the line, in six
+    its address again when that line              the snoop's broadcast belong to it, and no later   rounds, and core 6 reading the line.
+    turned void, after the cluster had            WriteBack of the line can exist before a core has  ``+test=random`` ends with cluster 0
+    combined the core's line. It found a          supplied it (specification 5.3).                   alone on two to six lines.
+    later WriteBack of the line by the
+    requester of the same cluster, took
+    it and dropped it, so the written
+    value never reached memory and
+    ``PROTO_COUNT`` rose by one.
+67  Copies could not enter a bridge      Blocking A copy that finds every entry taken removes a      ``+test=backpressure``, two ReadShared
+    queue that held seven waiting                 queued drain that is not being offered, and while  copies of cluster 0 behind a held
+    requests and a drain ordered behind           every entry is taken only copies are picked.       snoop answer, seven requests queued in
+    a request of its line. The requests           Requests still take at most seven entries, so one  bridge 0 and a drain of a line that
+    waited for the copied lines' entries          always holds a drain or a copy (specification 5.1  one of them asks for.
+    or for copy room, which needed the            and 6).
+    copies, so the cluster hung.
+68  A drain or a copy was accepted only  Blocking The memory link holds three beats of a write, and  ``+test=backpressure``, memory
+    while the memory link held four               accepts a write while its credits and free beat    granting 1, 2 and 3 write-data credits
+    write-data credits, so a memory that          registers, less the beats of writes already        after a reset, with a copy, a drain
+    grants fewer than four was never              accepted, make room for a line. The beats leave as and a ReadUnique of the copied line.
+    written to, and the block hung at             credits return, and none waits at the global bus
+    the first copy or drain.                      (specification 9, interface 3).
 === ==================================== ======== ================================================== ======================================

@@ -216,9 +216,10 @@ directory has been cleared. Memory returns its request and write-data credits
 by pulses, starting no earlier than the cycle after the block's first
 read-data credit, so that no pulse falls while the block's reset synchronizer
 still holds it in reset. The block holds at most 31 request credits and 31
-write-data credits, and memory must not return more than that. A write
-request is followed by its four beats on ``mem_wd``, in
-request order. The block sends a write's four beats before it issues any later
+write-data credits, and memory must not return more than that. The block
+needs no least number of write-data credits: with one, each beat of a line
+waits for the credit that memory returns for the beat before. A write request is followed by its four
+beats on ``mem_wd``, in request order. The block sends a write's four beats before it issues any later
 request to the same line. Memory completes requests to one line in their order
 of arrival and returns each read as four beats of one tag, with no beat of
 another read between them and ``mem_rd_last`` high on the fourth. Cycles

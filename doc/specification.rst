@@ -184,14 +184,24 @@ writeback buffer.
 ---------
 
 The queue holds ReadShared, ReadUnique, Upgrade and Evict requests of its
-cluster and the buffer's drains. One entry is kept for drains. A new request is
-dropped only if it is an Evict and the queue is full. An entry is eligible when
-no older entry has the same line address and it is not waiting. The bridge
+cluster and the buffer's drains and copies. Requests take at most seven
+entries, so one is kept for drains and copies. A new request is dropped only
+if it is an Evict and the queue is full. An entry is eligible when no older
+entry has the same line address and it is not waiting, except a copy, which
+is eligible behind any entry. The bridge
 offers the oldest eligible entry, drains first. The global bus answers each
 offer with accept or reject. A rejected entry waits until the global bus
 reports that some in-flight entry has freed, and is then offered again. So a
 conflicting request waits without blocking requests to other lines, and
 requests to one line leave the queue in their order of arrival.
+
+A drain can wait in the kept entry behind a request of its line, while that
+request waits for a copy's write to free the line's in-flight entry or a copy
+line. A copy that finds every entry taken therefore removes a queued drain
+that is not being offered, and the drain's line is picked again later. While
+every entry is taken, only copies are picked from the buffer, and a picked
+drain that finds no entry is put back. So a copy always reaches the global
+bus.
 
 5.2 WriteBack
 -------------
@@ -202,7 +212,7 @@ bus. The line address enters
 the buffer's address match at the cycle that the local bus issues the go. The
 line's beats then arrive from the core's ``wd`` channel. A void line frees the
 reserved line. A line is drained when it is full and no request holds it,
-once the memory link holds a line's write-data credits (section 9).
+once the memory link has room for a line (section 9).
 
 5.3 Buffer line states
 ----------------------
@@ -246,6 +256,14 @@ the match and at most one of them is not void. When the line that a snoop
 waits for turns void, the bridge compares the snoop's address with the buffer
 again, from the second cycle after, in a cycle with no granted request, and
 the snoop answers for the next matching line, or no data when none is left.
+Only lines whose go issued before the snoop's broadcast belong to the snoop.
+While the cluster's answer waits for the buffer, no core has supplied the
+line, so no core holds it in M and no later WriteBack of it can exist. Once
+a core's line has been combined for the snoop (``bsnp_supplied``), a later
+WriteBack can, because the requester may be a core of the same cluster. The
+snoop then compares no more and answers no data when its line turns void. A
+line that it waits for and that becomes Full instead is a second holder's,
+which is answered, dropped and counted in ``PROTO_COUNT`` (interface 2.3).
 A request whose line
 turned void goes on without a hit. If the line that still holds data is the
 requester's own WriteBack, the requester's presence bit is set, and its
@@ -260,8 +278,7 @@ is written under the live in-flight entry of its line, which the table's
 compare finds by the line address. That entry's memory write flag holds later
 requests of the line until the copy's last beat has left, so a copy is never
 hit, and its offer does not wait behind a queued request of its line. Drains
-and copies are offered only while the memory link holds a line's write-data
-credits.
+and copies are offered only while the memory link has room for a line.
 
 Beats leave the buffer through the SEC-DED checker. Buffered data uses 72 of
 the 80 bits of each SRAM word, in two 256x32 SRAMs (bits 63:0) and one 256x16
@@ -335,13 +352,14 @@ decision. A promise is given back when its snoop's answers are combined
 without a dirty line from a core for memory, or when its copy line is taken.
 A request that lacks copy room waits, like one that lacks snoop room, and
 nothing is issued for it. A copy line frees once its write has left, which
-waits only for write-data credits, so a promise never waits behind a request.
+waits only for the queue entry that requests leave to copies (section 5.1)
+and for room in the memory link, so a promise never waits behind a request.
 
-A drain or a copy is accepted only while the memory link holds at least four
-write-data credits not yet set aside, and the link sets four aside for it in
-the next cycle, before the next decision. Its beats then leave without
-waiting for memory. Either also needs room for a buffer command, and a drain
-needs a free entry.
+A drain or a copy is accepted only while the memory link has room for its
+four beats not yet set aside (``wd_room``), and the link sets that room aside
+in the next cycle, before the next decision. Its beats then leave the buffer
+without waiting for memory. Either also needs room for a buffer command, and
+a drain needs a free entry.
 
 A lookup that sees a correctable error counts it and uses the corrected entry.
 An uncorrectable error is counted, logged with its set index, and the entry is
@@ -401,7 +419,7 @@ The global line switch moves lines from a cluster's outbound channel to the
 other cluster's inbound channel or to the memory link, and from the memory
 link to either cluster. An Upgrade's dataless grant leaves on the requester's
 inbound channel once every response is combined. Every line bound for memory
-is a drain or a copy whose write-data credits were set aside when it was
+is a drain or a copy for which the memory link set aside room when it was
 accepted, so the memory write port, which a line holds from its first beat to
 its last, never waits for memory credits, and no line to a requester waits
 for the port.
@@ -415,12 +433,29 @@ cycle after the decision when a request credit is held, and a write request
 ahead of its four beats. It returns read-data credits as the receive buffer
 empties, and its 8 initial credits after the directory is cleared.
 
-The write-data counter holds the credits that no accepted write has set
-aside. The directory accepts a drain or a copy only while it holds four
-(``wd_room``), and the counter loses four in the cycle after the decision
-(``wd_reserve``), so a write's beats are sent without a further check. Memory
-may hold back write-data credits until it has returned earlier reads. The
-block meanwhile takes read data, answers snoops and serves fills, none of
+The write path holds three beats: the ``mem_wd`` output register and two
+staging registers behind it. A write's first beat waits in the output
+register, with ``mem_wd_valid`` low, until the write request has left. Each
+beat is sent when a write-data credit is held, and waits in the three
+registers otherwise, in order. The next line's first beat is taken once the
+last beat of the line before has been sent.
+
+Two triplicated counters serve the write path. ``wd_credits`` holds the
+write-data credits that memory has returned and no beat has used.
+``wd_space`` holds the beats that the link can take without waiting: those
+credits and the three beat registers, less four for each accepted write whose
+beats have not yet arrived. It starts at 3, gains one for each credit
+returned, and loses four in the cycle after a drain's or copy's decision
+(``wd_reserve``). The directory accepts a drain or a copy only while
+``wd_space`` is at least four (``wd_room``). Each beat that arrives then finds
+a credit or a free register, because a beat that takes a register and a
+stored beat that leaves with a credit leave ``wd_space`` unchanged. So no beat
+waits at the global bus for memory, and a memory that grants any number of
+write-data credits from 1 to 31 is written to. With one credit, a line's
+beats leave as memory returns the credit of each.
+
+Memory may hold back write-data credits until it has returned earlier reads.
+The block meanwhile takes read data, answers snoops and serves fills, none of
 which waits for a write while the supplying cluster's buffer has a free line
 for a copy (section 4).
 
@@ -573,9 +608,9 @@ Signal            Width Description
 
 A line goes to a core of the other cluster or to memory, never to both, so a
 fill never waits for a memory write. A line to memory is a drain or a copy
-with its write-data credits set aside. The memory link takes a line's first
-beat into a holding register and keeps ``mem_wd_valid`` low until the line's
-write request has left.
+for which the memory link set aside room for four beats. The memory link
+takes a line's first beat into its output register and keeps ``mem_wd_valid``
+low until the line's write request has left (section 9).
 
 11.6 Global bus to cluster: inbound line (``gin_``)
 ---------------------------------------------------
