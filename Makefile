@@ -50,11 +50,11 @@ floorplan-selftest: ci-flow
 SIGNOFF_CORES ?= 12
 
 ci-signoff:
-	signoff validate signoff/scu_r22_revb.toml
-	signoff run signoff/scu_r22.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
+	signoff validate signoff/scu_r23_revb.toml
+	signoff run signoff/scu_r23.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 ci-early: ci-flow
-	signoff run signoff/scu_r22.toml --early $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def \
+	signoff run signoff/scu_r23.toml --early $(FLOW_BUILD)/$(FLOW_CHECK_STAGE)/scu.def \
 	    --out build/signoff/early
 
 # -----------------------------------------------------------------------------
@@ -65,20 +65,20 @@ ci-early: ci-flow
 # (clock insertion and skew over every sink, the routed floorplan, one cell
 # beside every input pin, a scan shift through every chain, the reset X
 # check, the gate enables of the memory link, the revision B ECO's change
-# limits, the views against the frames of releases 2.1, 2.0 and 1.2), and the two
-# sign-off runs then go side by side. Each step prints its start time, so
-# that a run record can give wall times. Releases 2.1, 2.0, 1.2 and 1.1 are built
-# from their own commits.
+# limits, the views against the frames of releases 2.2, 2.1, 2.0 and 1.2), and
+# the two sign-off runs then go side by side. Each step prints its start time,
+# so that a run record can give wall times. Releases 2.2, 2.1, 2.0, 1.2 and 1.1
+# are built from their own commits.
 SIGNOFF_FLAGS     ?=
 SIGNOFF_RUN_CORES ?= 6
 STEP = @date '+signoff step %T $(1)'
 
 signoff: signoff-checks-scu signoff-checks-scu_revb views views-frame-selftest
 	$(call STEP,sign-off runs)
-	$(MAKE) -j 2 signoff-run-scu_r22 signoff-run-scu_r22_revb
+	$(MAKE) -j 2 signoff-run-scu_r23 signoff-run-scu_r23_revb
 	$(call STEP,done)
 
-.PHONY: signoff-checks-scu signoff-checks-scu_revb signoff-run-scu_r22 signoff-run-scu_r22_revb
+.PHONY: signoff-checks-scu signoff-checks-scu_revb signoff-run-scu_r23 signoff-run-scu_r23_revb
 
 signoff-checks-scu: gds clock
 	$(call STEP,revision A floorplan check)
@@ -105,13 +105,13 @@ signoff-checks-scu_revb: signoff-checks-scu eco-gds eco-clock eco-check
 	$(call STEP,memory link gate enables)
 	$(MAKE) gate-enables gate-enables-selftest
 
-signoff-run-scu_r22:
+signoff-run-scu_r23:
 	$(call STEP,revision A sign-off run)
-	signoff run signoff/scu_r22.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/scu_r23.toml -D layout=$(FLOW_BUILD) -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
 
-signoff-run-scu_r22_revb:
+signoff-run-scu_r23_revb:
 	$(call STEP,revision B sign-off run)
-	signoff run signoff/scu_r22_revb.toml -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
+	signoff run signoff/scu_r23_revb.toml -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
 	    -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS)
 
 # -----------------------------------------------------------------------------
@@ -126,18 +126,18 @@ signoff-run-scu_r22_revb:
 # time-out.
 DRC_EXTRA_CORES ?= 4
 
-.PHONY: drc-extra drc-extra-scu_r22 drc-extra-scu_r22_revb
+.PHONY: drc-extra drc-extra-scu_r23 drc-extra-scu_r23_revb
 
 drc-extra:
-	$(MAKE) -j 2 drc-extra-scu_r22 drc-extra-scu_r22_revb
+	$(MAKE) -j 2 drc-extra-scu_r23 drc-extra-scu_r23_revb
 
-drc-extra-scu_r22:
-	signoff run signoff/scu_r22.toml --only drc -D layout=$(FLOW_BUILD) -j $(DRC_EXTRA_CORES) \
-	    --out build/signoff/drc_extra/scu_r22
+drc-extra-scu_r23:
+	signoff run signoff/scu_r23.toml --only drc -D layout=$(FLOW_BUILD) -j $(DRC_EXTRA_CORES) \
+	    --out build/signoff/drc_extra/scu_r23
 
-drc-extra-scu_r22_revb:
-	signoff run signoff/scu_r22_revb.toml --only drc -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
-	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_r22_revb
+drc-extra-scu_r23_revb:
+	signoff run signoff/scu_r23_revb.toml --only drc -D layout=$(ECO_BUILD) -D revision=$(FLOW_BUILD) \
+	    -j $(DRC_EXTRA_CORES) --out build/signoff/drc_extra/scu_r23_revb
 
 clean:
 	rm -rf build/flow build/revb build/views build/signoff

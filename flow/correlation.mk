@@ -6,16 +6,16 @@
 # Settings
 # -----------------------------------------------------------------------------
 
-CORR_REVISION ?= scu_r22
+CORR_REVISION ?= scu_r23
 CORR_SIGNOFF  ?= build/signoff/$(CORR_REVISION)
 CORR_BUILD    ?= build/corr/$(CORR_REVISION)
 CORR_COUNT    ?= 20
 CORR_BOUND    ?= 0.03
 
-ifeq ($(CORR_REVISION),scu_r22)
+ifeq ($(CORR_REVISION),scu_r23)
 CORR_ODB         ?= $(FLOW_BUILD)/final/scu.odb
 CORR_CONSTRAINTS := load_timing
-else ifeq ($(CORR_REVISION),scu_r22_revb)
+else ifeq ($(CORR_REVISION),scu_r23_revb)
 CORR_ODB         ?= $(ECO_BUILD)/final/scu.odb
 CORR_CONSTRAINTS := load_revb_timing
 endif

@@ -1,11 +1,10 @@
 # =============================================================================
-# scu_r22_revb.toml   Sign-off of release 2.2, revision B
+# scu_r23.toml        Sign-off of release 2.3, revision A
 # =============================================================================
 
-# Release 2.2 keeps the area and energy goals of release 2.1.
+# Release 2.3 keeps the area and energy goals of release 2.1.
 include = [
-    "signoff/scu_125_revb.limits.toml",
-    "signoff/scu_r21_revb.limits.toml",
+    "signoff/scu_r21.limits.toml",
     "signoff/scu_125.limits.toml",
     "signoff/scu_power.toml",
 ]
@@ -21,14 +20,11 @@ related_clocks = [["clk_axi", "clk_core"]]
 patience = 6
 
 
-# Revision B is revision A's routed database changed by the ECO scripts, so
-# its netlist is compared with revision A's synthesized one.
 [vars]
-layout   = "build/revb"
-revision = "build/flow"
+layout = "build/flow"
 
 [files]
-synth = "$revision/synth/scu.v"
+synth = "$layout/synth/scu.v"
 def   = "$layout/final/scu.def"
 gds   = "$layout/final/scu.gds"
 
@@ -38,7 +34,7 @@ gds   = "$layout/final/scu.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/scu_func.sdc", "constraints/scu_revb_func.sdc"]
+sdc  = ["constraints/scu_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -106,32 +102,32 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # that make builds from this layout.
 
 [[rebuilt]]
-committed = "views/2.2/scu_revb.lef"
-built     = "build/views/scu_revb/scu_revb.lef"
+committed = "views/2.3/scu.lef"
+built     = "build/views/scu/scu.lef"
 
 [[rebuilt]]
-committed = "views/2.2/scu_revb_slow.lib"
-built     = "build/views/scu_revb/scu_revb_slow.lib"
+committed = "views/2.3/scu_slow.lib"
+built     = "build/views/scu/scu_slow.lib"
 
 [[rebuilt]]
-committed = "views/2.2/scu_revb_typ.lib"
-built     = "build/views/scu_revb/scu_revb_typ.lib"
+committed = "views/2.3/scu_typ.lib"
+built     = "build/views/scu/scu_typ.lib"
 
 [[rebuilt]]
-committed = "views/2.2/scu_revb_fast.lib"
-built     = "build/views/scu_revb/scu_revb_fast.lib"
+committed = "views/2.3/scu_fast.lib"
+built     = "build/views/scu/scu_fast.lib"
 
 [[rebuilt]]
-committed = "views/2.2/scu_revb_shift_slow.lib"
-built     = "build/views/scu_revb/scu_revb_shift_slow.lib"
+committed = "views/2.3/scu_shift_slow.lib"
+built     = "build/views/scu/scu_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/2.2/scu_revb_shift_fast.lib"
-built     = "build/views/scu_revb/scu_revb_shift_fast.lib"
+committed = "views/2.3/scu_shift_fast.lib"
+built     = "build/views/scu/scu_shift_fast.lib"
 
 [[rebuilt]]
-committed = "views/2.2/scu_revb_pins.csv"
-built     = "build/views/scu_revb/scu_revb_pins.csv"
+committed = "views/2.3/scu_pins.csv"
+built     = "build/views/scu/scu_pins.csv"
 
 # -----------------------------------------------------------------------------
 # Decks
@@ -141,20 +137,3 @@ built     = "build/views/scu_revb/scu_revb_pins.csv"
 # out at this size; make drc-extra runs them on the final GDS alone.
 [decks]
 extra_rules = true
-
-# -----------------------------------------------------------------------------
-# Change from revision A
-# -----------------------------------------------------------------------------
-
-# The ECO keeps the clock tree, the logic, the outline and the order of the
-# pins along each edge. Only the memory link's pins move, so pin shapes are
-# not kept.
-[frozen]
-start  = "$revision/final/scu.def"
-keep   = ["logic", "clock_tree", "outline", "pin_order"]
-reason = "revision B is an ECO on revision A's signed-off database"
-
-[[goal]]
-figure = "eco_changed_cells"      # added, removed, resized and moved, all counted together
-value  = "cells_added + cells_removed + cells_resized + cells_moved"
-max    = 2000
