@@ -5,7 +5,7 @@
 .PHONY: correlation-slacks
 
 correlation-slacks:
-	@test -n "$(CORR_CONSTRAINTS)" || { echo "correlation: CORR_REVISION is scu_r22 or scu_r22_revb"; exit 1; }
+	@test -n "$(CORR_CONSTRAINTS)" || { echo "correlation: CORR_REVISION is scu_r23 or scu_r23_revb"; exit 1; }
 	@test -f $(CORR_ODB) || { echo "correlation: no routed checkpoint $(CORR_ODB)"; exit 1; }
 	mkdir -p $(CORR_BUILD)
 	FLOW_BUILD=$(CORR_BUILD) CORR_ODB=$(CORR_ODB) CORR_CONSTRAINTS=$(CORR_CONSTRAINTS) \
@@ -31,7 +31,7 @@ TRACE_BUILD    := $(CORR_BUILD)/trace_$(TRACE_NAME)
 .PHONY: correlation-trace
 
 correlation-trace:
-	@test -n "$(CORR_CONSTRAINTS)" || { echo "correlation: CORR_REVISION is scu_r22 or scu_r22_revb"; exit 1; }
+	@test -n "$(CORR_CONSTRAINTS)" || { echo "correlation: CORR_REVISION is scu_r23 or scu_r23_revb"; exit 1; }
 	@test -f $(CORR_BUILD)/correlation.rpt || { echo "correlation-trace: run make correlation first"; exit 1; }
 	mkdir -p $(TRACE_BUILD)
 	awk '/^Setup, /{s=1; next} /^Hold, /{s=0} s && /^  / && !/Endpoint|worst/ {print $$1}' \

@@ -22,12 +22,12 @@ VIEWS_LOADED    ?= mem_rd_last
 
 VIEWS_ROOT      ?= build/views
 
-# Release 2.2's views are kept in their own folder. Those of releases 2.1,
-# 2.0 and 1.2 (in views/) give the frame that 2.2 keeps: LEF size, pin
+# Release 2.3's views are kept in their own folder. Those of releases 2.2,
+# 2.1, 2.0 and 1.2 (in views/) give the frame that 2.3 keeps: LEF size, pin
 # shapes and obstructions, and the pin file but for its budgets.
-VIEWS_COMMITTED ?= views/2.2
+VIEWS_COMMITTED ?= views/2.3
 VIEWS_SAME_AS   ?=
-VIEWS_FRAME_AS  ?= views/2.1 views/2.0 views
+VIEWS_FRAME_AS  ?= views/2.2 views/2.1 views/2.0 views
 VIEWS_DIR       := $(VIEWS_ROOT)/$(VIEWS_NAME)
 VIEWS_ROUTED    := $(VIEWS_LAYOUT)/$(VIEWS_STAGE)
 VIEWS_FUNC_LIBS  = $(foreach c,$(VIEWS_CORNERS),$(VIEWS_NAME)_$(c).lib)
