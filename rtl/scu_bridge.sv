@@ -221,6 +221,8 @@ module scu_bridge
   logic [SLOTS-1:0]             slot_evictable;
   logic                         slot_evict;
   logic [2:0]                   evict_slot;
+  logic                         evict_done;
+  logic [BUF_LINE_W-1:0]        evict_line;
   logic [SLOTS-1:0]             slot_offered;
   logic [SLOTS-1:0]             slot_same;
   logic [SLOTS-1:0]             slot_eligible;
@@ -771,6 +773,21 @@ module scu_bridge
     end
   end
 
+  // The evicted drain's line is given back in the next cycle, off the
+  // line drain flags' longest path. The copy enters the queue in that cycle,
+  // so nothing picks the line before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evict_done <= 1'b0;
+      evict_line <= '0;
+    end else begin
+      evict_done <= slot_evict;
+      if (slot_evict) begin
+        evict_line <= slot_line[evict_slot];
+      end
+    end
+  end
+
   always_comb begin
     slot_leave = slot_live_drain & ~slot_offered & (slot_take_snoop | slot_take_engine);
     if (gres_valid && (gres_accept || result_cancel)) begin
@@ -795,8 +812,8 @@ module scu_bridge
     if (cand_claimed || cand_yield) begin
       drain_drop[cand_line] = 1'b1;
     end
-    if (slot_evict) begin
-      drain_drop[slot_line[evict_slot]] = 1'b1;
+    if (evict_done) begin
+      drain_drop[evict_line] = 1'b1;
     end
   end
 
