@@ -67,8 +67,10 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # At the default effort the clock is missed by about 4% in the estimate of
 # the layout, and layout then buys the rest with repair buffers. The high
-# effort meets it, and synthesis gives the slack beyond it to area.
-synthesize -effort high -stages $out_dir/stages
+# effort meets it, and synthesis gives the slack beyond it to area. Builds of
+# nearly equal RTL differ by up to 11,000 um2, so four are made from other
+# seeds and the best by the estimate is kept.
+synthesize -effort high -tries 4 -stages $out_dir/stages
 write_hints $out_dir/hints
 
 # -----------------------------------------------------------------------------
