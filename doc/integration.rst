@@ -592,9 +592,9 @@ Function           A snoop that meets two buffer lines of one address is
                    cluster's buffer takes up to 62 WriteBacks, and its other
                    two lines hold the copies of dirty lines for memory.
 Memory link        Memory may hold back write-data credits until it has
-                   returned earlier reads (interface, section 3). A drain or
-                   a copy is accepted only while the block holds four
-                   write-data credits.
+                   returned earlier reads (interface, section 3). Release 2.2
+                   wrote to memory only while it held four write-data
+                   credits, which section 15 lifts.
 Software view      Each protocol event adds one to ``PROTO_COUNT``, so a
                    local bus can add more than one in a cycle. During
                    ``rst_core_n`` the AXI4-Lite port returns the values that
@@ -620,3 +620,39 @@ DRC                The kit's main deck and LVS find no marker in either
 The top level takes the LEF abstract, pin file and timing models of release
 2.2 together. The arcs of the 2.2 models were not compared with those of
 2.1 by ``scripts/compare_liberty.py``.
+
+15 Release 2.3
+==============
+
+Release 2.3 mends three cases in which release 2.2 lost a written-back line
+or hung (design review, section 6). Its layouts are built anew from the
+mended RTL with release 2.2's flow settings, clocks, budgets, outline, pins,
+supply pins, SRAMs and their places, power grid, spare clusters and clock
+structure. For the top level it differs from release 2.2 as listed below,
+from the views of run @VIEWRUN@ in ``views/2.3``.
+
+================== ===========================================================
+Item               Change in release 2.3
+================== ===========================================================
+Function           A snoop that a core of the cluster has supplied no longer
+                   takes a later WriteBack of its line from the buffer. A
+                   copy always finds a bridge queue entry, so a full queue
+                   no longer hangs a cluster.
+Memory link        Memory may grant any number of write-data credits from 1
+                   to 31 (interface, section 3). The link holds three beats
+                   of a write and accepts a drain or a copy while its credits
+                   and free beat registers have room for the line, so the
+                   beats of a line may leave with gaps while credits return.
+Software view      Unchanged
+Clocks and budgets Unchanged from release 2.2 (section 7)
+Timing models      Rebuilt from the new layouts, with the same pins. @CLOCK@
+Pins and LEF       The LEF's outline, pin shapes, layers and obstructions equal
+                   those of releases 2.2, 2.1, 2.0 and 1.2, as do the pin
+                   files in every column but the budget (views check).
+Power              Grid and supply pins unchanged. @POWER@
+DRC                @DRC@
+================== ===========================================================
+
+The top level takes the LEF abstract, pin file and timing models of release
+2.3 together. The arcs of the 2.3 models were not compared with those of
+2.2 by ``scripts/compare_liberty.py``.
