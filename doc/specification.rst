@@ -1337,7 +1337,9 @@ in place of a 64-deep priority chain (section 5.3). Both modules are proved
 equal to their release 2.0 versions by the equivalence tool with
 ``scan_en`` held at 0 (``make module-equivalence``). Synthesis runs at high
 effort, which meets 8.0 ns in its own estimate of the layout where the
-default effort missed it by 0.31 ns, so that layout repair buys less.
+default effort missed it by 0.31 ns, so that layout repair buys less. From
+release 2.3 it keeps the best of four builds from different seeds by that
+estimate.
 
 The flow changes are listed below, with the figure that each one moves.
 
