@@ -6,15 +6,24 @@
 -- lines per cluster, and an in-flight table of four entries of which two are
 -- kept for drains and victims. The buffer's top two lines stand for lines 62
 -- and 63 of the RTL, which only copies take, and the line below them for
--- lines 0 to 61. Memory gives one line of write-data credit and has a
--- receive buffer of one line. Request credits are taken to return as memory
--- takes each request, so they never hold anything back.
+-- lines 0 to 61. Memory has a receive buffer of one line. Request credits
+-- are taken to return as memory takes each request, so they never hold
+-- anything back.
+--
+-- The memory link takes one line of writes at a time, which is the room
+-- that its three beat registers give with one to four write-data credits.
+-- In the second workload memory grants fewer than four credits. An accepted
+-- line then waits in the beat registers, its write request already sent,
+-- and leaves as memory returns credit, and its entry stays live until the
+-- last beat has left. In the other workloads memory grants four, and the
+-- line leaves at once.
 --
 -- Memory completes one line's requests in order of arrival. It returns a
 -- read only into a free line of the receive buffer, and commits a write,
--- which returns its credit, only once every read that arrived before the
--- write has returned. That is the latest that interface 3 lets it return
--- write-data credits, so any wait of the block on them shows as a deadlock.
+-- which gives the link its room back, only once every read that arrived
+-- before the write has returned. That is the latest that interface 3 lets
+-- it return write-data credits, so any wait of the block on them shows as a
+-- deadlock.
 --
 -- There are four workloads. In the first, three cores issue any request to
 -- one line from reset. In the second, also from reset, on four lines in four
@@ -59,6 +68,7 @@ const
   TOP_LINES     : 2;
   MAX_PROMISES  : 2;
   WD_CREDITS    : 1;
+  WD_ROOM       : 1;
   RX_SLOTS      : 1;
   MEMORY_SLOTS  : 5;
 
@@ -85,6 +95,7 @@ type
   RxIndex     : 0..RX_SLOTS-1;
   RxCount     : 0..RX_SLOTS;
   Credits     : 0..WD_CREDITS;
+  Room        : 0..WD_ROOM;
   Promises    : 0..MAX_PROMISES;
   CopyLines   : 1..TOP_LINES;
 
@@ -214,10 +225,11 @@ type
   end;
 
   MemoryItem : record
-    write : boolean;
-    line  : Line;
-    data  : Value;
-    tag   : Entry;
+    write  : boolean;
+    staged : boolean;
+    line   : Line;
+    data   : Value;
+    tag    : Entry;
   end;
 
   RxItem : record
@@ -237,7 +249,9 @@ var
   memory       : array [Line] of Value;
   memory_count : MemoryCount;
   memory_queue : array [MemoryIndex] of MemoryItem;
+  wd_grant     : Credits;
   wd_credits   : Credits;
+  wd_space     : Room;
   rx_count     : RxCount;
   rx           : array [RxIndex] of RxItem;
   latest       : array [Line] of Value;
@@ -570,7 +584,7 @@ begin
 end;
 
 -- Drains and copies first, then the oldest eligible entry. Drains and
--- copies are offered only while a line of write-data credit is in hand.
+-- copies are offered only while the memory link has room for a line.
 function eligible(k : Cluster; i : QueueIndex) : boolean;
 var item : QueueItem;
 begin
@@ -578,7 +592,7 @@ begin
     return false;
   endif;
   item := clusters[k].queue[i];
-  if (item.op = Drain | item.op = Copy) & wd_credits = 0 then
+  if (item.op = Drain | item.op = Copy) & wd_space = 0 then
     return false;
   endif;
 
@@ -648,8 +662,8 @@ begin
   endexists;
 end;
 
--- Credits set aside for accepted writes whose beats have not left
-function credits_set_aside() : 0..CLUSTERS;
+-- Room set aside for accepted writes whose beats have not left the buffer
+function room_set_aside() : 0..CLUSTERS;
 var n : 0..CLUSTERS;
 begin
   n := 0;
@@ -671,6 +685,26 @@ begin
     endif;
   endfor;
   return n;
+end;
+
+-- Writes whose beats all left with a whole line of credit
+function unstaged_writes() : MemoryCount;
+var n : MemoryCount;
+begin
+  n := 0;
+  for i : MemoryIndex do
+    if i < memory_count & memory_queue[i].write & !memory_queue[i].staged then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function link_staged() : boolean;
+begin
+  return exists i : MemoryIndex do
+    i < memory_count & memory_queue[i].write & memory_queue[i].staged
+  endexists;
 end;
 
 -- =============================================================================
@@ -708,17 +742,20 @@ begin
   clusters[k].queue_count := n - 1;
 end;
 
-procedure send_memory(write : boolean; l : Line; v : Value; tag : Entry);
+procedure send_memory(write : boolean; staged : boolean; l : Line; v : Value;
+                      tag : Entry);
 var n : MemoryCount;
 begin
   n := memory_count;
   assert n < MEMORY_SLOTS "memory queue overflow";
   undefine memory_queue[n];
   memory_queue[n].write := write;
+  memory_queue[n].staged := staged;
   memory_queue[n].line := l;
   if write then
     memory_queue[n].data := v;
-  else
+  endif;
+  if !write | staged then
     memory_queue[n].tag := tag;
   endif;
   memory_count := n + 1;
@@ -908,10 +945,18 @@ begin
   if cmd.to_core then
     deliver_fill(cmd.requester, cmd.entry, v, cmd.state, false);
   endif;
+  -- Without a whole line of credit the beats wait in the link's staging,
+  -- and the entry stays live until the last one has left
   if cmd.to_memory then
     assert entries[cmd.entry].write "write for an entry that expects none";
-    send_memory(true, l, v, cmd.entry);
-    entries[cmd.entry].write := false;
+    if wd_credits > 0 then
+      wd_credits := wd_credits - 1;
+      send_memory(true, false, l, v, cmd.entry);
+      entries[cmd.entry].write := false;
+    else
+      assert !link_staged() "write beats wait at the global bus";
+      send_memory(true, true, l, v, cmd.entry);
+    endif;
   endif;
   if cmd.keep then
     keep_copy(k, b, cmd.entry);
@@ -1062,11 +1107,11 @@ begin
     e := clusters[k].buffer[b].entry;
     assert entries[e].live & entries[e].line = item.line & entries[e].write
       "copy without the live entry of its line";
-    if clusters[k].command_valid | wd_credits = 0 then
+    if clusters[k].command_valid | wd_space = 0 then
       clusters[k].queue[i].waiting := true;
       return;
     endif;
-    wd_credits := wd_credits - 1;
+    wd_space := wd_space - 1;
     load_command(k, b, e, false, true, false, item.core, I);
     dequeue(k, i);
     return;
@@ -1078,9 +1123,9 @@ begin
     return;
   endif;
 
-  -- Drain, with a line of write-data credit set aside
+  -- Drain, with a line of link room set aside
   if item.op = Drain then
-    if free_entries() = 0 | clusters[k].command_valid | wd_credits = 0 then
+    if free_entries() = 0 | clusters[k].command_valid | wd_space = 0 then
       clusters[k].queue[i].waiting := true;
       return;
     endif;
@@ -1097,7 +1142,7 @@ begin
         undefine directory[w].line;
       endif;
     endif;
-    wd_credits := wd_credits - 1;
+    wd_space := wd_space - 1;
     load_command(k, b, e, false, true, false, item.core, I);
     dequeue(k, i);
     return;
@@ -1167,10 +1212,10 @@ begin
       entries[e].shared := true;
       snoop_holders(e, item.line, SnoopShared, FillShared, item.core, holders);
       entries[e].read := true;
-      send_memory(false, item.line, 0, e);
+      send_memory(false, false, item.line, 0, e);
     else
       entries[e].read := true;
-      send_memory(false, item.line, 0, e);
+      send_memory(false, false, item.line, 0, e);
     endif;
     directory[w].present[item.core] := true;
   case ReadUnique:
@@ -1178,10 +1223,10 @@ begin
     elsif any then
       snoop_holders(e, item.line, SnoopUnique, FillUnique, item.core, holders);
       entries[e].read := true;
-      send_memory(false, item.line, 0, e);
+      send_memory(false, false, item.line, 0, e);
     else
       entries[e].read := true;
-      send_memory(false, item.line, 0, e);
+      send_memory(false, false, item.line, 0, e);
     endif;
     for c : Core do
       directory[w].present[c] := c = item.core;
@@ -1275,7 +1320,9 @@ begin
     latest[l] := 0;
   endfor;
   memory_count := 0;
-  wd_credits := WD_CREDITS;
+  wd_grant := w = Credit ? 0 : WD_CREDITS;
+  wd_credits := wd_grant;
+  wd_space := WD_ROOM;
   rx_count := 0;
 end;
 
@@ -1838,8 +1885,9 @@ endruleset;
 
 -- Memory completes one line's requests in order of arrival, returns a read
 -- only into a free line of the receive buffer, and commits a write, which
--- returns its line of write-data credit, only once every read that arrived
--- before it has returned.
+-- gives the link its line of room back, only once every read that arrived
+-- before it has returned. A staged line's last beats leave the link then,
+-- as memory returns its credits.
 ruleset i : MemoryIndex do
   rule "memory returns read"
     i < memory_count & !memory_queue[i].write & rx_count < RX_SLOTS &
@@ -1885,8 +1933,19 @@ ruleset i : MemoryIndex do
     memory_count := memory_count - 1;
 
     memory[item.line] := item.data;
-    assert wd_credits < WD_CREDITS "write-data credit overflow";
-    wd_credits := wd_credits + 1;
+    if item.staged then
+      assert entries[item.tag].live & entries[item.tag].write &
+             entries[item.tag].line = item.line
+        "staged write for an entry that expects none";
+      entries[item.tag].write := false;
+    else
+      assert wd_credits < wd_grant "write-data credit overflow";
+      wd_credits := wd_credits + 1;
+    endif;
+    wd_space := wd_space + 1;
+    if item.staged then
+      progress();
+    endif;
   end;
 endruleset;
 
@@ -1973,8 +2032,11 @@ invariant "a cached line is tracked by the directory"
     endforall
   endforall;
 
-invariant "write-data credits are set aside or held by memory"
-  wd_credits + credits_set_aside() + writes_in_memory() = WD_CREDITS;
+invariant "link room is free, set aside or held by a write in memory"
+  wd_space + room_set_aside() + writes_in_memory() = WD_ROOM;
+
+invariant "whole lines of write-data credit are held or used by a write"
+  wd_credits + unstaged_writes() = wd_grant;
 
 invariant "every promise stands for a shared or victim snoop in flight"
   forall k : Cluster do
