@@ -2,9 +2,10 @@
 -- scu_messages.m      Message-level model of the coherence protocol
 -- =============================================================================
 
--- Two clusters of two cores, one request ID per core, three writeback buffer
--- lines per cluster, and an in-flight table of four entries of which two are
--- kept for drains and victims. The buffer's top two lines stand for lines 62
+-- Two clusters of two cores, one request ID per core, a bridge queue of four
+-- entries of which requests take at most three, three writeback buffer lines
+-- per cluster, and an in-flight table of four entries of which two are kept
+-- for drains and victims. The buffer's top two lines stand for lines 62
 -- and 63 of the RTL, which only copies take, and the line below them for
 -- lines 0 to 61. Memory has a receive buffer of one line. Request credits
 -- are taken to return as memory takes each request, so they never hold
@@ -25,7 +26,7 @@
 -- it return write-data credits, so any wait of the block on them shows as a
 -- deadlock.
 --
--- There are four workloads. In the first, three cores issue any request to
+-- There are five workloads. In the first, three cores issue any request to
 -- one line from reset. In the second, also from reset, on four lines in four
 -- ways, the cores issue a fixed set of six requests, each once and in any
 -- order: core 2 owns lines 0, 1 and 2, core 1 owns line 3 and then reads
@@ -40,15 +41,20 @@
 -- is enough to fill cluster 0's buffer while a copy line is promised. The
 -- fourth is the third with one copy line a cluster. With two table entries
 -- for requests, two copy lines are never used up, so only the fourth
--- refuses a ReadShared for copy room and offers it again.
+-- refuses a ReadShared for copy room and offers it again. The fifth starts
+-- where core 1 owns line 0 and core 0 line 1, with one copy line a cluster.
+-- Cores 2 and 0 read line 0 and core 1 line 1, each once, core 1 may evict
+-- line 0 once, and core 0 may write back line 1. Cluster 0's queue can then
+-- hold three requests and a drain behind one of them while the copy of line
+-- 0 waits outside, which is the hang that a copy's removal of a drain ends.
 --
 -- Left out: victims, because no workload has more lines than ways, so no
 -- victim's snoop takes a promise; two buffer lines of one address, so a
--- WriteBack waits while its address is in the match; Upgrades and Evicts in
--- the fixed workloads; a copy rejected for want of the buffer command
--- register, because read-outs here follow their decision at once; and the
--- bridge's races within a cycle, such as a drain picked in the cycle in
--- which a snoop takes its line. Steps that the RTL takes over several cycles
+-- WriteBack waits while its address is in the match; Upgrades in the fixed
+-- workloads, and Evicts in those other than the fifth; a copy rejected for
+-- want of the buffer command register, because read-outs here follow their
+-- decision at once; and the bridge's races within a cycle, such as a drain
+-- picked in the cycle in which a snoop takes its line. Steps that the RTL takes over several cycles
 -- are atomic: a snoop's handshake and answer, the path from the request pin
 -- to the bridge, a decision, a read-out and a line's move.
 
@@ -107,7 +113,7 @@ type
   BufferState : enum { BufFree, BufAllocated, BufReserved, BufFull, BufCopy,
                        BufReadOut };
   PortState   : enum { PortIdle, PortCollect, PortFinish };
-  Workload    : enum { OneLine, Credit, Fill };
+  Workload    : enum { OneLine, Credit, Fill, Queue };
 
   -- Line owed on wd, in handshake order
   WdItem : record
@@ -287,6 +293,9 @@ begin
   if workload = Fill then
     return op = ReadShared;
   endif;
+  if workload = Queue then
+    return op = (c = 1 & l = 0 ? Evict : ReadShared);
+  endif;
   switch c
   case 0:
     return op = ReadShared;
@@ -304,6 +313,8 @@ begin
     return true;
   case Credit:
     return l = 1 | l = 3;
+  case Queue:
+    return c = 0 & l = 1;
   else
     return c = 0;
   endswitch;
@@ -865,17 +876,20 @@ begin
   queue_copy(k, b);
 end;
 
--- Snoops to the clusters that hold bits in the vector
+-- Snoops to the clusters that hold bits in the vector. Only a victim's
+-- snoop targets the requester, so a request's snoop of its own cluster may
+-- target no core and check only the buffer.
 procedure snoop_holders(e : Entry; l : Line; op : SnoopOp; kind : SnoopKind;
                         r : Core; holders : Presence);
-var m : SnoopMessage; any : boolean;
+var m : SnoopMessage; any : boolean; c : Core;
 begin
   entries[e].snoops := 0;
   for k : Cluster do
     any := false;
     for j : LocalCore do
-      m.targets[j] := holders[core_of(k, j)];
-      any := any | holders[core_of(k, j)];
+      c := core_of(k, j);
+      m.targets[j] := holders[c] & (kind = KindVictim | c != r);
+      any := any | holders[c];
     endfor;
     if any then
       m.line := l;
@@ -1050,7 +1064,7 @@ end;
 
 -- Copy lines that the decision would promise the cluster, one for a
 -- SnoopShared and one for a victim's snoop. On a tag miss the way's holders
--- are the victim's.
+-- are the victim's. The requester's own bit also sends a SnoopShared.
 function promises_taken(k : Cluster; item : QueueItem; w : Way;
                         miss : boolean) : 0..2;
 var c : Core; shared : boolean; victim : boolean;
@@ -1062,7 +1076,7 @@ begin
     if directory[w].present[c] then
       if miss then
         victim := true;
-      elsif item.op = ReadShared & !item.hit & c != item.core then
+      elsif item.op = ReadShared & !item.hit then
         shared := true;
       endif;
     endif;
@@ -1204,27 +1218,28 @@ begin
     any := any | holders[c];
   endfor;
 
+  -- A requester that still has its bit also snoops its own cluster, whose
+  -- buffer may hold its WriteBack line that the request did not hit
   switch op
   case ReadShared:
     if item.hit then
       entries[e].write := true;
-    elsif any then
-      entries[e].shared := true;
-      snoop_holders(e, item.line, SnoopShared, FillShared, item.core, holders);
-      entries[e].read := true;
-      send_memory(false, false, item.line, 0, e);
     else
+      entries[e].shared := any;
+      if any | mine then
+        snoop_holders(e, item.line, SnoopShared, FillShared, item.core,
+                      directory[w].present);
+      endif;
       entries[e].read := true;
       send_memory(false, false, item.line, 0, e);
     endif;
     directory[w].present[item.core] := true;
   case ReadUnique:
-    if item.hit then
-    elsif any then
-      snoop_holders(e, item.line, SnoopUnique, FillUnique, item.core, holders);
-      entries[e].read := true;
-      send_memory(false, false, item.line, 0, e);
-    else
+    if !item.hit then
+      if any | mine then
+        snoop_holders(e, item.line, SnoopUnique, FillUnique, item.core,
+                      directory[w].present);
+      endif;
       entries[e].read := true;
       send_memory(false, false, item.line, 0, e);
     endif;
@@ -1275,6 +1290,8 @@ begin
         budget[c][l] := (c = 0 & l = 0) | (c = 1 & l >= 2) | (c = 2 & l <= 2);
       case Fill:
         budget[c][l] := (c = 1 & l = 3) | (c = 2 & l = 0);
+      case Queue:
+        budget[c][l] := (c = 1 & l <= 1) | (c != 1 & c < 3 & l = 0);
       else
         budget[c][l] := false;
       endswitch;
@@ -1336,19 +1353,22 @@ begin
   reset(Credit, TOP_LINES);
 end;
 
--- Core 1 starts with line 0 and core 0 with the others, each line in its
--- own way and stored to
+-- A line in its own way, held in M and stored to
+procedure own_line(l : Line; c : Core);
+begin
+  directory[l].line := l;
+  directory[l].present[c] := true;
+  cores[c].state[l] := M;
+  cores[c].data[l] := 1;
+  latest[l] := 1;
+end;
+
+-- Core 1 starts with line 0 and core 0 with the others
 procedure start_fill(n : CopyLines);
-var owner : Core;
 begin
   reset(Fill, n);
   for l : Line do
-    owner := l = 0 ? 1 : 0;
-    directory[l].line := l;
-    directory[l].present[owner] := true;
-    cores[owner].state[l] := M;
-    cores[owner].data[l] := 1;
-    latest[l] := 1;
+    own_line(l, l = 0 ? 1 : 0);
   endfor;
 end;
 
@@ -1360,6 +1380,13 @@ end;
 startstate "reset, fill workload, one copy line"
 begin
   start_fill(1);
+end;
+
+startstate "reset, queue workload"
+begin
+  reset(Queue, 1);
+  own_line(0, 1);
+  own_line(1, 0);
 end;
 
 -- =============================================================================
@@ -1404,7 +1431,7 @@ ruleset c : Core; l : Line do
     enqueue(cluster_of(c), Upgrade, l, c, buffer_hit(cluster_of(c), l));
   end;
 
-  -- Evicts are hints, so the model drops every Evict that finds the queue busy
+  -- An Evict that finds no request room is dropped
   rule "core Evict"
     may_request(c, l, Evict) & (cores[c].state[l] = S | cores[c].state[l] = E) &
     !(cores[c].busy & cores[c].line = l)
@@ -1412,7 +1439,8 @@ ruleset c : Core; l : Line do
   begin
     cores[c].state[l] := I;
     undefine cores[c].data[l];
-    if clusters[cluster_of(c)].queue_count = 0 then
+    budget[c][l] := false;
+    if request_room(cluster_of(c)) then
       enqueue(cluster_of(c), Evict, l, c, -1);
     endif;
   end;
@@ -1867,6 +1895,25 @@ ruleset k : Cluster do
       clusters[k].queue[clusters[k].queue_count - 1].index := b;
       clusters[k].buffer[b].queued := true;
     end;
+
+    -- A copy that finds every entry taken removes a queued drain, whose line
+    -- goes back to Full and is picked again later. The drain may wait behind
+    -- a request of its line that waits for this copy. Which drain goes is
+    -- left open, since the RTL picks by slot number and not by age.
+    ruleset d : QueueIndex do
+      rule "bridge queues copy in place of a drain"
+        clusters[k].buffer[b].state = BufCopy & !clusters[k].buffer[b].queued &
+        clusters[k].queue_count = QUEUE_SLOTS &
+        clusters[k].queue[d].op = Drain
+      ==>
+      begin
+        clusters[k].buffer[clusters[k].queue[d].index].queued := false;
+        dequeue(k, d);
+        enqueue(k, Copy, clusters[k].buffer[b].line, 0, -1);
+        clusters[k].queue[clusters[k].queue_count - 1].index := b;
+        clusters[k].buffer[b].queued := true;
+      end;
+    endruleset;
   endruleset;
 
   rule "global bus decides"
@@ -2037,6 +2084,11 @@ invariant "link room is free, set aside or held by a write in memory"
 
 invariant "whole lines of write-data credit are held or used by a write"
   wd_credits + unstaged_writes() = wd_grant;
+
+invariant "requests leave a queue entry for drains and copies"
+  forall k : Cluster do
+    requests_queued(k) < QUEUE_SLOTS
+  endforall;
 
 invariant "every promise stands for a shared or victim snoop in flight"
   forall k : Cluster do
