@@ -346,10 +346,12 @@ begin
   return b < BUFFER_LINES - TOP_LINES + copy_lines;
 end;
 
-function free_buffer(k : Cluster) : BufferPick;
+-- Lowest free line below the top lines, or lowest free top line
+function free_buffer(k : Cluster; top : boolean) : BufferPick;
 begin
   for b : BufferIndex do
-    if fitted(b) & clusters[k].buffer[b].state = BufFree then
+    if fitted(b) & (b >= BUFFER_LINES - TOP_LINES) = top &
+       clusters[k].buffer[b].state = BufFree then
       return b;
     endif;
   endfor;
@@ -359,9 +361,7 @@ end;
 -- The top lines are kept for the copy lines that the directory has promised
 function low_free(k : Cluster) : boolean;
 begin
-  return exists b : BufferIndex do
-    b < BUFFER_LINES - TOP_LINES & clusters[k].buffer[b].state = BufFree
-  endexists;
+  return free_buffer(k, false) >= 0;
 end;
 
 function top_free(k : Cluster) : 0..TOP_LINES;
@@ -1676,7 +1676,7 @@ ruleset c : Core do
     if needs_copy(item) then
       assert entries[e].write "copy for an entry that expects no write";
       assert clusters[k].promises > 0 "copy line without a promise";
-      b := free_buffer(k);
+      b := free_buffer(k, true);
       assert b >= 0 "no free copy line for a supplied dirty line";
       clusters[k].promises := clusters[k].promises - 1;
       undefine clusters[k].buffer[b];
@@ -1849,7 +1849,7 @@ ruleset k : Cluster do
     var c : Core; b : BufferIndex;
     begin
       c := core_of(k, j);
-      b := free_buffer(k);
+      b := free_buffer(k, false);
       undefine clusters[k].buffer[b];
       clusters[k].buffer[b].state := BufAllocated;
       clusters[k].buffer[b].line := cores[c].line;
