@@ -3,11 +3,13 @@
 -- =============================================================================
 
 -- Two clusters of two cores, one request ID per core, a bridge queue of four
--- entries of which requests take at most three, three writeback buffer lines
+-- entries of which requests take at most three, four writeback buffer lines
 -- per cluster, and an in-flight table of four entries of which two are kept
 -- for drains and victims. The buffer's top two lines stand for lines 62
--- and 63 of the RTL, which only copies take, and the line below them for
--- lines 0 to 61. Memory has a receive buffer of one line. Request credits
+-- and 63 of the RTL, which only copies take, and the two lines below them
+-- for lines 0 to 61, which WriteBacks take. The first workload uses both of
+-- these, so two WriteBack lines of one address can be in one buffer, and the
+-- others use one. Memory has a receive buffer of one line. Request credits
 -- are taken to return as memory takes each request, so they never hold
 -- anything back.
 --
@@ -49,12 +51,11 @@
 -- 0 waits outside, which is the hang that a copy's removal of a drain ends.
 --
 -- Left out: victims, because no workload has more lines than ways, so no
--- victim's snoop takes a promise; two buffer lines of one address, so a
--- WriteBack waits while its address is in the match; Upgrades in the fixed
--- workloads, and Evicts in those other than the fifth; a copy rejected for
--- want of the buffer command register, because read-outs here follow their
--- decision at once; and the bridge's races within a cycle, such as a drain
--- picked in the cycle in which a snoop takes its line. Steps that the RTL takes over several cycles
+-- victim's snoop takes a promise; Upgrades in the fixed workloads, and
+-- Evicts in those other than the fifth; a copy rejected for want of the
+-- buffer command register, because read-outs here follow their decision at
+-- once; and the bridge's races within a cycle, such as a drain picked in the
+-- cycle in which a snoop takes its line. Steps that the RTL takes over several cycles
 -- are atomic: a snoop's handshake and answer, the path from the request pin
 -- to the bridge, a decision, a read-out and a line's move.
 
@@ -70,8 +71,9 @@ const
   QUEUE_SLOTS   : 4;
   SNOOP_SLOTS   : 4;
   WD_SLOTS      : 2;
-  BUFFER_LINES  : 3;
+  BUFFER_LINES  : 4;
   TOP_LINES     : 2;
+  LOW_LINES     : BUFFER_LINES - TOP_LINES;
   MAX_PROMISES  : 2;
   WD_CREDITS    : 1;
   WD_ROOM       : 1;
@@ -104,6 +106,7 @@ type
   Room        : 0..WD_ROOM;
   Promises    : 0..MAX_PROMISES;
   CopyLines   : 1..TOP_LINES;
+  LowLines    : 1..LOW_LINES;
 
   LineState   : enum { I, S, E, M };
   Operation   : enum { ReadShared, ReadUnique, Upgrade, WriteBack, Evict,
@@ -246,6 +249,7 @@ type
 var
   workload     : Workload;
   copy_lines   : CopyLines;
+  low_lines    : LowLines;
   budget       : array [Core] of array [Line] of boolean;
   resting      : boolean;
   cores        : array [Core] of CoreRecord;
@@ -340,17 +344,17 @@ begin
          clusters[k].queue_count < QUEUE_SLOTS;
 end;
 
--- Top lines above the workload's copy lines are never used
+-- Lines beyond the workload's low and copy lines are never used
 function fitted(b : BufferIndex) : boolean;
 begin
-  return b < BUFFER_LINES - TOP_LINES + copy_lines;
+  return b < low_lines | (b >= LOW_LINES & b < LOW_LINES + copy_lines);
 end;
 
 -- Lowest free line below the top lines, or lowest free top line
 function free_buffer(k : Cluster; top : boolean) : BufferPick;
 begin
   for b : BufferIndex do
-    if fitted(b) & (b >= BUFFER_LINES - TOP_LINES) = top &
+    if fitted(b) & (b >= LOW_LINES) = top &
        clusters[k].buffer[b].state = BufFree then
       return b;
     endif;
@@ -369,7 +373,7 @@ var n : 0..TOP_LINES;
 begin
   n := 0;
   for b : BufferIndex do
-    if b >= BUFFER_LINES - TOP_LINES & fitted(b) &
+    if b >= LOW_LINES & fitted(b) &
        clusters[k].buffer[b].state = BufFree then
       n := n + 1;
     endif;
@@ -840,18 +844,28 @@ end;
 
 -- Every way a line leaves the buffer withdraws the hits queued against it
 procedure free_buffer_line(k : Cluster; b : BufferIndex);
+var rebind : BufferPick;
 begin
   withdraw_hits(k, b);
 
-  -- A snoop waiting on this line's beats takes "no data" now, before the line
-  -- can be reserved again for the same address
-  if snoop_holds(k, b) then
-    clusters[k].buffer_match := false;
-    undefine clusters[k].match_index;
-  endif;
   undefine clusters[k].buffer[b];
   clusters[k].buffer[b].state := BufFree;
   clusters[k].buffer[b].queued := false;
+
+  -- A snoop waiting on a line that turns void takes the next line of its
+  -- address, or "no data" if none is left. Once a core's line has been
+  -- combined for it, any other line of the address can be a WriteBack made
+  -- after the snoop's request was served, so the snoop takes "no data".
+  if snoop_holds(k, b) then
+    rebind := clusters[k].port = PortCollect ?
+              buffer_snoop_match(k, clusters[k].current.line) : -1;
+    clusters[k].buffer_match := rebind >= 0;
+    if rebind >= 0 then
+      clusters[k].match_index := rebind;
+    else
+      undefine clusters[k].match_index;
+    endif;
+  endif;
 end;
 
 -- A copy enters the queue as soon as there is room
@@ -1282,6 +1296,7 @@ procedure reset(w : Workload; n : CopyLines);
 begin
   workload := w;
   copy_lines := n;
+  low_lines := w = OneLine ? 2 : 1;
   resting := false;
   for c : Core do
     for l : Line do
@@ -1833,14 +1848,11 @@ ruleset k : Cluster do
 
   -- A WriteBack takes a line below the top lines, but not while a routed line
   -- may need the free line for its memory copy. One go waits at a time. The
-  -- go follows at once unless it is held. The model leaves out two lines of
-  -- one address in the match, so a WriteBack also waits while its address is
-  -- there.
+  -- go follows at once unless it is held.
   ruleset j : LocalCore do
     rule "bridge takes WriteBack"
       cores[core_of(k, j)].busy & cores[core_of(k, j)].op = WriteBack &
       !cores[core_of(k, j)].wb_granted & writeback_room(k) &
-      buffer_snoop_match(k, cores[core_of(k, j)].line) < 0 &
       !(clusters[k].port = PortFinish & clusters[k].copy_route) &
       !(exists b : BufferIndex do
           clusters[k].buffer[b].state = BufAllocated
