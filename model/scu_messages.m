@@ -1846,14 +1846,12 @@ ruleset k : Cluster do
     progress();
   end;
 
-  -- A WriteBack takes a line below the top lines, but not while a routed line
-  -- may need the free line for its memory copy. One go waits at a time. The
-  -- go follows at once unless it is held.
+  -- A WriteBack takes a line below the top lines. One go waits at a time,
+  -- and follows at once unless it is held.
   ruleset j : LocalCore do
     rule "bridge takes WriteBack"
       cores[core_of(k, j)].busy & cores[core_of(k, j)].op = WriteBack &
       !cores[core_of(k, j)].wb_granted & writeback_room(k) &
-      !(clusters[k].port = PortFinish & clusters[k].copy_route) &
       !(exists b : BufferIndex do
           clusters[k].buffer[b].state = BufAllocated
         endexists)
