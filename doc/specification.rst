@@ -1674,49 +1674,93 @@ Two Murphi models check the protocol before and beside the RTL (``make
 model``). In the message model a message that its receiver does not expect is
 an error, and the verifier checks single writer or many readers, that every
 valid copy holds the last value written, that memory holds it for a line
-nobody owns, that the directory tracks every cached line, that each line of
-write-data credit is in the memory link, set aside for an accepted write or
-held by memory, that each copy-line promise stands for a SnoopShared or a
-victim's snoop in flight, that a dirty line bound for memory finds a free
-copy line as its first beat moves, and deadlock. The pipeline model checks
-the lookup pipeline cycle by cycle against a reference map of the filter.
-The sizes and the results of one ``make -k model`` run with four threads are
-listed below.
+nobody owns, that the directory tracks every cached line, that the memory
+link's room for a line of writes is free, set aside or held by a write in
+memory, that each whole line of write-data credit is held or used by a
+write, that requests leave a queue entry for drains and copies, that each
+copy-line promise stands for a SnoopShared or a victim's snoop in flight,
+that a dirty line bound for memory finds a free copy line as its first beat
+moves, that a line read out for memory never waits for link room, and
+deadlock. The pipeline model checks the lookup pipeline cycle by cycle
+against a reference map of the filter. The verifiers are compiled with
+``-O3`` and run with four threads. The sizes and the results of one ``make
+model`` run are listed below.
 
-================= ================================================ ============ ======= ==========
-Model             Size checked                                     States       Time    Result
-================= ================================================ ============ ======= ==========
-Messages          Two clusters of two cores, four table entries,   5,567,560    229 s   No error
-                  three buffer lines a cluster of which the top
-                  two are copy lines, one line of write-data
-                  credit, a receive buffer of one line. Four
-                  workloads: three cores with any request to one
-                  line, six fixed requests over four lines, two
-                  fixed ReadShareds while core 0 may write back
-                  three dirty lines, and the same with one copy
-                  line a cluster
-Pipeline          Two sets of two ways, three tags, three          6,646,117    44 s    No error
-                  entries, one requester, single-bit errors and
-                  the scrubber
-================= ================================================ ============ ======= ==========
+================= ======================================== ========== =========== ======= ==========
+Model             Size checked                             States     Rules fired Time    Result
+================= ======================================== ========== =========== ======= ==========
+Messages          Two clusters of two cores, four table    5,979,926  22,105,834  148 s   No error
+                  entries, a queue of four entries, four
+                  buffer lines a cluster of which the top
+                  two are copy lines, room for one line of
+                  writes in the memory link, a receive
+                  buffer of one line. Five workloads:
+                  three cores with any request to one line
+                  and two WriteBack lines a cluster, six
+                  fixed requests over four lines with
+                  memory granting fewer than four
+                  write-data credits, two fixed
+                  ReadShareds while core 0 may write back
+                  three dirty lines, the same with one
+                  copy line a cluster, and four fixed
+                  requests and a WriteBack that fill a
+                  queue
+Pipeline          Two sets of two ways, three tags, three  6,646,117  24,655,843  26 s    No error
+                  entries, one requester, single-bit
+                  errors and the scrubber
+================= ======================================== ========== =========== ======= ==========
 
-The message model holds the copy-line rule of release 2.2. The model's top
-two buffer lines stand for lines 62 and 63, which only copies take, and the
-line below them for lines 0 to 61, which WriteBacks take. Copy room is the
-number of free top lines less the promises standing. The directory accepts
-a decision only if the copy lines that it would promise each cluster, one
-for a SnoopShared and one for a victim's snoop, are at most that cluster's
-copy room. A promise is released when its snoop combines without a core's
-dirty line bound for memory, or when the copy line is taken. A refused
-request waits, as for any other refusal, until an in-flight entry frees. A
-copy line frees as its read-out leaves the buffer, before its entry frees.
+The message model holds the queue, memory link and snoop rules of release
+2.3 and the copy-line rule of release 2.2.
+
+Requests, Evicts included, take at most three of the model's four queue
+entries. A drain is offered only after every older request of its line has
+left, and a copy is offered behind nothing. A copy that finds every entry
+taken removes a queued drain, whose line goes back to Full and is queued
+again once an entry is free. Which drain goes is left open, because the RTL
+picks by slot number and not by age. With two cores of one request ID a
+cluster, the third request can only be an Evict. The fifth workload
+therefore starts with core 1 holding line 0 and core 0 line 1, both dirty,
+and one copy line a cluster. Core 2 and core 0 read line 0 and core 1 reads
+line 1, each once, core 1 may evict line 0 once, and core 0 may write back
+line 1. Cluster 0's queue can then hold both of its ReadShareds, the Evict
+and the drain of line 1 behind core 1's ReadShared while the copy of line 0
+waits outside, which is the hang of release 2.2.
+
+The memory link takes a drain or a copy while it has room for a whole line.
+Its three beat registers with one to four write-data credits give room for
+exactly one line, so the model's link holds one. In the second workload
+memory grants fewer than four credits. A line read out for memory then
+waits in the link, its write request already sent, and leaves as memory
+returns credits, so its entry stays live until memory takes the line. In
+the other workloads memory grants four and the line leaves at once.
+
+The buffer has two lines below the copy lines. The first workload uses both,
+so two WriteBack lines of its one address can be in one buffer, and the
+others use one. A snoop binds to the lowest matching line at broadcast. If
+that line turns void before the cluster's answers are combined, the snoop
+takes the next matching line, or answers no data if none is left. Once a
+core's line has been combined, a void line is not replaced and the snoop
+answers no data. A request whose line turned void goes on without a hit,
+and a ReadShared or ReadUnique whose requester keeps its presence bit also
+snoops its own cluster (section 6).
+
+The model's top two buffer lines stand for lines 62 and 63, which only
+copies take, and a copy takes the lowest free one. Copy room is the number
+of free top lines less the promises standing. The directory accepts a
+decision only if the copy lines that it would promise each cluster, one for
+a SnoopShared and one for a victim's snoop, are at most that cluster's copy
+room. A promise is released when its snoop combines without a core's dirty
+line bound for memory, or when the copy line is taken. A refused request
+waits, as for any other refusal, until an in-flight entry frees. A copy line
+frees as its read-out leaves the buffer, before its entry frees.
 
 Memory in the message model completes one line's requests in order, returns
 a read only into a free line of the receive buffer, and commits a write,
-which returns its credit, only once every read that arrived before it has
-returned. Request credits return as memory takes each request. The second
-workload is a fixed set of requests, each issued once in any order, that
-holds the stalls of a drain behind withheld write-data credits and of a
+which gives the link its room back, only once every read that arrived before
+it has returned. Request credits return as memory takes each request. The
+second workload is a fixed set of requests, each issued once in any order,
+that holds the stalls of a drain behind withheld write-data credits and of a
 dirty line for a shared fill behind its memory write. Those need four and
 three lines, and two lines with free requests already ran past five
 minutes. The third workload starts with core 1 holding line 0 and core 0
@@ -1724,37 +1768,65 @@ lines 1 to 3, all dirty. Core 2 reads line 0 and core 1 reads line 3, so
 core 0's WriteBacks can fill cluster 0's buffer while a copy line is
 promised. With four table entries at most two requests are in flight, and
 they never use up two copy lines, so the fourth workload runs the third
-with one copy line a cluster. Only there is a request refused for copy
-room.
+with one copy line a cluster. Only there and in the fifth is a request
+refused for copy room.
 
-The checks were seen to fail on three scratch edits of the message model,
-each run on its own with four threads, as listed below.
+The checks were seen to fail on the scratch edits of the message model
+listed below. Each was run on its own over all five workloads, with four
+threads, and steps are counted from the start state.
 
 ===================================================== ===================================================
 Edit                                                  Result
 ===================================================== ===================================================
-WriteBacks also take the top lines                    Copy-line check fails, 11 steps into the fourth
-                                                      workload (23,038 states). Without the fourth, it
-                                                      fails 14 steps into the third (112,510 states)
-Copy room counts free top lines but not promises      Copy-line check fails, 14 steps into the fourth
-                                                      workload (38,499 states). The other three
-                                                      workloads pass (5,474,983 states)
+No copy removes a drain (release 2.2)                 Deadlock 19 steps into the fifth workload
+                                                      (528,162 states), with cluster 0's queue full and
+                                                      the copy of line 0 outside it
+Drains and copies need four write-data credits        Deadlock 32 steps into the second workload
+(release 2.2)                                         (2,364,480 states)
+A void line is replaced after a core's line was       "More than one supplier" 44 steps into the first
+combined (release 2.2)                                workload (498,749 states). With the taken line
+                                                      dropped, as the RTL did, the memory value check
+                                                      fails on the requester's lost WriteBack, 73
+                                                      steps in (731,601 states)
+A void line is never replaced                         Valid-copy check fails 54 steps into the first
+                                                      workload (619,313 states)
+No snoop of the requester's own cluster               Valid-copy check fails 96 steps into the first
+                                                      workload (1,109,755 states)
+Link room of two lines with one line of staging       "Write beats wait at the global bus" 22 steps into
+                                                      the second workload (480,367 states)
+A staged line gives no room back                      Link room check fails 12 steps into the second
+                                                      workload (20,841 states)
+A line that leaves with a whole line of credit keeps  Credit check fails 6 steps into the fourth
+the credit                                            workload (1,141 states)
+A staged line clears its entry's write flag at        "Staged write for an entry that expects none" 12
+read-out                                              steps into the second workload (20,978 states)
+A staged line returns a whole line of credit          "Write-data credit overflow" 12 steps into the
+                                                      second workload (20,376 states)
+Requests may take all four queue entries              Queue entry check fails 16 steps into the first
+                                                      workload (133,203 states)
+WriteBacks also take the top lines                    Copy-line check fails 11 steps into the fourth
+                                                      workload (21,460 states)
+Copy room counts free top lines but not promises      Copy-line check fails 12 steps into the fourth
+                                                      workload (20,837 states)
 A copy line frees in a later step than its entry      Deadlock 20 steps into the fourth workload
-                                                      (215,366 states), because a ReadShared refused
+                                                      (187,738 states), because a ReadShared refused
                                                       for copy room is never offered again
 ===================================================== ===================================================
 
 The message model leaves out victims, since no workload has more lines than
 ways, so the promise of a victim's snoop is never taken. The pipeline model
-checks victim masking of live ways instead. The message model also leaves
-out two buffer lines of one address, so a WriteBack waits while its address
-is in the buffer's match. Upgrades and Evicts in the fixed workloads, a
-copy rejected for want of the buffer command register, and the bridge's
-races within one cycle, such as a drain picked in the cycle in which a
-snoop takes its line, are left out as well. Steps that the RTL takes over
-several cycles are atomic in the message model: a snoop's handshake and its
-answer, the path from the request pin to the bridge, a decision, a read-out
-and a line's move. The copy room's register stage is therefore not
-checked. The verifier's deadlock check flags a state in which nothing can
-move, not a stall that leaves other traffic moving. The pipeline model has
-no uncorrectable errors.
+checks victim masking of live ways instead. Upgrades are left out of the
+fixed workloads, and Evicts of all fixed workloads but the fifth. A memory
+that grants five or more write-data credits, which gives the link room for a
+second line, is left out, and so are a copy rejected for want of the buffer
+command register and the bridge's single drain candidate, since drains and
+copies here enter the queue in steps of their own. The bridge's races within
+one cycle, such as a drain picked in the cycle in which a snoop takes its
+line, are left out as well. Steps that the RTL takes over several cycles are
+atomic in the message model: a snoop's handshake and its answer, the path
+from the request pin to the bridge, a decision, a read-out, a line's move
+and a snoop's move to the next line of its address. The copy room's register
+stage is therefore not checked. The verifier's deadlock check flags a state
+in which nothing can move, not a stall that leaves other traffic moving, nor
+a drain that copies keep removing from the queue. The pipeline model has no
+uncorrectable errors.

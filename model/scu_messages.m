@@ -42,22 +42,28 @@
 -- core 1 line 3, each once, and core 0 may write back its three lines, which
 -- is enough to fill cluster 0's buffer while a copy line is promised. The
 -- fourth is the third with one copy line a cluster. With two table entries
--- for requests, two copy lines are never used up, so only the fourth
--- refuses a ReadShared for copy room and offers it again. The fifth starts
--- where core 1 owns line 0 and core 0 line 1, with one copy line a cluster.
--- Cores 2 and 0 read line 0 and core 1 line 1, each once, core 1 may evict
--- line 0 once, and core 0 may write back line 1. Cluster 0's queue can then
--- hold three requests and a drain behind one of them while the copy of line
--- 0 waits outside, which is the hang that a copy's removal of a drain ends.
+-- for requests, two copy lines are never used up, so of the first four only
+-- the fourth refuses a ReadShared for copy room and offers it again. The
+-- fifth starts where core 1 owns line 0 and core 0 line 1, with one copy
+-- line a cluster. Cores 2 and 0 read line 0 and core 1 line 1, each once,
+-- core 1 may evict line 0 once, and core 0 may write back line 1. Cluster
+-- 0's queue can then hold three requests and a drain behind one of them
+-- while the copy of line 0 waits outside, which is the hang that a copy's
+-- removal of a drain ends. With one request ID per core, the Evict is the
+-- only way to a third request in a cluster.
 --
 -- Left out: victims, because no workload has more lines than ways, so no
 -- victim's snoop takes a promise; Upgrades in the fixed workloads, and
--- Evicts in those other than the fifth; a copy rejected for want of the
--- buffer command register, because read-outs here follow their decision at
--- once; and the bridge's races within a cycle, such as a drain picked in the
--- cycle in which a snoop takes its line. Steps that the RTL takes over several cycles
--- are atomic: a snoop's handshake and answer, the path from the request pin
--- to the bridge, a decision, a read-out and a line's move.
+-- Evicts in those other than the fifth; a memory granting five or more
+-- write-data credits, which gives the link room for a second line; a copy
+-- rejected for want of the buffer command register, because read-outs here
+-- follow their decision at once; the bridge's single drain candidate, since
+-- drains and copies enter the queue in steps of their own; and the bridge's
+-- races within a cycle, such as a drain picked in the cycle in which a
+-- snoop takes its line. Steps that the RTL takes over several cycles are
+-- atomic: a snoop's handshake and answer, the path from the request pin to
+-- the bridge, a decision, a read-out, a line's move and a snoop's move to
+-- the next line of its address.
 
 const
   CLUSTERS      : 2;
