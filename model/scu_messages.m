@@ -2,21 +2,33 @@
 -- scu_messages.m      Message-level model of the coherence protocol
 -- =============================================================================
 
--- Two clusters of two cores, one request ID per core, three writeback buffer
--- lines per cluster, and an in-flight table of four entries of which two are
--- kept for drains and victims. The buffer's top two lines stand for lines 62
--- and 63 of the RTL, which only copies take, and the line below them for
--- lines 0 to 61. Memory gives one line of write-data credit and has a
--- receive buffer of one line. Request credits are taken to return as memory
--- takes each request, so they never hold anything back.
+-- Two clusters of two cores, one request ID per core, a bridge queue of four
+-- entries of which requests take at most three, four writeback buffer lines
+-- per cluster, and an in-flight table of four entries of which two are kept
+-- for drains and victims. The buffer's top two lines stand for lines 62
+-- and 63 of the RTL, which only copies take, and the two lines below them
+-- for lines 0 to 61, which WriteBacks take. The first workload uses both of
+-- these, so two WriteBack lines of one address can be in one buffer, and the
+-- others use one. Memory has a receive buffer of one line. Request credits
+-- are taken to return as memory takes each request, so they never hold
+-- anything back.
+--
+-- The memory link takes one line of writes at a time, which is the room
+-- that its three beat registers give with one to four write-data credits.
+-- In the second workload memory grants fewer than four credits. An accepted
+-- line then waits in the beat registers, its write request already sent,
+-- and leaves as memory returns credit, and its entry stays live until the
+-- last beat has left. In the other workloads memory grants four, and the
+-- line leaves at once.
 --
 -- Memory completes one line's requests in order of arrival. It returns a
 -- read only into a free line of the receive buffer, and commits a write,
--- which returns its credit, only once every read that arrived before the
--- write has returned. That is the latest that interface 3 lets it return
--- write-data credits, so any wait of the block on them shows as a deadlock.
+-- which gives the link its room back, only once every read that arrived
+-- before the write has returned. That is the latest that interface 3 lets
+-- it return write-data credits, so any wait of the block on them shows as a
+-- deadlock.
 --
--- There are four workloads. In the first, three cores issue any request to
+-- There are five workloads. In the first, three cores issue any request to
 -- one line from reset. In the second, also from reset, on four lines in four
 -- ways, the cores issue a fixed set of six requests, each once and in any
 -- order: core 2 owns lines 0, 1 and 2, core 1 owns line 3 and then reads
@@ -30,18 +42,28 @@
 -- core 1 line 3, each once, and core 0 may write back its three lines, which
 -- is enough to fill cluster 0's buffer while a copy line is promised. The
 -- fourth is the third with one copy line a cluster. With two table entries
--- for requests, two copy lines are never used up, so only the fourth
--- refuses a ReadShared for copy room and offers it again.
+-- for requests, two copy lines are never used up, so of the first four only
+-- the fourth refuses a ReadShared for copy room and offers it again. The
+-- fifth starts where core 1 owns line 0 and core 0 line 1, with one copy
+-- line a cluster. Cores 2 and 0 read line 0 and core 1 line 1, each once,
+-- core 1 may evict line 0 once, and core 0 may write back line 1. Cluster
+-- 0's queue can then hold three requests and a drain behind one of them
+-- while the copy of line 0 waits outside, which is the hang that a copy's
+-- removal of a drain ends. With one request ID per core, the Evict is the
+-- only way to a third request in a cluster.
 --
 -- Left out: victims, because no workload has more lines than ways, so no
--- victim's snoop takes a promise; two buffer lines of one address, so a
--- WriteBack waits while its address is in the match; Upgrades and Evicts in
--- the fixed workloads; a copy rejected for want of the buffer command
--- register, because read-outs here follow their decision at once; and the
--- bridge's races within a cycle, such as a drain picked in the cycle in
--- which a snoop takes its line. Steps that the RTL takes over several cycles
--- are atomic: a snoop's handshake and answer, the path from the request pin
--- to the bridge, a decision, a read-out and a line's move.
+-- victim's snoop takes a promise; Upgrades in the fixed workloads, and
+-- Evicts in those other than the fifth; a memory granting five or more
+-- write-data credits, which gives the link room for a second line; a copy
+-- rejected for want of the buffer command register, because read-outs here
+-- follow their decision at once; the bridge's single drain candidate, since
+-- drains and copies enter the queue in steps of their own; and the bridge's
+-- races within a cycle, such as a drain picked in the cycle in which a
+-- snoop takes its line. Steps that the RTL takes over several cycles are
+-- atomic: a snoop's handshake and answer, the path from the request pin to
+-- the bridge, a decision, a read-out, a line's move and a snoop's move to
+-- the next line of its address.
 
 const
   CLUSTERS      : 2;
@@ -55,10 +77,12 @@ const
   QUEUE_SLOTS   : 4;
   SNOOP_SLOTS   : 4;
   WD_SLOTS      : 2;
-  BUFFER_LINES  : 3;
+  BUFFER_LINES  : 4;
   TOP_LINES     : 2;
+  LOW_LINES     : BUFFER_LINES - TOP_LINES;
   MAX_PROMISES  : 2;
   WD_CREDITS    : 1;
+  WD_ROOM       : 1;
   RX_SLOTS      : 1;
   MEMORY_SLOTS  : 5;
 
@@ -85,8 +109,10 @@ type
   RxIndex     : 0..RX_SLOTS-1;
   RxCount     : 0..RX_SLOTS;
   Credits     : 0..WD_CREDITS;
+  Room        : 0..WD_ROOM;
   Promises    : 0..MAX_PROMISES;
   CopyLines   : 1..TOP_LINES;
+  LowLines    : 1..LOW_LINES;
 
   LineState   : enum { I, S, E, M };
   Operation   : enum { ReadShared, ReadUnique, Upgrade, WriteBack, Evict,
@@ -96,7 +122,7 @@ type
   BufferState : enum { BufFree, BufAllocated, BufReserved, BufFull, BufCopy,
                        BufReadOut };
   PortState   : enum { PortIdle, PortCollect, PortFinish };
-  Workload    : enum { OneLine, Credit, Fill };
+  Workload    : enum { OneLine, Credit, Fill, Queue };
 
   -- Line owed on wd, in handshake order
   WdItem : record
@@ -214,10 +240,11 @@ type
   end;
 
   MemoryItem : record
-    write : boolean;
-    line  : Line;
-    data  : Value;
-    tag   : Entry;
+    write  : boolean;
+    staged : boolean;
+    line   : Line;
+    data   : Value;
+    tag    : Entry;
   end;
 
   RxItem : record
@@ -228,6 +255,7 @@ type
 var
   workload     : Workload;
   copy_lines   : CopyLines;
+  low_lines    : LowLines;
   budget       : array [Core] of array [Line] of boolean;
   resting      : boolean;
   cores        : array [Core] of CoreRecord;
@@ -237,7 +265,9 @@ var
   memory       : array [Line] of Value;
   memory_count : MemoryCount;
   memory_queue : array [MemoryIndex] of MemoryItem;
+  wd_grant     : Credits;
   wd_credits   : Credits;
+  wd_space     : Room;
   rx_count     : RxCount;
   rx           : array [RxIndex] of RxItem;
   latest       : array [Line] of Value;
@@ -273,6 +303,9 @@ begin
   if workload = Fill then
     return op = ReadShared;
   endif;
+  if workload = Queue then
+    return op = (c = 1 & l = 0 ? Evict : ReadShared);
+  endif;
   switch c
   case 0:
     return op = ReadShared;
@@ -290,6 +323,8 @@ begin
     return true;
   case Credit:
     return l = 1 | l = 3;
+  case Queue:
+    return c = 0 & l = 1;
   else
     return c = 0;
   endswitch;
@@ -315,16 +350,18 @@ begin
          clusters[k].queue_count < QUEUE_SLOTS;
 end;
 
--- Top lines above the workload's copy lines are never used
+-- Lines beyond the workload's low and copy lines are never used
 function fitted(b : BufferIndex) : boolean;
 begin
-  return b < BUFFER_LINES - TOP_LINES + copy_lines;
+  return b < low_lines | (b >= LOW_LINES & b < LOW_LINES + copy_lines);
 end;
 
-function free_buffer(k : Cluster) : BufferPick;
+-- Lowest free line below the top lines, or lowest free top line
+function free_buffer(k : Cluster; top : boolean) : BufferPick;
 begin
   for b : BufferIndex do
-    if fitted(b) & clusters[k].buffer[b].state = BufFree then
+    if fitted(b) & (b >= LOW_LINES) = top &
+       clusters[k].buffer[b].state = BufFree then
       return b;
     endif;
   endfor;
@@ -334,9 +371,7 @@ end;
 -- The top lines are kept for the copy lines that the directory has promised
 function low_free(k : Cluster) : boolean;
 begin
-  return exists b : BufferIndex do
-    b < BUFFER_LINES - TOP_LINES & clusters[k].buffer[b].state = BufFree
-  endexists;
+  return free_buffer(k, false) >= 0;
 end;
 
 function top_free(k : Cluster) : 0..TOP_LINES;
@@ -344,7 +379,7 @@ var n : 0..TOP_LINES;
 begin
   n := 0;
   for b : BufferIndex do
-    if b >= BUFFER_LINES - TOP_LINES & fitted(b) &
+    if b >= LOW_LINES & fitted(b) &
        clusters[k].buffer[b].state = BufFree then
       n := n + 1;
     endif;
@@ -570,7 +605,7 @@ begin
 end;
 
 -- Drains and copies first, then the oldest eligible entry. Drains and
--- copies are offered only while a line of write-data credit is in hand.
+-- copies are offered only while the memory link has room for a line.
 function eligible(k : Cluster; i : QueueIndex) : boolean;
 var item : QueueItem;
 begin
@@ -578,7 +613,7 @@ begin
     return false;
   endif;
   item := clusters[k].queue[i];
-  if (item.op = Drain | item.op = Copy) & wd_credits = 0 then
+  if (item.op = Drain | item.op = Copy) & wd_space = 0 then
     return false;
   endif;
 
@@ -648,8 +683,8 @@ begin
   endexists;
 end;
 
--- Credits set aside for accepted writes whose beats have not left
-function credits_set_aside() : 0..CLUSTERS;
+-- Room set aside for accepted writes whose beats have not left the buffer
+function room_set_aside() : 0..CLUSTERS;
 var n : 0..CLUSTERS;
 begin
   n := 0;
@@ -671,6 +706,26 @@ begin
     endif;
   endfor;
   return n;
+end;
+
+-- Writes whose beats all left with a whole line of credit
+function unstaged_writes() : MemoryCount;
+var n : MemoryCount;
+begin
+  n := 0;
+  for i : MemoryIndex do
+    if i < memory_count & memory_queue[i].write & !memory_queue[i].staged then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function link_staged() : boolean;
+begin
+  return exists i : MemoryIndex do
+    i < memory_count & memory_queue[i].write & memory_queue[i].staged
+  endexists;
 end;
 
 -- =============================================================================
@@ -708,17 +763,20 @@ begin
   clusters[k].queue_count := n - 1;
 end;
 
-procedure send_memory(write : boolean; l : Line; v : Value; tag : Entry);
+procedure send_memory(write : boolean; staged : boolean; l : Line; v : Value;
+                      tag : Entry);
 var n : MemoryCount;
 begin
   n := memory_count;
   assert n < MEMORY_SLOTS "memory queue overflow";
   undefine memory_queue[n];
   memory_queue[n].write := write;
+  memory_queue[n].staged := staged;
   memory_queue[n].line := l;
   if write then
     memory_queue[n].data := v;
-  else
+  endif;
+  if !write | staged then
     memory_queue[n].tag := tag;
   endif;
   memory_count := n + 1;
@@ -792,18 +850,28 @@ end;
 
 -- Every way a line leaves the buffer withdraws the hits queued against it
 procedure free_buffer_line(k : Cluster; b : BufferIndex);
+var rebind : BufferPick;
 begin
   withdraw_hits(k, b);
 
-  -- A snoop waiting on this line's beats takes "no data" now, before the line
-  -- can be reserved again for the same address
-  if snoop_holds(k, b) then
-    clusters[k].buffer_match := false;
-    undefine clusters[k].match_index;
-  endif;
   undefine clusters[k].buffer[b];
   clusters[k].buffer[b].state := BufFree;
   clusters[k].buffer[b].queued := false;
+
+  -- A snoop waiting on a line that turns void takes the next line of its
+  -- address, or "no data" if none is left. Once a core's line has been
+  -- combined for it, any other line of the address can be a WriteBack made
+  -- after the snoop's request was served, so the snoop takes "no data".
+  if snoop_holds(k, b) then
+    rebind := clusters[k].port = PortCollect ?
+              buffer_snoop_match(k, clusters[k].current.line) : -1;
+    clusters[k].buffer_match := rebind >= 0;
+    if rebind >= 0 then
+      clusters[k].match_index := rebind;
+    else
+      undefine clusters[k].match_index;
+    endif;
+  endif;
 end;
 
 -- A copy enters the queue as soon as there is room
@@ -828,17 +896,20 @@ begin
   queue_copy(k, b);
 end;
 
--- Snoops to the clusters that hold bits in the vector
+-- Snoops to the clusters that hold bits in the vector. Only a victim's
+-- snoop targets the requester, so a request's snoop of its own cluster may
+-- target no core and check only the buffer.
 procedure snoop_holders(e : Entry; l : Line; op : SnoopOp; kind : SnoopKind;
                         r : Core; holders : Presence);
-var m : SnoopMessage; any : boolean;
+var m : SnoopMessage; any : boolean; c : Core;
 begin
   entries[e].snoops := 0;
   for k : Cluster do
     any := false;
     for j : LocalCore do
-      m.targets[j] := holders[core_of(k, j)];
-      any := any | holders[core_of(k, j)];
+      c := core_of(k, j);
+      m.targets[j] := holders[c] & (kind = KindVictim | c != r);
+      any := any | holders[c];
     endfor;
     if any then
       m.line := l;
@@ -908,10 +979,18 @@ begin
   if cmd.to_core then
     deliver_fill(cmd.requester, cmd.entry, v, cmd.state, false);
   endif;
+  -- Without a whole line of credit the beats wait in the link's staging,
+  -- and the entry stays live until the last one has left
   if cmd.to_memory then
     assert entries[cmd.entry].write "write for an entry that expects none";
-    send_memory(true, l, v, cmd.entry);
-    entries[cmd.entry].write := false;
+    if wd_credits > 0 then
+      wd_credits := wd_credits - 1;
+      send_memory(true, false, l, v, cmd.entry);
+      entries[cmd.entry].write := false;
+    else
+      assert !link_staged() "write beats wait at the global bus";
+      send_memory(true, true, l, v, cmd.entry);
+    endif;
   endif;
   if cmd.keep then
     keep_copy(k, b, cmd.entry);
@@ -1005,7 +1084,7 @@ end;
 
 -- Copy lines that the decision would promise the cluster, one for a
 -- SnoopShared and one for a victim's snoop. On a tag miss the way's holders
--- are the victim's.
+-- are the victim's. The requester's own bit also sends a SnoopShared.
 function promises_taken(k : Cluster; item : QueueItem; w : Way;
                         miss : boolean) : 0..2;
 var c : Core; shared : boolean; victim : boolean;
@@ -1017,7 +1096,7 @@ begin
     if directory[w].present[c] then
       if miss then
         victim := true;
-      elsif item.op = ReadShared & !item.hit & c != item.core then
+      elsif item.op = ReadShared & !item.hit then
         shared := true;
       endif;
     endif;
@@ -1062,11 +1141,11 @@ begin
     e := clusters[k].buffer[b].entry;
     assert entries[e].live & entries[e].line = item.line & entries[e].write
       "copy without the live entry of its line";
-    if clusters[k].command_valid | wd_credits = 0 then
+    if clusters[k].command_valid | wd_space = 0 then
       clusters[k].queue[i].waiting := true;
       return;
     endif;
-    wd_credits := wd_credits - 1;
+    wd_space := wd_space - 1;
     load_command(k, b, e, false, true, false, item.core, I);
     dequeue(k, i);
     return;
@@ -1078,9 +1157,9 @@ begin
     return;
   endif;
 
-  -- Drain, with a line of write-data credit set aside
+  -- Drain, with a line of link room set aside
   if item.op = Drain then
-    if free_entries() = 0 | clusters[k].command_valid | wd_credits = 0 then
+    if free_entries() = 0 | clusters[k].command_valid | wd_space = 0 then
       clusters[k].queue[i].waiting := true;
       return;
     endif;
@@ -1097,7 +1176,7 @@ begin
         undefine directory[w].line;
       endif;
     endif;
-    wd_credits := wd_credits - 1;
+    wd_space := wd_space - 1;
     load_command(k, b, e, false, true, false, item.core, I);
     dequeue(k, i);
     return;
@@ -1159,29 +1238,30 @@ begin
     any := any | holders[c];
   endfor;
 
+  -- A requester that still has its bit also snoops its own cluster, whose
+  -- buffer may hold its WriteBack line that the request did not hit
   switch op
   case ReadShared:
     if item.hit then
       entries[e].write := true;
-    elsif any then
-      entries[e].shared := true;
-      snoop_holders(e, item.line, SnoopShared, FillShared, item.core, holders);
-      entries[e].read := true;
-      send_memory(false, item.line, 0, e);
     else
+      entries[e].shared := any;
+      if any | mine then
+        snoop_holders(e, item.line, SnoopShared, FillShared, item.core,
+                      directory[w].present);
+      endif;
       entries[e].read := true;
-      send_memory(false, item.line, 0, e);
+      send_memory(false, false, item.line, 0, e);
     endif;
     directory[w].present[item.core] := true;
   case ReadUnique:
-    if item.hit then
-    elsif any then
-      snoop_holders(e, item.line, SnoopUnique, FillUnique, item.core, holders);
+    if !item.hit then
+      if any | mine then
+        snoop_holders(e, item.line, SnoopUnique, FillUnique, item.core,
+                      directory[w].present);
+      endif;
       entries[e].read := true;
-      send_memory(false, item.line, 0, e);
-    else
-      entries[e].read := true;
-      send_memory(false, item.line, 0, e);
+      send_memory(false, false, item.line, 0, e);
     endif;
     for c : Core do
       directory[w].present[c] := c = item.core;
@@ -1222,6 +1302,7 @@ procedure reset(w : Workload; n : CopyLines);
 begin
   workload := w;
   copy_lines := n;
+  low_lines := w = OneLine ? 2 : 1;
   resting := false;
   for c : Core do
     for l : Line do
@@ -1230,6 +1311,8 @@ begin
         budget[c][l] := (c = 0 & l = 0) | (c = 1 & l >= 2) | (c = 2 & l <= 2);
       case Fill:
         budget[c][l] := (c = 1 & l = 3) | (c = 2 & l = 0);
+      case Queue:
+        budget[c][l] := (c = 1 & l <= 1) | (c != 1 & c < 3 & l = 0);
       else
         budget[c][l] := false;
       endswitch;
@@ -1275,7 +1358,9 @@ begin
     latest[l] := 0;
   endfor;
   memory_count := 0;
-  wd_credits := WD_CREDITS;
+  wd_grant := w = Credit ? 0 : WD_CREDITS;
+  wd_credits := wd_grant;
+  wd_space := WD_ROOM;
   rx_count := 0;
 end;
 
@@ -1289,19 +1374,22 @@ begin
   reset(Credit, TOP_LINES);
 end;
 
--- Core 1 starts with line 0 and core 0 with the others, each line in its
--- own way and stored to
+-- A line in its own way, held in M and stored to
+procedure own_line(l : Line; c : Core);
+begin
+  directory[l].line := l;
+  directory[l].present[c] := true;
+  cores[c].state[l] := M;
+  cores[c].data[l] := 1;
+  latest[l] := 1;
+end;
+
+-- Core 1 starts with line 0 and core 0 with the others
 procedure start_fill(n : CopyLines);
-var owner : Core;
 begin
   reset(Fill, n);
   for l : Line do
-    owner := l = 0 ? 1 : 0;
-    directory[l].line := l;
-    directory[l].present[owner] := true;
-    cores[owner].state[l] := M;
-    cores[owner].data[l] := 1;
-    latest[l] := 1;
+    own_line(l, l = 0 ? 1 : 0);
   endfor;
 end;
 
@@ -1313,6 +1401,13 @@ end;
 startstate "reset, fill workload, one copy line"
 begin
   start_fill(1);
+end;
+
+startstate "reset, queue workload"
+begin
+  reset(Queue, 1);
+  own_line(0, 1);
+  own_line(1, 0);
 end;
 
 -- =============================================================================
@@ -1357,7 +1452,7 @@ ruleset c : Core; l : Line do
     enqueue(cluster_of(c), Upgrade, l, c, buffer_hit(cluster_of(c), l));
   end;
 
-  -- Evicts are hints, so the model drops every Evict that finds the queue busy
+  -- An Evict that finds no request room is dropped
   rule "core Evict"
     may_request(c, l, Evict) & (cores[c].state[l] = S | cores[c].state[l] = E) &
     !(cores[c].busy & cores[c].line = l)
@@ -1365,7 +1460,8 @@ ruleset c : Core; l : Line do
   begin
     cores[c].state[l] := I;
     undefine cores[c].data[l];
-    if clusters[cluster_of(c)].queue_count = 0 then
+    budget[c][l] := false;
+    if request_room(cluster_of(c)) then
       enqueue(cluster_of(c), Evict, l, c, -1);
     endif;
   end;
@@ -1601,7 +1697,7 @@ ruleset c : Core do
     if needs_copy(item) then
       assert entries[e].write "copy for an entry that expects no write";
       assert clusters[k].promises > 0 "copy line without a promise";
-      b := free_buffer(k);
+      b := free_buffer(k, true);
       assert b >= 0 "no free copy line for a supplied dirty line";
       clusters[k].promises := clusters[k].promises - 1;
       undefine clusters[k].buffer[b];
@@ -1756,17 +1852,12 @@ ruleset k : Cluster do
     progress();
   end;
 
-  -- A WriteBack takes a line below the top lines, but not while a routed line
-  -- may need the free line for its memory copy. One go waits at a time. The
-  -- go follows at once unless it is held. The model leaves out two lines of
-  -- one address in the match, so a WriteBack also waits while its address is
-  -- there.
+  -- A WriteBack takes a line below the top lines. One go waits at a time,
+  -- and follows at once unless it is held.
   ruleset j : LocalCore do
     rule "bridge takes WriteBack"
       cores[core_of(k, j)].busy & cores[core_of(k, j)].op = WriteBack &
       !cores[core_of(k, j)].wb_granted & writeback_room(k) &
-      buffer_snoop_match(k, cores[core_of(k, j)].line) < 0 &
-      !(clusters[k].port = PortFinish & clusters[k].copy_route) &
       !(exists b : BufferIndex do
           clusters[k].buffer[b].state = BufAllocated
         endexists)
@@ -1774,7 +1865,7 @@ ruleset k : Cluster do
     var c : Core; b : BufferIndex;
     begin
       c := core_of(k, j);
-      b := free_buffer(k);
+      b := free_buffer(k, false);
       undefine clusters[k].buffer[b];
       clusters[k].buffer[b].state := BufAllocated;
       clusters[k].buffer[b].line := cores[c].line;
@@ -1820,6 +1911,25 @@ ruleset k : Cluster do
       clusters[k].queue[clusters[k].queue_count - 1].index := b;
       clusters[k].buffer[b].queued := true;
     end;
+
+    -- A copy that finds every entry taken removes a queued drain, whose line
+    -- goes back to Full and is picked again later. The drain may wait behind
+    -- a request of its line that waits for this copy. Which drain goes is
+    -- left open, since the RTL picks by slot number and not by age.
+    ruleset d : QueueIndex do
+      rule "bridge queues copy in place of a drain"
+        clusters[k].buffer[b].state = BufCopy & !clusters[k].buffer[b].queued &
+        clusters[k].queue_count = QUEUE_SLOTS &
+        clusters[k].queue[d].op = Drain
+      ==>
+      begin
+        clusters[k].buffer[clusters[k].queue[d].index].queued := false;
+        dequeue(k, d);
+        enqueue(k, Copy, clusters[k].buffer[b].line, 0, -1);
+        clusters[k].queue[clusters[k].queue_count - 1].index := b;
+        clusters[k].buffer[b].queued := true;
+      end;
+    endruleset;
   endruleset;
 
   rule "global bus decides"
@@ -1838,8 +1948,9 @@ endruleset;
 
 -- Memory completes one line's requests in order of arrival, returns a read
 -- only into a free line of the receive buffer, and commits a write, which
--- returns its line of write-data credit, only once every read that arrived
--- before it has returned.
+-- gives the link its line of room back, only once every read that arrived
+-- before it has returned. A staged line's last beats leave the link then,
+-- as memory returns its credits.
 ruleset i : MemoryIndex do
   rule "memory returns read"
     i < memory_count & !memory_queue[i].write & rx_count < RX_SLOTS &
@@ -1885,8 +1996,19 @@ ruleset i : MemoryIndex do
     memory_count := memory_count - 1;
 
     memory[item.line] := item.data;
-    assert wd_credits < WD_CREDITS "write-data credit overflow";
-    wd_credits := wd_credits + 1;
+    if item.staged then
+      assert entries[item.tag].live & entries[item.tag].write &
+             entries[item.tag].line = item.line
+        "staged write for an entry that expects none";
+      entries[item.tag].write := false;
+    else
+      assert wd_credits < wd_grant "write-data credit overflow";
+      wd_credits := wd_credits + 1;
+    endif;
+    wd_space := wd_space + 1;
+    if item.staged then
+      progress();
+    endif;
   end;
 endruleset;
 
@@ -1973,8 +2095,16 @@ invariant "a cached line is tracked by the directory"
     endforall
   endforall;
 
-invariant "write-data credits are set aside or held by memory"
-  wd_credits + credits_set_aside() + writes_in_memory() = WD_CREDITS;
+invariant "link room is free, set aside or held by a write in memory"
+  wd_space + room_set_aside() + writes_in_memory() = WD_ROOM;
+
+invariant "whole lines of write-data credit are held or used by a write"
+  wd_credits + unstaged_writes() = wd_grant;
+
+invariant "requests leave a queue entry for drains and copies"
+  forall k : Cluster do
+    requests_queued(k) < QUEUE_SLOTS
+  endforall;
 
 invariant "every promise stands for a shared or victim snoop in flight"
   forall k : Cluster do
