@@ -139,6 +139,37 @@ scu_r22_revb,setup_slack_ns,0.207871
 scu_r22_revb,synth_cells,57517
 scu_r22_revb,timed_endpoints,86539
 scu_r22_revb,wire_length_um,8.16737e+06
+scu_r23,bench_cycles_per_fill,4
+scu_r23,bench_miss_latency,8
+scu_r23,cell_area_um2,1.61103e+06
+scu_r23,core_area_um2,5.64669e+06
+scu_r23,die_area_um2,5.73405e+06
+scu_r23,excepted_endpoints,24326
+scu_r23,exceptions,9
+scu_r23,hold_slack_ns,0.044468
+scu_r23,max_delays_ns,63.22
+scu_r23,period_ns,8
+scu_r23,power_mw,49.5964
+scu_r23,setup_slack_ns,0.141227
+scu_r23,synth_cells,58670
+scu_r23,timed_endpoints,87365
+scu_r23,wire_length_um,8.27861e+06
+scu_r23_revb,bench_cycles_per_fill,4
+scu_r23_revb,bench_miss_latency,8
+scu_r23_revb,cell_area_um2,1.61334e+06
+scu_r23_revb,core_area_um2,5.64669e+06
+scu_r23_revb,die_area_um2,5.73405e+06
+scu_r23_revb,eco_changed_cells,505
+scu_r23_revb,excepted_endpoints,24326
+scu_r23_revb,exceptions,9
+scu_r23_revb,hold_slack_ns,0.036699
+scu_r23_revb,max_delays_ns,63.22
+scu_r23_revb,period_ns,8
+scu_r23_revb,power_mw,49.6772
+scu_r23_revb,setup_slack_ns,0.186757
+scu_r23_revb,synth_cells,58670
+scu_r23_revb,timed_endpoints,87365
+scu_r23_revb,wire_length_um,8.46148e+06
 scu_revb,bench_cycles_per_fill,4
 scu_revb,bench_miss_latency,8
 scu_revb,cell_area_um2,1.603e+06
