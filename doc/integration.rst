@@ -629,7 +629,7 @@ or hung (design review, section 6). Its layouts are built anew from the
 mended RTL with release 2.2's flow settings, clocks, budgets, outline, pins,
 supply pins, SRAMs and their places, power grid, spare clusters and clock
 structure. For the top level it differs from release 2.2 as listed below,
-from the views of run @VIEWRUN@ in ``views/2.3``.
+from the views of run 93 in ``views/2.3``.
 
 ================== ===========================================================
 Item               Change in release 2.3
@@ -645,12 +645,22 @@ Memory link        Memory may grant any number of write-data credits from 1
                    beats of a line may leave with gaps while credits return.
 Software view      Unchanged
 Clocks and budgets Unchanged from release 2.2 (section 7)
-Timing models      Rebuilt from the new layouts, with the same pins. @CLOCK@
+Timing models      Rebuilt from the new layouts, with the same pins. The clock
+                   insertion delay over every sink is 2.863 ns in revision A
+                   and 2.865 ns in revision B at the slow corner (own clock
+                   script), against 2.415 and 2.423 ns in release 2.2, and
+                   the models' port arcs move with it.
 Pins and LEF       The LEF's outline, pin shapes, layers and obstructions equal
                    those of releases 2.2, 2.1, 2.0 and 1.2, as do the pin
                    files in every column but the budget (views check).
-Power              Grid and supply pins unchanged. @POWER@
-DRC                @DRC@
+Power              Grid and supply pins unchanged. Sign-off power at the
+                   workload 49.596 mW (A) and 49.677 mW (B) in run 94,
+                   against 48.294 and 48.365 mW in release 2.2 and over the
+                   goals of 49.2 and 49.3 mW; worst static drop 1.15%.
+DRC                The kit's main deck and LVS find no marker in either
+                   revision's GDS (run 94). Its extra rules were not run on
+                   release 2.3. Fill and the density rules stay with the
+                   chip.
 ================== ===========================================================
 
 The top level takes the LEF abstract, pin file and timing models of release
