@@ -1067,45 +1067,50 @@ module scu_tb;
     expect_grant(5, z, ST_E, 0, "request with a buffered victim");
   endtask
 
-  // A snoop that finds two Reserved lines of one address. Core 3's WriteBack
-  // of x loses the line to core 1's ReadUnique while its go waits at the rd
-  // pins, so it will send a void line. Core 1 writes x and writes it back,
-  // holding its beats, and core 7 then asks for x. Core 3's void line and
-  // core 1's beats are released the given numbers of cycles after the snoop
-  // has reached core 1.
-  task automatic two_reserved_lines(int tag, int set, bit [2:0] op, int void_delay, int beat_delay);
-    line_t  x = line_at(tag, set);
+  // A snoop that finds two Reserved lines of one address in the given
+  // cluster. Core 3's WriteBack of x (core 7's in cluster 1) loses the line
+  // to core 1's ReadUnique (core 5's) while its go waits at the rd pins, so
+  // it will send a void line. Core 1 writes x and writes it back, holding
+  // its beats, and core 3 of the other cluster then asks for x, or core 7
+  // for cluster 0. The void line and the beats are released the given
+  // numbers of cycles after the snoop has reached the writer.
+  task automatic two_reserved_lines(int cluster, int tag, int set, bit [2:0] op, int void_delay, int beat_delay);
+    line_t  x         = line_at(tag, set);
+    int     voider    = 4 * cluster + 3;
+    int     writer    = 4 * cluster + 1;
+    int     requester = 4 * (1 - cluster) + 3;
+    string  what      = $sformatf("two Reserved lines in cluster %0d", cluster);
     longint mark;
-    make_dirty(3, x);
-    snp_hold[3] = 1;
-    rd_hold[3]  = 1;
-    push_request(1, READ_UNIQUE, x);
-    wait_snoop_pending(3, 200, "two Reserved lines");
+    make_dirty(voider, x);
+    snp_hold[voider] = 1;
+    rd_hold[voider]  = 1;
+    push_request(writer, READ_UNIQUE, x);
+    wait_snoop_pending(voider, 200, what);
     mark = cycle;
-    push_request(3, WRITEBACK, x);
-    wait_request_taken(3, x, mark, 50, "two Reserved lines");
-    snp_hold[3] = 0;
-    wait_core(1);
-    push_write(1, x);
-    wd_beats_left[1] = 0;
+    push_request(voider, WRITEBACK, x);
+    wait_request_taken(voider, x, mark, 50, what);
+    snp_hold[voider] = 0;
+    wait_core(writer);
+    push_write(writer, x);
+    wd_beats_left[writer] = 0;
     mark = cycle;
-    push_request(1, WRITEBACK, x);
-    wait_go(1, x, mark, 200, "two Reserved lines");
+    push_request(writer, WRITEBACK, x);
+    wait_go(writer, x, mark, 200, what);
     mark = cycle;
-    push_request(7, op, x);
-    wait_snooped(1, x, mark, 300, "two Reserved lines");
+    push_request(requester, op, x);
+    wait_snooped(writer, x, mark, 300, what);
     for (int t = 0; t <= void_delay || t <= beat_delay; t++) begin
       if (t == void_delay)
-        rd_hold[3] = 0;
+        rd_hold[voider] = 0;
       if (t == beat_delay)
-        wd_beats_left[1] = -1;
+        wd_beats_left[writer] = -1;
       tick();
     end
     wait_until_idle();
-    expect_grant(7, x, op == READ_UNIQUE ? ST_M : ST_S, 0,
-                 $sformatf("%s with two Reserved lines, void line after %0d and beats after %0d cycles",
-                           op_name(op), void_delay, beat_delay));
-    expect_memory(x, "two Reserved lines");
+    expect_grant(requester, x, op == READ_UNIQUE ? ST_M : ST_S, 0,
+                 $sformatf("%s, %s, void line after %0d and beats after %0d cycles", what, op_name(op),
+                           void_delay, beat_delay));
+    expect_memory(x, what);
   endtask
 
   // Core 1's WriteBack of x loses the line to core 0's ReadUnique while its
@@ -2587,7 +2592,9 @@ module scu_tb;
     // Two Reserved lines of one address, void line and beats 0 to 12 cycles
     // after the snoop
     for (int i = 0; i < 7; i++)
-      two_reserved_lines('h4F0, 700 + i, i % 2 ? READ_SHARED : READ_UNIQUE, 2 * i, (5 * i + 3) % 13);
+      two_reserved_lines(0, 'h4F0, 700 + i, i % 2 ? READ_SHARED : READ_UNIQUE, 2 * i, (5 * i + 3) % 13);
+    for (int i = 0; i < 4; i++)
+      two_reserved_lines(1, 'h4F0, 710 + i, i % 2 ? READ_SHARED : READ_UNIQUE, 3 * i, (7 * i + 5) % 13);
 
     // Void line after a later WriteBack of the line, 0 to 40 cycles after
     // its request
