@@ -138,6 +138,22 @@ Run  Stage reached  Cells    Setup    TNS     Hold    Overflow DRC   Area (um2) 
      B
 88   release, A, B  57,517   +0.109,  0.00    +0.037  1        PASS  1,587,742    r20
                              +0.208
+89   final, A,      58,463   +0.123   0.00    +0.036  38       n/a   1,610,405    r21
+     release 2.3
+90   final, A       58,797   +0.118   0.00    +0.053  8        n/a   1,611,165    r21
+91   final, A, pick 58,879   +0.221   0.00    n/a     n/a      n/a   1,640,885    r21
+     mask register
+92   final, A, not  58,331   +0.152   0.00    +0.058  1        n/a   1,621,698    r21
+     kept
+93   final, A, B    58,680   +0.141   0.00    +0.039  4        n/a   1,611,035    r21
+94   record, A, B   58,670   +0.141,  0.00    +0.037  4        PASS  1,611,035    r21
+                             +0.187
+95   final, A, tree 58,680   +0.113   0.00    +0.031  5        n/a   1,609,547    r21
+     cells
+96   final, A, tree 58,680   +0.113   0.00    +0.031  5        n/a   1,609,547    r21
+     skew bound
+97   final run,     58,670   +0.141,  0.00    +0.037  4        PASS  1,611,035    r21
+     A, B                    +0.187
 ==== ============== ======== ======== ======= ======= ======== ===== ============ =======
 
 Runs 33 to 39 close release 2.0 at 8.0 ns. Their setup and hold are the
